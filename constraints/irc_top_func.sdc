@@ -1,0 +1,56 @@
+# Block constraints, functional mode
+
+# clock
+create_clock -name clk -period 888.889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is held low in functional mode, so the scan multiplexers and the test
+# enables of the clock gates pass the functional path only.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# loads
+set_load 10 [all_outputs]
+
+# Port budgets
+# Delays outside the block, counted from the mean clock arrival at its registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# input stream, west edge
+set_input_delay {*}$outside -max 355 [get_ports {s_axis_tdata s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$outside -max 355 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# Reset, west edge
+# rst_n is synchronous and comes from the same west neighbour as the input stream,
+# so it takes the stream's 355 ps.
+set_input_delay {*}$outside -max 355 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# LLR stream, north edge
+set_input_delay {*}$outside -max 480 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 480 [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast}]
+
+# Status, north edge
+# The status pulses leave north beside the LLR stream and go the same way, so they
+# take its 480 ps.
+set_output_delay {*}$outside -max 480 [get_ports {sts_evd_done sts_evd_ctx sts_rank sts_err sts_err_code}]
+set_output_delay {*}$outside -min 0 [get_ports {sts_evd_done sts_evd_ctx sts_rank sts_err sts_err_code}]
+
+# Scan, west edge
+# Only shift mode uses the chains; here their ports take the west edge's 355 ps.
+set_input_delay {*}$outside -max 355 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max 355 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
