@@ -1,0 +1,82 @@
+# irc_top: the block, with 16 hardened tiles and four SRAMs
+include = "signoff/irc_top.limits.toml"
+design = "designs/irc_top.json"
+patience = 4
+
+[vars]
+synth = "build/synth/irc_top"
+layout = "build/pnr/irc_top"
+tile = "build/pnr/irc_tile"
+
+[files]
+synth = "$synth/irc_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "irc_tile"
+lef = "$tile/irc_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/irc_tile_slow.lib", typical = "$tile/irc_tile_typical.lib", fast = "$tile/irc_tile_fast.lib" }
+
+# Ports that the specification leaves to the implementation
+# rst_n is synchronous and comes from the west, beside the input stream.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+# The status pulses leave north beside the LLR stream.
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+# Only shift mode uses the chains; in functional mode they take the west edge's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# In shift mode the tester drives and samples every port at half the shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan cells and lockup latches are added after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
