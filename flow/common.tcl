@@ -1,0 +1,146 @@
+# Physical flow common procedures
+
+set flow_platform $::env(FLOW_HOME)/platforms/asap7
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_vts [flow_env PNR_VTS {L SL}]
+
+# technology and cell views
+proc flow_read_lefs {} {
+  global flow_platform flow_vts
+  read_lef $flow_platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $flow_vts {
+    read_lef $flow_platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef [flow_env PNR_EXTRA_LEFS ""] {
+    read_lef $lef
+  }
+}
+
+# Liberty of one corner: SS, TT or FF
+proc flow_lib_files {corner} {
+  global flow_platform flow_vts
+  set dir $flow_platform/lib/NLDM
+  set files {}
+  foreach vt $flow_vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
+    }
+    lappend files $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach lib [flow_env PNR_EXTRA_LIBS_$corner ""] {
+    lappend files $lib
+  }
+  return $files
+}
+
+proc flow_read_libs {corner} {
+  foreach lib [flow_lib_files $corner] {
+    read_liberty $lib
+  }
+}
+
+# Cells kept out of repair: the platform's weak cells and the scan and gate cells placed by hand
+proc flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DLL* DHL*}
+}
+
+proc flow_start {} {
+  set_thread_count [flow_env PNR_THREADS 8]
+  flow_read_lefs
+  flow_read_libs SS
+}
+
+# Load the previous stage's database
+proc flow_load {stage} {
+  flow_start
+  read_db [flow_out $stage.odb]
+  read_sdc [flow_env PNR_SDC ""]
+  flow_rc
+  flow_dont_use
+}
+
+proc flow_rc {} {
+  global flow_platform
+  source $flow_platform/setRC.tcl
+  # M8 and M9 have no resistance in the platform; values of the extraction rules
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
+}
+
+proc flow_out {name} {
+  set dir [flow_env PNR_OUT build/pnr/irc_tile]
+  file mkdir $dir
+  return [file join $dir $name]
+}
+
+proc flow_save {stage} {
+  write_db [flow_out $stage.odb]
+  write_def [flow_out $stage.def]
+}
+
+# Timing setup: slow corner, 5% derates, the SDC's uncertainty
+proc flow_timing_setup {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+proc flow_report_timing {stage} {
+  set rpt [flow_out reports/$stage]
+  file mkdir [file dirname $rpt]
+  flow_timing_setup
+  estimate_parasitics -placement
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set area [rsz::design_area]
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
+  set cells [llength [get_cells *]]
+  set summary [format "stage %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cells %d area_um2 %.1f core_um2 %.1f util_pct %.1f" \
+    $stage $wns $tns $hold $cells [expr {$area * 1e12}] $core_area [expr {100.0 * $area * 1e12 / $core_area}]]
+  puts $summary
+  set out [open $rpt.summary w]
+  puts $out $summary
+  close $out
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $rpt.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $rpt.hold.rpt
+  report_tns -digits 1 > $rpt.tns.rpt
+  report_design_area >> $rpt.tns.rpt
+  report_cell_usage > $rpt.cells.rpt
+}
+
+# Tile pitch in the top: side plus a channel of about 8 um, a whole number of
+# tile M6 strap pitches of about 5.4 um, each on the M6 tracks (0.064 um), and
+# the pitch itself on the M4 and M5 tracks (0.048 um), so that every tile of
+# the array sees the top's tracks and M8 straps at the same offsets.
+proc flow_tile_pitch {side} {
+  set straps [expr {int(round(($side + 8.0) / 5.4))}]
+  set unit_nm [flow_lcm [expr {64 * $straps}] 48]
+  set unit [expr {$unit_nm / 1000.0}]
+  set pitch [expr {ceil(($side + 8.0) / $unit - 1e-9) * $unit}]
+  return [list $pitch $straps]
+}
+
+proc flow_lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    set t [expr {$x % $y}]
+    set x $y
+    set y $t
+  }
+  return [expr {$a / $x * $b}]
+}
+
+# Snap a length in microns down to a grid in microns
+proc flow_snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}

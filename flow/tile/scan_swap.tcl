@@ -1,0 +1,8 @@
+# Tile scan flop swap
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+
+flow_start
+read_db [flow_out pdn.odb]
+scan_swap scan_en
+flow_save scan_swap
