@@ -54,4 +54,83 @@ package irc_pkg;
   localparam logic [2:0] CFG_LIMIT_RESET = 3'd4;
   localparam logic [7:0] CFG_SCALE_RESET = 8'd16;
 
+  // top control: registers from a strip unit's decision to the tile pins
+  localparam int CTL_STAGES = 2;
+
+  // reset: west register, distribution, unit or tile copy, tile register
+  localparam int RESET_STAGES = 4;
+  // cycles a register needs its reset held: gated registers behind a reset enable register need two
+  localparam int RESET_CLEAR = 2;
+  localparam int RESET_CYCLES = RESET_STAGES + RESET_CLEAR;
+
+  // diagonal energy of a covariance: 16 squares of 16-bit values
+  localparam int DG_W = 35;
+  // off-diagonal energy of the array: four tile rows of ENW bits
+  localparam int OFF_W = ENW + 2;
+
+  // job descriptor fields
+  localparam int JOB_KIND = 0;
+  localparam int JOB_CTX = 2;
+  localparam int JOB_EXP = 3;
+  localparam int JOB_LIMIT = 7;
+  localparam int JOB_THR = 10;
+  localparam int JOB_RMODE = 26;
+  localparam int JOB_RVALUE = 28;
+  localparam int JOB_MOD = 36;
+  localparam int JOB_SCALE = 38;
+  localparam int JOB_OK = 46;
+  localparam int JOB_W = 47;
+
+  // steps of one sweep and the record depth
+  localparam int SWEEP_STEPS = 15;
+  localparam int STEP_W = 6;
+
+  // global column of a shadow chain position, in exit order
+  function automatic logic [3:0] chain_column(input logic [3:0] position);
+    case (position)
+      4'd0: return 4'd0;
+      4'd1: return 4'd1;
+      4'd2: return 4'd4;
+      4'd3: return 4'd5;
+      4'd4: return 4'd8;
+      4'd5: return 4'd9;
+      4'd6: return 4'd12;
+      4'd7: return 4'd13;
+      4'd8: return 4'd14;
+      4'd9: return 4'd15;
+      4'd10: return 4'd10;
+      4'd11: return 4'd11;
+      4'd12: return 4'd6;
+      4'd13: return 4'd7;
+      4'd14: return 4'd2;
+      default: return 4'd3;
+    endcase
+  endfunction
+
+  // upper-triangle index of (r, c), r <= c, less c: sum of (16 - i) for i < r, less r
+  function automatic logic [7:0] triangle_base(input logic [3:0] r);
+    case (r)
+      4'd0: return 8'd0;
+      4'd1: return 8'd15;
+      4'd2: return 8'd29;
+      4'd3: return 8'd42;
+      4'd4: return 8'd54;
+      4'd5: return 8'd65;
+      4'd6: return 8'd75;
+      4'd7: return 8'd84;
+      4'd8: return 8'd92;
+      4'd9: return 8'd99;
+      4'd10: return 8'd105;
+      4'd11: return 8'd110;
+      4'd12: return 8'd114;
+      4'd13: return 8'd117;
+      4'd14: return 8'd119;
+      default: return 8'd120;
+    endcase
+  endfunction
+
+  // latency bounds at the ports, m_axis_tready high
+  localparam int LATENCY_BLOCK_MAX = 6000;
+  localparam int LATENCY_EVD_MAX = 8000;
+
 endpackage
