@@ -1,14 +1,4 @@
 # Convergence check of the fixed-point decomposition
-"""Compare the fixed-point Jacobi decomposition with numpy.linalg.eigvalsh.
-
-Usage: python3 model/check_convergence.py [--seed N] [--count N]
-       [--plant-fault RULE]
-
-RULE replaces one rule of the model by a wrong one to show that the check
-fails: ``phi-sign`` (P = Dp always), ``no-phase`` (theta words ignored) or
-``exchange`` (rows and columns move in a different order).
-"""
-
 import argparse
 import sys
 
@@ -159,22 +149,25 @@ def plant_fault(rule):
             _, p = good(a, b, d)
             return model.P0, p
         model.angle = angle
-    elif rule == "exchange":
+    else:
         good = model.exchange_source
 
         def exchange_source(n):
             src = good(n)
             return src[:1] + src[1:][::-1]
         model.exchange_source = exchange_source
-    else:
-        raise SystemExit(f"unknown fault rule {rule}")
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Compare the fixed-point decomposition with eigvalsh.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=16)
-    parser.add_argument("--plant-fault", default=None)
+    parser.add_argument("--count", type=int, default=16,
+                        help="number of random covariances")
+    parser.add_argument("--plant-fault", default=None,
+                        choices=("phi-sign", "no-phase", "exchange"),
+                        help="replace one rule by a wrong one; the check "
+                        "must then fail")
     args = parser.parse_args()
     if args.plant_fault:
         plant_fault(args.plant_fault)

@@ -280,11 +280,11 @@ def two_sided_step(m, row_pairs=None, col_pairs=None, do_exchange=True):
         bot = m[2 * i + 1]
         for j in range(nbc):
             blk = [[top[2 * j], top[2 * j + 1]], [bot[2 * j], bot[2 * j + 1]]]
-            nb_ = block_two_sided(blk, row_pairs[i], col_pairs[j])
-            res[2 * i][2 * j] = nb_[0][0]
-            res[2 * i][2 * j + 1] = nb_[0][1]
-            res[2 * i + 1][2 * j] = nb_[1][0]
-            res[2 * i + 1][2 * j + 1] = nb_[1][1]
+            blk_next = block_two_sided(blk, row_pairs[i], col_pairs[j])
+            res[2 * i][2 * j] = blk_next[0][0]
+            res[2 * i][2 * j + 1] = blk_next[0][1]
+            res[2 * i + 1][2 * j] = blk_next[1][0]
+            res[2 * i + 1][2 * j + 1] = blk_next[1][1]
     if do_exchange:
         res = exchange(res)
     return res, row_pairs
@@ -638,6 +638,8 @@ class RunResult:
     errors_stream: list = field(default_factory=list)
     errors_block: list = field(default_factory=list)
     blocks: list = field(default_factory=list)
+    decompositions: list = field(default_factory=list)
+    estimates: list = field(default_factory=list)
 
 
 class Detector:
@@ -645,9 +647,12 @@ class Detector:
 
     ``run(beats)`` takes ``(tdata, tlast)`` in stream order and returns a
     ``RunResult``: ``out_beats`` (tdata, tlast), ``evd`` (ctx, rank),
-    ``errors_stream`` (codes 1 to 6), ``errors_block`` (code 7) and
-    ``blocks`` (per output block: ctx, modulation, valid flag, LLRs).  A
-    packet left open at the end of ``run`` continues in the next call.
+    ``errors_stream`` (codes 1 to 6), ``errors_block`` (code 7),
+    ``blocks`` (per output block: ctx, modulation, valid flag, LLRs),
+    ``decompositions`` (per well-formed covariance: ctx, final matrix,
+    steps, off-diagonal energy per sweep, dg, rank, mask, noise) and
+    ``estimates`` (per accepted estimate: ctx, nulled g, E, w).  A packet
+    left open at the end of ``run`` continues in the next call.
     """
 
     def __init__(self):
@@ -658,7 +663,6 @@ class Detector:
         self.config = Config()
         self.contexts = [Context(), Context()]
         self.packet = []
-        self.last_decomposition = None
 
     def run(self, beats):
         res = RunResult()
@@ -681,15 +685,15 @@ class Detector:
             res.errors_stream.append(ERR_LENGTH)
             return
         ctx = (header >> 40) & 1
-        field_ = (header >> 32) & 0xF
+        header_field = (header >> 32) & 0xF
         if kind == KIND_CONFIG:
             self.configure(payload[0], res)
         elif kind == KIND_COV:
-            self.covariance(ctx, field_, payload, res)
+            self.covariance(ctx, header_field, payload, res)
         elif kind == KIND_EST:
             self.channel_estimate(ctx, payload, res)
         else:
-            self.vector_block(ctx, field_ & 3, payload, res)
+            self.vector_block(ctx, header_field & 3, payload, res)
 
     def configure(self, word, res):
         limit = word & 0x7
@@ -716,7 +720,7 @@ class Detector:
         c.rank = rank
         c.mask = mask
         c.noise = noise
-        self.last_decomposition = (m, steps, offs, dg)
+        res.decompositions.append((ctx, m, steps, offs, dg, rank, mask, noise))
         res.evd.append((ctx, rank))
 
     def project(self, c, columns):
@@ -737,6 +741,7 @@ class Detector:
         c.est = True
         c.g = cols[0]
         c.e, c.w = estimate(c.g, c.noise)
+        res.estimates.append((ctx, c.g, c.e, c.w))
 
     def vector_block(self, ctx, mod, payload, res):
         c = self.contexts[ctx]
