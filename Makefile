@@ -1,0 +1,168 @@
+# Mossback-IRC build
+
+include tools/tools.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+STAMPS := $(BUILD)/stamps
+STAMP := $(PYTHON) scripts/stamp.py
+
+.DEFAULT_GOAL := synth
+.PHONY: FORCE
+
+# Content stamps
+# A stamp is rewritten only when the content of its inputs changes, so the steps
+# behind it follow content, not file dates. The stamp rules always run.
+FORCE:
+
+# model and cases
+.PHONY: model cases
+model:
+	$(PYTHON) model/check_convergence.py
+	@for test in $(wildcard model/test_*.py); do echo "model: $$test"; $(PYTHON) $$test || exit 1; done
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# RTL benches
+.PHONY: bench bench-tile bench-top
+bench: bench-tile bench-top
+bench-tile:
+	$(SIGNOFF) run signoff/irc_tile.toml --only design,bench
+bench-top:
+	$(SIGNOFF) run signoff/irc_top.toml --only design,bench
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+TILE_SYNTH := $(SYNTH_DIR)/irc_tile
+TILE_N4_SYNTH := $(SYNTH_DIR)/irc_tile_n4
+TOP_SYNTH := $(SYNTH_DIR)/irc_top
+TILE_FALLBACK := rtl/irc_pkg.sv rtl/irc_cg.sv rtl/irc_cordic*.sv rtl/irc_angle*.sv rtl/irc_bp*.sv rtl/irc_tile*.sv
+TOP_FALLBACK := rtl/irc_pkg.sv rtl/*.sv
+
+# publish an output of a run only where its content differs
+publish = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: synth synth-tile synth-tile-n4 synth-top synth-counts
+synth: synth-tile synth-top
+synth-tile: $(TILE_SYNTH)/irc_tile.v
+synth-tile-n4: $(TILE_N4_SYNTH)/irc_tile.v
+synth-top: $(TOP_SYNTH)/irc_top.v
+
+$(STAMPS)/synth-tile: FORCE
+	@$(STAMP) $@ --design designs/irc_tile.json --fallback $(TILE_FALLBACK) --list $(TILE_SYNTH)/files.f \
+		constraints/irc_tile_func.sdc $(SYNTH_SCRIPTS)
+
+$(TILE_SYNTH)/run/irc_tile.v: $(STAMPS)/synth-tile
+	$(call synth_level,irc_tile,$(TILE_SYNTH),constraints/irc_tile_func.sdc,$(TILE_SYNTH)/files.f,$(SYNTH_TILE_OPTIONS))
+
+$(TILE_SYNTH)/irc_tile.v: $(TILE_SYNTH)/run/irc_tile.v
+	@$(call publish,$<,$@)
+
+# Four engines per block processor, from a copy of the package in the build folder
+$(TILE_N4_SYNTH)/irc_pkg.sv: FORCE
+	@mkdir -p $(@D)
+	@sed 's/localparam int N_ENG = [0-9]*;/localparam int N_ENG = 4;/' rtl/irc_pkg.sv > $@.new
+	@grep -q "N_ENG = 4;" $@.new
+	@$(call publish,$@.new,$@)
+
+$(STAMPS)/synth-tile-n4: $(TILE_N4_SYNTH)/irc_pkg.sv FORCE
+	@$(STAMP) $@ --design designs/irc_tile.json --fallback $(TILE_FALLBACK) --list $(TILE_N4_SYNTH)/files.f \
+		--replace rtl/irc_pkg.sv=$(TILE_N4_SYNTH)/irc_pkg.sv constraints/irc_tile_func.sdc $(SYNTH_SCRIPTS)
+
+$(TILE_N4_SYNTH)/run/irc_tile.v: $(STAMPS)/synth-tile-n4
+	$(call synth_level,irc_tile,$(TILE_N4_SYNTH),constraints/irc_tile_func.sdc,$(TILE_N4_SYNTH)/files.f,$(SYNTH_TILE_OPTIONS))
+
+$(TILE_N4_SYNTH)/irc_tile.v: $(TILE_N4_SYNTH)/run/irc_tile.v
+	@$(call publish,$<,$@)
+
+$(STAMPS)/synth-top: FORCE
+	@$(STAMP) $@ --design designs/irc_top.json --fallback $(TOP_FALLBACK) --list $(TOP_SYNTH)/files.f \
+		constraints/irc_top_func.sdc $(SYNTH_SCRIPTS)
+
+$(TOP_SYNTH)/run/irc_top.v: $(STAMPS)/synth-top
+	$(call synth_level,irc_top,$(TOP_SYNTH),constraints/irc_top_func.sdc,$(TOP_SYNTH)/files.f,$(SYNTH_TOP_OPTIONS))
+
+$(TOP_SYNTH)/irc_top.v: $(TOP_SYNTH)/run/irc_top.v
+	@$(call publish,$<,$@)
+
+synth-counts: $(TILE_SYNTH)/irc_tile.v $(TILE_N4_SYNTH)/irc_tile.v
+	@for dir in $(TILE_SYNTH) $(TILE_N4_SYNTH); do echo "$$dir:"; cat $$dir/run/results.txt | grep -v "^#"; done
+
+# SLVT share
+.PHONY: slvt slvt-fails
+slvt: $(TILE_SYNTH)/irc_tile.v
+	$(PYTHON) scripts/slvt_share.py $(TILE_SYNTH)/irc_tile.v
+	@if [ -f $(TOP_SYNTH)/irc_top.v ]; then $(PYTHON) scripts/slvt_share.py $(TOP_SYNTH)/irc_top.v; fi
+
+# The check must refuse a netlist whose cells are all SLVT.
+slvt-fails: $(TILE_SYNTH)/irc_tile.v
+	@mkdir -p $(BUILD)/slvt
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(TILE_SYNTH)/irc_tile.v > $(BUILD)/slvt/all_slvt.v
+	@if $(PYTHON) scripts/slvt_share.py $(BUILD)/slvt/all_slvt.v; then \
+		echo "slvt-fails: the check passed an all-SLVT netlist"; exit 1; \
+	else echo "slvt-fails: the check refused the all-SLVT netlist, as it must"; fi
+
+# Physical flow
+-include flow/flow.mk
+
+CI_FLOW_STAGE ?= scan_stitch
+TILE_PNR := $(BUILD)/pnr/irc_tile
+TOP_PNR := $(BUILD)/pnr/irc_top
+.PHONY: floorplan place
+floorplan: $(TILE_PNR)/floorplan.odb
+place: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+
+# Equivalence of the flow's last netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+.PHONY: eqcheck eqcheck-synth
+eqcheck: $(TILE_PNR)/$(CI_FLOW_STAGE).odb $(TILE_SYNTH)/irc_tile.v
+	@mkdir -p $(EQUIV_DIR)/irc_tile
+	$(call db_netlist,$(TILE_PNR)/$(CI_FLOW_STAGE).odb,$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v)
+	$(call equiv_level,irc_tile,$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/layout,-scan $(EQUIV_TILE_OPTIONS))
+
+eqcheck-synth: $(TILE_SYNTH)/irc_tile.v
+	$(call equiv_level,irc_tile,$(TILE_SYNTH)/irc_tile.v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/synth,$(EQUIV_TILE_OPTIONS))
+
+# Early sign-off of the constraints, on the placed tile and the synthesized top
+.PHONY: early early-tile early-top
+early: early-tile early-top
+early-tile: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	$(SIGNOFF) run signoff/irc_tile.toml --early $(TILE_PNR)/$(CI_FLOW_STAGE).def
+early-top: $(TOP_SYNTH)/irc_top.v
+	$(SIGNOFF) run signoff/irc_top.toml --early $(TOP_SYNTH)/irc_top.v
+
+# Floorplan and scan targets of the placed tile
+.PHONY: floorplan-check
+floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	PNR_LEVEL=irc_tile PNR_OUT=$(TILE_PNR) PNR_STAGE=$(CI_FLOW_STAGE) $(PNR) -exit scripts/floorplan_check.tcl
+
+# Continuous integration
+.PHONY: ci ci-signoff
+ci-signoff:
+	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
+
+ci: ci-signoff synth slvt slvt-fails place eqcheck early floorplan-check
+
+# Sign-off, tile first, since the top reads its views
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+signoff-tile:
+	$(SIGNOFF) run signoff/irc_tile.toml
+signoff-top: signoff-tile
+	$(SIGNOFF) run signoff/irc_top.toml
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	@mkdir -p $(HANDOFF)/irc_tile $(HANDOFF)/irc_top
+	cp $(TILE_PNR)/final.gds $(TILE_PNR)/views/irc_tile.lef $(TILE_PNR)/views/irc_tile_*.lib $(HANDOFF)/irc_tile/
+	cp $(BUILD)/signoff/irc_tile/final.v $(BUILD)/signoff/irc_tile/parasitics/*.spef $(HANDOFF)/irc_tile/
+	cp constraints/irc_tile_func.sdc constraints/irc_tile_shift.sdc $(HANDOFF)/irc_tile/
+	cp $(TOP_PNR)/final.gds $(TOP_PNR)/views/irc_top.lef $(TOP_PNR)/views/irc_top_*.lib $(HANDOFF)/irc_top/
+	cp $(BUILD)/signoff/irc_top/final.v $(BUILD)/signoff/irc_top/parasitics/*.spef $(HANDOFF)/irc_top/
+	cp constraints/irc_top_func.sdc constraints/irc_top_shift.sdc $(HANDOFF)/irc_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
