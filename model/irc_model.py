@@ -565,7 +565,7 @@ def load_covariance(words):
     return m
 
 
-# tile helpers (a lone tile as the 4x4 array)
+# lone tile as the 4x4 array
 
 def tile_decompose(m4, steps):
     """Diagonal tile: ``steps`` two-sided steps on a 4x4 matrix.

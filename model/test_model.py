@@ -190,7 +190,7 @@ def decomposition_and_replay():
 
 
 @test
-def tile_helpers():
+def tile_functions():
     rng = np.random.default_rng(3)
     q = rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4))
     r = q @ q.conj().T
