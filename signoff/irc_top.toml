@@ -31,9 +31,9 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "irc_tile"
-lef = "$tile/irc_tile.lef"
+lef = "$tile/views/irc_tile.lef"
 gds = "$tile/final.gds"
-lib = { slow = "$tile/irc_tile_slow.lib", typical = "$tile/irc_tile_typical.lib", fast = "$tile/irc_tile_fast.lib" }
+lib = { slow = "$tile/views/irc_tile_slow.lib", typical = "$tile/views/irc_tile_typical.lib", fast = "$tile/views/irc_tile_fast.lib" }
 
 # Ports that the specification leaves to the implementation
 # rst_n is synchronous and comes from the west, beside the input stream.
