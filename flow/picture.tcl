@@ -1,0 +1,19 @@
+# Layout picture of a placed level, from its DEF
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(PNR_LEVEL)
+set out $::env(PNR_OUT)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$level eq "irc_top"} {
+  read_lef $platform/lef/fakeram7_256x32.lef
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $::env(PNR_TILE_VIEWS)/irc_tile.lef
+}
+read_def $out/detail_place.def
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution [expr {$level eq "irc_top" ? 0.5 : 0.1}] $::env(PNR_IMAGE)

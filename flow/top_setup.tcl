@@ -1,0 +1,189 @@
+# Top level: views, floorplan figures, tiles, SRAMs and pins
+
+proc top_start {} {
+  set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
+  set platform $::flow_platform
+  set ::env(PNR_EXTRA_LEFS) [list $platform/lef/fakeram7_256x32.lef $platform/lef/fakeram7_64x256.lef $views/irc_tile.lef]
+  set ::env(PNR_EXTRA_LIBS_SS) [list [flow_env PNR_SRAM_LIB_256X32 $platform/lib/NLDM/fakeram7_256x32.lib] \
+    [flow_env PNR_SRAM_LIB_64X256 $platform/lib/NLDM/fakeram7_64x256.lib] $views/irc_tile_slow.lib]
+  flow_start
+}
+
+proc top_load {stage} {
+  top_start
+  read_db [flow_out $stage.odb]
+  read_sdc [flow_env PNR_SDC ""]
+  flow_rc
+  flow_dont_use
+}
+
+# Floorplan figures
+# tile_side   from the tile's abstract (about 72 um)
+# tile_pitch  from flow_tile_pitch: side plus a channel of about 8 um
+# array       4 sides and 3 channels, in the east, starting at a multiple of
+#             0.432 um (0.048 um tracks and 0.054 um sites) so that the tiles'
+#             pins sit on the top's M4 and M5 tracks
+# strip       55 um along the west core edge: the widest SRAM (33.25 um) and
+#             about 20 um of logic beside it, with a channel to the array
+# clock row   10 um of rows along the north edge, over the array and the strip
+# margins     2.16 um west of the core for the pin wires, 1.08 um elsewhere
+proc top_plan {} {
+  set block [ord::get_db_block]
+  set tile [lindex [top_tiles $block] 0]
+  set master [$tile getMaster]
+  set tile_side [expr {[$master getWidth] / 1000.0}]
+  lassign [flow_tile_pitch $tile_side] tile_pitch straps
+  set channel [expr {$tile_pitch - $tile_side}]
+  set array_size [expr {3 * $tile_pitch + $tile_side}]
+  set strip_w [flow_env PNR_STRIP_WIDTH 55.0]
+  set clock_h [flow_env PNR_CLOCK_ROW 10.0]
+  set core_x0 2.16
+  set core_y0 1.08
+  set array_x0 [expr {ceil(($core_x0 + $strip_w + $channel) / 0.432 - 1e-9) * 0.432}]
+  set strip_x1 [expr {$core_x0 + floor(($array_x0 - $channel - $core_x0) / 0.054 + 1e-9) * 0.054}]
+  set array_y0 1.728
+  set clock_y [expr {$core_y0 + ceil(($array_y0 + $array_size + 0.5 - $core_y0) / 0.27 - 1e-9) * 0.27}]
+  set core_y1 [expr {$clock_y + ceil($clock_h / 0.27 - 1e-9) * 0.27}]
+  set core_x1 [expr {$core_x0 + ceil(($array_x0 + $array_size + 1.0 - $core_x0) / 0.054 - 1e-9) * 0.054}]
+  set die_w [expr {ceil(($core_x1 + 1.08) / 0.432 - 1e-9) * 0.432}]
+  set die_h [expr {$core_y1 + 1.08}]
+  return [dict create tile_side $tile_side tile_pitch $tile_pitch straps $straps channel $channel \
+    array_size $array_size array_x0 $array_x0 array_y0 $array_y0 strip_w $strip_w strip_x1 $strip_x1 \
+    clock_y $clock_y core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 die_w $die_w die_h $die_h]
+}
+
+proc top_tiles {block} {
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "irc_tile"} {
+      lappend tiles $inst
+    }
+  }
+  return $tiles
+}
+
+# Row and column of a tile from its name: u_tile_r<R>c<C>, or the first two
+# indices of a generated name
+proc top_tile_index {name} {
+  if {[regexp {r(\d+)c(\d+)} $name -> r c]} {
+    return [list $r $c]
+  }
+  set numbers [regexp -all -inline {\d+} $name]
+  return [lrange $numbers 0 1]
+}
+
+proc top_srams {block pattern} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# SRAM places: x flush with the west core edge, y on a 2.16 um grid (rows of
+# 0.27 um and the M4 tracks of 0.048 um under their pins)
+proc top_sram_places {block plan} {
+  dict with plan {}
+  set middle [expr {$array_y0 + $array_size / 2.0}]
+  set pin_gap 10.0
+  set halo_gap 4.32
+  set input [top_srams $block fakeram7_256x32]
+  set record [top_srams $block fakeram7_64x256]
+  set places {}
+  set y_up [expr {$middle + $pin_gap / 2}]
+  set y_down [expr {$middle - $pin_gap / 2}]
+  set up 1
+  foreach name [concat $input $record] {
+    set master [[$block findInst $name] getMaster]
+    set height [expr {[$master getHeight] / 1000.0}]
+    if {$up} {
+      set y [expr {ceil($y_up / 2.16 - 1e-9) * 2.16}]
+      set y_up [expr {$y + $height + $halo_gap}]
+    } else {
+      set y [expr {floor(($y_down - $height) / 2.16 + 1e-9) * 2.16}]
+      set y_down [expr {$y - $halo_gap}]
+    }
+    lappend places $name $core_x0 $y
+    set up [expr {!$up}]
+  }
+  return $places
+}
+
+proc top_ports {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins on tracks, one every `spacing` tracks from a start in microns
+proc top_pin_column {names layer x start spacing size} {
+  set track 0.048
+  set offset 0.012
+  set t [expr {int(ceil(($start - $offset) / $track))}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location "$x [expr {$offset + $track * $t}]" -pin_size $size
+    incr t $spacing
+  }
+}
+
+proc top_pin_row {names layer y start spacing size} {
+  set track 0.048
+  set offset 0.012
+  set t [expr {int(ceil(($start - $offset) / $track))}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location "[expr {$offset + $track * $t}] $y" -pin_size $size
+    incr t $spacing
+  }
+}
+
+# Pin sides
+# west, mid-height: the input stream and rst_n, between the input buffers
+# west, south part: scan
+# north, over the strip: the LLR stream and status
+# north, at the north-east corner: clk
+proc top_place_pins {block plan} {
+  dict with plan {}
+  set length 0.24
+  set middle [expr {$array_y0 + $array_size / 2.0}]
+  set west [concat [top_ports $block s_axis_*] [top_ports $block rst_n]]
+  set west_start [expr {$middle - [llength $west] * 0.096 / 2}]
+  top_pin_column $west M4 [expr {$length / 2}] $west_start 2 "$length 0.024"
+  set scan [concat [top_ports $block scan_en] [top_ports $block scan_in*] [top_ports $block scan_out*]]
+  top_pin_column $scan M4 [expr {$length / 2}] [expr {$core_y0 + 2.0}] 2 "$length 0.024"
+  set north [concat [top_ports $block m_axis_*] [top_ports $block sts_*]]
+  set north_step [expr {max(2, int(floor(($strip_x1 - $core_x0 - 2.0) / 0.048 / [llength $north])))}]
+  top_pin_row $north M5 [expr {$die_h - $length / 2}] [expr {$core_x0 + 1.0}] $north_step "0.024 $length"
+  top_pin_row [list clk] M5 [expr {$die_h - $length / 2}] [expr {$die_w - 3.0}] 1 "0.024 $length"
+}
+
+# Nets that join tile pins only cross one channel, face to face: no buffer
+proc top_keep_tile_nets {block} {
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} {
+      continue
+    }
+    set tiles_only 1
+    foreach iterm $iterms {
+      if {[[[$iterm getInst] getMaster] getName] ne "irc_tile"} {
+        set tiles_only 0
+        break
+      }
+    }
+    if {$tiles_only} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "top: $kept nets between tiles kept without buffers"
+}
