@@ -133,6 +133,16 @@ early-tile: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 early-top: $(TOP_SYNTH)/irc_top.v
 	$(SIGNOFF) run signoff/irc_top.toml --early $(TOP_SYNTH)/irc_top.v
 
+# Constraints, macros and supplies of the placed tile, in both modes
+.PHONY: placed-check
+placed-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	@for mode in func shift; do \
+		echo "placed-check: irc_tile, $$mode"; \
+		CHECK_DB=$< CHECK_SDC=constraints/irc_tile_$$mode.sdc $(PNR) -exit scripts/placed_check.tcl \
+			> $(TILE_PNR)/placed_check_$$mode.log 2>&1 || { grep "placed_check" $(TILE_PNR)/placed_check_$$mode.log; exit 1; }; \
+		grep "placed_check" $(TILE_PNR)/placed_check_$$mode.log; \
+	done
+
 # Floorplan and scan targets of the placed tile
 .PHONY: floorplan-check
 floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
@@ -144,7 +154,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
 
-ci: ci-signoff synth slvt slvt-fails place eqcheck early floorplan-check
+ci: ci-signoff synth slvt slvt-fails place placed-check eqcheck early floorplan-check
 
 # Sign-off, tile first, since the top reads its views
 .PHONY: signoff signoff-tile signoff-top
@@ -160,9 +170,9 @@ HANDOFF := $(BUILD)/handoff
 handoff:
 	@mkdir -p $(HANDOFF)/irc_tile $(HANDOFF)/irc_top
 	cp $(TILE_PNR)/final.gds $(TILE_PNR)/views/irc_tile.lef $(TILE_PNR)/views/irc_tile_*.lib $(HANDOFF)/irc_tile/
-	cp $(BUILD)/signoff/irc_tile/final.v $(BUILD)/signoff/irc_tile/parasitics/*.spef $(HANDOFF)/irc_tile/
+	cp $(BUILD)/signoff/irc_tile/layout/final.v $(BUILD)/signoff/irc_tile/parasitics/*.spef $(HANDOFF)/irc_tile/
 	cp constraints/irc_tile_func.sdc constraints/irc_tile_shift.sdc $(HANDOFF)/irc_tile/
 	cp $(TOP_PNR)/final.gds $(TOP_PNR)/views/irc_top.lef $(TOP_PNR)/views/irc_top_*.lib $(HANDOFF)/irc_top/
-	cp $(BUILD)/signoff/irc_top/final.v $(BUILD)/signoff/irc_top/parasitics/*.spef $(HANDOFF)/irc_top/
+	cp $(BUILD)/signoff/irc_top/layout/final.v $(BUILD)/signoff/irc_top/parasitics/*.spef $(HANDOFF)/irc_top/
 	cp constraints/irc_top_func.sdc constraints/irc_top_shift.sdc $(HANDOFF)/irc_top/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
