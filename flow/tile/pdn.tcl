@@ -28,4 +28,26 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
+# Supply pins on M6 only
+# With the core on the die's edge, the rails' ends on M1 and M2 become pins
+# too; the top joins the tile on M6 alone, so those are removed.
+foreach net {VDD VSS} {
+  set bterm [[ord::get_db_block] findBTerm $net]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M6"} {
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $bpin {*}$box
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 flow_save pdn
