@@ -87,8 +87,13 @@ $(TOP_SYNTH)/run/irc_top.v: $(STAMPS)/synth-top
 $(TOP_SYNTH)/irc_top.v: $(TOP_SYNTH)/run/irc_top.v
 	@$(call publish,$<,$@)
 
+# cells, area and slack of both engine counts, and the tile side at 58% utilization
 synth-counts: $(TILE_SYNTH)/irc_tile.v $(TILE_N4_SYNTH)/irc_tile.v
-	@for dir in $(TILE_SYNTH) $(TILE_N4_SYNTH); do echo "$$dir:"; cat $$dir/run/results.txt | grep -v "^#"; done
+	@for dir in $(TILE_SYNTH) $(TILE_N4_SYNTH); do \
+		awk -v dir=$$dir '/^cells /{c=$$2} /^area /{a=$$2} /^worst slack /{s=$$3} \
+			END {printf "%s: %d cells, area %.1f um2, worst slack %.1f ps, side at 58%% %.1f um\n", dir, c, a, s, sqrt(a / 0.58)}' \
+			$$dir/run/results.txt; \
+	done
 
 # SLVT share
 .PHONY: slvt slvt-fails
