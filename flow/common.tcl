@@ -115,6 +115,7 @@ proc flow_report_timing {stage} {
   report_tns -digits 1 > $rpt.tns.rpt
   report_design_area >> $rpt.tns.rpt
   report_cell_usage > $rpt.cells.rpt
+  report_failing_paths -format tsv -slack_max 0 -max_count 200 -file $rpt.failing.tsv
 }
 
 # Tile pitch in the top: side plus a channel of about 8 um, a whole number of

@@ -12,8 +12,4 @@ if {$level eq "irc_top"} {
   read_lef $::env(PNR_TILE_VIEWS)/irc_tile.lef
 }
 read_def $out/detail_place.def
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution [expr {$level eq "irc_top" ? 0.5 : 0.1}] $::env(PNR_IMAGE)
+save_image -resolution [expr {$level eq "irc_top" ? 0.5 : 0.12}] $::env(PNR_IMAGE)

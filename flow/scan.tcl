@@ -145,18 +145,33 @@ proc scan_chain {block flops first_net} {
   return $previous
 }
 
-# Drive an output port from a net through a buffer; the port's old driver,
-# a tie cell of the RTL, is removed
+# Drive an output port from a net through a buffer.  The port leaves its old
+# net, a constant of the RTL, which is removed with its tie cell once nothing
+# else reads it.
 proc scan_drive_port {block port net buffer_master index} {
-  set port_net [scan_net_of_port $block $port]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {[string match "TIE*" [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
+  set bterm [$block findBTerm $port]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  if {$old_net ne "NULL"} {
+    $old_net rename "[$old_net getName]_unused_$index"
+  }
+  set port_net [odb::dbNet_create $block $port]
+  $bterm connect $port_net
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set readers 0
+    set ties {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
       } else {
-        $iterm disconnect
+        incr readers
       }
+    }
+    if {$readers == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
     }
   }
   set db [ord::get_db]
