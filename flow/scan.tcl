@@ -188,6 +188,17 @@ proc scan_place_near {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# Place a new cell inside the core next to a port's pin
+proc scan_place_at_port {inst block port} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Connect an input of an instance to a net, cutting its old net
 proc scan_rewire {inst pin net} {
   set iterm [$inst findITerm $pin]

@@ -187,3 +187,49 @@ proc top_keep_tile_nets {block} {
   }
   puts "top: $kept nets between tiles kept without buffers"
 }
+
+# Array clock gate in the clock row, above the middle of the array; placed
+# after the grid, whose channel repair it would stand in
+proc top_place_array_gate {block plan} {
+  dict with plan {}
+  foreach inst [$block getInsts] {
+    if {![string match "*array_cg*" [$inst getName]] || ![string match "ICG*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x [expr {round(($core_x0 + round(($array_x0 + $array_size / 2 - $core_x0) / 0.054) * 0.054) * 1000)}]
+    set y [expr {round(($clock_y + 0.27 * 4) * 1000)}]
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "top: array clock gate [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  }
+}
+
+# Nets between the strip and the tiles run long: horizontal in the channels
+# on M6, vertical over the tiles on M7, which their estimates then take
+proc top_route_tile_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set tile 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "irc_tile"} {
+        set tile 1
+        break
+      }
+    }
+    if {$tile} {
+      lappend names [string map {[ \\[ ] \\]} [$net getName]]
+    }
+  }
+  if {[llength $names] > 0} {
+    set_net_routing -layers M6-M7 [get_nets $names]
+  }
+  puts "top: [llength $names] nets between the strip and the tiles on M6 and M7"
+}

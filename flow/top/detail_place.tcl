@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. top_setup.tcl]
 top_load scan_stitch
 flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
+top_route_tile_nets [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 detailed_placement

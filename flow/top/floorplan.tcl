@@ -49,22 +49,6 @@ foreach {name x y} [top_sram_places $block $plan] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Array clock gate in the clock row, above the middle of the array
-foreach inst [$block getInsts] {
-  if {[string match "*array_cg*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
-    set x [expr {$core_x0 + round(($array_x0 + $array_size / 2 - $core_x0) / 0.054) * 0.054}]
-    set y [expr {$clock_y + 0.27 * 4}]
-    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-    foreach row [$block getRows] {
-      if {[lindex [$row getOrigin] 1] == round($y * 1000)} {
-        $inst setOrient [$row getOrient]
-      }
-    }
-    $inst setPlacementStatus FIRM
-    puts "top: array clock gate [$inst getName] at $x $y"
-  }
-}
-
 # Channels and array: routing only
 create_blockage -region "$strip_x1 $core_y0 $core_x1 $clock_y"
 # Clock row: soft, so that only repair and clock buffers enter it

@@ -54,4 +54,5 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+top_place_array_gate $block $plan
 flow_save pdn

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. top_setup.tcl]
 top_load scan_swap
 flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
+top_route_tile_nets [ord::get_db_block]
 set density [flow_env PNR_DENSITY 0.60]
 global_placement -timing_driven -density $density -random_seed [flow_env PNR_SEED 1]
 flow_save place

@@ -45,7 +45,7 @@ for {set k 0} {$k < $chains} {incr k} {
   set tile_out [odb::dbNet_create $block "scan_tile_out_$k"]
   scan_rewire $tile scan_out $tile_out
   set buffer [scan_drive_port $block "scan_out\[$k\]" $tile_out BUFx2_ASAP7_75t_L $k]
-  scan_place_near $buffer [lindex $share 0]
+  scan_place_at_port $buffer $block "scan_out\[$k\]"
   puts "scan stitch: chain $k, [llength $share] top flops, lockup latch, [$tile getName]"
 }
 global_connect
