@@ -129,10 +129,6 @@ package irc_pkg;
     endcase
   endfunction
 
-  // latency bounds at the ports, m_axis_tready high
-  localparam int LATENCY_BLOCK_MAX = 6000;
-  localparam int LATENCY_EVD_MAX = 8000;
-
   // tile timing, in cycles counted from the ctl_step cycle (cycle 0)
   // A two-sided step: ctl_step spacing at least TILE_STEP_CYCLES.
   localparam int TILE_STEP_CYCLES = 115;
@@ -163,5 +159,15 @@ package irc_pkg;
   localparam int TILE_ENERGY_OWN = 12;
   localparam int TILE_ENERGY_HOP = 2;
   localparam int TILE_ENERGY_CYCLES = TILE_ENERGY_OWN + 3 * TILE_ENERGY_HOP;
+
+  // latency bounds at the ports, m_axis_tready high, about 5% above the sum of the steps:
+  // the parser's commit, a load pass of 64 shifts of four buffer reads each and the swap;
+  // the array's work at the sweep limit; for a block, the unload with the back end (16
+  // columns at its 72-cycle interval, its pipeline and the output beats); for a covariance,
+  // the unload of the diagonal, the eigen unit and the status register
+  localparam int LATENCY_LOAD = 350;
+  localparam int LATENCY_BLOCK_MAX = LATENCY_LOAD + 4 * SWEEP_STEPS * TILE_REPLAY_CYCLES + TILE_REPLAY_TAIL + 1700;
+  localparam int LATENCY_EVD_MAX = LATENCY_LOAD
+    + 4 * (SWEEP_STEPS * TILE_STEP_CYCLES + TILE_ENERGY_CYCLES + 2 * CTL_STAGES + 8) + 300;
 
 endpackage
