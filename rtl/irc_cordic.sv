@@ -138,7 +138,7 @@ module irc_cordic
 
   // gain correction
   assign product = $signed(mul_q) * KINV_W;
-  assign offset = mul_gain ? (ROUND_GAIN + ($signed(add_i) <<< 16)) : ROUND_OUT;
+  assign offset = mul_gain ? (ROUND_GAIN + (PW'($signed(add_i)) <<< 16)) : ROUND_OUT;
   assign total = product + offset;
   assign scaled = total >>> 18;
   assign gain_o = total[16 +: ENG_W];

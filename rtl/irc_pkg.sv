@@ -159,6 +159,9 @@ package irc_pkg;
   localparam int TILE_ENERGY_OWN = 12;
   localparam int TILE_ENERGY_HOP = 2;
   localparam int TILE_ENERGY_CYCLES = TILE_ENERGY_OWN + 3 * TILE_ENERGY_HOP;
+  // energy widths: a block processor (8 squares of 20-bit words), a tile (4 of them)
+  localparam int BP_ENW = 2 * DW + 2;
+  localparam int TILE_ENW = BP_ENW + 2;
 
   // latency bounds at the ports, m_axis_tready high, about 5% above the sum of the steps:
   // the parser's commit, a load pass of 64 shifts of four buffer reads each and the swap;
