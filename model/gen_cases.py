@@ -635,6 +635,299 @@ def gen_latency():
     return c
 
 
+# tile bench (tb/irc_tile_tb.sv)
+
+T_RESET = 0x1
+T_SHIFT = 0x2
+T_SWAP = 0x3
+T_STEP = 0x4
+T_COLS = 0x5
+T_ENERGY = 0x6
+T_WAIT = 0x7
+T_FORWARD = 0x8
+T_MARK = 0x9
+T_WATCHDOG = 0xA
+T_FEED = 0xB
+T_END = 0xF
+
+STEP_REPLAY = 1 << 0
+STEP_DRIVE = 1 << 1
+STEP_ROW_DELAY = 2
+STEP_COL_DELAY = 5
+STEP_ROW_EAST = 1 << 8
+STEP_COL_SOUTH = 1 << 9
+STEP_TAIL = 1 << 10
+STEP_FEED_AT = 4
+
+TILE_STEP_CYCLES = 115
+TILE_REPLAY_CYCLES = 39
+TILE_ANGLE_SLACK = 4
+# replay pairs may arrive from the previous step's ctl_step cycle to the cycle before its own
+REPLAY_FEED_FIRST = 0
+REPLAY_FEED_LAST = TILE_REPLAY_CYCLES - 2
+SWAP_GAP = 2
+MASK20 = (1 << 20) - 1
+
+# local (row, column) of each shadow chain position, in entry and exit order
+CHAIN_ORDER = [(r, c) for c in range(4) for r in range(4)]
+
+
+def shadow_word(w):
+    return ((w[1] & MASK20) << 20) | (w[0] & MASK20)
+
+
+def pairs_word(pairs):
+    word = 0
+    for k, (dt, p) in enumerate(pairs):
+        word |= (dt & 0xFFFF) << (32 * k)
+        word |= (p & 0xFFFF) << (32 * k + 16)
+    return word
+
+
+class TileCase:
+    """One run of the tile bench."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.ops = []
+        self.unload = []
+        self.pairs = []
+        self.energy = []
+        self.diag_en = 1
+        self.pending = None
+        self.cycles = 0
+
+    def op(self, op, arg=0, data=0):
+        self.ops.append(entry(op, arg, data))
+
+    def reset(self, diag_en, extra=0):
+        self.op(T_RESET, diag_en, extra)
+        self.diag_en = diag_en
+        self.pending = None
+        self.cycles += 20 + extra
+        # the tile registers its reset once more
+        self.wait(2)
+
+    def wait(self, cycles):
+        self.op(T_WAIT, 0, cycles)
+        self.cycles += cycles
+
+    def load(self, m):
+        check = self.pending is not None
+        for k, (r, c) in enumerate(CHAIN_ORDER):
+            self.op(T_SHIFT, int(check), shadow_word(m[r][c]))
+        if check:
+            self.unload.extend(entry(1, 0, w) for w in self.pending)
+        self.pending = None
+        self.cycles += 16
+
+    def unload_all(self):
+        self.load([[(0, 0)] * 4 for _ in range(4)])
+
+    def swap(self):
+        self.op(T_SWAP)
+        self.wait(SWAP_GAP)
+
+    def energy_check(self, m):
+        self.op(T_ENERGY)
+        value = model.energy_offdiag(m, diagonal=bool(self.diag_en))
+        self.energy.append(entry(1, 0, value & ((1 << 48) - 1)))
+        self.cycles += 20
+
+    def finish(self, m, energy=True):
+        if energy:
+            self.energy_check(m)
+        self.swap()
+        self.pending = [shadow_word(m[r][c]) for r, c in CHAIN_ORDER]
+
+    def decompose(self, m, steps):
+        """Diagonal tile: two-sided steps with its own angles."""
+        self.load(m)
+        self.swap()
+        res, pairs_by_step = model.tile_decompose(m, steps)
+        for pairs in pairs_by_step:
+            self.op(T_STEP, 0, 0)
+            self.pairs.append(entry(1, 0, pairs_word(pairs)))
+            self.cycles += TILE_STEP_CYCLES
+        self.finish(res)
+        return res
+
+    def offdiag(self, m, steps, delays, east=False, south=False):
+        """Off-diagonal tile: two-sided steps with angles driven at the given arrival delays."""
+        self.load(m)
+        self.swap()
+        by_step = []
+        for k in range(steps):
+            row = self.random_pairs()
+            col = self.random_pairs()
+            by_step.append((row, col))
+            dr, dc = delays[k % len(delays)]
+            arg = (STEP_DRIVE | (dr << STEP_ROW_DELAY) | (dc << STEP_COL_DELAY)
+                   | (STEP_ROW_EAST if east else 0) | (STEP_COL_SOUTH if south else 0))
+            self.op(T_STEP, arg, pairs_word(row))
+            self.op(T_COLS, 0, pairs_word(col))
+            self.cycles += TILE_STEP_CYCLES
+        res = model.tile_offdiag(m, by_step)
+        self.finish(res)
+        return res
+
+    def replay(self, m, steps, feeds=(REPLAY_FEED_LAST,), gap=0):
+        """Replay steps with pairs on arow_w_i; each step feeds the next step's pairs."""
+        self.load(m)
+        self.swap()
+        by_step = [self.random_pairs() for _ in range(steps)]
+        self.op(T_FEED, gap, pairs_word(by_step[0]))
+        self.cycles += 2 + gap
+        for k in range(steps):
+            arg = STEP_REPLAY | STEP_DRIVE | (feeds[k % len(feeds)] << STEP_FEED_AT)
+            if k == steps - 1:
+                arg |= STEP_TAIL
+            self.op(T_STEP, arg, pairs_word(by_step[k]))
+            if k + 1 < steps:
+                self.op(T_COLS, 0, pairs_word(by_step[k + 1]))
+            self.cycles += TILE_REPLAY_CYCLES + 20
+        res = model.tile_replay(m, by_step)
+        self.finish(res)
+        return res
+
+    def random_pairs(self):
+        """Angle pairs of two random diagonal blocks, or plain random words."""
+        pairs = []
+        for _ in range(2):
+            if self.rng.random() < 0.7:
+                a = int(self.rng.integers(-60000, 60000))
+                d = int(self.rng.integers(-60000, 60000))
+                b = (int(self.rng.integers(-60000, 60000)), int(self.rng.integers(-60000, 60000)))
+                pairs.append(model.angle(a, b, d))
+            else:
+                pairs.append((int(self.rng.integers(0, 1 << 16)), int(self.rng.integers(0, 1 << 16))))
+        return pairs
+
+    def hermitian(self, scale):
+        h = (self.rng.standard_normal((4, 4)) + 1j * self.rng.standard_normal((4, 4))) * scale
+        h = (h + h.conj().T) / 2
+        m = [[(0, 0)] * 4 for _ in range(4)]
+        for i in range(4):
+            for j in range(4):
+                re = int(np.clip(np.round(h[i, j].real), -(1 << 19), (1 << 19) - 1))
+                im = int(np.clip(np.round(h[i, j].imag), -(1 << 19), (1 << 19) - 1))
+                m[i][j] = (re, 0) if i == j else (re, im)
+        for i in range(4):
+            for j in range(i + 1, 4):
+                m[j][i] = (m[i][j][0], model.neg(m[i][j][1]))
+        return m
+
+    def general(self, scale):
+        lim = (1 << 19) - 1
+        return [[(int(np.clip(self.rng.normal() * scale, -lim - 1, lim)),
+                  int(np.clip(self.rng.normal() * scale, -lim - 1, lim))) for _ in range(4)]
+                for _ in range(4)]
+
+    def write(self):
+        d = os.path.join(CASES, "tile_" + self.name)
+        os.makedirs(d, exist_ok=True)
+        watchdog = 2 * self.cycles + 2000
+        ops = [entry(T_WATCHDOG, 0, watchdog)] + self.ops + [entry(T_END, 0, 0)]
+        files = {"in.hex": ops, "unload.hex": self.unload, "pairs.hex": self.pairs,
+                 "energy.hex": self.energy}
+        for fname, lines in files.items():
+            with open(os.path.join(d, fname), "w") as f:
+                f.write(HEADER_LINE + "\n")
+                for line in lines:
+                    f.write(line + "\n")
+                f.write(entry(TAG_END, 0, 0) + "\n")
+        print(f"tile_{self.name:10s} ops {len(self.ops):6d} unload {len(self.unload):5d} "
+              f"pairs {len(self.pairs):4d} energy {len(self.energy):3d} watchdog {watchdog}")
+
+
+def diag4(values):
+    return [[(values[i], 0) if i == j else (0, 0) for j in range(4)] for i in range(4)]
+
+
+def gen_tile_workload():
+    t = TileCase("workload", 401)
+    t.reset(1)
+    t.op(T_MARK, 1)
+    t.decompose(t.hermitian(20000.0), 6)
+    t.replay(t.general(15000.0), 6)
+    t.decompose(t.hermitian(5000.0), 6)
+    t.replay(t.general(8000.0), 6)
+    t.unload_all()
+    t.op(T_MARK, 2)
+    return t
+
+
+def gen_tile_diag():
+    t = TileCase("diag", 402)
+    t.reset(1)
+    t.decompose(diag4([4, 3, 4, 3]), 6)
+    t.decompose(diag4([3, 4, 3, 4]), 6)
+    eq = [[(1000, 0), (500, -300), (0, 0), (0, 0)],
+          [(500, 300), (1000, 0), (0, 0), (0, 0)],
+          [(0, 0), (0, 0), (1000, 0), (500, -300)],
+          [(0, 0), (0, 0), (500, 300), (1000, 0)]]
+    t.decompose(eq, 6)
+    t.decompose(diag4([0, 0, 0, 0]), 3)
+    t.decompose(diag4([2000, 1000, 1000, 1000]), 3)
+    for scale in (30.0, 3000.0, 60000.0, 180000.0):
+        t.decompose(t.hermitian(scale), 9)
+    m = t.hermitian(1.0)
+    m[0][0] = ((1 << 19) - 1, 0)
+    m[3][3] = (-(1 << 19), 0)
+    m[0][3] = ((1 << 19) - 1, -(1 << 19))
+    m[3][0] = ((1 << 19) - 1, (1 << 19) - 1)
+    t.decompose(m, 6)
+    t.decompose(t.hermitian(20000.0), 12)
+    t.unload_all()
+    return t
+
+
+def gen_tile_offdiag(name, seed, east, south):
+    t = TileCase(name, seed)
+    t.reset(0)
+    delays = [(dr, dc) for dr in range(TILE_ANGLE_SLACK + 1) for dc in range(TILE_ANGLE_SLACK + 1)]
+    t.rng.shuffle(delays)
+    for k in range(5):
+        t.offdiag(t.general([40.0, 5000.0, 60000.0, 250000.0, 2000.0][k]), 5,
+                  [tuple(x) for x in delays[5 * k:5 * k + 5]], east, south)
+    t.unload_all()
+    return t
+
+
+def gen_tile_replay():
+    t = TileCase("replay", 404)
+    feeds = (REPLAY_FEED_FIRST, 1, 17, REPLAY_FEED_LAST - 1, REPLAY_FEED_LAST)
+    for diag_en in (1, 0):
+        t.reset(diag_en)
+        for k, steps in enumerate((1, 2, 3, 5, 15)):
+            t.replay(t.general(20000.0), steps, feeds[k:] + feeds[:k], gap=k % 4)
+        t.unload_all()
+    return t
+
+
+def gen_tile_chain():
+    t = TileCase("chain", 405)
+    t.reset(0)
+    for _ in range(4):
+        t.op(T_FORWARD, 0, int(t.rng.integers(0, 1 << 63)))
+        t.wait(3)
+    for diag_en in (1, 0):
+        t.reset(diag_en, 3)
+        for k in range(3):
+            m = t.general(float(10 ** (k + 2)))
+            t.load(m)
+            t.swap()
+            t.finish(m)
+        m = t.general(300000.0)
+        t.load(m)
+        t.swap()
+        t.swap()
+        t.pending = [shadow_word(m[r][c]) for r, c in CHAIN_ORDER]
+        t.unload_all()
+    return t
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     with open(os.path.join(CASES, "README"), "w") as f:
@@ -647,10 +940,14 @@ def main():
             lambda: gen_resets("resets1", 301, 1),
             lambda: gen_resets("resets2", 302, 0),
             gen_latency]
+    gens += [gen_tile_workload, gen_tile_diag,
+             lambda: gen_tile_offdiag("offdiag_nw", 403, False, False),
+             lambda: gen_tile_offdiag("offdiag_se", 406, True, True),
+             gen_tile_replay, gen_tile_chain]
     only = sys.argv[1:]
     for gen in gens:
         case = gen()
-        if not only or case.name in only:
+        if not only or case.name in only or "tile_" + case.name in only:
             case.write()
 
 
