@@ -1,0 +1,113 @@
+Physical runs
+=============
+
+Placement runs of ``irc_tile`` and ``irc_top`` with the flow in ``flow/``
+(``make -f flow/flow.mk pnr-tile pnr-tile-views pnr-top``), timed at SS with
+derates of 0.95 and 1.05, 27 ps of setup uncertainty, ideal clocks, scan flops
+and clock gates in.  Nothing is routed yet, so no run has a DRC count.
+Overflow is the global placer's final density overflow.  Area is the
+standard-cell area; utilization is over the core for the tile and over the
+strip's and clock row's rows for the top.
+
+Netlists: *stand-in* is a bring-up netlist synthesized from a small scratch
+RTL under ``build/pnr/scratch`` before the project's RTL existed; *RTL* is
+the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlists
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area, utilization
+     - Record
+   * - T1
+     - tile stand-in (16,987 cells)
+     - detailed placement
+     - +44.5
+     - 0
+     - -8.2
+     - 0.099
+     - not routed
+     - 18,803 cells, 2,706 um2, 60.3% of a 66.96 um square
+     -
+   * - A1
+     - top stand-in, T1 views
+     - global placement
+     - -533.1
+     - -37,190
+     - -28.8
+     - 0.099
+     - not routed
+     - 17,565 cells
+     - ``r_a1_tile_nets.rst``
+   * - A2
+     - as A1, nets between tiles kept
+     - detailed placement
+     - -241.3
+     - -12,383
+     - -30.9
+     - 0.099
+     - not routed
+     - 15,935 cells
+     - ``r_a1_tile_nets.rst``
+   * - B1
+     - top RTL (23,970 cells), T1 views
+     - detailed placement
+     - -242.5
+     - -3,156
+     - +8.4
+     - 0.099
+     - not routed
+     - 31,817 cells
+     - ``r_b1_long_nets.rst``
+   * - B2
+     - as B1, long nets on M6-M7, scan buffers at ports
+     - detailed placement
+     - -66.5
+     - -1,137
+     - +7.0
+     - 0.099
+     - not routed
+     - 29,233 cells, 360.7 x 306.5 um die
+     - ``r_b1_long_nets.rst``
+   * - T2
+     - tile RTL (34,698 cells)
+     - detailed placement, views
+     - +25.9
+     - 0
+     - -6.0
+     - 0.100
+     - not routed
+     - 39,035 cells, 5,354 um2, 61.0% of a 93.69 um square
+     - ``r_t2_c2_tile_size.rst``
+   * - C2
+     - top RTL, T2 views
+     - detailed placement
+     - -279.4
+     - -3,231
+     - +8.9
+     - 0.099
+     - not routed
+     - 30,917 cells, 4,760 um2, 21.9% of the rows, 468.3 x 413.9 um die
+     - ``r_t2_c2_tile_size.rst``
+   * - C3
+     - as C2, strip-to-tile nets left unbuffered (trial, not kept)
+     - detailed placement
+     - -909.2
+     - -11,265
+     - +8.9
+     - 0.099
+     - not routed
+     - 30,605 cells
+     - ``r_t2_c2_tile_size.rst``
+
+Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
+``irc_top_placed.png`` (B2, 360.7 x 306.5 um with stand-in tiles).
+
+``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
