@@ -54,6 +54,7 @@ proc flow_dont_use {} {
 
 proc flow_start {} {
   set_thread_count [flow_env PNR_THREADS 8]
+  set_effort [flow_env PNR_EFFORT normal]
   flow_read_lefs
   flow_read_libs SS
 }

@@ -12,4 +12,4 @@ if {$level eq "irc_top"} {
   read_lef $::env(PNR_TILE_VIEWS)/irc_tile.lef
 }
 read_def $out/detail_place.def
-save_image -resolution [expr {$level eq "irc_top" ? 0.5 : 0.12}] $::env(PNR_IMAGE)
+save_image -resolution [expr {$level eq "irc_top" ? 0.7 : 0.2}] $::env(PNR_IMAGE)

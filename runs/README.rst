@@ -108,6 +108,6 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - ``r_t2_c2_tile_size.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
-``irc_top_placed.png`` (B2, 360.7 x 306.5 um with stand-in tiles).
+``irc_top_placed.png`` (C2, 468.3 x 413.9 um).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
