@@ -43,9 +43,10 @@ module irc_bp
   // part registers: index 4r + 2c + (0 re, 1 im) of block word (r, c)
   localparam int NPART = 8;
 
-  // schedule ends
-  localparam int STEP_LAST = TILE_COL_CYCLE;
-  localparam int REPLAY_LAST = TILE_REPLAY_ROW_EVEN;
+  // schedule cycles, counted from the registered step pulse
+  localparam int ROW_CYCLE = TILE_ROW_CYCLE - TILE_CTL_STAGE;
+  localparam int STEP_LAST = TILE_COL_CYCLE - TILE_CTL_STAGE;
+  localparam int REPLAY_LAST = TILE_REPLAY_ROW_EVEN - TILE_CTL_STAGE;
   localparam int ODD_START = TILE_REPLAY_ROW_ODD - TILE_REPLAY_ROW_EVEN;
   localparam int ENERGY_LOADS = 8;
   localparam int ENERGY_DONE = 10;
@@ -205,8 +206,8 @@ module irc_bp
         78: eng_n[2] = op(4, 6, P_COL, 1'b0);
         91: eng_n[0] = op(1, 3, P_COL, 1'b0);
         94: eng_n[1] = op(5, 7, P_COL, 1'b0);
-        TILE_ROW_CYCLE: row_x_n = 2'b11;
-        TILE_COL_CYCLE: col_x_n = 1'b1;
+        ROW_CYCLE: row_x_n = 2'b11;
+        STEP_LAST: col_x_n = 1'b1;
         default: ;
       endcase
     end

@@ -40,6 +40,9 @@ module irc_tile
 );
 
   logic                rst_q;
+  logic                step_q;
+  logic                replay_q;
+  logic                energy_q;
 
   // angle words of the two local block rows and columns
   logic [ANG_W-1:0]    own [2];
@@ -89,6 +92,18 @@ module irc_tile
   // reset register
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+  end
+
+  // step and energy controls, registered at the port
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      step_q <= 1'b0;
+      energy_q <= 1'b0;
+    end else begin
+      step_q <= ctl_step;
+      energy_q <= ctl_energy;
+    end
+    replay_q <= ctl_replay;
   end
 
   // own angle words from the angle units of block processors (0, 0) and (1, 1)
@@ -165,7 +180,7 @@ module irc_tile
         p_col[p] <= col_in[p][DIR_W-1:0];
       end
       // a replay step uses the pairs that arrived before its ctl_step
-      if (ctl_step && ctl_replay) begin
+      if (step_q && replay_q) begin
         dt_replay[p] <= dt_row[p];
         p_replay[p] <= p_row[p];
       end
@@ -227,11 +242,11 @@ module irc_tile
         .rst_n          (rst_q),
         .scan_en        (scan_en),
         .diag_en        (diag_en),
-        .ctl_step       (ctl_step),
-        .ctl_replay     (ctl_replay),
+        .ctl_step       (step_q),
+        .ctl_replay     (replay_q),
         .ctl_swap       (ctl_swap),
         .ctl_shift      (ctl_shift),
-        .ctl_energy     (ctl_energy),
+        .ctl_energy     (energy_q),
         .dt_row_i       (dt_row[p]),
         .p_row_i        (p_row[p]),
         .dt_col_i       (dt_col[q]),
@@ -277,7 +292,7 @@ module irc_tile
       en_out_v <= 1'b0;
     end else begin
       en_in_v <= en_e_i[ENW];
-      if (ctl_energy) begin
+      if (energy_q) begin
         en_wait <= 1'b1;
       end else if (en_fire) begin
         en_wait <= 1'b0;
