@@ -34,8 +34,10 @@ module irc_seq
 
   // cycles from a swap to the first step
   localparam int START_GAP = 2;
-  // a replay step reads its record word this many cycles before the step
-  localparam int FEED_LEAD = 4;
+  // the first replay step reads its record word this many cycles before the step: the P words
+  // follow two cycles after the read and reach the east tile of a row three registers later, at
+  // least two cycles before the step
+  localparam int FEED_LEAD = 7;
   localparam int TIMER_W = 8;
 
   typedef enum logic [3:0] {
