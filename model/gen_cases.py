@@ -48,6 +48,9 @@ WATCHDOG_BASE = 20000
 
 PROB_ONE = 65536
 
+# more than a four-sweep estimate replay with its load and unload
+ESTIMATE_IDLE = 4000
+
 
 def prob(p):
     return min(PROB_ONE - 1, int(round(p * PROB_ONE)))
@@ -55,6 +58,11 @@ def prob(p):
 
 def entry(op, arg, data):
     return f"{op & 0xF:01x}{arg & 0xFFF:03x}{data & ((1 << 64) - 1):016x}"
+
+
+def expectation(tag, segment, due, data):
+    """Expected event: due after stimulus entry ``due`` has been sent."""
+    return f"{tag & 0xF:01x}{segment & 0xFFF:03x}{due & 0xFFFF:04x}{data & ((1 << 64) - 1):016x}"
 
 
 class Case:
@@ -105,14 +113,16 @@ class Case:
         return self.beats(beats, gap)
 
     def take(self, res):
+        # the watchdog entry comes first in the file, so the last beat sent has this index
+        due = len(self.ops)
         for data, last in res.out_beats:
-            self.out.append(entry(TAG_LAST if last else TAG_ITEM, self.segment, data))
+            self.out.append(expectation(TAG_LAST if last else TAG_ITEM, self.segment, due, data))
         for ctx, rank in res.evd:
-            self.evd.append(entry(TAG_ITEM, self.segment, (ctx << 4) | rank))
+            self.evd.append(expectation(TAG_ITEM, self.segment, due, (ctx << 4) | rank))
         for code in res.errors_stream:
-            self.err.append(entry(TAG_ITEM, self.segment, code))
+            self.err.append(expectation(TAG_ITEM, self.segment, due, code))
         for code in res.errors_block:
-            self.zero.append(entry(TAG_ITEM, self.segment, code))
+            self.zero.append(expectation(TAG_ITEM, self.segment, due, code))
 
     def drain(self, idle=0):
         self.op(OP_DRAIN, 0, idle)
@@ -209,7 +219,8 @@ class Case:
                 f.write(HEADER_LINE + "\n")
                 for line in lines:
                     f.write(line + "\n")
-                f.write(entry(TAG_END, 0, 0) + "\n")
+                if fname != "in.hex":
+                    f.write(expectation(TAG_END, 0, 0, 0) + "\n")
         print(f"{self.name:10s} ops {len(self.ops):6d} out {len(self.out):5d} evd {len(self.evd):3d} "
               f"err {len(self.err):3d} zero {len(self.zero):3d} segments {self.segment:3d} "
               f"watchdog {watchdog}")
@@ -376,7 +387,7 @@ def gen_quarter():
     c = Case("quarter", 105)
     c.reset()
     g = setup_context(c, 0, limit=4)
-    c.drain()
+    c.drain(ESTIMATE_IDLE)
     c.mark(MARK_WINDOW_START)
     slot = 2700
     for k in range(2):
@@ -625,7 +636,8 @@ def gen_latency():
     c = Case("latency", 108)
     c.reset()
     g = setup_context(c, 0, limit=4)
-    c.drain(1000)
+    # an estimate gives no output, so idle long enough for its replay to end
+    c.drain(ESTIMATE_IDLE)
     c.mark(MARK_LATENCY_BLOCK)
     c.block(c.random_block(g, 3), 3, 0)
     c.drain(500)

@@ -2,8 +2,9 @@
 module irc_top_tb;
   import irc_pkg::*;
 
-  // case file entries: {op or tag[3:0], arg or segment[11:0], data[63:0]}
+  // stimulus entries {op[3:0], arg[11:0], data[63:0]}; expectations {tag[3:0], segment[11:0], due[15:0], data[63:0]}
   localparam int ENTRY_W = 80;
+  localparam int EXP_W = 96;
   localparam int IN_DEPTH = 32768;
   localparam int OUT_DEPTH = 8192;
   localparam int EVD_DEPTH = 512;
@@ -84,10 +85,10 @@ module irc_top_tb;
 
   // case data
   logic [ENTRY_W-1:0] in_mem [IN_DEPTH];
-  logic [ENTRY_W-1:0] out_mem [OUT_DEPTH];
-  logic [ENTRY_W-1:0] evd_mem [EVD_DEPTH];
-  logic [ENTRY_W-1:0] err_mem [ERR_DEPTH];
-  logic [ENTRY_W-1:0] zero_mem [ERR_DEPTH];
+  logic [EXP_W-1:0] out_mem [OUT_DEPTH];
+  logic [EXP_W-1:0] evd_mem [EVD_DEPTH];
+  logic [EXP_W-1:0] err_mem [ERR_DEPTH];
+  logic [EXP_W-1:0] zero_mem [ERR_DEPTH];
 
   // run state
   string test_name = "workload";
@@ -161,6 +162,22 @@ module irc_top_tb;
     return e[63:0];
   endfunction
 
+  function automatic logic [3:0] exp_tag(input logic [EXP_W-1:0] x);
+    return x[95:92];
+  endfunction
+
+  function automatic int exp_segment(input logic [EXP_W-1:0] x);
+    return int'(x[91:80]);
+  endfunction
+
+  function automatic int exp_due(input logic [EXP_W-1:0] x);
+    return int'(x[79:64]);
+  endfunction
+
+  function automatic logic [63:0] exp_data(input logic [EXP_W-1:0] x);
+    return x[63:0];
+  endfunction
+
   // xorshift32, independent of the simulator's random generator
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] v;
@@ -203,33 +220,38 @@ module irc_top_tb;
   endtask
 
   // expectations of the current segment
-  function automatic bit pending_in(input logic [ENTRY_W-1:0] e);
-    return entry_op(e) != TAG_END && int'(entry_arg(e)) == segment;
+  function automatic bit pending_in(input logic [EXP_W-1:0] x);
+    return exp_tag(x) != TAG_END && exp_segment(x) == segment;
+  endfunction
+
+  // an expectation whose packet was sent before the current entry
+  function automatic bit overdue(input logic [EXP_W-1:0] x);
+    return pending_in(x) && exp_due(x) < in_ptr;
   endfunction
 
   function automatic bit all_received();
-    return !pending_in(out_mem[out_ptr]) && !pending_in(evd_mem[evd_ptr])
-      && !pending_in(err_mem[err_ptr]) && !pending_in(zero_mem[zero_ptr]);
+    return !overdue(out_mem[out_ptr]) && !overdue(evd_mem[evd_ptr])
+      && !overdue(err_mem[err_ptr]) && !overdue(zero_mem[zero_ptr]);
   endfunction
 
   task automatic skip_to_segment();
-    while (entry_op(out_mem[out_ptr]) != TAG_END && int'(entry_arg(out_mem[out_ptr])) < segment) out_ptr++;
-    while (entry_op(evd_mem[evd_ptr]) != TAG_END && int'(entry_arg(evd_mem[evd_ptr])) < segment) evd_ptr++;
-    while (entry_op(err_mem[err_ptr]) != TAG_END && int'(entry_arg(err_mem[err_ptr])) < segment) err_ptr++;
-    while (entry_op(zero_mem[zero_ptr]) != TAG_END && int'(entry_arg(zero_mem[zero_ptr])) < segment) zero_ptr++;
+    while (exp_tag(out_mem[out_ptr]) != TAG_END && exp_segment(out_mem[out_ptr]) < segment) out_ptr++;
+    while (exp_tag(evd_mem[evd_ptr]) != TAG_END && exp_segment(evd_mem[evd_ptr]) < segment) evd_ptr++;
+    while (exp_tag(err_mem[err_ptr]) != TAG_END && exp_segment(err_mem[err_ptr]) < segment) err_ptr++;
+    while (exp_tag(zero_mem[zero_ptr]) != TAG_END && exp_segment(zero_mem[zero_ptr]) < segment) zero_ptr++;
   endtask
 
   task automatic report_missing();
     if (pending_in(out_mem[out_ptr])) begin
       fail($sformatf("output beat %0d never came: expected %h last %0d", out_ptr,
-        entry_data(out_mem[out_ptr]), entry_op(out_mem[out_ptr]) == TAG_LAST));
+        exp_data(out_mem[out_ptr]), exp_tag(out_mem[out_ptr]) == TAG_LAST));
     end
     if (pending_in(evd_mem[evd_ptr])) begin
       fail($sformatf("decomposition event %0d never came: expected ctx %0d rank %0d", evd_ptr,
-        entry_data(evd_mem[evd_ptr]) >> 4, entry_data(evd_mem[evd_ptr]) & 64'hF));
+        exp_data(evd_mem[evd_ptr]) >> 4, exp_data(evd_mem[evd_ptr]) & 64'hF));
     end
     if (pending_in(err_mem[err_ptr])) begin
-      fail($sformatf("stream error %0d never came: expected code %0d", err_ptr, entry_data(err_mem[err_ptr])));
+      fail($sformatf("stream error %0d never came: expected code %0d", err_ptr, exp_data(err_mem[err_ptr])));
     end
     if (pending_in(zero_mem[zero_ptr])) begin
       fail($sformatf("zero-energy error %0d never came", zero_ptr));
@@ -238,14 +260,14 @@ module irc_top_tb;
 
   // output beat
   task automatic check_beat();
-    logic [ENTRY_W-1:0] e;
+    logic [EXP_W-1:0] e;
     e = out_mem[out_ptr];
     if (!pending_in(e)) begin
       fail($sformatf("unexpected output beat %h last %0d", m_axis_tdata, m_axis_tlast));
     end else begin
-      if (m_axis_tdata !== entry_data(e) || m_axis_tlast !== (entry_op(e) == TAG_LAST)) begin
+      if (m_axis_tdata !== exp_data(e) || m_axis_tlast !== (exp_tag(e) == TAG_LAST)) begin
         fail($sformatf("output beat %0d: expected %h last %0d, got %h last %0d", out_ptr,
-          entry_data(e), entry_op(e) == TAG_LAST, m_axis_tdata, m_axis_tlast));
+          exp_data(e), exp_tag(e) == TAG_LAST, m_axis_tdata, m_axis_tlast));
       end
       out_ptr++;
     end
@@ -266,15 +288,15 @@ module irc_top_tb;
 
   // status pulses
   task automatic check_status();
-    logic [ENTRY_W-1:0] e;
+    logic [EXP_W-1:0] e;
     if (sts_evd_done === 1'b1) begin
       e = evd_mem[evd_ptr];
       if (!pending_in(e)) begin
         fail($sformatf("unexpected decomposition event ctx %0d rank %0d", sts_evd_ctx, sts_rank));
       end else begin
-        if ({sts_evd_ctx, sts_rank} !== entry_data(e)[4:0]) begin
+        if ({sts_evd_ctx, sts_rank} !== exp_data(e)[4:0]) begin
           fail($sformatf("decomposition event %0d: expected ctx %0d rank %0d, got ctx %0d rank %0d", evd_ptr,
-            entry_data(e)[4], entry_data(e)[3:0], sts_evd_ctx, sts_rank));
+            exp_data(e)[4], exp_data(e)[3:0], sts_evd_ctx, sts_rank));
         end
         evd_ptr++;
       end
@@ -306,8 +328,8 @@ module irc_top_tb;
         if (!pending_in(e)) begin
           fail($sformatf("unexpected error code %0d", sts_err_code));
         end else begin
-          if (sts_err_code !== entry_data(e)[3:0]) begin
-            fail($sformatf("stream error %0d: expected code %0d, got %0d", err_ptr, entry_data(e)[3:0], sts_err_code));
+          if (sts_err_code !== exp_data(e)[3:0]) begin
+            fail($sformatf("stream error %0d: expected code %0d, got %0d", err_ptr, exp_data(e)[3:0], sts_err_code));
           end
           err_ptr++;
         end
@@ -469,6 +491,7 @@ module irc_top_tb;
     cycle++;
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog after %0d cycles at case entry %0d", cycle, in_ptr));
+      report_missing();
       finish_run();
     end
 
@@ -626,11 +649,11 @@ module irc_top_tb;
       random_state = 32'h1;
     end
     for (int i = 0; i < IN_DEPTH; i++) in_mem[i] = {OP_END, 76'd0};
-    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {TAG_END, 76'd0};
-    for (int i = 0; i < EVD_DEPTH; i++) evd_mem[i] = {TAG_END, 76'd0};
+    for (int i = 0; i < OUT_DEPTH; i++) out_mem[i] = {TAG_END, 92'd0};
+    for (int i = 0; i < EVD_DEPTH; i++) evd_mem[i] = {TAG_END, 92'd0};
     for (int i = 0; i < ERR_DEPTH; i++) begin
-      err_mem[i] = {TAG_END, 76'd0};
-      zero_mem[i] = {TAG_END, 76'd0};
+      err_mem[i] = {TAG_END, 92'd0};
+      zero_mem[i] = {TAG_END, 92'd0};
     end
     case_dir = {"tests/cases/", test_name, "/"};
     $readmemh({case_dir, "in.hex"}, in_mem);
