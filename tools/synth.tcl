@@ -77,8 +77,25 @@ set_thread_count 8
 # paths, well under 28% of the cells.
 set_layout_estimate -figures {leak_price 0.3}
 
-# constraints
-read_sdc -read_dir /opt/signoff $sdc
+# Constraints
+# Sign-off counts port budgets from the mean clock arrival at the registers. Synthesis
+# counts delays on a real clock from its source, so the copy that it reads puts them on
+# a virtual clock of the same period, which counts from the registers' edge.
+set channel [open $sdc r]
+set text [read $channel]
+close $channel
+if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period]} {
+    error "no clock clk in $sdc"
+}
+regsub {(create_clock -name clk -period [0-9.]+ \[get_ports clk\])} $text "\\1\ncreate_clock -name clk_ports -period $period" text
+regsub -all {(set_clock_uncertainty [^\n]*)\[get_clocks clk\]} $text {\1[all_clocks]} text
+if {[regsub {set outside \[at_mean_arrival clk\]} $text {set outside {-clock clk_ports}} text] != 1} {
+    error "no port budgets in $sdc"
+}
+set channel [open $out/synth.sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc -read_dir /opt/signoff $out/synth.sdc
 
 # Late paths are derated 5% beyond sign-off, which leaves room for what placement loses.
 set_timing_derate -late 1.10
