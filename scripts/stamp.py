@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--fallback", nargs="*", default=[], help="source patterns while the description is missing")
     parser.add_argument("--list", help="file list of the sources, one a line")
     parser.add_argument("--replace", action="append", default=[], help="OLD=NEW, a source taken from elsewhere")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     sources, extra = [], []
     if args.design:
