@@ -111,6 +111,7 @@ module irc_bp
   logic   [ENG_W-1:0]     eng_gain [N_ENG];
   logic   [NPART-1:0]     dest_x [N_ENG];
   logic   [NPART-1:0]     dest_y [N_ENG];
+  logic   [NPART-1:0]     dest_xw [N_ENG];
   logic   [NPART-1:0]     dest_yw [N_ENG];
 
   logic   [DW-1:0]        x_word;
@@ -195,17 +196,17 @@ module irc_bp
           eng_n[2] = op(6, 7, DT_ROW, 1'b1);
         end
         39: eng_n[1] = op(2, 3, DT_COL, 1'b0);
-        41: eng_n[2] = op(6, 7, DT_COL, 1'b0);
-        56: begin
+        42: eng_n[2] = op(6, 7, DT_COL, 1'b0);
+        58: begin
           eng_n[0] = op(0, 4, P_ROW, 1'b0);
           eng_n[1] = op(1, 5, P_ROW, 1'b0);
         end
-        59: eng_n[2] = op(2, 6, P_ROW, 1'b0);
-        73: eng_n[0] = op(3, 7, P_ROW, 1'b0);
-        77: eng_n[1] = op(0, 2, P_COL, 1'b0);
-        78: eng_n[2] = op(4, 6, P_COL, 1'b0);
-        91: eng_n[0] = op(1, 3, P_COL, 1'b0);
-        94: eng_n[1] = op(5, 7, P_COL, 1'b0);
+        61: eng_n[2] = op(2, 6, P_ROW, 1'b0);
+        75: eng_n[0] = op(3, 7, P_ROW, 1'b0);
+        80: eng_n[1] = op(0, 2, P_COL, 1'b0);
+        81: eng_n[2] = op(4, 6, P_COL, 1'b0);
+        94: eng_n[0] = op(1, 3, P_COL, 1'b0);
+        97: eng_n[1] = op(5, 7, P_COL, 1'b0);
         ROW_CYCLE: row_x_n = 2'b11;
         STEP_LAST: col_x_n = 1'b1;
         default: ;
@@ -214,8 +215,8 @@ module irc_bp
     if (run_n && replay_n) begin
       case (int'(cnt_n))
         1: eng_n[0] = op(4, 5, DT_REPLAY, 1'b1);
-        19: eng_n[1] = op(0, 4, P_REPLAY, 1'b0);
-        20: eng_n[2] = op(1, 5, P_REPLAY, 1'b0);
+        20: eng_n[1] = op(0, 4, P_REPLAY, 1'b0);
+        21: eng_n[2] = op(1, 5, P_REPLAY, 1'b0);
         REPLAY_LAST: row_x_n[0] = 1'b1;
         default: ;
       endcase
@@ -223,8 +224,8 @@ module irc_bp
     if (run_odd_n) begin
       case (int'(cnt_odd_n))
         1: eng_n[0] = op(6, 7, DT_REPLAY, 1'b1);
-        19: eng_n[1] = op(2, 6, P_REPLAY, 1'b0);
-        20: eng_n[2] = op(3, 7, P_REPLAY, 1'b0);
+        20: eng_n[1] = op(2, 6, P_REPLAY, 1'b0);
+        21: eng_n[2] = op(3, 7, P_REPLAY, 1'b0);
         REPLAY_LAST: row_x_n[1] = 1'b1;
         default: ;
       endcase
@@ -329,8 +330,8 @@ module irc_bp
       .gain_o  (eng_gain[e])
     );
 
-    // result destinations; the y destination moves on with the x result, since the
-    // engine may start again in that cycle
+    // result destinations move on at the last micro-rotation, since the engine may
+    // start again before its results are written
     always_ff @(posedge gclk) begin
       if (eng_q[e].go) begin
         dest_x[e] <= eng_q[e].x;
@@ -339,7 +340,8 @@ module irc_bp
         dest_x[e] <= '0;
         dest_y[e] <= '0;
       end
-      if (eng_res_x[e]) begin
+      if (eng_last[e]) begin
+        dest_xw[e] <= dest_x[e];
         dest_yw[e] <= dest_y[e];
       end
     end
@@ -356,7 +358,7 @@ module irc_bp
         part[k] <= col_i[(k / 2) * CW + (k % 2) * DW +: DW];
       end else begin
         for (int e = 0; e < N_ENG; e++) begin
-          if (eng_res_x[e] && dest_x[e][k]) begin
+          if (eng_res_x[e] && dest_xw[e][k]) begin
             part[k] <= eng_word[e];
           end
           if (eng_res_y[e] && dest_yw[e][k]) begin

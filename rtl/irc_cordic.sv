@@ -37,6 +37,9 @@ module irc_cordic
   logic             mul_gain;
   logic             mul_x;
   logic             mul_y;
+  logic [ENG_W:0]   res_q;
+  logic             res_x;
+  logic             res_y;
 
   logic             last;
   logic [ENG_W:0]   x_s;
@@ -59,7 +62,7 @@ module irc_cordic
   // clock gate
   irc_cg u_cg (
     .clk     (clk),
-    .en      (!rst_n || go || (step != '0) || mul_x || mul_y),
+    .en      (!rst_n || go || (step != '0) || mul_x || mul_y || res_x || res_y),
     .test_en (scan_en),
     .gclk    (gclk)
   );
@@ -130,21 +133,32 @@ module irc_cordic
     if (!rst_n) begin
       mul_x <= 1'b0;
       mul_y <= 1'b0;
+      res_x <= 1'b0;
+      res_y <= 1'b0;
     end else begin
       mul_x <= last;
       mul_y <= mul_x;
+      res_x <= mul_x;
+      res_y <= mul_y;
     end
   end
 
-  // gain correction
+  // gain correction, registered: the result keeps bits 41:16 of the rounded product
   assign product = $signed(mul_q) * KINV_W;
   assign offset = mul_gain ? (ROUND_GAIN + (PW'($signed(add_i)) <<< 16)) : ROUND_OUT;
   assign total = product + offset;
-  assign scaled = total >>> 18;
-  assign gain_o = total[16 +: ENG_W];
+
+  always_ff @(posedge gclk) begin
+    if (mul_x || mul_y) begin
+      res_q <= total[PW-1:16];
+    end
+  end
+
+  assign scaled = PW'($signed(res_q[ENG_W:2]));
+  assign gain_o = res_q[ENG_W-1:0];
   assign word_o = (scaled > WORD_MAX) ? WORD_MAX[DW-1:0] :
                   (scaled < WORD_MIN) ? WORD_MIN[DW-1:0] : scaled[DW-1:0];
-  assign res_x_o = mul_x;
-  assign res_y_o = mul_y;
+  assign res_x_o = res_x;
+  assign res_y_o = res_y;
 
 endmodule

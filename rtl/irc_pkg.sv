@@ -134,28 +134,28 @@ package irc_pkg;
   // ctl_swap and ctl_shift act at the end of their own cycle.
   localparam int TILE_CTL_STAGE = 1;
   // A two-sided step: ctl_step spacing at least TILE_STEP_CYCLES.
-  localparam int TILE_STEP_CYCLES = 116;
+  localparam int TILE_STEP_CYCLES = 119;
   // A diagonal tile drives its Dt words on all four angle outputs in cycle TILE_DT_OUT and
   // its P words in cycle TILE_P_OUT, one-cycle pulses, both local rows at once.  Every tile
   // takes an angle input that arrives from that cycle up to TILE_ANGLE_SLACK cycles later.
   localparam int TILE_DT_OUT = 18;
-  localparam int TILE_P_OUT = 52;
+  localparam int TILE_P_OUT = 54;
   localparam int TILE_ANGLE_SLACK = 4;
   // Exchange of a two-sided step: every tile samples its row inputs (xn_i, xs_i) in cycle
   // TILE_ROW_CYCLE and its column inputs (xw_i, xe_i) in cycle TILE_COL_CYCLE.  The outputs
   // are the working registers: xn_o local row 1, xs_o local row 2 (word c = local column
   // c), xw_o local column 1, xe_o local column 2 (word r = local row r); word k of a bus
   // is bits 40k+39:40k, {im, re}.
-  localparam int TILE_ROW_CYCLE = 114;
-  localparam int TILE_COL_CYCLE = 115;
+  localparam int TILE_ROW_CYCLE = 118;
+  localparam int TILE_COL_CYCLE = 119;
   // A replay step: ctl_step spacing at least TILE_REPLAY_CYCLES; after the last step's
   // spacing, TILE_REPLAY_TAIL more cycles until the working registers hold the result.
-  localparam int TILE_REPLAY_CYCLES = 39;
+  localparam int TILE_REPLAY_CYCLES = 41;
   localparam int TILE_REPLAY_TAIL = 19;
   // Replay row exchange: words of local columns 0 and 2 in cycle TILE_REPLAY_ROW_EVEN,
   // of local columns 1 and 3 in cycle TILE_REPLAY_ROW_ODD (the next step is running then).
-  localparam int TILE_REPLAY_ROW_EVEN = 40;
-  localparam int TILE_REPLAY_ROW_ODD = 57;
+  localparam int TILE_REPLAY_ROW_EVEN = 42;
+  localparam int TILE_REPLAY_ROW_ODD = 59;
   // Energy: en_w_o of a tile whose en_e_i is held valid pulses in cycle TILE_ENERGY_OWN
   // after ctl_energy; each tile adds TILE_ENERGY_HOP cycles, so column 0 gives the row sum
   // in cycle TILE_ENERGY_CYCLES.
