@@ -92,6 +92,7 @@ module irc_mmse (
   logic take_zero;
   logic start_block;
   logic drop;
+  logic push;
   logic issue;
   logic taken;
 
@@ -112,6 +113,7 @@ module irc_mmse (
   logic [LO_W-1:0] init_im_lo;
   logic [HI_W-1:0] init_re_hi;
   logic [HI_W-1:0] init_im_hi;
+  logic [E_W-10:0] e_high;
   logic [ACC_W-1:0] e_shifted;
   logic [LO_W:0] sum_re_lo;
   logic [LO_W:0] sum_im_lo;
@@ -201,7 +203,7 @@ module irc_mmse (
   assign col_zero = !col_ok || e_zero[col_ctx];
   assign first_open = !first_q || !blk_full;
   assign pipe_empty = !tag1.valid && !tag2.valid && !tag3.valid;
-  assign drained = pipe_empty && !re_full && !im_full && div_state == D_IDLE && blk_drained;
+  assign drained = pipe_empty && !re_full && !im_full && div_state == D_IDLE && !blk_push && blk_drained;
   assign take_estimate = mac_state == M_IDLE && col_valid && col_kind == JOB_EST && drained;
   assign take_zero = mac_state == M_IDLE && col_valid && col_kind == JOB_BLOCK && col_zero && first_open && !re_full;
   assign start_block = mac_state == M_IDLE && col_valid && col_kind == JOB_BLOCK && !col_zero && first_open && !re_full;
@@ -210,11 +212,7 @@ module irc_mmse (
   assign col_ready = take_estimate || take_zero || drop || (mac_state == M_IM && count == 5'd31 && issue);
   assign taken = col_valid && col_ready;
 
-  assign blk_push = taken && col_kind == JOB_BLOCK && first_q;
-  assign blk_ctx = col_ctx;
-  assign blk_mod = col_mod;
-  assign blk_scale = col_scale;
-  assign blk_zero = col_zero;
+  assign push = taken && col_kind == JOB_BLOCK && first_q;
 
   // operands: coordinate count[4:1], part count[0]
   assign g_row = mac_ctx ? g_store1 : g_store0;
@@ -246,9 +244,11 @@ module irc_mmse (
       mac_state <= M_IDLE;
       count <= '0;
       first_q <= 1'b1;
+      blk_push <= 1'b0;
       err_valid <= 1'b0;
     end else begin
-      err_valid <= blk_push && col_ok && e_zero[col_ctx];
+      blk_push <= push;
+      err_valid <= push && col_ok && e_zero[col_ctx];
       if (taken) begin
         first_q <= col_last;
       end
@@ -289,14 +289,24 @@ module irc_mmse (
 
   assign err_code = ERR_ZERO_E;
 
+  // block descriptor, one cycle after the first column is taken
   always_ff @(posedge gclk) begin
+    if (push) begin
+      blk_ctx <= col_ctx;
+      blk_mod <= col_mod;
+      blk_scale <= col_scale;
+      blk_zero <= col_zero;
+    end
     if (take_estimate || start_block) begin
       mac_ctx <= col_ctx;
+    end
+    if (start_block) begin
+      e_high <= e_store[col_ctx][E_W-1:9];
     end
   end
 
   // multiplier and split accumulators
-  assign e_shifted = ACC_W'(e_store[mac_ctx] >> 9);
+  assign e_shifted = ACC_W'(e_high);
   assign init_re_lo = tag2.estimate ? '0 : e_shifted[LO_W-1:0];
   assign init_im_lo = tag2.estimate ? divisor[LO_W+9:10] : e_shifted[LO_W-1:0];
   assign init_re_hi = tag3.estimate ? '0 : e_shifted[ACC_W-1:LO_W];
