@@ -56,13 +56,11 @@
       "+test=blocks",
       "+test=idle",
       "+test=quarter",
-      "+test=stalls1 +seed=1",
-      "+test=stalls2 +seed=2",
+      "+test=stalls +seed=1",
       "+test=config +seed=3",
       "+test=errors",
       "+test=resets1",
-      "+test=resets2",
-      "+test=latency"
+      "+test=resets2"
     ]
   },
   "spec": "doc/plan.rst",

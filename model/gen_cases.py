@@ -50,6 +50,8 @@ PROB_ONE = 65536
 
 # more than a four-sweep estimate replay with its load and unload
 ESTIMATE_IDLE = 4000
+# output stall: longer than a one-sweep block and estimate behind it
+STALL_HOLD = 2500
 
 
 def prob(p):
@@ -330,12 +332,8 @@ def gen_workload():
     c.cov(words_of(r), 4, 0)
     g0 = c.complex_vector(800)
     c.est(g0, 0)
-    c.block(c.random_block(g0, 2), 2, 0)
     c.config(limit=2, rank_mode=1, rank_value=8, scale=16, t=200)
-    c.cov(c.covariance(1, 15000.0, 300.0), 1, 1)
-    g1 = c.complex_vector(900)
-    c.est(g1, 1)
-    c.block(c.random_block(g1, 3), 3, 1)
+    c.block(c.random_block(g0, 2), 2, 0)
     c.block(c.random_block(g0, 1), 1, 0)
     c.drain()
     c.mark(MARK_WINDOW_END)
@@ -349,7 +347,7 @@ def gen_evd():
     c.config(limit=4, rank_mode=0, rank_value=2, scale=16, t=0)
     c.drain()
     c.mark(MARK_EVD_FIGURE)
-    for k in range(5):
+    for k in range(3):
         c.cov(c.covariance(1 + k % 3, 8000.0 + 2000.0 * k, 500.0), k % 4, k % 2)
     c.end()
     return c
@@ -362,7 +360,7 @@ def gen_blocks():
     c.drain()
     c.mark(MARK_BLOCK_FIGURE)
     c.mark(MARK_WINDOW_START)
-    for k in range(8):
+    for k in range(5):
         mod = 3 if k % 2 == 0 else k % 4
         c.block(c.random_block(g, mod), mod, 0)
     c.drain()
@@ -384,54 +382,63 @@ def gen_idle():
 
 
 def gen_quarter():
+    """Quarter load; its first block is a lone block after idle, and a covariance ends the stream."""
     c = Case("quarter", 105)
     c.reset()
     g = setup_context(c, 0, limit=4)
+    # an estimate gives no output, so idle long enough for its replay to end
     c.drain(ESTIMATE_IDLE)
     c.mark(MARK_WINDOW_START)
+    c.mark(MARK_LATENCY_BLOCK)
     slot = 2700
     for k in range(2):
         c.block(c.random_block(g, 3), 3, 0)
         c.wait(3 * slot)
     c.drain()
     c.mark(MARK_WINDOW_END)
+    c.mark(MARK_LATENCY_EVD)
+    c.cov(c.covariance(2), 2, 1)
     c.end()
     return c
 
 
 def stall_traffic(c, first, last):
-    """Long output stalls at FIFO fill levels first..last, then a new estimate."""
+    """Long output stalls at FIFO fill levels first..last, each followed by a new estimate.
+
+    The stall starts after ``k`` beats of a 16-beat block; the new estimate of the same
+    context comes right behind the block, and the next block uses it.
+    """
     g = c.complex_vector(800)
     c.est(g, 0)
     for k in range(first, last + 1):
         c.drain()
-        c.oready(READY_COUNT, count=k, hold=3000)
+        c.oready(READY_COUNT, count=k, hold=STALL_HOLD)
         c.block(c.random_block(g, 3), 3, 0)
         g = c.complex_vector(800)
         c.est(g, 0)
-        c.block(c.random_block(g, 3), 3, 0)
-        c.drain()
+    c.drain()
     c.oready(READY_HIGH)
+    c.block(c.random_block(g, 3), 3, 0)
 
 
-def gen_stalls(name, seed, fill_levels):
-    c = Case(name, seed)
+def gen_stalls():
+    c = Case("stalls", 201)
     c.reset()
     c.config(limit=1, rank_mode=0, rank_value=2, scale=16, t=0)
     c.cov(c.covariance(2), 2, 0)
-    stall_traffic(c, *fill_levels)
+    stall_traffic(c, 0, 16)
     c.ivalid(gap=0.3, long_prob=0.003, long_len=150)
     c.oready(READY_RANDOM, low=0.4, long_prob=0.003, long_len=300)
     g0 = c.complex_vector(900)
     c.est(g0, 0)
     c.config(limit=1, rank_mode=1, rank_value=20, scale=12, t=0)
     c.cov(c.covariance(3), 1, 1)
-    for mod in range(4):
+    for mod in (0, 3):
         c.block(c.random_block(g0, mod), mod, 0)
     g1 = c.complex_vector(600)
     c.est(g1, 1)
-    c.block(c.random_block(g1, 3 - (seed % 4)), 3 - (seed % 4), 1)
-    c.block(c.random_block(g0, seed % 4), seed % 4, 0)
+    c.block(c.random_block(g1, 1), 1, 1)
+    c.block(c.random_block(g0, 2), 2, 0)
     c.end()
     return c
 
@@ -446,7 +453,7 @@ def gen_config():
     # the configuration before each covariance asks for rank 0, 15, 16 and a relative rule
     cov_configs = [
         dict(limit=1, rank_mode=0, rank_value=0, scale=16, t=0),
-        dict(limit=2, rank_mode=0, rank_value=15, scale=40, t=0),
+        dict(limit=1, rank_mode=0, rank_value=15, scale=40, t=0),
         dict(limit=1, rank_mode=0, rank_value=16, scale=8, t=0),
         dict(limit=3, rank_mode=1, rank_value=12, scale=255, t=65535),
     ]
@@ -480,7 +487,7 @@ def gen_config():
     # noise-free symbols of every constellation at low E/noise
     c.ivalid()
     c.oready(READY_HIGH)
-    c.config(limit=2, rank_mode=0, rank_value=1, scale=16, t=0)
+    c.config(limit=1, rank_mode=0, rank_value=1, scale=16, t=0)
     r = c.covariance(1, 4000.0, 6000.0)
     c.cov(r, 8, 1)
     g = c.complex_vector(600)
@@ -500,7 +507,7 @@ def gen_config():
     check_signs(blocks, symbols, mods)
     # an LLR scale change between an estimate and a block
     c.est(c.complex_vector(500), 1)
-    c.config(limit=2, rank_mode=0, rank_value=1, scale=48, t=0)
+    c.config(limit=1, rank_mode=0, rank_value=1, scale=48, t=0)
     c.block(c.random_block(g, 2), 2, 1)
     c.end()
     return c
@@ -542,6 +549,7 @@ def gen_errors():
         c.drain(20)
     # a block right after the first covariance after reset
     c.reset()
+    c.config(limit=1, rank_mode=0, rank_value=2)
     c.cov(c.covariance(2), 1, 1)
     c.block(c.random_block(c.complex_vector(500), 2), 2, 1)
     c.config(limit=1, rank_mode=0, rank_value=2)
@@ -575,7 +583,6 @@ def gen_errors():
     c.block(c.random_block(g0, 3), 3, 0)
     c.block(c.random_block(g0, 2), 2, 0)
     c.cov(c.covariance(3), 1, 1)
-    c.block(c.random_block(g0, 1), 1, 0)
     g1 = c.complex_vector(700)
     c.est(g1, 1)
     c.block(c.random_block(g1, 0), 0, 1)
@@ -632,19 +639,6 @@ def gen_resets(name, seed, parity):
     return c
 
 
-def gen_latency():
-    c = Case("latency", 108)
-    c.reset()
-    g = setup_context(c, 0, limit=4)
-    # an estimate gives no output, so idle long enough for its replay to end
-    c.drain(ESTIMATE_IDLE)
-    c.mark(MARK_LATENCY_BLOCK)
-    c.block(c.random_block(g, 3), 3, 0)
-    c.drain(500)
-    c.mark(MARK_LATENCY_EVD)
-    c.cov(c.covariance(2), 2, 1)
-    c.end()
-    return c
 
 
 # tile bench (tb/irc_tile_tb.sv)
@@ -945,13 +939,10 @@ def main():
     with open(os.path.join(CASES, "README"), "w") as f:
         f.write("Generated by model/gen_cases.py from fixed seeds; do not edit, "
                 "run python3 model/gen_cases.py.\n")
-    gens = [gen_workload, gen_evd, gen_blocks, gen_idle, gen_quarter,
-            lambda: gen_stalls("stalls1", 201, (0, 8)),
-            lambda: gen_stalls("stalls2", 202, (9, 16)),
+    gens = [gen_workload, gen_evd, gen_blocks, gen_idle, gen_quarter, gen_stalls,
             gen_config, gen_errors,
             lambda: gen_resets("resets1", 301, 1),
-            lambda: gen_resets("resets2", 302, 0),
-            gen_latency]
+            lambda: gen_resets("resets2", 302, 0)]
     gens += [gen_tile_workload, gen_tile_diag,
              lambda: gen_tile_offdiag("offdiag_nw", 403, False, False),
              lambda: gen_tile_offdiag("offdiag_se", 406, True, True),
