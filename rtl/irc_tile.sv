@@ -43,6 +43,7 @@ module irc_tile
   logic                step_q;
   logic                replay_q;
   logic                energy_q;
+  logic                diag_q;
 
   // angle words of the two local block rows and columns
   logic [ANG_W-1:0]    own [2];
@@ -104,6 +105,11 @@ module irc_tile
       energy_q <= ctl_energy;
     end
     replay_q <= ctl_replay;
+  end
+
+  // diag_en is a tie; its register keeps the port out of the energy and angle paths
+  always_ff @(posedge clk) begin
+    diag_q <= diag_en;
   end
 
   // own angle words from the angle units of block processors (0, 0) and (1, 1)
@@ -241,7 +247,7 @@ module irc_tile
         .clk            (clk),
         .rst_n          (rst_q),
         .scan_en        (scan_en),
-        .diag_en        (diag_en),
+        .diag_en        (diag_q),
         .ctl_step       (step_q),
         .ctl_replay     (replay_q),
         .ctl_swap       (ctl_swap),
