@@ -162,7 +162,7 @@ module irc_demap (
       queue[0] <= queue[1];
     end
     if (blk_push) begin
-      queue[1'(queue_count - 2'(pop))] <= '{ctx: blk_ctx, mod: blk_mod, scale: blk_scale, zero: blk_zero};
+      queue[1'(queue_count - 2'(pop))] <= {blk_ctx, blk_mod, blk_scale, blk_zero};
     end
   end
 
@@ -184,8 +184,10 @@ module irc_demap (
         P_IDLE: begin
           vector <= '0;
           weight_ready <= 1'b0;
-          if (queue_count != 2'd0) begin
-            state <= head.zero ? P_VECTOR : P_WEIGHT_LO;
+          if (queue_count != 2'd0 && head.zero) begin
+            state <= P_VECTOR;
+          end else if (queue_count != 2'd0) begin
+            state <= P_WEIGHT_LO;
           end
         end
         P_WEIGHT_LO: begin
@@ -209,7 +211,11 @@ module irc_demap (
             llr_index <= llr_index + 3'd1;
             if (last_llr) begin
               vector <= vector + 4'd1;
-              state <= vector == 4'd15 ? P_IDLE : P_VECTOR;
+              if (vector == 4'd15) begin
+                state <= P_IDLE;
+              end else begin
+                state <= P_VECTOR;
+              end
             end
           end
         end

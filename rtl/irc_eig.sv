@@ -159,8 +159,10 @@ module irc_eig (
           end
         end
         S_ORDER: begin
-          if (last_step) begin
-            state <= mode_q ? S_PRODUCT : S_REST;
+          if (last_step && mode_q) begin
+            state <= S_PRODUCT;
+          end else if (last_step) begin
+            state <= S_REST;
           end
         end
         S_PRODUCT: begin
@@ -179,7 +181,11 @@ module irc_eig (
           end
         end
         S_LOAD: begin
-          state <= quotient_one ? S_SHIFT : S_DIVIDE;
+          if (quotient_one) begin
+            state <= S_SHIFT;
+          end else begin
+            state <= S_DIVIDE;
+          end
         end
         S_DIVIDE: begin
           if (last_step) begin
