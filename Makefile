@@ -141,12 +141,12 @@ early-top: $(TOP_SYNTH)/irc_top.v
 # Constraints, macros and supplies of the placed tile, in both modes
 .PHONY: placed-check
 placed-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
-	@for mode in func shift; do \
+	@status=0; for mode in func shift; do \
 		echo "placed-check: irc_tile, $$mode"; \
 		CHECK_DB=$< CHECK_SDC=constraints/irc_tile_$$mode.sdc $(PNR) -exit scripts/placed_check.tcl \
-			> $(TILE_PNR)/placed_check_$$mode.log 2>&1 || { grep "placed_check" $(TILE_PNR)/placed_check_$$mode.log; exit 1; }; \
+			> $(TILE_PNR)/placed_check_$$mode.log 2>&1 || status=1; \
 		grep "placed_check" $(TILE_PNR)/placed_check_$$mode.log; \
-	done
+	done; exit $$status
 
 # Floorplan and scan targets of the placed tile
 .PHONY: floorplan-check
@@ -154,12 +154,13 @@ floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 	PNR_LEVEL=irc_tile PNR_OUT=$(TILE_PNR) PNR_STAGE=$(CI_FLOW_STAGE) $(PNR) -exit scripts/floorplan_check.tcl
 
 # Continuous integration
-.PHONY: ci ci-signoff
-ci-signoff:
+.PHONY: ci ci-signoff-tile ci-signoff-top
+ci-signoff-tile:
 	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench
+ci-signoff-top:
 	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
 
-ci: ci-signoff synth slvt slvt-fails place placed-check eqcheck early floorplan-check
+ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check eqcheck early floorplan-check
 
 # Sign-off, tile first, since the top reads its views
 .PHONY: signoff signoff-tile signoff-top
