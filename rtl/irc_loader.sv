@@ -103,6 +103,18 @@ module irc_loader
   logic cap_column;
   logic cap_diag;
 
+  // column being collected
+  logic coll_full;
+  logic [16*CW-1:0] coll_data;
+  logic [1:0] coll_kind;
+  logic coll_ctx;
+  logic [3:0] coll_index;
+  logic coll_last;
+  logic [1:0] coll_mod;
+  logic [7:0] coll_scale;
+  logic coll_ok;
+  logic move;
+
   // diagonal energy
   logic sq_valid1;
   logic sq_valid2;
@@ -122,10 +134,10 @@ module irc_loader
     .gclk(gclk)
   );
 
-  assign gate_en = !rst_n | pass_busy | start | col_valid | diag_pend | diag_valid | swap_go | buf_release;
+  assign gate_en = !rst_n | pass_busy | start | col_valid | coll_full | diag_pend | diag_valid | swap_go | buf_release;
 
   // pass start: an unload may start while a swap waits, a lone load may not
-  assign start = !pass_busy & (res_valid ? (!eig_busy & !diag_pend & !diag_valid & !col_valid)
+  assign start = !pass_busy & (res_valid ? (!eig_busy & !diag_pend & !diag_valid & !coll_full)
                                          : (job_valid & !loaded_valid & !swap_req));
   assign load_now = start & job_valid & !loaded_valid;
   assign job_take = load_now;
@@ -274,7 +286,7 @@ module irc_loader
   end
 
   // four words of one shift, one per tile row
-  assign go = !(un_kind == JOB_BLOCK && sh_k[1:0] == 2'd0 && sh_k != 7'd0 && (col_valid || inflight));
+  assign go = !(un_kind == JOB_BLOCK && sh_k[1:0] == 2'd0 && sh_k != 7'd0 && (coll_full || inflight));
   assign issue = pass_busy & asm_full & go;
 
   always_ff @(posedge gclk) begin
@@ -329,7 +341,47 @@ module irc_loader
   assign cap_column = arr_valid[ARRIVE] & (un_kind == JOB_BLOCK || (un_kind == JOB_EST && cap_k[5:2] == 4'd0));
   assign cap_diag = arr_valid[ARRIVE] & (un_kind == JOB_COV) & (cap_k[1:0] == cap_col[1:0]);
 
-  // columns to the back end, masked rows zeroed
+  // columns collect here while the back end works on the one before, masked rows zeroed
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      coll_full <= 1'b0;
+      coll_kind <= JOB_EMPTY;
+      coll_ctx <= 1'b0;
+      coll_index <= 4'd0;
+      coll_last <= 1'b0;
+      coll_mod <= 2'd0;
+      coll_scale <= 8'd0;
+      coll_ok <= 1'b0;
+    end else begin
+      if (move) begin
+        coll_full <= 1'b0;
+      end
+      if (cap_column && cap_k[1:0] == 2'd3) begin
+        coll_full <= 1'b1;
+        coll_kind <= un_kind;
+        coll_ctx <= un_job[JOB_CTX];
+        coll_index <= (un_kind == JOB_EST) ? 4'd0 : cap_col;
+        coll_last <= (un_kind == JOB_EST) || cap_k[5:2] == 4'd15;
+        coll_mod <= un_job[JOB_MOD +: 2];
+        coll_scale <= un_job[JOB_SCALE +: 8];
+        coll_ok <= un_job[JOB_OK];
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_tile_row
+    for (genvar l = 0; l < 4; l++) begin : g_local_row
+      always_ff @(posedge gclk) begin
+        if (cap_column && cap_k[1:0] == 2'(l)) begin
+          coll_data[CW*(4*r+l) +: CW] <= un_mask[4*r+l] ? '0 : sh_exit[CW*r +: CW];
+        end
+      end
+    end
+  end
+
+  // the back end reads the column in place until it takes it
+  assign move = coll_full & (!col_valid | col_ready);
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       col_valid <= 1'b0;
@@ -340,30 +392,23 @@ module irc_loader
       col_mod <= 2'd0;
       col_scale <= 8'd0;
       col_ok <= 1'b0;
-    end else begin
-      if (col_valid && col_ready) begin
-        col_valid <= 1'b0;
-      end
-      if (cap_column && cap_k[1:0] == 2'd3) begin
-        col_valid <= 1'b1;
-        col_kind <= un_kind;
-        col_ctx <= un_job[JOB_CTX];
-        col_index <= (un_kind == JOB_EST) ? 4'd0 : cap_col;
-        col_last <= (un_kind == JOB_EST) || cap_k[5:2] == 4'd15;
-        col_mod <= un_job[JOB_MOD +: 2];
-        col_scale <= un_job[JOB_SCALE +: 8];
-        col_ok <= un_job[JOB_OK];
-      end
+    end else if (move) begin
+      col_valid <= 1'b1;
+      col_kind <= coll_kind;
+      col_ctx <= coll_ctx;
+      col_index <= coll_index;
+      col_last <= coll_last;
+      col_mod <= coll_mod;
+      col_scale <= coll_scale;
+      col_ok <= coll_ok;
+    end else if (col_ready) begin
+      col_valid <= 1'b0;
     end
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_tile_row
-    for (genvar l = 0; l < 4; l++) begin : g_local_row
-      always_ff @(posedge gclk) begin
-        if (cap_column && cap_k[1:0] == 2'(l)) begin
-          col_data[CW*(4*r+l) +: CW] <= un_mask[4*r+l] ? '0 : sh_exit[CW*r +: CW];
-        end
-      end
+  always_ff @(posedge gclk) begin
+    if (move) begin
+      col_data <= coll_data;
     end
   end
 

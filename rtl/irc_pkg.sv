@@ -169,7 +169,7 @@ package irc_pkg;
   // latency bounds at the ports, m_axis_tready high, about 5% above the sum of the steps:
   // the parser's commit, a load pass of 64 shifts of four buffer reads each and the swap;
   // the array's work at the sweep limit; for a block, the unload with the back end (16
-  // columns at its 72-cycle interval, its pipeline and the output beats); for a covariance,
+  // columns at its 65-cycle interval, its pipeline and the output beats); for a covariance,
   // the unload of the diagonal, the eigen unit and the status register
   localparam int LATENCY_LOAD = 350;
   localparam int LATENCY_BLOCK_MAX = LATENCY_LOAD + 4 * SWEEP_STEPS * TILE_REPLAY_CYCLES + TILE_REPLAY_TAIL + 1700;
