@@ -91,7 +91,7 @@ module irc_loader
   logic asm_full;
   logic [4*CW-1:0] asm_data;
   logic [6:0] sh_k;
-  logic issue;
+  logic shift_now;
   logic go;
 
   // arrivals of unloaded words
@@ -221,7 +221,7 @@ module irc_loader
   end
 
   // a new group of four words starts when the assembly is free and no read is landing
-  assign gen_group = pass_busy & !gen_k[6] & !gen_reading & !land_valid & (!asm_full | issue);
+  assign gen_group = pass_busy & !gen_k[6] & !gen_reading & !land_valid & (!asm_full | shift_now);
 
   assign rd_en = gen_reading | (gen_group & gen_needs_read);
   assign rd_buf = ld_buf;
@@ -287,7 +287,7 @@ module irc_loader
 
   // four words of one shift, one per tile row
   assign go = !(un_kind == JOB_BLOCK && sh_k[1:0] == 2'd0 && sh_k != 7'd0 && (coll_full || inflight));
-  assign issue = pass_busy & asm_full & go;
+  assign shift_now = pass_busy & asm_full & go;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -297,8 +297,8 @@ module irc_loader
       sh_shift <= 1'b0;
       sh_data <= '0;
     end else begin
-      sh_shift <= issue;
-      if (issue) begin
+      sh_shift <= shift_now;
+      if (shift_now) begin
         sh_data <= asm_data;
         sh_k <= sh_k + 7'd1;
       end
@@ -312,7 +312,7 @@ module irc_loader
       end
       if ((land_valid && land_slot == 2'd3) || (gen_group && !gen_needs_read)) begin
         asm_full <= 1'b1;
-      end else if (issue) begin
+      end else if (shift_now) begin
         asm_full <= 1'b0;
       end
     end
@@ -326,7 +326,7 @@ module irc_loader
         arr_k[i] <= 6'd0;
       end
     end else begin
-      arr_valid <= {arr_valid[ARRIVE-1:0], issue};
+      arr_valid <= {arr_valid[ARRIVE-1:0], shift_now};
       arr_k[0] <= sh_k[5:0];
       for (int i = 1; i <= ARRIVE; i++) begin
         arr_k[i] <= arr_k[i-1];

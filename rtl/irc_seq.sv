@@ -37,7 +37,7 @@ module irc_seq
   // the first replay step reads its record word this many cycles before the step: the P words
   // follow two cycles after the read and reach the east tile of a row three registers later, at
   // least two cycles before the step
-  localparam int FEED_LEAD = 7;
+  localparam int FEED_AHEAD = 7;
   localparam int TIMER_W = 8;
 
   typedef enum logic [3:0] {
@@ -160,7 +160,7 @@ module irc_seq
               if (work_kind == JOB_COV) begin
                 state <= S_STEP;
               end else if ((work_kind == JOB_EST || work_job[JOB_OK]) && steps_run[work_ctx] != '0) begin
-                timer <= TIMER_W'(FEED_LEAD);
+                timer <= TIMER_W'(FEED_AHEAD);
                 state <= S_REPLAY;
               end else begin
                 state <= S_END;
@@ -203,7 +203,7 @@ module irc_seq
               state <= S_STEP;
             end
           end
-          // replay steps: the record word is read FEED_LEAD cycles before each step
+          // replay steps: each step reads the next step's record word
           S_REPLAY: begin
             if (timer == '0) begin
               ctl_step <= 1'b1;
@@ -233,10 +233,10 @@ module irc_seq
   end
 
   // record word of step s read at the start of the replay and with each step s - 1
-  assign rec_rd_en = (state == S_REPLAY) & ((timer == TIMER_W'(FEED_LEAD) && step == '0)
+  assign rec_rd_en = (state == S_REPLAY) & ((timer == TIMER_W'(FEED_AHEAD) && step == '0)
     || (timer == '0 && step + 1'b1 != replay_steps) || feed_phase == 2'd1);
   assign rec_rd_ctx = work_ctx;
-  assign rec_rd_addr = (feed_phase == 2'd1 || (timer == TIMER_W'(FEED_LEAD) && step == '0)) ? step : step + 1'b1;
+  assign rec_rd_addr = (feed_phase == 2'd1 || (timer == TIMER_W'(FEED_AHEAD) && step == '0)) ? step : step + 1'b1;
 
   // Dt words one cycle after the read, P words the cycle after
   always_ff @(posedge gclk) begin
