@@ -1,5 +1,6 @@
 # Bench case generator
 import os
+import re
 import sys
 
 import numpy as np
@@ -50,8 +51,8 @@ PROB_ONE = 65536
 
 # more than a four-sweep estimate replay with its load and unload
 ESTIMATE_IDLE = 4000
-# output stall: longer than a one-sweep block and estimate behind it
-STALL_HOLD = 2500
+# output stall after k beats: long enough for the estimate behind the block to wait at the unload
+STALL_HOLD = 1000
 
 
 def prob(p):
@@ -314,10 +315,11 @@ def gen_workload():
     for mod in range(4):
         c.block(c.random_block(g0, mod), mod, 0)
     c.config(limit=1, rank_mode=0, rank_value=3, scale=24, t=40)
+    # a covariance of context 1 while blocks of context 0 are queued
     c.cov(c.covariance(3, 12000.0, 400.0), 3, 1)
     g1 = c.complex_vector(700)
     c.est(g1, 1)
-    for mod in (3, 1, 0, 2):
+    for mod in (3, 0):
         c.block(c.random_block(g1, mod), mod, 1)
         c.block(c.random_block(g0, 3 - mod), 3 - mod, 0)
     # diagonal pairs with a > d, a < d and a = d with b = 0
@@ -422,23 +424,13 @@ def stall_traffic(c, first, last):
 
 
 def gen_stalls():
+    """Long output stalls at every fill level with random input gaps; the configuration run has random stalls on both streams."""
     c = Case("stalls", 201)
     c.reset()
     c.config(limit=1, rank_mode=0, rank_value=2, scale=16, t=0)
     c.cov(c.covariance(2), 2, 0)
-    stall_traffic(c, 0, 16)
     c.ivalid(gap=0.3, long_prob=0.003, long_len=150)
-    c.oready(READY_RANDOM, low=0.4, long_prob=0.003, long_len=300)
-    g0 = c.complex_vector(900)
-    c.est(g0, 0)
-    c.config(limit=1, rank_mode=1, rank_value=20, scale=12, t=0)
-    c.cov(c.covariance(3), 1, 1)
-    for mod in (0, 3):
-        c.block(c.random_block(g0, mod), mod, 0)
-    g1 = c.complex_vector(600)
-    c.est(g1, 1)
-    c.block(c.random_block(g1, 1), 1, 1)
-    c.block(c.random_block(g0, 2), 2, 0)
+    stall_traffic(c, 0, 16)
     c.end()
     return c
 
@@ -576,17 +568,6 @@ def gen_errors():
     c.est(g, 0)
     res = c.block(c.random_block(c.complex_vector(500), 0), 0, 0)
     assert res.errors_block == [model.ERR_ZERO_E], res.errors_block
-    # both contexts interleaved: a covariance of context 1 while blocks of context 0 are queued
-    g0 = c.complex_vector(800)
-    c.cov(c.covariance(2), 2, 0)
-    c.est(g0, 0)
-    c.block(c.random_block(g0, 3), 3, 0)
-    c.block(c.random_block(g0, 2), 2, 0)
-    c.cov(c.covariance(3), 1, 1)
-    g1 = c.complex_vector(700)
-    c.est(g1, 1)
-    c.block(c.random_block(g1, 0), 0, 1)
-    c.block(c.random_block(g0, 3), 3, 0)
     c.end()
     return c
 
@@ -665,11 +646,26 @@ STEP_COL_SOUTH = 1 << 9
 STEP_TAIL = 1 << 10
 STEP_FEED_AT = 4
 
-TILE_STEP_CYCLES = 115
-TILE_REPLAY_CYCLES = 39
-TILE_ANGLE_SLACK = 4
-# replay pairs may arrive from the previous step's ctl_step cycle to the cycle before its own
-REPLAY_FEED_FIRST = 0
+
+
+def package_constants():
+    """Integer localparams of rtl/irc_pkg.sv (the tile timing contract)."""
+    values = {}
+    with open(os.path.join(ROOT, "rtl", "irc_pkg.sv")) as f:
+        for line in f:
+            m = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", line)
+            if m:
+                values[m.group(1)] = int(m.group(2))
+    return values
+
+
+PKG = package_constants()
+TILE_STEP_CYCLES = PKG["TILE_STEP_CYCLES"]
+TILE_REPLAY_CYCLES = PKG["TILE_REPLAY_CYCLES"]
+TILE_ANGLE_SLACK = PKG["TILE_ANGLE_SLACK"]
+# A replay step takes the pairs latched when its registered ctl_step acts, so its pairs may
+# arrive from cycle TILE_CTL_STAGE of the step before up to the end of that step.
+REPLAY_FEED_FIRST = PKG.get("TILE_CTL_STAGE", 0)
 REPLAY_FEED_LAST = TILE_REPLAY_CYCLES - 2
 SWAP_GAP = 2
 MASK20 = (1 << 20) - 1

@@ -254,6 +254,29 @@ module irc_tile_tb;
     end
   endtask
 
+  // working word (r, c) of the job's result: its unload comes next, in chain order
+  function automatic logic [SHW-1:0] result_word(input int r, input int c);
+    return entry_data(unload_mem[unload_ptr + 4 * c + r])[SHW-1:0];
+  endfunction
+
+  // exchange outputs are working registers: xn_o row 1, xs_o row 2, xw_o column 1, xe_o column 2
+  task automatic check_exchange_outputs();
+    logic [XW-1:0] want_n;
+    logic [XW-1:0] want_s;
+    logic [XW-1:0] want_w;
+    logic [XW-1:0] want_e;
+    for (int k = 0; k < 4; k++) begin
+      want_n[CW*k +: CW] = result_word(1, k);
+      want_s[CW*k +: CW] = result_word(2, k);
+      want_w[CW*k +: CW] = result_word(k, 1);
+      want_e[CW*k +: CW] = result_word(k, 2);
+    end
+    if (xn_o !== want_n) fail($sformatf("xn_o: expected %h, got %h", want_n, xn_o));
+    if (xs_o !== want_s) fail($sformatf("xs_o: expected %h, got %h", want_s, xs_o));
+    if (xw_o !== want_w) fail($sformatf("xw_o: expected %h, got %h", want_w, xw_o));
+    if (xe_o !== want_e) fail($sformatf("xe_o: expected %h, got %h", want_e, xe_o));
+  endtask
+
   // angle inputs of a step, in cycle c after ctl_step
   task automatic drive_step_angles(input int c);
     int row_delay;
@@ -423,6 +446,7 @@ module irc_tile_tb;
             op_started = 1'b1;
             ctl_energy = 1'b1;
           end else if (op_cycle == TILE_ENERGY_OWN) begin
+            check_exchange_outputs();
             if (en_w_o[ENW] !== 1'b1) begin
               fail($sformatf("en_w_o not valid in cycle %0d after ctl_energy", TILE_ENERGY_OWN));
             end else if (en_w_o[ENW-1:0] !== entry_data(energy_mem[energy_ptr])[ENW-1:0]) begin
