@@ -324,8 +324,7 @@ def gen_workload():
         c.block(c.random_block(g0, 3 - mod), 3 - mod, 0)
     # diagonal pairs with a > d, a < d and a = d with b = 0
     c.config(limit=1, rank_mode=0, rank_value=2, scale=20, t=0)
-    c.cov(diagonal_covariance([4, 3] * 8), 0, 0)
-    c.cov(diagonal_covariance([3, 4, 3, 3] * 4), 0, 1)
+    c.cov(diagonal_covariance([4, 3, 3, 4, 3, 3, 4, 4] * 2), 0, 1)
     # the case of R(0,0) = 2000, R(0,15) = 1000 at sweep limit 1
     r = np.eye(16) * 1000.0 + 0j
     r[0, 0] = 2000
@@ -349,8 +348,8 @@ def gen_evd():
     c.config(limit=4, rank_mode=0, rank_value=2, scale=16, t=0)
     c.drain()
     c.mark(MARK_EVD_FIGURE)
-    for k in range(3):
-        c.cov(c.covariance(1 + k % 3, 8000.0 + 2000.0 * k, 500.0), k % 4, k % 2)
+    for k in range(2):
+        c.cov(c.covariance(1 + k, 8000.0 + 2000.0 * k, 500.0), k, k % 2)
     c.end()
     return c
 
@@ -362,7 +361,7 @@ def gen_blocks():
     c.drain()
     c.mark(MARK_BLOCK_FIGURE)
     c.mark(MARK_WINDOW_START)
-    for k in range(5):
+    for k in range(4):
         mod = 3 if k % 2 == 0 else k % 4
         c.block(c.random_block(g, mod), mod, 0)
     c.drain()
@@ -384,10 +383,17 @@ def gen_idle():
 
 
 def gen_quarter():
-    """Quarter load; its first block is a lone block after idle, and a covariance ends the stream."""
+    """Quarter load; its covariance and its first block are lone jobs after idle."""
     c = Case("quarter", 105)
     c.reset()
-    g = setup_context(c, 0, limit=4)
+    c.config(limit=4, rank_mode=0, rank_value=2)
+    # a lone covariance: nothing follows it until its rank is out
+    c.drain()
+    c.mark(MARK_LATENCY_EVD)
+    c.cov(c.covariance(2), 2, 0)
+    c.drain()
+    g = c.complex_vector(900)
+    c.est(g, 0)
     # an estimate gives no output, so idle long enough for its replay to end
     c.drain(ESTIMATE_IDLE)
     c.mark(MARK_WINDOW_START)
@@ -398,8 +404,6 @@ def gen_quarter():
         c.wait(3 * slot)
     c.drain()
     c.mark(MARK_WINDOW_END)
-    c.mark(MARK_LATENCY_EVD)
-    c.cov(c.covariance(2), 2, 1)
     c.end()
     return c
 
@@ -599,7 +603,7 @@ def gen_resets(name, seed, parity):
         kind, p = positions[i]
         ctx = n % 2
         g = c.complex_vector(600)
-        if n % 12 == 0:
+        if n % 20 == 0:
             c.config(limit=1, rank_mode=0, rank_value=2)
             c.cov(c.covariance(2), 1, ctx)
             c.est(g, ctx)
