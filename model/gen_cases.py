@@ -884,6 +884,13 @@ def gen_tile_diag():
     m[0][3] = ((1 << 19) - 1, -(1 << 19))
     m[3][0] = ((1 << 19) - 1, (1 << 19) - 1)
     t.decompose(m, 6)
+    # the fold of b = -2**19 in both parts saturates
+    m = t.hermitian(3000.0)
+    m[0][1] = (-(1 << 19), -(1 << 19))
+    m[1][0] = (-(1 << 19), (1 << 19) - 1)
+    m[2][3] = (-(1 << 19), 5)
+    m[3][2] = (-(1 << 19), -5)
+    t.decompose(m, 3)
     t.decompose(t.hermitian(20000.0), 12)
     t.unload_all()
     return t
