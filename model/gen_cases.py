@@ -921,6 +921,14 @@ def gen_tile_replay():
 
 def gen_tile_chain():
     t = TileCase("chain", 405)
+    # energy requests cut short by a reset at each stage of the sum
+    t.reset(1)
+    for cut in range(2, PKG["TILE_ENERGY_OWN"] + 2):
+        m = t.hermitian(1000.0)
+        t.load(m)
+        t.swap()
+        t.op(T_ENERGY, 1 | (cut << 4))
+        t.reset(1)
     t.reset(0)
     for _ in range(4):
         t.op(T_FORWARD, 0, int(t.rng.integers(0, 1 << 63)))

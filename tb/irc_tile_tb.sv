@@ -445,6 +445,12 @@ module irc_tile_tb;
           if (!op_started) begin
             op_started = 1'b1;
             ctl_energy = 1'b1;
+          end else if (entry_arg(e)[0]) begin
+            // a request cut short by the reset that follows it
+            if (op_cycle >= int'(entry_arg(e)[11:4])) begin
+              next_op();
+              again = 1'b1;
+            end
           end else if (op_cycle == TILE_ENERGY_OWN) begin
             check_exchange_outputs();
             if (en_w_o[ENW] !== 1'b1) begin
@@ -457,7 +463,7 @@ module irc_tile_tb;
           end else if (en_w_o[ENW] !== 1'b0) begin
             fail($sformatf("en_w_o valid in cycle %0d after ctl_energy", op_cycle));
           end
-          if (op_cycle >= TILE_ENERGY_OWN + 1) begin
+          if (op_cycle >= TILE_ENERGY_OWN + 1 && !entry_arg(e)[0]) begin
             next_op();
           end
         end
