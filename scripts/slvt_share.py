@@ -28,7 +28,11 @@ def main():
     parser.add_argument("--max-percent", type=float, default=28.0)
     args = parser.parse_args()
 
-    flavours = count(args.netlists)
+    try:
+        flavours = count(args.netlists)
+    except OSError as error:
+        print(f"slvt_share: {error}")
+        return 1
     total = sum(flavours.values())
     if total == 0:
         print("slvt_share: no ASAP7 cells found in " + " ".join(args.netlists))
