@@ -162,13 +162,16 @@ ci-signoff-top:
 
 ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check eqcheck early floorplan-check
 
-# Sign-off, tile first, since the top reads its views
+# Sign-off of the layouts, tile first, since the top reads its views; the SLVT share
+# is measured again on the final netlists that sign-off writes
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
-signoff-tile:
+signoff-tile: synth pnr
 	$(SIGNOFF) run signoff/irc_tile.toml
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/signoff/irc_tile/layout/final.v
 signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/irc_top.toml
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/signoff/irc_top/layout/final.v
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
