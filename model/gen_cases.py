@@ -446,12 +446,12 @@ def gen_config():
     c.ivalid(gap=0.2, long_prob=0.002, long_len=100)
     c.oready(READY_RANDOM, low=0.3, long_prob=0.002, long_len=200)
     order = de_bruijn("FCEB")
-    # the configuration before each covariance asks for rank 0, 15, 16 and a relative rule
+    # the configuration before each covariance asks for rank 0, 15, 16 and 16 by the relative rule
     cov_configs = [
         dict(limit=1, rank_mode=0, rank_value=0, scale=16, t=0),
         dict(limit=1, rank_mode=0, rank_value=15, scale=40, t=0),
         dict(limit=1, rank_mode=0, rank_value=16, scale=8, t=0),
-        dict(limit=3, rank_mode=1, rank_value=12, scale=255, t=65535),
+        dict(limit=3, rank_mode=1, rank_value=0, scale=255, t=65535),
     ]
     other_configs = [
         dict(limit=2, rank_mode=1, rank_value=255, scale=1, t=30000),
