@@ -156,7 +156,7 @@ floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 # Continuous integration
 .PHONY: ci ci-signoff-tile ci-signoff-top
 ci-signoff-tile:
-	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench,coverage,mutants
 ci-signoff-top:
 	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
 
