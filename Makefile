@@ -16,6 +16,10 @@ STAMP := $(PYTHON) scripts/stamp.py
 # behind it follow content, not file dates. The stamp rules always run.
 FORCE:
 
+# A prerequisite $(call content,NAME,FILES) changes only with the content of FILES;
+# included rules use it in place of the files themselves.
+content = $(STAMPS)/$(1)$(eval $(STAMPS)/$(1): FORCE ; @$(STAMP) $$@ $(2))
+
 # model and cases
 .PHONY: model cases
 model:
