@@ -7,7 +7,7 @@ set sdc [lindex $argv 2]
 set file_list [lindex $argv 3]
 set boxes {}
 set macro_libs {}
-set effort medium
+set effort high
 foreach {option value} [lrange $argv 4 end] {
     switch -- $option {
         -blackbox { lappend boxes $value }
