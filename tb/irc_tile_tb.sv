@@ -139,8 +139,6 @@ module irc_tile_tb;
   bit next_feed = 1'b0;
   int feed_at = 0;
   bit step_diag_check = 1'b0;
-  bit replay_active = 1'b0;
-  int replay_left = 0;
 
   bit forward_check = 1'b0;
 

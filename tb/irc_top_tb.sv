@@ -24,7 +24,6 @@ module irc_top_tb;
   localparam logic [3:0] OP_END = 4'hF;
 
   // expectation tags
-  localparam logic [3:0] TAG_ITEM = 4'h1;
   localparam logic [3:0] TAG_LAST = 4'h2;
   localparam logic [3:0] TAG_END = 4'hF;
 
@@ -487,7 +486,6 @@ module irc_top_tb;
   // one clock cycle, at the falling edge
   task automatic cycle_step();
     logic [ENTRY_W-1:0] e;
-    bit busy;
     cycle++;
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog after %0d cycles at case entry %0d", cycle, in_ptr));
@@ -521,7 +519,6 @@ module irc_top_tb;
     // stimulus
     run_instant_ops();
     e = in_mem[in_ptr];
-    busy = 1'b1;
     s_axis_tvalid = 1'b0;
     case (entry_op(e))
       OP_BEAT: begin
