@@ -126,13 +126,20 @@ place: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
 .PHONY: eqcheck eqcheck-synth
-eqcheck: $(TILE_PNR)/$(CI_FLOW_STAGE).odb $(TILE_SYNTH)/irc_tile.v
-	@mkdir -p $(EQUIV_DIR)/irc_tile
-	$(call db_netlist,$(TILE_PNR)/$(CI_FLOW_STAGE).odb,$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v)
+$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	@mkdir -p $(@D)
+	$(call db_netlist,$<,$@)
+
+eqcheck: $(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v $(TILE_SYNTH)/irc_tile.v
 	$(call equiv_level,irc_tile,$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/layout,-scan $(EQUIV_TILE_OPTIONS))
 
 eqcheck-synth: $(TILE_SYNTH)/irc_tile.v
 	$(call equiv_level,irc_tile,$(TILE_SYNTH)/irc_tile.v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/synth,$(EQUIV_TILE_OPTIONS))
+
+# SLVT share of the placed tile, after the flow's repairs
+.PHONY: slvt-placed
+slvt-placed: $(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v
+	$(PYTHON) scripts/slvt_share.py $<
 
 # Early sign-off of the constraints, on the placed tile and the synthesized top
 .PHONY: early early-tile early-top
@@ -164,7 +171,7 @@ ci-signoff-tile:
 ci-signoff-top:
 	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
 
-ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check eqcheck early floorplan-check
+ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed eqcheck early floorplan-check
 
 # Sign-off of the layouts, tile first, since the top reads its views; the SLVT share
 # is measured again on the final netlists that sign-off writes
