@@ -19,7 +19,7 @@ synth_level = mkdir -p $(2)/run && \
 	{ tail -20 $(2)/run/synth.log; exit 1; }; \
 	grep -h "FLOW-04[0-2]" $(2)/run/synth.log || true
 SYNTH_TILE_OPTIONS :=
-SYNTH_TOP_OPTIONS := -blackbox irc_tile $(foreach lib,$(SRAM_LIBS),-macro $(lib))
+SYNTH_TOP_OPTIONS = -blackbox irc_tile $(foreach lib,$(SRAM_LIBS) $(TILE_VIEW_LIB),-macro $(lib))
 SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
 # Netlist of a layout database: $(call db_netlist,DB,NETLIST)
