@@ -81,9 +81,13 @@ $(TILE_N4_SYNTH)/run/irc_tile.v: $(STAMPS)/synth-tile-n4
 $(TILE_N4_SYNTH)/irc_tile.v: $(TILE_N4_SYNTH)/run/irc_tile.v
 	@$(call publish,$<,$@)
 
+# The top times its paths to and from the tiles by the tile's slow view where
+# TILE_VIEW_LIB names one, and by a black box's guesses otherwise.
+TILE_VIEW_LIB ?=
+
 $(STAMPS)/synth-top: FORCE
 	@$(STAMP) $@ --design designs/irc_top.json --fallback $(TOP_FALLBACK) --list $(TOP_SYNTH)/files.f \
-		constraints/irc_top_func.sdc $(SYNTH_SCRIPTS)
+		constraints/irc_top_func.sdc $(SYNTH_SCRIPTS) $(TILE_VIEW_LIB)
 
 $(TOP_SYNTH)/run/irc_top.v: $(STAMPS)/synth-top
 	$(call synth_level,irc_top,$(TOP_SYNTH),constraints/irc_top_func.sdc,$(TOP_SYNTH)/files.f,$(SYNTH_TOP_OPTIONS))
