@@ -42,8 +42,6 @@ SYNTH_DIR := $(BUILD)/synth
 TILE_SYNTH := $(SYNTH_DIR)/irc_tile
 TILE_N4_SYNTH := $(SYNTH_DIR)/irc_tile_n4
 TOP_SYNTH := $(SYNTH_DIR)/irc_top
-TILE_FALLBACK := rtl/irc_pkg.sv rtl/irc_cg.sv rtl/irc_cordic*.sv rtl/irc_angle*.sv rtl/irc_bp*.sv rtl/irc_tile*.sv
-TOP_FALLBACK := rtl/irc_pkg.sv rtl/*.sv
 
 # publish an output of a run only where its content differs
 publish = cmp -s $(1) $(2) || cp $(1) $(2)
@@ -55,7 +53,7 @@ synth-tile-n4: $(TILE_N4_SYNTH)/irc_tile.v
 synth-top: $(TOP_SYNTH)/irc_top.v
 
 $(STAMPS)/synth-tile: FORCE
-	@$(STAMP) $@ --design designs/irc_tile.json --fallback $(TILE_FALLBACK) --list $(TILE_SYNTH)/files.f \
+	@$(STAMP) $@ --design designs/irc_tile.json --list $(TILE_SYNTH)/files.f \
 		constraints/irc_tile_func.sdc $(SYNTH_SCRIPTS)
 
 $(TILE_SYNTH)/run/irc_tile.v: $(STAMPS)/synth-tile
@@ -72,7 +70,7 @@ $(TILE_N4_SYNTH)/irc_pkg.sv: FORCE
 	@$(call publish,$@.new,$@)
 
 $(STAMPS)/synth-tile-n4: $(TILE_N4_SYNTH)/irc_pkg.sv FORCE
-	@$(STAMP) $@ --design designs/irc_tile.json --fallback $(TILE_FALLBACK) --list $(TILE_N4_SYNTH)/files.f \
+	@$(STAMP) $@ --design designs/irc_tile.json --list $(TILE_N4_SYNTH)/files.f \
 		--replace rtl/irc_pkg.sv=$(TILE_N4_SYNTH)/irc_pkg.sv constraints/irc_tile_func.sdc $(SYNTH_SCRIPTS)
 
 $(TILE_N4_SYNTH)/run/irc_tile.v: $(STAMPS)/synth-tile-n4
@@ -86,7 +84,7 @@ $(TILE_N4_SYNTH)/irc_tile.v: $(TILE_N4_SYNTH)/run/irc_tile.v
 TILE_VIEW_LIB ?=
 
 $(STAMPS)/synth-top: FORCE
-	@$(STAMP) $@ --design designs/irc_top.json --fallback $(TOP_FALLBACK) --list $(TOP_SYNTH)/files.f \
+	@$(STAMP) $@ --design designs/irc_top.json --list $(TOP_SYNTH)/files.f \
 		constraints/irc_top_func.sdc $(SYNTH_SCRIPTS) $(TILE_VIEW_LIB)
 
 $(TOP_SYNTH)/run/irc_top.v: $(STAMPS)/synth-top

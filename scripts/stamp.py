@@ -9,22 +9,15 @@ import os
 import sys
 
 
-def design_sources(design, fallback):
-    """Sources of a design description, or the fallback patterns while it is missing."""
-    if os.path.exists(design):
-        with open(design) as handle:
-            description = json.load(handle)
-        files = [path for path in description.get("files") or [] if not path.startswith("tb/")]
-        includes = []
-        for folder in description.get("inc") or []:
-            includes += sorted(glob.glob(os.path.join(folder, "*.sv*")))
-        return files, [design] + includes
-    files = []
-    for pattern in fallback:
-        for path in sorted(glob.glob(pattern)):
-            if path not in files:
-                files.append(path)
-    return files, []
+def design_sources(design):
+    """Sources of a design description, and the files that count beside them."""
+    with open(design) as handle:
+        description = json.load(handle)
+    files = [path for path in description.get("files") or [] if not path.startswith("tb/")]
+    includes = []
+    for folder in description.get("inc") or []:
+        includes += sorted(glob.glob(os.path.join(folder, "*.sv*")))
+    return files, [design] + includes
 
 
 def write_if_changed(path, text):
@@ -43,14 +36,17 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("inputs", nargs="*")
     parser.add_argument("--design", help="design description whose sources count too")
-    parser.add_argument("--fallback", nargs="*", default=[], help="source patterns while the description is missing")
     parser.add_argument("--list", help="file list of the sources, one a line")
     parser.add_argument("--replace", action="append", default=[], help="OLD=NEW, a source taken from elsewhere")
     args = parser.parse_intermixed_args()
 
     sources, extra = [], []
     if args.design:
-        sources, extra = design_sources(args.design, args.fallback)
+        try:
+            sources, extra = design_sources(args.design)
+        except (OSError, ValueError) as error:
+            print(f"stamp: {error}", file=sys.stderr)
+            return 1
         for rule in args.replace:
             old, new = rule.split("=", 1)
             sources = [new if path == old else path for path in sources]
