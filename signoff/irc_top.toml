@@ -76,6 +76,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan cells and lockup latches are added after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
 
+# The flow closes each top scan segment with a lockup latch before its tile.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain's top segment for half a cycle, so the shift into a tile clocked later than the strip keeps its hold time"
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
