@@ -9,9 +9,12 @@ block of received vectors onto the rest.  A single-layer MMSE combiner and a
 max-log demapper turn the projected vectors into 8-bit LLRs.  The block is an
 ASAP7 hard macro clocked at 1.125 GHz (period 888.889 ps).
 
-The ports, packets and status are in ``doc/interface.rst``.  The reference
-model in ``model/`` is bit-exact with the RTL; where this text and the model
-differ, the model is right and this text is corrected.
+The ports, packets, status and latency bounds are in ``doc/interface.rst``,
+and the views and integration rules of the macro in
+``doc/integration.rst``.  The reference model ``model/irc_model.py`` is
+bit-exact with the RTL.  Where this text and the model differ, the model is
+right and this text is corrected.  The constants named here are those of
+``rtl/irc_pkg.sv``.
 
 Hierarchy
 ---------
@@ -22,7 +25,7 @@ Hierarchy
    * - Module
      - Function
    * - ``irc_top``
-     - The block: strip units, 16 tiles, four SRAMs
+     - The block: strip units, array clock gate, 16 tiles, four SRAMs
    * - ``irc_tile``
      - Hardened partition, 16 instances ``u_tile_r<R>c<C>`` (row 0 north,
        column 0 west)
@@ -32,45 +35,137 @@ Hierarchy
      - Word-serial CORDIC engine, ``N_ENG`` per block processor
    * - ``irc_angle``
      - Angle unit of a diagonal block processor
+   * - ``irc_rst``
+     - Reset pipeline
    * - ``irc_parser``
      - Header decode, validity, job descriptors, configuration registers
    * - ``irc_inbuf``
      - Ping-pong input buffer, two ``irc_sram_256x32``
    * - ``irc_loader``
-     - Shadow chain loader and unloader, nulling
+     - Shadow chain loader and unloader, nulling, diagonal capture
    * - ``irc_seq``
-     - Sweep scheduler, step control, convergence
+     - Sweep scheduler, step control, convergence, job swaps
    * - ``irc_record``
      - Rotation record, two ``irc_sram_64x256``
    * - ``irc_eig``
      - Eigenvalue ranking, rank, noise and mask per context
+   * - ``irc_back``
+     - Back end: ``irc_mmse``, ``irc_demap`` and ``irc_tx``
    * - ``irc_mmse``
      - Context store (g, E, weight) and combiner
    * - ``irc_demap``
      - Max-log demapper
-   * - ``irc_tx``
-     - Output FIFO and packing
+   * - ``irc_tx``, ``irc_tx_slot``
+     - Output buffer of 16 combiner results and beat packing
    * - ``irc_sts``
      - Status pulses and error queue
-   * - ``irc_rst``
-     - Reset pipeline
    * - ``irc_cg``
-     - Clock gate wrapper (ASAP7 ICG cell)
+     - Clock gate wrapper (``ICGx2_ASAP7_75t_L``)
    * - ``irc_sram_256x32``, ``irc_sram_64x256``
-     - SRAM wrappers
+     - SRAM wrappers of ``fakeram7_256x32`` and ``fakeram7_64x256``
 
-``irc_pkg`` holds ``N_ENG`` (engines per block processor, 3) and the shared
-widths and codes.
+Everything outside the tiles is the strip, a column of logic along the west
+edge of the block.
+
+Budgets and sizing
+------------------
+
+The original plan set the cycle budgets below.  The design's figures are
+the tile timing contract and the top bench's measurements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan (cycles)
+     - Design (cycles)
+     - Source
+   * - Two-sided step
+     - 120
+     - 119
+     - ``TILE_STEP_CYCLES``
+   * - Four-sweep decomposition, back to back
+     - 7,500
+     - 7,206
+     - top bench ``+test=evd``, figure ``evd_cycles``
+   * - Replay step
+     - 42
+     - 41
+     - ``TILE_REPLAY_CYCLES``
+   * - 16-vector block, back to back
+     - 2,700
+     - 2,598
+     - top bench ``+test=blocks``, figure ``block_cycles``
+   * - Angle broadcast to the farthest tile
+     - 4
+     - 4
+     - tile bench ``+test=chain``, figure ``broadcast_cycles``
+
+A decomposition at the sweep limit of 4 is 60 steps of 119 cycles (7,140
+cycles) and four energy sums and tests of about 16 cycles each.  A block is
+60 replay steps of 41 cycles (2,460 cycles), the replay tail of 19 cycles,
+the first feed and the swap.  The limits 7,500 and 2,700 are sign-off goals
+(``bench_max_evd_cycles`` and ``bench_max_block_cycles`` in
+``signoff/irc_top.limits.toml``).
+
+The number of engines per block processor, ``N_ENG``, sets both the cycle
+figures and the tile's size.  With two engines a two-sided step cannot
+overlap its phase and real rotations, so a decomposition takes about 8,190
+cycles and a block at least 3,340.  Two engines miss both limits.  Three
+engines keep both.  Four engines keep them too but make the tile larger
+still.  ``N_ENG`` is the value nearest the planned 26,000 cells per tile
+among those that keep the cycle limits, so ``N_ENG = 3``.
+
+Cell counts (gatesyn, SS corner, LVT and SLVT, before placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - First synthesis
+     - Current synthesis
+     - Ceiling
+   * - ``irc_tile``, ``N_ENG = 3``
+     - 26,000
+     - 34,684
+     - 33,035
+     - 52,000
+   * - ``irc_tile``, ``N_ENG = 4``
+     -
+     - not recorded
+     - 39,388
+     -
+   * - ``irc_top`` own logic, tile as a black box
+     - 16,000
+     - 26,415
+     - 25,794
+     - 32,000
+   * - Block, 16 tiles and the top
+     - 432,000
+     - 581,359
+     - 554,354
+     -
+
+The current column is ``make synth-counts`` and ``make synth-top`` at high
+synthesis effort (commit 2204d9f).  The ceilings are those of
+``signoff/irc_tile.limits.toml`` and ``signoff/irc_top.limits.toml``.  In
+the tile the engines take about 16,500 cells (1,374 cells each).  The top
+includes the back end: ``irc_back`` 8,863 cells (``irc_mmse`` 5,911,
+``irc_demap`` 1,612, ``irc_tx`` 1,376), ``irc_eig`` 3,250 and ``irc_sts``
+224.  The tile is 33% above its plan, which sets the tile side and the die
+in `Floorplan`_.
 
 Number formats
 --------------
 
-Every data word inside the block is a 20-bit two's complement integer.  A
-complex word is two of them.  Every narrowing rounds half up and saturates,
-and so does every negation (``-2**19`` negates to ``2**19 - 1``).
+Every data word inside the array is a 20-bit two's complement integer.  A
+complex word is two of them, ``{im[19:0], re[19:0]}`` on every bus.  Every
+narrowing rounds half up and saturates, and so does every negation
+(``-2**19`` negates to ``2**19 - 1``).
 
 The functions below define the arithmetic.  ``>>`` is an arithmetic shift,
-``//`` is floor division.
+``//`` is floor division, also for negative dividends.
 
 * ``rhu(v, s) = (v + 2**(s-1)) >> s`` for ``s >= 1``
 * ``sat(v, w)`` clamps ``v`` to ``[-2**(w-1), 2**(w-1) - 1]``
@@ -81,7 +176,77 @@ The functions below define the arithmetic.  ``>>`` is an arithmetic shift,
 Loading.  A 16-bit input value is sign-extended to 20 bits.  This cannot
 saturate.  The lower triangle of a covariance is built by conjugation:
 ``A[c][r] = (re, neg(im))`` of ``A[r][c]``.  The quadrature part of a
-diagonal entry is set to zero.
+diagonal entry is set to zero at load.  After the load it is carried like
+any other part, and the angle unit, the eigen unit and the energy sums
+ignore it.
+
+Stored quantities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Matrix and vector words in the array
+     - 20 + 20
+     - complex, integer
+   * - Engine registers
+     - 25
+     - 2 fractional bits
+   * - Direction word (``Dt``, ``P``)
+     - 16
+     - bit ``i`` for micro-rotation ``i``
+   * - Record word, one per step
+     - 256
+     - 8 angle pairs
+   * - Steps run per context
+     - 6
+     - 15 to 60
+   * - Diagonal energy ``dg``
+     - 35 (``DG_W``)
+     - sum of 16 squares of 16-bit values
+   * - Off-diagonal energy ``off``
+     - 50 (``OFF_W``)
+     - four tile-row sums of 48 bits (``ENW``)
+   * - Eigenvalues
+     - 20
+     - real parts of the diagonal, integer
+   * - Noise per context
+     - 40
+     - integer, reset value 1
+   * - Interference mask per context
+     - 16
+     - bit ``i`` for coordinate ``i``, reset value 0
+   * - ``g`` per context
+     - 16 x 40
+     - complex words of the nulled estimate
+   * - ``E`` per context
+     - 44
+     - integer
+   * - Weight ``w`` per context
+     - 24
+     - ``E / noise`` with 8 fractional bits
+   * - Combiner result ``x``
+     - 16 + 16
+     - signed, 8 fractional bits
+   * - Demapper level
+     - 16
+     - signed, 8 fractional bits, exact
+   * - ``L * w * scale``
+     - 48
+     - exact product before rounding
+   * - LLR
+     - 8
+     - signed
+
+The engine never overflows its 25 bits, so it needs neither wrap nor
+saturation.  The largest value seen on any engine input in the model's
+convergence check is 10,624,304 in the angle unit and 4,883,996 in a
+rotation, against 2**24 = 16,777,216.  A valid covariance has a trace of at
+most 16 x 32767, which keeps every eigenvalue inside 20 bits.  A covariance
+that is not positive semidefinite can push eigenvalues past 2**19, and
+``out()`` then saturates.
 
 CORDIC engine
 -------------
@@ -96,7 +261,7 @@ for micro-rotation ``i``.  One micro-rotation takes one cycle:
 ``rot(x, y, D)`` applies micro-rotations 0 to 15 in order.
 
 Vectoring of ``(x0, y0)`` chooses ``D[i] = 1`` when ``y_i < 0`` and 0
-otherwise, and applies that micro-rotation; it turns ``(x0, y0)`` onto the
+otherwise, and applies that micro-rotation.  It turns ``(x0, y0)`` onto the
 positive x axis.  When ``x0 = y0 = 0`` exactly, the vectoring returns the
 fixed word ``P0 = 16'hCF2E`` (the directions that vectoring gives for
 ``(2**20, 0)``, the pattern nearest to 0 degrees) and a magnitude of 0.
@@ -109,15 +274,28 @@ Gain correction multiplies by ``KINV = 39797`` (``round(2**16 / K)``,
 * ``out(x) = sat(rhu(x * KINV, 18), 20)``, a 20-bit word (every rotation
   result)
 
+``KINV`` is 1.8e-6 above ``2**16 / K``, so eigenvalues read 2e-4 to 4e-4
+high after four sweeps.
+
 ``apply(w, D)`` on a complex word ``w = (re, im)`` is
 ``(out(x), out(y))`` with ``(x, y) = rot(re << 2, im << 2, D)``.  The
 inverted word ``~D`` rotates by the opposite angle.
 
+Pipeline.  The engine loads its operands in the cycle of ``go`` (cycle 0)
+and runs the 16 micro-rotations in cycles 1 to 16 through one 16-way
+one-hot shifter and one 25-bit adder per coordinate, whose carry-in adds
+the rounding bit of ``sh``.  The gain multiplier has its own stage: a
+register after the last micro-rotation, the multiply, and a result
+register.  The x result is valid in cycle 19 and the y result in cycle 20.
+The engine can take its next ``go`` in cycle 17.  Synthesized alone, an
+engine is 1,374 cells and its loop has 7.3 ps of slack at SS.
+
 Angle unit
 ----------
 
-A diagonal block processor holds ``[[a, b], [conj(b), d]]``, ``a`` and
-``d`` the real parts of its diagonal entries.  It computes:
+A diagonal block processor holds ``[[a, b], [conj(b), d]]``.  ``b`` is the
+upper entry ``B[0][1]``, and ``a`` and ``d`` are the real parts of the
+diagonal entries.  The unit computes:
 
 1. Fold.  If ``re(b) < 0``, ``b = (neg(re), neg(im))`` and ``flip = 1``,
    else ``flip = 0``.
@@ -131,6 +309,11 @@ A diagonal block processor holds ``[[a, b], [conj(b), d]]``, ``a`` and
    holds, else ``P = ~Dp``.
 
 The angle pair of the block processor's index pair is ``(Dt, P)``.
+
+The unit runs on engine 0 of block processors (0, 0) and (1, 1) of a tile
+whose ``diag_en`` is set.  Each vectoring starts from the gain result of the
+one before.  The term ``h`` of step 4 is added in the magnitude's gain
+stage, so the phi vectoring starts directly from ``rr + h``.
 
 Two-sided step
 --------------
@@ -159,23 +342,28 @@ After each step the rows, and in a decomposition also the columns, move in
 the parallel ordering with a fixed first slot.  With ``top[k]`` and
 ``bot[k]`` the first and second row of block row ``k`` (``k = 0..7``):
 
-* ``top[0]`` stays; ``top[1]`` takes the old ``bot[0]``; ``top[k]`` takes
-  the old ``top[k-1]`` for ``k = 2..7``
-* ``bot[7]`` takes the old ``top[7]``; ``bot[k]`` takes the old
+* ``top[0]`` stays, ``top[1]`` takes the old ``bot[0]``, and ``top[k]``
+  takes the old ``top[k-1]`` for ``k = 2..7``
+* ``bot[7]`` takes the old ``top[7]``, and ``bot[k]`` takes the old
   ``bot[k+1]`` for ``k = 0..6``
 
 Columns move the same way.  The 15 other slots form one cycle, so one sweep
 of 15 steps rotates each of the 120 index pairs once and returns every row
-and column to its starting slot.
+and column to its starting slot.  A lone tile uses the same rule with two
+block rows: the source slots are ``[0, 3, 1, 2]`` and a sweep is 3 steps.
 
 Array and tiles
 ---------------
 
 Tile (R, C) holds matrix rows ``4R..4R+3`` and columns ``4C..4C+3`` as
-block processors (2R+p, 2C+q), p and q 0 or 1.  Tiles with ``diag_en = 1``
-(R = C) compute the angle pairs of their two diagonal block processors.
+block processors (2R+p, 2C+q), p and q 0 or 1, that is local rows ``2p,
+2p+1`` and local columns ``2q, 2q+1``.  Tiles with ``diag_en = 1`` (R = C)
+compute the angle pairs of their two diagonal block processors.
 ``edge_n`` is tied to 1 in tile row 0 and ``edge_w`` in tile column 0,
-because the first slot of the exchange stays in place.
+because the first slot of the exchange stays in place.  The top closes the
+south and east edges by loop-backs: ``xs_i`` of tile row 3 takes its own
+``xs_o``, ``xe_i`` of tile column 3 its own ``xe_o``, and ``sh_e_i`` of
+column 3 its own ``sh_e_o``.
 
 Tile ports (``irc_tile``):
 
@@ -193,7 +381,7 @@ Tile ports (``irc_tile``):
    * - ``diag_en``, ``edge_n``, ``edge_w``
      - in
      - 1
-     - Tied by the top
+     - Tied by the top, ``diag_en`` registered in the tile
    * - ``ctl_step``
      - in
      - 1
@@ -241,11 +429,11 @@ Tile ports (``irc_tile``):
    * - ``sh_w_i``, ``sh_e_o``
      - in, out
      - 40
-     - Shadow chain, eastward pass
+     - Shadow chain, eastward segment
    * - ``sh_e_i``, ``sh_w_o``
      - in, out
      - 40
-     - Shadow chain, westward pass
+     - Shadow chain, westward segment
    * - ``en_e_i``, ``en_w_o``
      - in, out
      - 49
@@ -253,26 +441,55 @@ Tile ports (``irc_tile``):
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1
-     - Scan
+     - Scan, stitched after placement (the RTL ties ``scan_out`` low)
 
-An angle bus carries one 18-bit field per block row (``arow``) or block
-column (``acol``) of the tile, local index 0 in bits 17:0:
+Angle buses.  An angle bus carries one 18-bit field per block row (``arow``)
+or block column (``acol``) of the tile, local index 0 in bits 17:0:
 ``{valid, kind, dirs[15:0]}``, kind 0 for ``Dt`` and 1 for ``P``.  Every
 angle output is a register.  In a two-sided step a diagonal tile drives its
-own pairs on all four angle outputs; every other tile forwards each input to
-the opposite output through one register.  So a pair reaches every tile of
-its row and column at most 4 cycles after the diagonal tile has it (its
-output register and at most 3 hops).  In a replay step every tile forwards
-``arow_w_i`` to ``arow_e_o``; the top feeds the record's words into the west
-tile of each row.  At the west edge ``arow_w_o`` of tile (R, 0) carries the
-row's pairs to the record.
+own words on all four angle outputs, and otherwise forwards its inputs.
+Every other tile forwards each input to the opposite output through one
+register.  So a word reaches every tile of its row and column at most 4
+cycles after the diagonal tile has it (its output register and at most 3
+hops).  A tile takes a word from its own angle unit first, else from the
+west (north) input when that is valid, else from the east (south) input.
+In a replay step every tile forwards ``arow_w_i`` to ``arow_e_o``, and the
+top feeds the record's words into the west tile of each row.  At the west
+edge ``arow_w_o`` of tile (R, 0) carries the row's words to the record.
+
+Exchange buses.  The exchange outputs are the working registers, word ``k``
+of a bus in bits ``40k+39:40k`` as ``{im, re}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Holds
+     - Word ``k``
+   * - ``xn_o``
+     - local row 1
+     - local column ``k``
+   * - ``xs_o``
+     - local row 2
+     - local column ``k``
+   * - ``xw_o``
+     - local column 1
+     - local row ``k``
+   * - ``xe_o``
+     - local column 2
+     - local row ``k``
+
+With these, local row 0 takes ``xn_i`` (the north tile's row 2), or keeps
+its place when ``edge_n`` is set.  Local row 1 takes local row 3, local row
+2 takes local row 0 (local row 1 when ``edge_n`` is set), and local row 3
+takes ``xs_i`` (the south tile's row 1).  Columns move the same way with
+``xw_i``, ``xe_i`` and ``edge_w``.
 
 Shadow chain.  Each tile has 16 shadow words, one per matrix entry, in two
 segments of 8.  On ``ctl_shift`` the eastward segment ``e0..e7`` takes
-``e0 = sh_w_i``, ``e_k = e_{k-1}`` and drives ``sh_e_o = e7``; the westward
+``e0 = sh_w_i``, ``e_k = e_{k-1}`` and drives ``sh_e_o = e7``.  The westward
 segment ``w0..w7`` takes ``w0 = sh_e_i``, ``w_k = w_{k-1}`` and drives
-``sh_w_o = w7``.  The top loops ``sh_e_o`` of column 3 into its
-``sh_e_i``.  With (lr, lc) the local row and column:
+``sh_w_o = w7``.  With (lr, lc) the local row and column:
 
 * ``w7..w4`` hold (0,0), (1,0), (2,0), (3,0) and ``w3..w0`` hold (0,1),
   (1,1), (2,1), (3,1)
@@ -281,28 +498,144 @@ segment ``w0..w7`` takes ``w0 = sh_e_i``, ``w_k = w_{k-1}`` and drives
 
 A tile row's chain is 64 words.  Words leave at the west in this order of
 global columns, each column's four local rows in order 0 to 3:
-0, 1, 4, 5, 8, 9, 12, 13, 14, 15, 10, 11, 6, 7, 2, 3.  The loader enters
-words in the same order, so 64 shifts load one job and unload the previous
-result.  All 16 tiles shift together.  ``ctl_swap`` exchanges every shadow
-word with its working word in one cycle.
+0, 1, 4, 5, 8, 9, 12, 13, 14, 15, 10, 11, 6, 7, 2, 3 (``chain_column``).
+The loader enters words in the same order, so 64 shifts load one job and
+unload the previous result.  All 16 tiles shift together.  ``ctl_swap``
+exchanges every shadow word with its working word in one cycle.
 
-Energy.  On ``ctl_energy`` each tile sums ``re**2 + im**2`` of its working
-entries that lie off the matrix diagonal, adds the sum arriving on
-``en_e_i`` and sends the total west on ``en_w_o`` with the valid bit.  The
-top ties ``en_e_i`` of column 3 to zero with its valid bit set.
+Energy.  On ``ctl_energy`` each block processor sums ``re**2 + im**2`` of
+its working parts over 8 cycles with one squarer.  Block processors (0, 0)
+and (1, 1) of a tile with ``diag_en`` set leave out the matrix-diagonal
+entries.  The tile adds its four sums, adds the sum arriving on ``en_e_i``
+and sends the total west on ``en_w_o`` with the valid bit for exactly one
+cycle.  The top ties ``en_e_i`` of column 3 to zero with its valid bit set.
+
+Tile timing contract
+--------------------
+
+Cycles are counted from the cycle in which ``ctl_step`` is high at the tile
+port (cycle 0).  The top and the tile bench both rely on these constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Rule
+   * - ``TILE_CTL_STAGE``
+     - 1
+     - ``ctl_step``, ``ctl_replay`` and ``ctl_energy`` are registered at
+       the tile port before use.  ``ctl_swap`` and ``ctl_shift`` act at the
+       end of their own cycle.
+   * - ``TILE_STEP_CYCLES``
+     - 119
+     - Least spacing of ``ctl_step`` for two-sided steps
+   * - ``TILE_DT_OUT``
+     - 18
+     - A diagonal tile drives its ``Dt`` words on all four angle outputs,
+       a one-cycle pulse, both local rows at once
+   * - ``TILE_P_OUT``
+     - 54
+     - The same for its ``P`` words
+   * - ``TILE_ANGLE_SLACK``
+     - 4
+     - Every tile takes an angle input that arrives from ``TILE_DT_OUT``
+       (``TILE_P_OUT``) up to 4 cycles later, and its results do not depend
+       on the arrival cycle within this window
+   * - ``TILE_ROW_CYCLE``
+     - 118
+     - Two-sided step: every tile samples ``xn_i`` and ``xs_i``
+   * - ``TILE_COL_CYCLE``
+     - 119
+     - Two-sided step: every tile samples ``xw_i`` and ``xe_i``
+   * - ``TILE_REPLAY_CYCLES``
+     - 41
+     - Least spacing of ``ctl_step`` for replay steps
+   * - ``TILE_REPLAY_TAIL``
+     - 19
+     - After the last replay step's spacing, cycles until the working
+       registers hold the result
+   * - ``TILE_REPLAY_ROW_EVEN``
+     - 42
+     - Replay row exchange of local columns 0 and 2
+   * - ``TILE_REPLAY_ROW_ODD``
+     - 59
+     - Replay row exchange of local columns 1 and 3, while the next step
+       runs
+   * - ``TILE_ENERGY_OWN``
+     - 13
+     - ``en_w_o`` of a tile whose ``en_e_i`` is held valid pulses this many
+       cycles after ``ctl_energy``
+   * - ``TILE_ENERGY_HOP``
+     - 2
+     - Each tile to the east adds this many cycles
+   * - ``TILE_ENERGY_CYCLES``
+     - 19
+     - ``en_w_o`` of column 0 carries the tile row's sum
+
+The angle pairs of a replay step must be on ``arow_w_i`` of a tile from
+cycle ``TILE_CTL_STAGE`` of the step before up to two cycles before the
+step's own ``ctl_step``.  The tile copies them to its current pair
+registers at the registered step pulse.  The ``Dt`` and ``P`` words of a
+pair may arrive in different cycles.
+
+Block processor schedule.  The schedules are fixed tables, decoded one
+cycle ahead.  Angle inputs are latched on arrival and used at a fixed cycle
+after the latest arrival that the window allows.  In a two-sided step
+(cycles counted from the registered step pulse):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+     - Operation
+   * - 1
+     - 0
+     - Angle unit, diagonal block processors only (theta, magnitude, phi)
+   * - 22
+     - 1, 2
+     - ``B[1][0]`` and ``B[1][1]`` by ``~Dt_i``
+   * - 39
+     - 1
+     - ``B[0][1]`` by ``Dt_j``
+   * - 42
+     - 2
+     - ``B[1][1]`` by ``Dt_j``
+   * - 58, 61, 75
+     - 0, 1, 2
+     - Left rotations by ``P_i``: column 0 real and imaginary, column 1
+       real, column 1 imaginary
+   * - 80, 81, 94, 97
+     - 1, 2, 0, 1
+     - Right rotations by ``P_j``: row 0 real, row 1 real, row 0
+       imaginary, row 1 imaginary
+   * - 117, 118
+     -
+     - Row exchange, column exchange
+
+A replay step runs the two block columns of a block processor on separate
+counters 17 cycles apart.  For each column, engine 0 applies ``~Dt`` to
+``B[1][c]`` in cycle 1, and engines 1 and 2 apply ``P`` to the real and the
+imaginary pair in cycles 20 and 21.
 
 Sweep scheduler
 ---------------
 
-A decomposition runs up to ``limit`` sweeps of 15 steps.  After each sweep
-the scheduler compares the off-diagonal energy ``off`` with the
-covariance's diagonal energy ``dg`` (the sum of the squares of the 16 loaded
-diagonal values): the matrix has converged when ``off * 2**24 < dg * T``.
-It stops on convergence or at the limit, and stores the number of steps run
-(15 to 60) with the context.  Each step's angle pairs form one 256-bit
-record word, written at the step's address in the context's
-``fakeram7_64x256``: block row ``k`` holds ``Dt`` in bits ``32k+15:32k``
-and ``P`` in bits ``32k+31:32k+16``.
+A decomposition runs up to ``limit`` sweeps of 15 steps.  The off-diagonal
+energy ``off`` and the convergence test are taken after the exchange of the
+last step of each sweep.  ``off`` covers all 240 off-diagonal entries.  The
+diagonal energy ``dg`` is the sum of the squares of the 16 loaded 16-bit
+diagonal values, without the exponent.  The matrix has converged when
+``off * 2**24 < dg * T``.  The scheduler stops on convergence or at the
+limit, and stores the number of steps run (15 to 60) with the context.  It
+forms ``dg * T`` by shift and add in the first 16 cycles of the job.
+
+Each step's angle pairs form one 256-bit record word, written at the step's
+address in the context's ``fakeram7_64x256``: block row ``k`` holds ``Dt``
+in bits ``32k+15:32k`` and ``P`` in bits ``32k+31:32k+16``.  The scheduler
+collects the words from ``arow_w_o`` of the four west tiles and writes the
+record word when all 8 ``Dt`` and 8 ``P`` words have arrived.
 
 Replay
 ------
@@ -315,8 +648,149 @@ of the two-sided step with its row's pair, then the rows exchange.  For
 column ``c`` that is ``B[1][c] = apply(B[1][c], ~Dt_i)`` and then the real
 and imaginary pairs of the column rotated by ``P_i``.
 
+The scheduler reads the first step's record word 7 cycles before the first
+``ctl_step``, so the east tile of each row has its pairs at least two cycles
+before the step.  Each later step's word is read with the step before.  The
+``Dt`` words leave one cycle after the read and the ``P`` words the cycle
+after.
+
 At unload, every row whose coordinate is in the context's interference mask
 is set to zero.
+
+Job sequencing
+--------------
+
+The parser turns every committed packet into a job with a 47-bit
+descriptor: kind (``JOB_COV``, ``JOB_EST``, ``JOB_BLOCK``), context,
+exponent, sweep limit, threshold ``T``, rank mode and value, modulation,
+LLR scale and the validity bit ``ok`` (both context bits set).  The
+configuration fields are those in force at the packet's last beat.  Jobs
+enter the array one at a time in stream order.
+
+The array works on the working registers while the loader fills the shadow
+registers.  A pass of the loader is 64 shifts of the shadow chain.  Each
+shift enters four words of the next job, one per tile row, and takes out
+four words of the previous result.  A pass that has no job to load enters
+zeros, and a pass that has no result to unload is a lone load.
+
+The scheduler swaps at the end of every job.  At the swap the loaded job, or
+the empty job of zeros when none is loaded, becomes the working job, and the
+finished result moves into the shadow registers.  So every result is
+unloaded even when no job follows it.  When the array is idle and a job is
+loaded, the scheduler swaps at once.  A swap waits until the loader has
+finished its pass and has taken out any waiting result.  After the last
+replay step it waits ``TILE_REPLAY_CYCLES + TILE_REPLAY_TAIL`` cycles.  The
+first step follows the swap by 2 cycles.
+
+A block whose context lacks either bit still runs as a job with ``ok = 0``.
+It runs no replay step, and the back end gives zero LLRs for it.
+
+Ordering rules:
+
+* An unload pass does not start while the eigen unit is busy, while a
+  diagonal waits for it, or while a collected column waits for the back
+  end.  So a job after a covariance in stream order is nulled with that
+  covariance's mask, and a job before it with the earlier mask.
+* A covariance writes its context's record during its own steps.  Every
+  earlier job has finished its replay by then, and every later job of that
+  context replays the new record.
+* The back end takes an estimate's column only after every earlier block
+  has left the demapper, and the estimate takes the context's noise at that
+  time.  A block takes ``g``, ``E`` and ``w`` of its context when its first
+  column is taken.
+* Blocks leave the back end in stream order.
+
+Strip units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Pipeline and cycle figures
+   * - ``irc_rst``
+     - ``rst_n`` passes a west register, a distribution register and one
+       copy per unit or per tile.  Each tile registers it once more.
+   * - ``irc_parser``
+     - Takes a header or a configuration payload beat every cycle, and a
+       stored payload beat every second cycle (two 32-bit buffer writes).
+       Decides a packet in the cycle after its last beat, and queues its
+       job 3 cycles after the last beat.  Holds two job descriptors.
+   * - ``irc_inbuf``
+     - Two 256 x 32 SRAMs.  The parser writes one while the loader reads
+       the other.  Read data follows its address by one cycle.
+   * - ``irc_loader``
+     - A shift of a load pass takes four buffer reads and one landing
+       cycle: 64 shifts take about 330 cycles (``LATENCY_LOAD`` = 350).
+       The words of a shift leave the array ``CTL_STAGES + 1`` = 3 cycles
+       after the shift decision.  A block's unload moves one column (4
+       shifts) per back-end column interval.  A second 640-bit column
+       register collects the next column while the back end reads the
+       current one in place.
+   * - ``irc_seq``
+     - Two-sided steps every 119 cycles.  After the 15th step of a sweep
+       it waits the step's 119 cycles, requests the energy (19 cycles in
+       the array and the control registers on either side) and tests.  Replay steps
+       every 41 cycles.
+   * - ``irc_record``
+     - Two 64 x 256 SRAMs, one per context.  A job writes or reads its own
+       context's record.
+   * - ``irc_eig``
+     - 102 cycles at most: ordering 17, the rank threshold of mode 1 8 and
+       its count 17, the noise sum 16, a 25-step restoring division and the
+       shift by ``exp``.
+   * - ``irc_mmse``
+     - One 20 x 20 multiplier, a complex multiply-accumulate every 4
+       cycles into two 45-bit accumulators in 23-bit halves: a column is
+       read in place in 64 cycles.  One divider, 2 cycles per quotient bit,
+       for both parts of ``x`` and for ``w``.  Columns of a block with
+       ``ok = 0`` or ``E = 0`` skip the multiply (about 2 cycles).
+   * - ``irc_demap``
+     - One 17 x 16 multiplier: ``w * scale`` once per block in two passes,
+       each LLR in two passes.  Holds two block descriptors.
+   * - ``irc_tx``
+     - 16 slots of ``x``, read in vector order by the demapper, and a byte
+       packer with registered ``m_axis`` outputs.
+   * - ``irc_sts``
+     - Parser errors go out at once.  Back-end errors wait in an 8-entry
+       queue behind them.
+
+On the back end's unit bench a block takes 1,122, 1,183, 1,250 and 1,305
+cycles from its first column to its last beat for QPSK, 16-, 64- and
+256-QAM, and blocks back to back take 1,072 cycles each (67 per column).
+An estimate is committed about 90 cycles after its column is taken.
+
+The unloader hands finished columns to the back end (``irc_back``) one at a
+time, in the order in which they leave the array, with nulled coordinates
+already zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``col_valid``, ``col_ready``
+     - 1
+     - Handshake, ``col_ready`` high on the column's last read
+   * - ``col_kind``
+     - 2
+     - 2 channel estimate, 3 vector block
+   * - ``col_ctx``
+     - 1
+     - Context
+   * - ``col_index``
+     - 4
+     - Vector index (0 for an estimate)
+   * - ``col_last``
+     - 1
+     - Last column of the job (the only one of an estimate)
+   * - ``col_data``
+     - 640
+     - Coordinate ``i`` in bits ``40i+39:40i``, ``{im[19:0], re[19:0]}``
+   * - ``col_mod``, ``col_scale``, ``col_ok``
+     - 2, 8, 1
+     - The block's modulation, LLR scale and validity
 
 Eigen unit
 ----------
@@ -345,7 +819,8 @@ For a channel estimate ``g`` (column 0 after replay and nulling):
 For each vector ``z`` of a block:
 ``acc = sum(conj(g_i) * z_i)`` (exact), and each part of ``x`` is
 ``sat((acc * 2**9 + E) // (2 * E), 16)``, that is ``acc / E`` with 8
-fractional bits, rounded half up.
+fractional bits, rounded half up.  The divider forms the floor of a
+negative dividend as ``floor(N / D) = ~floor(~N / D)``.
 
 The demapper forms, for each of the two parts ``u`` of ``x`` (in-phase and
 quadrature), levels ``L1 = u`` and ``L(k+1) = A_k - |L_k|``:
@@ -375,53 +850,194 @@ even ``j`` and of the quadrature part for odd ``j``:
 scale.  A block that is not valid, or whose context has ``E = 0``, gives
 zero LLRs.
 
-Strip units
------------
+Reset
+-----
 
-The unloader hands finished columns to the back end (``irc_mmse``) one at a
-time, in the order in which they leave the array, with nulled coordinates
-already zero:
+``rst_n`` is synchronous and active low.  It passes four register stages:
+the west register, the distribution register, one copy per strip unit or
+per tile, and the tile's own register (``RESET_STAGES`` = 4).  Gated
+registers behind a reset-enable register need the reset for two cycles
+(``RESET_CLEAR`` = 2).  So the minimum reset length is ``RESET_CYCLES`` = 6
+cycles.  Every clock gate is enabled during reset, and the array clock
+runs while any stage up to the tiles' registers holds the reset.
+
+Reset clears every control register: packet state, configuration registers
+(to their reset values), context bits, buffer and job queues, pass and step
+state, stored step counts, masks (to 0), noise (to 1), the zero-energy
+flags (set for both contexts), the demapper and output state, the error queue and every
+valid bit in the tiles.  It does not clear data registers or SRAM contents,
+which no later result reads before writing them.  ``doc/interface.rst``
+gives the ports during and after reset.
+
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Width
-     - Meaning
-   * - ``col_valid``, ``col_ready``
+   * - Mode
+     - Clock
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 888.889 ps (1.125 GHz)
+     - 0
+     - Operation
+   * - ``shift``
+     - 10 ns (100 MHz)
      - 1
-     - Handshake
-   * - ``col_kind``
-     - 2
-     - 2 channel estimate, 3 vector block
-   * - ``col_ctx``
-     - 1
-     - Context
-   * - ``col_index``
-     - 4
-     - Vector index (0 for an estimate)
-   * - ``col_last``
-     - 1
-     - Last column of the job (the only one of an estimate)
-   * - ``col_data``
-     - 640
-     - Coordinate ``i`` in bits ``40i+39:40i``, ``{im[19:0], re[19:0]}``
-   * - ``col_mod``, ``col_scale``, ``col_ok``
-     - 2, 8, 1
-     - The block's modulation, LLR scale and validity
+     - Scan shift: every register loads its scan input and every clock
+       gate is open
 
-A channel estimate's column is taken only after every earlier block has left
-the demapper, so a new estimate never changes the weights of a block that is
-still in flight.
+Both modes use 27 ps of setup and 8 ps of hold uncertainty and derates of
+0.95 and 1.05.  At the top the SRAMs, which have a typical view only, take
+0.90 and 1.10 on their cells.
 
-Clocking, reset and test
-------------------------
+Scan is inserted in layout.  After the power grid every flop is swapped for
+the ``SDFH`` cell of the same drive.  A QN flop keeps its polarity, and a Q
+flop gets an inverter on D, so the polarity along a chain varies.  After
+placement the chains are stitched by location, row by row in alternating
+directions:
 
-One clock, ``clk``, rising edge only.  ``rst_n`` is registered at the west
-edge and passes through a pipeline of registers to the strip units and to
-every tile, which registers it again.  Gated registers are enabled during
-reset.  The minimum reset length is given in ``doc/interface.rst``.
+* The tile has one chain from ``scan_in`` through all its flops to
+  ``scan_out``.
+* The top has 16 chains.  Chain ``k`` runs from ``scan_in[k]`` through a
+  contiguous share of the top's flops, a lockup latch (``DLLx1``, on the
+  clock of the share's last flop) and tile ``k`` in row-major order
+  (``k = 4R + C``) to ``scan_out[k]``.
 
-Clock gates are ``irc_cg`` instances: one array gate in the clock row, a
-gate per block processor and per engine in each tile, and a gate per unit in
-the strip.  Scan uses the ``shift`` mode at 100 MHz.
+In the RTL each tile's ``scan_in`` is ``scan_in[4R+C]``, every
+``scan_out`` is tied low, and ``scan_en`` reaches every clock gate's test
+enable.  In the C2 run the top has 7,322 flops, 457 or 458 per chain, and
+the T2 tile 4,378.  The SRAMs are not in the chains.
+
+Clock gating
+------------
+
+All gates are ``irc_cg`` instances.
+
+* Array gate.  One gate in the clock row drives the clock of all 16 tiles.
+  Its enable register in the strip is set one cycle ahead of the edge it
+  lets through, from the OR of: any reset stage up to the tiles'
+  registers, the scheduler active or a swap requested, a loader pass, the
+  scheduler's step, swap and energy pulses and the loader's shift, and the
+  same four controls in their register to the tiles.  It then holds for 3
+  more cycles for the tiles' own pipelines.  The enable register runs at
+  the strip's normal clock latency.
+* Tiles.  One gate per block processor and one per engine: 16 per tile.
+* Strip.  One gate per unit (parser, input buffer, loader, scheduler,
+  record, eigen unit), and in the back end one per unit (combiner,
+  demapper, output), one per context for the estimate store and one per
+  output slot, 21 in the back end.  The top holds 28 gates with the array
+  gate.  ``irc_rst`` and ``irc_sts`` are not gated.
+
+Clocking
+--------
+
+``clk`` is the only clock, rising edge only.  It enters at the northeast
+corner on M5.  A clock row of 10 um of standard-cell rows runs along the
+north edge over the array and the strip and holds the array gate above the
+middle of the array.  The trunk runs west along the clock row on M6 to 16
+tile drivers, and vertical drops on M7 reach each tile's ``clk`` pin at the
+middle of its north edge.  The strip's tree branches from the same trunk
+and is matched to the tiles' insertion.  The targets are an insertion delay
+of at most 595 ps and a skew within 100 ps over all registers of the tiles
+and the top, measured flat.  The tile's own tree is built with the tile, so
+the top sees it in the tile's timing views.  The flow does not build the
+clock tree yet.  The runs so far use ideal clocks.
+
+Floorplan
+---------
+
+Tile.  The side follows the synthesized area.  The scan swap turns each
+flop into an ``SDFH`` cell 0.0729 um2 larger, so the side is sized for the
+cell area after the swap at a starting utilization of 58%, rounded up to
+whole rows of 0.27 um::
+
+  side = sqrt((cell area + 0.0729 * flops) / 0.58)
+
+The plan's 26,000 cells of about 0.115 um2 gave about 3,000 um2 and a side
+of about 72 um.  The T2 run (``runs/r_t2_c2_tile_size.rst``) had 4,761 um2
+and 4,378 flops, so 5,080 um2 and a side of 93.69 um.  After repair it held
+39,035 cells at 61.0% with 25.9 ps of slack at SS.  Pins are on M4 on the
+west and east edges and on M5 on the north and south edges, each output
+facing its partner input on the neighbour at the same offset.  ``clk``,
+the controls, ``rst_n``, the ties and the scan pins sit in the middle of
+the north edge, with ``clk`` in the middle of them.  The tile routes on M1
+to M6.
+
+Array.  The tile pitch is the side plus a channel of about 8 um, made a
+whole number of tile M6 strap pitches and a multiple of the M4, M5 and M6
+track pitches (0.048 um and 0.064 um), so every tile sees the top's tracks
+and M8 straps at the same offsets.  For the T2 tile this is 19 strap
+pitches of 5.376 um: a pitch of 102.144 um and channels of 8.454 um.  The
+array is ``3 x 102.144 + 93.69 = 400.12`` um square in the east of the
+core, R0, row 0 north.  Nets that join tile pins only cross one channel
+face to face and are kept without buffers.  Nets between the strip and the
+tiles run on M6 in the channels and on M7 over the tiles.  A hard blockage
+covers the channels and the array, so no cell stands there.
+
+Strip and clock row.  The strip is 55 um wide along the west core edge:
+the widest SRAM (33.25 um) and about 20 um of logic beside it, with a
+channel to the array.  Below the clock row the rows end at the strip's east
+edge.  The clock row is 38 rows (10.26 um) along the north edge under a
+soft blockage, so only repair and clock buffers enter it, and the array
+gate is fixed in it.
+
+SRAMs.  All four stand flush with the west core edge, mirrored so their
+pins face east.  The input-buffer SRAMs (8.36 x 42.0 um) sit on either side
+of the input pins at mid-height, and the record SRAMs (33.25 x 46.8 um)
+beyond them, partly beside tile rows 1 and 2.
+
+Die.  With these figures the die of the C2 run is 468.3 x 413.9 um against
+the planned 385 x 330 um.  The core is inset 2.16 um on the west for the
+pin wires and 1.08 um elsewhere.
+
+Block pins.  The input stream and ``rst_n`` leave the west edge at
+mid-height on M4, between the input-buffer SRAMs, and the scan pins the
+south part of the west edge.  The LLR stream and the status outputs leave
+the north edge over the strip on M5.  ``clk`` is on the north edge 3 um from
+the northeast corner.  The top routes signals up to M7.
+
+Power grid.  The tile has M1 and M2 rails, M5 straps (0.12 um, pitch 5.4
+um) and M6 straps (0.288 um, pitch of 5.376 um, VSS then VDD), and its
+supply pins on M6 only.  The top repeats the tiles' M6 straps over the
+strip at the same pitch and phase.  Its M8 straps (1.6 um) lie over every
+second M6 pair of every tile, VSS over one pair's VSS strap and VDD over
+the next pair's VDD strap, and join the tiles through M7.  M9 straps (1.6
+um, pitch 21.6 um) carry the supply pins.  The SRAMs get M5 straps over
+their M4 supply pins.  Of the 3% static IR drop allowed per rail, the tile
+takes 1% and the top 2%.
+
+Port budgets
+------------
+
+Every budget is the delay outside a port, counted from the mean clock
+arrival at the level's registers.
+
+Tile.  Every tile output is a register that drives a register of a
+neighbour tile or of the strip.  Each side keeps 45% of the period inside
+its own tile, 400 ps, and the rest of the cycle is the channel's:
+``888.889 - 27 - 2 x 400 = 62`` ps.  So every tile input and output has 462
+ps outside (``888.889 - 27 - 400``), with a 4 fF load and a ``BUFx4``
+driver.  The strip's registers that drive or sample tile pins take the same
+400 ps inside the strip, and the long nets to the far tiles have to fit in
+the rest.
+
+Top.  The input stream, ``s_axis_tready``, ``rst_n`` and the scan ports
+have 355 ps outside (west edge), and the LLR stream, ``m_axis_tready`` and
+the status outputs 480 ps (north edge).  In shift mode every port of either
+level has 5,000 ps, half the shift period.
+
+Sign-off partitions
+-------------------
+
+``irc_tile`` signs off alone: its bench (``designs/irc_tile.json``) drives
+the ports by the tile timing contract and checks against the model's lone
+tile and 4x4 functions.  Its limits are 52,000 cells, 1% IR drop and
+routing to M6.  ``irc_top`` signs off with the tile's views (LEF, GDS and
+Liberty at the slow, typical and fast corners) from the tile's layout.  Its
+bench (``designs/irc_top.json``) runs the whole block with all 16 tiles in
+RTL and the SRAM models of ``tb/sram/``, against the model's stream-level
+``Detector``.  Its limits are 32,000 cells of its own logic, 2% IR drop,
+signals to M7 with supplies on M8 and M9, and the cycle goals above.
