@@ -161,6 +161,17 @@ placed-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 		grep "placed_check" $(TILE_PNR)/placed_check_$$mode.log; \
 	done; exit $$status
 
+# the same for the placed top, with the SRAMs' and the tile's views
+.PHONY: placed-check-top
+placed-check-top: $(TOP_PNR)/$(CI_FLOW_STAGE).odb
+	@status=0; for mode in func shift; do \
+		echo "placed-check: irc_top, $$mode"; \
+		CHECK_DB=$< CHECK_SDC=constraints/irc_top_$$mode.sdc \
+			CHECK_LIBS="$(SRAM_LIBS) $(TILE_PNR)/views/irc_tile_slow.lib" $(PNR) -exit scripts/placed_check.tcl \
+			> $(TOP_PNR)/placed_check_$$mode.log 2>&1 || status=1; \
+		grep "placed_check" $(TOP_PNR)/placed_check_$$mode.log; \
+	done; exit $$status
+
 # Floorplan and scan targets of the placed tile
 .PHONY: floorplan-check
 floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb

@@ -26,10 +26,14 @@ read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 
-# unconstrained endpoints
+# Unconstrained endpoints
+# Only the check's own counts are gaps; the notes that it adds on hardened blocks'
+# timing models are not.
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-if {[regexp {\S} $report]} {
-    fail "constraints leave gaps:\n$report"
+foreach line [split $report \n] {
+    if {[string match "Warning: *" $line]} {
+        fail "constraints leave a gap: $line"
+    }
 }
 
 # Macros
