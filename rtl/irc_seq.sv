@@ -298,7 +298,8 @@ module irc_seq
         energy[r] <= '0;
       end
     end else begin
-      if (ctl_energy) begin
+      // cleared before the request, so the wait never sees the previous sweep's arrivals
+      if (state == S_QUIET) begin
         got_energy <= 4'd0;
       end else if (state == S_ENERGY) begin
         for (int r = 0; r < 4; r++) begin
