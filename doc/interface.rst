@@ -4,8 +4,11 @@ Mossback-IRC interface
 The block is an interference-rejection detector for a 16-antenna receiver.
 You feed it covariances, channel estimates and vector blocks on one
 AXI4-Stream input, and it returns 8-bit LLRs on one AXI4-Stream output.
-This document gives everything that can be seen at the ports.  Internal
-formats and the algorithm are in ``doc/plan.rst``.
+Status pulses report each decomposition and each error.  This document
+gives everything that can be seen at the ports.  Internal formats and the
+algorithm are in ``doc/plan.rst``, and the reference model
+``model/irc_model.py`` (class ``Detector``) gives the exact output for any
+input stream.  The constants named here are those of ``rtl/irc_pkg.sv``.
 
 Ports
 -----
@@ -82,7 +85,7 @@ Every port is synchronous to the rising edge of ``clk``.
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable, low in function
    * - ``scan_in``
      - in
      - 16
@@ -92,7 +95,9 @@ Every port is synchronous to the rising edge of ``clk``.
      - 16
      - Scan chain outputs
 
-All outputs come straight from registers.
+Every functional output comes straight from a register.  The scan chains
+exist in the layout only: in the RTL ``scan_out`` is tied low.
+``doc/integration.rst`` describes the chains.
 
 Packets
 -------
@@ -109,12 +114,12 @@ A packet is a header beat followed by its payload beats, and
      - Marker, always ``16'hA5C3``
    * - 47:44
      - Kind: 1 configuration, 2 covariance, 3 channel estimate, 4 vector
-       block; every other code is reserved
+       block.  Every other code is reserved.
    * - 40
-     - Context (0 or 1); ignored in a configuration packet
+     - Context (0 or 1), ignored in a configuration packet
    * - 35:32
      - Covariance: shared exponent ``exp`` (0 to 15).  Vector block
-       (bits 33:32): modulation, 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+       (bits 33:32): modulation, 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM.
    * - others
      - Ignored
 
@@ -156,57 +161,89 @@ Configuration word:
      - Field
      - Reset value
    * - 2:0
-     - Sweep limit, 1 to 4; other values make the packet malformed
+     - Sweep limit, 1 to 4
      - 4
    * - 9:8
-     - Rank rule mode: 0 fixed, 1 relative to the trace; 2 and 3 make the
-       packet malformed
+     - Rank rule mode: 0 fixed, 1 relative to the trace
      - 0
    * - 23:16
-     - Rank rule value
+     - Rank rule value.  Mode 0: the rank, limited to 15.  Mode 1: the
+       rank is the number of eigenvalues above ``value / 256`` of their
+       sum, limited to 15.
      - 0
    * - 31:24
      - LLR scale, unsigned with 4 fractional bits
      - 16 (1.0)
    * - 47:32
-     - Convergence threshold ``T``
-     - 0 (never converge early)
+     - Convergence threshold ``T``: a decomposition stops after a sweep
+       whose off-diagonal energy is below ``T / 2**24`` of the diagonal
+       energy of its input.  0 never stops early.
+     - 0
    * - others
      - Ignored
      -
 
-A configuration takes effect for the packets after it, and never for an
-earlier one.  It is committed only at a well-formed last beat.
+A configuration takes effect for every packet whose last beat follows the
+configuration's last beat, and never for an earlier one, even if that
+packet is still waiting inside the block.  A covariance uses the sweep
+limit, ``T`` and rank rule in force at its last beat, and a vector block
+uses the LLR scale in force at its last beat.  An estimate's weight uses
+the noise of the context's latest covariance before it.
 
 Input handshake
 ---------------
 
-``s_axis_tready`` is low while any unit behind the input is in reset, and
-while both input buffers are taken.  The parser writes one complex word per
-cycle into a buffer, so it accepts at most one payload beat every second
-cycle.  A header beat and a configuration payload beat can be taken in
-consecutive cycles.
+``s_axis_tready`` is a register.  The block takes a beat in every cycle in
+which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.  You may hold
+``s_axis_tvalid`` low for any number of cycles between or inside packets.
 
-Malformed packets and validity
-------------------------------
+* A header beat, a configuration payload beat and every beat that is
+  dropped can be taken in consecutive cycles.
+* Each payload beat that is stored (a covariance, estimate or block with a
+  valid header, up to its payload length) is followed by one cycle with
+  ``s_axis_tready`` low, because the buffer takes one complex word per
+  cycle.  So payload arrives at most every second cycle, and a block
+  packet takes at least 257 cycles.
+* While both input buffers are taken, ``s_axis_tready`` is low for every
+  beat, headers included.  A buffer is taken from the last beat of a
+  packet that becomes a job (every well-formed covariance and block, and
+  every well-formed estimate of a context with a decomposition) until the
+  load pass that reads it into the array ends.  A load pass starts when
+  the array's shadow registers are free and takes about 330 cycles, longer
+  when it also unloads a block, whose columns leave at the back end's
+  pace.
+* ``s_axis_tready`` is low during reset and for the first cycles after it
+  (see `Reset`_).
 
-The parser decides every packet at its last beat, in stream order:
+Decisions at the last beat
+--------------------------
 
-* A header without the marker, of a reserved kind, or whose packet length
-  does not match its kind is dropped up to and including its last beat,
-  with one error.
-* A configuration with a sweep limit outside 1 to 4, or rank mode 2 or 3,
-  is malformed: it is not committed, and gives one error.
-* A well-formed covariance sets the context's decomposition bit and clears
-  its estimate bit.
-* A well-formed channel estimate for a context whose decomposition bit is
-  clear gives an error and no output.  Otherwise it sets the estimate bit.
-* A vector block for a context that lacks either bit gives an error and a
-  whole block of zero LLRs, with the usual number of beats.
+After a reset and after every last beat, the block takes the next beat as a
+header.  It decides each packet at its last beat, in stream order, with the
+checks in this order: marker, kind, length, then the content.
 
-After a reset the parser takes the first beat with the marker as a header
-and drops every other beat up to its last beat, with one error for the
-dropped packet.
+* A header without the marker: that beat and every beat up to and
+  including the next last beat are dropped with one ``MARKER`` error.  A
+  beat with the marker inside this run does not start a packet.  Each
+  later packet that lacks the marker gives its own error.
+* A header of a reserved kind: the packet is dropped with one ``KIND``
+  error.
+* A packet whose payload length does not match its kind, shorter or
+  longer: dropped with one ``LENGTH`` error.
+* A configuration with a sweep limit outside 1 to 4, or rank mode 2 or 3:
+  not committed, one ``CONFIG`` error.  Otherwise it replaces all five
+  fields.
+* A covariance: sets the context's decomposition bit, clears its estimate
+  bit, and is decomposed.
+* A channel estimate for a context whose decomposition bit is clear: one
+  ``NO_EVD`` error, no output and no change of state.  Otherwise it sets
+  the estimate bit and becomes the context's estimate.
+* A vector block for a context that lacks either bit: one ``NO_EST``
+  error and a whole block of zero LLRs, with the usual number of beats.
+  Otherwise its LLRs.
+
+A dropped packet changes no state.  Each packet gives at most one error at
+its last beat.
 
 Error codes
 -----------
@@ -225,7 +262,7 @@ Error codes
      - reserved kind
    * - 3
      - LENGTH
-     - packet length does not match its kind
+     - payload length does not match the kind
    * - 4
      - CONFIG
      - configuration field out of range
@@ -239,25 +276,146 @@ Error codes
      - ZERO_E
      - vector block whose context's estimate has zero energy
 
-Codes 1 to 6 are reported in stream order.  Code 7 is reported when the
-block reaches the combiner, in block order.  The order between a code 7 and
-the codes 1 to 6 of later packets is free.  Errors are queued, so none is
-lost, and ``sts_err`` pulses once for each.
+Codes 1 to 6 are reported in stream order.  ``sts_err`` is high in the
+third cycle after the cycle that takes the packet's last beat.  Code 7 is
+raised only for a block whose context has both bits and whose nulled
+estimate has ``E = 0``.  It is raised when the block's first column reaches
+the combiner, in block order, and the block gives zero LLRs.  Code 7 of a
+block follows the codes 1 to 6 of every packet up to that block.  The order
+between a code 7 and the codes 1 to 6 of later packets is free.
+
+No error is lost.  A parser error goes out at once.  A code 7 waits in an
+8-entry queue while a parser error goes out in the same cycle.  Only a run
+of one-beat packets makes parser errors come in consecutive cycles, no
+block enters during such a run, and at most 6 blocks can stand between the
+parser and the combiner, so the queue never overflows.  ``sts_err`` pulses
+once for each error.
 
 Output
 ------
 
-Each vector block gives exactly one output packet.  Each vector gives 2, 4,
-6 or 8 LLRs for QPSK, 16-, 64- and 256-QAM.  LLR ``j`` of a vector belongs
-to the in-phase dimension for even ``j`` and to the quadrature dimension
-for odd ``j``, at level ``j/2`` (see the plan).  LLRs are packed densely,
-lowest vector and lowest LLR first, byte ``k`` of a beat in bits
-``8k+7:8k``.  A block gives 4, 8, 12 or 16 beats, with ``m_axis_tlast`` on
-its last.  Covariances, channel estimates and configurations give no output
-packet.
+Each vector block gives exactly one output packet, in the order of the
+blocks.  Each vector gives 2, 4, 6 or 8 LLRs for QPSK, 16-, 64- and
+256-QAM.  LLR ``j`` of a vector belongs to the in-phase part for even ``j``
+and to the quadrature part for odd ``j``, at level ``j/2``, as defined in
+``doc/plan.rst``.  LLRs are packed densely, lowest vector and lowest LLR
+first, byte ``k`` of a beat in bits ``8k+7:8k``.  A block gives 4, 8, 12 or
+16 beats, with ``m_axis_tlast`` on its last.  Covariances, channel
+estimates and configurations give no output packet.
+
+Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and
+``m_axis_tlast`` unchanged, until the beat is taken.  You may hold
+``m_axis_tready`` low for any number of cycles.
 
 Status
 ------
 
-``sts_evd_done`` pulses once for every well-formed covariance, after its
-rank and noise are final, with ``sts_evd_ctx`` and ``sts_rank``.
+``sts_evd_done`` pulses once for every well-formed covariance, in stream
+order, after its rank and noise are final.  ``sts_evd_ctx`` and
+``sts_rank`` are valid with the pulse.  ``sts_err_code`` is valid with
+``sts_err``.  Between pulses these outputs hold their last value, and you
+should not rely on it.
+
+Reset
+-----
+
+Hold ``rst_n`` low for at least ``RESET_CYCLES`` = 6 rising edges.
+
+* During the first three edges with ``rst_n`` low the block still works
+  as before.  A beat taken on either stream in these cycles belongs to
+  the state that the reset clears.
+* From the fourth edge with ``rst_n`` low, ``s_axis_tready``,
+  ``m_axis_tvalid``, ``m_axis_tlast``, ``sts_evd_done``, ``sts_err`` and
+  the other status outputs are low.  ``m_axis_tdata`` is not reset.
+* Reset returns the configuration to its reset values and clears the
+  decomposition and estimate bits of both contexts.  Every packet, job
+  and output beat inside the block is lost without an error.
+* ``s_axis_tready`` rises at the sixth edge with ``rst_n`` high, so the
+  first beat can be taken at the seventh.  The block takes that beat as a
+  header.
+
+A reset in the middle of a packet loses that packet.  If you send the rest
+of it after the reset, its first beat is taken as a header and the rest is
+dropped to its last beat with one error, normally ``MARKER``.  A payload
+beat that happens to carry the marker in bits 63:48 starts a packet that
+ends with a ``KIND`` or ``LENGTH`` error instead.
+
+Latency
+-------
+
+Latency is counted in cycles from the cycle that takes a packet's last beat
+to the cycle of ``sts_evd_done`` for a covariance, or to the cycle that
+transfers a block's last output beat.  The bounds hold for a packet that
+finds the block idle, with ``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Cycles
+     - Sum
+     - Measured (top bench)
+   * - ``LATENCY_EVD_MAX``
+     - 7,914
+     - 350 for the load, ``4 x (15 x 119 + 19 + 4 + 8)`` for four sweeps,
+       300 for the diagonal unload, eigen unit and status
+     - 7,672 (``+test=evd``)
+   * - ``LATENCY_BLOCK_MAX``
+     - 4,529
+     - 350 for the load, ``60 x 41 + 19`` for the replay, 1,700 for the
+       unload, combiner, demapper and 16 beats
+     - 4,202 (``+test=quarter``)
+
+A covariance with a sweep limit below 4, or one that converges early, takes
+about 1,816 cycles less per sweep not run.  A block whose context lacks
+either bit runs no replay.  When other jobs are ahead, the packet also
+waits for them.
+
+Throughput
+----------
+
+The array runs one job at a time.  Back to back, a four-sweep
+decomposition takes 7,206 cycles (6.4 us, ``+test=evd``) and a 16-vector
+block 2,598 cycles (2.3 us, ``+test=blocks``).  A channel estimate takes
+the array as long as a block.  The input stream needs at least 137 cycles
+for a covariance and 257 for a block, and the output at most 16 beats per
+block, so neither limits the throughput while the other side keeps up.
+
+Requests that meet
+------------------
+
+Jobs run in stream order.  Wherever requests meet on one resource, the
+outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A covariance of context 1 decomposed while blocks of context 0 are
+       queued
+     - The blocks wait for the decomposition when they follow it in the
+       stream, and run before it when they precede it.  Their LLRs are
+       those of stream order.  Only the latency changes.
+   * - A configuration between jobs
+     - Applies to the packets after it only (see `Packets`_).
+   * - Back-pressure on the input
+     - None is needed.  The block waits for each beat.
+   * - Back-pressure on the output
+     - The held beat stays unchanged.  The block keeps taking input until
+       its buffers are full, then holds ``s_axis_tready`` low.  No data is
+       lost and no result changes.
+   * - A new estimate while an earlier block is stalled at the output
+     - The earlier block keeps the old estimate.  The new estimate takes
+       effect only after every earlier block has left the demapper.
+   * - A new covariance while blocks of its context are queued
+     - Blocks before the covariance use the old decomposition and
+       estimate.  Blocks after it give ``NO_EST`` until a new estimate of
+       that context follows the covariance.
+   * - Reset in the middle of a packet
+     - See `Reset`_.
+   * - A parser error and a code 7 in the same cycle
+     - The parser error goes out first.  The code 7 follows in the first
+       later cycle without a parser error.
+   * - ``sts_evd_done`` and output beats or errors
+     - The order between them is free.
