@@ -233,3 +233,57 @@ proc top_route_tile_nets {block} {
   }
   puts "top: [llength $names] nets between the strip and the tiles on M6 and M7"
 }
+
+# Load a stage with the slow and fast corners, the SRAMs' and the tile's views in both
+proc top_load_corners {stage} {
+  set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
+  set platform $::flow_platform
+  set ::env(PNR_EXTRA_LEFS) [list $platform/lef/fakeram7_256x32.lef $platform/lef/fakeram7_64x256.lef $views/irc_tile.lef]
+  set srams [list [flow_env PNR_SRAM_LIB_256X32 $platform/lib/NLDM/fakeram7_256x32.lib] \
+    [flow_env PNR_SRAM_LIB_64X256 $platform/lib/NLDM/fakeram7_64x256.lib]]
+  set ::env(PNR_EXTRA_LIBS_SS) [concat $srams [list $views/irc_tile_slow.lib]]
+  set ::env(PNR_EXTRA_LIBS_FF) [concat $srams [list $views/irc_tile_fast.lib]]
+  set_thread_count [flow_env PNR_THREADS 8]
+  set_effort [flow_env PNR_EFFORT normal]
+  define_corners SS FF
+  flow_read_lefs
+  foreach corner {SS FF} {
+    foreach lib [flow_lib_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [flow_out $stage.odb]
+  read_sdc [flow_env PNR_SDC ""]
+  flow_rc
+  flow_dont_use
+}
+
+# Read the SDC again behind the tree, so that the port budgets count from the
+# registers' mean clock arrival
+proc top_clock_tree_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc [flow_env PNR_SDC ""]
+  set_propagated_clock [all_clocks]
+}
+
+# Timing summary and reports of a stage, on the parasitics in hand
+proc top_report_timing {stage} {
+  set rpt [flow_out reports/$stage]
+  file mkdir [file dirname $rpt]
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set area [rsz::design_area]
+  set cells [llength [get_cells *]]
+  set summary [format "stage %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cells %d area_um2 %.1f" \
+    $stage $wns $tns $hold $cells [expr {$area * 1e12}]]
+  puts $summary
+  set out [open $rpt.summary w]
+  puts $out $summary
+  close $out
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $rpt.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $rpt.hold.rpt
+  report_clock_latency > $rpt.clock.rpt
+  report_cell_usage > $rpt.cells.rpt
+  report_failing_paths -format tsv -slack_max 0 -max_count 200 -file $rpt.failing.tsv
+}

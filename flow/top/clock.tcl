@@ -1,0 +1,258 @@
+# Top clock structure
+
+# Clock row places
+# Every cell of the structure stands in the clock row: row k of it lies
+# 0.27 um * k above its bottom edge, and x snaps to the 0.054 um sites.
+proc clock_row_place {plan x row} {
+  dict with plan {}
+  set site_x [expr {$core_x0 + round(($x - $core_x0) / 0.054) * 0.054}]
+  set y [expr {$clock_y + 0.27 * $row}]
+  return [list [expr {round($site_x * 1000)}] [expr {round($y * 1000)}]]
+}
+
+proc clock_cell {block plan master name x row} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [clock_row_place $plan $x $row] px py
+  foreach r [$block getRows] {
+    if {[lindex [$r getOrigin] 1] == $py} {
+      $inst setOrient [$r getOrient]
+    }
+  }
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_connect {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+# One buffer on a new net: the buffer's input joins `in`, and its output
+# drives a new net of the given name, which it returns
+proc clock_buffer {block plan master name x row in} {
+  set inst [clock_cell $block $plan $master $name $x $row]
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  clock_connect $inst A $in
+  clock_connect $inst Y $out
+  return $out
+}
+
+# Clock input pins of the SRAMs, taken off their nets before the tree and
+# hung on it after, nearest leaf first
+proc clock_srams_disconnect {block} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![string match "fakeram7_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend taken [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  return $taken
+}
+
+# Nets reached from a root net through buffers, the root included
+proc clock_subtree_nets {net} {
+  set nets [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match "BUF*" $master] && ![string match "CKBUF*" $master]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+        lappend queue $out
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_srams_reconnect {block taken} {
+  set index 0
+  foreach item $taken {
+    lassign $item inst_name net_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    set pin [$inst findITerm clk]
+    set box [$inst getBBox]
+    set sx [$box xMax]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e30
+    foreach net [clock_subtree_nets $root] {
+      set driver ""
+      set has_register 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match "SDF*" [$master getName]]} {
+          set has_register 1
+        }
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {!$has_register || $driver eq ""} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $sx) + abs($dy - $sy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      set best $root
+    }
+    # A far driver gets a buffer beside the pin
+    if {$best_distance > 25000} {
+      set name "clock_sram_$index"
+      incr index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
+      set out [odb::dbNet_create $block ${name}_out]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $out
+      set pin_box [$pin getBBox]
+      $buffer setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      set best $out
+    }
+    $pin connect $best
+    puts [format "clock: %s clk on %s, %.1f um from the tree's driver" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# Mean late rise arrival, in ps, at the given pins
+proc clock_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$sum / $count}]
+}
+
+proc clock_range_arrival {pins} {
+  set low 1e30
+  set high -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      continue
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+# Clock pins of the top's own registers, latches and SRAMs
+proc clock_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet */CLK] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[string match "SDF*" $master] || [string match "DLL*" $master]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The tile's own insertion delay, the mean of the min and max clock tree
+# paths of its slow view; the default where the view has none
+proc clock_tile_latency {lib default} {
+  set values {}
+  set in [open $lib r]
+  set text [read $in]
+  close $in
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {[regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" $text -> value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] != 2 || [lindex $values 1] <= 0.0} {
+    return $default
+  }
+  set scale 1.0
+  if {[regexp {time_unit : "1ns"} $text]} {
+    set scale 1000.0
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * $scale}]
+}
+
+# Register and latch clock pins on the nets below a root net
+proc clock_subtree_register_pins {net} {
+  set pins {}
+  foreach current [clock_subtree_nets $net] {
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ([string match "SDF*" $master] || [string match "DLL*" $master])} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      }
+      if {[[$iterm getMTerm] getName] eq "clk" && [string match "fakeram7_*" $master]} {
+        lappend pins [get_pins "[$inst getName]/clk"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Put one delay cell ahead of an input pin, beside a place in the clock row;
+# a dont_touch owner is freed for the edit and kept after it
+proc clock_delay_ahead {block plan iterm master name x row {near ""}} {
+  set owner [$iterm getInst]
+  set touch [$owner isDoNotTouch]
+  set in [$iterm getNet]
+  set net_touch [$in isDoNotTouch]
+  $owner setDoNotTouch 0
+  $in setDoNotTouch 0
+  $iterm disconnect
+  set out [clock_buffer $block $plan $master $name $x $row $in]
+  $iterm connect $out
+  if {$near ne ""} {
+    [$block findInst $name] setLocation {*}[$near getLocation]
+  }
+  $owner setDoNotTouch $touch
+  $in setDoNotTouch $net_touch
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  $out setDoNotTouch 1
+  return $inst
+}
+
+# Delay cell for a gap in ps: coarse steps first
+proc clock_delay_master {gap} {
+  if {abs($gap) > 100.0} {
+    return HB4xp67_ASAP7_75t_SL
+  }
+  if {abs($gap) > 45.0} {
+    return HB2xp67_ASAP7_75t_SL
+  }
+  return BUFx2_ASAP7_75t_SL
+}

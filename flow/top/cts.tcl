@@ -1,0 +1,288 @@
+# Top clock structure, strip tree, balance and repair
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. top_setup.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+top_load_corners detail_place
+set block [ord::get_db_block]
+set plan [top_plan]
+dict with plan {}
+set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
+set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0]]
+puts [format "clock: tile insertion delay %.1f ps" $tile_latency]
+
+set big BUFx24_ASAP7_75t_SL
+set clk_net [[$block findBTerm clk] getNet]
+set array_gate ""
+set strip_gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    if {[string match "*array_cg*" [$inst getName]]} {
+      set array_gate $inst
+    } else {
+      lappend strip_gates $inst
+    }
+  }
+}
+set array_net [[$array_gate findITerm GCLK] getNet]
+set srams [clock_srams_disconnect $block]
+
+# Sinks of the port's net: the array gate and the strip's registers, latches and gates
+set strip_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm getInst] ne $array_gate} {
+    lappend strip_sinks $iterm
+  }
+  $iterm disconnect
+}
+set tile_pins {}
+foreach iterm [$array_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "irc_tile"} {
+    lappend tile_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Trunk
+# Root buffer at the north-east corner pin, one repeater at the array gate
+# above the middle of the array, and the strip's root at the strip's north-east
+# corner, all in the clock row
+lassign [$array_gate getLocation] gate_x gate_y
+set gate_x [expr {$gate_x / 1000.0}]
+set trunk_root [clock_buffer $block $plan $big clock_root [expr {$die_w - 6.0}] 4 $clk_net]
+set trunk_array [clock_buffer $block $plan $big clock_trunk_array [expr {$gate_x - 2.0}] 4 $trunk_root]
+clock_connect $array_gate CLK $trunk_array
+set strip_feed $trunk_array
+set strip_root [clock_buffer $block $plan $big clock_strip_root [expr {$strip_x1 - 2.0}] 4 $strip_feed]
+
+# Strip branches
+# The strip's gates and its free registers hang on two nets of their own, so
+# that the gates are fed ahead of the free registers and the gated registers
+# can be balanced against the free ones.
+set gates_net [clock_buffer $block $plan $big clock_strip_gates [expr {$strip_x1 - 4.0}] 6 $strip_root]
+set free_net [clock_buffer $block $plan $big clock_strip_free [expr {$strip_x1 - 4.0}] 8 $strip_root]
+foreach iterm $strip_sinks {
+  if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $gates_net
+  } else {
+    $iterm connect $free_net
+  }
+}
+
+# Array branch
+# The gate drives one buffer beside it, whose net runs along the row to 16
+# tile drivers, one above each tile column per tile row; each driver drops
+# on M7 to its tile's clk pin in the middle of the tile's north edge.
+set array_row [clock_buffer $block $plan $big clock_array_row [expr {$gate_x + 1.5}] 4 $array_net]
+set drivers {}
+foreach iterm $tile_pins {
+  set tile [$iterm getInst]
+  lassign [top_tile_index [$tile getName]] r c
+  set x [expr {$array_x0 + $c * $tile_pitch + $tile_side / 2.0 - 0.81}]
+  set name "clock_tile_r${r}c${c}"
+  set drop [clock_buffer $block $plan $big $name $x [expr {10 + 4 * $r}] $array_row]
+  $iterm connect $drop
+  lappend drivers [list $r $c [$block findInst $name] $drop]
+}
+
+# Legal places in the row, then fixed
+detailed_placement
+set structure {}
+foreach name {clock_root clock_trunk_array clock_strip_root clock_strip_gates clock_strip_free clock_array_row} {
+  lappend structure [$block findInst $name]
+}
+lappend structure $array_gate
+foreach inst $structure {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# Wide wires
+# The M6 and M7 width tables allow 0.032 um or 0.16 um and more, so the trunk
+# and the drops take 0.16 um at twice the spacing, not twice the width.
+create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+set trunk_nets [list $trunk_root $trunk_array $strip_root $array_row]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_wide -net [$net getName]
+  $net setDoNotTouch 1
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
+foreach item $drivers {
+  set drop [lindex $item 3]
+  assign_ndr -ndr clock_wide -net [$drop getName]
+  $drop setDoNotTouch 1
+  set_net_routing -layers M7 [get_nets [$drop getName]]
+}
+
+# Strip tree
+# The strip's root net and each strip gate's net get their own tree.
+set_wire_rc -clock -layer M5
+set strip_nets [list [$gates_net getName] [$free_net getName]]
+foreach gate $strip_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend strip_nets [$net getName]
+  }
+}
+set_cts_config -apply_ndr none
+clock_tree_synthesis \
+  -clk_nets [get_nets [lmap name $strip_nets {string map {[ \\[ ] \\]} $name}]] \
+  -root_buf $big \
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+  -max_skew [flow_env PNR_CTS_SKEW 20] \
+  -sink_clustering_size [flow_env PNR_CTS_CLUSTER 24]
+clock_srams_reconnect $block $srams
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tile drivers
+# Row 3's drop is the longest; the drivers of rows 0 to 2 take the size whose
+# pins arrive nearest to row 3's.
+set candidates {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+  BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc row_pins {drivers row} {
+  set pins {}
+  foreach item $drivers {
+    if {[lindex $item 0] == $row} {
+      set tile [lindex $item 1]
+      lappend pins [get_pins u_tile_r${row}c${tile}/clk]
+    }
+  }
+  return $pins
+}
+set aim [clock_mean_arrival [row_pins $drivers 3]]
+foreach row {0 1 2} {
+  set best ""
+  set best_gap 1e30
+  foreach master $candidates {
+    foreach item $drivers {
+      if {[lindex $item 0] == $row} {
+        [lindex $item 2] swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_mean_arrival [row_pins $drivers $row]] - $aim)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $master
+    }
+  }
+  foreach item $drivers {
+    if {[lindex $item 0] == $row} {
+      [lindex $item 2] swapMaster [[ord::get_db] findMaster $best]
+    }
+  }
+  puts [format "clock: tile row %d drivers %s, %.1f ps from row 3" $row $best $best_gap]
+}
+detailed_placement
+foreach item $drivers {
+  [lindex $item 2] setPlacementStatus FIRM
+  [lindex $item 2] setDoNotTouch 1
+}
+
+# Balance
+# The strip's free registers are matched to its gated ones first.  Then the
+# strip's registers should see the clock when the tiles' registers do: at
+# the tiles' pins plus the tile's own insertion delay.  Delay cells go ahead
+# of the strip's root, or ahead of the array gate when the strip is the later
+# one.
+set all_tile_pins [concat [row_pins $drivers 0] [row_pins $drivers 1] [row_pins $drivers 2] [row_pins $drivers 3]]
+set free_pins [clock_subtree_register_pins $free_net]
+set gated_pins {}
+foreach gate $strip_gates {
+  set gated_pins [concat $gated_pins [clock_subtree_register_pins [[$gate findITerm GCLK] getNet]]]
+}
+set register_pins [concat $free_pins $gated_pins]
+# Groups: the free registers and each gate's registers, each raised to the
+# latest group's mean by delay cells ahead of its root pin (the gate's clock
+# pin, placed beside the gate, or the free branch's buffer)
+set groups [list [list [[$block findInst clock_strip_free] findITerm A] $free_pins]]
+foreach gate $strip_gates {
+  set pins [clock_subtree_register_pins [[$gate findITerm GCLK] getNet]]
+  if {[llength $pins] > 0} {
+    lappend groups [list [$gate findITerm CLK] $pins]
+  }
+}
+set steps 0
+set latest ""
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach group $groups {
+    lappend means [clock_mean_arrival [lindex $group 1]]
+  }
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}$means]
+    foreach group $groups mean $means {
+      puts [format "clock: group of %s, %d registers, %.1f ps" [[[lindex $group 0] getInst] getName] \
+        [llength [lindex $group 1]] $mean]
+    }
+  }
+  puts [format "clock: strip groups from %.1f to %.1f ps, aim %.1f ps" [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means] $latest]
+  set added 0
+  foreach group $groups mean $means {
+    set gap [expr {$latest - $mean}]
+    if {$gap < 12.0} {
+      continue
+    }
+    set target [lindex $group 0]
+    set owner [$target getInst]
+    if {[string match "ICG*" [[$owner getMaster] getName]]} {
+      clock_delay_ahead $block $plan $target [clock_delay_master $gap] "clock_delay_$steps" 0 0 $owner
+    } else {
+      clock_delay_ahead $block $plan $target [clock_delay_master $gap] "clock_delay_$steps" \
+        [expr {$strip_x1 - 8.0 - 1.0 * $round}] 8
+    }
+    incr steps
+    incr added
+  }
+  detailed_placement
+  if {$added == 0} {
+    break
+  }
+}
+for {set i 0} {$i < $steps} {incr i} {
+  [$block findInst "clock_delay_$i"] setPlacementStatus FIRM
+}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set tiles [expr {[clock_mean_arrival $all_tile_pins] + $tile_latency}]
+  set strip [clock_mean_arrival $register_pins]
+  set gap [expr {$tiles - $strip}]
+  puts [format "clock: tiles' registers %.1f ps, strip's registers %.1f ps, gap %.1f ps" $tiles $strip $gap]
+  if {abs($gap) < 10.0} {
+    break
+  }
+  if {$gap > 0} {
+    set target [[$block findInst clock_strip_root] findITerm A]
+    set x [expr {$strip_x1 + 2.0 + 1.0 * $round}]
+  } else {
+    set target [$array_gate findITerm CLK]
+    set x [expr {$gate_x - 6.0 - 1.0 * $round}]
+  }
+  clock_delay_ahead $block $plan $target [clock_delay_master $gap] "clock_delay_$steps" $x 2
+  detailed_placement
+  [$block findInst "clock_delay_$steps"] setPlacementStatus FIRM
+  incr steps
+}
+
+# Repair
+top_clock_tree_sdc
+estimate_parasitics -placement
+report_clock_latency
+top_keep_tile_nets $block
+top_route_tile_nets $block
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
+repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set range [clock_range_arrival [clock_register_pins]]
+puts [format "clock: top registers from %.1f to %.1f ps, tile pins %.1f to %.1f ps" {*}$range {*}[clock_range_arrival $all_tile_pins]]
+flow_save cts
+top_report_timing cts

@@ -1,0 +1,41 @@
+# Top global and detailed routing on M1 to M7, with repair on routed wires
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. top_setup.tcl]
+
+top_load_corners cts
+top_clock_tree_sdc
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $flow_platform/rcx_patterns.rules
+top_keep_tile_nets [ord::get_db_block]
+
+# Layers
+# Signals and clocks route on M2 to M7, M7 only upright over the tiles, whose
+# abstract blocks M1 to M6; M1 carries only the cells' own pins.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
+
+# Global route
+global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+top_report_timing global_route
+repair_antennas -ratio_margin 10
+check_antennas -report_file [flow_out reports/antenna_global.rpt]
+
+# Detailed route
+detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M7
+repair_routed_timing \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
+  -hold_margin [flow_env PNR_HOLD_MARGIN 6] \
+  -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
+flow_save route
+extract_parasitics -for_timing
+top_report_timing route
