@@ -30,7 +30,7 @@ pnr: pnr-tile pnr-top pnr-pictures pnr-check
 
 pnr-tile: $(TILE_OUT)/detail_place.odb
 pnr-tile-views: $(TILE_VIEWS)/irc_tile.lef
-pnr-top: $(TOP_OUT)/detail_place.odb
+pnr-top: $(TOP_OUT)/final.gds
 
 # Tile stages, each from the previous stage's database
 $(TILE_OUT)/floorplan.odb: flow/tile/floorplan.tcl $(FLOW_COMMON) $(TILE_NETLIST) $(TILE_SDC)
@@ -79,6 +79,20 @@ $(TOP_OUT)/scan_stitch.odb: flow/top/scan_stitch.tcl $(TOP_OUT)/place.odb
 
 $(TOP_OUT)/detail_place.odb: flow/top/detail_place.tcl $(TOP_OUT)/scan_stitch.odb
 	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/detail_place.log 2>&1
+
+$(TOP_OUT)/cts.odb: flow/top/cts.tcl flow/top/clock.tcl $(TOP_OUT)/detail_place.odb
+	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/cts.log 2>&1
+
+$(TOP_OUT)/route.odb: flow/top/route.tcl $(TOP_OUT)/cts.odb
+	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/route.log 2>&1
+
+# Last repairs on the routed database, then fill, checks, DEF, netlist and the
+# GDS merged with the tile's
+$(TOP_OUT)/eco.odb: flow/top/eco.tcl $(TOP_OUT)/route.odb
+	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/eco.log 2>&1
+
+$(TOP_OUT)/final.gds: flow/top/final.tcl $(TOP_OUT)/eco.odb $(TILE_OUT)/final.gds
+	$(TOP_ENV) PNR_FINAL_FROM=eco $(PNR) -exit $< > $(TOP_OUT)/final.log 2>&1
 
 # Pictures of the placed levels, drawn from their DEF
 pnr-pictures: $(TILE_OUT)/detail_place.odb $(TOP_OUT)/detail_place.odb

@@ -1,0 +1,43 @@
+# Top fill, checks, final database, DEF, netlist and GDS merged with the tile and cell layouts
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. top_setup.tcl]
+
+top_load_corners [flow_env PNR_FINAL_FROM route]
+top_clock_tree_sdc
+set_extraction_rules_file $flow_platform/rcx_patterns.rules
+
+# Fill
+# Plain fillers only: decap cells placed after routing can break the spacing
+# to the wires over them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# Checks
+set reports [flow_out reports]
+file mkdir $reports
+set wiring_faults [check_wiring]
+set antenna_faults [check_antennas -report_file $reports/antenna_final.rpt]
+drt::check_drc -output_file $reports/final_drc.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/grid_$net.rpt -fed_at_ports
+}
+puts "final checks: wiring faults $wiring_faults, antenna violations $antenna_faults"
+
+# Database, DEF and netlist before extraction, which drops the router's patches
+flow_save final
+write_verilog [flow_out final.v]
+
+# GDS
+# The tile's layout comes from its own run.  The platform ships no layout of
+# the fakeram macros, which stay abstract (LEF) cells in the GDS.
+set tile_gds [flow_env PNR_TILE_GDS build/pnr/irc_tile/final.gds]
+write_gds -tech $flow_platform/KLayout/asap7.lyt \
+  -cells [concat [lmap vt $flow_vts {file join $flow_platform gds asap7sc7p5t_28_${vt}_220121a.gds}] [list $tile_gds]] \
+  -allow_empty {fakeram7_.*} \
+  [flow_out final.gds]
+
+extract_parasitics -for_timing
+top_report_timing final
+report_clock_latency
+report_clock_skew
