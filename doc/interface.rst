@@ -359,7 +359,7 @@ finds the block idle, with ``m_axis_tready`` high.
      - 7,914
      - 350 for the load, ``4 x (15 x 119 + 19 + 4 + 8)`` for four sweeps,
        300 for the diagonal unload, eigen unit and status
-     - 7,672 (``+test=evd``)
+     - 7,715 (``+test=quarter``)
    * - ``LATENCY_BLOCK_MAX``
      - 4,529
      - 350 for the load, ``60 x 41 + 19`` for the replay, 1,700 for the
@@ -375,7 +375,7 @@ Throughput
 ----------
 
 The array runs one job at a time.  Back to back, a four-sweep
-decomposition takes 7,206 cycles (6.4 us, ``+test=evd``) and a 16-vector
+decomposition takes 7,250 cycles (6.4 us, ``+test=evd``) and a 16-vector
 block 2,598 cycles (2.3 us, ``+test=blocks``).  A channel estimate takes
 the array as long as a block.  The input stream needs at least 137 cycles
 for a covariance and 257 for a block, and the output at most 16 beats per

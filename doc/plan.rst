@@ -86,7 +86,7 @@ the tile timing contract and the top bench's measurements.
      - ``TILE_STEP_CYCLES``
    * - Four-sweep decomposition, back to back
      - 7,500
-     - 7,206
+     - 7,250
      - top bench ``+test=evd``, figure ``evd_cycles``
    * - Replay step
      - 42
@@ -102,7 +102,7 @@ the tile timing contract and the top bench's measurements.
      - tile bench ``+test=chain``, figure ``broadcast_cycles``
 
 A decomposition at the sweep limit of 4 is 60 steps of 119 cycles (7,140
-cycles) and four energy sums and tests of about 16 cycles each.  A block is
+cycles) and four energy sums and tests of about 27 cycles each.  A block is
 60 replay steps of 41 cycles (2,460 cycles), the replay tail of 19 cycles,
 the first feed and the swap.  The limits 7,500 and 2,700 are sign-off goals
 (``bench_max_evd_cycles`` and ``bench_max_block_cycles`` in
