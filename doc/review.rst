@@ -1,0 +1,128 @@
+Design review tracking
+======================
+
+Each finding of ``doc/design_review.rst`` has a fix in the specification,
+and this table tracks the test or run that covers the fix, its result as it
+stands and the commits that brought the fix and its test.
+
+The results come from these runs:
+
+* Model: ``python3 model/check_convergence.py`` (35 cases, ``CONVERGENCE
+  CHECK PASS``), the same check with ``--plant-fault phi-sign``,
+  ``no-phase`` and ``exchange`` (each fails, 24, 25 and 27 cases, as it
+  must), and ``python3 model/test_model.py`` (17 tests, ``MODEL TESTS
+  PASS``), on the model of commit 4ad3e8b, the latest change to
+  ``model/``.
+* Tile bench: the sign-off bench check of ``signoff/irc_tile.toml``
+  (``build/signoff/irc_tile/report.json``) on the tile RTL of commit
+  c33126a, all six runs of ``designs/irc_tile.json`` passing.
+* Top bench: the ten runs of ``designs/irc_top.json`` in Verilator 5.046 at
+  commit 7b3dc26, all passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 38 20
+
+   * - Id
+     - Test or run
+     - Result
+     - Commits
+   * - R1
+     - Model convergence check, cases ``a > d`` and ``a < d`` with
+       ``b = 0``, ``a = d`` and near-equal ``a`` and ``d``.  Tile bench
+       ``+test=diag`` (diagonal blocks 4, 3, 4, 3 and 3, 4, 3, 4, and a
+       pair with ``a = d``).  Top bench ``+test=workload`` (a diagonal
+       covariance with the three pairs).
+     - Pass.  The planted ``phi-sign`` fault fails the check.
+     - 72f3bd8, c7a97e5, 8468384, 6345b98, 194e900
+   * - R2
+     - Top bench ``+test=blocks``, figure ``block_cycles``.  Tile bench
+       ``+test=replay`` (pairs fed at the first, middle and last cycles of
+       their window).
+     - Pass.  2,598 cycles a block against 2,700, replay step 41 cycles.
+     - 8468384, d46e3ba
+   * - R3
+     - Top bench ``+test=errors``: each order of covariance, estimate and
+       block after a reset, a block right after the first covariance, and a
+       block after a new covariance without a new estimate.  Model test
+       ``parser_errors``.
+     - Pass
+     - 8c9a79e, e5a0963
+   * - R4
+     - Model test ``constellations``.  Top bench ``+test=config``:
+       noise-free symbols of every constellation at an ``E / noise``
+       between 0.5 and 8, every LLR checked for the sign of its ideal
+       level.
+     - Pass
+     - 72f3bd8, e4e876d, e5a0963
+   * - R5
+     - Top bench ``+test=config`` (``+seed=3``): a configuration between
+       every ordered pair of packet kinds, with random stalls on both
+       streams.  Model test ``config_order``.
+     - Pass.  This run failed before commit dd97673, because a covariance
+       that converged after its first sweep stopped a sweep late.
+     - 8c9a79e, 6e4a593, dd97673
+   * - R6
+     - Model tests ``rank_rules``, ``all_zero_covariance``,
+       ``all_zero_estimate`` and ``estimate_in_nulled_coordinates``.  Top
+       bench ``+test=errors`` (``E = 0`` from an all-zero estimate and from
+       an estimate in nulled coordinates) and ``+test=config`` (an all-zero
+       covariance, rank 16 by either rule).
+     - Pass
+     - dd28636, e4e876d, 6e4a593
+   * - R7
+     - Top bench ``+test=quarter``: a lone covariance and lone blocks after
+       idle, against ``LATENCY_EVD_MAX`` and ``LATENCY_BLOCK_MAX``.  Top
+       bench ``+test=idle``.
+     - Pass.  Latency 7,715 cycles against 7,914 for the covariance and
+       4,202 against 4,529 for the block.
+     - 8d54633, 194e900
+   * - R8
+     - Top bench ``+test=resets1`` and ``+test=resets2``: a reset after
+       every beat index of every packet kind, half of them in each run.
+       Model test ``drop_to_last``.
+     - Pass
+     - 8c9a79e, e5a0963
+   * - R9
+     - Flat insertion delay and skew report from the first clock tree.
+     - Not yet run.  The flow ends at detailed placement with ideal
+       clocks.  The clock row along the north edge is in the floorplan of
+       the C2 run.
+     - 3795d7e
+   * - R10
+     - Clock gating check slack at SS and the flat skew report.
+     - Not yet run, for the same reason.  The enable register is in the
+       strip, and in C2 the array gate is fixed in the clock row.
+     - 8d54633, b8eeba4
+   * - R11
+     - Synthesis cell counts of the tile at ``N_ENG = 3`` and 4
+       (``make synth-counts``).
+     - 34,684 cells at ``N_ENG = 3`` in the first synthesis, 33,035 at
+       high effort.  39,388 cells at ``N_ENG = 4`` at high effort.  Three
+       engines stay nearest 26,000 within the cycle limits.
+     - 3443fb8, 2204d9f
+   * - S1
+     - Model convergence check, the case ``R(0,0) = 2,000``,
+       ``R(0,15) = 1,000`` at sweep limit 1.  Top bench ``+test=workload``
+       (the same covariance).  Engine vectoring of ``(0, 0)`` in the tile
+       bench ``+test=diag`` (an all-zero block).
+     - Pass.  The model gives 2,618, 382 and fourteen 1,000s, 0.0 LSB
+       from the reference.
+     - 72f3bd8, 31eebf2, 8468384
+   * - S2
+     - Model test ``scale_of_block``.  Top bench ``+test=config``: a scale
+       change between an estimate and a block.
+     - Pass
+     - e4e876d, 8c9a79e
+   * - S3
+     - Top bench ``+test=stalls`` (``+seed=1``): a long output stall at
+       each output fill level from 0 to 16 beats, each followed by a new
+       estimate of the same context.
+     - Pass
+     - e4e876d, 8cb137f
+   * - S4
+     - Tile bench, all six runs, with ``edge_n`` and ``edge_w`` set (the
+       lone-tile configuration).  Top bench ``+test=workload``, in which
+       the 16 tiles take every setting of the two pins.
+     - Pass.  Only the top bench runs a tile with either pin clear.
+     - 8468384, 8d54633
