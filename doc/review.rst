@@ -11,8 +11,8 @@ The results come from these runs:
   CHECK PASS``), the same check with ``--plant-fault phi-sign``,
   ``no-phase`` and ``exchange`` (each fails, 24, 25 and 27 cases, as it
   must), and ``python3 model/test_model.py`` (17 tests, ``MODEL TESTS
-  PASS``), on the model of commit 4ad3e8b, the latest change to
-  ``model/``.
+  PASS``), on ``irc_model.py`` and its checks as last changed in commit
+  4ad3e8b.
 * Tile bench: the sign-off bench check of ``signoff/irc_tile.toml``
   (``build/signoff/irc_tile/report.json``) on the tile RTL of commit
   c33126a, all six runs of ``designs/irc_tile.json`` passing.
