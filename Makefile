@@ -182,7 +182,7 @@ floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 ci-signoff-tile:
 	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench,coverage,mutants
 ci-signoff-top:
-	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench,coverage
 
 ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed eqcheck early floorplan-check
 
