@@ -41,11 +41,10 @@ with a ``SHA256SUMS`` file over all of them.
      - ``constraints/``
 
 ``build/handoff/irc_tile`` holds the same set for the tile.  You need it
-only to run a flat analysis.  The flow now ends at detailed placement
-(``make pnr``) and builds the tile's abstract and timing views.  Routing,
-the clock tree, the final GDS, the macro's own LEF and Liberty and the
-extracted parasitics are not built yet, so ``make handoff`` cannot finish
-until they are.
+only to run a flat analysis.  The flow's stages reach the top's clock
+tree, routing and GDS, and build the tile's abstract and timing views, but
+no stage writes the macro's own LEF and Liberty yet, and no routed run is
+recorded.  Until both exist, ``make handoff`` cannot finish.
 
 Placement and abutment
 ----------------------
@@ -132,7 +131,8 @@ Supplies
 
 ``VDD`` and ``VSS`` are on M9 straps 1.6 um wide at a pitch of 21.6 um.
 Join your grid to them on M9.  The macro's grid runs from M9 through M8
-straps, which lie over the tiles' own M6 straps, down to the rails.  The
+straps, which lie over the tiles' own M6 straps, and M7 straps at their
+crossings down to the rails.  The
 block allows 3% static IR drop per rail from its M9 pins to any cell: 2% in
 the top's grid and 1% inside the tiles.  Your grid must deliver the supply
 at the M9 pins within your own budget.  The IR analysis counts 4 mW for

@@ -943,8 +943,10 @@ middle of its north edge.  The strip's tree branches from the same trunk
 and is matched to the tiles' insertion.  The targets are an insertion delay
 of at most 595 ps and a skew within 100 ps over all registers of the tiles
 and the top, measured flat.  The tile's own tree is built with the tile, so
-the top sees it in the tile's timing views.  The flow does not build the
-clock tree yet.  The runs so far use ideal clocks.
+the top sees it in the tile's timing views.  The top's clock stages
+(``flow/top/clock.tcl`` and ``flow/top/cts.tcl``) place a root buffer at
+the corner pin and size the 16 tile drivers to balance their M7 drops.  No
+run of them is recorded yet, and the recorded runs use ideal clocks.
 
 Floorplan
 ---------
@@ -1004,7 +1006,9 @@ um) and M6 straps (0.288 um, pitch of 5.376 um, VSS then VDD), and its
 supply pins on M6 only.  The top repeats the tiles' M6 straps over the
 strip at the same pitch and phase.  Its M8 straps (1.6 um) lie over every
 second M6 pair of every tile, VSS over one pair's VSS strap and VDD over
-the next pair's VDD strap, and join the tiles through M7.  M9 straps (1.6
+the next pair's VDD strap.  M7 straps in VSS and VDD pairs every 10.8 um
+join the M6 straps and the tiles' M6 pins to M8 at their crossings only, so
+M7 stays open to signals over the tiles.  M9 straps (1.6
 um, pitch 21.6 um) carry the supply pins.  The SRAMs get M5 straps over
 their M4 supply pins.  Of the 3% static IR drop allowed per rail, the tile
 takes 1% and the top 2%.

@@ -85,10 +85,10 @@ The results come from these runs:
      - 8c9a79e, e5a0963
    * - R9
      - Flat insertion delay and skew report from the first clock tree.
-     - Not yet run.  The flow ends at detailed placement with ideal
-       clocks.  The clock row along the north edge is in the floorplan of
-       the C2 run.
-     - 3795d7e
+     - Not yet run.  The top's clock stages exist, but every recorded
+       run stops at detailed placement with ideal clocks.  The clock row
+       along the north edge is in the floorplan of the C2 run.
+     - 3795d7e, 5ab3ae4
    * - R10
      - Clock gating check slack at SS and the flat skew report.
      - Not yet run, for the same reason.  The enable register is in the
