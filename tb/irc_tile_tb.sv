@@ -8,6 +8,10 @@ module irc_tile_tb;
   localparam int MAX_REPORTS = 20;
   localparam int ARW = 2 * ANG_W;
   localparam int FORWARD_WAIT = 8;
+  // The first engine result of a two-sided step shows on the exchange outputs in this
+  // cycle: the tile's control register, schedule cycle 22 of engines 1 and 2, and the
+  // engine's 19 cycles to its x result.  Until then the outputs hold still.
+  localparam int STEP_FIRST_RESULT = TILE_CTL_STAGE + 22 + 19;
 
   // stimulus operations
   localparam logic [3:0] OP_RESET = 4'h1;
@@ -142,6 +146,12 @@ module irc_tile_tb;
 
   bit forward_check = 1'b0;
 
+  // exchange outputs at the start of a two-sided step
+  logic [XW-1:0] hold_n = '0;
+  logic [XW-1:0] hold_s = '0;
+  logic [XW-1:0] hold_w = '0;
+  logic [XW-1:0] hold_e = '0;
+
   // forwarding measurement
   int forward_delay = -1;
   logic [ARW-1:0] forward_word = '0;
@@ -275,6 +285,26 @@ module irc_tile_tb;
     if (xe_o !== want_e) fail($sformatf("xe_o: expected %h, got %h", want_e, xe_o));
   endtask
 
+  // two-sided step: the exchange outputs keep the step's input until the first engine result
+  task automatic check_exchange_hold();
+    logic [ENTRY_W-1:0] e;
+    e = in_mem[in_ptr];
+    if (entry_op(e) != OP_STEP || !op_started || entry_arg(e)[STEP_REPLAY]) begin
+      return;
+    end
+    if (op_cycle == TILE_CTL_STAGE) begin
+      hold_n = xn_o;
+      hold_s = xs_o;
+      hold_w = xw_o;
+      hold_e = xe_o;
+    end else if (op_cycle > TILE_CTL_STAGE && op_cycle < STEP_FIRST_RESULT) begin
+      if (xn_o !== hold_n || xs_o !== hold_s || xw_o !== hold_w || xe_o !== hold_e) begin
+        fail($sformatf("exchange outputs changed in step cycle %0d, before the first result in cycle %0d",
+          op_cycle, STEP_FIRST_RESULT));
+      end
+    end
+  endtask
+
   // angle inputs of a step, in cycle c after ctl_step
   task automatic drive_step_angles(input int c);
     int row_delay;
@@ -339,6 +369,7 @@ module irc_tile_tb;
       end else begin
         check_diagonal_tile();
       end
+      check_exchange_hold();
       if (en_w_o[ENW] !== 1'b0 && entry_op(in_mem[in_ptr]) != OP_ENERGY) begin
         fail("en_w_o valid outside an energy request");
       end
