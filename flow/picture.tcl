@@ -1,4 +1,4 @@
-# Layout picture of a placed level, from its DEF
+# Layout picture of a level, from the DEF of a stage
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(PNR_LEVEL)
 set out $::env(PNR_OUT)
@@ -11,5 +11,9 @@ if {$level eq "irc_top"} {
   read_lef $platform/lef/fakeram7_64x256.lef
   read_lef $::env(PNR_TILE_VIEWS)/irc_tile.lef
 }
-read_def $out/detail_place.def
+set stage detail_place
+if {[info exists ::env(PNR_STAGE)] && $::env(PNR_STAGE) ne ""} {
+  set stage $::env(PNR_STAGE)
+}
+read_def $out/$stage.def
 save_image -resolution [expr {$level eq "irc_top" ? 0.7 : 0.2}] $::env(PNR_IMAGE)

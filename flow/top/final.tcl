@@ -7,9 +7,9 @@ top_clock_tree_sdc
 set_extraction_rules_file $flow_platform/rcx_patterns.rules
 
 # Fill
-# Plain fillers only: decap cells placed after routing can break the spacing
-# to the wires over them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of both flavours, each beside its own implant; decap cells
+# placed after routing can break the spacing to the wires over them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
@@ -31,10 +31,16 @@ write_verilog [flow_out final.v]
 # GDS
 # The tile's layout comes from its own run.  The platform ships no layout of
 # the fakeram macros, which stay abstract (LEF) cells in the GDS.
+# PNR_GDS_ALLOW_EMPTY widens that list for trial runs before the tile's
+# layout exists.
+set cells [lmap vt $flow_vts {file join $flow_platform gds asap7sc7p5t_28_${vt}_220121a.gds}]
 set tile_gds [flow_env PNR_TILE_GDS build/pnr/irc_tile/final.gds]
+if {[file exists $tile_gds]} {
+  lappend cells $tile_gds
+}
 write_gds -tech $flow_platform/KLayout/asap7.lyt \
-  -cells [concat [lmap vt $flow_vts {file join $flow_platform gds asap7sc7p5t_28_${vt}_220121a.gds}] [list $tile_gds]] \
-  -allow_empty {fakeram7_.*} \
+  -cells $cells \
+  -allow_empty [flow_env PNR_GDS_ALLOW_EMPTY {fakeram7_.*}] \
   [flow_out final.gds]
 
 extract_parasitics -for_timing
