@@ -1,0 +1,47 @@
+#!/bin/bash
+# One power run: its window from the RTL bench, the gate-level simulation over
+# that window with a SAIF dump, and the power of the flat block at TT
+#
+# usage: power_run.sh NAME PLUSARGS OUT
+#   OUT/rtl/obj/power_tb and OUT/gate/obj/power_tb are the two simulations
+set -euo pipefail
+
+name=$1
+plusargs=$2
+out=$3
+here=$(dirname "$0")
+run=$out/$name
+mkdir -p "$run"
+
+# Window of the run, from the RTL bench
+# shellcheck disable=SC2086
+"$out/rtl/obj/power_tb" $plusargs +period_ns=0.8889 > "$run/rtl.log" 2>&1 || true
+start=$(sed -n 's/^FIGURE window_start_ns //p' "$run/rtl.log" | head -1)
+end=$(sed -n 's/^FIGURE window_end_ns //p' "$run/rtl.log" | head -1)
+if ! grep -q "^BENCH PASS" "$run/rtl.log" || [ -z "$start" ] || [ -z "$end" ]; then
+  echo "power: $name: the RTL bench gave no passing run with a window ($run/rtl.log)"
+  exit 1
+fi
+
+# Gate-level run over the window
+# shellcheck disable=SC2086
+"$out/gate/obj/power_tb" $plusargs +period_ns=0.8889 +dump="$run/raw.saif" \
+  +window_start_ns="$start" +window_end_ns="$end" > "$run/gate.log" 2>&1 || true
+if ! grep -q "^MEASURE window" "$run/gate.log"; then
+  echo "power: $name: the gate-level run did not reach the window's end ($run/gate.log)"
+  exit 1
+fi
+mismatches=$(grep -c "^MISMATCH" "$run/gate.log" || true)
+python3 "$here/saif_window.py" "$run/raw.saif" "$run/window.saif" --start-ns "$start"
+rm -f "$run/raw.saif"
+printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\ngate_mismatches %s\n' \
+  "$name" "$plusargs" "$start" "$end" "$mismatches" > "$run/run.txt"
+
+# Power at TT
+MEASURE_RUN=$name MEASURE_REPORTS=$run MEASURE_ACTIVITY=$run/window.saif \
+  MEASURE_SCOPE=${MEASURE_SCOPE:-measure_power_tb/bench/dut} \
+  laypnr -exit "$here/power.tcl" > "$run/power.log" 2>&1 || {
+  tail -20 "$run/power.log"
+  exit 1
+}
+echo "power: $name window $start to $end ns, $mismatches gate-level mismatches"
