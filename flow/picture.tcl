@@ -16,4 +16,8 @@ if {[info exists ::env(PNR_STAGE)] && $::env(PNR_STAGE) ne ""} {
   set stage $::env(PNR_STAGE)
 }
 read_def $out/$stage.def
-save_image -resolution [expr {$level eq "irc_top" ? 0.7 : 0.2}] $::env(PNR_IMAGE)
+set resolution [expr {$level eq "irc_top" ? 0.7 : 0.2}]
+if {[info exists ::env(PNR_RESOLUTION)] && $::env(PNR_RESOLUTION) ne ""} {
+  set resolution $::env(PNR_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PNR_IMAGE)

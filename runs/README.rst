@@ -106,8 +106,29 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - not routed
      - 30,605 cells
      - ``r_t2_c2_tile_size.rst``
+   * - D1
+     - top RTL, T2 views with a 4 fF clk pin (stand-in); clock structure, routed
+     - detailed route given up (21,349 violations)
+     - -333.4 (global route)
+     - -10,209
+     - -15.9
+     - 0.099
+     - 21,349
+     - 49,561 cells
+     - ``r_d1_top_route.rst``
+   * - D2
+     - as D1, the tile's obstructions clipped to its outline
+     - routed, filled, GDS without the tile's layout
+     - -358.4 (extracted)
+     - -10,756
+     - +1.1
+     - 0.099
+     - 0 routed; 2 Rect Only on M7 drops at the final check
+     - 49,534 cells, 468.3 x 413.9 um die
+     - ``r_d1_top_route.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
-``irc_top_placed.png`` (C2, 468.3 x 413.9 um).
+``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
+``irc_top_routed.png`` (D2).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
