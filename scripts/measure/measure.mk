@@ -89,3 +89,94 @@ measure-broadcast: measure-nets
 		echo "$$out" | grep -E "FIGURE|FAIL"; \
 	done; \
 	exit $$status
+
+# Power ratios at TT from gate-level activity: the top bench's idle, quarter-load
+# and full-load (back-to-back blocks) runs on the top netlist with the 16 tile
+# netlists, each dumped over the bench's window, then timed with the parasitics
+MEASURE_POWER := $(MEASURE_DIR)/power
+MEASURE_POWER_THREADS ?= 4
+MEASURE_VERILATOR ?= verilator
+MEASURE_VERILATOR_FLAGS := --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module measure_power_tb -o power_tb
+MEASURE_RTL_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
+MEASURE_SRAM_MODELS := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x256.sv
+
+$(MEASURE_POWER)/cells.v: scripts/measure/cell_models.py
+	@mkdir -p $(@D)
+	$(MEASURE_PYTHON) scripts/measure/cell_models.py $@
+
+# RTL bench with the same wrapper, for each run's window
+$(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv designs/irc_top.json $(MEASURE_RTL_FILES)
+	@mkdir -p $(MEASURE_POWER)/rtl
+	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) -j $(MEASURE_POWER_THREADS) -Mdir $(MEASURE_POWER)/rtl/obj \
+		$(MEASURE_POWER)/cells.v $(MEASURE_RTL_FILES) scripts/measure/power_tb.sv > $(MEASURE_POWER)/rtl/build.log 2>&1 \
+		|| { tail -20 $(MEASURE_POWER)/rtl/build.log; exit 1; }
+
+# Gate-level bench: the exported netlists with cell models from Liberty, the
+# tile built once as a hierarchical block.  The netlists are copied so that the
+# power session reads the very netlists that were simulated.
+MEASURE_POWER_NETS := $(MEASURE_POWER)/nets
+$(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
+		$(MEASURE_NETS)/irc_top.v $(MEASURE_NETS)/irc_tile.v
+	@rm -rf $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
+	@mkdir -p $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
+	cp $(MEASURE_NETS)/irc_top.* $(MEASURE_NETS)/irc_tile.* $(MEASURE_POWER_NETS)/
+	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) -j $(MEASURE_POWER_THREADS) --hierarchical -Mdir $(MEASURE_POWER)/gate/obj \
+		--x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -CFLAGS -O1 scripts/measure/power_hier.vlt \
+		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_NETS)/irc_top.v \
+		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER)/gate/build.log 2>&1 \
+		|| { tail -20 $(MEASURE_POWER)/gate/build.log; exit 1; }
+
+measure-power-sim: measure-nets
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_POWER)/rtl/obj/power_tb $(MEASURE_POWER)/gate/obj/power_tb
+
+MEASURE_POWER_RUNS := idle:+test=idle quarter:+test=quarter full:+test=blocks
+measure-power: measure-power-sim
+	@status=0; for entry in $(MEASURE_POWER_RUNS); do \
+		MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_POWER_NETS) \
+			scripts/measure/power_run.sh $${entry%%:*} "$${entry#*:}" $(MEASURE_POWER) || status=1; \
+	done; \
+	$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER)/idle --quarter $(MEASURE_POWER)/quarter \
+		--full $(MEASURE_POWER)/full \
+		--source "$$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_top.source) with $$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_tile.source)" \
+		|| status=1; \
+	exit $$status
+
+# Each check refuses a faulty input: an extra register on a row's angle bus,
+# 16 buffers in front of one tile's clock, a tile core filled with 20% more
+# cells, a netlist of SLVT cells only, and an idle run as busy as full load
+MEASURE_FAILS := $(MEASURE_DIR)/fails
+measure-fails: measure-nets
+	@mkdir -p $(MEASURE_FAILS)/nets
+	@status=0; \
+	refused() { if [ $$1 -ne 0 ]; then echo "measure-fails: $$2: refused, as it must"; \
+		else echo "measure-fails: $$2: passed a faulty input"; status=1; fi; }; \
+	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py broadcast $(MEASURE_TOP_SYNTH) $(MEASURE_FAILS)/top_extra_register.v; \
+	out=$$($(MEASURE_PYTHON) scripts/measure/broadcast.py --top $(MEASURE_FAILS)/top_extra_register.v --tile $(MEASURE_TILE_SYNTH)); \
+	result=$$?; echo "$$out" | grep FIGURE; \
+	refused $$result "broadcast with an extra register"; \
+	cp $(MEASURE_NETS)/irc_tile.v $(MEASURE_NETS)/irc_top.spef $(MEASURE_NETS)/*.source $(MEASURE_FAILS)/nets/; \
+	ln -sf $(abspath $(MEASURE_NETS))/irc_tile.spef $(MEASURE_FAILS)/nets/irc_tile.spef; \
+	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py clock $(MEASURE_NETS)/irc_top.v $(MEASURE_FAILS)/nets/irc_top.v; \
+	MEASURE_MODE=func MEASURE_CORNER=TT MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_FAILS)/nets \
+		MEASURE_REPORTS=$(MEASURE_FAILS)/timing $(MEASURE_PNR) -exit scripts/measure/flat_timing.tcl > $(MEASURE_FAILS)/timing.log 2>&1; \
+	result=$$?; grep -E "FIGURE (clock_insertion_max|clock_skew|setup_wns)" $(MEASURE_FAILS)/timing/summary.txt; \
+	refused $$result "flat timing with a delayed tile clock"; \
+	MEASURE_DB=$$(scripts/measure/latest_db.sh irc_tile $(MEASURE_TILE_DB)) MEASURE_BAD=$(MEASURE_FAILS)/tile_overfilled.odb \
+		MEASURE_ADDED=20 $(MEASURE_PNR) -exit scripts/measure/bad_db.tcl > $(MEASURE_FAILS)/bad_db.log 2>&1; \
+	rm -f $(MEASURE_FAILS)/utilization.txt; \
+	MEASURE_LEVEL=irc_tile MEASURE_DB=$(MEASURE_FAILS)/tile_overfilled.odb MEASURE_MAX=$(MEASURE_UTILIZATION_MAX) \
+		MEASURE_SUMMARY=$(MEASURE_FAILS)/utilization.txt $(MEASURE_PNR) -exit scripts/measure/utilization.tcl > $(MEASURE_FAILS)/utilization.log 2>&1; \
+	result=$$?; grep "FIGURE tile_utilization " $(MEASURE_FAILS)/utilization.txt; \
+	refused $$result "utilization of an overfilled tile"; \
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(MEASURE_NETS)/irc_tile.v > $(MEASURE_FAILS)/irc_tile_all_slvt.v; \
+	out=$$($(MEASURE_PYTHON) scripts/slvt_share.py $(MEASURE_FAILS)/irc_tile_all_slvt.v); \
+	result=$$?; echo "$$out" | grep "SLVT"; \
+	refused $$result "SLVT share of an all-SLVT tile"; \
+	if [ -f $(MEASURE_POWER)/full/power.json ]; then \
+		out=$$($(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER)/full --quarter $(MEASURE_POWER)/quarter \
+			--full $(MEASURE_POWER)/full --source "the full-load run given as the idle run"); \
+		result=$$?; echo "$$out" | grep "FIGURE power_ratio"; \
+		refused $$result "power ratios with a busy idle run"; \
+	else echo "measure-fails: power ratios not tried, since measure-power has not run"; status=1; fi; \
+	exit $$status

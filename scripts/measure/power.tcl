@@ -17,22 +17,7 @@ file mkdir $reports
 read_saif -scope $::env(MEASURE_SCOPE) $::env(MEASURE_ACTIVITY)
 report_activity_annotation > $reports/annotation.txt
 
-# Power by group, and the macros apart
+# Power by group; standard cells are the total less the macros (SRAMs) and pads
 report_power -digits 6 > $reports/power.txt
 report_power -format json > $reports/power.json
-
-# Each instance of the top and every tile, with its master, so that the
-# standard cells can be summed without the SRAMs
-set out [open $reports/macros.txt w]
-set macro_total 0.0
-foreach inst [get_cells -hierarchical *] {
-  set cell [get_property $inst liberty_cell]
-  if {$cell eq ""} continue
-  set name [get_property $cell name]
-  if {[string match fakeram7_* $name]} {
-    set values [sta::instance_power $inst [sta::cmd_scene]]
-    puts $out "[get_full_name $inst] $name $values"
-  }
-}
-close $out
 puts "power: $run done"

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Faulty copies of a top netlist, on which the measurements must fail."""
+
+import argparse
+import re
+import sys
+
+
+def instance_span(text, name):
+    """Start and end of the instance statement named name."""
+    match = re.search(r"\birc_tile\s+" + re.escape(name) + r"\s*\(", text)
+    if not match:
+        raise ValueError(f"no irc_tile instance {name}")
+    end = text.index(";", match.end())
+    return match.start(), end
+
+
+def add_before_endmodule(text, lines):
+    at = text.rindex("endmodule")
+    return text[:at] + "".join(line + "\n" for line in lines) + text[at:]
+
+
+def extra_register(text, tile, pin, clock):
+    """A register on the first net of a tile input."""
+    start, end = instance_span(text, tile)
+    statement = text[start:end]
+    match = re.search(r"\." + pin + r"\s*\(\s*\{?\s*(\\\S+\s|[A-Za-z_][\w$\[\]]*)", statement)
+    if not match:
+        raise ValueError(f"no connection of {tile}.{pin}")
+    net = match.group(1).strip()
+    statement = statement[:match.start(1)] + "measure_delayed " + statement[match.end(1):]
+    text = text[:start] + statement + text[end:]
+    return add_before_endmodule(text, [
+        " wire measure_delayed;",
+        f" DFFHQNx1_ASAP7_75t_L measure_extra_register (.CLK({clock}), .D({net}), .QN(measure_delayed));",
+    ])
+
+
+def clock_chain(text, tile, stages):
+    """A chain of buffers in front of a tile's clock pin."""
+    start, end = instance_span(text, tile)
+    statement = text[start:end]
+    match = re.search(r"\.clk\s*\(\s*(\\\S+\s|[A-Za-z_][\w$\[\]]*)\s*\)", statement)
+    if not match:
+        raise ValueError(f"no clock connection of {tile}")
+    net = match.group(1).strip()
+    statement = statement[:match.start(1)] + f"measure_clock_{stages}" + statement[match.end(1):]
+    text = text[:start] + statement + text[end:]
+    lines = []
+    previous = net
+    for stage in range(1, stages + 1):
+        lines.append(f" wire measure_clock_{stage};")
+        lines.append(f" BUFx2_ASAP7_75t_L measure_clock_buffer_{stage} (.A({previous}), .Y(measure_clock_{stage}));")
+        previous = f"measure_clock_{stage}"
+    return add_before_endmodule(text, lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=["broadcast", "clock"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--clock-net", default="clk", help="clock net of the top, for the extra register")
+    parser.add_argument("--stages", type=int, default=16)
+    args = parser.parse_args()
+
+    with open(args.source) as source:
+        text = source.read()
+    try:
+        if args.kind == "broadcast":
+            text = extra_register(text, "u_tile_r0c1", "arow_w_i", args.clock_net)
+            what = "a register between u_tile_r0c0 and u_tile_r0c1 on the row's angle bus"
+        else:
+            text = clock_chain(text, "u_tile_r3c3", args.stages)
+            what = f"{args.stages} buffers in front of the clock pin of u_tile_r3c3"
+    except ValueError as error:
+        print(f"bad_inputs: {error}")
+        return 1
+    with open(args.target, "w") as target:
+        target.write(text)
+    print(f"bad_inputs: {args.target} has {what}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
