@@ -342,9 +342,47 @@ def gen_workload():
     return c
 
 
+def combiner_outputs(c, ctx, z):
+    """Combiner results x of a block, as the model forms them."""
+    context = c.det.contexts[ctx]
+    return [model.combine(col, context.g, context.e) for col in c.det.project(context, z)]
+
+
+def saturation_traffic(c):
+    """A weight w at its ceiling in context 0 and combiner results x at both limits in context 1.
+
+    Both use diagonal covariances of rank 2 at sweep limit 1 and an LLR scale of 1/16, so that
+    the LLRs stay below their own limit and show the saturated values.
+    """
+    rng = np.random.default_rng(1102)
+    x_max = (1 << 15) - 1
+    x_min = -(1 << 15)
+    c.config(limit=1, rank_mode=0, rank_value=2, scale=1, t=0)
+    # context 0: no energy outside the interference, so noise 1 and w = E * 256 above 2**24
+    c.cov(diagonal_covariance([30000, 30000] + [0] * 14), 0, 0)
+    g0 = [(0, 0)] * 2 + [(int(a), int(b)) for a, b in rng.integers(-100, 101, (14, 2))]
+    c.est(g0, 0)
+    assert c.det.contexts[0].w == model.W_MAX, c.det.contexts[0].w
+    z = [[(int(a), int(b)) for a, b in rng.integers(-3, 4, (16, 2))] for _ in range(16)]
+    res = c.block(z, 0, 0)
+    assert any(abs(llr) < 127 and llr != 0 for llr in res.blocks[0][3])
+    # context 1: E / noise about 8, and vectors of 200 or more times the estimate
+    c.cov(diagonal_covariance([20000, 20000] + [12000] * 14), 0, 1)
+    g1 = [(0, 0)] * 2 + [(int(a), int(b)) for a, b in rng.integers(-100, 101, (14, 2))]
+    c.est(g1, 1)
+    gains = [complex(a, b) for a in (-200, -1, 0.5, 230) for b in (-230, 0.25, 200, -1)]
+    z = [[clip_word(complex(re, im) * gain) for re, im in g1] for gain in gains]
+    res = c.block(z, 0, 1)
+    parts = [part for x in combiner_outputs(c, 1, z) for part in x]
+    assert x_max in parts and x_min in parts and any(x_min < part < x_max for part in parts)
+    assert all(abs(llr) < 127 for llr in res.blocks[0][3])
+
+
 def gen_evd():
     c = Case("evd", 102)
     c.reset()
+    saturation_traffic(c)
+    c.drain()
     c.config(limit=4, rank_mode=0, rank_value=2, scale=16, t=0)
     c.drain()
     c.mark(MARK_EVD_FIGURE)
