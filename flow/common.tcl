@@ -12,6 +12,11 @@ proc flow_env {name default} {
 
 set flow_vts [flow_env PNR_VTS {L SL}]
 
+# First M5 strap pair of the tile grid, 0.3 um from the west edge; offsets of
+# 0.396 and 1.02 um left 52% of the die over the detailed router's capacity
+# after global routing, against 42% at 0.3 um
+set flow_m5_strap_offset [flow_env PNR_M5_OFFSET 0.3]
+
 # technology and cell views
 proc flow_read_lefs {} {
   global flow_platform flow_vts
@@ -68,6 +73,32 @@ proc flow_load {stage} {
   flow_dont_use
 }
 
+# Load a stage with the slow and fast corners, for repair of setup and hold
+# together; derates and uncertainty come from the SDC
+proc flow_load_corners {stage} {
+  set_thread_count [flow_env PNR_THREADS 8]
+  set_effort [flow_env PNR_EFFORT normal]
+  define_corners SS FF
+  flow_read_lefs
+  foreach corner {SS FF} {
+    foreach lib [flow_lib_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [flow_out $stage.odb]
+  read_sdc [flow_env PNR_SDC ""]
+  flow_rc
+  flow_dont_use
+}
+
+# Read the SDC again behind the tree, so that the port budgets count from the
+# registers' mean clock arrival
+proc flow_clock_tree_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc [flow_env PNR_SDC ""]
+  set_propagated_clock [all_clocks]
+}
+
 proc flow_rc {} {
   global flow_platform
   source $flow_platform/setRC.tcl
@@ -93,11 +124,14 @@ proc flow_timing_setup {} {
   set_timing_derate -late 1.05
 }
 
-proc flow_report_timing {stage} {
+# Parasitics: placement or global_routing estimates, or the extraction in hand
+proc flow_report_timing {stage {parasitics placement}} {
   set rpt [flow_out reports/$stage]
   file mkdir [file dirname $rpt]
   flow_timing_setup
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

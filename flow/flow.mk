@@ -1,4 +1,4 @@
-# Physical flow rules: floorplan to detailed placement for irc_tile and irc_top
+# Physical flow rules: irc_tile to GDS and views, irc_top to detailed placement
 
 -include tools/tools.mk
 
@@ -28,7 +28,7 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
 pnr: pnr-tile pnr-top pnr-pictures pnr-check
 
-pnr-tile: $(TILE_OUT)/detail_place.odb
+pnr-tile: $(TILE_OUT)/final.gds
 pnr-tile-views: $(TILE_VIEWS)/irc_tile.lef
 pnr-top: $(TOP_OUT)/final.gds
 
@@ -52,8 +52,18 @@ $(TILE_OUT)/scan_stitch.odb: flow/tile/scan_stitch.tcl $(TILE_OUT)/place.odb
 $(TILE_OUT)/detail_place.odb: flow/tile/detail_place.tcl $(TILE_OUT)/scan_stitch.odb
 	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/detail_place.log 2>&1
 
+$(TILE_OUT)/cts.odb: flow/tile/cts.tcl $(TILE_OUT)/detail_place.odb
+	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/cts.log 2>&1
+
+$(TILE_OUT)/route.odb: flow/tile/route.tcl $(TILE_OUT)/cts.odb
+	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/route.log 2>&1
+
+# Fill, checks, final database, DEF, netlist and GDS
+$(TILE_OUT)/final.gds: flow/tile/final.tcl $(TILE_OUT)/route.odb
+	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/final.log 2>&1
+
 # Abstract and timing views, one session per corner
-$(TILE_VIEWS)/irc_tile.lef: flow/tile/views.tcl $(TILE_OUT)/detail_place.odb
+$(TILE_VIEWS)/irc_tile.lef: flow/tile/views.tcl $(TILE_OUT)/final.gds
 	@mkdir -p $(TILE_VIEWS)
 	$(TILE_ENV) PNR_VIEW=abstract $(PNR) -exit $< > $(TILE_VIEWS)/abstract.log 2>&1
 	for corner in SS TT FF; do \

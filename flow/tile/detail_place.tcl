@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] .. common.tcl]
 flow_load scan_stitch
 flow_timing_setup
 estimate_parasitics -placement
-repair_design
+# Every switching port meets one buffer, as the electrical sign-off asks; the
+# outputs would otherwise be driven by the inverters behind the scan flops' QN
+buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 0]

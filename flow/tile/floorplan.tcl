@@ -86,10 +86,10 @@ for {set i 0} {$i < $count} {incr i} {
 }
 
 # north and south on M5 tracks, with clk and the control pins at the middle
-# of the north edge; tracks under the M5 straps of the grid (offset 0.3 um,
-# pitch 5.4 um, two straps of 0.12 um 0.072 um apart) stay free
+# of the north edge; tracks under the M5 straps of the grid (pitch 5.4 um,
+# two straps of 0.12 um 0.072 um apart) stay free
 proc free_m5_track {x} {
-  set phase [expr {fmod($x - 0.3, 5.4)}]
+  set phase [expr {fmod($x - $::flow_m5_strap_offset, 5.4)}]
   if {$phase < 0} {
     set phase [expr {$phase + 5.4}]
   }

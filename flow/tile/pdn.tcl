@@ -21,12 +21,63 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $flow_m5_strap_offset
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
+
+# Via stacks beside the west pins
+# The stacks from the rails up to the first M5 strap put M4 pads 8 nm from
+# the ends of the west pins on nearby tracks.  Those stacks, their vias from
+# M2 to M5 and the M3 and M4 pieces between them, are removed; each such rail
+# still meets the next strap pair, 5.4 um further east.
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] == 0} {
+        lappend west_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set strap_reach [expr {round(($flow_m5_strap_offset + 0.1) * 1000)}]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] > $strap_reach} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+        if {$layer eq "M2"} {
+          set layer rail
+        }
+      }
+      if {$layer ni {M2 M3 M4}} {
+        continue
+      }
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach pin_y $west_pins {
+        if {abs($y - $pin_y) < 72} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "tile grid: $removed via stack shapes beside west pins removed"
 
 # Supply pins on M6 only
 # With the core on the die's edge, the rails' ends on M1 and M2 become pins
