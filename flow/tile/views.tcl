@@ -10,10 +10,41 @@ flow_read_lefs
 # Abstract
 # Pins stay on M4 and M5; every layer from M1 to M6 is blocked over the tile
 # but for the pins.
+# The writer draws each obstruction over the extent of the layer's shapes,
+# which reach 23 nm past the outline where the edge rails' via stacks stand;
+# at the top that band shorts every wire into a north-edge pin, so the
+# obstructions are clipped to the outline.
+proc clip_obstructions {lef width height} {
+  set in [open $lef r]
+  set text [read $in]
+  close $in
+  set lines {}
+  set inside 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      set x0 [expr {max($x0, 0.0)}]
+      set y0 [expr {max($y0, 0.0)}]
+      set x1 [expr {min($x1, $width)}]
+      set y1 [expr {min($y1, $height)}]
+      set line [format "%s%.3f %.3f %.3f %.3f%s" $head $x0 $y0 $x1 $y1 $tail]
+    }
+    lappend lines $line
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $lines \n]
+  close $out
+}
+
 if {$view eq "abstract"} {
   flow_read_libs SS
   read_db [flow_out final.odb]
   write_abstract_lef -bloat_occupied_layers $views_dir/irc_tile.lef
+  set die [[ord::get_db_block] getDieArea]
+  clip_obstructions $views_dir/irc_tile.lef [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}]
   write_verilog $views_dir/irc_tile.v
   exit
 }
