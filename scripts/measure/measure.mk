@@ -14,6 +14,9 @@ MEASURE_TILE_DB ?=
 MEASURE_TOP_DB ?=
 MEASURE_PYTHON ?= python3
 MEASURE_PNR ?= laypnr
+MEASURE_VERILATOR ?= verilator
+MEASURE_POWER := $(MEASURE_DIR)/power
+MEASURE_POWER_THREADS ?= 4
 
 .PHONY: measure measure-nets measure-timing measure-utilization measure-slvt measure-broadcast \
 	measure-power measure-power-sim measure-fails
@@ -71,18 +74,28 @@ measure-slvt: measure-nets
 	$(MEASURE_PYTHON) scripts/slvt_share.py $(MEASURE_NETS)/irc_top.v $(foreach i,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(MEASURE_NETS)/irc_tile.v) || status=1; \
 	exit $$status
 
-# Angle broadcast: the tile bench's figure and the registers counted in the
-# synthesized netlists and in the layout netlists
+# Angle broadcast: the tile bench's figure (its chain run, built here) and the
+# registers counted in the synthesized netlists and in the layout netlists
 MEASURE_TILE_SYNTH ?= $(MEASURE_BUILD)/synth/irc_tile/irc_tile.v
 MEASURE_TOP_SYNTH ?= $(MEASURE_BUILD)/synth/irc_top/irc_top.v
-MEASURE_CHAIN_LOG ?= $(MEASURE_BUILD)/signoff/irc_tile/bench/run.test=chain.log
-measure-broadcast: measure-nets
+MEASURE_TILE_BENCH := $(MEASURE_DIR)/tile_bench
+MEASURE_TILE_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
+MEASURE_CHAIN_LOG := $(MEASURE_TILE_BENCH)/chain.log
+
+$(MEASURE_TILE_BENCH)/obj/irc_tile_tb: $(MEASURE_POWER)/cells.v designs/irc_tile.json $(MEASURE_TILE_FILES)
+	@mkdir -p $(MEASURE_TILE_BENCH)
+	$(MEASURE_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module irc_tile_tb \
+		-j $(MEASURE_THREADS) -Mdir $(MEASURE_TILE_BENCH)/obj -o irc_tile_tb $(MEASURE_POWER)/cells.v $(MEASURE_TILE_FILES) \
+		> $(MEASURE_TILE_BENCH)/build.log 2>&1 || { tail -20 $(MEASURE_TILE_BENCH)/build.log; exit 1; }
+
+measure-broadcast: measure-nets $(MEASURE_TILE_BENCH)/obj/irc_tile_tb
 	@status=0; \
-	if [ -f "$(MEASURE_CHAIN_LOG)" ]; then \
+	$(MEASURE_TILE_BENCH)/obj/irc_tile_tb +test=chain +period_ns=0.8889 > $(MEASURE_CHAIN_LOG) 2>&1 || status=1; \
+	if grep -q "^BENCH PASS" "$(MEASURE_CHAIN_LOG)"; then \
 		cycles=$$(sed -n 's/^FIGURE broadcast_cycles //p' "$(MEASURE_CHAIN_LOG)"); \
 		if [ -n "$$cycles" ] && [ "$$cycles" -le 4 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 		echo "FIGURE broadcast_cycles $${cycles:-missing} cycles limit <= 4 $$verdict (tile bench, $(MEASURE_CHAIN_LOG))"; \
-	else echo "broadcast: no tile bench log at $(MEASURE_CHAIN_LOG); run signoff's bench of irc_tile"; fi; \
+	else echo "broadcast: the tile bench's chain run did not pass ($(MEASURE_CHAIN_LOG))"; status=1; fi; \
 	for pair in "$(MEASURE_TOP_SYNTH) $(MEASURE_TILE_SYNTH)" "$(MEASURE_NETS)/irc_top.v $(MEASURE_NETS)/irc_tile.v"; do \
 		set -- $$pair; \
 		out=$$($(MEASURE_PYTHON) scripts/measure/broadcast.py --top $$1 --tile $$2) || status=1; \
@@ -93,9 +106,6 @@ measure-broadcast: measure-nets
 # Power ratios at TT from gate-level activity: the top bench's idle, quarter-load
 # and full-load (back-to-back blocks) runs on the top netlist with the 16 tile
 # netlists, each dumped over the bench's window, then timed with the parasitics
-MEASURE_POWER := $(MEASURE_DIR)/power
-MEASURE_POWER_THREADS ?= 4
-MEASURE_VERILATOR ?= verilator
 MEASURE_VERILATOR_FLAGS := --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module measure_power_tb -o power_tb
 MEASURE_RTL_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
