@@ -58,8 +58,14 @@ $(TILE_OUT)/cts.odb: flow/tile/cts.tcl $(TILE_OUT)/detail_place.odb
 $(TILE_OUT)/route.odb: flow/tile/route.tcl $(TILE_OUT)/cts.odb
 	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/route.log 2>&1
 
+# Repairs on the routed database at the markers that sign-off's DRC listed
+# for this route (rule and box in microns, a line each)
+TILE_ECO_MARKERS ?= $(TILE_OUT)/reports/drc_markers.txt
+$(TILE_OUT)/eco.odb: flow/tile/eco.tcl $(TILE_OUT)/route.odb $(wildcard $(TILE_ECO_MARKERS))
+	$(TILE_ENV) PNR_ECO_MARKERS=$(TILE_ECO_MARKERS) $(PNR) -exit $< > $(TILE_OUT)/eco.log 2>&1
+
 # Fill, checks, final database, DEF, netlist and GDS
-$(TILE_OUT)/final.gds: flow/tile/final.tcl $(TILE_OUT)/route.odb
+$(TILE_OUT)/final.gds: flow/tile/final.tcl $(TILE_OUT)/eco.odb
 	$(TILE_ENV) $(PNR) -exit $< > $(TILE_OUT)/final.log 2>&1
 
 # Abstract and timing views, one session per corner

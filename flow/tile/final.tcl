@@ -1,7 +1,7 @@
 # Tile fill, checks, final database and GDS
 source [file join [file dirname [info script]] .. common.tcl]
 
-flow_load_corners route
+flow_load_corners eco
 flow_clock_tree_sdc
 set_extraction_rules_file $flow_platform/rcx_patterns.rules
 

@@ -1,0 +1,74 @@
+# Tile repairs on the routed database: nets at sign-off DRC markers routed again
+source [file join [file dirname [info script]] .. common.tcl]
+
+flow_load_corners route
+flow_clock_tree_sdc
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $flow_platform/rcx_patterns.rules
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Markers
+# A file of the deck's markers, a line each: rule, then the box in microns.
+# Where a net runs through a cell's M1 pin from one V1 to another across a V0
+# of the cell, V0.M1.AUX.3 fails.  The router takes the same way again into
+# the same pin, so the cell is mirrored (N to FN, S to FS and back), which
+# moves its pins to other tracks, and every net of the cell is routed again.
+set rules {V0.M1.AUX.3}
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+# Markers older than the routed database belong to an earlier layout and
+# are left out.
+set markers [flow_env PNR_ECO_MARKERS ""]
+set block [ord::get_db_block]
+set cells {}
+if {$markers ne "" && [file exists $markers] && [file mtime $markers] < [file mtime [flow_out route.odb]]} {
+  puts "eco: $markers is older than the routed database and is left out"
+} elseif {$markers ne "" && [file exists $markers]} {
+  set in [open $markers r]
+  foreach line [split [read $in] \n] {
+    if {[llength $line] != 5 || [lindex $line 0] ni $rules} {
+      continue
+    }
+    lassign $line rule x0 y0 x1 y1
+    set x [expr {round(($x0 + $x1) / 2 * 1000)}]
+    set y [expr {round(($y0 + $y1) / 2 * 1000)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getType] eq "CORE" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend cells $inst
+      }
+    }
+  }
+  close $in
+}
+set cells [lsort -unique $cells]
+set nets {}
+foreach inst $cells {
+  lassign [$inst getLocation] x y
+  $inst setOrient [dict get $mirror [$inst getOrient]]
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+puts "eco: [llength $cells] cells mirrored at markers ([lmap inst $cells {$inst getName}]), [llength $nets] nets routed again"
+
+# Route again
+if {[llength $nets] > 0} {
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [flow_out reports/eco_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M6 \
+    -or_seed [flow_env PNR_ECO_SEED 7]
+}
+flow_save eco
+extract_parasitics -for_timing
+flow_report_timing eco extracted
