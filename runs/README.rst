@@ -4,7 +4,7 @@ Physical runs
 Placement runs of ``irc_tile`` and ``irc_top`` with the flow in ``flow/``
 (``make -f flow/flow.mk pnr-tile pnr-tile-views pnr-top``), timed at SS with
 derates of 0.95 and 1.05, 27 ps of setup uncertainty, ideal clocks, scan flops
-and clock gates in.  Nothing is routed yet, so no run has a DRC count.
+and clock gates in.  Runs before D1 and T3 are not routed, so they have no DRC count.
 Overflow is the global placer's final density overflow.  Area is the
 standard-cell area; utilization is over the core for the tile and over the
 strip's and clock row's rows for the top.
@@ -126,9 +126,29 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 0 routed; 2 Rect Only on M7 drops at the final check
      - 49,534 cells, 468.3 x 413.9 um die
      - ``r_d1_top_route.rst``
+   * - T3
+     - tile RTL, high effort (33,035 cells); M5 straps 1.02 um from the west edge (trial, not kept)
+     - detailed route stopped after 25 minutes
+     - +10.1 (global route)
+     - 0
+     - +9.9
+     - 0.100; global route 0 tracks
+     - 4 to 50 router violations left
+     - 39,873 cells, 5,614 um2, 63.6% of a 93.96 um square
+     - ``r_t3_t4_tile_route.rst``
+   * - T4
+     - as T3, M5 straps at 0.3 um, stacks beside west pins removed; clock tree, routed, ECO, GDS, views
+     - sign-off: all but 2 DRC markers pass; after the ECO see ``signoff_irc_tile.txt``
+     - +22.3 (sign-off SS)
+     - 0
+     - +4.3 (sign-off FF)
+     - 0.100; global route 0 tracks
+     - 0 router; 2 V0.M1.AUX.3 deck markers, cleared by the ECO
+     - 40,302 cells (155,696 with fill), 5,624 um2, 63.7% of a 93.96 um square
+     - ``r_t3_t4_tile_route.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (D2).
+``irc_top_routed.png`` (D2); of the routed tile: ``irc_tile_routed.png`` (T4).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
