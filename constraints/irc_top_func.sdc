@@ -61,3 +61,11 @@ set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Tile scan inputs
+# Each tile's scan_in reaches only SI pins of scan flops whose SE is the tile's
+# scan_en (proved on the tile layout by scripts/scan_in_proof.py), and scan_en is
+# held low here, so nothing launched towards scan_in is captured in this mode.  The
+# tile's timing view cannot see that case, and the lockup latch gives the path only
+# half a cycle to the far tiles, so the path is cut in this mode alone.
+set_false_path -to [get_pins u_tile_r*c*/scan_in]
