@@ -305,10 +305,13 @@ module irc_loader
       if (start) begin
         sh_k <= 7'd0;
       end
-      if (land_valid) begin
-        asm_data[CW*land_slot +: CW] <= {land_im, land_re};
-      end else if (gen_group && !gen_needs_read) begin
-        asm_data <= '0;
+      // slots by constant index: a part select at a variable offset reads differently in Yosys
+      for (int s = 0; s < 4; s++) begin
+        if (land_valid && land_slot == 2'(s)) begin
+          asm_data[CW*s +: CW] <= {land_im, land_re};
+        end else if (!land_valid && gen_group && !gen_needs_read) begin
+          asm_data[CW*s +: CW] <= '0;
+        end
       end
       if ((land_valid && land_slot == 2'd3) || (gen_group && !gen_needs_read)) begin
         asm_full <= 1'b1;
