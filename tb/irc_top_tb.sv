@@ -641,6 +641,10 @@ module irc_top_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // from power-up: the first reset of the case is then the block's only reset
+    if ($test$plusargs("power_up")) begin
+      rst_n = 1'b1;
+    end
     random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
     if (random_state == 32'd0) begin
       random_state = 32'h1;
