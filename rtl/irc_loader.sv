@@ -289,15 +289,17 @@ module irc_loader
   assign go = !(un_kind == JOB_BLOCK && sh_k[1:0] == 2'd0 && sh_k != 7'd0 && (coll_full || inflight));
   assign shift_now = pass_busy & asm_full & go;
 
+  // The shift decision leaves unregistered: the top's pin register and the tile's port register
+  // bring it to the chain CTL_STAGES cycles later, where it takes sh_data.
+  assign sh_shift = shift_now;
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       asm_full <= 1'b0;
       asm_data <= '0;
       sh_k <= 7'd0;
-      sh_shift <= 1'b0;
       sh_data <= '0;
     end else begin
-      sh_shift <= shift_now;
       if (shift_now) begin
         sh_data <= asm_data;
         sh_k <= sh_k + 7'd1;

@@ -54,7 +54,8 @@ package irc_pkg;
   localparam logic [2:0] CFG_LIMIT_RESET = 3'd4;
   localparam logic [7:0] CFG_SCALE_RESET = 8'd16;
 
-  // top control: registers from a strip unit's decision to the tile pins
+  // top control: registers from a strip unit's decision to the tile pins.  The loader's shift
+  // decision leaves it unregistered, so a shift moves the chain CTL_STAGES cycles after it.
   localparam int CTL_STAGES = 2;
 
   // reset: west register, distribution, unit or tile copy, tile register
@@ -130,8 +131,10 @@ package irc_pkg;
   endfunction
 
   // tile timing, in cycles counted from the ctl_step cycle (cycle 0)
-  // The tile registers ctl_step, ctl_replay and ctl_energy once before use (TILE_CTL_STAGE);
-  // ctl_swap and ctl_shift act at the end of their own cycle.
+  // The tile registers every control (ctl_step, ctl_replay, ctl_swap, ctl_energy, ctl_shift)
+  // once before use (TILE_CTL_STAGE).  A swap or a shift acts at the end of cycle
+  // TILE_CTL_STAGE after its pulse; a shift takes sh_w_i and sh_e_i in that cycle, and the
+  // word it moves out is on sh_w_o and sh_e_o until then.
   localparam int TILE_CTL_STAGE = 1;
   // A two-sided step: ctl_step spacing at least TILE_STEP_CYCLES.
   localparam int TILE_STEP_CYCLES = 119;

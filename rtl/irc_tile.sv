@@ -43,6 +43,8 @@ module irc_tile
   logic                step_q;
   logic                replay_q;
   logic                energy_q;
+  logic                swap_q;
+  logic                shift_q;
   logic                diag_q;
 
   // angle words of the two local block rows and columns
@@ -95,14 +97,18 @@ module irc_tile
     rst_q <= rst_n;
   end
 
-  // step and energy controls, registered at the port
+  // controls, registered at the port
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       step_q <= 1'b0;
       energy_q <= 1'b0;
+      swap_q <= 1'b0;
+      shift_q <= 1'b0;
     end else begin
       step_q <= ctl_step;
       energy_q <= ctl_energy;
+      swap_q <= ctl_swap;
+      shift_q <= ctl_shift;
     end
     replay_q <= ctl_replay;
   end
@@ -193,7 +199,8 @@ module irc_tile
     end
   end
 
-  // exchange sources and chain predecessors, by local row and column
+  // exchange sources and chain predecessors, by local row and column; sh_w_i and sh_e_i are
+  // taken with the registered shift, so the neighbour's chain register feeds the shift directly
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 4; c++) begin
@@ -250,8 +257,8 @@ module irc_tile
         .diag_en        (diag_q),
         .ctl_step       (step_q),
         .ctl_replay     (replay_q),
-        .ctl_swap       (ctl_swap),
-        .ctl_shift      (ctl_shift),
+        .ctl_swap       (swap_q),
+        .ctl_shift      (shift_q),
         .ctl_energy     (energy_q),
         .dt_row_i       (dt_row[p]),
         .p_row_i        (p_row[p]),

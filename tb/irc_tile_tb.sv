@@ -146,6 +146,11 @@ module irc_tile_tb;
 
   bit forward_check = 1'b0;
 
+  // a shift takes sh_w_i, and shows its leaving word on sh_w_o, TILE_CTL_STAGE cycles after its ctl_shift
+  bit shift_due [TILE_CTL_STAGE+1];
+  bit shift_unload [TILE_CTL_STAGE+1];
+  logic [SHW-1:0] shift_word [TILE_CTL_STAGE+1];
+
   // exchange outputs at the start of a two-sided step
   logic [XW-1:0] hold_n = '0;
   logic [XW-1:0] hold_s = '0;
@@ -395,6 +400,25 @@ module irc_tile_tb;
     random_state = next_random(random_state);
     xw_i = {5{random_state}};
 
+    for (int i = TILE_CTL_STAGE; i > 0; i--) begin
+      shift_due[i] = shift_due[i-1];
+      shift_unload[i] = shift_unload[i-1];
+      shift_word[i] = shift_word[i-1];
+    end
+    shift_due[0] = 1'b0;
+    if (shift_due[TILE_CTL_STAGE]) begin
+      if (shift_unload[TILE_CTL_STAGE]) begin
+        if (entry_op(unload_mem[unload_ptr]) == TAG_END) begin
+          fail("case file: unload list ended");
+        end else if (sh_w_o !== entry_data(unload_mem[unload_ptr])[SHW-1:0]) begin
+          fail($sformatf("sh_w_o word %0d: expected %h, got %h", unload_ptr,
+            entry_data(unload_mem[unload_ptr])[SHW-1:0], sh_w_o));
+        end
+        unload_ptr++;
+      end
+      sh_w_i = shift_word[TILE_CTL_STAGE];
+    end
+
     again = 1'b1;
     while (again) begin
       again = 1'b0;
@@ -417,17 +441,10 @@ module irc_tile_tb;
           end
         end
         OP_SHIFT: begin
-          if (entry_arg(e)[0]) begin
-            if (entry_op(unload_mem[unload_ptr]) == TAG_END) begin
-              fail("case file: unload list ended");
-            end else if (sh_w_o !== entry_data(unload_mem[unload_ptr])[SHW-1:0]) begin
-              fail($sformatf("sh_w_o word %0d: expected %h, got %h", unload_ptr,
-                entry_data(unload_mem[unload_ptr])[SHW-1:0], sh_w_o));
-            end
-            unload_ptr++;
-          end
           ctl_shift = 1'b1;
-          sh_w_i = entry_data(e)[SHW-1:0];
+          shift_due[0] = 1'b1;
+          shift_unload[0] = entry_arg(e)[0];
+          shift_word[0] = entry_data(e)[SHW-1:0];
           in_ptr++;
         end
         OP_SWAP: begin
