@@ -27,6 +27,12 @@ proc top_load {stage} {
 #             about 20 um of logic beside it, with a channel to the array
 # clock row   10 um of rows along the north edge, over the array and the strip
 # margins     2.16 um west of the core for the pin wires, 1.08 um elsewhere
+# south       one row of tie cells along the core's south edge, then a band of
+#             4.32 um free of rows below the array: row 3 loops each xs_o to
+#             its own xs_i 36 um along the same edge, 160 wires side by side
+# east        a column of tie cells 1.296 um wide 0.2 um off the array, across
+#             the M5 strap pair at 466.86 um that feeds its rails, then a band
+#             of 4.32 um free of rows for column 3's xe and sh_e loops
 proc top_plan {} {
   set block [ord::get_db_block]
   set tile [lindex [top_tiles $block] 0]
@@ -41,15 +47,20 @@ proc top_plan {} {
   set core_y0 1.08
   set array_x0 [expr {ceil(($core_x0 + $strip_w + $channel) / 0.432 - 1e-9) * 0.432}]
   set strip_x1 [expr {$core_x0 + floor(($array_x0 - $channel - $core_x0) / 0.054 + 1e-9) * 0.054}]
-  set array_y0 1.728
+  set loop_band [flow_env PNR_LOOP_BAND 4.32]
+  set tie_w 1.296
+  set array_y0 [expr {1.728 + $loop_band}]
   set clock_y [expr {$core_y0 + ceil(($array_y0 + $array_size + 0.5 - $core_y0) / 0.27 - 1e-9) * 0.27}]
   set core_y1 [expr {$clock_y + ceil($clock_h / 0.27 - 1e-9) * 0.27}]
-  set core_x1 [expr {$core_x0 + ceil(($array_x0 + $array_size + 1.0 - $core_x0) / 0.054 - 1e-9) * 0.054}]
+  set array_x1 [expr {$array_x0 + $array_size}]
+  set tie_x0 [expr {$core_x0 + ceil(($array_x1 + 0.2 - $core_x0) / 0.054 - 1e-9) * 0.054}]
+  set tie_x1 [expr {$tie_x0 + $tie_w}]
+  set core_x1 [expr {$core_x0 + ceil(($tie_x1 + $loop_band - $core_x0) / 0.054 - 1e-9) * 0.054}]
   set die_w [expr {ceil(($core_x1 + 1.08) / 0.432 - 1e-9) * 0.432}]
   set die_h [expr {$core_y1 + 1.08}]
   return [dict create tile_side $tile_side tile_pitch $tile_pitch straps $straps channel $channel \
     array_size $array_size array_x0 $array_x0 array_y0 $array_y0 strip_w $strip_w strip_x1 $strip_x1 \
-    clock_y $clock_y core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 die_w $die_w die_h $die_h]
+    clock_y $clock_y array_x1 $array_x1 tie_x0 $tie_x0 tie_x1 $tie_x1 core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 die_w $die_w die_h $die_h]
 }
 
 proc top_tiles {block} {
@@ -209,12 +220,226 @@ proc top_place_array_gate {block plan} {
   }
 }
 
+# Tie cells
+# Every tile input held at a constant gets its own tie cell beside its pin:
+# north pins in the clock row's first four rows, west pins in the strip's east
+# edge, south pins in the south tie row, east pins in the east tie column.
+# The static inputs of tile rows 1 to 3 face a channel, where no cell may
+# stand, so their ties stand in the clock row above their column.
+proc top_tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match "TIE*" [$master getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc top_row_cells {block} {
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] getName] eq "irc_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y 270} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $taken
+}
+
+proc top_row_free {taken rows y x0 x1} {
+  set fits 0
+  foreach row $rows {
+    lassign $row ry rx0 rx1
+    if {$ry == $y && $x0 >= $rx0 && $x1 <= $rx1} {
+      set fits 1
+      break
+    }
+  }
+  if {!$fits || ![dict exists $taken $y]} {
+    return $fits
+  }
+  foreach span [dict get $taken $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Candidate places of a tie, nearest first: site columns as far as `reach`
+# sites either side of x, in the given rows (y in dbu)
+proc top_tie_candidates {x y row_ys reach} {
+  set places {}
+  foreach ry $row_ys {
+    for {set k -$reach} {$k <= $reach} {incr k} {
+      set cx [expr {$x + 54 * $k}]
+      lappend places [list [expr {abs($cx - $x) + abs($ry - $y)}] $cx $ry]
+    }
+  }
+  return [lsort -integer -index 0 $places]
+}
+
+proc top_place_ties {block plan} {
+  dict with plan {}
+  set db [ord::get_db]
+  set width 162
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set taken [top_row_cells $block]
+  set site0 [expr {round($core_x0 * 1000)}]
+  set y0 [expr {round($core_y0 * 1000)}]
+  set clock_row [expr {round($clock_y * 1000)}]
+  set strip_edge [expr {round($strip_x1 * 1000)}]
+  set east_x [expr {round($tie_x0 * 1000)}]
+  set array_top [expr {round(($array_y0 + $array_size) * 1000)}]
+  set old_ties {}
+  set count 0
+  foreach tile [lsort [lmap inst [top_tiles $block] {$inst getName}]] {
+    set inst [$block findInst $tile]
+    set tbox [$inst getBBox]
+    lassign [top_tile_index $tile] r c
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [top_tie_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {$site0 + round(($px - $width / 2 - $site0) / 54.0) * 54}]
+      if {[$box yMax] >= [$tbox yMax]} {
+        set row_ys [list $clock_row [expr {$clock_row + 270}] [expr {$clock_row + 540}] [expr {$clock_row + 810}]]
+        set places [top_tie_candidates $x $array_top $row_ys 60]
+      } elseif {[$box yMin] <= [$tbox yMin]} {
+        set places [top_tie_candidates $x $y0 [list $y0] 200]
+      } else {
+        set ry [expr {$y0 + int(($py - $y0) / 270) * 270}]
+        set row_ys {}
+        for {set k -4} {$k <= 4} {incr k} {
+          lappend row_ys [expr {$ry + 270 * $k}]
+        }
+        if {[$box xMin] <= [$tbox xMin]} {
+          set places [top_tie_candidates [expr {$strip_edge - 2 * $width}] $py $row_ys 3]
+        } else {
+          set places [top_tie_candidates [expr {$east_x + 2 * $width}] $py $row_ys 3]
+        }
+      }
+      set spot ""
+      foreach place $places {
+        lassign $place distance cx cy
+        if {[top_row_free $taken $rows $cy $cx [expr {$cx + $width}]]} {
+          set spot [list $cx $cy]
+          break
+        }
+      }
+      if {$spot eq ""} {
+        error "ties: no place for $tile/[[$iterm getMTerm] getName]"
+      }
+      lassign $spot cx cy
+      dict lappend taken $cy [list $cx [expr {$cx + $width}]]
+      set tie_master [[$driver getInst] getMaster]
+      set pin_name [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+      set name "tie_r${r}c${c}_$pin_name"
+      set tie [odb::dbInst_create $block $tie_master $name]
+      foreach row $rows {
+        if {[lindex $row 0] == $cy && $cx >= [lindex $row 1] && $cx < [lindex $row 2]} {
+          $tie setOrient [lindex $row 3]
+        }
+      }
+      $tie setLocation $cx $cy
+      $tie setPlacementStatus FIRM
+      set tie_net [odb::dbNet_create $block $name]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
+      if {[lsearch $old_ties [$driver getInst]] < 0} {
+        lappend old_ties [$driver getInst]
+      }
+      incr count
+    }
+  }
+  # Ties left without loads
+  foreach old $old_ties {
+    set net ""
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "top: $count tile inputs on tie cells of their own"
+  top_fill_tie_rows $block $plan $rows $taken
+}
+
+# The tie row and column take nothing but their ties: fixed fillers close
+# every other site there, so that neither placement nor repair can use them,
+# and their rails stay whole for the grid.
+proc top_fill_tie_rows {block plan rows taken} {
+  dict with plan {}
+  set db [ord::get_db]
+  set strip_edge [expr {round($strip_x1 * 1000)}]
+  set y0 [expr {round($core_y0 * 1000)}]
+  set east_x [expr {round($tie_x0 * 1000)}]
+  set count 0
+  foreach row $rows {
+    lassign $row y x0 x1 orient
+    if {$y == $y0} {
+      set x0 [expr {max($x0, $strip_edge + 54)}]
+    } elseif {$x0 != $east_x} {
+      continue
+    }
+    set spans {}
+    if {[dict exists $taken $y]} {
+      set spans [lsort -integer -index 0 [dict get $taken $y]]
+    }
+    set x $x0
+    lappend spans [list $x1 $x1]
+    foreach span $spans {
+      lassign $span s0 s1
+      while {$x < min($s0, $x1)} {
+        if {min($s0, $x1) - $x >= 108} {
+          set master FILLER_ASAP7_75t_L
+          set step 108
+        } else {
+          set master FILLERxp5_ASAP7_75t_L
+          set step 54
+        }
+        set fill [odb::dbInst_create $block [$db findMaster $master] "tie_fill_$count"]
+        $fill setOrient $orient
+        $fill setLocation $x $y
+        $fill setPlacementStatus FIRM
+        incr count
+        incr x $step
+      }
+      set x [expr {max($x, $s1)}]
+    }
+  }
+  puts "top: $count fillers close the tie row and column"
+}
+
 # Nets between the strip and the tiles run long: horizontal in the channels
 # on M6, vertical over the tiles on M7, which their estimates then take
 proc top_route_tile_nets {block} {
   set names {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [top_tie_driver $net] ne ""} {
       continue
     }
     set tile 0

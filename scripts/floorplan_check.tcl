@@ -315,13 +315,19 @@ if {$level eq "irc_tile"} {
   check [expr {[lindex $xs 3] + $tile_side > $width - 10}] "array in the east"
 
   # strip and clock row from the rows
+  # The strip's rows start at the core's west edge beside the array; the south
+  # tie row and the east tie column are margins of their own.
   set strip_x1 0.0
   set clock_y $height
+  set array_y0 [lindex $ys 0]
   set array_y1 [expr {[lindex $ys 3] + $tile_side}]
+  set array_x1 [expr {[lindex $xs 3] + $tile_side}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box yMin]] < $array_y1} {
-      set strip_x1 [expr {max($strip_x1, [um [$box xMax]])}]
+      if {[um [$box yMin]] >= $array_y0 && [near [um [$box xMin]] [um [$core xMin]] 0.001]} {
+        set strip_x1 [expr {max($strip_x1, [um [$box xMax]])}]
+      }
     } else {
       set clock_y [expr {min($clock_y, [um [$box yMin]])}]
     }
@@ -332,6 +338,9 @@ if {$level eq "irc_tile"} {
   check [expr {$clock_h > 8 && $clock_h < 12}] [format "clock row %.2f um high along the north edge" $clock_h]
 
   # channels and array free of cells
+  # Cells wholly below the array or east of it stand in the south tie row and
+  # the east tie column, which hold the ties of the edge tiles' constant
+  # inputs beside their pins; the channels stay free.
   set intruders {}
   set row_cells 0
   foreach inst [$block getInsts] {
@@ -340,7 +349,8 @@ if {$level eq "irc_tile"} {
       continue
     }
     set box [$inst getBBox]
-    if {[um [$box xMax]] > $strip_x1 + 0.001 && [um [$box yMin]] < $clock_y - 0.001} {
+    set margin [expr {[um [$box yMax]] <= $array_y0 + 0.001 || [um [$box xMin]] >= $array_x1 - 0.001}]
+    if {!$margin && [um [$box xMax]] > $strip_x1 + 0.001 && [um [$box yMin]] < $clock_y - 0.001} {
       lappend intruders [$inst getName]
     }
     incr row_cells
