@@ -123,7 +123,8 @@ $(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/powe
 		|| { tail -20 $(MEASURE_POWER)/rtl/build.log; exit 1; }
 
 # Gate-level bench: the exported netlists with cell models from Liberty, the
-# tile built once as a hierarchical block.  The netlists are copied so that the
+# tile built once as a hierarchical block.  The tile's trace set-up files take
+# 12 minutes each at -O1 and under a minute at -O0, so slow code gets -O0.  The netlists are copied so that the
 # power session reads the very netlists that were simulated.
 MEASURE_POWER_NETS := $(MEASURE_POWER)/nets
 $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
@@ -132,7 +133,9 @@ $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/pow
 	@mkdir -p $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
 	cp $(MEASURE_NETS)/irc_top.* $(MEASURE_NETS)/irc_tile.* $(MEASURE_POWER_NETS)/
 	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) -j $(MEASURE_POWER_THREADS) --hierarchical -Mdir $(MEASURE_POWER)/gate/obj \
-		--x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -CFLAGS -O1 scripts/measure/power_hier.vlt \
+		--x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" --output-split-cfuncs 2000 --output-split-ctrace 2000 \
+		scripts/measure/power_hier.vlt \
 		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_NETS)/irc_top.v \
 		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER)/gate/build.log 2>&1 \
 		|| { tail -20 $(MEASURE_POWER)/gate/build.log; exit 1; }
