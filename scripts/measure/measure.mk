@@ -106,7 +106,7 @@ measure-broadcast: measure-nets $(MEASURE_TILE_BENCH)/obj/irc_tile_tb
 # Power ratios at TT from gate-level activity: the top bench's idle, quarter-load
 # and full-load (back-to-back blocks) runs on the top netlist with the 16 tile
 # netlists, each dumped over the bench's window, then timed with the parasitics
-MEASURE_VERILATOR_FLAGS := --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+MEASURE_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module measure_power_tb -o power_tb
 MEASURE_RTL_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 MEASURE_SRAM_MODELS := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x256.sv
@@ -123,8 +123,10 @@ $(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/powe
 		|| { tail -20 $(MEASURE_POWER)/rtl/build.log; exit 1; }
 
 # Gate-level bench: the exported netlists with cell models from Liberty, the
-# tile built once as a hierarchical block.  The tile's trace set-up files take
-# 12 minutes each at -O1 and under a minute at -O0, so slow code gets -O0.  The netlists are copied so that the
+# tile built once as a hierarchical block, dumping VCD (Verilator's SAIF
+# writer stops on the signals of a hierarchical block).  The tile's trace
+# set-up files take 12 minutes each at -O1 and under a minute at -O0, so slow
+# code gets -O0.  The netlists are copied so that the
 # power session reads the very netlists that were simulated.
 MEASURE_POWER_NETS := $(MEASURE_POWER)/nets
 $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
@@ -132,7 +134,7 @@ $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/pow
 	@rm -rf $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
 	@mkdir -p $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
 	cp $(MEASURE_NETS)/irc_top.* $(MEASURE_NETS)/irc_tile.* $(MEASURE_POWER_NETS)/
-	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) -j $(MEASURE_POWER_THREADS) --hierarchical -Mdir $(MEASURE_POWER)/gate/obj \
+	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) --trace-vcd -j $(MEASURE_POWER_THREADS) --hierarchical -Mdir $(MEASURE_POWER)/gate/obj \
 		--x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" --output-split-cfuncs 2000 --output-split-ctrace 2000 \
 		scripts/measure/power_hier.vlt \
@@ -140,8 +142,14 @@ $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/pow
 		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER)/gate/build.log 2>&1 \
 		|| { tail -20 $(MEASURE_POWER)/gate/build.log; exit 1; }
 
+# Reader of the gate-level VCD as it is written
+$(MEASURE_POWER)/tool/vcd_activity: scripts/measure/vcd_activity.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -o $@ $<
+
 measure-power-sim: measure-nets
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_POWER)/rtl/obj/power_tb $(MEASURE_POWER)/gate/obj/power_tb
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_POWER)/rtl/obj/power_tb \
+		$(MEASURE_POWER)/gate/obj/power_tb $(MEASURE_POWER)/tool/vcd_activity
 
 MEASURE_POWER_RUNS := idle:+test=idle quarter:+test=quarter full:+test=blocks
 measure-power: measure-power-sim

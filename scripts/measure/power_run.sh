@@ -1,9 +1,11 @@
 #!/bin/bash
 # One power run: its window from the RTL bench, the gate-level simulation over
-# that window with a SAIF dump, and the power of the flat block at TT
+# that window with its VCD read as written into a SAIF, and the power of the
+# flat block at TT
 #
 # usage: power_run.sh NAME PLUSARGS OUT
-#   OUT/rtl/obj/power_tb and OUT/gate/obj/power_tb are the two simulations
+#   OUT/rtl/obj/power_tb and OUT/gate/obj/power_tb are the two simulations and
+#   OUT/tool/vcd_activity the VCD reader
 set -euo pipefail
 
 name=$1
@@ -23,17 +25,21 @@ if ! grep -q "^BENCH PASS" "$run/rtl.log" || [ -z "$start" ] || [ -z "$end" ]; t
   exit 1
 fi
 
-# Gate-level run over the window
+# Gate-level run over the window, its dump read through a pipe
+rm -f "$run/dump.vcd" "$run/window.saif"
+mkfifo "$run/dump.vcd"
+"$out/tool/vcd_activity" "$end" < "$run/dump.vcd" > "$run/window.saif" 2> "$run/activity.log" &
+reader=$!
 # shellcheck disable=SC2086
-"$out/gate/obj/power_tb" $plusargs +period_ns=0.8889 +dump="$run/raw.saif" \
+"$out/gate/obj/power_tb" $plusargs +period_ns=0.8889 +dump="$run/dump.vcd" \
   +window_start_ns="$start" +window_end_ns="$end" > "$run/gate.log" 2>&1 || true
-if ! grep -q "^MEASURE window" "$run/gate.log"; then
-  echo "power: $name: the gate-level run did not reach the window's end ($run/gate.log)"
+wait $reader || true
+rm -f "$run/dump.vcd"
+if ! grep -q "^MEASURE window" "$run/gate.log" || ! grep -q "^vcd_activity:" "$run/activity.log"; then
+  echo "power: $name: the gate-level run or its activity did not reach the window's end ($run/gate.log, $run/activity.log)"
   exit 1
 fi
 mismatches=$(grep -c "^MISMATCH" "$run/gate.log" || true)
-python3 "$here/saif_window.py" "$run/raw.saif" "$run/window.saif" --start-ns "$start"
-rm -f "$run/raw.saif"
 printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\ngate_mismatches %s\n' \
   "$name" "$plusargs" "$start" "$end" "$mismatches" > "$run/run.txt"
 
