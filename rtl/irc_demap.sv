@@ -87,6 +87,9 @@ module irc_demap (
   tag_t tag1;
   tag_t tag2;
   tag_t tag3;
+  logic signed [25:0] product_low;
+  logic signed [25:0] product_high;
+  logic signed [32:0] low_extended;
   logic signed [32:0] product;
   logic signed [17:0] partial;
   logic [17:0] sum_lo;
@@ -246,6 +249,11 @@ module irc_demap (
     end
   end
 
+  // multiplier over two stages: partial products of op_a with each byte of op_b are registered,
+  // and added where the product is used
+  assign low_extended = product_low;
+  assign product = {product_high[24:0], 8'd0} + low_extended;
+
   // llr = sat((P_hi + (P_lo >> 16) + 8) >> 4, 8) with P = P_hi * 2**16 + P_lo
   assign sum_lo = {1'b0, product[16:0]} + {1'b0, partial[16:0]};
   assign sum_hi = L_W'($signed(top_q)) + (partial_sign_q ? '1 : '0) + L_W'(carry_q);
@@ -254,7 +262,8 @@ module irc_demap (
   always_ff @(posedge gclk) begin
     op_a <= operand_a;
     op_b <= operand_b;
-    product <= op_a * $signed({1'b0, op_b});
+    product_low <= op_a * $signed({1'b0, op_b[7:0]});
+    product_high <= op_a * $signed({1'b0, op_b[15:8]});
     if (tag2.valid && !tag2.high) begin
       partial <= 18'($signed(product[32:16])) + (tag2.weight ? 18'sd0 : 18'sd8);
     end

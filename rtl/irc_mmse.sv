@@ -106,6 +106,9 @@ module irc_mmse (
   tag_t tag1;
   tag_t tag2;
   tag_t tag3;
+  logic signed [DW+10:0] product_low;
+  logic signed [DW+9:0] product_high;
+  logic signed [2*DW-1:0] low_extended;
   logic signed [2*DW-1:0] product;
   logic [ACC_W-1:0] addend;
   logic [HI_W-1:0] addend_hi;
@@ -305,7 +308,12 @@ module irc_mmse (
     end
   end
 
-  // multiplier and split accumulators
+  // multiplier over two stages: partial products of op_a with the unsigned low and the signed
+  // high half of op_b are registered, and added where the accumulators take the product
+  assign low_extended = product_low;
+  assign product = {product_high, 10'd0} + low_extended;
+
+  // split accumulators
   assign e_shifted = ACC_W'(e_high);
   assign init_re_lo = tag2.estimate ? '0 : e_shifted[LO_W-1:0];
   assign init_im_lo = tag2.estimate ? divisor[LO_W+9:10] : e_shifted[LO_W-1:0];
@@ -330,7 +338,8 @@ module irc_mmse (
   always_ff @(posedge gclk) begin
     op_a <= operand_a;
     op_b <= operand_b;
-    product <= op_a * op_b;
+    product_low <= op_a * $signed({1'b0, op_b[9:0]});
+    product_high <= op_a * $signed(op_b[DW-1:10]);
     addend_hi <= addend[ACC_W-1:LO_W];
     if (tag2.valid && tag2.to_re) begin
       acc_re[LO_W-1:0] <= sum_re_lo[LO_W-1:0];
