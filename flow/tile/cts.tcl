@@ -26,7 +26,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
-repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
+# Hold margin over the SDC's 8 ps of uncertainty: 6 ps left 4.2 ps at
+# sign-off's FF corner, and flat timing of the top reads hold inside a tile
+# 4 to 6 ps worse than the tile alone.
+repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 10]
 detailed_placement
 check_placement
 estimate_parasitics -placement
