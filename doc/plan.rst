@@ -401,7 +401,8 @@ Tile ports (``irc_tile``):
    * - ``ctl_shift``
      - in
      - 1
-     - Shift the shadow chain by one position this cycle
+     - Shift the shadow chain by one position, ``TILE_CTL_STAGE`` cycles
+       later
    * - ``arow_w_i``, ``arow_e_o``
      - in, out
      - 36
@@ -501,7 +502,11 @@ global columns, each column's four local rows in order 0 to 3:
 0, 1, 4, 5, 8, 9, 12, 13, 14, 15, 10, 11, 6, 7, 2, 3 (``chain_column``).
 The loader enters words in the same order, so 64 shifts load one job and
 unload the previous result.  All 16 tiles shift together.  ``ctl_swap``
-exchanges every shadow word with its working word in one cycle.
+exchanges every shadow word with its working word in one cycle.  Both act
+``TILE_CTL_STAGE`` cycles after their pulse, because the tile registers
+them at its port.  The loader therefore sends its shift decision to the
+tiles' registers directly, and the chain moves ``CTL_STAGES`` cycles after
+the decision.
 
 Energy.  On ``ctl_energy`` each block processor sums ``re**2 + im**2`` of
 its working parts over 8 cycles with one squarer.  Block processors (0, 0)
@@ -524,9 +529,9 @@ port (cycle 0).  The top and the tile bench both rely on these constants.
      - Rule
    * - ``TILE_CTL_STAGE``
      - 1
-     - ``ctl_step``, ``ctl_replay`` and ``ctl_energy`` are registered at
-       the tile port before use.  ``ctl_swap`` and ``ctl_shift`` act at the
-       end of their own cycle.
+     - Every ``ctl_*`` input is registered at the tile port before use.  A
+       swap or shift acts at the end of cycle ``TILE_CTL_STAGE`` after its
+       pulse, and a shift takes ``sh_w_i`` and ``sh_e_i`` in that cycle.
    * - ``TILE_STEP_CYCLES``
      - 119
      - Least spacing of ``ctl_step`` for two-sided steps
