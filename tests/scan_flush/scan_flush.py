@@ -236,17 +236,17 @@ def scan_flops(module):
 
 def break_netlist(text, chain, kind, path):
     """A copy with one scan connection broken in the middle of the chain."""
-    victim = chain.flops[len(chain.flops) // 2]
-    name = re.escape(victim) if re.match(r"^[A-Za-z_][\w$]*$", victim) else re.escape("\\" + victim) + r"\s"
+    target = chain.flops[len(chain.flops) // 2]
+    name = re.escape(target) if re.match(r"^[A-Za-z_][\w$]*$", target) else re.escape("\\" + target) + r"\s"
     found = re.search(r"\s" + name + r"\s*\((.*?)\)\s*;", text, re.S)
     body = found.group(1)
     if kind == "se":
         new_body = re.sub(r"\.SE\(\s*[^)]*\)", ".SE(1'b0)", body)
-        what = f"SE of {victim} tied low"
+        what = f"SE of {target} tied low"
     else:
         d_net = re.search(r"\.D\(\s*([^)]*?)\s*\)", body).group(1)
         new_body = re.sub(r"\.SI\(\s*[^)]*\)", lambda _: f".SI({d_net} )", body)
-        what = f"SI of {victim} moved to its D net"
+        what = f"SI of {target} moved to its D net"
     start, end = found.span(1)
     with open(path, "w") as f:
         f.write(text[:start] + new_body + text[end:])
