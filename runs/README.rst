@@ -138,7 +138,7 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - ``r_t3_t4_tile_route.rst``
    * - T4
      - as T3, M5 straps at 0.3 um, stacks beside west pins removed; clock tree, routed, ECO, GDS, views
-     - sign-off: all but 2 DRC markers pass; after the ECO see ``signoff_irc_tile.txt``
+     - sign-off: all but 2 DRC markers pass; after the ECO every check's own items pass (superseded by T5)
      - +22.3 (sign-off SS)
      - 0
      - +4.3 (sign-off FF)
@@ -146,9 +146,19 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 0 router; 2 V0.M1.AUX.3 deck markers, cleared by the ECO
      - 40,302 cells (155,696 with fill), 5,624 um2, 63.7% of a 93.96 um square
      - ``r_t3_t4_tile_route.rst``
+   * - T5
+     - tile RTL with registered ctl_swap and ctl_shift (32,882 cells); one site of padding, hold margin 10 ps; clock tree, routed, ECO, GDS, views
+     - sign-off: every check's own items pass; see ``signoff_irc_tile.txt``
+     - +26.0 (sign-off SS)
+     - 0
+     - +9.7 (sign-off FF)
+     - 0.100; global route 0 tracks
+     - 0 router; 2 V0.M1.AUX.3 deck markers, cleared by the ECO
+     - 40,200 cells (153,321 with fill), 5,643 um2, 64.3% of a 93.69 um square
+     - ``r_t3_t4_tile_route.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (D2); of the routed tile: ``irc_tile_routed.png`` (T4).
+``irc_top_routed.png`` (D2); of the routed tile: ``irc_tile_routed.png`` (T5).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.

@@ -101,3 +101,38 @@ same way into the same pins.
 Fix (``eco.tcl``): the cells under the markers (``remap6645``, AO22x1, and
 ``_55488_``) are mirrored in their rows and their 8 nets routed again; 0
 router violations, slack unchanged (+12.5 ps, hold +8.8 ps).
+
+T5: the tile with registered ctl_swap and ctl_shift
+---------------------------------------------------
+
+Netlist: 32,882 cells, 4,796 registers; side 93.69 um (array pitch
+102.144 um, unchanged).  With the T4 flow the global route had no overflow
+but 51.4% of the die over the detailed router's capacity, and the detailed
+route started with 89,338 violations (stopped).  Trials, seed by seed::
+
+  placement                      seeds   share of the die over capacity
+  T4 flow                        1 2 3   51.4%, 50.3%, 54.1%
+  routability-driven, rc 0.85    1       50.9%
+  one site of padding            1 2     43.3%, 40.4%
+
+Kept: one site of padding right of each cell in global placement; the
+detailed route closed in 58 s.  Hold margin raised from 6 to 10 ps (a trial
+on T4 cost 71 hold buffers and no setup).  Clock tree: six levels, 173.9 to
+184.0 ps at SS (padding spreads the registers; clusters of 48 or a looser
+slew aim gained under 7 ps).
+
+::
+
+  stage          WNS (ps)  TNS (ps)  hold (ps)  cells   area (um2)  util
+  detail_place      +39.3       0      +15.8    38,532    5,486.1   62.5%
+  cts               +41.3       0      +10.0    39,477    5,586.9   63.6%
+  global_route       +9.9       0      +10.5    40,197    5,642.6   64.3%
+  route, final      +17.1       0      +10.5    40,200    5,642.9   64.3%
+
+Sign-off of the routed T5 (before its ECO): setup +26.0 ps (SS), hold
++9.7 ps (FF), IR drop 0.40% on VDD and 0.76% on VSS, 13.48 mW at TT, mean
+clock arrival 176 ps at SS, 136 ps at TT, 114 ps at FF, port registers within
+7.1 ps of the mean, clock slew 31.5 ps at TT; routing, LVS, placement and
+electrical clean; two V0.M1.AUX.3 markers, at (76.40, 61.42) and
+(87.56, 9.05).  The ECO mirrored ``_50994_`` and ``_55302_`` and routed 7 nets
+again, with 0 router violations.
