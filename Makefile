@@ -118,6 +118,10 @@ slvt-fails: $(TILE_SYNTH)/irc_tile.v
 # Physical flow
 -include flow/flow.mk
 
+# Own checks: scan flush, four-state and random-start runs, measurements
+include tests/tests.mk
+include scripts/measure/measure.mk
+
 CI_FLOW_STAGE ?= scan_stitch
 TILE_PNR := $(BUILD)/pnr/irc_tile
 TOP_PNR := $(BUILD)/pnr/irc_top
@@ -127,15 +131,15 @@ place: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_DIR := $(BUILD)/equiv
-.PHONY: eqcheck eqcheck-synth
+.PHONY: equiv equiv-synth
 $(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 	@mkdir -p $(@D)
 	$(call db_netlist,$<,$@)
 
-eqcheck: $(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v $(TILE_SYNTH)/irc_tile.v
+equiv: $(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v $(TILE_SYNTH)/irc_tile.v
 	$(call equiv_level,irc_tile,$(EQUIV_DIR)/irc_tile/$(CI_FLOW_STAGE).v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/layout,-scan $(EQUIV_TILE_OPTIONS))
 
-eqcheck-synth: $(TILE_SYNTH)/irc_tile.v
+equiv-synth: $(TILE_SYNTH)/irc_tile.v
 	$(call equiv_level,irc_tile,$(TILE_SYNTH)/irc_tile.v,$(TILE_SYNTH)/files.f,$(TILE_SYNTH)/run/stages,$(EQUIV_DIR)/irc_tile/synth,$(EQUIV_TILE_OPTIONS))
 
 # SLVT share of the placed tile, after the flow's repairs
@@ -182,9 +186,20 @@ floorplan-check: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 ci-signoff-tile:
 	$(SIGNOFF) run signoff/irc_tile.toml --only lock,design,bench,coverage,mutants
 ci-signoff-top:
-	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench,coverage
+	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed eqcheck early floorplan-check
+# Scan input proof behind the top's functional-mode false path, on the placed tile,
+# and its refusal of a tile whose first scan flop is taken off scan_en
+.PHONY: scan-proof scan-proof-fails
+scan-proof: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	$(PYTHON) scripts/scan_in_proof.py $(TILE_PNR)/$(CI_FLOW_STAGE).def
+scan-proof-fails: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
+	@if $(PYTHON) scripts/scan_in_proof.py $(TILE_PNR)/$(CI_FLOW_STAGE).def --break; then \
+		echo "scan-proof-fails: the proof passed a broken tile"; exit 1; \
+	else echo "scan-proof-fails: the proof refused the broken tile, as it must"; fi
+
+ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed equiv early floorplan-check \
+	scan-proof scan-proof-fails xprop xprop-fails reset-random
 
 # Sign-off of the layouts, tile first, since the top reads its views; the SLVT share
 # is measured again on the final netlists that sign-off writes
@@ -196,6 +211,11 @@ signoff-tile: synth pnr
 signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/irc_top.toml
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/signoff/irc_top/layout/final.v
+	$(MAKE) -k own-checks
+
+# The project's own checks on the final layouts
+.PHONY: own-checks
+own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random measure measure-fails
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff

@@ -1,8 +1,7 @@
 # Scan flush and four-state checks
 
 PYTHON ?= python3
-SIM ?= poppy
-PNR ?= laypnr
+
 TESTS_BUILD := build/verif
 TESTS_THREADS ?= 4
 
