@@ -53,6 +53,11 @@ PROB_ONE = 65536
 ESTIMATE_IDLE = 4000
 # output stall after k beats: long enough for the estimate behind the block to wait at the unload
 STALL_HOLD = 1000
+# output stalls with blocks queued (beats before the stall, stall cycles, block modulations): long
+# enough for the combiner to finish the second block, or to wait at its result slots
+QUEUE_STALLS = ((13, 4000, (3, 1, 2)), (1, 2000, (3, 1)))
+# from the last beat of a job's packet: past the load, inside the array's work
+JOB_RESET_DELAY = 600
 
 
 def prob(p):
@@ -465,6 +470,25 @@ def stall_traffic(c, first, last):
     c.block(c.random_block(g, 3), 3, 0)
 
 
+def queue_stall_traffic(c, stalls):
+    """Output stalls after ``k`` beats with blocks of different modulations sent back to back.
+
+    The demapper stops inside the first block while the combiner works through the
+    second and waits at its result slots; with a third block, its first column waits
+    at the demapper's two-block queue.
+    """
+    c.ivalid()
+    g = c.complex_vector(800)
+    c.est(g, 0)
+    for k, hold, mods in stalls:
+        c.drain()
+        c.oready(READY_COUNT, count=k, hold=hold)
+        for mod in mods:
+            c.block(c.random_block(g, mod), mod, 0)
+    c.drain()
+    c.oready(READY_HIGH)
+
+
 def gen_stalls():
     """Long output stalls at every fill level with random input gaps; the configuration run has random stalls on both streams."""
     c = Case("stalls", 201)
@@ -473,6 +497,7 @@ def gen_stalls():
     c.cov(c.covariance(2), 2, 0)
     c.ivalid(gap=0.3, long_prob=0.003, long_len=150)
     stall_traffic(c, 0, 16)
+    queue_stall_traffic(c, QUEUE_STALLS)
     c.end()
     return c
 
@@ -639,6 +664,22 @@ def reset_packet(c, kind, ctx, g):
     return model.block_beats(c.random_block(g, 3), 3, ctx)
 
 
+def fresh_context_block(c):
+    """Configuration, covariance, estimate and block of context 0, all from a reset."""
+    g = setup_context(c, 0, limit=1, exp=1, amplitude=600)
+    c.block(c.random_block(g, 2), 2, 0)
+    c.drain()
+
+
+def job_reset_traffic(c):
+    """A reset of RESET_CYCLES while the array decomposes, then a new context and block from that reset."""
+    c.config(limit=2, rank_mode=0, rank_value=2)
+    c.cov(c.covariance(2), 1, 0)
+    c.wait(JOB_RESET_DELAY)
+    c.reset()
+    fresh_context_block(c)
+
+
 def gen_resets(name, seed, parity):
     """A reset after every beat index of every packet kind (half of them per run)."""
     c = Case(name, seed)
@@ -663,6 +704,8 @@ def gen_resets(name, seed, parity):
         if p < len(beats) and n % 5 == 0:
             c.beats(beats[p:])
     c.drain()
+    if parity:
+        job_reset_traffic(c)
     c.reset()
     c.est(c.complex_vector(600), 0)
     c.config(limit=1, rank_mode=0, rank_value=2)
