@@ -122,23 +122,33 @@ $(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/powe
 		$(MEASURE_POWER)/cells.v $(MEASURE_RTL_FILES) scripts/measure/power_tb.sv > $(MEASURE_POWER)/rtl/build.log 2>&1 \
 		|| { tail -20 $(MEASURE_POWER)/rtl/build.log; exit 1; }
 
-# Gate-level bench: the exported netlists with cell models from Liberty, the
-# tile built once as a hierarchical block, dumping VCD (Verilator's SAIF
-# writer stops on the signals of a hierarchical block).  The tile's trace
-# set-up files take 12 minutes each at -O1 and under a minute at -O0, so slow
-# code gets -O0.  The netlists are copied so that the
-# power session reads the very netlists that were simulated.
+# Gate-level bench: the exported netlists with cell models from Liberty.  A
+# flat build of all 16 tiles did not end in 25 minutes at 23 GB, and Verilator
+# traces nothing inside a hierarchical block (nor writes SAIF from a build
+# with one).  So the tile is built once as a hierarchical block for 14 tiles,
+# and two tiles, the diagonal (1,1) and the off-diagonal (1,2), are copies of
+# it under another module name, built flat and traced; their activity stands
+# for the other diagonal and off-diagonal tiles.  The tile's trace set-up files
+# take 12 minutes each at -O1 and under a minute at -O0, so slow code gets -O0.
+# The netlists are copied so that the power session reads the very netlists
+# that were simulated.
 MEASURE_POWER_NETS := $(MEASURE_POWER)/nets
+MEASURE_TRACED_TILES := u_tile_r1c1 u_tile_r1c2
+MEASURE_TILE_COPIES := u_tile_r1c1=u_tile_r0c0 u_tile_r1c1=u_tile_r2c2 u_tile_r1c1=u_tile_r3c3 \
+	$(foreach tile,r0c1 r0c2 r0c3 r1c0 r1c3 r2c0 r2c1 r2c3 r3c0 r3c1 r3c2,u_tile_r1c2=u_tile_$(tile))
 $(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
 		$(MEASURE_NETS)/irc_top.v $(MEASURE_NETS)/irc_tile.v
 	@rm -rf $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
 	@mkdir -p $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
 	cp $(MEASURE_NETS)/irc_top.* $(MEASURE_NETS)/irc_tile.* $(MEASURE_POWER_NETS)/
-	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) --trace-vcd -j $(MEASURE_POWER_THREADS) --hierarchical -Mdir $(MEASURE_POWER)/gate/obj \
-		--x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" --output-split-cfuncs 2000 --output-split-ctrace 2000 \
-		scripts/measure/power_hier.vlt \
-		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_NETS)/irc_top.v \
+	sed 's/^module irc_tile (/module irc_tile_traced (/' $(MEASURE_POWER_NETS)/irc_tile.v > $(MEASURE_POWER)/gate/irc_tile_traced.v
+	sed $(foreach tile,$(MEASURE_TRACED_TILES),-e 's/^ irc_tile $(tile) (/ irc_tile_traced $(tile) (/') \
+		$(MEASURE_POWER_NETS)/irc_top.v > $(MEASURE_POWER)/gate/irc_top.v
+	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) --trace-vcd --trace-underscore -j $(MEASURE_POWER_THREADS) --hierarchical \
+		-Mdir $(MEASURE_POWER)/gate/obj --x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" scripts/measure/power_hier.vlt \
+		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_NETS)/irc_tile.v \
+		$(MEASURE_POWER)/gate/irc_tile_traced.v $(MEASURE_POWER)/gate/irc_top.v \
 		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER)/gate/build.log 2>&1 \
 		|| { tail -20 $(MEASURE_POWER)/gate/build.log; exit 1; }
 
@@ -154,7 +164,7 @@ measure-power-sim: measure-nets
 MEASURE_POWER_RUNS := idle:+test=idle quarter:+test=quarter full:+test=blocks
 measure-power: measure-power-sim
 	@status=0; for entry in $(MEASURE_POWER_RUNS); do \
-		MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_POWER_NETS) \
+		MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_POWER_NETS) MEASURE_COPIES="$(MEASURE_TILE_COPIES)" \
 			scripts/measure/power_run.sh $${entry%%:*} "$${entry#*:}" $(MEASURE_POWER) || status=1; \
 	done; \
 	$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER)/idle --quarter $(MEASURE_POWER)/quarter \

@@ -55,14 +55,15 @@ def main():
         except (OSError, KeyError, ValueError) as error:
             print(f"power: no power of the {name} run in {folder} ({error}); FAIL")
             return 1
-    estimate = any(run["facts"].get("activity", "").startswith("rtl") for run in runs.values())
-    mark = " (estimate: RTL register activity)" if estimate else ""
+    copied = sorted({pair.split("=")[0] for run in runs.values()
+                     for pair in run["facts"].get("copies", "none").split() if "=" in pair})
+    mark = f", gate-level activity; tiles {' and '.join(copied)} dumped, standing for the others of their kind" if copied else ", gate-level activity"
     for name, run in runs.items():
         facts = run["facts"]
         groups = ", ".join(f"{group.lower()} {value:.2f}" for group, value in run["groups"].items())
         window = f"{facts.get('window_start_ns', '?')} to {facts.get('window_end_ns', '?')} ns"
         print(f"FIGURE power_{name}_cells_mw {run['cells_mw']:.3f} mW limit none INFO "
-              f"({facts.get('plusargs', '?')}, window {window}; {groups}; SRAMs {run['macro_mw']:.2f} mW apart{mark})")
+              f"({facts.get('plusargs', '?')}, window {window}; {groups}; SRAMs {run['macro_mw']:.2f} mW apart)")
         if facts.get("gate_mismatches", "0") not in ("0", ""):
             print(f"power: the gate-level {name} run had {facts['gate_mismatches']} bench mismatches in its window")
         if run["annotation"]:

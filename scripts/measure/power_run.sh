@@ -5,7 +5,8 @@
 #
 # usage: power_run.sh NAME PLUSARGS OUT
 #   OUT/rtl/obj/power_tb and OUT/gate/obj/power_tb are the two simulations and
-#   OUT/tool/vcd_activity the VCD reader
+#   OUT/tool/vcd_activity the VCD reader; MEASURE_COPIES (FROM=TO ...) gives
+#   scopes that were not dumped the activity of one that was
 set -euo pipefail
 
 name=$1
@@ -28,7 +29,8 @@ fi
 # Gate-level run over the window, its dump read through a pipe
 rm -f "$run/dump.vcd" "$run/window.saif"
 mkfifo "$run/dump.vcd"
-"$out/tool/vcd_activity" "$end" < "$run/dump.vcd" > "$run/window.saif" 2> "$run/activity.log" &
+# shellcheck disable=SC2086
+"$out/tool/vcd_activity" "$end" ${MEASURE_COPIES:-} < "$run/dump.vcd" > "$run/window.saif" 2> "$run/activity.log" &
 reader=$!
 # shellcheck disable=SC2086
 "$out/gate/obj/power_tb" $plusargs +period_ns=0.8889 +dump="$run/dump.vcd" \
@@ -40,8 +42,8 @@ if ! grep -q "^MEASURE window" "$run/gate.log" || ! grep -q "^vcd_activity:" "$r
   exit 1
 fi
 mismatches=$(grep -c "^MISMATCH" "$run/gate.log" || true)
-printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\ngate_mismatches %s\n' \
-  "$name" "$plusargs" "$start" "$end" "$mismatches" > "$run/run.txt"
+printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\ngate_mismatches %s\ncopies %s\n' \
+  "$name" "$plusargs" "$start" "$end" "$mismatches" "${MEASURE_COPIES:-none}" > "$run/run.txt"
 
 # Power at TT
 MEASURE_RUN=$name MEASURE_REPORTS=$run MEASURE_ACTIVITY=$run/window.saif \

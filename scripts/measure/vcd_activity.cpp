@@ -1,7 +1,9 @@
 // Switching activity of a VCD stream as SAIF
 //
-// usage: vcd_activity END_NS < dump.vcd > activity.saif
-// The window runs from the dump's first time to END_NS nanoseconds.  Each bit counts its toggles between 0 and 1 and its time at 1.
+// usage: vcd_activity END_NS [FROM=TO ...] < dump.vcd > activity.saif
+// The window runs from the dump's first time to END_NS nanoseconds.  FROM=TO
+// writes the activity of scope FROM also for its sibling TO, where TO was not
+// dumped.  Each bit counts its toggles between 0 and 1 and its time at 1.
 // Verilator cannot write SAIF from a hierarchical build, and a VCD of a full
 // load runs to many gigabytes, so the dump is read as it is written.
 #include <cstdint>
@@ -16,8 +18,9 @@
 namespace {
 
 struct Bit {
-    char value = 'x';
-    uint64_t since = 0;
+    char value = 'x';    // latest value
+    char settled = 'x';  // value at the end of the time step before stamp
+    uint64_t stamp = 0;  // time step of the latest change
     uint64_t high = 0;
     uint64_t toggles = 0;
 };
@@ -36,18 +39,25 @@ struct Scope {
 };
 
 std::vector<Bit> bits;
+std::unordered_map<std::string, std::string> copies;  // scope written in place of another
 struct Code {
     size_t base;
     size_t width;
 };
 std::unordered_map<std::string, Code> codes;  // VCD code to its bits in the bits table
 
-// A bit changes at a time
+// A bit changes at a time.  Verilator can dump a bit several times in one time
+// step as the logic settles; only the last value of a step counts.
+void settle(Bit& bit, uint64_t now) {
+    if (bit.value == '1') bit.high += now - bit.stamp;
+    if ((bit.settled == '0' && bit.value == '1') || (bit.settled == '1' && bit.value == '0')) bit.toggles++;
+    bit.settled = bit.value;
+    bit.stamp = now;
+}
+
 void change(Bit& bit, char value, uint64_t now) {
-    if (bit.value == '1') bit.high += now - bit.since;
-    if ((bit.value == '0' && value == '1') || (bit.value == '1' && value == '0')) bit.toggles++;
+    if (bit.stamp != now) settle(bit, now);
     bit.value = value;
-    bit.since = now;
 }
 
 // SAIF names escape every character other than letters, digits and '_'
@@ -70,9 +80,9 @@ double step_seconds(const std::string& timescale) {
     return number * scale;
 }
 
-void write_scope(const Scope& scope, uint64_t duration, int depth) {
+void write_scope(const Scope& scope, const std::string& name, uint64_t duration, int depth) {
     std::string indent(depth, ' ');
-    std::cout << indent << "(INSTANCE " << escaped(scope.name) << "\n";
+    std::cout << indent << "(INSTANCE " << escaped(name) << "\n";
     if (!scope.signals.empty()) {
         std::cout << indent << " (NET\n";
         for (const Signal& signal : scope.signals) {
@@ -86,16 +96,34 @@ void write_scope(const Scope& scope, uint64_t duration, int depth) {
         }
         std::cout << indent << " )\n";
     }
-    for (const auto& child : scope.children) write_scope(*child, duration, depth + 1);
+    for (const auto& child : scope.children) {
+        const Scope* source = child.get();
+        auto copy = copies.find(child->name);
+        if (copy != copies.end()) {
+            for (const auto& sibling : scope.children) {
+                if (sibling->name == copy->second) source = sibling.get();
+            }
+        }
+        write_scope(*source, child->name, duration, depth + 1);
+    }
     std::cout << indent << ")\n";
 }
 
 }  // namespace
 
 int main(int argc, char** argv) {
-    if (argc != 2) {
-        std::cerr << "usage: vcd_activity END_NS < dump.vcd > activity.saif\n";
+    if (argc < 2) {
+        std::cerr << "usage: vcd_activity END_NS [FROM=TO ...] < dump.vcd > activity.saif\n";
         return 2;
+    }
+    for (int i = 2; i < argc; i++) {
+        const std::string pair = argv[i];
+        const size_t equal = pair.find('=');
+        if (equal == std::string::npos) {
+            std::cerr << "vcd_activity: " << pair << " is not FROM=TO\n";
+            return 2;
+        }
+        copies[pair.substr(equal + 1)] = pair.substr(0, equal);
     }
     const double end_ns = std::strtod(argv[1], nullptr);
     uint64_t end = 0;
@@ -160,7 +188,7 @@ int main(int argc, char** argv) {
             if (!started) {
                 start = now;
                 started = true;
-                for (Bit& bit : bits) bit.since = now;
+                for (Bit& bit : bits) bit.stamp = now;
             }
             if (now > end) break;
         } else if (first == 'b' || first == 'B') {
@@ -189,14 +217,11 @@ int main(int argc, char** argv) {
         std::cerr << "vcd_activity: the dump ends before the window\n";
         return 1;
     }
-    for (Bit& bit : bits) {
-        if (bit.value == '1') bit.high += end - bit.since;
-        bit.since = end;
-    }
+    for (Bit& bit : bits) settle(bit, end);
     const uint64_t duration = end - start;
     std::cout << "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(PROGRAM_NAME \"vcd_activity\")\n"
               << "(DIVIDER / )\n(TIMESCALE " << timescale << ")\n(DURATION " << duration << ")\n";
-    for (const auto& child : root.children) write_scope(*child, duration, 0);
+    for (const auto& child : root.children) write_scope(*child, child->name, duration, 0);
     std::cout << ")\n";
     std::cerr << "vcd_activity: " << bits.size() << " bits over " << duration << " steps of " << timescale << "\n";
     return 0;
