@@ -24,7 +24,7 @@ MEASURE_POWER_THREADS ?= 4
 # Every measurement, each run even when an earlier one fails
 measure:
 	@status=0; for target in measure-timing measure-utilization measure-slvt measure-broadcast measure-power; do \
-		$(MAKE) --no-print-directory $$target || status=1; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
 # Netlists and parasitics of both levels
@@ -35,6 +35,7 @@ measure-nets:
 # Flat timing, clock insertion, skew and clock slew in every mode and corner,
 # and the top's own timing with the tile's Liberty views beside it
 measure-timing: measure-nets
+	@mkdir -p $(MEASURE_DIR)/timing
 	@status=0; for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_NETS) \
 			MEASURE_REPORTS=$(MEASURE_DIR)/timing/flat/$$mode/$$corner \
