@@ -77,7 +77,7 @@ $(TILE_VIEWS)/irc_tile.lef: flow/tile/views.tcl $(TILE_OUT)/final.gds
 	done
 
 # Top stages
-$(TOP_OUT)/floorplan.odb: flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS)/irc_tile.lef
+$(TOP_OUT)/floorplan.odb: flow/top/floorplan.tcl flow/top_setup.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS)/irc_tile.lef
 	@mkdir -p $(TOP_OUT)
 	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/floorplan.log 2>&1
 
@@ -102,9 +102,9 @@ $(TOP_OUT)/cts.odb: flow/top/cts.tcl flow/top/clock.tcl $(TOP_OUT)/detail_place.
 $(TOP_OUT)/route.odb: flow/top/route.tcl $(TOP_OUT)/cts.odb
 	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/route.log 2>&1
 
-# Last repairs on the routed database, then fill, checks, DEF, netlist and the
-# GDS merged with the tile's
-$(TOP_OUT)/eco.odb: flow/top/eco.tcl $(TOP_OUT)/route.odb
+# Clock balance and last repairs on the routed database, then fill, checks,
+# DEF, netlist and the GDS merged with the tile's
+$(TOP_OUT)/eco.odb: flow/top/eco.tcl flow/top/clock.tcl $(TOP_OUT)/route.odb
 	$(TOP_ENV) $(PNR) -exit $< > $(TOP_OUT)/eco.log 2>&1
 
 $(TOP_OUT)/final.gds: flow/top/final.tcl $(TOP_OUT)/eco.odb $(TILE_OUT)/final.gds

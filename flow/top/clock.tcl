@@ -184,14 +184,15 @@ proc clock_register_pins {} {
 }
 
 # The tile's own insertion delay, the mean of the min and max clock tree
-# paths of its slow view; the default where the view has none
+# paths of its slow view at the lowest input slew of their tables; the
+# default where the view has none
 proc clock_tile_latency {lib default} {
   set values {}
   set in [open $lib r]
   set text [read $in]
   close $in
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {[regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" $text -> value]} {
+    if {[regexp "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\) .\\s*values\\(\"(\[0-9.eE+-\]+)" $text -> value]} {
       lappend values $value
     }
   }
@@ -255,4 +256,53 @@ proc clock_delay_master {gap} {
     return HB2xp67_ASAP7_75t_SL
   }
   return BUFx2_ASAP7_75t_SL
+}
+
+# Balance on extracted wires
+# The tiles' registers see the clock at their pins plus the tile's own
+# insertion; the strip's registers and the SRAMs should see it then too.  A
+# delay cell goes ahead of the strip's root or of the array gate, whichever
+# side is early, and follow_edits routes and extracts the change, up to
+# PNR_BALANCE_ROUNDS times (4).
+proc clock_balance_routed {block plan tile_latency route_args extract_args} {
+  dict with plan {}
+  set tile_pins [get_pins u_tile_r*c*/clk]
+  set strip_pins [clock_register_pins]
+  foreach inst [$block getInsts] {
+    if {[string match "fakeram7_*" [[$inst getMaster] getName]]} {
+      lappend strip_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set array_gate ""
+  foreach inst [$block getInsts] {
+    if {[string match "*array_cg*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
+      set array_gate $inst
+    }
+  }
+  lassign [$array_gate getLocation] gate_x gate_y
+  set gate_x [expr {$gate_x / 1000.0}]
+  follow_edits
+  for {set round 0} {$round < [flow_env PNR_BALANCE_ROUNDS 4]} {incr round} {
+    set tiles [expr {[clock_mean_arrival $tile_pins] + $tile_latency}]
+    set strip [clock_mean_arrival $strip_pins]
+    set gap [expr {$tiles - $strip}]
+    puts [format "clock balance: tiles' registers %.1f ps, strip's registers and SRAMs %.1f ps (%.1f to %.1f), gap %.1f ps" \
+      $tiles $strip {*}[clock_range_arrival $strip_pins] $gap]
+    if {abs($gap) < 12.0} {
+      break
+    }
+    set name "clock_balance_$round"
+    if {$gap > 0} {
+      set target [[$block findInst clock_strip_root] findITerm A]
+      set x [expr {$strip_x1 + 3.0 + 1.0 * $round}]
+    } else {
+      set target [$array_gate findITerm CLK]
+      set x [expr {$gate_x - 8.0 - 1.0 * $round}]
+    }
+    clock_delay_ahead $block $plan $target [clock_delay_master $gap] $name $x 2
+    set result [follow_edits -detailed -route_args $route_args -extract_args $extract_args]
+    [$block findInst $name] setPlacementStatus FIRM
+    puts "clock balance: $name, [clock_delay_master $gap], $result"
+  }
+  global_route -end_incremental
 }

@@ -9,6 +9,20 @@ top_keep_tile_nets [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $flow_platform/rcx_patterns.rules
 top_report_timing eco_before
 
+# Clock balance on the extracted tree
+source [file join [file dirname [info script]] clock.tcl]
+set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
+set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0]]
+# PNR_ECO_ROUTE_TIME bounds each stage's routing in seconds, as the route may
+# keep markers that the router cannot clear
+set route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
+if {[flow_env PNR_ECO_ROUTE_TIME ""] ne ""} {
+  lappend route_args -droute_time_limit [flow_env PNR_ECO_ROUTE_TIME ""]
+}
+clock_balance_routed [ord::get_db_block] [top_plan] $tile_latency $route_args \
+  [list -ext_model_file $flow_platform/rcx_patterns.rules]
+top_report_timing eco_balance
+
 # Rounds of repair on extracted wires, each routed again and kept only if it gains
 repair_routed_timing \
   -rounds [flow_env PNR_ECO_ROUNDS 4] \
@@ -16,7 +30,7 @@ repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
   -hold_margin [flow_env PNR_HOLD_MARGIN 6] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
+  -route_args $route_args
 flow_save eco
 extract_parasitics -for_timing -ext_model_file $flow_platform/rcx_patterns.rules
 top_report_timing eco

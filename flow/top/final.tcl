@@ -6,6 +6,17 @@ top_load_corners [flow_env PNR_FINAL_FROM route]
 top_clock_tree_sdc
 set_extraction_rules_file $flow_platform/rcx_patterns.rules
 
+# Nets left open
+# An undone repair round or an incremental session can leave a net without
+# its detailed wires; the router wires them again before fill, within
+# PNR_FINAL_ROUTE_TIME seconds.
+if {[check_wiring] > 0} {
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -droute_time_limit [flow_env PNR_FINAL_ROUTE_TIME 240]
+}
+
 # Fill
 # Plain fillers of both flavours, each beside its own implant; decap cells
 # placed after routing can break the spacing to the wires over them.

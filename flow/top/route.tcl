@@ -30,7 +30,14 @@ repair_antennas -ratio_margin 10
 check_antennas -report_file [flow_out reports/antenna_global.rpt]
 
 # Detailed route
-detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M7
+# PNR_ROUTE_TIME bounds the router's wall time in seconds; the markers left
+# then go to finish_route.
+set route_limit {}
+if {[flow_env PNR_ROUTE_TIME ""] ne ""} {
+  set route_limit [list -droute_time_limit [flow_env PNR_ROUTE_TIME ""]]
+}
+detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M7 {*}$route_limit
+puts "route: [finish_route] markers left after finish_route"
 repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
   -hold_margin [flow_env PNR_HOLD_MARGIN 6] \
