@@ -157,8 +157,29 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 40,200 cells (153,321 with fill), 5,643 um2, 64.3% of a 93.69 um square
      - ``r_t3_t4_tile_route.rst``
 
+   * - E0
+     - top RTL, T4 views (93.96 um tile), D2 floorplan
+     - global route stopped with congestion at the south edge
+     - -75.3 (CTS)
+     - -1,552
+     - -22.3
+     - 0.099
+     - not routed
+     - 39,779 cells at CTS
+     - ``r_e1_top_ties.rst``
+   * - E1
+     - as E0, a tie cell beside each constant tile input, loop bands south and east, die 473.040 x 418.500 um
+     - routed (router bounded to 900 s), filled, GDS; sign-off quick excerpt
+     - +1.6 (extracted, final)
+     - 0
+     - +2.3 (extracted, final)
+     - 0.098
+     - 1,120 router markers left, 870 of them at the input SRAMs' pins in the strip
+     - 62,344 cells without the tie row's 18,123 fillers, 473.040 x 418.500 um die
+     - ``r_e1_top_ties.rst``
+
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (D2); of the routed tile: ``irc_tile_routed.png`` (T5).
+``irc_top_routed.png`` (E1); of the routed tile: ``irc_tile_routed.png`` (T5).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
