@@ -116,7 +116,7 @@ engines keep both.  Four engines keep them too but make the tile larger
 still.  ``N_ENG`` is the value nearest the planned 26,000 cells per tile
 among those that keep the cycle limits, so ``N_ENG = 3``.
 
-Cell counts (gatesyn, SS corner, LVT and SLVT, before placement):
+Cell counts (synthesis at the SS corner, LVT and SLVT, before placement):
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ Netlists and parasitics
   ``constraints/irc_top_shift.sdc`` with ``clock_tree_built`` set, so the
   port budgets count from the mean arrival over all 84,734 flip-flops of
   the top and the tiles; derates 0.95 and 1.05 as the SDC sets them.
-* One laypnr session per mode and corner: 663,000 cells, 3.1 GB, about 30 s.
+* One layout-tool session per mode and corner: 663,000 cells, 3.1 GB, about 30 s.
 
 Sign-off has no whole run of either level yet, so these are the flow's
 databases, not sign-off's final netlists.

@@ -74,7 +74,7 @@ if [ "$level" = irc_top ] && [ -f "${MEASURE_TILE_VIEWS:-build/pnr/irc_tile/view
 fi
 rm -f "$out/$level".*
 MEASURE_DB=$database MEASURE_LEVEL=$level MEASURE_OUT=$out MEASURE_LIBS=$libs \
-  laypnr -exit "$here/export.tcl" > "$out/$level.export.log" 2>&1 || {
+  ${PNR:?PNR names the layout tool (tools/tools.mk)} -exit "$here/export.tcl" > "$out/$level.export.log" 2>&1 || {
   tail -20 "$out/$level.export.log"
   exit 1
 }

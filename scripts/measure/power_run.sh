@@ -48,7 +48,7 @@ printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\ngate_mismatch
 # Power at TT
 MEASURE_RUN=$name MEASURE_REPORTS=$run MEASURE_ACTIVITY=$run/window.saif \
   MEASURE_SCOPE=${MEASURE_SCOPE:-measure_power_tb/bench/dut} \
-  laypnr -exit "$here/power.tcl" > "$run/power.log" 2>&1 || {
+  ${PNR:?PNR names the layout tool (tools/tools.mk)} -exit "$here/power.tcl" > "$run/power.log" 2>&1 || {
   tail -20 "$run/power.log"
   exit 1
 }
