@@ -78,3 +78,24 @@ Clock balance on extracted wires (ECO stage): the tiles' registers at
 +2.1 ps.
 
 RESULTS
+
+Sign-off excerpt (``signoff_irc_top.txt``)
+------------------------------------------
+
+* slack: 35 of 36 items pass; hold passes in both modes at every corner
+  (worst +1.5 ps).  Setup at SS in functional mode misses by 15.3 ps on 43
+  of 29,510 endpoints (290 ps in all), worst ``m_axis_tready`` to
+  ``u_back.u_tx.m_axis_tdata[53]``, a port path that counts from the
+  strip's mean clock arrival.  The functional-mode false path to the tiles'
+  ``scan_in`` has removed D2's -437 ps.
+* electrical: capacitance passes everywhere: no loopback net over its
+  limit (D2: 10 ``xs_o`` at 53 to 56 fF); no tie net over its slew limit
+  (D2: 1,378 pins, 10.9 ns on ``acol_s_i``).  Left: ``scan_en`` of tiles
+  r3c2 and r3c3 at 0.377 ns against 0.300 ns (one net to 16 tiles from the
+  west port), and 14 input ports of ``s_axis_tdata`` that meet logic with
+  no buffer.
+* clocks: all ten checks pass (clock latency 0.565 ns, skew 0.169 ns and
+  port skew 0.030 ns as sign-off counts them); placement: all four pass.
+  Both groups fail only their rows in ``signoff/pending``, which should go.
+* routing: 4,334 markers, at the input SRAMs' pins in the strip and M1
+  corner spacing along the strip's rows.
