@@ -60,7 +60,7 @@ $(TILE_OUT)/route.odb: flow/tile/route.tcl $(TILE_OUT)/cts.odb
 
 # Repairs on the routed database at the markers that sign-off's DRC listed
 # for this route (rule and box in microns, a line each)
-TILE_ECO_MARKERS ?= $(TILE_OUT)/reports/drc_markers.txt
+TILE_ECO_MARKERS ?= flow/tile/eco_markers.txt
 $(TILE_OUT)/eco.odb: flow/tile/eco.tcl $(TILE_OUT)/route.odb $(wildcard $(TILE_ECO_MARKERS))
 	$(TILE_ENV) PNR_ECO_MARKERS=$(TILE_ECO_MARKERS) $(PNR) -exit $< > $(TILE_OUT)/eco.log 2>&1
 

@@ -15,12 +15,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # moves its pins to other tracks, and every net of the cell is routed again.
 set rules {V0.M1.AUX.3}
 set mirror {R0 MY MY R0 MX R180 R180 MX}
-# Markers older than the routed database belong to an earlier layout and
-# are left out.
+# Markers in the build folder that are older than the routed database
+# belong to an earlier layout and are left out.  The committed list
+# (flow/tile/eco_markers.txt) is taken as it is, since the route repeats
+# exactly at a fixed seed and thread count.
 set markers [flow_env PNR_ECO_MARKERS ""]
 set block [ord::get_db_block]
 set cells {}
-if {$markers ne "" && [file exists $markers] && [file mtime $markers] < [file mtime [flow_out route.odb]]} {
+set committed [string match "flow/*" $markers]
+if {$markers ne "" && !$committed && [file exists $markers] && [file mtime $markers] < [file mtime [flow_out route.odb]]} {
   puts "eco: $markers is older than the routed database and is left out"
 } elseif {$markers ne "" && [file exists $markers]} {
   set in [open $markers r]
