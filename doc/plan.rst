@@ -1050,3 +1050,32 @@ bench (``designs/irc_top.json``) runs the whole block with all 16 tiles in
 RTL and the SRAM models of ``tb/sram/``, against the model's stream-level
 ``Detector``.  Its limits are 32,000 cells of its own logic, 2% IR drop,
 signals to M7 with supplies on M8 and M9, and the cycle goals above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c539b48.  A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is made as an
+ECO on the routed databases.
+
+Areas of the last layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die and core
+     - Cell area
+     - Run
+   * - ``irc_tile``
+     - 93.69 x 93.69 um, 8,777.8 um2
+     - 5,607.4 um2 (40,200 cells before fill)
+     - T5, sign-off PASS
+   * - ``irc_top``
+     - 473.04 x 418.23 um, 197,840 um2
+     - 152,590 um2 with the 16 tiles and four SRAMs (E1)
+     - E1, not signed off
+
+The die is larger than the plan's 385 x 330 um because the tile holds
+32,882 cells rather than 26,000, so its side at the starting utilization is
+93.69 um and the array is 400.1 um square.
