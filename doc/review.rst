@@ -85,14 +85,16 @@ The results come from these runs:
      - 8c9a79e, e5a0963
    * - R9
      - Flat insertion delay and skew report from the first clock tree.
-     - Not yet run.  The top's clock stages exist, but every recorded
-       run stops at detailed placement with ideal clocks.  The clock row
-       along the north edge is in the floorplan of the C2 run.
+     - Fail.  The clock row, trunk, tile drivers and M7 drops are built.
+       On the first routed top the flat report gives an insertion of
+       594.8 ps and a skew of 137.3 ps at SS (``runs/measure_flat_timing.rst``);
+       run E1 gives about 603 ps and 144 ps on extracted wires, most of the
+       skew inside the strip (``runs/r_e1_top_ties.rst``).
      - 3795d7e, 5ab3ae4
    * - R10
      - Clock gating check slack at SS and the flat skew report.
-     - Not yet run, for the same reason.  The enable register is in the
-       strip, and in C2 the array gate is fixed in the clock row.
+     - Gating checks pass at SS in the sign-off slack check of E1
+       (``runs/signoff_irc_top.txt``); the flat skew fails as in R9.
      - 8d54633, b8eeba4
    * - R11
      - Synthesis cell counts of the tile at ``N_ENG = 3`` and 4
