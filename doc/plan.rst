@@ -1072,7 +1072,7 @@ Areas of the last layouts:
      - 5,607.4 um2 (40,200 cells before fill)
      - T5, sign-off PASS
    * - ``irc_top``
-     - 473.04 x 418.23 um, 197,840 um2
+     - 473.04 x 418.50 um, 197,970 um2
      - 152,590 um2 with the 16 tiles and four SRAMs (E1)
      - E1, not signed off
 

@@ -67,7 +67,7 @@ Open, each with its figure in `signoff/pending` or above:
 - Flow stages in `flow/flow.mk` are redone by file dates; synthesis and the
   benches use content stamps.
 - The tile is 27% and the top 60% over the planned cell counts; the outline
-  is 473.0 x 418.2 um rather than the planned 385 x 330 um.
+  is about 473 x 419 um rather than the planned 385 x 330 um.
 
 The RTL was frozen for this pass at commit c539b48.
 
