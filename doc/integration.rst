@@ -4,8 +4,8 @@ Mossback-IRC integration
 ``irc_top`` is a hard macro in ASAP7 with one clock, ``clk``, at 1.125 GHz,
 one synchronous reset and two AXI4-Stream interfaces.  It holds 16
 instances of the hardened tile ``irc_tile`` and four SRAMs, and routes up to
-M9.  In the C2 placement run (``runs/r_t2_c2_tile_size.rst``) the macro is
-468.3 x 413.9 um.  The ports and their behaviour are in
+M9.  In the routed run E1 (``runs/r_e1_top_ties.rst``) the macro is
+473.04 x 418.50 um.  The ports and their behaviour are in
 ``doc/interface.rst``, and the design in ``doc/plan.rst``.
 
 Views

@@ -996,8 +996,11 @@ pins face east.  The input-buffer SRAMs (8.36 x 42.0 um) sit on either side
 of the input pins at mid-height, and the record SRAMs (33.25 x 46.8 um)
 beyond them, partly beside tile rows 1 and 2.
 
-Die.  With these figures the die of the C2 run is 468.3 x 413.9 um against
-the planned 385 x 330 um.  The core is inset 2.16 um on the west for the
+Die.  With these figures the die of the C2 run was 468.3 x 413.9 um against
+the planned 385 x 330 um.  Run E1 adds a row of tie cells south of the array,
+a column of them east of it, and 4.32 um bands without rows for the
+loop-back wires of row 3 and column 3, which makes the die 473.04 x
+418.50 um.  The core is inset 2.16 um on the west for the
 pin wires and 1.08 um elsewhere.
 
 Block pins.  The input stream and ``rst_n`` leave the west edge at
