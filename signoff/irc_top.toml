@@ -48,12 +48,13 @@ name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 0.48]
 
-# Only shift mode uses the chains; in functional mode they take the west edge's budget.
+# Only shift mode uses the chains; in functional mode their ports are timed to one
+# cycle with no share of it outside the block.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # In shift mode the tester drives and samples every port at half the shift period.
 [[timing.port]]
