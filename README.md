@@ -59,7 +59,9 @@ Open, each with its figure in `signoff/pending` or above:
   views was started and is not recorded.
 - The top's mutant check catches 21 of 30.  The nine survivors change no
   output in any cycle of any run, which the mutant tool cannot prove at this
-  size; the row starts with 'tool:'.
+  size; the row starts with 'tool:'.  No own check stands in yet: the
+  cycle-by-cycle comparison of every output against the unmutated top on
+  all ten runs was a scratch run and is not in the repository.
 - The power ratios are not measured.  A flat gate-level simulation of all
   16 tiles did not fit in memory, and the stand-in (two tiles traced flat,
   their activity given to the others) did not finish its full-load run.
