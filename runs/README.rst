@@ -167,6 +167,16 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - not routed
      - 39,779 cells at CTS
      - ``r_e1_top_ties.rst``
+   * - E2
+     - E1's scripts on the signed-off tile's views (T5, 93.69 um), die 473.040 x 418.230 um
+     - routed, ECO, filled, GDS; sign-off slack and clocks only
+     - -110.9 (extracted, final); -22.5 after detailed placement
+     - -2,485
+     - +2.3 (extracted, final)
+     - 0.098
+     - 1,795 router markers at the final check
+     - 82,926 cells before fill, 151,930 um2 with the macros
+     - ``r_e2_top_final_views.rst``
    * - E1
      - as E0, a tie cell beside each constant tile input, loop bands south and east, die 473.040 x 418.500 um
      - routed (router bounded to 900 s), filled, GDS; sign-off quick excerpt
