@@ -56,8 +56,8 @@ set_output_delay {*}$outside -min 0 [get_ports {sts_evd_done sts_evd_ctx sts_ran
 # The chains carry no data in functional mode, where scan_en is held low.  Their
 # ports are still timed to one cycle, with no share of it outside the block, so that
 # no endpoint is left unconstrained; the far tiles' scan outputs need the whole
-# cycle to reach the west edge.  The inputs take 1 ps, because sign-off reads a
-# delay of exactly zero on an input as none.
+# cycle to reach the west edge.  The inputs take 1 ps, because sign-off's constraint
+# check refused an input delay of exactly zero in a clean build.
 set_input_delay {*}$outside -max 1 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 0 [get_ports scan_out]
