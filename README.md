@@ -22,7 +22,7 @@ Each row names the run or bench behind its figure.  Run names are those of
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +26.0 ps (SS), hold +9.7 ps (FF); top E1: setup -15.3 ps (SS, 43 endpoints), hold +1.5 ps; top E2: -110.9 ps (flow, extracted) | `runs/signoff_irc_tile.txt` (T5), `runs/signoff_irc_top.txt` (E1) |
+| Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +26.0 ps (SS), hold +9.7 ps (FF); top E1: setup -15.3 ps (SS, 43 endpoints), hold +1.5 ps; top E2: -171.7 ps (sign-off SS, 111 endpoints), hold -3.2 ps (FF) | `runs/signoff_irc_tile.txt` (T5), `runs/signoff_irc_top.txt` (E1) |
 | Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 27 checks passed; top: no whole run yet | T5 at a8dcc3c; E1 |
 | Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,250 | top bench `+test=evd`, 0a7cf2e |
 | Vector block, back to back | at most 2,700 cycles | 2,598 | top bench `+test=blocks`, 0a7cf2e |
@@ -56,7 +56,7 @@ Open, each with its figure in `signoff/pending` or above:
   earlier abstract of the tile, misses setup by 15.3 ps at SS, leaves 4,334
   router markers, and its flat clock skew (about 144 ps) and insertion
   (about 603 ps) are over their limits.  Run E2 rebuilt the top on the
-  signed-off tile's views: -22.5 ps after placement, -110.9 ps routed with
+  signed-off tile's views: -22.5 ps after placement, -110.9 ps routed (-171.7 ps in sign-off) with
   1,795 router markers, limited by the strip's late clock on the far-tile
   control paths (`runs/r_e2_top_final_views.rst`).
 - The top's mutant check catches 21 of 30.  The nine survivors change no
