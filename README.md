@@ -52,7 +52,7 @@ random-start checks, and the SLVT share.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The top is not signed off.  Its last routed run (E1) was built on an
+- The top is not signed off.  Run E1 was built on an
   earlier abstract of the tile, misses setup by 15.3 ps at SS, leaves 4,334
   router markers, and its flat clock skew (about 144 ps) and insertion
   (about 603 ps) are over their limits.  Run E2 rebuilt the top on the
