@@ -67,6 +67,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 # Each tile's scan_in reaches only SI pins of scan flops whose SE is the tile's
 # scan_en (proved on the tile layout by scripts/scan_in_proof.py), and scan_en is
 # held low here, so nothing launched towards scan_in is captured in this mode.  The
-# tile's timing view cannot see that case, and the lockup latch gives the path only
-# half a cycle to the far tiles, so the path is cut in this mode alone.
+# tile's timing view cannot see that case, so the path from the scan_in port is cut
+# in this mode alone.
 set_false_path -to [get_pins u_tile_r*c*/scan_in]

@@ -151,9 +151,9 @@ Scan
 ----
 
 The macro has 16 scan chains, shifted at 100 MHz with ``scan_en`` high.
-Chain ``k`` runs from ``scan_in[k]`` through 457 or 458 of the top's flops,
-a lockup latch and all flops of tile ``k`` (``k = 4R + C``, row 0 north) to
-``scan_out[k]``.  With the T2 tile of 4,378 flops a chain is about 4,840
+Chain ``k`` runs from ``scan_in[k]`` through all flops of tile ``k``
+(``k = 4R + C``, row 0 north), a lockup latch and 457 or 458 of the top's
+flops to ``scan_out[k]``.  With the T2 tile of 4,378 flops a chain is about 4,840
 flops, or 48.4 us per load at 100 MHz.  Every clock gate is open while
 ``scan_en`` is high.  Each scan flop passes the chain on from its
 inverted output, and a flop that was Q-type before the scan swap has an

@@ -906,10 +906,13 @@ directions:
 
 * The tile has one chain from ``scan_in`` through all its flops to
   ``scan_out``.
-* The top has 16 chains.  Chain ``k`` runs from ``scan_in[k]`` through a
-  contiguous share of the top's flops, a lockup latch (``DLLx1``, on the
-  clock of the share's last flop) and tile ``k`` in row-major order
-  (``k = 4R + C``) to ``scan_out[k]``.
+* The top has 16 chains.  Chain ``k`` runs from ``scan_in[k]`` through
+  tile ``k`` in row-major order (``k = 4R + C``), a lockup latch
+  (``DLLx1``, on the clock of the share's first flop) and a contiguous
+  share of the top's flops to ``scan_out[k]``.  The share ends at its end
+  nearer the ``scan_out`` pin, so every scan output leaves from a flop in
+  the strip; in run E2, whose chains ended on the tiles, the far tile's
+  ``scan_out`` crossed the block and missed its functional-mode budget.
 
 In the RTL each tile's ``scan_in`` is ``scan_in[4R+C]``, every
 ``scan_out`` is tied low, and ``scan_en`` reaches every clock gate's test
@@ -989,7 +992,14 @@ the widest SRAM (33.25 um) and about 20 um of logic beside it, with a
 channel to the array.  Below the clock row the rows end at the strip's east
 edge.  The clock row is 38 rows (10.26 um) along the north edge under a
 soft blockage, so only repair and clock buffers enter it, and the array
-gate is fixed in it.
+gate is fixed in it.  Each tile's five control registers and its reset
+copy, with the inverters and buffers between them and the tile's pins,
+stand in the clock row straight above the tile's pins (rows 26 to 33, two a
+tile row), and each tile's ``scan_en`` has a driver of its own there (rows
+34 to 37).  Their nets to the tile are then one drop on M7, and the long run
+along the clock row is on the register's input.  In run E2, with the
+registers in the strip, these nets ran 2 to 2.7 times the straight distance
+and missed setup by up to 172 ps at sign-off.
 
 SRAMs.  All four stand flush with the west core edge, mirrored so their
 pins face east.  The input-buffer SRAMs (8.36 x 42.0 um) sit on either side

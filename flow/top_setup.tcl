@@ -512,3 +512,98 @@ proc top_report_timing {stage} {
   report_cell_usage > $rpt.cells.rpt
   report_failing_paths -format tsv -slack_max 0 -max_count 200 -file $rpt.failing.tsv
 }
+
+# Tile controls in the clock row
+# Each tile's control and reset inputs come from registers of their own (one
+# copy a tile).  Left to the placer, those registers stand in the strip, and
+# their nets to the far tiles run up to the clock row, along it and down
+# over the array, 2 to 2.7 times the straight distance, buffered only where
+# cells may stand (run E2).  Each copy is put in the clock row straight above
+# its tile's pins instead, with the buffers and inverters between it and the
+# pin: the net to the tile is then one drop on M7, and the long run along the
+# clock row moves to the register's input, which has the whole cycle.
+# Rows 26 to 33 of the clock row hold them, two rows a tile row, clear of
+# the clock structure (rows 2 to 22) and the ties (rows 0 to 3).
+proc top_control_cone {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    lappend cells $driver
+    if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc top_place_tile_controls {block plan {status FIRM}} {
+  dict with plan {}
+  set pins {ctl_step ctl_replay ctl_swap ctl_energy ctl_shift rst_n}
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$row getOrient]]
+  }
+  set placed 0
+  set site0 [expr {round($core_x0 * 1000)}]
+  foreach tile [top_tiles $block] {
+    lassign [top_tile_index [$tile getName]] r c
+    set slot 0
+    foreach pin $pins {
+      set iterm [$tile findITerm $pin]
+      set cone [top_control_cone $iterm]
+      if {[llength $cone] == 0} {
+        puts "top: [$tile getName]/$pin is not driven by a register through buffers; left to the placer"
+        continue
+      }
+      set box [$iterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      # Register in the tile row's first row, its buffers in the second, side by side
+      set depth 0
+      foreach inst $cone {
+        set row_index [expr {26 + 2 * $r + ($depth == [llength $cone] - 1 ? 0 : 1)}]
+        set y [expr {round(($clock_y + 0.27 * $row_index) * 1000)}]
+        set x [expr {$site0 + round(($px - 4000 + 1600 * $slot - $site0) / 54.0) * 54}]
+        foreach row $rows {
+          if {[lindex $row 0] == $y} {
+            $inst setOrient [lindex $row 1]
+          }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        incr depth
+        incr placed
+      }
+      incr slot
+    }
+  }
+  puts "top: $placed control registers and buffers in the clock row above their tiles"
+}
+
+# Release the control cells for legalization
+proc top_release_tile_controls {block} {
+  set released 0
+  foreach tile [top_tiles $block] {
+    foreach pin {ctl_step ctl_replay ctl_swap ctl_energy ctl_shift rst_n} {
+      foreach inst [top_control_cone [$tile findITerm $pin]] {
+        $inst setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+  puts "top: $released control cells released for legalization"
+}

@@ -77,11 +77,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan cells and lockup latches are added after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
 
-# The flow closes each top scan segment with a lockup latch before its tile.
+# The flow puts a lockup latch between each tile and its chain's top segment.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold each chain's top segment for half a cycle, so the shift into a tile clocked later than the strip keeps its hold time"
+reason = "lockup latches hold each tile's last scan bit for half a cycle, so the shift from a tile into the strip's first flop keeps its hold time whatever the skew between them"
 
 [power]
 workload = "test=workload"

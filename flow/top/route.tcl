@@ -40,7 +40,7 @@ detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_laye
 puts "route: [finish_route] markers left after finish_route"
 repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
-  -hold_margin [flow_env PNR_HOLD_MARGIN 6] \
+  -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
 flow_save route
