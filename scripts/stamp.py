@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--design", help="design description whose sources count too")
     parser.add_argument("--list", help="file list of the sources, one a line")
     parser.add_argument("--replace", action="append", default=[], help="OLD=NEW, a source taken from elsewhere")
+    parser.add_argument("--value", action="append", default=[], help="NAME=VALUE, a setting that counts beside the files")
     args = parser.parse_intermixed_args()
 
     sources, extra = [], []
@@ -61,6 +62,7 @@ def main():
             return 1
         with open(path, "rb") as handle:
             lines.append(f"{hashlib.sha256(handle.read()).hexdigest()}  {path}\n")
+    lines += [f"{value}\n" for value in args.value]
     write_if_changed(args.stamp, "".join(lines))
     if args.list:
         write_if_changed(args.list, "".join(path + "\n" for path in sources))
