@@ -40,6 +40,30 @@ def liberty_files(platform, corner, flavors):
     return files
 
 
+def untraced_internals(text):
+    """Cell models whose internal signals are left out of waveform traces.
+
+    Only the pins carry activity for power; the internal signals were four in
+    five of the traced bits and slowed the dump and its reader.
+    """
+    modules = []
+    for module in re.split(r"(?<=endmodule\n)", text):
+        header = re.search(r"^module \w+\(([^)]*)\);", module, re.MULTILINE)
+        if not header:
+            modules.append(module)
+            continue
+        ports = {name.strip() for name in header.group(1).split(",")}
+        lines = module.split("\n")
+        internal = [index for index, line in enumerate(lines)
+                    if (declared := re.match(r"\s*(wire|reg)\s+(\w+)\s*;", line)) and declared.group(2) not in ports]
+        end = next(index for index, line in enumerate(lines) if line.startswith("endmodule"))
+        if internal:
+            lines.insert(end, "  /* verilator tracing_on */")
+            lines.insert(internal[0], "  /* verilator tracing_off */")
+        modules.append("\n".join(lines))
+    return "".join(modules)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output")
@@ -73,8 +97,7 @@ def main():
     gates = [CLOCK_GATE.format(name=name) for name in sorted(set(clock_gates)) if name not in names]
     with open(args.output, "w") as target:
         target.write("// ASAP7 cell models from Liberty\n")
-        target.write(text)
-        target.write("".join(gates))
+        target.write(untraced_internals(text + "".join(gates)))
     print(f"cell_models: {len(names) + len(gates)} cells in {args.output}")
     return 0
 

@@ -20,7 +20,7 @@ MEASURE_POWER := $(MEASURE_DIR)/power
 MEASURE_POWER_THREADS ?= 4
 
 .PHONY: measure measure-nets measure-timing measure-utilization measure-slvt measure-broadcast \
-	measure-power measure-power-sim measure-fails
+	measure-power measure-power-nets measure-power-sim measure-fails
 
 # Every measurement, each run even when an earlier one fails
 measure:
@@ -107,7 +107,11 @@ measure-broadcast: measure-nets $(MEASURE_TILE_BENCH)/obj/irc_tile_tb
 
 # Power ratios at TT from gate-level activity: the top bench's idle, quarter-load
 # and full-load (back-to-back blocks) runs on the top netlist with the 16 tile
-# netlists, each dumped over the bench's window, then timed with the parasitics
+# netlists, each dumped over the bench's window, then timed with the parasitics.
+# Cell models, the RTL bench and the VCD reader sit in MEASURE_POWER; the
+# netlists, the gate-level bench and the runs of one layout in MEASURE_POWER_OUT,
+# which is named after MEASURE_TOP_DB when that is given.
+MEASURE_POWER_OUT ?= $(MEASURE_POWER)$(if $(MEASURE_TOP_DB),_$(subst /,_,$(patsubst build/pnr/%.odb,%,$(MEASURE_TOP_DB))))
 MEASURE_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module measure_power_tb -o power_tb
 MEASURE_RTL_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
@@ -124,53 +128,81 @@ $(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/powe
 		$(MEASURE_POWER)/cells.v $(MEASURE_RTL_FILES) scripts/measure/power_tb.sv > $(MEASURE_POWER)/rtl/build.log 2>&1 \
 		|| { tail -20 $(MEASURE_POWER)/rtl/build.log; exit 1; }
 
+# Netlists and parasitics of the power runs, exported apart from measure-nets
+# so that the runs of each layout keep their own; a top whose routed wires
+# have shorts gets the extraction of the flow's final stage
+MEASURE_POWER_NETS := $(MEASURE_POWER_OUT)/nets
+measure-power-nets:
+	@MEASURE_TILE_VIEWS=$(MEASURE_TILE_VIEWS) MEASURE_THREADS=$(MEASURE_POWER_THREADS) \
+		scripts/measure/power_nets.sh $(MEASURE_POWER_NETS) "$(MEASURE_TILE_DB)" "$(MEASURE_TOP_DB)"
+
 # Gate-level bench: the exported netlists with cell models from Liberty.  A
-# flat build of all 16 tiles did not end in 25 minutes at 23 GB, and Verilator
-# traces nothing inside a hierarchical block (nor writes SAIF from a build
-# with one).  So the tile is built once as a hierarchical block for 14 tiles,
-# and two tiles, the diagonal (1,1) and the off-diagonal (1,2), are copies of
-# it under another module name, built flat and traced; their activity stands
-# for the other diagonal and off-diagonal tiles.  The tile's trace set-up files
-# take 12 minutes each at -O1 and under a minute at -O0, so slow code gets -O0.
-# The netlists are copied so that the power session reads the very netlists
-# that were simulated.
-MEASURE_POWER_NETS := $(MEASURE_POWER)/nets
+# flat build of all 16 tiles did not end in 25 minutes at 23 GB, so the tile
+# is built once as a hierarchical block for 14 tiles, which are not traced:
+# Verilator writes a traced block's changes under codes of the top's own nets.
+# Two tiles, the diagonal (1,1) and the off-diagonal (1,2), are copies of the
+# tile under another module name, built flat and traced; their activity
+# stands for the other diagonal and off-diagonal tiles.  Only cell pins are
+# traced, not the cell models' internal signals.  The tile's trace set-up
+# files take 12 minutes each at -O1 and under a minute at -O0, so slow code
+# gets -O0.  The power session reads the very netlists that were simulated;
+# their copies for the bench differ only where Verilator needs another name
+# (power_netlist.py).
 MEASURE_TRACED_TILES := u_tile_r1c1 u_tile_r1c2
 MEASURE_TILE_COPIES := u_tile_r1c1=u_tile_r0c0 u_tile_r1c1=u_tile_r2c2 u_tile_r1c1=u_tile_r3c3 \
 	$(foreach tile,r0c1 r0c2 r0c3 r1c0 r1c3 r2c0 r2c1 r2c3 r3c0 r3c1 r3c2,u_tile_r1c2=u_tile_$(tile))
-$(MEASURE_POWER)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
-		$(MEASURE_NETS)/irc_top.v $(MEASURE_NETS)/irc_tile.v
-	@rm -rf $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
-	@mkdir -p $(MEASURE_POWER)/gate $(MEASURE_POWER_NETS)
-	cp $(MEASURE_NETS)/irc_top.* $(MEASURE_NETS)/irc_tile.* $(MEASURE_POWER_NETS)/
-	sed 's/^module irc_tile (/module irc_tile_traced (/' $(MEASURE_POWER_NETS)/irc_tile.v > $(MEASURE_POWER)/gate/irc_tile_traced.v
-	sed $(foreach tile,$(MEASURE_TRACED_TILES),-e 's/^ irc_tile $(tile) (/ irc_tile_traced $(tile) (/') \
-		$(MEASURE_POWER_NETS)/irc_top.v > $(MEASURE_POWER)/gate/irc_top.v
+$(MEASURE_POWER_OUT)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
+		scripts/measure/power_netlist.py \
+		$(MEASURE_POWER_NETS)/irc_top.v $(MEASURE_POWER_NETS)/irc_tile.v
+	@rm -rf $(MEASURE_POWER_OUT)/gate
+	@mkdir -p $(MEASURE_POWER_OUT)/gate
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_OUT)/gate/irc_tile.v
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_OUT)/gate/irc_tile_traced.v \
+		--module irc_tile=irc_tile_traced
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_top.v $(MEASURE_POWER_OUT)/gate/irc_top.v \
+		$(foreach tile,$(MEASURE_TRACED_TILES),--instance $(tile)=irc_tile_traced)
 	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) --trace-vcd --trace-underscore -j $(MEASURE_POWER_THREADS) --hierarchical \
-		-Mdir $(MEASURE_POWER)/gate/obj --x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+		-Mdir $(MEASURE_POWER_OUT)/gate/obj --x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" scripts/measure/power_hier.vlt \
-		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_NETS)/irc_tile.v \
-		$(MEASURE_POWER)/gate/irc_tile_traced.v $(MEASURE_POWER)/gate/irc_top.v \
-		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER)/gate/build.log 2>&1 \
-		|| { tail -20 $(MEASURE_POWER)/gate/build.log; exit 1; }
+		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_OUT)/gate/irc_tile.v \
+		$(MEASURE_POWER_OUT)/gate/irc_tile_traced.v $(MEASURE_POWER_OUT)/gate/irc_top.v \
+		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER_OUT)/gate/build.log 2>&1 \
+		|| { tail -20 $(MEASURE_POWER_OUT)/gate/build.log; exit 1; }
 
 # Reader of the gate-level VCD as it is written
 $(MEASURE_POWER)/tool/vcd_activity: scripts/measure/vcd_activity.cpp
 	@mkdir -p $(@D)
 	g++ -O2 -std=c++17 -o $@ $<
 
-measure-power-sim: measure-nets
+measure-power-sim: measure-power-nets
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_POWER)/rtl/obj/power_tb \
-		$(MEASURE_POWER)/gate/obj/power_tb $(MEASURE_POWER)/tool/vcd_activity
+		$(MEASURE_POWER_OUT)/gate/obj/power_tb $(MEASURE_POWER)/tool/vcd_activity
 
+# The three runs in parallel, one simulation each; MEASURE_POWER_WINDOW_BLOCKS
+# measures the full-load run over that many blocks of its steady state only
 MEASURE_POWER_RUNS := idle:+test=idle quarter:+test=quarter full:+test=blocks
+MEASURE_POWER_WINDOW_BLOCKS ?=
 measure-power: measure-power-sim
-	@status=0; for entry in $(MEASURE_POWER_RUNS); do \
-		MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_POWER_NETS) MEASURE_COPIES="$(MEASURE_TILE_COPIES)" \
-			scripts/measure/power_run.sh $${entry%%:*} "$${entry#*:}" $(MEASURE_POWER) || status=1; \
+	@status=0; pids=""; for entry in $(MEASURE_POWER_RUNS); do \
+		name=$${entry%%:*}; \
+		MEASURE_THREADS=1 MEASURE_NETS=$(MEASURE_POWER_NETS) MEASURE_COPIES="$(MEASURE_TILE_COPIES)" \
+			MEASURE_RTL_BENCH=$(MEASURE_POWER)/rtl/obj/power_tb MEASURE_GATE_BENCH=$(MEASURE_POWER_OUT)/gate/obj/power_tb \
+			MEASURE_READER=$(MEASURE_POWER)/tool/vcd_activity \
+			MEASURE_WINDOW_BLOCKS=$$(if [ $$name = full ]; then echo "$(MEASURE_POWER_WINDOW_BLOCKS)"; fi) \
+			scripts/measure/power_run.sh $$name "$${entry#*:}" $(MEASURE_POWER_OUT) > $(MEASURE_POWER_OUT)/$$name.out 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
-	$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER)/idle --quarter $(MEASURE_POWER)/quarter \
-		--full $(MEASURE_POWER)/full \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for entry in $(MEASURE_POWER_RUNS); do \
+		name=$${entry%%:*}; cat $(MEASURE_POWER_OUT)/$$name.out; \
+		if [ -f $(MEASURE_POWER_OUT)/$$name/window.saif ]; then \
+			$(MEASURE_PYTHON) scripts/measure/power_ports.py --saif $(MEASURE_POWER_OUT)/$$name/window.saif \
+				--netlist $(MEASURE_POWER_OUT)/gate/irc_top.v --name $$name > $(MEASURE_POWER_OUT)/$$name/ports.txt || status=1; \
+			grep -E "FIGURE|output toggles|FAIL|not found" $(MEASURE_POWER_OUT)/$$name/ports.txt; \
+		fi; \
+	done; \
+	$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER_OUT)/idle --quarter $(MEASURE_POWER_OUT)/quarter \
+		--full $(MEASURE_POWER_OUT)/full \
 		--source "$$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_top.source) with $$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_tile.source)" \
 		|| status=1; \
 	exit $$status
@@ -206,9 +238,9 @@ measure-fails: measure-nets
 	out=$$($(MEASURE_PYTHON) scripts/slvt_share.py $(MEASURE_FAILS)/irc_tile_all_slvt.v); \
 	result=$$?; echo "$$out" | grep "SLVT"; \
 	refused $$result "SLVT share of an all-SLVT tile"; \
-	if [ -f $(MEASURE_POWER)/full/power.json ]; then \
-		out=$$($(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER)/full --quarter $(MEASURE_POWER)/quarter \
-			--full $(MEASURE_POWER)/full --source "the full-load run given as the idle run"); \
+	if [ -f $(MEASURE_POWER_OUT)/full/power.json ]; then \
+		out=$$($(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER_OUT)/full --quarter $(MEASURE_POWER_OUT)/quarter \
+			--full $(MEASURE_POWER_OUT)/full --source "the full-load run given as the idle run"); \
 		result=$$?; echo "$$out" | grep "FIGURE power_ratio"; \
 		refused $$result "power ratios with a busy idle run"; \
 	else echo "measure-fails: power ratios not tried, since measure-power has not run"; status=1; fi; \

@@ -19,4 +19,11 @@ module measure_power_tb;
     end
   end
 
+  // Ends of output blocks, for windows over whole blocks
+  always @(posedge bench.clk) begin
+    if (bench.m_axis_tvalid === 1'b1 && bench.m_axis_tready === 1'b1 && bench.m_axis_tlast === 1'b1) begin
+      $display("MEASURE block_end_ns %0d", longint'($realtime));
+    end
+  end
+
 endmodule

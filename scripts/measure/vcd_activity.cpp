@@ -1,14 +1,9 @@
 // Switching activity of a VCD stream as SAIF
-//
-// usage: vcd_activity END_NS [FROM=TO ...] < dump.vcd > activity.saif
-// The window runs from the dump's first time to END_NS nanoseconds.  FROM=TO
-// writes the activity of scope FROM also for its sibling TO, where TO was not
-// dumped.  Each bit counts its toggles between 0 and 1 and its time at 1.
-// Verilator cannot write SAIF from a hierarchical build, and a VCD of a full
-// load runs to many gigabytes, so the dump is read as it is written.
+#include <cctype>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <iostream>
 #include <memory>
 #include <string>
@@ -23,6 +18,7 @@ struct Bit {
     uint64_t stamp = 0;  // time step of the latest change
     uint64_t high = 0;
     uint64_t toggles = 0;
+    uint64_t changed = UINT64_MAX;  // time step of the latest change as dumped
 };
 
 struct Signal {
@@ -38,16 +34,38 @@ struct Scope {
     std::vector<Signal> signals;
 };
 
-std::vector<Bit> bits;
-std::unordered_map<std::string, std::string> copies;  // scope written in place of another
 struct Code {
-    size_t base;
-    size_t width;
+    size_t base = 0;
+    size_t width = 0;
 };
-std::unordered_map<std::string, Code> codes;  // VCD code to its bits in the bits table
 
-// A bit changes at a time.  Verilator can dump a bit several times in one time
-// step as the logic settles; only the last value of a step counts.
+std::vector<Bit> bits;
+uint64_t repeats = 0;  // changes of a bit dumped twice in one time step
+std::unordered_map<std::string, std::string> copies;  // scope written in place of another
+
+// Codes as numbers: a VCD code is a string over '!' to '~', and read as a
+// bijective base-94 number every such string has its own value
+uint64_t code_number(const char* text, size_t length) {
+    uint64_t value = 0;
+    for (size_t i = length; i-- > 1;) value = 1 + static_cast<uint64_t>(text[i] - '!') + 94 * value;
+    return static_cast<uint64_t>(text[0] - '!') + 94 * value;
+}
+
+std::unordered_map<uint64_t, Code> code_map;
+std::vector<Code> code_table;  // dense form of code_map where the numbers allow it
+
+const Code* find_code(const char* text, size_t length) {
+    if (length == 0 || length > 9) return nullptr;
+    const uint64_t number = code_number(text, length);
+    if (!code_table.empty()) {
+        if (number >= code_table.size() || code_table[number].width == 0) return nullptr;
+        return &code_table[number];
+    }
+    auto found = code_map.find(number);
+    return found == code_map.end() ? nullptr : &found->second;
+}
+
+// Only the last value of a bit in a time step counts
 void settle(Bit& bit, uint64_t now) {
     if (bit.value == '1') bit.high += now - bit.stamp;
     if ((bit.settled == '0' && bit.value == '1') || (bit.settled == '1' && bit.value == '0')) bit.toggles++;
@@ -57,6 +75,8 @@ void settle(Bit& bit, uint64_t now) {
 
 void change(Bit& bit, char value, uint64_t now) {
     if (bit.stamp != now) settle(bit, now);
+    if (bit.changed == now) repeats++;
+    bit.changed = now;
     bit.value = value;
 }
 
@@ -80,21 +100,23 @@ double step_seconds(const std::string& timescale) {
     return number * scale;
 }
 
-void write_scope(const Scope& scope, const std::string& name, uint64_t duration, int depth) {
-    std::string indent(depth, ' ');
-    std::cout << indent << "(INSTANCE " << escaped(name) << "\n";
+void write_scope(FILE* out, const Scope& scope, const std::string& name, uint64_t duration, int depth) {
+    const std::string indent(depth, ' ');
+    std::fprintf(out, "%s(INSTANCE %s\n", indent.c_str(), escaped(name).c_str());
     if (!scope.signals.empty()) {
-        std::cout << indent << " (NET\n";
+        std::fprintf(out, "%s (NET\n", indent.c_str());
         for (const Signal& signal : scope.signals) {
+            const std::string base = escaped(signal.name);
             for (int i = 0; i < signal.width; i++) {
                 const Bit& bit = bits[signal.first + i];
-                std::string name = escaped(signal.name);
-                if (signal.width > 1) name += "\\[" + std::to_string(signal.low + i) + "\\]";
-                std::cout << indent << "  (" << name << " (T0 " << duration - bit.high << ") (T1 " << bit.high
-                          << ") (TX 0) (TC " << bit.toggles << "))\n";
+                std::string label = base;
+                if (signal.width > 1) label += "\\[" + std::to_string(signal.low + i) + "\\]";
+                std::fprintf(out, "%s  (%s (T0 %llu) (T1 %llu) (TX 0) (TC %llu))\n", indent.c_str(), label.c_str(),
+                             static_cast<unsigned long long>(duration - bit.high), static_cast<unsigned long long>(bit.high),
+                             static_cast<unsigned long long>(bit.toggles));
             }
         }
-        std::cout << indent << " )\n";
+        std::fprintf(out, "%s )\n", indent.c_str());
     }
     for (const auto& child : scope.children) {
         const Scope* source = child.get();
@@ -104,9 +126,59 @@ void write_scope(const Scope& scope, const std::string& name, uint64_t duration,
                 if (sibling->name == copy->second) source = sibling.get();
             }
         }
-        write_scope(*source, child->name, duration, depth + 1);
+        write_scope(out, *source, child->name, duration, depth + 1);
     }
-    std::cout << indent << ")\n";
+    std::fprintf(out, "%s)\n", indent.c_str());
+}
+
+// Lines of standard input through a large buffer
+class LineReader {
+  public:
+    bool next(const char*& line, size_t& length) {
+        for (;;) {
+            char* start = buffer_.data() + begin_;
+            char* newline = static_cast<char*>(std::memchr(start, '\n', end_ - begin_));
+            if (newline) {
+                line = start;
+                length = static_cast<size_t>(newline - start);
+                begin_ += length + 1;
+                return true;
+            }
+            if (eof_) {
+                if (begin_ == end_) return false;
+                line = start;
+                length = end_ - begin_;
+                begin_ = end_;
+                return true;
+            }
+            std::memmove(buffer_.data(), start, end_ - begin_);
+            end_ -= begin_;
+            begin_ = 0;
+            if (end_ == buffer_.size()) buffer_.resize(buffer_.size() * 2);
+            const size_t got = std::fread(buffer_.data() + end_, 1, buffer_.size() - end_, stdin);
+            if (got == 0) eof_ = true;
+            end_ += got;
+        }
+    }
+
+  private:
+    std::vector<char> buffer_ = std::vector<char>(1 << 24);
+    size_t begin_ = 0;
+    size_t end_ = 0;
+    bool eof_ = false;
+};
+
+std::vector<std::string> words_of(const char* line, size_t length) {
+    std::vector<std::string> words;
+    size_t i = 0;
+    while (i < length) {
+        while (i < length && isspace(static_cast<unsigned char>(line[i]))) i++;
+        size_t j = i;
+        while (j < length && !isspace(static_cast<unsigned char>(line[j]))) j++;
+        if (j > i) words.emplace_back(line + i, j - i);
+        i = j;
+    }
+    return words;
 }
 
 }  // namespace
@@ -126,103 +198,139 @@ int main(int argc, char** argv) {
         copies[pair.substr(equal + 1)] = pair.substr(0, equal);
     }
     const double end_ns = std::strtod(argv[1], nullptr);
-    uint64_t end = 0;
-    std::ios::sync_with_stdio(false);
     std::string timescale = "1ps";
     Scope root;
     std::vector<Scope*> stack{&root};
-    std::string word;
+    LineReader reader;
+    const char* line = nullptr;
+    size_t length = 0;
 
-    // Header
-    while (std::cin >> word) {
-        if (word == "$timescale") {
-            timescale.clear();
-            while (std::cin >> word && word != "$end") timescale += word;
-        } else if (word == "$scope") {
-            std::string kind, name;
-            std::cin >> kind >> name >> word;
+    // Header, one declaration a line as Verilator writes it
+    bool in_timescale = false;
+    uint64_t largest = 0;
+    while (reader.next(line, length)) {
+        const std::vector<std::string> words = words_of(line, length);
+        if (words.empty()) continue;
+        if (in_timescale || words[0] == "$timescale") {
+            for (const std::string& word : words) {
+                if (word == "$timescale") {
+                    timescale.clear();
+                    in_timescale = true;
+                } else if (word == "$end") {
+                    in_timescale = false;
+                } else if (in_timescale) {
+                    timescale += word;
+                }
+            }
+        } else if (words[0] == "$scope" && words.size() >= 3) {
             auto child = std::make_unique<Scope>();
-            child->name = name;
+            child->name = words[2];
             Scope* next = child.get();
             stack.back()->children.push_back(std::move(child));
             stack.push_back(next);
-        } else if (word == "$upscope") {
-            std::cin >> word;
-            stack.pop_back();
-        } else if (word == "$var") {
-            std::string kind, code, name, range;
-            int width = 0;
-            std::cin >> kind >> width >> code >> name >> range;
+        } else if (words[0] == "$upscope") {
+            if (stack.size() > 1) stack.pop_back();
+        } else if (words[0] == "$var" && words.size() >= 5) {
             Signal signal;
-            signal.name = name;
-            signal.width = width;
-            if (range != "$end") {
+            signal.name = words[4];
+            signal.width = std::atoi(words[2].c_str());
+            if (words.size() >= 6 && words[5] != "$end") {
                 int high = 0, low = 0;
-                if (std::sscanf(range.c_str(), "[%d:%d]", &high, &low) == 2) {
-                    signal.low = low < high ? low : high;
-                }
-                std::cin >> word;
+                if (std::sscanf(words[5].c_str(), "[%d:%d]", &high, &low) == 2) signal.low = low < high ? low : high;
             }
-            auto found = codes.find(code);
-            if (found == codes.end()) {
-                found = codes.emplace(code, Code{bits.size(), static_cast<size_t>(width)}).first;
-                bits.resize(bits.size() + width);
+            const std::string& code = words[3];
+            const uint64_t number = code_number(code.data(), code.size());
+            auto found = code_map.find(number);
+            if (found == code_map.end()) {
+                found = code_map.emplace(number, Code{bits.size(), static_cast<size_t>(signal.width)}).first;
+                bits.resize(bits.size() + signal.width);
+                if (number > largest) largest = number;
+            } else if (found->second.width != static_cast<size_t>(signal.width)) {
+                std::cerr << "vcd_activity: code " << code << " is declared " << found->second.width << " and "
+                          << signal.width << " bits wide\n";
+                return 1;
             }
             signal.first = found->second.base;
             stack.back()->signals.push_back(signal);
-        } else if (word == "$enddefinitions") {
-            std::cin >> word;
+        } else if (words[0] == "$enddefinitions") {
             break;
         }
     }
-    end = static_cast<uint64_t>(end_ns * 1e-9 / step_seconds(timescale) + 0.5);
+    if (largest < (uint64_t{1} << 26)) {
+        code_table.resize(largest + 1);
+        for (const auto& entry : code_map) code_table[entry.first] = entry.second;
+    }
+    const uint64_t end = static_cast<uint64_t>(end_ns * 1e-9 / step_seconds(timescale) + 0.5);
 
     // Value changes
     uint64_t now = 0;
     uint64_t start = 0;
     bool started = false;
-    while (std::cin >> word) {
-        const char first = word[0];
+    uint64_t unknown = 0;
+    uint64_t malformed = 0;
+    bool past = false;
+    while (reader.next(line, length)) {
+        if (length == 0 || past) continue;
+        const char first = line[0];
         if (first == '#') {
-            now = std::strtoull(word.c_str() + 1, nullptr, 10);
+            const uint64_t time = std::strtoull(line + 1, nullptr, 10);
+            if (time > end) {
+                past = true;
+                continue;
+            }
+            now = time;
             if (!started) {
                 start = now;
                 started = true;
                 for (Bit& bit : bits) bit.stamp = now;
             }
-            if (now > end) break;
         } else if (first == 'b' || first == 'B') {
-            std::string code;
-            std::cin >> code;
-            auto found = codes.find(code);
-            if (found == codes.end()) continue;
+            const char* space = static_cast<const char*>(std::memchr(line, ' ', length));
+            if (!space) {
+                malformed++;
+                continue;
+            }
+            const char* code = space + 1;
+            const Code* target = find_code(code, length - static_cast<size_t>(code - line));
+            if (!target) {
+                unknown++;
+                continue;
+            }
             // The value's last character is bit 0; upper bits left out are 0
-            const size_t given = word.size() - 1;
-            const Code& target = found->second;
-            for (size_t i = 0; i < target.width; i++) {
-                const char value = i < given ? static_cast<char>(tolower(word[word.size() - 1 - i])) : '0';
-                change(bits[target.base + i], value, now);
+            const size_t given = static_cast<size_t>(space - line) - 1;
+            for (size_t i = 0; i < target->width; i++) {
+                const char value = i < given ? static_cast<char>(tolower(space[-1 - static_cast<long>(i)])) : '0';
+                change(bits[target->base + i], value, now);
             }
         } else if (first == '0' || first == '1' || first == 'x' || first == 'z' || first == 'X' || first == 'Z') {
-            auto found = codes.find(word.substr(1));
-            if (found == codes.end()) continue;
-            change(bits[found->second.base], static_cast<char>(tolower(first)), now);
-        } else if (first == '$') {
-            continue;
-        } else if (first == 'r' || first == 'R') {
-            std::cin >> word;
+            const Code* target = find_code(line + 1, length - 1);
+            if (!target) {
+                unknown++;
+                continue;
+            }
+            change(bits[target->base], static_cast<char>(tolower(first)), now);
         }
     }
     if (!started || end <= start) {
         std::cerr << "vcd_activity: the dump ends before the window\n";
         return 1;
     }
+    if (unknown || malformed) {
+        std::cerr << "vcd_activity: " << unknown << " changes of undeclared codes and " << malformed
+                  << " changes without a code; the dump is not trusted\n";
+        return 1;
+    }
     for (Bit& bit : bits) settle(bit, end);
     const uint64_t duration = end - start;
-    std::cout << "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(PROGRAM_NAME \"vcd_activity\")\n"
-              << "(DIVIDER / )\n(TIMESCALE " << timescale << ")\n(DURATION " << duration << ")\n";
-    for (const auto& child : root.children) write_scope(*child, child->name, duration, 0);
-    std::cout << ")\n";
-    std::cerr << "vcd_activity: " << bits.size() << " bits over " << duration << " steps of " << timescale << "\n";
+    std::vector<char> out_buffer(1 << 24);
+    std::setvbuf(stdout, out_buffer.data(), _IOFBF, out_buffer.size());
+    std::printf("(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(PROGRAM_NAME \"vcd_activity\")\n"
+                "(DIVIDER / )\n(TIMESCALE %s)\n(DURATION %llu)\n",
+                timescale.c_str(), static_cast<unsigned long long>(duration));
+    for (const auto& child : root.children) write_scope(stdout, *child, child->name, duration, 0);
+    std::printf(")\n");
+    std::fflush(stdout);
+    std::cerr << "vcd_activity: " << bits.size() << " bits over " << duration << " steps of " << timescale << " from "
+              << start << ", " << repeats << " repeated changes in a time step\n";
     return 0;
 }
