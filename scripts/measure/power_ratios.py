@@ -13,6 +13,14 @@ GROUPS = ("Sequential", "Combinational", "Clock")
 def read_run(folder):
     with open(os.path.join(folder, "power.json")) as source:
         power = json.load(source)
+    # the text report has six digits, the JSON three
+    text_file = os.path.join(folder, "power.txt")
+    if os.path.exists(text_file):
+        with open(text_file) as source:
+            for line in source:
+                fields = line.split()
+                if len(fields) >= 5 and fields[0] in power and re.fullmatch(r"[-+.\deE]+", fields[4]):
+                    power[fields[0]]["total"] = float(fields[4])
     facts = {}
     run_file = os.path.join(folder, "run.txt")
     if os.path.exists(run_file):
@@ -32,9 +40,23 @@ def read_run(folder):
         "cells_mw": (total - macro - pad) * 1e3,
         "macro_mw": macro * 1e3,
         "groups": {group: power[group]["total"] * 1e3 for group in GROUPS if group in power},
+        "tiles_mw": tiles_power(os.path.join(folder, "tiles.txt")),
         "facts": facts,
         "annotation": annotation,
     }
+
+
+def tiles_power(path):
+    """Total power of the cells inside the tiles, in mW, from the report by instance."""
+    if not os.path.exists(path):
+        return None
+    total = 0.0
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) == 5 and fields[4].startswith("u_tile_r"):
+                total += float(fields[3])
+    return total * 1e3
 
 
 def main():
@@ -62,10 +84,17 @@ def main():
         facts = run["facts"]
         groups = ", ".join(f"{group.lower()} {value:.2f}" for group, value in run["groups"].items())
         window = f"{facts.get('window_start_ns', '?')} to {facts.get('window_end_ns', '?')} ns"
+        split = ""
+        if run["tiles_mw"] is not None:
+            split = f"; tiles {run['tiles_mw']:.2f}, top {run['cells_mw'] - run['tiles_mw']:.2f}"
         print(f"FIGURE power_{name}_cells_mw {run['cells_mw']:.3f} mW limit none INFO "
-              f"({facts.get('plusargs', '?')}, window {window}; {groups}; SRAMs {run['macro_mw']:.2f} mW apart)")
+              f"({facts.get('plusargs', '?')}, window {window}, {facts.get('window', 'the bench window')}; "
+              f"{groups}{split}; SRAMs {run['macro_mw']:.2f} mW apart)")
         if facts.get("gate_mismatches", "0") not in ("0", ""):
             print(f"power: the gate-level {name} run had {facts['gate_mismatches']} bench mismatches in its window")
+        if facts.get("repeated_changes", "0") != "0":
+            print(f"power: the {name} dump changed bits twice in a time step "
+                  f"({facts.get('repeated_changes')} times); its trace codes may be shared")
         if run["annotation"]:
             print(f"power: {name} activity annotation: {run['annotation'][:300]}")
     full = runs["full"]["cells_mw"]
