@@ -94,7 +94,7 @@ def main():
             print(f"power: the gate-level {name} run had {facts['gate_mismatches']} bench mismatches in its window")
         if facts.get("repeated_changes", "0") != "0":
             print(f"power: the {name} dump changed bits twice in a time step "
-                  f"({facts.get('repeated_changes')} times); its trace codes may be shared")
+                  f"({facts.get('repeated_changes')} times); two signals may be written under one trace code")
         if run["annotation"]:
             print(f"power: {name} activity annotation: {run['annotation'][:300]}")
     full = runs["full"]["cells_mw"]
