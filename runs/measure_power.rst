@@ -1,50 +1,150 @@
 Power from gate-level activity
 ==============================
 
-``scripts/measure/power_run.sh`` (the runs of ``measure-power``) on the
-netlists of the first routed top (``build/pnr/irc_top/final.odb``) and the
-routed tile (``build/pnr/irc_tile/route.odb``), copied to
-``build/measure/power/nets_final``; power at TT with their extracted
-parasitics and ``constraints/irc_top_func.sdc``, standard cells only (the
-SRAMs apart).
-
-How the activity was made
--------------------------
-
-* A flat Verilator build of the top with all 16 tile netlists (650,000
-  cells) had not finished after 25 minutes and 23 GB, so it was stopped.
-* With the tile as a hierarchical block the build takes 7 minutes, but
-  Verilator then traces nothing inside the tiles, and its SAIF writer stops
-  on such a build.  So tiles (1,1) and (1,2) are renamed copies of the tile
-  netlist built flat and traced; the other 14 are the hierarchical block.
-  The activity of (1,1) stands for the diagonal tiles and that of (1,2) for
-  the off-diagonal ones.  Top and the two tiles are gate level throughout,
-  clock tree and clock gates included.
-* The VCD (gigabytes at full load) is read through a pipe by
-  ``scripts/measure/vcd_activity.cpp`` into a SAIF of the bench's window;
-  only a bit's last value in each time step counts, since the dump repeats
-  bits while the logic settles.
-* The run's window is the bench's own (``FIGURE window_start_ns`` and
-  ``window_end_ns`` of the RTL run of the same test); the gate-level run
-  stops at the window's end.  Simulation speed: 20.7 ns of simulated time a
-  second.
+``make measure-power`` on the top of run E2 (``build/pnr/irc_top/final.odb``,
+written 05:17 UTC; the last commit before its floorplan stage at 04:52 is
+7a0cf2a) with the signed-off tile T5 (sign-off's final netlist
+``build/signoff/irc_tile/layout/final.v`` of ``build/pnr/irc_tile/final.odb``
+and its TT parasitics).  Scripts at commit 211d6a1.  Outputs in
+``build/measure/power``.  Power at TT, standard cells only, the SRAMs apart,
+with ``constraints/irc_top_func.sdc``.  The whole chain took 2 minutes 18
+seconds once the gate-level bench was built (8.5 minutes, 4 threads).
 
 Figures
 -------
 
-* Idle (``+test=idle``, 103 to 7,208 ns): 2,920,872 pins annotated, none
-  left; 39.2 mW of standard cells (sequential 5.2, combinational 31.8,
-  clock 2.2), SRAMs 0.5 mW.  No bench mismatch in the window.  The tiles'
-  clock pin toggles 0 times in the window: the array gate stops it.
-* Quarter load (``+test=quarter``) and full load (``+test=blocks``): still
-  running when this record was written; their figures and the ratios come
-  from ``measure-power``.
+.. list-table::
+   :header-rows: 1
 
-Known wrong
------------
+   * - Run
+     - Window (ns)
+     - Cells (mW)
+     - Sequential / combinational / clock
+     - Tiles / top
+     - SRAMs (mW)
+   * - Idle, ``+test=idle``
+     - 103 to 7,208
+     - 4.73
+     - 1.61 / 1.05 / 2.07
+     - 1.39 / 3.34
+     - 0.52
+   * - Quarter load, ``+test=quarter``
+     - 10,553 to 25,396
+     - 82.77
+     - 41.49 / 18.39 / 22.89
+     - 77.00 / 5.77
+     - 0.98
+   * - Full load, ``+test=blocks``
+     - 6,985 to 19,155
+     - 217.66
+     - 110.48 / 47.39 / 59.78
+     - 208.08 / 9.58
+     - 1.60
 
-In the idle run the top's nets driven by the 14 hierarchical tiles' outputs
-(for example ``u_tile_r2c0`` ``sh_w_o``, through hold buffers) toggle up to
-4 times a cycle while the tiles' clock is stopped, which the design cannot
-do; the cause in the simulation is not found yet.  The idle figure is
-therefore an upper bound.
+* ``FIGURE power_ratio_idle_full_pct 2.2 % limit <= 15 PASS``
+* ``FIGURE power_ratio_quarter_full_pct 38.0 % limit <= 40 PASS``
+
+Each window is the bench's own (``FIGURE window_start_ns`` and
+``window_end_ns`` of the RTL run of the same test).  2,932,940 pins
+annotated, none left, in each run.  The bench found no mismatch in any of
+the three gate-level windows; the four output blocks of the full-load run
+ended at the same times as in the RTL run.  The tiles' clock toggles 0 times
+in the idle window, in 45% of the quarter window's cycles and in 97% of the
+full window's.
+
+Full-load window.  The full run took 45 seconds, so its window was not
+shortened.  How much the quarter ratio depends on the full-load window was
+measured with ``MEASURE_POWER_WINDOW_BLOCKS`` (whole output blocks after the
+first block's end, ``build/measure/power/steady_b2`` and ``steady_b3``):
+
+* 12,529 to 16,941 ns, two blocks, the tiles' clock running in every cycle:
+  246.44 mW, quarter/full 33.6%, idle/full 1.9%.
+* 12,529 to 19,154 ns, three blocks including the last block's drain
+  (clock in 94% of the cycles): 206.39 mW, quarter/full 40.1%, over the
+  limit.
+
+The bench's window includes the first block's fill and the last block's
+drain, so it averages below the steady state of back-to-back blocks; the
+quarter window likewise includes its own fill and drain.  The margin of
+the quarter ratio, 2 points on the bench's windows, is within this spread.
+
+Cause of the toggling tile outputs
+----------------------------------
+
+In the previous idle run the top's nets at the 14 untraced tiles' outputs
+toggled with the tiles' clock stopped.  Verilator 5.046 builds the tile's
+hierarchical block with a trace of its own when the bench is traced.  The
+VCD header declares none of the block's signals, yet the block writes its
+changes under code numbers that the header gives to the top's nets and to
+cells of the two traced tiles.  In 600 ns of the old idle dump, 35,304 value
+changes 160, 49, 40 and 36 bits wide (the tile's port widths) were written
+under codes declared 1 bit wide, 18,254 under codes never declared, and the
+code of the top net ``_16023_`` (tile (0,2) ``xe_o[159]``) was written twice
+in every time step, 1 by the block and 0 by the top.  The reader kept each
+bit's last value in a time step, so a net toggled wherever the block's write
+came last.  None of the other suspects was the cause: X initialization was
+left as it was, and no bit is written twice in a time step once the block
+is untraced.
+
+Fixes:
+
+* ``scripts/measure/power_hier.vlt`` turns tracing off for the block's file;
+  the two traced tiles are renamed copies built flat and keep their trace.
+* ``scripts/measure/vcd_activity.cpp`` refuses a dump with changes of
+  undeclared codes or without a code (it refuses the old idle dump) and
+  counts bits written twice in a time step (0 in all three runs).
+* The cell models leave their internal signals untraced; only pins carry
+  activity for the power session.  The dump fell from 607,048 to 117,971
+  bits, and the simulation from 20.7 ns a second to 1.5 us (idle), 659 ns
+  (quarter) and 434 ns (full) a second.
+
+Checks
+------
+
+``scripts/measure/power_ports.py`` reads each tile's clock and outputs from
+the top's nets at its ports (dumped for the untraced tiles too) and fails
+when a tile with a stopped clock toggles an output.
+
+* Idle: 0 output toggles at every one of the 16 tiles, whose clocks all
+  stop (``FIGURE power_idle_stopped_tile_output_toggles 0 toggles limit 0
+  PASS``).  On the previous idle dump the same check counts 59,124,581
+  toggles and fails.
+* The traced tiles against the untraced ones, output toggles in the window:
+
+  - Full load: diagonal (1,1) 179,876, the other three 178,793 to 181,090;
+    off-diagonal (1,2) 180,460, the other eleven 174,040 to 184,778.
+  - Quarter load: (1,1) 90,100 against 86,880 to 89,092; (1,2) 89,212
+    against 86,738 to 89,684.
+
+* Bad input: ``power_ratios.py`` with the full-load run given as the idle
+  run gives 100.0% against 15%, FAIL, exit 1 (the case of
+  ``measure-fails``).
+
+Netlists and parasitics
+-----------------------
+
+``scripts/measure/power_nets.sh`` exports both levels into the run's folder,
+apart from ``measure-nets``, so that each layout keeps its own runs
+(``MEASURE_TOP_DB=build/pnr/X/Y.odb`` gives ``build/measure/power_X_Y``).
+The E2 top has 423 wiring faults (shorts); the plain extraction of
+``export.sh`` refuses such a layout (RCX-0577), so ``measure-nets`` fails on
+E2.  The power chain then extracts the top as the flow's final stage does
+(``extract_parasitics -for_timing``), keeping the shorts.  On the tile's
+layout both extractions give the same total capacitance, 97.3 pF, against
+90.8 pF in sign-off's TT parasitics, which the tiles use here.
+
+The E2 top names 1,956 tie cells after the nets they drive, which Verilator
+refuses; the bench's copy of the netlist renames those nets
+(``power_netlist.py``), and the power session reads the exported netlist.
+
+Known wrong or estimated
+------------------------
+
+* Tiles (0,0), (2,2) and (3,3) take the activity of (1,1), and the other
+  eleven that of (1,2); their port toggles agree within 3.4%.
+* The simulation has no delays, so glitches are not counted; the E2 top
+  misses setup by 110.9 ps at SS.
+* The top's parasitics include the 423 shorts of E2's route.
+* The quarter ratio depends on the full-load window (33.6% to 40.1% above).
+* ``measure-fails`` as a whole stops at ``measure-nets`` on E2; its power
+  case was run alone.
