@@ -900,18 +900,23 @@ Both modes use 27 ps of setup and 8 ps of hold uncertainty and derates of
 
 Scan is inserted in layout.  After the power grid every flop is swapped for
 the ``SDFH`` cell of the same drive.  A QN flop keeps its polarity, and a Q
-flop gets an inverter on D, so the polarity along a chain varies.  After
-placement the chains are stitched by location, row by row in alternating
-directions:
+flop gets an inverter on D, so the polarity along a chain varies.  The
+tile's chain is stitched by location after placement, row by row in
+alternating directions, and the top's chains after its clock tree:
 
 * The tile has one chain from ``scan_in`` through all its flops to
   ``scan_out``.
-* The top has 16 chains.  Chain ``k`` runs from ``scan_in[k]`` through
-  tile ``k`` in row-major order (``k = 4R + C``), a lockup latch
-  (``DLLx1``, on the clock of the share's first flop) and a contiguous
-  share of the top's flops to ``scan_out[k]``.  The share ends at its end
-  nearer the ``scan_out`` pin, so every scan output leaves from a flop in
-  the strip; in run E2, whose chains ended on the tiles, the far tile's
+* The top has 16 chains, stitched after the clock tree is built.  Chain
+  ``k`` runs from ``scan_in[k]`` through tile ``k`` in row-major order
+  (``k = 4R + C``), a lockup latch (``DLLx1``, on the clock of the share's
+  first flop) and a contiguous share of the top's flops to ``scan_out[k]``.
+  The top's flops are ordered by the clock net that feeds them, the leaves
+  along the strip and the flops of a leaf one after another, so that
+  neighbours on a chain share a leaf; stitched by location before the tree
+  (runs E2 to F5), neighbours sat on leaves up to 100 ps apart and hold
+  repair put 12,200 buffers on their scan inputs.  The share ends at its
+  end nearer the ``scan_out`` pin, so every scan output leaves from a flop
+  in the strip; in run E2, whose chains ended on the tiles, the far tile's
   ``scan_out`` crossed the block and missed its functional-mode budget.
 
 In the RTL each tile's ``scan_in`` is ``scan_in[4R+C]``, every
@@ -995,8 +1000,7 @@ soft blockage, so only repair and clock buffers enter it, and the array
 gate is fixed in it.  Each tile's five control registers and its reset
 copy, with the inverters and buffers between them and the tile's pins,
 stand in the clock row straight above the tile's pins (rows 26 to 33, two a
-tile row), and each tile's ``scan_en`` has a driver of its own there (rows
-34 to 37).  Their nets to the tile are then one drop on M7, and the long run
+tile row), and each tile's ``scan_en`` has a driver of its own beside them.  Their nets to the tile are then one drop on M7, and the long run
 along the clock row is on the register's input.  In run E2, with the
 registers in the strip, these nets ran 2 to 2.7 times the straight distance
 and missed setup by up to 172 ps at sign-off.

@@ -126,7 +126,7 @@ $(TOP_OUT)/detail_place.odb: $(call top_stamp,detail_place,flow/top/detail_place
 		$(TOP_OUT)/scan_stitch.odb
 	$(TOP_ENV) $(PNR) -exit flow/top/detail_place.tcl > $(TOP_OUT)/detail_place.log 2>&1
 
-$(TOP_OUT)/cts.odb: $(call top_stamp,cts,flow/top/cts.tcl flow/top/clock.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
+$(TOP_OUT)/cts.odb: $(call top_stamp,cts,flow/top/cts.tcl flow/top/clock.tcl flow/top/scan_chains.tcl flow/top_setup.tcl $(FLOW_COMMON) $(TOP_SDC)) \
 		$(TOP_OUT)/detail_place.odb
 	$(TOP_ENV) $(PNR) -exit flow/top/cts.tcl > $(TOP_OUT)/cts.log 2>&1
 

@@ -481,6 +481,17 @@ proc top_load_corners {stage} {
   read_sdc [flow_env PNR_SDC ""]
   flow_rc
   flow_dont_use
+  top_hold_cells
+}
+
+# Hold delay cells
+# The platform's list bars every xp cell, the HB delay cells too, so hold
+# repair strings plain buffers: run F3a took 12,200 of them onto the scan
+# inputs of neighbouring flops, most of them in the strip's middle, where
+# the router left 40,000 markers.  The stages that repair hold may use the
+# HB cells.
+proc top_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
 # Read the SDC again behind the tree, so that the port budgets count from the
@@ -606,4 +617,25 @@ proc top_release_tile_controls {block} {
     }
   }
   puts "top: $released control cells released for legalization"
+}
+
+# Take the port buffer off an output that the scan stitch drives with a
+# buffer of its own: the port goes back on the buffer's input net
+proc top_unbuffer_port {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set source [[$buffer findITerm A] getNet]
+  $bterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $bterm connect $source
 }

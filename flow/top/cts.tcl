@@ -2,6 +2,8 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. top_setup.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 top_load_corners detail_place
 set block [ord::get_db_block]
@@ -132,6 +134,8 @@ clock_tree_synthesis \
   -max_skew [flow_env PNR_CTS_SKEW 20] \
   -sink_clustering_size [flow_env PNR_CTS_CLUSTER 24]
 clock_srams_reconnect $block $srams
+top_scan_stitch $block
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -6,9 +6,6 @@ top_load scan_stitch
 flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
 top_route_tile_nets [ord::get_db_block]
-# Port buffers: every data port meets one buffer beside its pin (the clock
-# and scan_en, held by case analysis, are left as they are)
-buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 detailed_placement
