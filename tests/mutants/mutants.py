@@ -254,7 +254,7 @@ def main():
     parser.add_argument("--expect-differ", action="store_true",
                         help="pass only if every chosen mutant differs in some run and every run reaches its end")
     args = parser.parse_args()
-    out = Path(args.out)
+    out = Path(args.out).absolute()
     try:
         patches = load_patches()
         design, runs = bench_runs()

@@ -181,7 +181,7 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/mutants/proofs"))
     parser.add_argument("--timeout", type=int, default=600, help="seconds per proof")
     args = parser.parse_args()
-    out = Path(args.out)
+    out = Path(args.out).absolute()
     cases = PROOFS[args.set]
     if args.mutants:
         wanted = {int(n) for n in args.mutants.split(",")}
