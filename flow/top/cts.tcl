@@ -103,6 +103,9 @@ foreach inst $structure {
 # The M6 and M7 width tables allow 0.032 um or 0.16 um and more, so the trunk
 # and the drops take 0.16 um at twice the spacing, not twice the width.
 create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# The drops run on M7 alone: wide M6 where a drop steps down to its tile's
+# pin broke the M6 width and grid rules at three drops of run F6.
+create_ndr -name clock_drop -width {M7 0.16} -spacing {M7 0.064}
 set trunk_nets [list $trunk_root $trunk_array $strip_root $array_row]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_wide -net [$net getName]
@@ -111,7 +114,7 @@ foreach net $trunk_nets {
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 foreach item $drivers {
   set drop [lindex $item 3]
-  assign_ndr -ndr clock_wide -net [$drop getName]
+  assign_ndr -ndr clock_drop -net [$drop getName]
   $drop setDoNotTouch 1
   set_net_routing -layers M7 [get_nets [$drop getName]]
 }

@@ -15,7 +15,7 @@ set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
 set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0]]
 # PNR_ECO_ROUTE_TIME bounds each stage's routing in seconds, as the route may
 # keep markers that the router cannot clear
-set route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 if {[flow_env PNR_ECO_ROUTE_TIME ""] ne ""} {
   lappend route_args -droute_time_limit [flow_env PNR_ECO_ROUTE_TIME ""]
 }
@@ -31,6 +31,51 @@ repair_routed_timing \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args $route_args
+
+# Router markers
+# The nets named at the router's markers lose their wires and are routed
+# again on their guides, with another seed each round, up to
+# PNR_ECO_DRC_ROUNDS times (3) or until no marker is left.  Supply nets are
+# left as they are.
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set in [open $report r]
+  foreach line [split [read $in] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  close $in
+  return [lsort -unique $nets]
+}
+for {set round 0} {$round < [flow_env PNR_ECO_DRC_ROUNDS 3]} {incr round} {
+  set report [flow_out reports/eco_drc_$round.rpt]
+  drt::check_drc -output_file $report
+  set nets [eco_marker_nets $report]
+  puts "eco: round $round, [llength $nets] nets at router markers"
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed [expr {11 + $round}] \
+    {*}[lrange $route_args 4 end]
+}
+
 flow_save eco
 extract_parasitics -for_timing -ext_model_file $flow_platform/rcx_patterns.rules
 top_report_timing eco

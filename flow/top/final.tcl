@@ -13,7 +13,7 @@ set_extraction_rules_file $flow_platform/rcx_patterns.rules
 if {[check_wiring] > 0} {
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_time_limit [flow_env PNR_FINAL_ROUTE_TIME 240]
 }
 

@@ -10,7 +10,9 @@ top_keep_tile_nets [ord::get_db_block]
 
 # Layers
 # Signals and clocks route on M2 to M7, M7 only upright over the tiles, whose
-# abstract blocks M1 to M6; M1 carries only the cells' own pins.
+# abstract blocks M1 to M6; M1 carries only the cells' own pins, in detailed
+# routing too: with M1 open to it, the router left 48 M1 corner-spacing
+# markers beside cell pins in run F6.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 
@@ -36,13 +38,13 @@ set route_limit {}
 if {[flow_env PNR_ROUTE_TIME ""] ne ""} {
   set route_limit [list -droute_time_limit [flow_env PNR_ROUTE_TIME ""]]
 }
-detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M7 {*}$route_limit
+detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 {*}$route_limit
 puts "route: [finish_route] markers left after finish_route"
 repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer M7]
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 flow_save route
 extract_parasitics -for_timing
 top_report_timing route
