@@ -1,7 +1,9 @@
 # Proofs of local mutants on their enclosing module
 import argparse
 import json
+import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -121,10 +123,16 @@ def common_start(design, top):
     return len(pairs), unpaired
 
 
+# The solver runs in its own process group, so a time limit ends every process of the proof
 def run(command, log, cwd, timeout=None):
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    return result.returncode
+        process = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
+            raise
 
 
 def prove(number, harness_name, out, timeout):
