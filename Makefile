@@ -121,6 +121,7 @@ slvt-fails: $(TILE_SYNTH)/irc_tile.v
 # Own checks: scan flush, four-state and random-start runs, measurements
 include tests/tests.mk
 include scripts/measure/measure.mk
+include tests/mutants/mutants.mk
 
 CI_FLOW_STAGE ?= scan_stitch
 TILE_PNR := $(BUILD)/pnr/irc_tile
@@ -199,7 +200,7 @@ scan-proof-fails: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 	else echo "scan-proof-fails: the proof refused the broken tile, as it must"; fi
 
 ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed equiv early floorplan-check \
-	scan-proof scan-proof-fails xprop xprop-fails reset-random
+	scan-proof scan-proof-fails xprop xprop-fails reset-random mutants mutants-fails mutants-proof mutants-proof-fails
 
 # Sign-off of the layouts, tile first, since the top reads its views; the SLVT share
 # is measured again on the final netlists that sign-off writes
@@ -215,12 +216,13 @@ signoff-top: signoff-tile
 
 # The project's own checks on the final layouts
 .PHONY: own-checks
-own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random measure measure-fails
+own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random mutants mutants-fails \
+	mutants-proof mutants-proof-fails measure measure-fails
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff:
+handoff: pnr-top-views
 	@mkdir -p $(HANDOFF)/irc_tile $(HANDOFF)/irc_top
 	cp $(TILE_PNR)/final.gds $(TILE_PNR)/views/irc_tile.lef $(TILE_PNR)/views/irc_tile_*.lib $(HANDOFF)/irc_tile/
 	cp $(BUILD)/signoff/irc_tile/layout/final.v $(BUILD)/signoff/irc_tile/parasitics/*.spef $(HANDOFF)/irc_tile/

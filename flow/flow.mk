@@ -51,7 +51,7 @@ flow_stamp = $(call content,$(1),$(2) --value=PNR_THREADS=$(PNR_THREADS) --value
 tile_stamp = $(call flow_stamp,$(TILE_OUT)/pnr-tile-$(1),$(2))
 top_stamp = $(call flow_stamp,$(TOP_OUT)/pnr-top-$(1),$(2),--value=PNR_TILE_VIEWS=$(TILE_VIEWS))
 
-.PHONY: pnr pnr-tile pnr-tile-views pnr-top pnr-pictures pnr-check pnr-clean
+.PHONY: pnr pnr-tile pnr-tile-views pnr-top pnr-top-views pnr-pictures pnr-check pnr-clean
 
 pnr: pnr-tile pnr-top pnr-pictures pnr-check
 
@@ -142,6 +142,17 @@ $(TOP_OUT)/eco.odb: $(call top_stamp,eco,flow/top/eco.tcl flow/top/clock.tcl flo
 $(TOP_OUT)/final.gds: $(call top_stamp,final,flow/top/final.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
 		$(TOP_OUT)/eco.odb $(TILE_OUT)/final.gds
 	$(TOP_ENV) PNR_FINAL_FROM=eco $(PNR) -exit flow/top/final.tcl > $(TOP_OUT)/final.log 2>&1
+
+# The block's abstract and timing views for the chip, one session per corner
+TOP_VIEWS := $(TOP_OUT)/views
+pnr-top-views: $(TOP_VIEWS)/irc_top.lef
+$(TOP_VIEWS)/irc_top.lef: $(call top_stamp,views,flow/top/views.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
+		$(TOP_OUT)/final.gds
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) PNR_VIEW=abstract $(PNR) -exit flow/top/views.tcl > $(TOP_VIEWS)/abstract.log 2>&1
+	for corner in SS TT FF; do \
+		$(TOP_ENV) PNR_VIEW=$$corner $(PNR) -exit flow/top/views.tcl > $(TOP_VIEWS)/timing_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Pictures of the placed levels, drawn from their DEF
 pnr-pictures: $(TILE_OUT)/detail_place.odb $(TOP_OUT)/detail_place.odb
