@@ -137,6 +137,28 @@ The E2 top names 1,956 tie cells after the nets they drive, which Verilator
 refuses; the bench's copy of the netlist renames those nets
 (``power_netlist.py``), and the power session reads the exported netlist.
 
+Other layouts
+-------------
+
+The same command with ``MEASURE_TOP_DB`` ran on three more tops, each in a
+folder of its own (bench windows, ratios idle/full and quarter/full):
+
+* ``build/pnr/irc_top_f1/final.odb``, written 06:38 UTC, 8,070 wiring
+  faults kept (``build/measure/power_irc_top_f1_final``): 4.80, 82.92 and
+  217.94 mW, 2.2% and 38.0%.  No later F1 layout had appeared by 08:25 UTC.
+* ``build/pnr/irc_top/final.odb`` rebuilt at 07:53 UTC over E2 (last commit
+  before its floorplan stage: 5e65fa9), extracted without faults
+  (``build/measure/power_irc_top_final``): 4.74, 82.75 and 217.60 mW, 2.2%
+  and 38.0%.  E2's own netlists are kept in ``build/measure/power/nets``.
+* ``build/pnr/irc_top_e1/final.odb``: idle and quarter ran, but the
+  full-load run stopped with 20 bench mismatches from the third output
+  block, as E1 was placed (03:15 UTC) from a synthesized top older than the
+  present one (03:40 UTC), whose RTL the bench follows.
+
+No bench mismatch in any window of the first two, every pin annotated, and
+no tile output toggling with its clock stopped.  The tiles' 208.08 mW at
+full load are the same in all, since all use one tile netlist.
+
 Known wrong or estimated
 ------------------------
 

@@ -15,6 +15,6 @@ report_activity_annotation > $reports/annotation.txt
 report_power -digits 6 > $reports/power.txt
 report_power -format json > $reports/power.json
 
-# The tiles' share
+# Power of the tiles' cells
 report_power -instances [get_cells u_tile_r*] -digits 6 > $reports/tiles.txt
 puts "power: $run done"
