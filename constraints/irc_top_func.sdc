@@ -55,12 +55,12 @@ set_output_delay {*}$outside -min 0 [get_ports {sts_evd_done sts_evd_ctx sts_ran
 # Scan, west edge
 # The chains carry no data in functional mode, where scan_en is held low.  Their
 # ports are still timed to one cycle, with no share of it outside the block, so that
-# no endpoint is left unconstrained; the far tiles' scan outputs need the whole
-# cycle to reach the west edge.  The inputs take 1 ps, because sign-off's constraint
-# check refused an input delay of exactly zero in a clean build.
+# no endpoint is left unconstrained; the far tiles' scan inputs need the whole
+# cycle from the west edge.  The ports take 1 ps, because sign-off's constraint
+# check refuses a delay of exactly zero (inputs in a clean build, outputs in run F8).
 set_input_delay {*}$outside -max 1 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out]
+set_output_delay {*}$outside -max 1 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # Tile scan inputs

@@ -359,7 +359,10 @@ proc top_place_ties {block plan} {
       }
       $tie setLocation $cx $cy
       $tie setPlacementStatus FIRM
-      set tie_net [odb::dbNet_create $block $name]
+      # The net takes a name of its own: a net and a cell of one name cannot
+      # both stand in the written netlist (sign-off's readers of run F8
+      # stopped on the first such pair).
+      set tie_net [odb::dbNet_create $block "${name}_net"]
       $iterm disconnect
       $iterm connect $tie_net
       [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net

@@ -30,6 +30,12 @@ file mkdir $reports
 # Design
 if {$tile_lib eq ""} {
   source [file join [file dirname [info script]] flat_load.tcl]
+  # The functional SDC cuts the paths to each tile's scan_in pin (proved by
+  # scripts/scan_in_proof.py); flat, that pin is a module's, which an
+  # exception cannot name, so the same cut is made through it.
+  if {$mode eq "func"} {
+    set_false_path -through [get_pins u_tile_r*c*/scan_in]
+  }
   set view "flat: tile netlists with their parasitics"
 } else {
   set_thread_count [measure_env MEASURE_THREADS 4]

@@ -38,7 +38,7 @@ measure-nets:
 measure-timing: measure-nets
 	@mkdir -p $(MEASURE_DIR)/timing
 	@status=0; for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
-		MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_NETS) \
+		MEASURE_TILE_VIEWS= MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_NETS) \
 			MEASURE_REPORTS=$(MEASURE_DIR)/timing/flat/$$mode/$$corner \
 			$(MEASURE_PNR) -exit scripts/measure/flat_timing.tcl > $(MEASURE_DIR)/timing/flat_$${mode}_$$corner.log 2>&1 \
 			|| status=1; \
