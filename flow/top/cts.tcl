@@ -137,8 +137,17 @@ clock_tree_synthesis \
   -max_skew [flow_env PNR_CTS_SKEW 20] \
   -sink_clustering_size [flow_env PNR_CTS_CLUSTER 24]
 clock_srams_reconnect $block $srams
-top_scan_stitch $block
+top_scan_stitch $block $plan
 detailed_placement
+# The scan_en and scan_out drops take the clock drops' rule: 300 um of plain
+# M7 from a BUFx12f left the far tiles' scan_en at 0.40 ns of slew against
+# 0.30 ns (run F6).
+foreach net [$block getNets] {
+  if {[string match "scan_en_r*c*_out" [$net getName]] || [string match "scan_out_drop_r*c*" [$net getName]]} {
+    assign_ndr -ndr clock_drop -net [$net getName]
+    set_net_routing -layers M7 [get_nets [$net getName]]
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

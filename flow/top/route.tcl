@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 5]
+repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 15]
 repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
 detailed_placement
 check_placement

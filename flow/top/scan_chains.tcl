@@ -66,7 +66,37 @@ proc scan_port_distance {block port inst} {
   return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
 }
 
-proc top_scan_stitch {block} {
+# A tile's scan_out drives one drop on M7 to a buffer in the clock row
+# straight above its pin (beside the tile's scan_en driver), which drives the
+# net to the lockup latch.  Left to repair, the far tiles' scan_out pins drove
+# 300 um of wire and reached 0.37 ns of slew against 0.32 ns (run F6).
+proc scan_tile_output {block plan tile k} {
+  dict with plan {}
+  lassign [top_tile_index [$tile getName]] r c
+  set drop [odb::dbNet_create $block "scan_out_drop_r${r}c${c}"]
+  scan_rewire $tile scan_out $drop
+  set box [[$tile findITerm scan_out] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set name "scan_out_r${r}c${c}"
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set out [odb::dbNet_create $block "scan_tile_out_$k"]
+  scan_connect $driver A $drop
+  scan_connect $driver Y $out
+  set site0 [expr {round($core_x0 * 1000)}]
+  set y [expr {round(($clock_y + 0.27 * (27 + 2 * $r)) * 1000)}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $driver setOrient [$row getOrient]
+    }
+  }
+  $driver setLocation [expr {$site0 + round(($px + 7000 - $site0) / 54.0) * 54}] $y
+  $driver setPlacementStatus FIRM
+  $driver setDoNotTouch 1
+  $drop setDoNotTouch 1
+  return $out
+}
+
+proc top_scan_stitch {block plan} {
   set db [ord::get_db]
   set flops [scan_order_by_clock [scan_flops $block]]
   set chains 16
@@ -95,8 +125,7 @@ proc top_scan_stitch {block} {
     if {[[$tile findITerm scan_in] getNet] eq "NULL"} {
       scan_rewire $tile scan_in [scan_net_of_port $block "scan_in\[$k\]"]
     }
-    set tile_out [odb::dbNet_create $block "scan_tile_out_$k"]
-    scan_rewire $tile scan_out $tile_out
+    set tile_out [scan_tile_output $block $plan $tile $k]
 
     # Lockup latch, transparent while the clock is low, on the clock of the
     # share's first flop: that flop then samples the value that the tile
