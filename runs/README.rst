@@ -187,6 +187,36 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 1,120 router markers left, 870 of them at the input SRAMs' pins in the strip
      - 62,344 cells without the tie row's 18,123 fillers, 473.040 x 418.500 um die
      - ``r_e1_top_ties.rst``
+   * - F1 to F11
+     - top on the T5 views; control registers in the clock row, chains behind the tree, routing from M2 up
+     - routed, ECO, GDS; F8 whole sign-off (``signoff_irc_top.txt``)
+     - F8 -0.0 (extracted, final); sign-off setup met
+     - 0
+     - F8 +6.6 (extracted, final)
+     - 0.099
+     - F1 to F5: 1,938 to 53,699 router markers; F6: 67; F8 and F11: 0
+     - F8: 68,443 cells before fill
+     - ``r_f_top_controls_scan.rst``
+   * - T6
+     - T5 with the third V0.M1.AUX.3 marker in the ECO's list
+     - ECO, final, views; whole sign-off
+     - see ``signoff_irc_tile.txt``
+     - 0
+     - see ``signoff_irc_tile.txt``
+     - 0.100
+     - 3 cells mirrored, 0 router markers after the ECO
+     - as T5
+     - ``r_f_top_controls_scan.rst``
+   * - F12
+     - F11 on the T6 views, with wide scan drops and 15 ps setup margin at global route
+     - routed, ECO, GDS; whole sign-off
+     - see ``signoff_irc_top.txt``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r_f_top_controls_scan.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:

@@ -13,4 +13,4 @@ irc_tile,power_mw,13.4838
 irc_tile,setup_slack_ns,0.025961
 irc_tile,synth_cells,32882
 irc_tile,timed_endpoints,20844
-irc_tile,wire_length_um,433793
+irc_tile,wire_length_um,433794
