@@ -24,11 +24,7 @@ clock_balance_routed [ord::get_db_block] [top_plan] $tile_latency $route_args \
 top_report_timing eco_balance
 
 # Rounds of repair on extracted wires, each routed again and kept only if it gains
-# No antenna repair in the rounds: the kit has no antenna rules, and in
-# runs F8 to F11 its diode step stopped every round with DPL-0050 (no SLVT
-# filler), so each round was undone.
 repair_routed_timing \
-  -skip_antennas \
   -rounds [flow_env PNR_ECO_ROUNDS 4] \
   -all_gains \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \

@@ -40,11 +40,7 @@ if {[flow_env PNR_ROUTE_TIME ""] ne ""} {
 }
 detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 {*}$route_limit
 puts "route: [finish_route] markers left after finish_route"
-# No antenna repair in the rounds: the kit has no antenna rules, and in
-# runs F8 to F11 its diode step stopped every round with DPL-0050 (no SLVT
-# filler), so each round was undone.
 repair_routed_timing \
-  -skip_antennas \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
