@@ -1086,12 +1086,13 @@ Areas of the last layouts:
      - Run
    * - ``irc_tile``
      - 93.69 x 93.69 um, 8,777.8 um2
-     - 5,607.4 um2 (40,200 cells before fill)
-     - T5, sign-off PASS
+     - 5,607.4 um2 (38,983 placed cells)
+     - T6, sign-off PASS
    * - ``irc_top``
-     - 473.04 x 418.50 um, 197,970 um2
-     - 152,590 um2 with the 16 tiles and four SRAMs (E1)
-     - E1, not signed off
+     - 473.04 x 418.23 um, 197,838 um2 (core 195,335 um2)
+     - 150,653 um2 with the 16 tiles and four SRAMs, 68,808 cells of the
+       top's own before fill (F12)
+     - F12, not signed off (``runs/signoff_irc_top.txt``)
 
 The die is larger than the plan's 385 x 330 um because the tile holds
 32,882 cells rather than 26,000, so its side at the starting utilization is

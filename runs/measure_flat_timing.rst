@@ -1,118 +1,91 @@
 Flat timing and clock insertion of the block
 ============================================
 
-``make -f scripts/measure/measure.mk measure-timing`` (in the build,
-``measure-timing``) on the first routed top.
+``make -f scripts/measure/measure.mk measure-timing MEASURE_TOP_DB=build/pnr/irc_top/final.odb
+MEASURE_TILE_DB=build/pnr/irc_tile/final.odb`` on run F12 (the top of the
+whole sign-off in ``signoff_irc_top.txt``, built at commit 5fd69fc) and the
+signed-off tile T6, with the scripts of the same day's later commits.
 
 Netlists and parasitics
 -----------------------
 
-* Top: ``build/pnr/irc_top/final.odb`` (02:11 UTC), its netlist written
-  without fill and taps, parasitics extracted with the platform's rules
-  (59,481 of 61,261 signal nets carry wires).
-* Tiles: ``build/pnr/irc_tile/route.odb`` (01:38 UTC), extracted the same
-  way, read 16 times with ``read_spef -path u_tile_rRcC``.
+* Top: ``build/pnr/irc_top/final.odb``, its netlist written without fill
+  and taps, parasitics extracted from the routed wires with the platform's
+  rules (57,632 signal nets; the single-pin nets of the edge tiles' unused
+  outputs carry none).
+* Tiles: ``build/pnr/irc_tile/final.odb``, extracted the same way, read 16
+  times with ``read_spef -path u_tile_rRcC``.
 * Constraints: ``constraints/irc_top_func.sdc`` and
   ``constraints/irc_top_shift.sdc`` with ``clock_tree_built`` set, so the
-  port budgets count from the mean arrival over all 84,734 flip-flops of
-  the top and the tiles; derates 0.95 and 1.05 as the SDC sets them.
-* One layout-tool session per mode and corner: 663,000 cells, 3.1 GB, about 30 s.
+  port budgets count from the mean arrival over all 84,804 flip-flops;
+  derates 0.95 and 1.05 as the SDC sets them.  In functional mode the cut
+  to each tile's ``scan_in`` is made through the tile's pin, since the
+  SDC's exception names that pin as a cell's pin and flat it is a module's.
+* One layout-tool session per mode and corner, about 3 GB and half a
+  minute each.
 
-Sign-off has no whole run of either level yet, so these are the flow's
-databases, not sign-off's final netlists.
-
-Figures, functional mode
-------------------------
+Figures
+-------
 
 Clock arrival of a register is midway between its early and late arrival,
-as sign-off takes it.  Skew is the latest less the earliest over every
-flip-flop of the top and the 16 tiles.
+as sign-off takes it; skew is the latest less the earliest over every
+flip-flop of the top and the 16 tiles.  Beside each flat figure, in
+brackets, the top alone with the tiles by their Liberty views.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (ps)
      - SS
      - TT
      - FF
      - Limit
-   * - Setup WNS (ps)
-     - -172.2
-     - -55.1
-     - +13.0
+   * - Setup WNS, functional
+     - -23.7 (-10.8)
+     - -0.0 (-0.0)
+     - +69.7 (+69.0)
      - 0
-   * - Setup TNS (ps)
-     - -76,382
-     - -201
+   * - Hold WNS, functional
+     - +7.6 (+33.8)
+     - +5.5 (+18.8)
+     - +2.0 (+10.2)
      - 0
-     - 0
-   * - Hold WNS (ps)
-     - +0.3
-     - +4.6
-     - +1.1
-     - 0
-   * - Clock insertion, latest (ps)
-     - 594.8
-     - 453.5
-     - 377.0
+   * - Clock insertion, latest
+     - 649.6 (605.8)
+     - 486.4 (467.9)
+     - 400.4 (400.4)
      - 595
-   * - Clock insertion, earliest (ps)
-     - 457.5
-     - 363.2
-     - 311.4
-     -
-   * - Skew over all registers (ps)
-     - 137.3
-     - 90.3
-     - 65.6
+   * - Clock skew
+     - 109.2 (65.4)
+     - 69.5 (51.0)
+     - 50.2 (50.2)
      - 100
-   * - Register clock-pin slew, worst (ps)
-     - 112.8
-     - 108.3
-     - 105.9
-     - 60 at TT (sign-off)
-   * - Pins over a Liberty slew limit
-     - 199
-     - 165
-     - 156
+   * - Pins over a slew limit
+     - 8
+     - 4
+     - 0
      - 0
 
 Shift mode gives the same clock figures and hold slack, and setup slack
-above 4.2 ns.  The SDC sets no ``set_max_transition -clock_path``, so only
-the sign-off limit of 60 ps at TT is held against the clock pins; the
-slowest is an SRAM clock pin (``u_record.g_ctx[1].u_sram.u_ram/clk``), and
-the slowest pin of the tree a tile's clock entry buffer (219 ps at SS).
+above 3.7 ns.  Insertion and skew miss their limits at SS only.
 
-Where the skew comes from (SS): the top's registers span 457.5 to 551.5 ps
-(94 ps), each tile's 18.8 ps, and the tiles sit from 521 ps (row 3) to
-594 ps (row 0) at their latest register, so the tiles of the north row run
-up to 137 ps after the earliest registers of the strip.
+Where the skew comes from (SS, ``clock_by_place.txt``): the top's
+registers span 540.4 to 605.8 ps; each tile's registers span 14.1 ps, the
+tiles from 612.0 to 649.6 ps.  The top's clock structure balances the strip
+against the tiles' pins plus the insertion of the tile's slow view (159.9
+ps, the mean of its shortest and longest tree path), while the tile's
+registers see the clock some 190 ps after its pin, so the tiles come 40 to
+60 ps after the strip, and all of it after the strip's slowest gated group
+(the sequencer's gate, 596 ps at the tree), to which the rest is raised.
 
-Worst paths by where they start and end (setup slack in ps, SS): inside a
-tile +14.5, tile to top +65.3, top to tile -172.2, top alone -153.7.  The
-worst is from the lockup latch ``scan_lockup_15`` to the scan input of the
-first flop of tile (3,3); in functional mode ``scan_en`` is held at 0, but
-the scan input's setup check is still timed there.  The worst path of the
-top alone is in the combiner (``u_back.u_mmse.op_b[1]`` to ``product[34]``).
-
-Against the top's own timing by the tile's views
--------------------------------------------------
-
-The same sessions with the tiles as ``build/pnr/irc_tile/views`` (written
-00:30 UTC from the placed tile with an ideal clock) give setup WNS -1,529 ps
-at SS and hold WNS -1,678 ps, with tile-to-tile paths at -1,058 ps (setup)
-and -1,181 ps (hold), where the flat design has no such path in its worst
-20,000.  The views predate the tile's clock tree and routing, so the top's
-timing by them does not stand for the layout: they need writing again from
-the routed tile, one corner a session, before the top's sign-off reads
-them.  The top's own registers agree within 1 ps (top alone -153.7 ps in
-both).
+Worst paths by where they start and end (setup at SS): inside a tile +17.1,
+tile to top 0.0, top to tile -1.9, top alone -23.7 (the sequencer's replay
+decision driving the 16 replay registers in the clock row; sign-off reads
+-15.8 ps there by the tile's views).  The slew misses are the far tiles'
+scan_en and scan_out pins, as in sign-off's electrical check.
 
 Not covered
 -----------
 
-1,207 drivers have no parasitics (1,063 of them full-adder ``CON`` pins
-inside the top), and the tile's SPEF reading warns that 2 nets have loads
-not joined by resistors and that names such as ``_41673_`` occur both as a
-tile instance and as a top net.  The tile is the routed database, not its
-final one, which appeared later.
+1,270 drivers have no parasitics at SS, listed in ``unannotated.txt`` of each
+session (the full adders' ``CON`` pins inside the top are among them).

@@ -140,8 +140,18 @@ refuses; the bench's copy of the netlist renames those nets
 Other layouts
 -------------
 
-The same command with ``MEASURE_TOP_DB`` ran on three more tops, each in a
+The same command with ``MEASURE_TOP_DB`` ran on more tops, each in a
 folder of its own (bench windows, ratios idle/full and quarter/full):
+
+* Run F12, the top of the whole sign-off in ``signoff_irc_top.txt``
+  (``build/pnr/irc_top/final.odb`` built at commit 5fd69fc on the tile T6,
+  ``make measure-power MEASURE_TOP_DB=build/pnr/irc_top/final.odb
+  MEASURE_TILE_DB=build/pnr/irc_tile/final.odb``, folder
+  ``build/measure/power_irc_top_final``): idle 4.727 mW (tiles 1.39, top
+  3.33), quarter 82.722 mW (77.00, 5.72), full 217.566 mW (208.08, 9.49),
+  SRAMs 0.52, 0.98 and 1.60 mW apart; idle/full 2.2% and quarter/full
+  38.0%, both within their limits; 2,904,734 pins annotated in each run,
+  none left.  These are the block's figures in the README.
 
 * ``build/pnr/irc_top_f1/final.odb``, written 06:38 UTC, 8,070 wiring
   faults kept (``build/measure/power_irc_top_f1_final``): 4.80, 82.92 and
