@@ -86,15 +86,19 @@ The results come from these runs:
    * - R9
      - Flat insertion delay and skew report from the first clock tree.
      - Fail.  The clock row, trunk, tile drivers and M7 drops are built.
-       On the first routed top the flat report gives an insertion of
-       594.8 ps and a skew of 137.3 ps at SS (``runs/measure_flat_timing.rst``);
-       run E1 gives about 603 ps and 144 ps on extracted wires, most of the
-       skew inside the strip (``runs/r_e1_top_ties.rst``).
+       The flat report on run F12, the top of the whole sign-off, gives an
+       insertion of 649.6 ps and a skew of 109.2 ps at SS, both within
+       their limits at TT and FF (``runs/measure_flat_timing.rst``); run F8
+       gave 605.9 ps and 97.0 ps.  The tiles run 40 to 60 ps after the
+       strip, whose balance counts the tile's view insertion (159.9 ps)
+       where its registers see about 190 ps.
      - 3795d7e, 5ab3ae4
    * - R10
      - Clock gating check slack at SS and the flat skew report.
-     - Gating checks pass at SS in the sign-off slack check of E1
-       (``runs/signoff_irc_top.txt``); the flat skew fails as in R9.
+     - In the whole sign-off of F12 (``runs/signoff_irc_top.txt``) the
+       clocks check passes in both modes at every corner, and no clock-gate
+       enable is among the 3 setup endpoints that miss at SS; the flat skew
+       fails at SS as in R9.
      - 8d54633, b8eeba4
    * - R11
      - Synthesis cell counts of the tile at ``N_ENG = 3`` and 4

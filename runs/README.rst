@@ -189,7 +189,7 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - ``r_e1_top_ties.rst``
    * - F1 to F11
      - top on the T5 views; control registers in the clock row, chains behind the tree, routing from M2 up
-     - routed, ECO, GDS; F8 whole sign-off (``signoff_irc_top.txt``)
+     - routed, ECO, GDS; F8 whole sign-off (its figures in ``r_f_top_controls_scan.rst``)
      - F8 -0.0 (extracted, final); sign-off setup met
      - 0
      - F8 +6.6 (extracted, final)
@@ -208,18 +208,18 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - as T5
      - ``r_f_top_controls_scan.rst``
    * - F12
-     - F11 on the T6 views, with wide scan drops and 15 ps setup margin at global route
-     - routed, ECO, GDS; whole sign-off
-     - see ``signoff_irc_top.txt``
-     - 
-     - 
-     - 
-     - 
-     - 
+     - F11 on the T6 views, with wide scan drops and 15 ps setup margin at global route (commit 5fd69fc)
+     - routed, ECO, GDS; whole sign-off (``signoff_irc_top.txt``)
+     - -15.8 (sign-off SS, 3 endpoints); -11.7 (extracted, final)
+     - -23.5 (sign-off SS)
+     - +3.5 (sign-off)
+     - 0.099
+     - 0 router markers; sign-off DRC and LVS pass
+     - 68,808 cells before fill, 150,653 um2 with the macros, 473.040 x 418.230 um die
      - ``r_f_top_controls_scan.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (E1); of the routed tile: ``irc_tile_routed.png`` (T5).
+``irc_top_routed.png`` (F12); of the routed tile: ``irc_tile_routed.png`` (T5, the same layout as T6 but for three mirrored cells).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.

@@ -80,9 +80,26 @@ tree in clock-net order (F6) removed them; the 65 markers left were M1
 corner spacing beside cell pins, which routing from M2 up removed (F8).
 
 Sign-off of F8 (``signoff run --only slack,electrical,clocks,routing,
-placement,antenna``, then the whole run of ``signoff_irc_top.txt``): setup
-and hold met in both modes at every corner; clocks, routing and placement
-pass; electrical fails on the slew of the far tiles' scan_en (0.44 ns
-against 0.30 ns at r3c1) and of two scan_out nets (0.35 ns against 0.32 ns).
-Runs F9 and F10 repair those slews but break timing elsewhere, so F8 is the
-layout signed off here, with the slews open in ``signoff/pending``.
+placement,antenna``, then a whole run): setup and hold met in both modes at
+every corner; clocks, routing, placement and LVS pass; the DRC deck found
+one V0.M1.AUX.3 marker inside a tile (repaired in the tile T6); electrical
+fails on the slew of the far tiles' scan_en (0.44 ns against 0.30 ns at
+r3c1) and of two scan_out nets (0.35 ns against 0.32 ns); the netlist
+readers stopped on F8's tie nets.  Runs F9 and F10 moved the slews but
+broke timing elsewhere.
+
+Runs F11 and F12.  F11 is F8 with the tie nets named apart from their tie
+cells (sign-off's netlist readers stopped on F8's written netlist, where
+each tie net had its cell's name) and scan outputs at 1 ps of output delay;
+it routed with no marker and missed setup by 8.6 ps at SS in sign-off
+(``m_axis_tready`` to the output packer).  F12 is F11 on the tile T6, with
+the scan_en and scan_out drops of F9 and 15 ps of setup margin at global
+route; it routed with no marker, and its whole sign-off
+(``signoff_irc_top.txt``) misses setup by 15.8 ps at SS on 3 endpoints of
+the sequencer and the slew of the far tiles' scan inputs, and passes DRC,
+LVS, IR (0.74% VDD, 0.64% VSS against 2%), routing and the clocks check.
+In every run from F8 on, the routed repair rounds stop with DPL-0050 (no
+filler for the SLVT implant) and are undone, so the ECO does not mend the
+last setup misses; leaving out antenna repair (tried at commit 723c8e8,
+taken back in 3c3da4a) and a fill script of both flavours (a trial on F12's route, not
+kept) did not change that.

@@ -32,14 +32,14 @@ Each row names the run or bench behind its figure; run names are those of
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`runs/measure_structure.rst`) |
 | Lone block / covariance latency | 4,529 / 7,914 cycles (`doc/interface.rst`) | 4,202 / 7,715 | top bench `+test=quarter` |
 | Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,602 top, 551,714 in all, at N_ENG = 3 | synthesis, `doc/plan.rst` |
-| Clock insertion delay, flat | at most 595 ps | FLAT_INS | `runs/measure_flat_timing.rst` (F12) |
-| Clock skew over tiles and top, flat | at most 100 ps | FLAT_SKEW | as above |
+| Clock insertion delay, flat | at most 595 ps | 649.6 ps at SS on F12 (605.9 ps on F8); 486.4 ps TT, 400.4 ps FF | `runs/measure_flat_timing.rst` (F12) |
+| Clock skew over tiles and top, flat | at most 100 ps | 109.2 ps at SS on F12 (97.0 ps on F8); 69.5 ps TT, 50.2 ps FF | as above |
 | SLVT share of cells | at most 28% | 3.3% over all levels (tile 3.3%, top 4.2%) | `runs/measure_structure.rst` |
-| Static IR drop per rail | 1% tile, 2% top | tile 0.40% VDD, 0.76% VSS; top IR_TOP | T6; F12 sign-off |
+| Static IR drop per rail | 1% tile, 2% top | tile 0.40% VDD, 0.76% VSS; top 0.74% VDD, 0.64% VSS | T6; F12 sign-off |
 | Tile starting utilization | 58% | 64.3% after repair on a 93.69 um square (the plan's 72 um assumed 26,000 cells) | T6 |
 | Idle power / full load | at most 15% | 2.2% (4.73 of 217.57 mW at TT) | `runs/measure_power.rst` (F12) |
 | Quarter load / full load | at most 40% | 38.0% (82.72 mW); 33.6% to 40.1% over other full-load windows | as above |
-| Coverage, lines and branches | at least 90% | tile 100% / 98%; top 99.7% / 98.5% | sign-off coverage |
+| Coverage, lines and branches | at least 90% | tile 100% / 98.0% (T6); top 99.7% / 99.1% (F12) | sign-off coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | tile passes; top 21 of 30 (open, 'tool:'), control passes; the nine survivors equal the top at every output in every cycle of the ten runs (`make mutants`), survivor 6 proved | sign-off mutants, `tests/mutants/README.rst` |
 | Scan chains | every chain shifts | tile 4,796 flops pass; top 16 chains pass with the tiles as checked pass-throughs | `tests/scan_flush` |
 
@@ -49,9 +49,9 @@ Closed: the specification and interface (`doc/`), the bit-exact model and its
 convergence check, the full RTL at N_ENG = 3, both benches bit-exact with the
 model (throughput within the limits), tile coverage and mutants, top
 coverage, the tile from synthesis to GDS with SIGNOFF PASS, the top routed
-with no router marker and passing sign-off's placement, grid, macros,
-routing, LVS, IR, clocks, corners, constraint, equivalence and gate-level
-checks, the power ratios, the scan flush, four-state and random-start
+with no router marker and passing sign-off's DRC, LVS, IR, placement, grid,
+macros, routing, clocks, corners, parasitics, constraint, equivalence, RTL,
+structure, crossing and gate-level checks in its whole run, the power ratios, the scan flush, four-state and random-start
 checks, the SLVT share, and content-stamped flow stages.
 
 Open, each with its figure in `signoff/pending` or above:
