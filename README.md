@@ -36,7 +36,7 @@ Each row names the run or bench behind its figure; run names are those of
 | Clock skew over tiles and top, flat | at most 100 ps | 109.2 ps at SS on F12 (97.0 ps on F8); 69.5 ps TT, 50.2 ps FF | as above |
 | SLVT share of cells | at most 28% | 3.3% over all levels (tile 3.3%, top 4.2%) | `runs/measure_structure.rst` |
 | Static IR drop per rail | 1% tile, 2% top | tile 0.40% VDD, 0.76% VSS; top 0.74% VDD, 0.64% VSS | T6; F12 sign-off |
-| Tile starting utilization | 58% | 64.3% after repair on a 93.69 um square (the plan's 72 um assumed 26,000 cells) | T6 |
+| Tile starting utilization | 58% | 64.3% after repair on a 93.69 um square (the plan's 72 um assumed 26,000 cells); the top's strip 33.7% of its rows (F12) | T6; `make measure-utilization` |
 | Idle power / full load | at most 15% | 2.2% (4.73 of 217.57 mW at TT) | `runs/measure_power.rst` (F12) |
 | Quarter load / full load | at most 40% | 38.0% (82.72 mW); 33.6% to 40.1% over other full-load windows | as above |
 | Coverage, lines and branches | at least 90% | tile 100% / 98.0% (T6); top 99.7% / 99.1% (F12) | sign-off coverage |
