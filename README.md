@@ -34,14 +34,14 @@ Each row names the run or bench behind its figure; run names are those of
 | Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,602 top, 551,714 in all, at N_ENG = 3 | synthesis, `doc/plan.rst` |
 | Clock insertion delay, flat | at most 595 ps | 649.6 ps at SS on F12 (605.9 ps on F8); 486.4 ps TT, 400.4 ps FF | `runs/measure_flat_timing.rst` (F12) |
 | Clock skew over tiles and top, flat | at most 100 ps | 109.2 ps at SS on F12 (97.0 ps on F8); 69.5 ps TT, 50.2 ps FF | as above |
-| SLVT share of cells | at most 28% | 3.3% over all levels (tile 3.3%, top 4.2%) | `runs/measure_structure.rst` |
+| SLVT share of cells | at most 28% | tile 2.9% (1,137 of 38,983), top 8.7% (3,766 of 43,291) in sign-off's final netlists, 3.3% over the block with 16 tiles | `scripts/slvt_share.py` on T6 and F12 |
 | Static IR drop per rail | 1% tile, 2% top | tile 0.40% VDD, 0.76% VSS; top 0.74% VDD, 0.64% VSS | T6; F12 sign-off |
 | Tile starting utilization | 58% | 64.3% after repair on a 93.69 um square (the plan's 72 um assumed 26,000 cells); the top's strip 33.7% of its rows (F12) | T6; `make measure-utilization` |
 | Idle power / full load | at most 15% | 2.2% (4.73 of 217.57 mW at TT) | `runs/measure_power.rst` (F12) |
 | Quarter load / full load | at most 40% | 38.0% (82.72 mW); 33.6% to 40.1% over other full-load windows | as above |
 | Coverage, lines and branches | at least 90% | tile 100% / 98.0% (T6); top 99.7% / 99.1% (F12) | sign-off coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | tile passes; top 21 of 30 (open, 'tool:'), control passes; the nine survivors equal the top at every output in every cycle of the ten runs (`make mutants`), survivor 6 proved | sign-off mutants, `tests/mutants/README.rst` |
-| Scan chains | every chain shifts | tile 4,796 flops pass; top 16 chains pass with the tiles as checked pass-throughs | `tests/scan_flush` |
+| Scan chains | every chain shifts | tile 4,796 flops pass; top 16 chains of 5,300 or 5,301 (tile, lockup latch, 504 or 505 top flops) pass with the tiles as checked pass-throughs; a broken chain is refused | `make scan-flush scan-flush-fails` on T6 and F12 |
 
 ## Closed and open
 
@@ -51,8 +51,9 @@ model (throughput within the limits), tile coverage and mutants, top
 coverage, the tile from synthesis to GDS with SIGNOFF PASS, the top routed
 with no router marker and passing sign-off's DRC, LVS, IR, placement, grid,
 macros, routing, clocks, corners, parasitics, constraint, equivalence, RTL,
-structure, crossing and gate-level checks in its whole run, the power ratios, the scan flush, four-state and random-start
-checks, the SLVT share, and content-stamped flow stages.
+structure, crossing and gate-level checks in its whole run, the power
+ratios, the scan flush, four-state and random-start checks, the SLVT share,
+and content-stamped flow stages.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -63,8 +64,11 @@ Open, each with its figure in `signoff/pending` or above:
 - Top electrical: the far tiles' scan_en inputs reach 0.44 ns of slew
   (limit 0.30 ns), across 300 um of M7 over the array, where no buffer can
   stand.
-- Flat clock insertion (see the table) and the top's mutant proof, which
-  the tool does not try at this size; the own comparison stands in.
+- Flat clock insertion and skew at SS (see the table): the tiles run 40 to
+  60 ps after the strip, whose balance counts the tile view's 159.9 ps of
+  insertion where the tile's registers see about 190 ps.
+- The top's mutant proof, which the tool does not try at this size; the
+  own comparison stands in.
 - The tile is 27% and the top 60% over the planned cell counts; the outline
   is 473.04 x 418.23 um rather than the planned 385 x 330 um.
 
