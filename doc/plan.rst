@@ -1072,8 +1072,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c539b48.  A later change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and is made as an
-ECO on the routed databases.
+reason from a sign-off or flow report, a review finding or a failing test,
+and goes through the normal flow: synthesis, the physical stages and the
+whole sign-off again.  The ECO form (a patch in ``eco/`` on a frozen routed
+database) is kept for a change that is asked for as an ECO.
 
 Areas of the last layouts:
 

@@ -62,3 +62,10 @@ max = 7500
 [[goal]]
 figure = "bench_max_block_cycles"
 max = 2700
+
+# Outline at RTL freeze: tiles square at 58% starting utilization (93.69 um side,
+# 8.45 um channels), the west strip and the north clock row; 473.04 x 418.23 um
+# is 197,840 um2, and one more row of tile growth stays under the bar.
+[[goal]]
+figure = "die_area_um2"
+max = 199000
