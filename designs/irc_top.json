@@ -60,7 +60,9 @@
       "+test=config +seed=3",
       "+test=errors",
       "+test=resets1",
-      "+test=resets2"
+      "+test=resets2",
+      "+test=reset_phases",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -132,3 +132,66 @@ The results come from these runs:
        the 16 tiles take every setting of the two pins.
      - Pass.  Only the top bench runs a tile with either pin clear.
      - 8468384, 8d54633
+
+Reset requirement
+-----------------
+
+The requirement on resets names four cases.  Each has a top bench run or an
+own check below; ``runs/r_mutants_directed.rst`` gives the commands and
+output folders of the results.  Every run resets with ``rst_n`` at its
+stated level and checks the outputs against the model.  In every run the
+bench also checks the ports of ``doc/interface.rst`` (Reset): from the
+fourth edge with ``rst_n`` low, ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast`` and every status output are low, and after each reset
+``s_axis_tready`` stays low for five edges with ``rst_n`` high and is high
+at the sixth, unless another reset starts first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Test or run
+     - Result
+   * - A reset alone in the middle of traffic
+     - Top bench ``+test=reset_phases``: lone resets during a load pass,
+       two-sided steps, the energy request with the tile-row sums inside
+       the tiles, on the edge at which they reach the sequencer and one edge
+       after, the eigen unit, an estimate's replay, a block's unload to the
+       back end, an output beat held by a stall, and the first cycle after a
+       block's last output beat; then two resets one cycle apart with no
+       traffic.  ``+test=resets1`` and ``+test=resets2``: a reset after
+       every beat index of every packet kind, and one while the array
+       decomposes.  ``+test=errors``: a reset before each order of
+       covariance, estimate and block.
+     - Pass (sign-off bench check, 12 runs)
+   * - A transfer in the first cycle after the reset ends
+     - Where a packet follows a reset in a case, the bench presents its
+       first beat from the cycle in which ``rst_n`` rises, so the block
+       takes it at the first edge that allows it, the seventh with
+       ``rst_n`` high; the bench checks that ``s_axis_tready`` rises at the
+       sixth.  ``+test=reset_phases`` does so after each of its resets but
+       the first of the two one cycle apart.
+     - Pass
+   * - The minimum length, ``RESET_CYCLES``
+     - Every reset of ``+test=reset_phases`` and ``+test=sweeps``, and most
+       of ``+test=resets1``, ``+test=resets2`` and ``+test=errors``, holds
+       ``rst_n`` low for exactly ``RESET_CYCLES`` (6) edges; the others hold
+       it 1 to 40 edges longer.  The bench's reset counts the edges with
+       ``rst_n`` low.
+     - Pass
+   * - Random start states
+     - ``make reset-random``: the ``power_up`` case after one reset of
+       ``RESET_CYCLES`` from three random starts, all ones and all zeros
+       (poppy, two-state, ``tests/tests.mk``).  ``make xprop``: the
+       four-state run from an unknown start.
+     - Pass, each of the five starts, and ``XPROP PASS``.  From all ones
+       the assertion of ``rtl/irc_inbuf.sv`` (line 60) fails once, at the
+       first edge, before the reset reaches the unit; the target reads only
+       ``BENCH PASS`` and does not count it.
+   * - Several clock domains
+     - Not applicable.  The block has one clock, ``clk``; every register runs
+       on it or on a gated copy of it, and ``rst_n`` is synchronous to it
+       (``doc/plan.rst``, Clocking and Reset).  No reset crosses between
+       clock domains and no release order between domains exists.
+     - Not applicable

@@ -1,4 +1,5 @@
 # Bench case generator
+import copy
 import os
 import re
 import sys
@@ -680,6 +681,195 @@ def job_reset_traffic(c):
     fresh_context_block(c)
 
 
+# Resets of RESET_CYCLES at the phases of a job, as the wait after the last beat of its last
+# packet: the reset's first edge comes the wait plus 2 cycles after that beat.  The strip units
+# take the reset at its fourth edge, the tiles at its fifth.  tb/irc_top_tb.sv presents the first beat after each reset from
+# the cycle in which the reset ends.
+RESET_AT_LOAD = 100
+RESET_AT_STEPS = 1000
+# A covariance at sweep limit 1 that finds the block idle: the sequencer pulses ctl_energy
+# 2,120 cycles after its last beat, and the four tile-row sums reach it together 21 cycles
+# later.  The waits below put the sequencer's reset edge 10 cycles after the pulse (the sums
+# inside the tiles), on the edge at which the sums arrive, and one edge after it.
+RESET_AT_ENERGY_IN_TILES = 2125
+RESET_AT_ENERGY_ARRIVAL = 2136
+RESET_AT_ENERGY_TAKEN = 2137
+RESET_AT_EIGEN = 2220
+RESET_AT_REPLAY = 150
+RESET_AT_UNLOAD = 380
+RESET_AT_STALL = 600
+# output stall that holds a beat while RESET_AT_STALL falls
+RESET_STALL_BEATS = 5
+RESET_STALL_HOLD = 2000
+
+
+def gen_reset_phases():
+    """Resets of exactly RESET_CYCLES, each ending with a packet's first beat ready, at each phase of a job.
+
+    Every reset is a lone one in the middle of traffic: the load pass of a covariance, its
+    two-sided steps, its energy request with the sums inside the tiles, arriving at the
+    sequencer and just taken, its eigen unit, an estimate's replay, a block's unload to the back
+    end, an output beat held by a stall, and the first cycle after a block's last output beat,
+    then a reset with no traffic on either side.  The first packet after each reset is
+    presented from the cycle the reset ends, so the bench checks that s_axis_tready rises at the
+    sixth edge and takes it at the seventh.
+    """
+    c = Case("reset_phases", 303)
+    c.reset()
+    for delay, ctx in ((RESET_AT_LOAD, 0), (RESET_AT_STEPS, 1), (RESET_AT_ENERGY_IN_TILES, 0),
+                       (RESET_AT_ENERGY_ARRIVAL, 1), (RESET_AT_ENERGY_TAKEN, 0), (RESET_AT_EIGEN, 1)):
+        c.config(limit=1, rank_mode=0, rank_value=2)
+        c.cov(c.covariance(2), 1, ctx)
+        c.wait(delay)
+        c.reset()
+    # the covariance's status comes before the estimate's replay ends
+    c.config(limit=1, rank_mode=0, rank_value=3)
+    c.cov(c.covariance(3), 2, 1)
+    c.est(c.complex_vector(700), 1)
+    c.drain()
+    c.wait(RESET_AT_REPLAY)
+    c.reset()
+    # the reset cleared the decomposition bits: NO_EVD, then a block of zero LLRs with NO_EST
+    c.est(c.complex_vector(700), 1)
+    c.drain()
+    c.block(c.random_block(c.complex_vector(700), 3), 3, 0)
+    c.wait(RESET_AT_UNLOAD)
+    c.reset()
+    c.oready(READY_COUNT, count=RESET_STALL_BEATS, hold=RESET_STALL_HOLD)
+    c.block(c.random_block(c.complex_vector(700), 3), 3, 1)
+    c.wait(RESET_AT_STALL)
+    c.reset()
+    c.oready(READY_HIGH)
+    # a whole context and block, then a reset in the first cycle after its last output beat
+    c.config(limit=1, rank_mode=1, rank_value=12, scale=24)
+    c.cov(c.covariance(2), 1, 0)
+    g = c.complex_vector(800)
+    c.est(g, 0)
+    c.block(c.random_block(g, 1), 1, 0)
+    c.drain()
+    c.reset()
+    c.reset()
+    # reset values: no decomposition, a bad sweep limit refused, a block of zero LLRs
+    c.est(g, 0)
+    c.config(limit=5)
+    c.block(c.random_block(g, 0), 0, 1)
+    c.end()
+    return c
+
+
+def loaded_covariance(words, exp=0):
+    """The working matrix that the loader builds from a covariance packet."""
+    beats = model.cov_beats(words, exp)
+    return model.load_covariance(model.payload_words([data for data, _ in beats[1:]]))
+
+
+def sweep_trace(a, sweeps):
+    """Off-diagonal energy of each tile row after each sweep, and the angle pairs of every step.
+
+    Tile row R holds matrix rows 4R to 4R+3; the sequencer adds the four row sums.
+    """
+    m = a
+    rows = []
+    pairs = []
+    for _ in range(sweeps):
+        for _ in range(len(a) - 1):
+            m, step_pairs = model.two_sided_step(m)
+            pairs.append(step_pairs)
+        rows.append([sum(re * re + im * im for r in range(4 * t, 4 * t + 4)
+                         for col, (re, im) in enumerate(m[r]) if col != r) for t in range(4)])
+    return rows, pairs
+
+
+def near_diagonal_covariance(c, coupling):
+    """Diagonal 30,000 down to 3,000 and a random Hermitian coupling of ``coupling`` times 3,000.
+
+    One sweep leaves an off-diagonal energy of about 2e-4 of the diagonal energy, inside the
+    16-bit range of the threshold ``T / 2**24``.
+    """
+    h = c.rng.standard_normal((16, 16)) + 1j * c.rng.standard_normal((16, 16))
+    r = np.diag(np.linspace(30000.0, 3000.0, 16)) + (h + h.conj().T) / 2 * coupling * 3000.0
+    return words_of(r)
+
+
+def check_dt_words(pairs, previous=None):
+    """Every block row gets a Dt word unlike its word of the step before, so a lost capture shows.
+
+    Returns the pairs of the last step.
+    """
+    last = previous
+    for s, step_pairs in enumerate(pairs):
+        if last is not None:
+            for k in range(8):
+                assert step_pairs[k][0] != last[k][0], f"step {s}: Dt of block row {k} repeats"
+        last = step_pairs
+    return last
+
+
+def gen_sweeps():
+    """Stops of a decomposition at the sweep limit and at the convergence threshold.
+
+    A near-diagonal covariance runs twice: with ``T`` one below the least value that stops it
+    after the first sweep, so that it stops at its sweep limit of 2, and with that least value,
+    so that it stops after one sweep.  Each tile row's off-diagonal sum after the first sweep
+    is larger than the margin of either decision, so a row sum lost, taken twice or taken from
+    another sweep turns one of them.  Every block row's Dt word changes at every step of the
+    first sweep, and of the last covariance's sweep.  The same estimate and block in both
+    contexts must give different LLRs, none at its limit.  Then a covariance at
+    sweep limit 1 with ``T = 1``, which it never reaches, stops at its limit, and a block shows
+    that a second sweep would change its LLRs.
+    """
+    c = Case("sweeps", 304)
+    c.reset()
+    near = near_diagonal_covariance(c, 0.1)
+    a = loaded_covariance(near)
+    rows, pairs = sweep_trace(a, 2)
+    dg = model.energy_diag(a)
+    off = sum(rows[0])
+    t_run = (off << 24) // dg
+    t_stop = t_run + 1
+    assert 0 < t_run and t_stop < (1 << 16), t_stop
+    assert not (off << 24) < dg * t_run and (off << 24) < dg * t_stop
+    for e in rows[0]:
+        assert ((off - e) << 24) < dg * t_run and not ((off + e) << 24) < dg * t_stop, (e, off, dg)
+    # the first sweep, after the second sweep of the run before it; near convergence in the
+    # second sweep a coupling can keep its phase from one step to the next
+    last = check_dt_words(pairs[:15], pairs[-1])
+    # an LLR scale of 1/2 and a weak estimate keep the LLRs below their limit, so that they show
+    # the small change that a second sweep makes near convergence
+    c.config(limit=2, rank_mode=1, rank_value=16, scale=8, t=t_run)
+    res = c.cov(near, 0, 0)
+    assert res.decompositions[0][2] == 30 and sum(rows[1]) == res.decompositions[0][3][1]
+    c.config(limit=2, rank_mode=1, rank_value=16, scale=8, t=t_stop)
+    res = c.cov(near, 0, 1)
+    assert res.decompositions[0][2] == 15 and off == res.decompositions[0][3][0]
+    g = c.complex_vector(300)
+    c.est(g, 0)
+    c.est(g, 1)
+    z = c.random_block(g, 1)
+    llrs = [c.block(z, 1, ctx).blocks[0][3] for ctx in (0, 1)]
+    assert llrs[0] != llrs[1] and max(abs(llr) for llr in llrs[0] + llrs[1]) < 127
+    # sweep limit 1 before convergence: T = 1 asks for an off-diagonal energy below dg / 2**24
+    far = c.covariance(2)
+    a = loaded_covariance(far, 1)
+    _, pairs = sweep_trace(a, 1)
+    check_dt_words(pairs, last)
+    g = c.complex_vector(100)
+    z = c.random_block(g, 2)
+    # the same packets with a sweep limit of 2, from a copy of the model's state
+    two_sweeps = copy.deepcopy(c.det).run(
+        model.config_beats(model.make_config_word(2, 0, 2, 8, 1)) + model.cov_beats(far, 1, 1)
+        + model.est_beats(g, 1) + model.block_beats(z, 2, 1)).out_beats
+    c.config(limit=1, rank_mode=0, rank_value=2, scale=8, t=1)
+    res = c.cov(far, 1, 1)
+    _, _, steps, offs, dg, _, _, _ = res.decompositions[0]
+    assert steps == 15 and not (offs[0] << 24) < dg
+    c.est(g, 1)
+    res = c.block(z, 2, 1)
+    assert res.out_beats != two_sweeps
+    c.end()
+    return c
+
+
 def gen_resets(name, seed, parity):
     """A reset after every beat index of every packet kind (half of them per run)."""
     c = Case(name, seed)
@@ -1050,7 +1240,8 @@ def main():
     gens = [gen_workload, gen_evd, gen_blocks, gen_idle, gen_quarter, gen_stalls,
             gen_config, gen_errors, gen_power_up,
             lambda: gen_resets("resets1", 301, 1),
-            lambda: gen_resets("resets2", 302, 0)]
+            lambda: gen_resets("resets2", 302, 0),
+            gen_reset_phases, gen_sweeps]
     gens += [gen_tile_workload, gen_tile_diag,
              lambda: gen_tile_offdiag("offdiag_nw", 403, False, False),
              lambda: gen_tile_offdiag("offdiag_se", 406, True, True),

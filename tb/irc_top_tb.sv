@@ -11,6 +11,10 @@ module irc_top_tb;
   localparam int ERR_DEPTH = 2048;
   localparam int MAX_REPORTS = 20;
   localparam int SETTLE_CYCLES = 200;
+  // doc/interface.rst, Reset: the outputs are low from the fourth edge with rst_n low, and
+  // s_axis_tready rises at the sixth edge with rst_n high
+  localparam int RESET_QUIET_EDGE = 4;
+  localparam int RESET_READY_EDGE = 6;
 
   // stimulus operations
   localparam logic [3:0] OP_BEAT = 4'h0;
@@ -101,6 +105,8 @@ module irc_top_tb;
   int segment = 0;
   bit in_reset = 1'b0;
   int reset_edges = 0;
+  // edges with rst_n high since the last reset ended, while s_axis_tready is checked; -1 after
+  int release_edges = -1;
 
   // stimulus state
   int in_ptr = 0;
@@ -353,16 +359,36 @@ module irc_top_tb;
     end
   endtask
 
-  // outputs held in reset
+  // outputs held in reset, from the fourth edge with rst_n low (m_axis_tdata is not reset)
   task automatic check_reset_outputs();
     if (s_axis_tready !== 1'b0) begin
-      fail("s_axis_tready not low in reset");
+      fail($sformatf("s_axis_tready not low at reset edge %0d", reset_edges));
     end
-    if (m_axis_tvalid !== 1'b0) begin
-      fail("m_axis_tvalid not low in reset");
+    if (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid %b m_axis_tlast %b not low at reset edge %0d", m_axis_tvalid, m_axis_tlast,
+        reset_edges));
     end
     if (sts_evd_done !== 1'b0 || sts_err !== 1'b0) begin
-      fail("status pulse in reset");
+      fail($sformatf("status pulse at reset edge %0d", reset_edges));
+    end
+    if (sts_evd_ctx !== 1'b0 || sts_rank !== 4'd0 || sts_err_code !== 4'd0) begin
+      fail($sformatf("status outputs ctx %b rank %h code %h not low at reset edge %0d", sts_evd_ctx, sts_rank,
+        sts_err_code, reset_edges));
+    end
+  endtask
+
+  // s_axis_tready low for the first edges with rst_n high, high from the sixth: buffers are empty then
+  task automatic check_release_ready();
+    release_edges++;
+    if (release_edges < RESET_READY_EDGE && s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready %b at edge %0d after reset, before edge %0d", s_axis_tready, release_edges,
+        RESET_READY_EDGE));
+    end
+    if (release_edges == RESET_READY_EDGE) begin
+      if (s_axis_tready !== 1'b1) begin
+        fail($sformatf("s_axis_tready %b at edge %0d after reset, not high", s_axis_tready, release_edges));
+      end
+      release_edges = -1;
     end
   endtask
 
@@ -508,10 +534,13 @@ module irc_top_tb;
 
     // observed outputs
     if (in_reset) begin
-      if (reset_edges >= RESET_CYCLES) begin
+      if (reset_edges >= RESET_QUIET_EDGE) begin
         check_reset_outputs();
       end
     end else if (segment > 0) begin
+      if (release_edges >= 0) begin
+        check_release_ready();
+      end
       check_output_hold();
       check_status();
     end
@@ -550,6 +579,7 @@ module irc_top_tb;
           if (longint'(reset_edges) >= op_count) begin
             rst_n = 1'b1;
             in_reset = 1'b0;
+            release_edges = 0;
             segment++;
             skip_to_segment();
             m_hold = 1'b0;

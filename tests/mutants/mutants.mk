@@ -6,7 +6,7 @@ MUTANTS_CHECK := $(PYTHON) tests/mutants/mutants.py -j $(MUTANTS_THREADS)
 
 .PHONY: mutants mutants-fails
 
-# every survivor described in tests/mutants/patches, on the ten runs of the top bench
+# every survivor described in tests/mutants/patches, on the twelve runs of the top bench
 mutants:
 	$(MUTANTS_CHECK)
 

@@ -14,6 +14,8 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 PATCHES = HERE / "patches"
 BENCH_TOP = "irc_top_tb"
+# runs of designs/irc_top.json
+BENCH_RUNS = 12
 PICK = "irc_mutant_pick"
 
 # Verilator options of the sign-off bench, with the build's own optimization
@@ -79,8 +81,8 @@ def bench_runs():
         words = plusargs.split()
         label = ",".join(word.lstrip("+") for word in words).replace("test=", "")
         runs.append((label, words))
-    if len(runs) != 10:
-        raise CheckError(f"designs/irc_top.json lists {len(runs)} bench runs, not 10")
+    if len(runs) != BENCH_RUNS:
+        raise CheckError(f"designs/irc_top.json lists {len(runs)} bench runs, not {BENCH_RUNS}")
     return design, runs
 
 
@@ -247,7 +249,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare mutated and original top at every output")
     parser.add_argument("--mutants", default="survived",
                         help="comma-separated numbers, or 'survived' for every survivor described")
-    parser.add_argument("--runs", default="", help="comma-separated run labels (all ten by default)")
+    parser.add_argument("--runs", default="", help=f"comma-separated run labels (all {BENCH_RUNS} by default)")
     parser.add_argument("--out", default=str(ROOT / "build/mutants/compare"))
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds per run")
