@@ -95,6 +95,19 @@ $(TILE_OUT)/eco.odb: $(call tile_stamp,eco,flow/tile/eco.tcl flow/common.tcl $(T
 $(TILE_OUT)/final.gds: $(call tile_stamp,final,flow/tile/final.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/eco.odb
 	$(TILE_ENV) $(PNR) -exit flow/tile/final.tcl > $(TILE_OUT)/final.log 2>&1
 
+# V0.M1.AUX.3 over the whole routed tile (sign-off's deck reads a sample of
+# windows): tile-markers merges the markers into the ECO's committed list, so
+# that the next pnr-tile mirrors their cells; tile-markers-check fails while
+# any is left.
+TILE_MARKERS := $(TILE_OUT)/markers.lyrdb
+.PHONY: tile-markers tile-markers-check
+$(TILE_MARKERS): $(call tile_stamp,markers,flow/tile/markers.drc $(TILE_OUT)/final.gds)
+	klayout -b -r flow/tile/markers.drc -rd in_gds=$(abspath $(TILE_OUT)/final.gds) -rd report_file=$(abspath $@) > $(TILE_OUT)/markers.log 2>&1
+tile-markers: $(TILE_MARKERS)
+	$(PYTHON) scripts/tile_markers.py $< --update $(TILE_ECO_MARKERS)
+tile-markers-check: $(TILE_MARKERS)
+	$(PYTHON) scripts/tile_markers.py $< --check
+
 # Abstract and timing views, one session per corner
 $(TILE_VIEWS)/irc_tile.lef: $(call tile_stamp,views,flow/tile/views.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/final.gds
 	@mkdir -p $(TILE_VIEWS)

@@ -7,7 +7,13 @@ set_extraction_rules_file $flow_platform/rcx_patterns.rules
 
 # Fill
 # Plain fillers of both flavours, since SLVT rows take their own; decap cells
-# placed after routing can break the spacing to the wires over them.
+# placed after routing can break the spacing to the wires over them.  The
+# placement blockages over the rails without stacks go first, so that every
+# row fills: the fill keeps out of blockages, and an n-well between two empty
+# spans reached no tap (LVS wells, tile run T8).
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

@@ -79,6 +79,82 @@ foreach net {VDD VSS} {
 }
 puts "tile grid: $removed via stack shapes beside west pins removed"
 
+# Rails without stacks
+# Along the north edge the pins stand on M5 every 0.19 um or so, and pdngen
+# leaves out the stacks from the top VSS rail (y 93.42 um) up to the M5
+# straps there, so that rail meets a strap only every 16 um or more.  The
+# input buffers of those pins sat in the two rows on that rail, and its drop
+# reached 1.06 % (tile run T7, limit 1 %).  Each span of a rail between two
+# stacks more than two strap pitches apart is closed to placement in the two
+# rows that share the rail, but for the cells already there (taps).
+set rail_stacks [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      dict lappend rail_stacks $y [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+}
+set core [$block getCoreArea]
+set gap_limit [expr {round(2 * 5.4 * 1000)}]
+set closed 0
+dict for {y xs} $rail_stacks {
+  set xs [concat [list [$core xMin]] [lsort -integer $xs] [list [$core xMax]]]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x0 [lindex $xs [expr {$i - 1}]]
+    set x1 [lindex $xs $i]
+    if {$x1 - $x0 <= $gap_limit} {
+      continue
+    }
+    set y0 [expr {max($y - 270, [$core yMin])}]
+    set y1 [expr {min($y + 270, [$core yMax])}]
+    # Split around fixed cells in the two rows
+    set spans [list [list $x0 $x1]]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+        continue
+      }
+      set next {}
+      foreach span $spans {
+        lassign $span a b
+        if {[$box xMax] <= $a || [$box xMin] >= $b} {
+          lappend next $span
+          continue
+        }
+        if {[$box xMin] > $a} {
+          lappend next [list $a [$box xMin]]
+        }
+        if {[$box xMax] < $b} {
+          lappend next [list [$box xMax] $b]
+        }
+      }
+      set spans $next
+    }
+    foreach span $spans {
+      lassign $span a b
+      if {$b > $a} {
+        odb::dbBlockage_create $block $a $y0 $b $y1
+        incr closed
+      }
+    }
+    puts [format "tile grid: rail at %.3f um meets no strap from %.3f to %.3f um; its two rows closed to placement" \
+      [expr {$y / 1000.0}] [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+  }
+}
+puts "tile grid: $closed blockages over rails without stacks"
+
 # Supply pins on M6 only
 # With the core on the die's edge, the rails' ends on M1 and M2 become pins
 # too; the top joins the tile on M6 alone, so those are removed.
