@@ -15,6 +15,7 @@ proc top_load {stage} {
   read_sdc [flow_env PNR_SDC ""]
   flow_rc
   flow_dont_use
+  top_repair_parts
 }
 
 # Floorplan figures
@@ -225,7 +226,8 @@ proc top_place_array_gate {block plan} {
 # north pins in the clock row's first four rows, west pins in the strip's east
 # edge, south pins in the south tie row, east pins in the east tie column.
 # The static inputs of tile rows 1 to 3 face a channel, where no cell may
-# stand, so their ties stand in the clock row above their column.
+# stand, so their ties stand in the clock row above their column, but for
+# row 3's, which stand in the south tie row below their column.
 proc top_tie_driver {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -318,7 +320,12 @@ proc top_place_ties {block plan} {
       set px [expr {([$box xMin] + [$box xMax]) / 2}]
       set py [expr {([$box yMin] + [$box yMax]) / 2}]
       set x [expr {$site0 + round(($px - $width / 2 - $site0) / 54.0) * 54}]
-      if {[$box yMax] >= [$tbox yMax]} {
+      if {[$box yMax] >= [$tbox yMax] && $r == 3} {
+        # Row 3's north pins lie 316 um below the clock row and 100 um above
+        # the south tie row: from the clock row a TIELOx1 gave r3c1's edge_w
+        # 0.35 ns of slew against 0.32 ns (run F13).
+        set places [top_tie_candidates $x $y0 [list $y0] 200]
+      } elseif {[$box yMax] >= [$tbox yMax]} {
         set row_ys [list $clock_row [expr {$clock_row + 270}] [expr {$clock_row + 540}] [expr {$clock_row + 810}]]
         set places [top_tie_candidates $x $array_top $row_ys 60]
       } elseif {[$box yMin] <= [$tbox yMin]} {
@@ -391,16 +398,20 @@ proc top_place_ties {block plan} {
   top_fill_tie_rows $block $plan $rows $taken
 }
 
-# The tie row and column take nothing but their ties: fixed fillers close
-# every other site there, so that neither placement nor repair can use them,
-# and their rails stay whole for the grid.
+# The tie row and column take nothing but their ties: a hard placement
+# blockage closes every other span there, so that neither placement nor
+# repair can use them.  The final fill fills them.  Fixed fillers closed them
+# up to run F12, and the routed repair lays its fillers with the masters that
+# it finds in the design: with only the low-Vt fillers of the tie row there,
+# every gap beside an SLVT cell stopped it (DPL-0050, "No fillers found for
+# SLVTN"), and each of its rounds was undone.
 proc top_fill_tie_rows {block plan rows taken} {
   dict with plan {}
-  set db [ord::get_db]
   set strip_edge [expr {round($strip_x1 * 1000)}]
   set y0 [expr {round($core_y0 * 1000)}]
   set east_x [expr {round($tie_x0 * 1000)}]
   set count 0
+  set sites 0
   foreach row $rows {
     lassign $row y x0 x1 orient
     if {$y == $y0} {
@@ -416,25 +427,16 @@ proc top_fill_tie_rows {block plan rows taken} {
     lappend spans [list $x1 $x1]
     foreach span $spans {
       lassign $span s0 s1
-      while {$x < min($s0, $x1)} {
-        if {min($s0, $x1) - $x >= 108} {
-          set master FILLER_ASAP7_75t_L
-          set step 108
-        } else {
-          set master FILLERxp5_ASAP7_75t_L
-          set step 54
-        }
-        set fill [odb::dbInst_create $block [$db findMaster $master] "tie_fill_$count"]
-        $fill setOrient $orient
-        $fill setLocation $x $y
-        $fill setPlacementStatus FIRM
+      set end [expr {min($s0, $x1)}]
+      if {$x < $end} {
+        odb::dbBlockage_create $block $x $y $end [expr {$y + 270}]
         incr count
-        incr x $step
+        incr sites [expr {($end - $x) / 54}]
       }
       set x [expr {max($x, $s1)}]
     }
   }
-  puts "top: $count fillers close the tie row and column"
+  puts "top: $count blockages close $sites free sites of the tie row and column"
 }
 
 # Nets between the strip and the tiles run long: horizontal in the channels
@@ -485,6 +487,7 @@ proc top_load_corners {stage} {
   flow_rc
   flow_dont_use
   top_hold_cells
+  top_repair_parts
 }
 
 # Hold delay cells
@@ -641,4 +644,94 @@ proc top_unbuffer_port {block port} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   $bterm connect $source
+}
+
+# The sequencer's decisions beside their inputs
+# u_seq.ctl_step, ctl_replay, ctl_swap and ctl_energy each feed one control
+# register above every tile.  Left to the placer, they stood in the clock
+# row at the centre of those 16 loads, far from their inputs: in run F12 the
+# path u_seq.swap_req to u_seq.ctl_replay missed setup by 15.8 ps at SS, and
+# the sequencer's gated clock reached out to them, so that its tree, 652 ps
+# at the tree's build, raised the whole clock.  After global placement each
+# goes to the median place of the cells that drive its inputs, one and two
+# levels back, and its long net to the 16 control registers is buffered by
+# repair; the per-tile registers carry the distance.
+proc top_place_control_decisions {block} {
+  set moved 0
+  foreach pattern {u_seq.ctl_step* u_seq.ctl_replay* u_seq.ctl_swap* u_seq.ctl_energy*} {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || ![string match "SDF*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      set level [list $inst]
+      set seen [list $inst]
+      for {set depth 0} {$depth < 2} {incr depth} {
+        set next {}
+        foreach cell $level {
+          foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+              continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 64} {
+              continue
+            }
+            foreach term [$net getITerms] {
+              set driver [$term getInst]
+              if {[$term isOutputSignal] && [lsearch -exact $seen $driver] < 0} {
+                lappend seen $driver
+                lappend next $driver
+                lassign [$driver getLocation] x y
+                lappend xs $x
+                lappend ys $y
+              }
+            }
+          }
+        }
+        set level $next
+      }
+      if {[llength $xs] == 0} {
+        puts "top: [$inst getName] has no driven inputs; left where the placer put it"
+        continue
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set mid [expr {[llength $xs] / 2}]
+      lassign [$inst getLocation] x0 y0
+      $inst setLocation [lindex $xs $mid] [lindex $ys $mid]
+      $inst setPlacementStatus PLACED
+      puts [format "top: %s from %.1f %.1f to %.1f %.1f, beside %d input cells" [$inst getName] \
+        [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {[lindex $xs $mid] / 1000.0}] [expr {[lindex $ys $mid] / 1000.0}] [llength $xs]]
+      incr moved
+    }
+  }
+  if {$moved != 4} {
+    error "top: $moved of the sequencer's 4 decision registers found"
+  }
+}
+
+# Repairs of slew, capacitance and fanout
+# scan_en is held at 0 by case analysis in the flow's SDC, so repair_design
+# leaves its tree alone, while sign-off judges the slew on it in both modes:
+# in run F13 the strip's scan enables reached 0.41 ns against 0.32 ns.  Its
+# case analysis is taken off for the repair and set again after it.  The
+# margin of 15 % leaves room for routing: the row-3 tiles' long control and
+# tie drops came out at up to 0.35 ns against 0.32 ns from estimates that
+# met the limit.
+proc top_repair_design {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin [flow_env PNR_SLEW_MARGIN 15] -cap_margin [flow_env PNR_CAP_MARGIN 10]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Repairs for crosstalk
+# The layout tool's repairs buffer nets into or over hardened blocks against
+# the noise of switching neighbours, which no limit here asks for: in run
+# F12 route's repair put 6,084 such buffers in, 14 of them on the worst
+# setup path, where they took 605 of its 812 ps.  Those cures are off; the
+# repairs still meet every slew and capacitance limit.
+proc top_repair_parts {} {
+  set_signoff_parts -noise_cures 0
 }

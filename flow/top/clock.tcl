@@ -183,27 +183,73 @@ proc clock_register_pins {} {
   return $pins
 }
 
-# The tile's own insertion delay, the mean of the min and max clock tree
-# paths of its slow view at the lowest input slew of their tables; the
-# default where the view has none
-proc clock_tile_latency {lib default} {
-  set values {}
+# The tile's own insertion delay: the mean of the min and max clock tree
+# paths of its slow view, read at the slew that the top gives the tile's clk
+# pins (ps; linear between the table's points); the default where the view
+# has none.  Read at the table's lowest slew, as up to run F12, the view gave
+# 159.9 ps, while at the 104 to 186 ps of slew that F12's drops gave, it
+# gives 175 to 183 ps, and the tiles' registers came 20 to 40 ps after the
+# strip's in the flat measurement.
+proc clock_tile_latency {lib default {slew 0.0}} {
   set in [open $lib r]
   set text [read $in]
   close $in
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {[regexp "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\) .\\s*values\\(\"(\[0-9.eE+-\]+)" $text -> value]} {
-      lappend values $value
-    }
-  }
-  if {[llength $values] != 2 || [lindex $values 1] <= 0.0} {
-    return $default
-  }
   set scale 1.0
   if {[regexp {time_unit : "1ns"} $text]} {
     set scale 1000.0
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * $scale}]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\((\[^)\]*)\\) .\\s*values\\(\"(\[^\"\]+)\"" $text -> template row]} {
+      continue
+    }
+    if {![regexp "lu_table_template\\($template\\) .\[^\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index]} {
+      continue
+    }
+    set xs [lmap v [split $index ,] {expr {$v * $scale}}]
+    set ys [lmap v [split $row ,] {expr {$v * $scale}}]
+    lappend values [clock_table_at $xs $ys $slew]
+  }
+  if {[llength $values] != 2 || [lindex $values 1] <= 0.0} {
+    return $default
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# A one-dimensional table read at x, linear between its points and held at
+# its ends
+proc clock_table_at {xs ys x} {
+  if {$x <= [lindex $xs 0]} {
+    return [lindex $ys 0]
+  }
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x1 [lindex $xs $i]
+    if {$x <= $x1} {
+      set x0 [lindex $xs [expr {$i - 1}]]
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $ys end]
+}
+
+# Mean late rise slew, in ps, at the given pins
+proc clock_mean_slew {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || abs($slew) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $slew}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$sum / $count}]
 }
 
 # Register and latch clock pins on the nets below a root net

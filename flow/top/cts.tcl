@@ -26,6 +26,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Strip gates at the middle of their registers
+# The placer puts a gate near its enable logic: in run F13 the sequencer's
+# gate stood at the south end of its 930 registers, 230 um from the farthest,
+# and its tree, the slowest of the strip (556.6 ps at the tree's build), set
+# the latency that every other branch and the tiles were raised to.  Each gate
+# goes to the middle of the registers on its output; the enable has
+# the rest of the cycle to get there.  The middle is that of the registers'
+# span, which bounds the farthest register: at the median place of its
+# registers (run F14) the sequencer's gate still stood 230 um from its
+# farthest ones, since most of them lie at the span's south end.
+foreach gate $strip_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 8} {
+    continue
+  }
+  set gx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set gy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$gate getLocation] x0 y0
+  $gate setLocation $gx $gy
+  puts [format "clock: %s from %.1f %.1f to %.1f %.1f, the middle of its %d registers' span" [$gate getName] \
+    [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$gx / 1000.0}] [expr {$gy / 1000.0}] [llength $xs]]
+}
 set array_net [[$array_gate findITerm GCLK] getNet]
 set srams [clock_srams_disconnect $block]
 
@@ -142,21 +176,36 @@ detailed_placement
 # The scan_en and scan_out drops take the clock drops' rule: 300 um of plain
 # M7 from a BUFx12f left the far tiles' scan_en at 0.40 ns of slew against
 # 0.30 ns (run F6).
+# Each drop is also bounded in length to its straight run and 10 um, so that
+# the router takes it first and straight down its tile column: in F12 the
+# router took r3c3's scan_en 45 um east and down the east band, with narrow
+# M6 jogs.
 foreach net [$block getNets] {
   if {[string match "scan_en_r*c*_out" [$net getName]] || [string match "scan_out_drop_r*c*" [$net getName]]} {
     assign_ndr -ndr clock_drop -net [$net getName]
-    set_net_routing -layers M7 [get_nets [$net getName]]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 + 10.0}]
+    set_net_routing -layers M7 -max_length $reach [get_nets [$net getName]]
   }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Tile drivers
-# Row 3's drop is the longest; the drivers of rows 0 to 2 take the size whose
-# pins arrive nearest to row 3's.
-set candidates {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
-  BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
-  BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# Every drop keeps its BUFx24, so that every tile's clk pin sees a sharp edge;
+# row 3's drop is the longest, and rows 0 to 2 take a delay cell ahead of
+# their drivers, the one with which their registers (pin arrival plus the
+# tile's insertion at the pin's slew) come nearest to row 3's.  Up to run
+# F15 rows 0 to 2 took weaker drivers instead (BUFx2 for row 1), whose slower
+# edges lengthened the tiles' own trees: in the flat measurement of F15 row
+# 1's registers came 45 ps after row 3's.
+set candidates {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 proc row_pins {drivers row} {
   set pins {}
   foreach item $drivers {
@@ -167,29 +216,56 @@ proc row_pins {drivers row} {
   }
   return $pins
 }
-set aim [clock_mean_arrival [row_pins $drivers 3]]
+# Mean arrival at the registers of the tiles on the given clk pins
+proc row_register_arrival {pins lib} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    set sum [expr {$sum + $arrival + [clock_tile_latency $lib 150.0 $slew]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set tile_lib $views/irc_tile_slow.lib
+estimate_parasitics -placement
+set aim [row_register_arrival [row_pins $drivers 3] $tile_lib]
+set row_delays {}
+foreach item $drivers {
+  lassign $item r c driver
+  if {$r == 3} {
+    continue
+  }
+  set delay [clock_delay_ahead $block $plan [$driver findITerm A] [lindex $candidates 0] \
+    "clock_tile_delay_r${r}c${c}" 0 0 $driver]
+  $delay setDoNotTouch 0
+  lappend row_delays [list $r $delay]
+}
 foreach row {0 1 2} {
   set best ""
   set best_gap 1e30
   foreach master $candidates {
-    foreach item $drivers {
+    foreach item $row_delays {
       if {[lindex $item 0] == $row} {
-        [lindex $item 2] swapMaster [[ord::get_db] findMaster $master]
+        [lindex $item 1] swapMaster [[ord::get_db] findMaster $master]
       }
     }
     estimate_parasitics -placement
-    set gap [expr {abs([clock_mean_arrival [row_pins $drivers $row]] - $aim)}]
+    set gap [expr {abs([row_register_arrival [row_pins $drivers $row] $tile_lib] - $aim)}]
     if {$gap < $best_gap} {
       set best_gap $gap
       set best $master
     }
   }
-  foreach item $drivers {
+  foreach item $row_delays {
     if {[lindex $item 0] == $row} {
-      [lindex $item 2] swapMaster [[ord::get_db] findMaster $best]
+      [lindex $item 1] swapMaster [[ord::get_db] findMaster $best]
     }
   }
-  puts [format "clock: tile row %d drivers %s, %.1f ps from row 3" $row $best $best_gap]
+  puts [format "clock: tile row %d drivers BUFx24 behind %s, registers %.1f ps from row 3's" $row $best $best_gap]
+}
+foreach item $row_delays {
+  [lindex $item 1] setPlacementStatus FIRM
+  [lindex $item 1] setDoNotTouch 1
 }
 detailed_placement
 foreach item $drivers {
@@ -262,6 +338,11 @@ for {set round 0} {$round < 8} {incr round} {
 for {set i 0} {$i < $steps} {incr i} {
   [$block findInst "clock_delay_$i"] setPlacementStatus FIRM
 }
+# The tile's insertion at the slew that its clk pins now see
+estimate_parasitics -placement
+set tile_slew [clock_mean_slew $all_tile_pins]
+set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0] $tile_slew]
+puts [format "clock: tile clk pins' slew %.1f ps, tile insertion delay %.1f ps" $tile_slew $tile_latency]
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set tiles [expr {[clock_mean_arrival $all_tile_pins] + $tile_latency}]
@@ -290,7 +371,7 @@ estimate_parasitics -placement
 report_clock_latency
 top_keep_tile_nets $block
 top_route_tile_nets $block
-repair_design
+top_repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]

@@ -7,7 +7,7 @@ flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
 top_route_tile_nets [ord::get_db_block]
 estimate_parasitics -placement
-repair_design
+top_repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 0]

@@ -12,7 +12,9 @@ top_report_timing eco_before
 # Clock balance on the extracted tree
 source [file join [file dirname [info script]] clock.tcl]
 set views [flow_env PNR_TILE_VIEWS build/pnr/irc_tile/views]
-set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0]]
+set tile_slew [clock_mean_slew [get_pins u_tile_r*c*/clk]]
+set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE_LATENCY 150.0] $tile_slew]
+puts [format "eco: tile clk pins' slew %.1f ps, tile insertion delay %.1f ps" $tile_slew $tile_latency]
 # PNR_ECO_ROUTE_TIME bounds each stage's routing in seconds, as the route may
 # keep markers that the router cannot clear
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
@@ -27,7 +29,7 @@ top_report_timing eco_balance
 repair_routed_timing \
   -rounds [flow_env PNR_ECO_ROUNDS 4] \
   -all_gains \
-  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 10] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args $route_args

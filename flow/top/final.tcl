@@ -19,7 +19,12 @@ if {[check_wiring] > 0} {
 
 # Fill
 # Plain fillers of both flavours, each beside its own implant; decap cells
-# placed after routing can break the spacing to the wires over them.
+# placed after routing can break the spacing to the wires over them.  The
+# placement blockages go first, those of the tie row and column among them,
+# so that every row fills; the other blockages lie where there are no rows.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

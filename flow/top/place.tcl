@@ -23,5 +23,6 @@ set density [flow_env PNR_DENSITY 0.60]
 # legalization moved them up to 500 um into the strip (run F1).
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -random_seed [flow_env PNR_SEED 1]
 top_release_tile_controls [ord::get_db_block]
+top_place_control_decisions [ord::get_db_block]
 flow_save place
 flow_report_timing place

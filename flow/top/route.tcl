@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 # Global route
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
-repair_design
+top_repair_design
 repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 15]
 repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
 detailed_placement
@@ -40,8 +40,12 @@ if {[flow_env PNR_ROUTE_TIME ""] ne ""} {
 }
 detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 {*}$route_limit
 puts "route: [finish_route] markers left after finish_route"
+# Routed repair aims 10 ps past setup: sign-off times the tiles by their
+# views and met setup on F15 and F16 with the 3 ps of earlier runs, but the
+# flat measurement, whose port budgets count from the mean arrival over the
+# tiles' own registers too, read -6.9 and -7.2 ps on the stream ports' paths.
 repair_routed_timing \
-  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 10] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]

@@ -21,7 +21,10 @@ foreach inst [top_tiles $block] {
 # (beside the tile's control registers in rows 26 to 33), so that the drop
 # over the array has a driver at its top.  The buffers and their drops are
 # fixed: in run F3b repair moved or shrank five of them, and the far tiles'
-# scan_en reached 0.41 ns of slew against 0.30 ns.
+# scan_en reached 0.41 ns of slew against 0.30 ns.  They are BUFx24 of the
+# SLVT flavour, as the clock drops' drivers over the same 300 um of M7: from
+# BUFx12f the row-3 tiles' scan_en reached 0.42 to 0.44 ns in run F12, and
+# from the LVT BUFx24 0.30 to 0.32 ns in run F13.
 set site0 [expr {round($core_x0 * 1000)}]
 foreach item $tiles {
   set tile [lindex $item 1]
@@ -30,7 +33,7 @@ foreach item $tiles {
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set name "scan_en_r${r}c${c}"
-  set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+  set driver [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] $name]
   set net [odb::dbNet_create $block "${name}_out"]
   scan_connect $driver A $scan_en
   scan_connect $driver Y $net
