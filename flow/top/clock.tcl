@@ -309,7 +309,16 @@ proc clock_delay_master {gap} {
 # insertion; the strip's registers and the SRAMs should see it then too.  A
 # delay cell goes ahead of the strip's root or of the array gate, whichever
 # side is early, and follow_edits routes and extracts the change, up to
-# PNR_BALANCE_ROUNDS times (4).
+# PNR_BALANCE_ROUNDS times (4), while the gap is PNR_BALANCE_GAP (12 ps) or
+# more; with 8 ps (run F19) a BUFx2 each side overshot and both sides came
+# 18 ps later.  PNR_TILE_LEAD (ps, default 0) aims the tiles that much before
+# the strip: the port budgets count from the mean clock arrival over the
+# registers, which the tiles' 76,736 registers decide when the block is timed
+# flat, while sign-off's views count the strip's alone.  With the tiles 9.2 ps
+# after the strip (run F16) the flat measurement read -7.2 ps on the stream
+# inputs where sign-off met them; a lead of 10 ps (run F20) brought the flat
+# figure to -3.4 ps, but its hold repair laid more delay on the same paths,
+# and sign-off missed by 6.4 ps there, so the default stays 0.
 proc clock_balance_routed {block plan tile_latency route_args extract_args} {
   dict with plan {}
   set tile_pins [get_pins u_tile_r*c*/clk]
@@ -329,12 +338,12 @@ proc clock_balance_routed {block plan tile_latency route_args extract_args} {
   set gate_x [expr {$gate_x / 1000.0}]
   follow_edits
   for {set round 0} {$round < [flow_env PNR_BALANCE_ROUNDS 4]} {incr round} {
-    set tiles [expr {[clock_mean_arrival $tile_pins] + $tile_latency}]
+    set tiles [expr {[clock_mean_arrival $tile_pins] + $tile_latency + [flow_env PNR_TILE_LEAD 0.0]}]
     set strip [clock_mean_arrival $strip_pins]
     set gap [expr {$tiles - $strip}]
-    puts [format "clock balance: tiles' registers %.1f ps, strip's registers and SRAMs %.1f ps (%.1f to %.1f), gap %.1f ps" \
+    puts [format "clock balance: tiles' registers and lead %.1f ps, strip's registers and SRAMs %.1f ps (%.1f to %.1f), gap %.1f ps" \
       $tiles $strip {*}[clock_range_arrival $strip_pins] $gap]
-    if {abs($gap) < 12.0} {
+    if {abs($gap) < [flow_env PNR_BALANCE_GAP 12.0]} {
       break
     }
     set name "clock_balance_$round"

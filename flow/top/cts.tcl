@@ -274,6 +274,8 @@ foreach item $drivers {
 }
 
 # Balance
+# The tiles' registers are aimed PNR_TILE_LEAD ps (default 0) before the
+# strip's, as in the routed balance (flow/top/clock.tcl, clock_balance_routed).
 # The strip's free registers are matched to its gated ones first.  Then the
 # strip's registers should see the clock when the tiles' registers do: at
 # the tiles' pins plus the tile's own insertion delay.  Delay cells go ahead
@@ -345,10 +347,10 @@ set tile_latency [clock_tile_latency $views/irc_tile_slow.lib [flow_env PNR_TILE
 puts [format "clock: tile clk pins' slew %.1f ps, tile insertion delay %.1f ps" $tile_slew $tile_latency]
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
-  set tiles [expr {[clock_mean_arrival $all_tile_pins] + $tile_latency}]
+  set tiles [expr {[clock_mean_arrival $all_tile_pins] + $tile_latency + [flow_env PNR_TILE_LEAD 0.0]}]
   set strip [clock_mean_arrival $register_pins]
   set gap [expr {$tiles - $strip}]
-  puts [format "clock: tiles' registers %.1f ps, strip's registers %.1f ps, gap %.1f ps" $tiles $strip $gap]
+  puts [format "clock: tiles' registers and lead %.1f ps, strip's registers %.1f ps, gap %.1f ps" $tiles $strip $gap]
   if {abs($gap) < 10.0} {
     break
   }

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Faulty copies of a top netlist, on which the measurements must fail."""
+"""Faulty copies of the measurements' inputs, on which the measurements must fail."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -55,25 +56,65 @@ def clock_chain(text, tile, stages):
     return add_before_endmodule(text, lines)
 
 
+def spef_without_net(text):
+    """A SPEF without the parasitics of its first net that joins a driver to a load."""
+    for found in re.finditer(r"^\*D_NET (\S+) .*?^\*END\s*$", text, re.DOTALL | re.MULTILINE):
+        block = found.group(0)
+        connections = re.findall(r"^\*I \S+ ([IO]) ", block, re.MULTILINE)
+        if "O" in connections and "I" in connections:
+            index = found.group(1)
+            name = re.search("^" + re.escape(index) + r" (\S+)$", text, re.MULTILINE)
+            return text[:found.start()] + text[found.end():], name.group(1) if name else index
+    raise ValueError("no net with a driver and a load in the SPEF")
+
+
+def idle_as_busy(full, target):
+    """An idle run folder whose windows are the full-load run's."""
+    os.makedirs(target, exist_ok=True)
+    lines = []
+    with open(os.path.join(full, "windows.txt")) as source:
+        for line in source:
+            if line.startswith("window "):
+                fields = line.split()
+                if fields[3] == "full":
+                    fields[3] = "idle"
+                    line = " ".join(fields) + "\n"
+                link = os.path.join(target, fields[1])
+                if not os.path.lexists(link):
+                    os.symlink(os.path.abspath(os.path.join(full, fields[1])), link)
+            lines.append(line)
+    if not any(" role idle " in line for line in lines):
+        raise ValueError(f"no full-load window in {full}/windows.txt")
+    with open(os.path.join(target, "windows.txt"), "w") as out:
+        out.writelines(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["broadcast", "clock"])
+    parser.add_argument("kind", choices=["broadcast", "clock", "spef", "idle"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--clock-net", default="clk", help="clock net of the top, for the extra register")
     parser.add_argument("--stages", type=int, default=16)
     args = parser.parse_args()
 
-    with open(args.source) as source:
-        text = source.read()
     try:
+        if args.kind == "idle":
+            idle_as_busy(args.source, args.target)
+            print(f"bad_inputs: {args.target} is an idle run with the full-load windows of {args.source}")
+            return 0
+        with open(args.source) as source:
+            text = source.read()
         if args.kind == "broadcast":
             text = extra_register(text, "u_tile_r0c1", "arow_w_i", args.clock_net)
             what = "a register between u_tile_r0c0 and u_tile_r0c1 on the row's angle bus"
-        else:
+        elif args.kind == "clock":
             text = clock_chain(text, "u_tile_r3c3", args.stages)
             what = f"{args.stages} buffers in front of the clock pin of u_tile_r3c3"
-    except ValueError as error:
+        else:
+            text, net = spef_without_net(text)
+            what = f"no parasitics for net {net}, which has a driver and a load"
+    except (OSError, ValueError) as error:
         print(f"bad_inputs: {error}")
         return 1
     with open(args.target, "w") as target:

@@ -99,7 +99,105 @@ if {$tile_lib eq ""} {
 measure_append $summary "mode $mode corner $corner sdc $::env(MEASURE_SDC)"
 
 # Parasitics annotation
+# Every driver with a load must have parasitics.  The tool lists the drivers
+# without them (and those with them in part); each is explained here by its
+# connection: an output pin with no net, or a net with no load (an unused
+# output such as a full adder's CON that synthesis left wired to a net of its
+# own).  Any other, a line of the list that cannot be read, or a count that
+# differs from the list, fails.
 report_parasitic_annotation -report_unannotated > $reports/unannotated.txt
+proc pin_pattern {name} {
+  return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+}
+proc explain_unannotated {file out_file} {
+  set in [open $file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set lists {unannotated {} partial {}}
+  set counts {}
+  set list ""
+  set unparsed {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set list unannotated
+      dict set counts unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set list partial
+      dict set counts partial $count
+    } elseif {$list ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+      dict lappend lists $list $name
+    } else {
+      lappend unparsed $line
+    }
+  }
+  set out [open $out_file w]
+  puts $out "driver\tlist\treason\tnet"
+  set reasons [dict create]
+  set unexplained {}
+  foreach list {unannotated partial} {
+    if {![dict exists $counts $list]} {
+      lappend unparsed "(no count of $list drivers)"
+      continue
+    }
+    if {[dict get $counts $list] != [llength [dict get $lists $list]]} {
+      lappend unparsed "(the $list count [dict get $counts $list] differs from the [llength [dict get $lists $list]] drivers listed)"
+    }
+    foreach name [dict get $lists $list] {
+      set pin [get_pins -quiet [pin_pattern $name]]
+      set net_name ""
+      if {[llength $pin] != 1} {
+        set reason "not found in the design"
+      } else {
+        set net [get_nets -quiet -of_objects $pin]
+        # an open pin gives no net or NULL
+        if {$net eq "" || $net eq "NULL"} {
+          set reason "pin with no net"
+        } else {
+          set net_name [get_full_name $net]
+          set loads 0
+          foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_full_name $other] ne $name && ([get_property $other direction] ne "output" || [get_property $other is_hierarchical])} {
+              incr loads
+            }
+          }
+          foreach port [get_ports -quiet -of_objects $net] {
+            incr loads
+          }
+          if {$loads == 0} {
+            set reason "net with no load (unused output)"
+          } else {
+            set reason "driver with $loads loads"
+          }
+        }
+      }
+      if {$list eq "partial" || ![string match "pin with no net" $reason] && ![string match "net with no load*" $reason]} {
+        lappend unexplained "$name ($list, $reason)"
+      }
+      dict incr reasons "$list: $reason"
+      puts $out "$name\t$list\t$reason\t$net_name"
+    }
+  }
+  close $out
+  return [list $reasons $unexplained $unparsed]
+}
+lassign [explain_unannotated $reports/unannotated.txt $reports/unannotated_explained.txt] reasons unexplained unparsed
+foreach reason [lsort [dict keys $reasons]] {
+  measure_append $summary "unannotated [dict get $reasons $reason] drivers: $reason"
+}
+if {[llength $unparsed] > 0} {
+  foreach line [lrange $unparsed 0 4] {
+    puts "flat_timing: unparsed line of the annotation report: $line"
+  }
+}
+figure unannotated_report_unparsed_lines [llength $unparsed] lines "0" [expr {[llength $unparsed] == 0 ? "PASS" : "FAIL"}]
+foreach name [lrange $unexplained 0 9] {
+  puts "flat_timing: driver without parasitics and not explained: $name"
+}
+figure unannotated_drivers_unexplained [llength $unexplained] drivers "0 (each without parasitics has no net or no load)" \
+  [expr {[llength $unexplained] == 0 ? "PASS" : "FAIL"}]
 
 # Slack
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -174,6 +272,7 @@ set late_max -1e9
 set mid_max_pin ""
 set mid_min_pin ""
 set registers 0
+set unclocked 0
 set by_place [dict create]
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
@@ -183,6 +282,10 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || $late eq ""} {
+    incr unclocked
+    if {$unclocked <= 10} {
+      puts "flat_timing: register clock pin without a clock arrival: [get_full_name $pin]"
+    }
     continue
   }
   set mid [expr {($early + $late) / 2.0}]
@@ -215,6 +318,7 @@ foreach place [lsort [dict keys $by_place]] {
   puts $out [format "%-12s %6d %8.1f %8.1f %7.1f" $place $number $low $high [expr {$high - $low}]]
 }
 close $out
+figure clock_registers_without_arrival $unclocked registers "0" [expr {$unclocked == 0 ? "PASS" : "FAIL"}]
 if {$registers == 0} {
   figure clock_registers 0 registers "> 0" FAIL
 } else {

@@ -2,8 +2,12 @@
 # utilization, SLVT share, power ratios and the angle broadcast.  Each target
 # prints its figures with their limits and fails when one is over.
 
+include tools/tools.mk
+
 MEASURE_BUILD ?= build
-MEASURE_DIR := $(MEASURE_BUILD)/measure
+# Output folder; give each layout its own, such as build/measure/f12
+MEASURE_OUT ?= $(MEASURE_BUILD)/measure
+MEASURE_DIR := $(MEASURE_OUT)
 MEASURE_NETS := $(MEASURE_DIR)/nets
 MEASURE_THREADS ?= 4
 MEASURE_MODES ?= func shift
@@ -34,8 +38,11 @@ measure-nets:
 	@MEASURE_TILE_VIEWS=$(MEASURE_TILE_VIEWS) scripts/measure/export.sh irc_top $(MEASURE_NETS) $(MEASURE_TOP_DB)
 
 # Flat timing, clock insertion, skew and clock slew in every mode and corner,
-# and the top's own timing with the tile's Liberty views beside it
+# and the top's own timing with the tile's Liberty views beside it; every
+# driver with a load must have parasitics, and every mode and corner must
+# give its figures
 measure-timing: measure-nets
+	@rm -rf $(MEASURE_DIR)/timing
 	@mkdir -p $(MEASURE_DIR)/timing
 	@status=0; for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 		MEASURE_TILE_VIEWS= MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_NETS) \
@@ -49,7 +56,8 @@ measure-timing: measure-nets
 				|| true; \
 		fi; \
 	done; done; \
-	$(MEASURE_PYTHON) scripts/measure/timing_table.py $(MEASURE_DIR)/timing || status=1; \
+	$(MEASURE_PYTHON) scripts/measure/timing_table.py $(MEASURE_DIR)/timing --modes "$(MEASURE_MODES)" --corners "$(MEASURE_CORNERS)" \
+		|| status=1; \
 	exit $$status
 
 # Utilization of the tile's core and of the strip's rows
@@ -105,14 +113,18 @@ measure-broadcast: measure-nets $(MEASURE_TILE_BENCH)/obj/irc_tile_tb
 	done; \
 	exit $$status
 
-# Power ratios at TT from gate-level activity: the top bench's idle, quarter-load
-# and full-load (back-to-back blocks) runs on the top netlist with the 16 tile
-# netlists, each dumped over the bench's window, then timed with the parasitics.
+# Power ratios at TT from gate-level activity (power_windows.py and
+# runs/measure_power.rst give the windows): the top bench's idle, quarter-load
+# and full-load runs on the top netlist with its 16 tile netlists.  Each run
+# goes once through the RTL bench, whose workload events (power_tb.sv) place
+# the windows (power_windows.py), and once through the gate-level bench of
+# each trace group, which dumps the run from the first window to the last;
+# each tile's activity comes from the group that traces it (power_merge.py).
 # Cell models, the RTL bench and the VCD reader sit in MEASURE_POWER; the
-# netlists, the gate-level bench and the runs of one layout in MEASURE_POWER_OUT,
-# which is named after MEASURE_TOP_DB when that is given.
+# netlists, the gate-level benches and the runs of one layout in
+# MEASURE_POWER_OUT, which is named after MEASURE_TOP_DB when that is given.
 MEASURE_POWER_OUT ?= $(MEASURE_POWER)$(if $(MEASURE_TOP_DB),_$(subst /,_,$(patsubst build/pnr/%.odb,%,$(MEASURE_TOP_DB))))
-MEASURE_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+MEASURE_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	--top-module measure_power_tb -o power_tb
 MEASURE_RTL_FILES = $(shell $(MEASURE_PYTHON) -c "import json; d = json.load(open('designs/irc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 MEASURE_SRAM_MODELS := tb/sram/fakeram7_256x32.sv tb/sram/fakeram7_64x256.sv
@@ -121,7 +133,7 @@ $(MEASURE_POWER)/cells.v: scripts/measure/cell_models.py
 	@mkdir -p $(@D)
 	$(MEASURE_PYTHON) scripts/measure/cell_models.py $@
 
-# RTL bench with the same wrapper, for each run's window
+# RTL bench with the same wrapper, for each run's events
 $(MEASURE_POWER)/rtl/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv designs/irc_top.json $(MEASURE_RTL_FILES)
 	@mkdir -p $(MEASURE_POWER)/rtl
 	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) -j $(MEASURE_POWER_THREADS) -Mdir $(MEASURE_POWER)/rtl/obj \
@@ -136,97 +148,133 @@ measure-power-nets:
 	@MEASURE_TILE_VIEWS=$(MEASURE_TILE_VIEWS) MEASURE_THREADS=$(MEASURE_POWER_THREADS) \
 		scripts/measure/power_nets.sh $(MEASURE_POWER_NETS) "$(MEASURE_TILE_DB)" "$(MEASURE_TOP_DB)"
 
-# Gate-level bench: the exported netlists with cell models from Liberty.  A
+# Gate-level benches: the exported netlists with cell models from Liberty.  A
 # flat build of all 16 tiles did not end in 25 minutes at 23 GB, so the tile
-# is built once as a hierarchical block for 14 tiles, which are not traced:
-# Verilator writes a traced block's changes under codes of the top's own nets.
-# Two tiles, the diagonal (1,1) and the off-diagonal (1,2), are copies of the
-# tile under another module name, built flat and traced; their activity
-# stands for the other diagonal and off-diagonal tiles.  Only cell pins are
-# traced, not the cell models' internal signals.  The tile's trace set-up
-# files take 12 minutes each at -O1 and under a minute at -O0, so slow code
-# gets -O0.  The power session reads the very netlists that were simulated;
-# their copies for the bench differ only where Verilator needs another name
-# (power_netlist.py).
-MEASURE_TRACED_TILES := u_tile_r1c1 u_tile_r1c2
-MEASURE_TILE_COPIES := u_tile_r1c1=u_tile_r0c0 u_tile_r1c1=u_tile_r2c2 u_tile_r1c1=u_tile_r3c3 \
-	$(foreach tile,r0c1 r0c2 r0c3 r1c0 r1c3 r2c0 r2c1 r2c3 r3c0 r3c1 r3c2,u_tile_r1c2=u_tile_$(tile))
-$(MEASURE_POWER_OUT)/gate/obj/power_tb: $(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt \
-		scripts/measure/power_netlist.py \
-		$(MEASURE_POWER_NETS)/irc_top.v $(MEASURE_POWER_NETS)/irc_tile.v
-	@rm -rf $(MEASURE_POWER_OUT)/gate
-	@mkdir -p $(MEASURE_POWER_OUT)/gate
-	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_OUT)/gate/irc_tile.v
-	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_tile.v $(MEASURE_POWER_OUT)/gate/irc_tile_traced.v \
-		--module irc_tile=irc_tile_traced
-	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $(MEASURE_POWER_NETS)/irc_top.v $(MEASURE_POWER_OUT)/gate/irc_top.v \
-		$(foreach tile,$(MEASURE_TRACED_TILES),--instance $(tile)=irc_tile_traced)
+# is built once as a hierarchical block, which is not traced: Verilator
+# writes a traced block's changes under codes of the top's own nets.  The
+# tiles of one trace group are instances of a copy of the tile under another
+# module name, built flat and traced.  Each group has a bench of its own, so
+# that every tile is traced in exactly one of them; a group is named by its
+# tiles joined by '-'.  Only cell pins are traced, not the cell models'
+# internal signals.  The tile's trace set-up files take 12 minutes each at
+# -O1 and under a minute at -O0, so slow code gets -O0.  The power session
+# reads the very netlists that were simulated; their copies for the bench
+# differ only where Verilator needs another name (power_netlist.py).
+MEASURE_TRACE_GROUPS ?= r0c0-r0c1-r0c2-r0c3 r1c0-r1c1-r1c2-r1c3 r2c0-r2c1-r2c2-r2c3 r3c0-r3c1-r3c2-r3c3
+MEASURE_GATE := $(MEASURE_POWER_OUT)/gate
+MEASURE_GATE_BENCHES = $(foreach group,$(MEASURE_TRACE_GROUPS),$(MEASURE_GATE)/$(group)/obj/power_tb)
+
+$(MEASURE_GATE)/irc_tile.v: $(MEASURE_POWER_NETS)/irc_tile.v scripts/measure/power_netlist.py
+	@mkdir -p $(@D)
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $< $@
+
+$(MEASURE_GATE)/irc_tile_traced.v: $(MEASURE_POWER_NETS)/irc_tile.v scripts/measure/power_netlist.py
+	@mkdir -p $(@D)
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $< $@ --module irc_tile=irc_tile_traced
+
+.PRECIOUS: $(MEASURE_GATE)/%/irc_top.v
+$(MEASURE_GATE)/%/irc_top.v: $(MEASURE_POWER_NETS)/irc_top.v scripts/measure/power_netlist.py
+	@mkdir -p $(@D)
+	$(MEASURE_PYTHON) scripts/measure/power_netlist.py $< $@ $(foreach tile,$(subst -, ,$*),--instance u_tile_$(tile)=irc_tile_traced)
+
+$(MEASURE_GATE)/%/obj/power_tb: $(MEASURE_GATE)/%/irc_top.v $(MEASURE_GATE)/irc_tile.v $(MEASURE_GATE)/irc_tile_traced.v \
+		$(MEASURE_POWER)/cells.v scripts/measure/power_tb.sv scripts/measure/power_hier.vlt tb/irc_top_tb.sv
+	@rm -rf $(MEASURE_GATE)/$*/obj
 	$(MEASURE_VERILATOR) $(MEASURE_VERILATOR_FLAGS) --trace-vcd --trace-underscore -j $(MEASURE_POWER_THREADS) --hierarchical \
-		-Mdir $(MEASURE_POWER_OUT)/gate/obj --x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+		-Mdir $(MEASURE_GATE)/$*/obj --x-initial unique --x-assign unique -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" scripts/measure/power_hier.vlt \
-		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_POWER_OUT)/gate/irc_tile.v \
-		$(MEASURE_POWER_OUT)/gate/irc_tile_traced.v $(MEASURE_POWER_OUT)/gate/irc_top.v \
-		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_POWER_OUT)/gate/build.log 2>&1 \
-		|| { tail -20 $(MEASURE_POWER_OUT)/gate/build.log; exit 1; }
+		rtl/irc_pkg.sv $(MEASURE_POWER)/cells.v $(MEASURE_SRAM_MODELS) $(MEASURE_GATE)/irc_tile.v \
+		$(MEASURE_GATE)/irc_tile_traced.v $(MEASURE_GATE)/$*/irc_top.v \
+		tb/irc_top_tb.sv scripts/measure/power_tb.sv > $(MEASURE_GATE)/$*/build.log 2>&1 \
+		|| { tail -20 $(MEASURE_GATE)/$*/build.log; exit 1; }
 
 # Reader of the gate-level VCD as it is written
 $(MEASURE_POWER)/tool/vcd_activity: scripts/measure/vcd_activity.cpp
 	@mkdir -p $(@D)
 	g++ -O2 -std=c++17 -o $@ $<
 
+# The groups' benches are built one after another unless make is given -j
 measure-power-sim: measure-power-nets
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MEASURE_POWER)/rtl/obj/power_tb \
-		$(MEASURE_POWER_OUT)/gate/obj/power_tb $(MEASURE_POWER)/tool/vcd_activity
+		$(MEASURE_GATE_BENCHES) $(MEASURE_POWER)/tool/vcd_activity
 
-# The three runs in parallel, one simulation each; MEASURE_POWER_WINDOW_BLOCKS
-# measures the full-load run over that many blocks of its steady state only
-MEASURE_POWER_RUNS := idle:+test=idle quarter:+test=quarter full:+test=blocks
-MEASURE_POWER_WINDOW_BLOCKS ?=
+# The three runs one after another, each with its groups' simulations side by
+# side (one thread each), then one power session over all its windows; no
+# tile whose clock stops in a window may toggle an output in it
+# (power_ports.py); the ratios; the power by unit
+MEASURE_POWER_RUNS := idle:idle:+test=idle quarter:quarter:+test=quarter full:full:+test=blocks
+MEASURE_POWER_SOURCE = $$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_top.source) with $$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_tile.source)
 measure-power: measure-power-sim
-	@status=0; pids=""; for entry in $(MEASURE_POWER_RUNS); do \
-		name=$${entry%%:*}; \
-		MEASURE_THREADS=1 MEASURE_NETS=$(MEASURE_POWER_NETS) MEASURE_COPIES="$(MEASURE_TILE_COPIES)" \
-			MEASURE_RTL_BENCH=$(MEASURE_POWER)/rtl/obj/power_tb MEASURE_GATE_BENCH=$(MEASURE_POWER_OUT)/gate/obj/power_tb \
-			MEASURE_READER=$(MEASURE_POWER)/tool/vcd_activity \
-			MEASURE_WINDOW_BLOCKS=$$(if [ $$name = full ]; then echo "$(MEASURE_POWER_WINDOW_BLOCKS)"; fi) \
-			scripts/measure/power_run.sh $$name "$${entry#*:}" $(MEASURE_POWER_OUT) > $(MEASURE_POWER_OUT)/$$name.out 2>&1 & \
-		pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for entry in $(MEASURE_POWER_RUNS); do \
-		name=$${entry%%:*}; cat $(MEASURE_POWER_OUT)/$$name.out; \
-		if [ -f $(MEASURE_POWER_OUT)/$$name/window.saif ]; then \
-			$(MEASURE_PYTHON) scripts/measure/power_ports.py --saif $(MEASURE_POWER_OUT)/$$name/window.saif \
-				--netlist $(MEASURE_POWER_OUT)/gate/irc_top.v --name $$name > $(MEASURE_POWER_OUT)/$$name/ports.txt || status=1; \
-			grep -E "FIGURE|output toggles|FAIL|not found" $(MEASURE_POWER_OUT)/$$name/ports.txt; \
-		fi; \
+	@status=0; for entry in $(MEASURE_POWER_RUNS); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; kind=$${rest%%:*}; \
+		MEASURE_NETS=$(MEASURE_POWER_NETS) MEASURE_GROUPS="$(MEASURE_TRACE_GROUPS)" MEASURE_GATE=$(MEASURE_GATE) \
+			MEASURE_RTL_BENCH=$(MEASURE_POWER)/rtl/obj/power_tb MEASURE_READER=$(MEASURE_POWER)/tool/vcd_activity \
+			MEASURE_PYTHON=$(MEASURE_PYTHON) MEASURE_THREADS=$(MEASURE_POWER_THREADS) \
+			scripts/measure/power_run.sh $$name $$kind "$${rest#*:}" $(MEASURE_POWER_OUT) > $(MEASURE_POWER_OUT)/$$name.out 2>&1 \
+			|| status=1; \
+		cat $(MEASURE_POWER_OUT)/$$name.out; \
+		for window in $$(awk '$$1 == "window" && $$4 != "info" { print $$2 }' $(MEASURE_POWER_OUT)/$$name/windows.txt 2>/dev/null); do \
+			$(MEASURE_PYTHON) scripts/measure/power_ports.py --saif $(MEASURE_POWER_OUT)/$$name/$$window.saif \
+				--netlist $(MEASURE_POWER_NETS)/irc_top.v --name $$window > $(MEASURE_POWER_OUT)/$$name/$$window/ports.txt || status=1; \
+			grep -E "FIGURE|FAIL|not found" $(MEASURE_POWER_OUT)/$$name/$$window/ports.txt; \
+		done; \
 	done; \
 	$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER_OUT)/idle --quarter $(MEASURE_POWER_OUT)/quarter \
-		--full $(MEASURE_POWER_OUT)/full \
-		--source "$$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_top.source) with $$(sed -n 's/^database //p' $(MEASURE_POWER_NETS)/irc_tile.source)" \
-		|| status=1; \
+		--full $(MEASURE_POWER_OUT)/full --source "$(MEASURE_POWER_SOURCE)" > $(MEASURE_POWER_OUT)/ratios.txt || status=1; \
+	cat $(MEASURE_POWER_OUT)/ratios.txt; \
+	$(MEASURE_PYTHON) scripts/measure/power_units.py --top $(MEASURE_POWER_NETS)/irc_top.v --tile $(MEASURE_POWER_NETS)/irc_tile.v \
+		--idle $(MEASURE_POWER_OUT)/idle --quarter $(MEASURE_POWER_OUT)/quarter --full $(MEASURE_POWER_OUT)/full \
+		> $(MEASURE_POWER_OUT)/units.txt || status=1; \
+	grep -E "^(FIGURE|power_units:)" $(MEASURE_POWER_OUT)/units.txt; \
 	exit $$status
 
-# Each check refuses a faulty input: an extra register on a row's angle bus,
-# 16 buffers in front of one tile's clock, a tile core filled with 20% more
-# cells, a netlist of SLVT cells only, and an idle run as busy as full load
+# Each check refuses a faulty input: an extra register on a row's angle bus;
+# 16 buffers in front of one tile's clock; a top SPEF without one net that
+# joins a driver to a load; flat timing summaries with a mode and corner
+# missing; a tile core filled with 20% more cells; a netlist of SLVT cells
+# only; an idle run as busy as full load; a full-load run with no block
+# period in steady state; a gate-level run whose events differ from the RTL
+# run's; and trace groups that each trace every tile.  Where the measurement
+# prints the figure at fault, the refusal must come from it.
 MEASURE_FAILS := $(MEASURE_DIR)/fails
 measure-fails: measure-nets
-	@mkdir -p $(MEASURE_FAILS)/nets
+	@rm -rf $(MEASURE_FAILS)
+	@mkdir -p $(MEASURE_FAILS)/nets $(MEASURE_FAILS)/spef
 	@status=0; \
 	refused() { if [ $$1 -ne 0 ]; then echo "measure-fails: $$2: refused, as it must"; \
 		else echo "measure-fails: $$2: passed a faulty input"; status=1; fi; }; \
+	because() { if ! grep -qE "$$2" "$$1"; then echo "measure-fails: $$3: not refused for its fault ($$2 not in $$1)"; status=1; fi; }; \
 	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py broadcast $(MEASURE_TOP_SYNTH) $(MEASURE_FAILS)/top_extra_register.v; \
-	out=$$($(MEASURE_PYTHON) scripts/measure/broadcast.py --top $(MEASURE_FAILS)/top_extra_register.v --tile $(MEASURE_TILE_SYNTH)); \
-	result=$$?; echo "$$out" | grep FIGURE; \
+	$(MEASURE_PYTHON) scripts/measure/broadcast.py --top $(MEASURE_FAILS)/top_extra_register.v --tile $(MEASURE_TILE_SYNTH) \
+		> $(MEASURE_FAILS)/broadcast.txt; \
+	result=$$?; grep FIGURE $(MEASURE_FAILS)/broadcast.txt; \
 	refused $$result "broadcast with an extra register"; \
 	cp $(MEASURE_NETS)/irc_tile.v $(MEASURE_NETS)/irc_top.spef $(MEASURE_NETS)/*.source $(MEASURE_FAILS)/nets/; \
 	ln -sf $(abspath $(MEASURE_NETS))/irc_tile.spef $(MEASURE_FAILS)/nets/irc_tile.spef; \
 	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py clock $(MEASURE_NETS)/irc_top.v $(MEASURE_FAILS)/nets/irc_top.v; \
-	MEASURE_MODE=func MEASURE_CORNER=TT MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_FAILS)/nets \
+	MEASURE_TILE_VIEWS= MEASURE_MODE=func MEASURE_CORNER=TT MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_FAILS)/nets \
 		MEASURE_REPORTS=$(MEASURE_FAILS)/timing $(MEASURE_PNR) -exit scripts/measure/flat_timing.tcl > $(MEASURE_FAILS)/timing.log 2>&1; \
 	result=$$?; grep -E "FIGURE (clock_insertion_max|clock_skew|setup_wns)" $(MEASURE_FAILS)/timing/summary.txt; \
 	refused $$result "flat timing with a delayed tile clock"; \
+	because $(MEASURE_FAILS)/timing/summary.txt "FIGURE clock_skew .* FAIL" "flat timing with a delayed tile clock"; \
+	cp $(MEASURE_NETS)/irc_tile.v $(MEASURE_NETS)/irc_top.v $(MEASURE_NETS)/*.source $(MEASURE_FAILS)/spef/; \
+	ln -sf $(abspath $(MEASURE_NETS))/irc_tile.spef $(MEASURE_FAILS)/spef/irc_tile.spef; \
+	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py spef $(MEASURE_NETS)/irc_top.spef $(MEASURE_FAILS)/spef/irc_top.spef; \
+	MEASURE_TILE_VIEWS= MEASURE_MODE=func MEASURE_CORNER=TT MEASURE_THREADS=$(MEASURE_THREADS) MEASURE_NETS=$(MEASURE_FAILS)/spef \
+		MEASURE_REPORTS=$(MEASURE_FAILS)/spef_timing $(MEASURE_PNR) -exit scripts/measure/flat_timing.tcl > $(MEASURE_FAILS)/spef_timing.log 2>&1; \
+	result=$$?; grep -E "FIGURE unannotated" $(MEASURE_FAILS)/spef_timing/summary.txt; \
+	refused $$result "flat timing with a net left without parasitics"; \
+	because $(MEASURE_FAILS)/spef_timing/summary.txt "FIGURE unannotated_drivers_unexplained [1-9].* FAIL" \
+		"flat timing with a net left without parasitics"; \
+	if [ -d $(MEASURE_DIR)/timing/flat/shift/FF ]; then \
+		mkdir -p $(MEASURE_FAILS)/table; cp -r $(MEASURE_DIR)/timing/flat $(MEASURE_FAILS)/table/; \
+		rm -r $(MEASURE_FAILS)/table/flat/shift/FF; \
+		$(MEASURE_PYTHON) scripts/measure/timing_table.py $(MEASURE_FAILS)/table --modes "$(MEASURE_MODES)" \
+			--corners "$(MEASURE_CORNERS)" > $(MEASURE_FAILS)/table.txt; \
+		result=$$?; grep "^timing:" $(MEASURE_FAILS)/table.txt | cut -c1-160; \
+		refused $$result "timing table without shift FF"; \
+		because $(MEASURE_FAILS)/table.txt "shift FF has no flat summary" "timing table without shift FF"; \
+	else echo "measure-fails: timing table not tried, since measure-timing has not run"; status=1; fi; \
 	MEASURE_DB=$$(scripts/measure/latest_db.sh irc_tile $(MEASURE_TILE_DB)) MEASURE_BAD=$(MEASURE_FAILS)/tile_overfilled.odb \
 		MEASURE_ADDED=20 $(MEASURE_PNR) -exit scripts/measure/bad_db.tcl > $(MEASURE_FAILS)/bad_db.log 2>&1; \
 	rm -f $(MEASURE_FAILS)/utilization.txt; \
@@ -238,10 +286,26 @@ measure-fails: measure-nets
 	out=$$($(MEASURE_PYTHON) scripts/slvt_share.py $(MEASURE_FAILS)/irc_tile_all_slvt.v); \
 	result=$$?; echo "$$out" | grep "SLVT"; \
 	refused $$result "SLVT share of an all-SLVT tile"; \
-	if [ -f $(MEASURE_POWER_OUT)/full/power.json ]; then \
-		out=$$($(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_POWER_OUT)/full --quarter $(MEASURE_POWER_OUT)/quarter \
-			--full $(MEASURE_POWER_OUT)/full --source "the full-load run given as the idle run"); \
-		result=$$?; echo "$$out" | grep "FIGURE power_ratio"; \
+	if [ -f $(MEASURE_POWER_OUT)/full/windows.txt ] && [ -f $(MEASURE_POWER_OUT)/quarter/windows.txt ]; then \
+		$(MEASURE_PYTHON) scripts/measure/bad_inputs.py idle $(MEASURE_POWER_OUT)/full $(MEASURE_FAILS)/busy_idle; \
+		$(MEASURE_PYTHON) scripts/measure/power_ratios.py --idle $(MEASURE_FAILS)/busy_idle --quarter $(MEASURE_POWER_OUT)/quarter \
+			--full $(MEASURE_POWER_OUT)/full --source "the full-load run given as the idle run" > $(MEASURE_FAILS)/busy_idle.txt; \
+		result=$$?; grep "FIGURE power_ratio" $(MEASURE_FAILS)/busy_idle.txt | cut -c1-120; \
 		refused $$result "power ratios with a busy idle run"; \
-	else echo "measure-fails: power ratios not tried, since measure-power has not run"; status=1; fi; \
+		because $(MEASURE_FAILS)/busy_idle.txt "FIGURE power_ratio_idle_full_pct .* FAIL" "power ratios with a busy idle run"; \
+		$(MEASURE_PYTHON) scripts/measure/power_windows.py $(MEASURE_POWER_OUT)/idle/rtl.log --kind full > $(MEASURE_FAILS)/windows.txt; \
+		result=$$?; cat $(MEASURE_FAILS)/windows.txt; \
+		refused $$result "full-load windows of the idle run"; \
+		group=$$(ls $(MEASURE_POWER_OUT)/quarter/groups | head -1); \
+		$(MEASURE_PYTHON) scripts/measure/power_windows.py $(MEASURE_POWER_OUT)/full/rtl.log --kind full \
+			--gate $(MEASURE_POWER_OUT)/quarter/groups/$$group/gate.log > $(MEASURE_FAILS)/events.txt; \
+		result=$$?; cut -c1-160 $(MEASURE_FAILS)/events.txt; \
+		refused $$result "gate-level events of another run"; \
+		saif=$$(ls $(MEASURE_POWER_OUT)/full/*.saif | head -1); \
+		$(MEASURE_PYTHON) scripts/measure/power_merge.py $(foreach group,$(MEASURE_TRACE_GROUPS),--group $(group)=$$saif) \
+			--out $(MEASURE_FAILS)/merged.saif > $(MEASURE_FAILS)/merge.txt; \
+		result=$$?; tail -1 $(MEASURE_FAILS)/merge.txt; \
+		refused $$result "trace groups that each trace every tile"; \
+		because $(MEASURE_FAILS)/merge.txt "is traced in 4 groups" "trace groups that each trace every tile"; \
+	else echo "measure-fails: power checks not tried, since measure-power has not run"; status=1; fi; \
 	exit $$status

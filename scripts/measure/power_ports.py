@@ -54,13 +54,13 @@ def top_toggles(saif, scope):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--saif", required=True)
-    parser.add_argument("--netlist", required=True, help="top netlist as simulated")
+    parser.add_argument("--netlist", required=True, help="top netlist")
     parser.add_argument("--scope", default="measure_power_tb/bench/dut")
     parser.add_argument("--name", default="run")
     args = parser.parse_args()
 
-    # The top's nets at a tile's ports were dumped for the untraced tiles too.
-    # A tile whose clock does not toggle in the window cannot toggle an output.
+    # The top's nets at a tile's ports, dumped in every trace group.  A tile
+    # whose clock does not toggle in the window cannot toggle an output.
     tiles = tile_ports(args.netlist)
     toggles = top_toggles(args.saif, args.scope.split("/"))
     if not tiles or not toggles:
@@ -86,26 +86,23 @@ def main():
         clock = count(["clk"])
         outputs = count(OUTPUTS)
         inputs = count(INPUTS)
-        traced = tile["module"] != "irc_tile"
         kind = "diagonal" if tile["diagonal"] else "off-diagonal"
-        rows.append((name, kind, traced, clock, outputs, inputs))
+        rows.append((name, kind, clock, outputs, inputs))
         verdict = ""
         if clock == 0 and outputs != 0:
             verdict = " FAIL: outputs toggle with the clock stopped"
             failures += 1
-        print(f"power_ports: {args.name} {name} {kind} {'traced' if traced else 'untraced'} clock {clock} "
-              f"outputs {outputs} inputs {inputs}{verdict}")
+        print(f"power_ports: {args.name} {name} {kind} clock {clock} outputs {outputs} inputs {inputs}{verdict}")
     for kind in ("diagonal", "off-diagonal"):
-        traced = [row for row in rows if row[1] == kind and row[2]]
-        others = [row[4] for row in rows if row[1] == kind and not row[2]]
-        if traced and others:
-            print(f"power_ports: {args.name} {kind} output toggles: traced {traced[0][0]} {traced[0][4]}, "
-                  f"untraced min {min(others)} mean {sum(others) / len(others):.0f} max {max(others)}")
+        counts = [row[3] for row in rows if row[1] == kind]
+        if counts:
+            print(f"power_ports: {args.name} {kind} output toggles: min {min(counts)} mean "
+                  f"{sum(counts) / len(counts):.0f} max {max(counts)} over {len(counts)} tiles")
     if missing:
         print(f"power_ports: {args.name}: {missing} port nets not found in the activity")
     print(f"FIGURE power_{args.name}_stopped_tile_output_toggles "
-          f"{sum(row[4] for row in rows if row[3] == 0)} toggles limit 0 {'FAIL' if failures else 'PASS'} "
-          f"({sum(1 for row in rows if row[3] == 0)} of {len(rows)} tiles with the clock stopped)")
+          f"{sum(row[3] for row in rows if row[2] == 0)} toggles limit 0 {'FAIL' if failures else 'PASS'} "
+          f"({sum(1 for row in rows if row[2] == 0)} of {len(rows)} tiles with the clock stopped)")
     return 1 if failures or missing else 0
 
 

@@ -1,77 +1,118 @@
 #!/bin/bash
-# One gate-level power run
+# One power run: its windows, its gate-level runs and its power at TT
 set -euo pipefail
 
-# usage: power_run.sh NAME PLUSARGS OUT
-# MEASURE_RTL_BENCH, MEASURE_GATE_BENCH and MEASURE_READER name the RTL bench,
-# the gate-level bench and the VCD reader; MEASURE_NETS the netlists that were
-# simulated; MEASURE_COPIES (FROM=TO ...) scopes standing for undumped ones;
-# MEASURE_WINDOW_BLOCKS, when set, a window of that many whole output blocks
-# after the first block's end instead of the bench's window.
+# usage: power_run.sh NAME KIND PLUSARGS OUT
+# KIND is full, quarter or idle (power_windows.py).  MEASURE_RTL_BENCH names
+# the RTL bench, MEASURE_GATE the folder with one gate-level bench per trace
+# group (GROUP/obj/power_tb), MEASURE_GROUPS the groups, MEASURE_READER the
+# VCD reader and MEASURE_NETS the netlists that were simulated.  The groups'
+# simulations run side by side, one thread each.
 name=$1
-plusargs=$2
-out=$3
+kind=$2
+plusargs=$3
+out=$4
 here=$(dirname "$0")
 run=$out/$name
+python=${MEASURE_PYTHON:-python3}
 rtl_bench=${MEASURE_RTL_BENCH:?}
-gate_bench=${MEASURE_GATE_BENCH:?}
+gate=${MEASURE_GATE:?}
+groups=${MEASURE_GROUPS:?}
 reader=${MEASURE_READER:?}
-blocks=${MEASURE_WINDOW_BLOCKS:-}
 rm -rf "$run"
 mkdir -p "$run"
 
-# Window of the run, from the RTL bench
+# Windows, from the RTL run's events
 # shellcheck disable=SC2086
 "$rtl_bench" $plusargs +period_ns=0.8889 > "$run/rtl.log" 2>&1 || true
-bench_start=$(sed -n 's/^FIGURE window_start_ns //p' "$run/rtl.log" | head -1)
-bench_end=$(sed -n 's/^FIGURE window_end_ns //p' "$run/rtl.log" | head -1)
-if ! grep -q "^BENCH PASS" "$run/rtl.log" || [ -z "$bench_start" ] || [ -z "$bench_end" ]; then
-  echo "power: $name: the RTL bench gave no passing run with a window ($run/rtl.log)"
+if ! "$python" "$here/power_windows.py" "$run/rtl.log" --kind "$kind" --name "$name" > "$run/windows.txt"; then
+  cat "$run/windows.txt"
   exit 1
 fi
-start=$bench_start
-end=$bench_end
-window="the bench's window"
-if [ -n "$blocks" ]; then
-  # block ends inside the bench's window; the first one opens the window
-  mapfile -t ends < <(awk -v s="$bench_start" -v e="$bench_end" '$1 == "MEASURE" && $2 == "block_end_ns" && $3 > s && $3 <= e { print $3 }' "$run/rtl.log")
-  if [ "${#ends[@]}" -le "$blocks" ]; then
-    echo "power: $name: ${#ends[@]} block ends in the bench's window, too few for $blocks blocks after the first"
+read -r dump_start dump_end < <(awk '$1 == "dump" { print $3, $5 }' "$run/windows.txt")
+mapfile -t windows < <(awk '$1 == "window" { print $2 ":" $12 ":" $14 }' "$run/windows.txt")
+mapfile -t names < <(awk '$1 == "window" { print $2 }' "$run/windows.txt")
+if [ -z "${dump_start:-}" ] || [ "${#windows[@]}" -eq 0 ]; then
+  echo "power: $name: no windows in $run/windows.txt"
+  exit 1
+fi
+
+# Gate-level runs, one per trace group, each dump read through a pipe
+begun=$(date +%s)
+pids=()
+for group in $groups; do
+  folder=$run/groups/$group
+  mkdir -p "$folder"
+  rm -f "$folder/dump.vcd"
+  mkfifo "$folder/dump.vcd"
+  (
+    "$reader" "$folder/" "${windows[@]}" < "$folder/dump.vcd" > "$folder/reader.log" 2>&1 &
+    reader_pid=$!
+    # shellcheck disable=SC2086
+    "$gate/$group/obj/power_tb" $plusargs +period_ns=0.8889 +dump="$folder/dump.vcd" \
+      +dump_start_ps="$dump_start" +dump_end_ps="$dump_end" > "$folder/gate.log" 2>&1 || true
+    # a run that never opened its dump leaves the reader waiting for a writer
+    timeout 5 bash -c ": > '$folder/dump.vcd'" 2> /dev/null || true
+    status=0
+    wait $reader_pid || status=$?
+    rm -f "$folder/dump.vcd"
+    exit $status
+  ) &
+  pids+=($!)
+done
+failed=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || failed=1
+done
+for group in $groups; do
+  folder=$run/groups/$group
+  if [ $failed -ne 0 ] || ! grep -q "^vcd_activity: .* windows" "$folder/reader.log"; then
+    echo "power: $name: the gate-level run of group $group or its reader failed ($folder/gate.log, $folder/reader.log)"
+    tail -3 "$folder/gate.log" "$folder/reader.log"
     exit 1
   fi
-  start=${ends[0]}
-  end=${ends[$blocks]}
-  window="$blocks whole output blocks after the first block's end, within the bench's window $bench_start to $bench_end ns"
-fi
-
-# Gate-level run over the window, its dump read through a pipe
-rm -f "$run/dump.vcd" "$run/window.saif"
-mkfifo "$run/dump.vcd"
-# shellcheck disable=SC2086
-"$reader" "$end" ${MEASURE_COPIES:-} < "$run/dump.vcd" > "$run/window.saif" 2> "$run/activity.log" &
-reader_pid=$!
-begun=$(date +%s)
-# shellcheck disable=SC2086
-"$gate_bench" $plusargs +period_ns=0.8889 +dump="$run/dump.vcd" \
-  +window_start_ns="$start" +window_end_ns="$end" > "$run/gate.log" 2>&1 || true
-reader_status=0
-wait $reader_pid || reader_status=$?
-rm -f "$run/dump.vcd"
-if ! grep -q "^MEASURE window" "$run/gate.log" || [ "$reader_status" -ne 0 ] || ! grep -q "^vcd_activity:" "$run/activity.log"; then
-  echo "power: $name: the gate-level run or its activity did not reach the window's end ($run/gate.log, $run/activity.log)"
+  if grep -q "^MISMATCH" "$folder/gate.log"; then
+    echo "power: $name: the gate-level run of group $group has bench mismatches ($folder/gate.log)"
+    exit 1
+  fi
+  "$python" "$here/power_windows.py" "$run/rtl.log" --kind "$kind" --gate "$folder/gate.log" > "$folder/events.txt" || {
+    cat "$folder/events.txt"
+    exit 1
+  }
+done
+repeats=$(cat "$run"/groups/*/reader.log | sed -n 's/.* \([0-9]*\) repeated changes in a time step/\1/p' | awk '{ s += $1 } END { print s + 0 }')
+if [ "$repeats" -ne 0 ]; then
+  echo "power: $name: the dumps changed bits twice in a time step ($repeats times); two signals may share a trace code"
   exit 1
 fi
-mismatches=$(grep -c "^MISMATCH" "$run/gate.log" || true)
-repeats=$(sed -n 's/.* \([0-9]*\) repeated changes in a time step/\1/p' "$run/activity.log")
-printf 'run %s\nplusargs %s\nwindow_start_ns %s\nwindow_end_ns %s\nwindow %s\ngate_mismatches %s\nrepeated_changes %s\nsimulation_seconds %s\ncopies %s\n' \
-  "$name" "$plusargs" "$start" "$end" "$window" "$mismatches" "${repeats:-unknown}" "$(($(date +%s) - begun))" \
-  "${MEASURE_COPIES:-none}" > "$run/run.txt"
 
-# Power at TT
-MEASURE_RUN=$name MEASURE_REPORTS=$run MEASURE_ACTIVITY=$run/window.saif \
+# Each window's activity of the whole block
+for window in "${names[@]}"; do
+  arguments=()
+  for group in $groups; do
+    arguments+=(--group "$group=$run/groups/$group/$window.saif")
+  done
+  "$python" "$here/power_merge.py" "${arguments[@]}" --out "$run/$window.saif" > "$run/$window.merge.log" || {
+    cat "$run/$window.merge.log"
+    exit 1
+  }
+done
+rm -f "$run"/groups/*/*.saif
+events=$(head -1 "$run/groups/${groups%% *}/events.txt")
+printf 'run %s\nkind %s\nplusargs %s\ngroups %s\nsimulation_seconds %s\ngate_events %s\n' \
+  "$name" "$kind" "$plusargs" "$groups" "$(($(date +%s) - begun))" "$events" > "$run/run.txt"
+
+# Power at TT of every window in one session
+MEASURE_RUN=$name MEASURE_REPORTS=$run MEASURE_WINDOWS="${names[*]}" \
   MEASURE_SCOPE=${MEASURE_SCOPE:-measure_power_tb/bench/dut} \
   ${PNR:?PNR names the layout tool (tools/tools.mk)} -exit "$here/power.tcl" > "$run/power.log" 2>&1 || {
   tail -20 "$run/power.log"
   exit 1
 }
-echo "power: $name window $start to $end ns ($window), $mismatches gate-level mismatches"
+for window in "${names[@]}"; do
+  if [ ! -s "$run/$window/power.json" ] || [ ! -s "$run/$window/instances.txt" ]; then
+    echo "power: $name: no power of window $window ($run/power.log)"
+    exit 1
+  fi
+done
+echo "power: $name: ${#names[@]} windows (${names[*]}), gate-level events equal to the RTL run's, $(wc -w <<< "$groups") trace groups"

@@ -1,4 +1,10 @@
-// Switching activity of a VCD stream as SAIF
+// Switching activity of a VCD stream as SAIF, one file per window
+//
+// usage: vcd_activity PREFIX NAME:START_PS:END_PS ... < dump.vcd
+// writes PREFIXNAME.saif for each window.  A window counts the changes at
+// times t with START_PS <= t < END_PS; the dump must begin at or before the
+// first window and reach past the last one.
+#include <algorithm>
 #include <cctype>
 #include <cstdint>
 #include <cstdio>
@@ -41,7 +47,20 @@ struct Code {
 
 std::vector<Bit> bits;
 uint64_t repeats = 0;  // changes of a bit dumped twice in one time step
-std::unordered_map<std::string, std::string> copies;  // scope written in place of another
+
+// Totals of a bit at a window boundary
+struct Mark {
+    uint64_t toggles = 0;
+    uint64_t high = 0;
+};
+
+struct Window {
+    std::string name;
+    uint64_t start = 0;  // in time steps of the dump
+    uint64_t end = 0;
+    size_t first = 0;  // index of its boundaries
+    size_t last = 0;
+};
 
 // Codes as numbers: a VCD code is a string over '!' to '~', and read as a
 // bijective base-94 number every such string has its own value
@@ -100,7 +119,8 @@ double step_seconds(const std::string& timescale) {
     return number * scale;
 }
 
-void write_scope(FILE* out, const Scope& scope, const std::string& name, uint64_t duration, int depth) {
+void write_scope(FILE* out, const Scope& scope, const std::string& name, const std::vector<Mark>& from,
+                 const std::vector<Mark>& to, uint64_t duration, int depth) {
     const std::string indent(depth, ' ');
     std::fprintf(out, "%s(INSTANCE %s\n", indent.c_str(), escaped(name).c_str());
     if (!scope.signals.empty()) {
@@ -108,26 +128,19 @@ void write_scope(FILE* out, const Scope& scope, const std::string& name, uint64_
         for (const Signal& signal : scope.signals) {
             const std::string base = escaped(signal.name);
             for (int i = 0; i < signal.width; i++) {
-                const Bit& bit = bits[signal.first + i];
+                const size_t index = signal.first + i;
+                const uint64_t high = to[index].high - from[index].high;
+                const uint64_t toggles = to[index].toggles - from[index].toggles;
                 std::string label = base;
                 if (signal.width > 1) label += "\\[" + std::to_string(signal.low + i) + "\\]";
                 std::fprintf(out, "%s  (%s (T0 %llu) (T1 %llu) (TX 0) (TC %llu))\n", indent.c_str(), label.c_str(),
-                             static_cast<unsigned long long>(duration - bit.high), static_cast<unsigned long long>(bit.high),
-                             static_cast<unsigned long long>(bit.toggles));
+                             static_cast<unsigned long long>(duration - high), static_cast<unsigned long long>(high),
+                             static_cast<unsigned long long>(toggles));
             }
         }
         std::fprintf(out, "%s )\n", indent.c_str());
     }
-    for (const auto& child : scope.children) {
-        const Scope* source = child.get();
-        auto copy = copies.find(child->name);
-        if (copy != copies.end()) {
-            for (const auto& sibling : scope.children) {
-                if (sibling->name == copy->second) source = sibling.get();
-            }
-        }
-        write_scope(out, *source, child->name, duration, depth + 1);
-    }
+    for (const auto& child : scope.children) write_scope(out, *child, child->name, from, to, duration, depth + 1);
     std::fprintf(out, "%s)\n", indent.c_str());
 }
 
@@ -184,20 +197,32 @@ std::vector<std::string> words_of(const char* line, size_t length) {
 }  // namespace
 
 int main(int argc, char** argv) {
-    if (argc < 2) {
-        std::cerr << "usage: vcd_activity END_NS [FROM=TO ...] < dump.vcd > activity.saif\n";
+    if (argc < 3) {
+        std::cerr << "usage: vcd_activity PREFIX NAME:START_PS:END_PS ... < dump.vcd\n";
         return 2;
     }
+    const std::string prefix = argv[1];
+    std::vector<Window> windows;
+    std::vector<uint64_t> boundaries_ps;
     for (int i = 2; i < argc; i++) {
-        const std::string pair = argv[i];
-        const size_t equal = pair.find('=');
-        if (equal == std::string::npos) {
-            std::cerr << "vcd_activity: " << pair << " is not FROM=TO\n";
+        const std::string text = argv[i];
+        const size_t first = text.find(':');
+        const size_t second = first == std::string::npos ? std::string::npos : text.find(':', first + 1);
+        char* rest = nullptr;
+        Window window;
+        if (second != std::string::npos) {
+            window.name = text.substr(0, first);
+            window.start = std::strtoull(text.c_str() + first + 1, &rest, 10);
+            window.end = std::strtoull(text.c_str() + second + 1, nullptr, 10);
+        }
+        if (second == std::string::npos || window.name.empty() || window.end <= window.start) {
+            std::cerr << "vcd_activity: " << text << " is not NAME:START_PS:END_PS with START_PS < END_PS\n";
             return 2;
         }
-        copies[pair.substr(equal + 1)] = pair.substr(0, equal);
+        windows.push_back(window);
+        boundaries_ps.push_back(window.start);
+        boundaries_ps.push_back(window.end);
     }
-    const double end_ns = std::strtod(argv[1], nullptr);
     std::string timescale = "1ps";
     Scope root;
     std::vector<Scope*> stack{&root};
@@ -260,7 +285,34 @@ int main(int argc, char** argv) {
         code_table.resize(largest + 1);
         for (const auto& entry : code_map) code_table[entry.first] = entry.second;
     }
-    const uint64_t end = static_cast<uint64_t>(end_ns * 1e-9 / step_seconds(timescale) + 0.5);
+
+    // Boundaries in time steps of the dump, each with the totals of every bit there
+    const double step = step_seconds(timescale);
+    std::vector<uint64_t> boundaries;
+    for (uint64_t ps : boundaries_ps) boundaries.push_back(static_cast<uint64_t>(ps * 1e-12 / step + 0.5));
+    std::vector<uint64_t> sorted = boundaries;
+    std::sort(sorted.begin(), sorted.end());
+    sorted.erase(std::unique(sorted.begin(), sorted.end()), sorted.end());
+    for (size_t i = 0; i < windows.size(); i++) {
+        windows[i].start = boundaries[2 * i];
+        windows[i].end = boundaries[2 * i + 1];
+        windows[i].first = static_cast<size_t>(std::lower_bound(sorted.begin(), sorted.end(), windows[i].start) - sorted.begin());
+        windows[i].last = static_cast<size_t>(std::lower_bound(sorted.begin(), sorted.end(), windows[i].end) - sorted.begin());
+    }
+    std::vector<std::vector<Mark>> marks(sorted.size());
+    size_t next_mark = 0;
+    auto take_marks = [&](uint64_t until) {
+        while (next_mark < sorted.size() && sorted[next_mark] <= until) {
+            std::vector<Mark>& mark = marks[next_mark];
+            mark.resize(bits.size());
+            for (size_t i = 0; i < bits.size(); i++) {
+                settle(bits[i], sorted[next_mark]);
+                mark[i].toggles = bits[i].toggles;
+                mark[i].high = bits[i].high;
+            }
+            next_mark++;
+        }
+    };
 
     // Value changes
     uint64_t now = 0;
@@ -274,16 +326,23 @@ int main(int argc, char** argv) {
         const char first = line[0];
         if (first == '#') {
             const uint64_t time = std::strtoull(line + 1, nullptr, 10);
-            if (time > end) {
+            if (!started) {
+                start = time;
+                started = true;
+                for (Bit& bit : bits) bit.stamp = time;
+                if (!sorted.empty() && sorted.front() < start) {
+                    std::cerr << "vcd_activity: the dump begins at " << start << " after the first window boundary "
+                              << sorted.front() << "\n";
+                    return 1;
+                }
+            }
+            // changes at a boundary belong to the window that it opens
+            take_marks(time);
+            if (next_mark == sorted.size()) {
                 past = true;
                 continue;
             }
             now = time;
-            if (!started) {
-                start = now;
-                started = true;
-                for (Bit& bit : bits) bit.stamp = now;
-            }
         } else if (first == 'b' || first == 'B') {
             const char* space = static_cast<const char*>(std::memchr(line, ' ', length));
             if (!space) {
@@ -311,8 +370,8 @@ int main(int argc, char** argv) {
             change(bits[target->base], static_cast<char>(tolower(first)), now);
         }
     }
-    if (!started || end <= start) {
-        std::cerr << "vcd_activity: the dump ends before the window\n";
+    if (!started || next_mark < sorted.size()) {
+        std::cerr << "vcd_activity: the dump ends before the last window boundary\n";
         return 1;
     }
     if (unknown || malformed) {
@@ -320,17 +379,30 @@ int main(int argc, char** argv) {
                   << " changes without a code; the dump is not trusted\n";
         return 1;
     }
-    for (Bit& bit : bits) settle(bit, end);
-    const uint64_t duration = end - start;
     std::vector<char> out_buffer(1 << 24);
-    std::setvbuf(stdout, out_buffer.data(), _IOFBF, out_buffer.size());
-    std::printf("(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(PROGRAM_NAME \"vcd_activity\")\n"
-                "(DIVIDER / )\n(TIMESCALE %s)\n(DURATION %llu)\n",
-                timescale.c_str(), static_cast<unsigned long long>(duration));
-    for (const auto& child : root.children) write_scope(stdout, *child, child->name, duration, 0);
-    std::printf(")\n");
-    std::fflush(stdout);
-    std::cerr << "vcd_activity: " << bits.size() << " bits over " << duration << " steps of " << timescale << " from "
-              << start << ", " << repeats << " repeated changes in a time step\n";
+    for (const Window& window : windows) {
+        const std::string path = prefix + window.name + ".saif";
+        FILE* out = std::fopen(path.c_str(), "w");
+        if (!out) {
+            std::cerr << "vcd_activity: cannot write " << path << "\n";
+            return 1;
+        }
+        std::setvbuf(out, out_buffer.data(), _IOFBF, out_buffer.size());
+        const uint64_t duration = window.end - window.start;
+        std::fprintf(out, "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(PROGRAM_NAME \"vcd_activity\")\n"
+                     "(DIVIDER / )\n(TIMESCALE %s)\n(DURATION %llu)\n",
+                     timescale.c_str(), static_cast<unsigned long long>(duration));
+        for (const auto& child : root.children)
+            write_scope(out, *child, child->name, marks[window.first], marks[window.last], duration, 0);
+        std::fprintf(out, ")\n");
+        if (std::fclose(out) != 0) {
+            std::cerr << "vcd_activity: cannot write " << path << "\n";
+            return 1;
+        }
+        std::cerr << "vcd_activity: window " << window.name << " " << window.start << " to " << window.end << " of "
+                  << timescale << ", " << path << "\n";
+    }
+    std::cerr << "vcd_activity: " << bits.size() << " bits from " << start << ", " << windows.size() << " windows, "
+              << repeats << " repeated changes in a time step\n";
     return 0;
 }
