@@ -224,11 +224,14 @@ ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt
 # is measured again on the final netlists that sign-off writes
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top
+# SIGNOFF_RUN_ARGS=--record writes the run's figures to runs/signoff.csv, as a
+# release run does; without it the record check compares them with that file.
+SIGNOFF_RUN_ARGS ?=
 signoff-tile: synth pnr
-	$(SIGNOFF) run signoff/irc_tile.toml
+	$(SIGNOFF) run signoff/irc_tile.toml $(SIGNOFF_RUN_ARGS)
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/signoff/irc_tile/layout/final.v
 signoff-top: signoff-tile
-	$(SIGNOFF) run signoff/irc_top.toml
+	$(SIGNOFF) run signoff/irc_top.toml $(SIGNOFF_RUN_ARGS)
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/signoff/irc_top/layout/final.v
 	$(MAKE) -k own-checks
 
