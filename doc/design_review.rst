@@ -139,3 +139,89 @@ Second review
      - serious
      - two more tied pins, ``edge_n`` and ``edge_w``, beside ``diag_en``
      - tile bench in the lone-tile configuration; top workload
+
+Closure findings
+----------------
+
+Findings from the layouts of runs T6 and F12 and the measurements on them,
+each with the test or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Test or run
+   * - C1
+     - The locked limits carry the outline as a goal (die area at most
+       199,000 um2).
+     - limits copied into ``signoff/``
+     - ``signoff run signoff/irc_top.toml --only lock``;
+       ``make early-summary`` (``runs/early_summary.txt``)
+   * - C2
+     - Setup -15.8 ps at SS from ``u_seq.swap_req`` to
+       ``u_seq.ctl_replay``: the replay decision stood in the clock row at
+       the centre of its 16 loads.
+     - the sequencer's four decisions go beside their inputs after global
+       placement
+     - runs F13 to F16 (``runs/r_g_top_closure.rst``); the release run's
+       whole sign-off
+   * - C3
+     - Every routed repair round at the top was undone by DPL-0050.
+     - the tie row and column are closed by blockages, not by low-Vt
+       fillers, which the repair took as its only filler masters
+     - ``route.log`` of F13 on (``Round 1 kept``); cause in
+       ``runs/r_g_top_closure.rst``
+   * - C4
+     - The row-3 tiles' ``scan_en`` and ``scan_out`` reached 0.44 ns of slew
+       (limits 0.30 and 0.32 ns); later r3c1's tied ``edge_w`` (0.35 ns)
+       and the strip's scan enables (0.41 ns).
+     - SLVT BUFx24 scan_en drivers with bounded drops; a BUFx4f at the
+       tile's scan_en pin and a BUFx12f on its scan_out (T8); row-3 ties
+       from the south tie row; repair over scan_en with a slew margin
+     - sign-off ``electrical`` on F14 to F16 and the release run
+   * - C5
+     - Flat insertion 649.6 ps and skew 109.2 ps at SS (limits 595 and
+       100 ps): the balance read the tile view at zero slew, and the
+       sequencer's gated group raised the whole tree.
+     - tile latency at the pins' slew; gates at the middle of their
+       registers' span; tile drops on BUFx24 behind delay cells
+     - ``make measure-timing`` at SS, TT and FF in both modes
+       (``runs/measure_flat_timing.rst``)
+   * - C6
+     - 1,270 drivers had no parasitics in the flat measurement.
+     - each is classed (no load, no net, the stitching's left-over buffer);
+       one with a load fails the check
+     - ``make measure-timing``, ``make measure-fails``
+   * - C7
+     - Top mutant survivors 5, 15, 21 and 24 might be reached by directed
+       tests.
+     - runs ``reset_phases`` and ``sweeps``; they kill none, and the
+       record says why the ports cannot reach these differences
+     - ``runs/r_mutants_directed.rst``; ``make mutants``
+   * - C8
+     - F12 held 68,808 top cells against 25,582 synthesized.
+     - tie-row fillers replaced by blockages, crosstalk cures off, fewer
+       hold buffers from a tighter clock
+     - ``make cell-classes`` (``runs/r_cell_classes.rst``; F15 in
+       ``runs/r_g_top_closure.rst``)
+   * - C9
+     - The tile's VSS drop reached 1.06 % (T7) at the north pins' input
+       buffers, on a rail that met a strap every 16 um; five new
+       V0.M1.AUX.3 markers in T7.
+     - rows on rails without stacks closed to placement; the marker rule
+       read over the whole tile and the ECO's list kept by it
+     - tile sign-off ``ir`` and ``drc`` (T8, release run);
+       ``make -f flow/flow.mk tile-markers-check``
+   * - C10
+     - Power windows were chosen by hand and 14 tiles took the activity of
+       two traced tiles.
+     - windows defined by the workload (``doc/plan.rst``), each tile from
+       its own trace, every window judged
+     - ``make measure-power`` (``runs/measure_power.rst``)
+   * - C11
+     - The reset requirement's cases had no named tests.
+     - ``reset_phases``, ``resets1``, ``resets2``, ``make reset-random``
+     - ``doc/review.rst``, section Reset requirement

@@ -950,16 +950,38 @@ Clocking
 ``clk`` is the only clock, rising edge only.  It enters at the northeast
 corner on M5.  A clock row of 10 um of standard-cell rows runs along the
 north edge over the array and the strip and holds the array gate above the
-middle of the array.  The trunk runs west along the clock row on M6 to 16
-tile drivers, and vertical drops on M7 reach each tile's ``clk`` pin at the
-middle of its north edge.  The strip's tree branches from the same trunk
-and is matched to the tiles' insertion.  The targets are an insertion delay
-of at most 595 ps and a skew within 100 ps over all registers of the tiles
-and the top, measured flat.  The tile's own tree is built with the tile, so
-the top sees it in the tile's timing views.  The top's clock stages
-(``flow/top/clock.tcl`` and ``flow/top/cts.tcl``) place a root buffer at
-the corner pin and size the 16 tile drivers to balance their M7 drops.  No
-run of them is recorded yet, and the recorded runs use ideal clocks.
+middle of the array.  The targets are an insertion delay of at most 595 ps
+and a skew within 100 ps over all registers of the tiles and the top,
+measured flat (``scripts/measure/``, every corner and mode).  The tile's
+own tree is built with the tile, so the top sees it in the tile's timing
+views.  The top's clock stages (``flow/top/clock.tcl``,
+``flow/top/cts.tcl``) build:
+
+* Trunk.  A BUFx24 root at the corner pin, a BUFx24 repeater at the array
+  gate and the strip's root at the strip's northeast corner, all in the
+  clock row, on M6 and M7 at 0.16 um and twice the spacing.
+* Array branch.  The gate drives one buffer whose net runs along the row to
+  16 BUFx24 tile drivers, one above each tile column per tile row; each
+  drops on M7 alone to its tile's ``clk`` pin in the middle of the north
+  edge.  Row 3's drop is the longest; rows 0 to 2 take a delay cell ahead
+  of their drivers, chosen so that their tiles' registers (pin arrival plus
+  the tile's insertion at the pin's slew) come nearest to row 3's.
+* Strip.  Two branches from the strip's root: one for the 27 strip gates,
+  one for the free registers.  Each strip gate is moved to the middle of
+  its registers' span before the trees are built, and every gate's group
+  is then raised by delay cells ahead of its clock pin to the latest
+  group's mean arrival.
+* Balance.  The strip's registers are matched to the tiles' registers:
+  the tiles' pin arrival plus the tile view's clock tree paths read at the
+  pins' slew.  Delay cells go ahead of the strip's root, or of the array
+  gate when the strip is the later; the routed ECO balances once more on
+  extracted wires.
+* SRAM clock pins are taken off before the trees and hung on the nearest
+  leaf of the strip's trees after, with a buffer beside a pin more than 25
+  um from it.
+
+Run F16 measured 465.3 ps of insertion and 84.6 ps of skew at SS flat
+(``runs/r_g_top_closure.rst``); the final figures are in the README.
 
 Floorplan
 ---------
@@ -1034,6 +1056,41 @@ M7 stays open to signals over the tiles.  M9 straps (1.6
 um, pitch 21.6 um) carry the supply pins.  The SRAMs get M5 straps over
 their M4 supply pins.  Of the 3% static IR drop allowed per rail, the tile
 takes 1% and the top 2%.
+
+Power measurement
+-----------------
+
+Power is measured at TT on the standard cells, the SRAMs left out, with
+switching activity from gate-level simulation of the final netlists (each
+tile from its own trace) and the extracted parasitics
+(``make measure-power``).  The windows are placed on the workload of three
+runs of the top bench.  Cycle n is the bench's rising edge n; a beat taken,
+an output block's last beat and a decomposition result are given the number
+of the edge at which they happen.  A window [A, B) holds edges A to B - 1
+and runs from a quarter period before edge A to a quarter period before
+edge B.
+
+* Full load, run ``+test=blocks`` (``tests/cases/blocks``: sweep limit 4,
+  then four vector blocks sent back to back).  A full-load window is one
+  block period in steady state: from the edge after the last output beat
+  of block k - 1 to the edge of the last output beat of block k, for every
+  block k whose next block's packet ended before the period began and
+  whose period holds no other packet and no decomposition result.  The
+  first block has no such period, nor has the last, which no block
+  follows.  In this run: blocks 2 and 3.
+* Quarter load, run ``+test=quarter`` (``tests/cases/quarter``: a lone
+  vector block, then the stream empty, twice).  A quarter-load window is
+  one whole period of this run, from the header of one vector block to the
+  header of the next, and for the last block the same length from its
+  header.  The headers must be evenly spaced, each window must hold its
+  own block's last output beat and no other packet, and the run must last
+  to the window's end.
+* Idle, run ``+test=idle`` (``tests/cases/idle``): the 8,000 cycles from
+  100 cycles after the last beat of the run's last packet, a
+  configuration, which stays in force; no packet, output or status event
+  falls in them.
+* Every idle window is at most 15% and every quarter-load window at most
+  40% of every full-load window.
 
 Port budgets
 ------------

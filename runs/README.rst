@@ -217,6 +217,46 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 0 router markers; sign-off DRC and LVS pass
      - 68,808 cells before fill, 150,653 um2 with the macros, 473.040 x 418.230 um die
      - ``r_f_top_controls_scan.rst``
+   * - T7
+     - T6 with a fixed BUFx12f on ``scan_out``
+     - ECO, final, views; whole sign-off
+     - +13.5 (extracted, route)
+     - 0
+     - +10.8 (extracted, route)
+     - 0.100
+     - sign-off: IR VSS 1.06 % and 5 V0.M1.AUX.3 markers fail, the rest pass
+     - 39,880 cells
+     - ``r_g_top_closure.rst``
+   * - F13
+     - F12 on T7: tie row closed by blockages, decisions beside their inputs, tile latency at the pins' slew, BUFx24 scan_en drivers
+     - routed, ECO, GDS; quick sign-off, flat timing
+     - -14.3 (sign-off SS, a stream input)
+     - -0.1 (sign-off SS)
+     - -2.8 (sign-off FF)
+     - 0.099
+     - 9 slew pins in sign-off; flat insertion 543.2 ps, skew 81.2 ps
+     - 49,563 cells before fill
+     - ``r_g_top_closure.rst``
+   * - T8
+     - T7 with scan_en through one BUFx4f, rows on rails without stacks closed, markers over the whole tile
+     - ECO, final, views; whole sign-off, then LVS after the fill fix
+     - +23.7 (sign-off SS)
+     - 0
+     - +9.8 (sign-off FF)
+     - 0.100
+     - 0 V0.M1.AUX.3 over the whole tile; IR and DRC pass; LVS wells fixed in the final stage
+     - 40,320 cells
+     - ``r_g_top_closure.rst``
+   * - F14 to F20
+     - SLVT scan_en drivers, row-3 ties from the south, crosstalk cures off, gates at the middle of their registers (F15), tile drops behind delay cells (F16), routed margins (F17, F18), balance steps (F19), a tile lead (F20)
+     - routed, ECO, GDS; quick sign-off, flat timing
+     - F15 and F16: sign-off setup met; F20 -6.4
+     - 0 (F15, F16)
+     - met (F15, F16)
+     - 0.099
+     - F14 on: sign-off electrical passes; F16 flat insertion 465.3 ps, skew 84.6 ps at SS
+     - 41,000 to 42,038 cells before fill
+     - ``r_g_top_closure.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:

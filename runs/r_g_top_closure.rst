@@ -150,6 +150,22 @@ Runs
      - -
      - 465.3 / 84.6 / -7.2 ps
 
+   * - F18
+     - F16 with a routed setup margin of 30 ps
+     - as F16: the routed repair made no change
+     - -
+     - -
+   * - F19
+     - F16's route with the routed balance acting from 8 ps of gap
+     - a BUFx2 each side overshot: both sides 18 ps later
+     - -
+     - not carried on
+   * - F20
+     - tiles aimed 10 ps before the strip (``PNR_TILE_LEAD``)
+     - -0.0 / +12.6 ps, 41,462 cells
+     - setup -6.4 ps (``s_axis_tvalid`` to ``u_parser``, 5 endpoints)
+     - 454.4 / 70.2 / -3.4 ps
+
 Cells of F15 (``make cell-classes CELLS_TOP_DIR=build/pnr/irc_top_f15``):
 41,000 top cells before fill against 68,788 in F12, of which hold buffers
 3,411 (6,158), slew repair 1,717 (7,719), clock balance delay cells 102
@@ -165,3 +181,11 @@ budgets count from the mean clock arrival over the flip-flops: flat, the
 tiles' 76,736 registers weigh in that mean, which comes out some 15 to 20 ps
 later than the top's own registers, so every input path of the strip has
 that much less time than sign-off gives it.
+
+A lead of 10 ps (F20) took the flat figure to -3.4 ps, but the hold repair
+of that run laid six delay cells on the ``s_axis_tvalid`` path to
+``u_parser`` (the input's budget is 355 ps at most and 0 ps at least, and
+the hold side is judged at FF, where the delay cells are about three times
+faster than at SS), and sign-off missed by 6.4 ps there.  The release runs
+keep the F16 settings (lead 0); the flat setup figure of the release layout
+is in ``runs/measure_flat_timing.rst``.

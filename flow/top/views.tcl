@@ -14,6 +14,69 @@ set srams [list [flow_env PNR_SRAM_LIB_256X32 $flow_platform/lib/NLDM/fakeram7_2
   [flow_env PNR_SRAM_LIB_64X256 $flow_platform/lib/NLDM/fakeram7_64x256.lib]]
 flow_read_lefs
 
+# The writer blocks the whole of the supply pins' layer, over the pins too,
+# so that a parent's router could take them for blocked (the hand-off
+# read-back of F12 found it).  The obstruction on that layer is cut into the
+# spans between the pins, which the pins' straps leave free.
+proc top_views_open_supply_pins {lef layer} {
+  set in [open $lef r]
+  set lines [split [read $in] \n]
+  close $in
+  set pins {}
+  set current ""
+  set in_pin 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} {
+      set in_pin 1
+    } elseif {$in_pin && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set in_pin 0
+    } elseif {$in_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set current $name
+    } elseif {$in_pin && $current eq $layer && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      lappend pins [list $x0 $x1]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "views: no supply pin on $layer in $lef"
+  }
+  set pins [lsort -real -index 0 $pins]
+  set out {}
+  set in_obs 0
+  set current ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set current $name
+    } elseif {$in_obs && $current eq $layer && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      set x $x0
+      foreach pin $pins {
+        lassign $pin p0 p1
+        if {$p0 > $x} {
+          lappend out [format "%s%.3f %s %.3f %s%s" $head $x $y0 $p0 $y1 $tail]
+        }
+        set x [expr {max($x, $p1)}]
+      }
+      if {$x < $x1} {
+        lappend out [format "%s%.3f %s %.3f %s%s" $head $x $y0 $x1 $y1 $tail]
+      }
+      incr cut
+      continue
+    }
+    lappend out $line
+  }
+  if {$cut == 0} {
+    error "views: no obstruction on $layer in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  puts "views: the $layer obstruction cut around [llength $pins] supply pin shapes"
+}
+
 # Abstract
 # Pins on M4 and M5 at the edges; every layer up to M9 is blocked over the
 # block but for the pins.
@@ -22,6 +85,7 @@ if {$view eq "abstract"} {
   flow_read_libs SS
   read_db [flow_out final.odb]
   write_abstract_lef -bloat_occupied_layers $views_dir/irc_top.lef
+  top_views_open_supply_pins $views_dir/irc_top.lef M9
   write_verilog $views_dir/irc_top.v
   exit
 }
