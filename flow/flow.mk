@@ -174,10 +174,11 @@ pnr-pictures: $(TILE_OUT)/detail_place.odb $(TOP_OUT)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen PNR_LEVEL=irc_top PNR_OUT=$(TOP_OUT) PNR_IMAGE=runs/irc_top_placed.png PNR_TILE_VIEWS=$(TILE_VIEWS) \
 		$(OPENROAD) -exit flow/picture.tcl > $(TOP_OUT)/picture.log 2>&1
 
-# Floorplan and scan targets held against the placed levels
-pnr-check: $(TILE_OUT)/detail_place.odb $(TOP_OUT)/detail_place.odb
+# Floorplan and scan targets held against the placed levels; the top's chains
+# are stitched behind the clock tree, so its check reads the tree's database
+pnr-check: $(TILE_OUT)/detail_place.odb $(TOP_OUT)/cts.odb
 	PNR_LEVEL=irc_tile PNR_OUT=$(TILE_OUT) $(PNR) -exit scripts/floorplan_check.tcl
-	PNR_LEVEL=irc_top PNR_OUT=$(TOP_OUT) PNR_TILE_VIEWS=$(TILE_VIEWS) $(PNR) -exit scripts/floorplan_check.tcl
+	PNR_LEVEL=irc_top PNR_OUT=$(TOP_OUT) PNR_STAGE=cts PNR_TILE_VIEWS=$(TILE_VIEWS) $(PNR) -exit scripts/floorplan_check.tcl
 
 pnr-clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)

@@ -134,7 +134,7 @@ proc chain_next {net} {
         return [list latch $inst]
       } elseif {$master eq "irc_tile" && $pin eq "scan_in"} {
         return [list tile $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$iterm isInputSignal]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -385,7 +385,7 @@ if {$level eq "irc_tile"} {
   check [expr {[llength [lsearch -all -inline -regexp $signal_layers {M[89]}]] == 0}] "signal pins at M7 or below ($signal_layers)"
   check [expr {[pin_layers $block POWER] eq {M9} && [pin_layers $block GROUND] eq {M9}}] "supply pins on M9 ([pin_layers $block POWER])"
 
-  # scan: 16 chains, each through a share of the top's flops, a lockup latch and tile k
+  # scan: 16 chains, each through tile k, a lockup latch and a share of the top's flops
   lassign [flop_count $block] scan_flops plain_flops
   check [expr {$plain_flops == 0}] "every top flop is a scan flop ($scan_flops scan, $plain_flops plain)"
   set lengths {}
@@ -407,7 +407,7 @@ if {$level eq "irc_tile"} {
     incr total $flops
   }
   set lengths_sorted [lsort -integer $lengths]
-  check $chain_ok "16 chains scan_in\[k\] -> top flops -> lockup latch -> tile k (row-major) -> scan_out\[k\]"
+  check $chain_ok "16 chains scan_in\[k\] -> tile k (row-major) -> lockup latch -> top flops -> scan_out\[k\]"
   check [expr {$total == $scan_flops && [lindex $lengths_sorted end] - [lindex $lengths_sorted 0] <= 1}] \
     "chains hold all $scan_flops top flops, [lindex $lengths_sorted 0] to [lindex $lengths_sorted end] each"
 }
