@@ -7,23 +7,47 @@ holds 16 instances of the hardened tile ``irc_tile`` and four SRAMs, and
 uses every metal layer up to M9.  The ports and their behaviour are in
 ``doc/interface.rst``, the design in ``doc/plan.rst``.
 
-**Which layouts.**  Every figure on this page comes from the top run F12
-(built at commit 5fd69fc, ``build/pnr/irc_top_f12``) on the tile run T6
-(``build/pnr/irc_tile_t6``), the layouts of the whole sign-off in
-``runs/signoff_irc_top.txt`` and ``runs/signoff_irc_tile.txt``.  The block
-is **not signed off** (see `Not signed off`_).  The final figures come from
-the final layouts, which are rebuilt into ``build/pnr/irc_top`` and
-``build/pnr/irc_tile``; the commands below give them again from there.
+**Which layouts.**  The release layouts are the top run R1 on the tile
+run T8, built by a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at
+commit 875dda6 in a fresh clone (``/var/cache/irc-rel/repo``, build folder
+``/var/cache/irc-rel/build``: ``pnr/irc_top``, ``pnr/irc_tile``,
+``signoff/irc_top``, ``signoff/irc_tile``); their sign-off is in
+``runs/signoff_irc_top.txt`` and ``runs/signoff_irc_tile.txt``.  Every
+figure below names the run and the command behind it.  R1's ``cts.def``,
+``route.def``, ``eco.def`` and ``final.def`` equal those of the top run F17
+(``build/pnr/irc_top_f17``), and the release's tile ``final.def`` equals
+T8's (``build/pnr/irc_tile``), header lines apart (compared with
+``sha256sum`` over the DEF files without their comment and date lines).
+The top run F16 (``build/pnr/irc_top_f16``) equals R1 up to the clock tree
+(``cts.def``); from the route on, F17's routed repair (setup margin 10 ps,
+``runs/r_g_top_closure.rst``) made six inverters and one buffer of the
+timing repair larger, refilled the rows beside them and rerouted two nets;
+no other cell differs.  The block is **not signed off** (see `Not signed
+off`_).
 
 Outline and pins
 ----------------
 
-The outline is 473.04 x 418.23 um (``SIZE`` in ``irc_top.lef``, origin 0
-0, ``CLASS BLOCK``).  The pin map below is read from the top's LEF by
-``make handoff-pins`` (``scripts/handoff_check.tcl`` with ``HC_MODE=pins``)
-on the F12 hand-off in ``/var/cache/irc-build/handoff/f12``::
+The outline is 473.04 x 418.23 um (``DIEAREA`` of R1's ``final.def``;
+``SIZE`` in ``irc_top.lef``, origin 0 0, ``CLASS BLOCK``).  The pin map
+below is read from an abstract of R1 by ``make handoff-pins``
+(``scripts/handoff_check.tcl`` with ``HC_MODE=pins``).  The abstract was
+written by the flow's views script at commit 40eceb2 (whose
+``flow/top/views.tcl`` is the one of 875dda6) from R1's database, with the
+release's tile views, into a scratch folder ``R1V``, and the pin map read
+from a folder ``R1H`` whose ``irc_top/irc_top.lef`` links to it::
 
-  make handoff-pins HANDOFF=/var/cache/irc-build/handoff/f12
+  ln -s /var/cache/irc-rel/build/pnr/irc_top/final.odb R1V/final.odb
+  PNR_OUT=R1V PNR_TILE_VIEWS=/var/cache/irc-rel/build/pnr/irc_tile/views \
+    PNR_THREADS=4 PNR_VIEW=abstract laypnr -exit flow/top/views.tcl
+  make handoff-pins HANDOFF=R1H
+
+The ``PINS`` section of R1's ``final.def`` gives the same edges, layers,
+bus ranges and supply straps, and the map is the one of F12's hand-off
+(``build/handoff/f12_pins.log``), line for line.  Once the release
+hand-off is built, ``make handoff-pins
+HANDOFF=/var/cache/irc-rel/build/handoff`` reads it from the release's own
+LEF.
 
 Positions are the pin centres in um along the edge, from the south-west
 corner.  Every signal pin is a rectangle of 0.024 x 0.24 um on a routing
@@ -73,53 +97,75 @@ Routing layers and keep-outs
 ----------------------------
 
 * The LEF obstructs M1 to M9 and the threshold-voltage implant layers
-  (LVTN, LVTP, SLVTN, SLVTP) over the whole outline: route nothing over
-  the macro, and reach its pins on M4 (west) and M5 (north) from outside
-  the outline.
+  (LVTN, LVTP, SLVTN, SLVTP) over the whole outline, M9 but for its
+  supply pins (below): route nothing over the macro, and reach its pins on
+  M4 (west) and M5 (north) from outside the outline.
 * Inside, signals route on M2 to M7; M8 and M9 carry the supplies
   (``signoff/irc_top.limits.toml``, ``[routing]``).
-* The M9 obstruction also covers the M9 supply pins.  A parent flow that
-  does not let its grid join pin shapes under an obstruction of the same
-  layer needs the obstruction cut around the pins; this is open.
-* The block asks for no halo: its rows start 2.16 um inside the west edge
-  and 1.08 um inside the others (``top_plan`` in ``flow/top_setup.tcl``),
-  its M9 straps run from 0.385 um (``VSS``) and 1.071 um (``VDD``) above
-  the south edge to 1.071 um below the north edge, only the pins touch the
-  edge, and the whole top's GDS lies within the outline (``make
-  handoff-check``, below).
+* The M9 obstruction is cut around the M9 supply pins
+  (``top_views_open_supply_pins`` in ``flow/top/views.tcl``, from commit
+  01256b5 on): in the abstract of R1 above it is 45 rectangles over the
+  whole height between and beside the 44 pin shapes, and none of them
+  overlaps a pin (read from the LEF's ``OBS`` and ``PIN`` records; the
+  views script reports "the M9 obstruction cut around 44 supply pin
+  shapes").  Abstracts written before 01256b5, such as F12's, obstruct M9
+  over the pins too.
+* The block asks for no halo: its rows start 2.16 um inside the west edge,
+  1.08 um inside the south and north edges and 1.404 um inside the east
+  edge (``top_plan`` in ``flow/top_setup.tcl``; the ``ROW`` records of R1's
+  ``final.def``), its M9 straps run from 0.385 um (``VSS``) and 1.071 um
+  (``VDD``) above the south edge to 1.071 um below the north edge, only the
+  pins touch the edge, and R1's whole GDS lies within the outline
+  (``scripts/handoff_gds.py`` on R1's ``final.gds``, under `Checking a
+  hand-off`_).
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are 22 straps each on M9, 1.6 um wide at a pitch of
 21.6 um, running north-south over nearly the whole height (``VSS`` from x
-= 6.36 um, ``VDD`` from x = 9.96 um; read by ``make handoff-pins``).  Join your
-grid to them on M9.  Inside, M8 straps over the tiles' own M6 straps and
-M7 straps at their crossings feed the rails.
+= 6.36 um, ``VDD`` from x = 9.96 um; read by ``make handoff-pins`` on the
+abstract of R1, above).  Join your grid to them on M9.  Inside, M8 straps
+over the tiles' own M6 straps and M7 straps at their crossings feed the
+rails.
 
 The block allows 3% static IR drop per rail from its M9 pins to any cell:
 2% in the top's grid and 1% inside the tiles
 (``signoff/irc_top.limits.toml``, ``ir_drop_pct``).  Both sign-off runs
 take the supplies as ideal at the pins, so your grid must deliver the
-supply at the M9 pins within your own budget.  Measured: top F12 0.74%
-VDD (5.15 mV) and 0.64% VSS (4.46 mV) against 2%
-(``runs/signoff_irc_top.txt``; ``ir`` in its ``report.json``); tile T6
-0.40% VDD and 0.76% VSS against 1% (``runs/signoff_irc_tile.txt``).
+supply at the M9 pins within your own budget.  Measured by the release
+run's sign-off (``ir``): top R1 0.74% VDD (5.15 mV, at an input-buffer
+SRAM) and 0.64% VSS (4.46 mV, at a record SRAM) against 2% (``ir`` in
+``/var/cache/irc-rel/build/signoff/irc_top/report.json``;
+``runs/signoff_irc_top.txt``); tile T8 0.40% VDD (2.78 mV) and 0.44% VSS
+(3.07 mV) against 1% (``ir`` in
+``/var/cache/irc-rel/build/signoff/irc_tile/report.json``;
+``runs/signoff_irc_tile.txt``).
 
 The IR analysis takes the SRAMs' power from the limits, not from their
 Liberty: 4 mW for each of the two ``fakeram7_256x32`` input buffers and 9
 mW for each of the two ``fakeram7_64x256`` records, 26 mW in all
 (``[power]`` of ``signoff/irc_top.limits.toml``).  ``[power]`` of
 ``signoff/irc_top.toml`` names the sign-off's power workload (the bench's
-``test=workload`` over its window), on which sign-off reads 255.2 mW at TT
-for F12 (``runs/signoff_irc_top.txt``, ``power_mw``).
+``test=workload`` over its window), on which sign-off reads 253.9 mW at TT
+for R1 (``power_mw`` of R1's ``report.json``), each tile counted at the
+13.41 mW of T8's own workload run (``power_mw`` of T8's ``report.json``).
 
 Power of the three load cases at TT, from gate-level activity
-(``runs/measure_power.rst``, run F12 with T6, ``make measure-power``): the
-hand-off carries the reports as ``power_idle.txt``, ``power_quarter.txt``
-and ``power_full.txt``.
+(``make measure-power``).  **The table gives F12's figures (top F12 on tile
+T6)**, as the F12 hand-off carries them in ``power_idle.txt``,
+``power_quarter.txt`` and ``power_full.txt`` (the bench's own windows).
+**R1's figures will be in** ``runs/measure_power.rst`` **after the release
+run.**  The measurement of F17, whose layout is R1's, into
+``build/measure_f17`` (log ``build/measure_f17_power.log``) stopped while
+building its gate-level benches ("Can't write file", the disk being full
+at the time) and left no figure.  ``runs/measure_power.rst`` has since
+measured F12 again over steady-state windows, each tile from its own
+trace: idle 4.727 mW, quarter load 83.435 and 83.549 mW, full load 248.236
+and 249.311 mW (standard cells), so idle is 1.9% and quarter load 33.5% to
+33.7% of full load.
 
-.. list-table::
+.. list-table:: F12 with T6, from the F12 hand-off's reports
    :header-rows: 1
 
    * - Run
@@ -144,17 +190,32 @@ Clock
 
 ``clk`` enters on M5 at the north edge, 2.96 um from the north-east
 corner.  Inside, a clock row along the north edge carries the trunk west on
-M6 and M7 to 16 tile drivers and the strip's root; M7 drops reach each
-tile's clock pin.  The macro has no other clock and no clock output; every
-clock gate is inside and opens in scan shift.
+M6 and M7 to the array's clock gate, whose row buffer feeds 16 tile drivers
+(``clock_tile_rRcC``, BUFx24; those of rows 0 to 2 behind a delay cell
+``clock_tile_delay_rRcC``), and to the strip's root; M7 drops reach each
+tile's clock pin (components of R1's ``final.def``; clock path in
+``signoff/irc_top/timing/func/SS/setup.rpt`` of the release run; the
+change is F16's in ``runs/r_g_top_closure.rst``).  The macro has no other
+clock and no clock output; every clock gate is inside and opens in scan
+shift.
 
 Insertion delay from the ``clk`` pin, flat over the top's and the tiles'
-registers, run F12 with T6 (``runs/measure_flat_timing.rst``: ``make -f
-scripts/measure/measure.mk measure-timing
-MEASURE_TOP_DB=build/pnr/irc_top/final.odb
-MEASURE_TILE_DB=build/pnr/irc_tile/final.odb`` when those were F12 and
-T6).  **These are F12 figures; the final figures come from the final
-layouts.**
+registers (84,804 flip-flops: 8,068 in the top, 4,796 in each tile), each
+register's arrival taken midway between its early and late arrival.
+Measured on F17 (functional mode) and F16 (both modes), with T8
+(``build/pnr/irc_tile``): F17's layout is R1's, and F16's equals it up to
+the clock tree (**Which layouts**, above); both give the same arrival
+figures for every tile and for the top at every corner
+(``clock_by_place.txt``).  Command, from ``runs/r_g_top_closure.rst``::
+
+  make -f scripts/measure/measure.mk measure-timing \
+    MEASURE_TOP_DB=build/pnr/irc_top_f16/final.odb \
+    MEASURE_TILE_DB=build/pnr/irc_tile/final.odb MEASURE_OUT=build/measure_f16
+
+with logs ``build/measure_f16.log`` and ``build/measure_f17.log`` (the F17
+run's output folder ``build/measure_f17`` no longer exists; F16's outputs
+are in ``build/measure_f16/timing``).  The two modes share the clock
+tree, so their clock figures are equal.
 
 .. list-table::
    :header-rows: 1
@@ -165,30 +226,44 @@ layouts.**
      - FF
      - Target
    * - Latest insertion, flat
-     - 649.6
-     - 486.4
-     - 400.4
+     - 465.3
+     - 365.9
+     - 319.0
      - 595
+   * - Earliest insertion, flat
+     - 380.8
+     - 302.1
+     - 259.8
+     -
    * - Skew over all registers, flat
-     - 109.2
-     - 69.5
-     - 50.2
+     - 84.6
+     - 63.8
+     - 59.2
      - 100
-   * - Mean arrival at the top's own registers, from the hand-off
-     - 627.7
-     - 496.6
-     - 426.0
+   * - Mean clock arrival at the top's registers, sign-off of R1
+     - 477.6
+     - 388.5
+     - 340.8
      -
 
-At SS the top's registers span 540.4 to 605.8 ps and the tiles' registers
-612.0 to 649.6 ps in the flat analysis.  The mean arrival in the last row is
-what the port budgets count from (below): ``make handoff-check`` reads it
-from the hand-off's netlist and sign-off parasitics, with the tiles by
-their Liberty views (run on the F12 hand-off, commands under `Checking a
-hand-off`_); its extraction is sign-off's, not the flat measurement's, so
-it lies above the flat span of the top's registers at SS.  Balance the
-clock of the neighbours that exchange data with the macro to that mean
-arrival.
+Where the arrivals lie (flat, F16 and F17, ``clock_by_place.txt``): at SS
+the top's registers span 380.8 to 444.9 ps and the tiles' registers 412.2
+(tile r3c3) to 465.3 ps (tile r1c0), 17.1 ps within each tile; at TT the
+top 302.1 to 349.3 ps and the tiles 324.1 to 365.9 ps; at FF the top
+259.8 to 301.5 ps and the tiles 274.8 to 319.0 ps.  The latest register is
+in a tile at every corner.
+
+The last row is what the port budgets count from (below): the mean clock
+arrival over the top's own 8,084 clock sinks, its flip-flops and lockup
+latches, with the tiles timed by their Liberty views and not counted
+(``clock_arrival_clk_func_CORNER_ns`` of R1's ``report.json``, equal in
+``shift`` to 0.1 ps; the ``sink`` rows of
+``signoff/irc_top/timing/func/CORNER/sta.tsv``).  The SDC's
+``at_mean_arrival`` takes the register clock pin nearest to it as the
+reference, ``u_loader.col_data[329]`` at SS (477.6 ps).  Its extraction
+and timing are sign-off's, not the flat measurement's, so it lies above
+the flat span of the top's registers.  Balance the clock of the
+neighbours that exchange data with the macro to that arrival.
 
 Port budgets
 ------------
@@ -237,6 +312,16 @@ without that file needs the budgets restated against its own clock
 reference; the timing views ``irc_top_{slow,typical,fast}.lib`` already
 hold the ports' timing for the parent's analysis.
 
+A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
+flip-flop, the tiles' 76,736 included, and that mean lies later than the
+top's own registers' (`Clock`_).  Measured so on F16 and F17 (commands
+under `Clock`_), functional setup misses by 7.2 ps at SS (25.3 ps in all)
+on the stream ports' paths, ``m_axis_tready`` to ``u_back.u_tx``
+(``build/measure_f16/timing/flat/func/SS/setup.rpt``), while the sign-off
+of R1, which counts from the top's registers with the tiles by their
+views, meets them.  In a flat analysis, count the budgets from the top's
+own registers (the last row of the clock table).
+
 Reset
 -----
 
@@ -257,8 +342,22 @@ only test control (no test-mode pin), and every clock gate is open while
 it is high.  Keep ``scan_en`` low in function.  Chain ``k`` runs from
 ``scan_in[k]`` through the 4,796 flops of tile ``k`` (``k = 4R + C``, row 0
 north), a lockup latch (``scan_lockup_*``) and 504 or 505 of the top's
-flops to ``scan_out[k]``.  Lengths, from ``make scan-flush`` on T6 and F12
-(README, "Scan chains"):
+flops to ``scan_out[k]``.  Lengths and polarity of R1 on T8, from the
+flush that ``make scan-flush-top`` runs, here on the release run's sign-off
+netlists (``final.v`` of ``signoff/irc_top/layout`` and
+``signoff/irc_tile/layout``; every chain PASS)::
+
+  python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
+    /var/cache/irc-rel/build/signoff/irc_top/layout/final.v \
+    --tile-netlist /var/cache/irc-rel/build/signoff/irc_tile/layout/final.v
+
+The tile's own chain, by the same script with ``--level tile`` on
+``signoff/irc_tile/layout/final.v`` (what ``make scan-flush-tile`` runs),
+is 4,796 flops long, non-inverting, PASS.  The same lengths and polarities
+came from ``make scan-flush`` on T6 and F12.  The release run's floorplan
+check at R1's clock tree stage (``scripts/floorplan_check.tcl``,
+``/var/cache/irc-rel/signoff2.log``) finds the 16 chains in that order
+holding all 8,068 top flops, 504 to 505 each.
 
 .. list-table::
    :header-rows: 1
@@ -280,38 +379,66 @@ A load takes 53.0 us at 100 MHz.  Each scan flop passes the chain on from
 its inverted output, and a flop that was Q-type before the scan swap has
 an inverter on its D input, so take the relation between chain bits and
 register values from the final netlist.  The four SRAMs are not in the
-chains and have no test bypass.  The far tiles' ``scan_en`` pins see 0.44
-ns of slew against 0.30 ns (open, below).
+chains and have no test bypass.  In R1 the top's part of a chain passes
+through 0 to 16 inverters between its flops (counted by the flush; F12's
+chains had none), which the polarity column already includes.  The slews
+of the tiles' ``scan_en`` and ``scan_out`` pins pass sign-off's
+``electrical`` check in R1 (13 of 13 items,
+``/var/cache/irc-rel/signoff_top.log``).
 
 Not signed off
 --------------
 
-The top's whole sign-off of F12 ends SIGNOFF FAIL; what stays open is in
-``signoff/pending``:
+The release run's sign-off of the top, R1 (``signoff run
+signoff/irc_top.toml --record``, the top's step of ``make signoff``), ends
+SIGNOFF OPEN: 27 checks pass and ``mutants`` stays open on its ``tool:``
+row in ``signoff/pending`` (log ``/var/cache/irc-rel/signoff_top.log``,
+``report.json`` in ``/var/cache/irc-rel/build/signoff/irc_top``; the
+first run of that step, ``/var/cache/irc-rel/signoff2.log``, ended before
+its DRC check reported, and the step was run again):
 
-* setup: -15.8 ps at SS on 3 endpoints of the sequencer (``u_seq.swap_req``
-  to ``u_seq.ctl_replay``); met at TT and FF, hold met;
-* electrical: the far tiles' ``scan_en`` (and row 3's ``scan_out``) reach
-  0.44 ns of slew against 0.30 ns, 10 pins at SS;
-* mutants: 21 of 30 caught where 26 are needed; the own comparison stands
-  in;
-* flat clock insertion (649.6 ps) and skew (109.2 ps) at SS, over their
-  targets of 595 and 100 ps.
+* mutants: 21 of 30 caught where 26 are needed (control logic 15 of 20,
+  where 14 are needed); the tool's proof that a survivor changes no output
+  gives no answer.  The own comparison stands in: ``make mutants`` runs
+  each of the nine survivors beside the unmutated top on all twelve bench
+  runs and finds no output that differs in any cycle, and survivor 6 is
+  proved on its module (``make mutants-proof``).
 
-The tile T6 gives SIGNOFF PASS.  The hand-off itself has these gaps, found
-by its read-back:
+Passed in that run: size, structure, design, crossings, bench,
+equivalence, placement, coverage, grid, parasitics, electrical (every
+slew and capacitance limit, the tiles' ``scan_en`` and ``scan_out``
+included), slack (setup and hold at SS, TT and FF in both modes; worst
+setup +0.0 ps at SS, at a lockup latch that borrows, and worst hold +2.8
+ps at FF), corners, gatesim, clocks, exceptions, constrained, SDC, macros,
+routing, power, RTL, IR, LVS (7 of 7 items: no short, none of 50,175 nets
+open, every port labelled), DRC (0 violations on 404 of the die's 2,016
+windows; 341,541 markers in 17 rules that stock blocks break too are not
+judged), levels and goals.  Outside sign-off, the flat setup figure of the
+own measurement misses by 7.2 ps at SS on the stream ports' paths (`Port
+budgets`_); the flat clock insertion (465.3 ps) and skew (84.6 ps) at SS
+meet their targets of 595 and 100 ps.
+
+The tile T8 gives SIGNOFF PASS, 25 checks passed (the release run,
+``/var/cache/irc-rel/signoff2.log``).  The hand-off itself has these gaps:
 
 * The three SPEF files of each level are one extraction (sign-off's, with
   one process corner of the platform's rules) copied three times: their
-  contents are identical.
+  contents are identical (``SS.spef``, ``TT.spef`` and ``FF.spef`` of the
+  release run's ``signoff/irc_tile/parasitics`` and
+  ``signoff/irc_top/parasitics`` have the same SHA-256 within each
+  level).
 * The top's GDS holds the SRAMs as empty cells (``fakeram7_256x32``,
   ``fakeram7_64x256``): the platform ships their LEF and Liberty only, so
   the chip's GDS needs their layouts merged in.
 * The tile's GDS reaches up to 0.023 um past its LEF outline (rails, vias,
   wells and M5 straps of the edge rows); inside the top this is covered by
-  the top's outline and DRC, but ``make handoff-check`` fails on it.
-* The SDC sources a file of the sign-off tool (`Port budgets`_), and the M9
-  obstruction covers the M9 supply pins (`Routing layers and keep-outs`_).
+  the top's outline and DRC, but ``make handoff-check`` fails on it.  T8's
+  ``final.gds`` against its ``irc_tile.lef`` gives the same 0.023 um
+  (``scripts/handoff_gds.py``, `Checking a hand-off`_).
+* The SDC sources a file of the sign-off tool (`Port budgets`_).
+
+The M9 obstruction no longer covers the M9 supply pins in abstracts
+written from commit 01256b5 on (`Routing layers and keep-outs`_).
 
 Hand-off files
 --------------
@@ -319,17 +446,27 @@ Hand-off files
 ``make handoff`` copies the views of both levels into ``build/handoff``
 (``HANDOFF``), with ``SOURCES`` (the folders and the commit they came from)
 and ``SHA256SUMS`` over every file.  It fails, copying nothing, when a file
-is missing, the power reports included.  The folders are variables, so a
-hand-off can be built from layouts kept apart; the F12 hand-off was built
-with::
+is missing, the power reports included.  The release hand-off is built in
+the release clone after its sign-off, by ``make handoff handoff-check``
+(``doc/release.rst``), into ``/var/cache/irc-rel/build/handoff``; it has
+not been built yet.  The folders are variables, so a hand-off can be built
+from layouts kept apart; for R1 from this checkout, with ``POWER`` the
+power folder of a ``make measure-power`` run on R1 or F17 (such as
+``build/measure_f17/power_irc_top_f17_final``)::
 
-  make handoff-top-views HANDOFF_TOP_DIR=build/pnr/irc_top_f12 \
-    HANDOFF_TILE_VIEWS=build/pnr/irc_tile_t6/views \
-    HANDOFF_VIEWS_OUT=/var/cache/irc-build/handoff/f12_views
-  make handoff HANDOFF=/var/cache/irc-build/handoff/f12 HANDOFF_DEPS= \
-    HANDOFF_TILE_DIR=build/pnr/irc_tile_t6 HANDOFF_TOP_DIR=build/pnr/irc_top_f12 \
-    HANDOFF_TOP_VIEWS=/var/cache/irc-build/handoff/f12_views/views \
-    HANDOFF_POWER=build/measure/power_irc_top_final
+  make handoff-top-views HANDOFF_TOP_DIR=/var/cache/irc-rel/build/pnr/irc_top \
+    HANDOFF_TILE_VIEWS=/var/cache/irc-rel/build/pnr/irc_tile/views \
+    HANDOFF_VIEWS_OUT=/var/cache/irc-build/handoff/r1_views
+  make handoff HANDOFF=/var/cache/irc-build/handoff/r1 HANDOFF_DEPS= \
+    HANDOFF_TILE_DIR=/var/cache/irc-rel/build/pnr/irc_tile \
+    HANDOFF_TOP_DIR=/var/cache/irc-rel/build/pnr/irc_top \
+    HANDOFF_TOP_VIEWS=/var/cache/irc-build/handoff/r1_views/views \
+    HANDOFF_TILE_SIGNOFF=/var/cache/irc-rel/build/signoff/irc_tile \
+    HANDOFF_TOP_SIGNOFF=/var/cache/irc-rel/build/signoff/irc_top \
+    HANDOFF_POWER=POWER
+
+The F12 hand-off (``/var/cache/irc-build/handoff/f12``) was built the same
+way from ``build/pnr/irc_top_f12`` and ``build/pnr/irc_tile_t6``.
 
 Files of ``irc_top/``:
 
@@ -338,26 +475,30 @@ Files of ``irc_top/``:
 
    * - File
      - What it is
-     - Built by (F12 hand-off)
+     - Built by (R1 hand-off)
    * - ``final.gds``
      - Layout, merged with the tile's GDS; SRAMs as empty cells
-     - the flow's final stage, ``flow/top/final.tcl``, run F12
+     - the flow's final stage, ``flow/top/final.tcl``, run R1
+       (``/var/cache/irc-rel/build/pnr/irc_top``)
    * - ``irc_top.lef``
-     - Abstract: outline, pins, supply pins, obstructions
-     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on F12's
-       ``final.odb``, by ``make handoff-top-views``
+     - Abstract: outline, pins, supply pins, obstructions (M9 cut around
+       the supply pins)
+     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on R1's
+       ``final.odb``, by ``make pnr-top-views`` in the release clone or
+       ``make handoff-top-views``
    * - ``irc_top_slow.lib``, ``irc_top_typical.lib``, ``irc_top_fast.lib``
      - Timing models at SS, TT, FF, with the tile's and SRAMs' views of that
        corner and the flow's own extraction
-     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on F12, by
-       ``make handoff-top-views``
+     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on R1, as
+       above
    * - ``final.v``
      - Netlist without fill and taps
-     - sign-off's export of F12's ``final.def``
-       (``build/signoff/irc_top/layout``)
+     - sign-off's export of R1's ``final.def``
+       (``signoff/irc_top/layout`` of the release run)
    * - ``SS.spef``, ``TT.spef``, ``FF.spef``
      - Parasitics of the top's own nets (one extraction, three copies)
-     - sign-off's extraction of F12 (``build/signoff/irc_top/parasitics``)
+     - sign-off's extraction of R1 (``signoff/irc_top/parasitics`` of the
+       release run)
    * - ``irc_top_func.sdc``, ``irc_top_shift.sdc``
      - Constraints of the two modes
      - ``constraints/`` at the hand-off's commit
@@ -366,8 +507,8 @@ Files of ``irc_top/``:
      - Power at TT by group (sequential, combinational, clock, macro);
        a run measured over several windows gives
        ``power_RUN_WINDOW.txt`` for each
-     - ``make measure-power`` on F12 with T6
-       (``build/measure/power_irc_top_final``)
+     - ``make measure-power`` on R1 (or F17) with T8; not yet measured
+       (`Supplies`_)
    * - ``power_*_run.txt``, ``power_*_annotation.txt``
      - Window and test of each power run; annotated pins
      - the same run
@@ -376,8 +517,9 @@ Files of ``irc_top/``:
      - the same run
 
 ``irc_tile/`` holds the tile's ``final.gds``, ``irc_tile.lef``,
-``irc_tile_{slow,typical,fast}.lib`` (run T6, ``flow/tile/views.tcl``),
-``final.v`` and ``{SS,TT,FF}.spef`` (sign-off of T6) and
+``irc_tile_{slow,typical,fast}.lib`` (run T8 in the release run,
+``flow/tile/views.tcl``, ``/var/cache/irc-rel/build/pnr/irc_tile``),
+``final.v`` and ``{SS,TT,FF}.spef`` (sign-off of T8) and
 ``irc_tile_{func,shift}.sdc``.  You need it only for a flat analysis; the
 top's timing models already contain the tiles.
 
@@ -400,13 +542,32 @@ annotated, and ``SHA256SUMS`` must match.  ``make handoff-check-fails``
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
+The read-back of R1's hand-off has not run: that hand-off is not built
+yet (`Hand-off files`_).  Two of its parts were run on the release run's
+files:
+
+* ``python3 scripts/handoff_gds.py D/irc_top`` and ``D/irc_tile``, with
+  ``D/irc_top/final.gds`` and ``D/irc_tile/final.gds`` links to the
+  release run's ``pnr/irc_top/final.gds`` and ``pnr/irc_tile/final.gds``,
+  ``D/irc_tile/irc_tile.lef`` a link to T8's
+  ``pnr/irc_tile/views/irc_tile.lef``, and ``D/irc_top/irc_top.lef`` a
+  stand-in holding only ``MACRO irc_top`` with ``ORIGIN 0 0`` and ``SIZE
+  473.04 BY 418.23`` (R1's ``DIEAREA``), R1's own LEF not being in the
+  hand-off yet.  Top: one top cell ``irc_top`` whose shapes fill exactly
+  the outline, ``irc_tile`` placed 16 times, no empty cell but the SRAMs:
+  PASS.  Tile: FAIL, shapes up to 0.023 um past the outline (above).
+* ``make handoff-pins`` on the abstract of R1 (`Outline and pins`_).
+
 On the F12 hand-off (``make handoff-check
-HANDOFF=/var/cache/irc-build/handoff/f12``, 12 sessions in 33 seconds):
-every session passes; the drivers without parasitics are 76 in the tile
-and 1,766 in the top, all on nets with no load (unused full-adder outputs,
-edge tiles' unused outputs); the top's GDS passes; the tile's GDS fails
-(0.023 um past its outline, above); the power reports and ``SHA256SUMS``
-pass.  Worst slack as read back:
+HANDOFF=/var/cache/irc-build/handoff/f12``, 12 sessions in 33 seconds)
+every session passed, with every driver without parasitics on a net with
+no load, and its slack agreed with F12's sign-off (setup -15.7 ps read
+back at SS against -15.8 ps).  Until R1's read-back runs, the worst slack
+below is the one of the release run's sign-off, with the tiles by their
+Liberty views at the top as the read-back times them
+(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in the
+``report.json`` of ``signoff/irc_top`` for R1 and ``signoff/irc_tile`` for
+T8).
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +576,23 @@ pass.  Worst slack as read back:
      - SS setup / hold (ps)
      - TT setup / hold (ps)
      - FF setup / hold (ps)
-   * - ``irc_top``, ``func``
-     - -15.7 / +33.1
-     - 0.0 / +18.3
-     - +36.3 / +3.4
-   * - ``irc_top``, ``shift``
-     - +3,757.8 / +33.1
-     - +4,094.8 / +18.3
-     - +4,279.8 / +3.4
-   * - ``irc_tile``, ``func``
-     - +25.7 / +31.2
-     - +138.7 / +18.7
-     - +190.8 / +9.7
-   * - ``irc_tile``, ``shift``
-     - +4,604.4 / +31.2
-     - +4,711.9 / +18.7
-     - +4,763.9 / +9.7
+   * - ``irc_top``, ``func`` (R1)
+     - +0.0 / +30.1
+     - +40.4 / +19.3
+     - +92.5 / +2.8
+   * - ``irc_top``, ``shift`` (R1)
+     - +3,829.9 / +30.1
+     - +4,137.9 / +19.3
+     - +4,305.7 / +2.8
+   * - ``irc_tile``, ``func`` (T8)
+     - +23.7 / +30.4
+     - +141.4 / +17.6
+     - +192.3 / +9.8
+   * - ``irc_tile``, ``shift`` (T8)
+     - +4,616.3 / +30.4
+     - +4,714.5 / +17.6
+     - +4,765.4 / +9.8
+
+The +0.0 ps of R1 at SS is the lockup latch ``scan_lockup_11``, which
+borrows the time it needs from its transparent phase
+(``signoff/irc_top/timing/func/SS/setup.rpt``).

@@ -258,8 +258,19 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 41,000 to 42,038 cells before fill
      - ``r_g_top_closure.rst``
 
+   * - R1
+     - the release: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 875dda6 (tile T8 and the top rebuilt from scratch; the top equals F17)
+     - every level to GDS; whole sign-off of both levels; own checks
+     - 0 on a borrowing lockup latch; met at every corner (sign-off)
+     - 0
+     - +2.8 (sign-off FF)
+     - 0.099
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
+     - 41,449 top cells before fill, 40,320 per tile
+     - ``signoff_irc_tile.txt``, ``signoff_irc_top.txt``, ``r_g_top_closure.rst``
+
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (F12); of the routed tile: ``irc_tile_routed.png`` (T5, the same layout as T6 but for three mirrored cells).
+``irc_top_routed.png`` (R1, drawn from F17's routed DEF, the same layout); of the routed tile: ``irc_tile_routed.png`` (T8, before the ECO mirrored two cells).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.

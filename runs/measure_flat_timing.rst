@@ -199,3 +199,74 @@ entries for some of the tile's nets.  For ``_19322_``, one of them, the
 wire capacitance that ``report_net`` gives in tiles (0,0) and (3,3),
 0.10831 fF, equals the total of its one ``D_NET`` in the SPEF, so nothing
 is counted twice there.
+
+Release run R1
+--------------
+
+``make own-checks`` in the clean clone of commit 875dda6 that built and
+signed off the release (``runs/README.rst``, run R1, on tile T8).  With no
+database given, ``measure-timing`` reads sign-off's final netlists and the
+parasitics that sign-off extracted (``build/signoff/irc_top`` and
+``build/signoff/irc_tile``), one set of which serves every corner.  All six
+sessions ran; ``timing: 0 failures``.  Every driver without parasitics is
+explained (1,174 on nets with no load, 2 pins with no net).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Insertion, latest (ps)
+     - Skew (ps)
+     - Pins over a slew limit
+   * - func
+     - SS
+     - -0.0
+     - 26.5
+     - 513.9
+     - 80.0
+     - 0
+   * - func
+     - TT
+     - 39.0
+     - 13.0
+     - 429.3
+     - 86.7
+     - 0
+   * - func
+     - FF
+     - 90.9
+     - 1.0
+     - 385.9
+     - 93.5
+     - 0
+   * - shift
+     - SS
+     - 3816.5
+     - 26.5
+     - 513.9
+     - 80.0
+     - 0
+   * - shift
+     - TT
+     - 4129.4
+     - 13.0
+     - 429.3
+     - 86.7
+     - 0
+   * - shift
+     - FF
+     - 4301.7
+     - 1.0
+     - 385.9
+     - 93.5
+     - 0
+
+The worst setup at SS is the tile r2c3's ``scan_out`` into its lockup
+latch, which borrows (0 ps by definition); the top's own paths keep +6.0 ps
+flat and +9.2 ps by the views.  Limits: insertion 595 ps, skew 100 ps.
+These are the release figures; the F12 section above stays as the record
+of that run.  The runs F13 to F20 (``r_g_top_closure.rst``) were measured
+with the layout tool's own extraction of their databases.

@@ -71,3 +71,21 @@ From each diagonal tile to the farthest tile of its row and column this is
 its output register and one register per hop: 4 from tiles (0,0) and (3,3)
 (3 hops), 3 from (1,1) and (2,2) (2 hops), limit 4.  The synthesized
 netlists (``build/synth``) and the layout netlists give the same counts.
+
+Release run R1
+--------------
+
+``make own-checks`` in the clean clone of commit 875dda6 that built and
+signed off the release (run R1 on tile T8), with the layouts and sign-off
+outputs of that clone:
+
+* Utilization: tile 63.9 % (64.3 % with taps) of its 93.69 um square,
+  39,103 cells of 5,609.9 um2; the strip 29.8 % of its rows (31,968 cells),
+  the clock row 3.1 %; 523 cells (taps and ties) stand outside the strip
+  and the clock row, in the tie row and column.  Limit 70 %: pass.
+* SLVT share in sign-off's final netlists: tile 2.0 % (779 of 39,103), top
+  5.8 % (1,985 of 34,048), the block with its 16 tiles 2.2 % (14,449 of
+  659,696).  Limit 28 %: pass.
+* Angle broadcast: 4 cycles from the tile bench's chain run and 4 register
+  stages from (0,0) east to (0,3) in the synthesized and the final
+  netlists.  Limit 4: pass.

@@ -187,5 +187,20 @@ of that run laid six delay cells on the ``s_axis_tvalid`` path to
 ``u_parser`` (the input's budget is 355 ps at most and 0 ps at least, and
 the hold side is judged at FF, where the delay cells are about three times
 faster than at SS), and sign-off missed by 6.4 ps there.  The release runs
-keep the F16 settings (lead 0); the flat setup figure of the release layout
-is in ``runs/measure_flat_timing.rst``.
+keep the F16 settings (lead 0) with the routed margin of F17.
+
+The release run
+---------------
+
+A clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 875dda6, in a
+fresh clone with ``build/`` a link to an empty folder, rebuilt the tile and
+the top: every stage summary of the tile equals T8's and every one of the
+top equals F17's (this run is R1).  The tile gives SIGNOFF PASS; the top
+gives SIGNOFF OPEN with 27 checks passed and only the mutants open
+(``signoff_irc_tile.txt``, ``signoff_irc_top.txt``).  The top's sign-off was
+cut during DRC when the machine's disk filled, and ran again on the same
+layout.  The own checks, run in the same clone, read the flat timing with
+sign-off's netlists and parasitics: insertion 513.9 / 429.3 / 385.9 ps and
+skew 80.0 / 86.7 / 93.5 ps at SS / TT / FF in both modes, setup and hold met
+flat (the -7.2 ps above came from the layout tool's own extraction, which
+the F13 to F20 measurements used).
