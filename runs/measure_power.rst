@@ -285,3 +285,54 @@ Known wrong or estimated
   two periods; longer cases would give more windows and, with four
   full-load periods between headers, a quarter load as the specification
   states it.
+
+Release run R1
+--------------
+
+``make own-checks`` in the clean clone of commit 875dda6 that built and
+signed off the release (run R1 on tile T8), with sign-off's final netlists
+and parasitics of both levels; the four gate-level benches each traced one
+row of tiles, and every tile took its activity from its own trace.  The
+gate-level events of each run equal the RTL run's; no tile with its clock
+stopped toggles an output.  Power at TT, standard cells only; the SRAMs'
+power is an estimate from their typical-only model and stays out of the
+ratios.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Cycles
+     - Power (mW)
+     - Ratio to full load
+     - Limit
+   * - ``full_2``
+     - 14,110 to 16,480 (2,370)
+     - 244.011
+     - -
+     - -
+   * - ``full_3``
+     - 16,480 to 19,078 (2,598)
+     - 245.095
+     - -
+     - -
+   * - ``quarter_1``
+     - 11,884 to 20,241 (8,357)
+     - 81.950
+     - 33.6 % / 33.4 %
+     - 40 %
+   * - ``quarter_2``
+     - 20,241 to 28,598 (8,357)
+     - 82.064
+     - 33.6 % / 33.5 %
+     - 40 %
+   * - ``idle_1``
+     - 115 to 8,115 (8,000)
+     - 4.600
+     - 1.9 % / 1.9 %
+     - 15 %
+
+Ratios are given against ``full_2`` / ``full_3``.  SRAMs apart: 0.52 mW
+idle, 0.98 mW in the quarter windows, 1.48 and 0.82 mW in the full-load
+windows (estimates).  Outputs in the clone's ``build/measure/power``
+(``ratios.txt``, ``units.txt``).

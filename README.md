@@ -41,8 +41,8 @@ equals the hand-made run F17 (`runs/r_g_top_closure.rst`).
 | Clock skew over tiles and top, flat | at most 100 ps | 80.0 ps SS, 86.7 ps TT, 93.5 ps FF, both modes | as above |
 | SLVT share of cells | at most 28% | tile 2.0% (779 of 39,103), top 5.8% (1,985 of 34,048), block 2.2% (14,449 of 659,696) in sign-off's final netlists | `make measure-slvt`, T8 and R1 |
 | Static IR drop per rail | 1% tile, 2% top | tile 0.40% VDD, 0.44% VSS; top 0.74% VDD, 0.64% VSS | sign-off `ir`, T8 and R1 |
-| Idle power / full load | at most 15% | 1.9% on F12; R1 in `runs/measure_power.rst` | `make measure-power` |
-| Quarter load / full load | at most 40% | 33.5% to 33.7% over every window pair on F12; R1 in `runs/measure_power.rst` | as above |
+| Idle power / full load | at most 15% | 1.9% (4.60 mW against 244.0 and 245.1 mW, both full-load windows; standard cells at TT, each tile from its own trace) | `make measure-power` on R1 (`runs/measure_power.rst`) |
+| Quarter load / full load | at most 40% | 33.4% to 33.6% over every pair of 2 quarter and 2 full-load windows (82.0 and 82.1 mW) | as above |
 | Coverage, lines and branches | at least 90% | tile 100% / 98.0%; top 99.7% / 99.1% | sign-off `coverage`, T8 and R1 |
 | Mutants | 26 of 30, and 14 of 20 in control | tile passes; top 21 of 30 (open, `tool:`), control 15 of 20; the nine survivors equal the top at every output in every cycle of the twelve bench runs (`make mutants`), survivor 6 proved | sign-off `mutants`, `tests/mutants/README.rst`, `runs/r_mutants_directed.rst` |
 | Scan chains | every chain shifts | tile one chain of 4,796 flops; top 16 chains of 5,300 or 5,301 (tile, lockup latch, 504 or 505 top flops) pass; a broken chain is refused | `make scan-flush scan-flush-fails` on T8 and R1 |
