@@ -448,8 +448,7 @@ Hand-off files
 and ``SHA256SUMS`` over every file.  It fails, copying nothing, when a file
 is missing, the power reports included.  The release hand-off is built in
 the release clone after its sign-off, by ``make handoff handoff-check``
-(``doc/release.rst``), into ``/var/cache/irc-rel/build/handoff``; it has
-not been built yet.  The folders are variables, so a hand-off can be built
+(``doc/release.rst``, ``runs/handoff_check.txt``).  The folders are variables, so a hand-off can be built
 from layouts kept apart; for R1 from this checkout, with ``POWER`` the
 power folder of a ``make measure-power`` run on R1 or F17 (such as
 ``build/measure_f17/power_irc_top_f17_final``)::
@@ -542,29 +541,23 @@ annotated, and ``SHA256SUMS`` must match.  ``make handoff-check-fails``
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
-The read-back of R1's hand-off has not run: that hand-off is not built
-yet (`Hand-off files`_).  Two of its parts were run on the release run's
-files:
-
-* ``python3 scripts/handoff_gds.py D/irc_top`` and ``D/irc_tile``, with
-  ``D/irc_top/final.gds`` and ``D/irc_tile/final.gds`` links to the
-  release run's ``pnr/irc_top/final.gds`` and ``pnr/irc_tile/final.gds``,
-  ``D/irc_tile/irc_tile.lef`` a link to T8's
-  ``pnr/irc_tile/views/irc_tile.lef``, and ``D/irc_top/irc_top.lef`` a
-  stand-in holding only ``MACRO irc_top`` with ``ORIGIN 0 0`` and ``SIZE
-  473.04 BY 418.23`` (R1's ``DIEAREA``), R1's own LEF not being in the
-  hand-off yet.  Top: one top cell ``irc_top`` whose shapes fill exactly
-  the outline, ``irc_tile`` placed 16 times, no empty cell but the SRAMs:
-  PASS.  Tile: FAIL, shapes up to 0.023 um past the outline (above).
-* ``make handoff-pins`` on the abstract of R1 (`Outline and pins`_).
+The read-back of R1's hand-off ran in the release clone, after its
+``make signoff`` and ``make own-checks``, as ``make handoff`` and then
+``make handoff-check`` (excerpt in ``runs/handoff_check.txt``).  Every
+layout-tool session of both levels, corners and modes passes, every
+driver without parasitics lies on a net with no load, every power report
+is whole and ``SHA256SUMS`` matches; the top's GDS passes (one top cell
+``irc_top`` filling exactly its outline, ``irc_tile`` placed 16 times, no
+empty cell but the SRAMs).  The check ends FAIL on one item: the tile's
+GDS reaches 0.023 um past its LEF outline (above).
 
 On the F12 hand-off (``make handoff-check
 HANDOFF=/var/cache/irc-build/handoff/f12``, 12 sessions in 33 seconds)
 every session passed, with every driver without parasitics on a net with
 no load, and its slack agreed with F12's sign-off (setup -15.7 ps read
-back at SS against -15.8 ps).  Until R1's read-back runs, the worst slack
-below is the one of the release run's sign-off, with the tiles by their
-Liberty views at the top as the read-back times them
+back at SS against -15.8 ps).  The worst slack below is the one of the
+release run's sign-off, with the tiles by their Liberty views at the top as
+the read-back times them
 (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in the
 ``report.json`` of ``signoff/irc_top`` for R1 and ``signoff/irc_tile`` for
 T8).

@@ -54,8 +54,11 @@ Closed in this release: setup and hold at every corner, every slew,
 capacitance and fanout limit, DRC, LVS and IR at both levels; the flat
 clock insertion and skew at every corner and mode; the power ratios over
 every window; the routed ECO stage (its rounds are kept since the tie row
-is closed by blockages, `runs/r_g_top_closure.rst`); the hand-off views
-and their read-back (`make handoff handoff-check`, `doc/integration.rst`).
+is closed by blockages, `runs/r_g_top_closure.rst`); the hand-off views,
+built from the release run and read back (`make handoff handoff-check`,
+`runs/handoff_check.txt`, `doc/integration.rst`): every session of both
+levels passes, and the check fails on one item, the tile's GDS reaching
+23 nm past its LEF outline.
 
 Open:
 
