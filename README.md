@@ -36,7 +36,7 @@ equals the hand-made run F17 (`runs/r_g_top_closure.rst`).
 | Vector block, back to back | at most 2,700 cycles | 2,598 | top bench `+test=blocks` |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`runs/measure_structure.rst`) |
 | Lone block / covariance latency | 4,529 / 7,914 cycles (`doc/interface.rst`) | 4,202 / 7,715 | top bench `+test=quarter` |
-| Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,582 top, 551,694 in all (synthesis, N_ENG = 3); after layout 40,320 per tile and 41,449 top before fill | synthesis; R1 |
+| Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,582 top, 551,694 in all (synthesis, N_ENG = 3); after layout 40,320 per tile and 41,449 top, taps in and fill out | synthesis; R1 |
 | Clock insertion delay, flat | at most 595 ps | 513.9 ps SS, 429.3 ps TT, 385.9 ps FF, both modes | `make measure-timing` on R1 with sign-off's netlists and parasitics (`runs/measure_flat_timing.rst`) |
 | Clock skew over tiles and top, flat | at most 100 ps | 80.0 ps SS, 86.7 ps TT, 93.5 ps FF, both modes | as above |
 | SLVT share of cells | at most 28% | tile 2.0% (779 of 39,103), top 5.8% (1,985 of 34,048), block 2.2% (14,449 of 659,696) in sign-off's final netlists | `make measure-slvt`, T8 and R1 |
@@ -71,9 +71,11 @@ Open:
 - The sequencer's and loader's gated groups (482 and 465 ps at the tree's
   build) remain slower than the tiles' branch (436 ps), and the tiles are
   raised to them; the insertion keeps 81 ps of margin at SS, and the skew
-  at FF (93.5 ps) is 6.5 ps under its limit.  3,411 hold buffers
-  remain in the top (F15), 254 of them on scan links between registers on
-  different clock leaves (`runs/r_cell_classes.rst`).
+  at FF (93.5 ps) is 6.5 ps under its limit.  3,437 hold buffers
+  remain in the top (R1, `make cell-classes` on F17), 376 of them on scan
+  inputs, of which 254 join registers on different clock leaves and gates;
+  the rest serve functional paths and the SRAM inputs' 50 ps hold
+  (`runs/r_cell_classes.rst` for F12).
 - The hand-off's gaps listed in `doc/integration.rst` (the SDCs source the
   sign-off tool's SDC procedures for the port budgets; one extraction serves the
   three SPEF corners; the SRAMs have no layout; the tile's GDS reaches
