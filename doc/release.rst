@@ -46,6 +46,16 @@ What is signed off
   over the block), the broadcast bound (4 cycles), and the mutant
   comparison.
 
+Release runs
+------------
+
+``signoff run --release`` ran at each level on the same layouts, in the
+same clone (``runs/signoff_irc_tile_release.txt``,
+``runs/signoff_irc_top_release.txt``): the tile gives SIGNOFF PASS, 26
+checks, its figures equal to those recorded in ``runs/signoff.csv``; the
+top gives SIGNOFF FAIL with 28 checks passed and ``mutants`` failed, since
+the release bars accept no open item.
+
 What stays open
 ---------------
 
