@@ -31,7 +31,7 @@ equals the hand-made run F17 (`runs/r_g_top_closure.rst`).
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +23.7 ps (SS), hold +9.8 ps (FF); top: setup met at every corner (worst 0 ps on a lockup latch that borrows; outputs +123 ps), hold +2.8 ps (FF) | sign-off `slack`, T8 and R1 |
-| Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (25 checks); top: SIGNOFF OPEN, 27 checks pass, `mutants` open on its `tool:` row | T8, R1 |
+| Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (25 checks; `--release` 26, PASS); top: SIGNOFF OPEN, 27 checks pass, `mutants` open on its `tool:` row (`--release`: FAIL on the mutants alone, 28 checks pass) | T8, R1; `runs/signoff_*_release.txt` |
 | Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,250 | top bench `+test=evd` |
 | Vector block, back to back | at most 2,700 cycles | 2,598 | top bench `+test=blocks` |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`runs/measure_structure.rst`) |
