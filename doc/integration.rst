@@ -8,10 +8,11 @@ uses every metal layer up to M9.  The ports and their behaviour are in
 ``doc/interface.rst``, the design in ``doc/plan.rst``.
 
 **Which layouts.**  The release layouts are the top run R1 on the tile
-run T8, built by a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at
-commit 875dda6 in a fresh clone (``/var/cache/irc-rel/repo``, build folder
-``/var/cache/irc-rel/build``: ``pnr/irc_top``, ``pnr/irc_tile``,
-``signoff/irc_top``, ``signoff/irc_tile``); their sign-off is in
+run T8, built by a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a
+clean clone of commit 875dda6, with ``build/`` a link to a fresh empty folder
+(outputs in that clone's ``build/pnr/irc_top``, ``build/pnr/irc_tile``,
+``build/signoff/irc_top`` and ``build/signoff/irc_tile``; ``$REL`` in the
+commands below is the clone's folder); their sign-off is in
 ``runs/signoff_irc_top.txt`` and ``runs/signoff_irc_tile.txt``.  Every
 figure below names the run and the command behind it.  R1's ``cts.def``,
 ``route.def``, ``eco.def`` and ``final.def`` equal those of the top run F17
@@ -37,8 +38,8 @@ written by the flow's views script at commit 40eceb2 (whose
 release's tile views, into a scratch folder ``R1V``, and the pin map read
 from a folder ``R1H`` whose ``irc_top/irc_top.lef`` links to it::
 
-  ln -s /var/cache/irc-rel/build/pnr/irc_top/final.odb R1V/final.odb
-  PNR_OUT=R1V PNR_TILE_VIEWS=/var/cache/irc-rel/build/pnr/irc_tile/views \
+  ln -s $REL/build/pnr/irc_top/final.odb R1V/final.odb
+  PNR_OUT=R1V PNR_TILE_VIEWS=$REL/build/pnr/irc_tile/views \
     PNR_THREADS=4 PNR_VIEW=abstract laypnr -exit flow/top/views.tcl
   make handoff-pins HANDOFF=R1H
 
@@ -46,7 +47,7 @@ The ``PINS`` section of R1's ``final.def`` gives the same edges, layers,
 bus ranges and supply straps, and the map is the one of F12's hand-off
 (``build/handoff/f12_pins.log``), line for line.  Once the release
 hand-off is built, ``make handoff-pins
-HANDOFF=/var/cache/irc-rel/build/handoff`` reads it from the release's own
+HANDOFF=$REL/build/handoff`` reads it from the release's own
 LEF.
 
 Positions are the pin centres in um along the edge, from the south-west
@@ -135,11 +136,11 @@ The block allows 3% static IR drop per rail from its M9 pins to any cell:
 take the supplies as ideal at the pins, so your grid must deliver the
 supply at the M9 pins within your own budget.  Measured by the release
 run's sign-off (``ir``): top R1 0.74% VDD (5.15 mV, at an input-buffer
-SRAM) and 0.64% VSS (4.46 mV, at a record SRAM) against 2% (``ir`` in
-``/var/cache/irc-rel/build/signoff/irc_top/report.json``;
+SRAM) and 0.64% VSS (4.46 mV, at a record SRAM) against 2% (``ir`` in the release clone's
+``build/signoff/irc_top/report.json``;
 ``runs/signoff_irc_top.txt``); tile T8 0.40% VDD (2.78 mV) and 0.44% VSS
-(3.07 mV) against 1% (``ir`` in
-``/var/cache/irc-rel/build/signoff/irc_tile/report.json``;
+(3.07 mV) against 1% (``ir`` in the release clone's
+``build/signoff/irc_tile/report.json``;
 ``runs/signoff_irc_tile.txt``).
 
 The IR analysis takes the SRAMs' power from the limits, not from their
@@ -344,19 +345,20 @@ it is high.  Keep ``scan_en`` low in function.  Chain ``k`` runs from
 north), a lockup latch (``scan_lockup_*``) and 504 or 505 of the top's
 flops to ``scan_out[k]``.  Lengths and polarity of R1 on T8, from the
 flush that ``make scan-flush-top`` runs, here on the release run's sign-off
-netlists (``final.v`` of ``signoff/irc_top/layout`` and
-``signoff/irc_tile/layout``; every chain PASS)::
+netlists (``final.v`` of the release clone's ``build/signoff/irc_top/layout``
+and ``build/signoff/irc_tile/layout``, ``$REL`` the clone's folder; every
+chain PASS)::
 
   python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
-    /var/cache/irc-rel/build/signoff/irc_top/layout/final.v \
-    --tile-netlist /var/cache/irc-rel/build/signoff/irc_tile/layout/final.v
+    $REL/build/signoff/irc_top/layout/final.v \
+    --tile-netlist $REL/build/signoff/irc_tile/layout/final.v
 
 The tile's own chain, by the same script with ``--level tile`` on
 ``signoff/irc_tile/layout/final.v`` (what ``make scan-flush-tile`` runs),
 is 4,796 flops long, non-inverting, PASS.  The same lengths and polarities
 came from ``make scan-flush`` on T6 and F12.  The release run's floorplan
 check at R1's clock tree stage (``scripts/floorplan_check.tcl``,
-``/var/cache/irc-rel/signoff2.log``) finds the 16 chains in that order
+log ``signoff2.log`` beside the release clone) finds the 16 chains in that order
 holding all 8,068 top flops, 504 to 505 each.
 
 .. list-table::
@@ -383,8 +385,8 @@ chains and have no test bypass.  In R1 the top's part of a chain passes
 through 0 to 16 inverters between its flops (counted by the flush; F12's
 chains had none), which the polarity column already includes.  The slews
 of the tiles' ``scan_en`` and ``scan_out`` pins pass sign-off's
-``electrical`` check in R1 (13 of 13 items,
-``/var/cache/irc-rel/signoff_top.log``).
+``electrical`` check in R1 (13 of 13 items, log
+``signoff_top.log`` beside the release clone).
 
 Not signed off
 --------------
@@ -392,9 +394,9 @@ Not signed off
 The release run's sign-off of the top, R1 (``signoff run
 signoff/irc_top.toml --record``, the top's step of ``make signoff``), ends
 SIGNOFF OPEN: 27 checks pass and ``mutants`` stays open on its ``tool:``
-row in ``signoff/pending`` (log ``/var/cache/irc-rel/signoff_top.log``,
-``report.json`` in ``/var/cache/irc-rel/build/signoff/irc_top``; the
-first run of that step, ``/var/cache/irc-rel/signoff2.log``, ended before
+row in ``signoff/pending`` (log ``signoff_top.log`` beside the release clone,
+``report.json`` in the clone's ``build/signoff/irc_top``; the first run of
+that step, log ``signoff2.log`` beside the clone, ended before
 its DRC check reported, and the step was run again):
 
 * mutants: 21 of 30 caught where 26 are needed (control logic 15 of 20,
@@ -419,7 +421,7 @@ budgets`_); the flat clock insertion (465.3 ps) and skew (84.6 ps) at SS
 meet their targets of 595 and 100 ps.
 
 The tile T8 gives SIGNOFF PASS, 25 checks passed (the release run,
-``/var/cache/irc-rel/signoff2.log``).  The hand-off itself has these gaps:
+log ``signoff2.log`` beside the release clone).  The hand-off itself has these gaps:
 
 * The three SPEF files of each level are one extraction (sign-off's, with
   one process corner of the platform's rules) copied three times: their
@@ -449,22 +451,23 @@ and ``SHA256SUMS`` over every file.  It fails, copying nothing, when a file
 is missing, the power reports included.  The release hand-off is built in
 the release clone after its sign-off, by ``make handoff handoff-check``
 (``doc/release.rst``, ``runs/handoff_check.txt``).  The folders are variables, so a hand-off can be built
-from layouts kept apart; for R1 from this checkout, with ``POWER`` the
+from layouts kept apart; for R1 from this checkout, with ``$REL`` the
+release clone's folder and ``POWER`` the
 power folder of a ``make measure-power`` run on R1 or F17 (such as
 ``build/measure_f17/power_irc_top_f17_final``)::
 
-  make handoff-top-views HANDOFF_TOP_DIR=/var/cache/irc-rel/build/pnr/irc_top \
-    HANDOFF_TILE_VIEWS=/var/cache/irc-rel/build/pnr/irc_tile/views \
-    HANDOFF_VIEWS_OUT=/var/cache/irc-build/handoff/r1_views
-  make handoff HANDOFF=/var/cache/irc-build/handoff/r1 HANDOFF_DEPS= \
-    HANDOFF_TILE_DIR=/var/cache/irc-rel/build/pnr/irc_tile \
-    HANDOFF_TOP_DIR=/var/cache/irc-rel/build/pnr/irc_top \
-    HANDOFF_TOP_VIEWS=/var/cache/irc-build/handoff/r1_views/views \
-    HANDOFF_TILE_SIGNOFF=/var/cache/irc-rel/build/signoff/irc_tile \
-    HANDOFF_TOP_SIGNOFF=/var/cache/irc-rel/build/signoff/irc_top \
+  make handoff-top-views HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
+    HANDOFF_TILE_VIEWS=$REL/build/pnr/irc_tile/views \
+    HANDOFF_VIEWS_OUT=build/handoff/r1_views
+  make handoff HANDOFF=build/handoff/r1 HANDOFF_DEPS= \
+    HANDOFF_TILE_DIR=$REL/build/pnr/irc_tile \
+    HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
+    HANDOFF_TOP_VIEWS=build/handoff/r1_views/views \
+    HANDOFF_TILE_SIGNOFF=$REL/build/signoff/irc_tile \
+    HANDOFF_TOP_SIGNOFF=$REL/build/signoff/irc_top \
     HANDOFF_POWER=POWER
 
-The F12 hand-off (``/var/cache/irc-build/handoff/f12``) was built the same
+The F12 hand-off (``build/handoff/f12``) was built the same
 way from ``build/pnr/irc_top_f12`` and ``build/pnr/irc_tile_t6``.
 
 Files of ``irc_top/``:
@@ -478,7 +481,7 @@ Files of ``irc_top/``:
    * - ``final.gds``
      - Layout, merged with the tile's GDS; SRAMs as empty cells
      - the flow's final stage, ``flow/top/final.tcl``, run R1
-       (``/var/cache/irc-rel/build/pnr/irc_top``)
+       (``build/pnr/irc_top`` of the release clone)
    * - ``irc_top.lef``
      - Abstract: outline, pins, supply pins, obstructions (M9 cut around
        the supply pins)
@@ -517,7 +520,7 @@ Files of ``irc_top/``:
 
 ``irc_tile/`` holds the tile's ``final.gds``, ``irc_tile.lef``,
 ``irc_tile_{slow,typical,fast}.lib`` (run T8 in the release run,
-``flow/tile/views.tcl``, ``/var/cache/irc-rel/build/pnr/irc_tile``),
+``flow/tile/views.tcl``, ``build/pnr/irc_tile`` of the release clone),
 ``final.v`` and ``{SS,TT,FF}.spef`` (sign-off of T8) and
 ``irc_tile_{func,shift}.sdc``.  You need it only for a flat analysis; the
 top's timing models already contain the tiles.
@@ -552,7 +555,7 @@ empty cell but the SRAMs).  The check ends FAIL on one item: the tile's
 GDS reaches 0.023 um past its LEF outline (above).
 
 On the F12 hand-off (``make handoff-check
-HANDOFF=/var/cache/irc-build/handoff/f12``, 12 sessions in 33 seconds)
+HANDOFF=build/handoff/f12``, 12 sessions in 33 seconds)
 every session passed, with every driver without parasitics on a net with
 no load, and its slack agreed with F12's sign-off (setup -15.7 ps read
 back at SS against -15.8 ps).  The worst slack below is the one of the

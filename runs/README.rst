@@ -259,7 +259,7 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - ``r_g_top_closure.rst``
 
    * - R1
-     - the release: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 875dda6 (tile T8 and the top rebuilt from scratch; the top equals F17)
+     - the release: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 875dda6, with ``build/`` a link to a fresh empty folder (tile T8 and the top rebuilt from scratch; the top equals F17)
      - every level to GDS; whole sign-off of both levels; own checks
      - 0 on a borrowing lockup latch; met at every corner (sign-off)
      - 0

@@ -204,10 +204,11 @@ Release run R1
 --------------
 
 ``make own-checks`` in the clean clone of commit 875dda6 that built and
-signed off the release (``runs/README.rst``, run R1, on tile T8).  With no
+signed off the release, starting with ``build/`` a link to a fresh
+empty folder (``runs/README.rst``, run R1, on tile T8).  With no
 database given, ``measure-timing`` reads sign-off's final netlists and the
-parasitics that sign-off extracted (``build/signoff/irc_top`` and
-``build/signoff/irc_tile``), one set of which serves every corner.  All six
+parasitics that sign-off extracted (the clone's ``build/signoff/irc_top``
+and ``build/signoff/irc_tile``), one set of which serves every corner.  All six
 sessions ran; ``timing: 0 failures``.  Every driver without parasitics is
 explained (1,174 on nets with no load, 2 pins with no net).
 

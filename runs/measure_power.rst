@@ -290,7 +290,8 @@ Release run R1
 --------------
 
 ``make own-checks`` in the clean clone of commit 875dda6 that built and
-signed off the release (run R1 on tile T8), with sign-off's final netlists
+signed off the release, starting with ``build/`` a link to a fresh
+empty folder (run R1 on tile T8), with sign-off's final netlists
 and parasitics of both levels; the four gate-level benches each traced one
 row of tiles, and every tile took its activity from its own trace.  The
 gate-level events of each run equal the RTL run's; no tile with its clock

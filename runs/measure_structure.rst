@@ -76,7 +76,8 @@ Release run R1
 --------------
 
 ``make own-checks`` in the clean clone of commit 875dda6 that built and
-signed off the release (run R1 on tile T8), with the layouts and sign-off
+signed off the release, starting with ``build/`` a link to a fresh
+empty folder (run R1 on tile T8), with the layouts and sign-off
 outputs of that clone:
 
 * Utilization: tile 63.9 % (64.3 % with taps) of its 93.69 um square,

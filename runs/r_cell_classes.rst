@@ -13,12 +13,12 @@ Synthesized netlist: ``build/synth/irc_top/irc_top.v``, 25,602 instances:
 Commands::
 
   make cell-classes CELLS_TOP_DIR=build/pnr/irc_top_f12 \
-    CELLS_BUILD=/var/cache/irc-build/handoff/cells/f12
+    CELLS_BUILD=build/handoff/cells/f12
   make cell-hold-paths CELLS_TOP_DIR=build/pnr/irc_top_f12 \
-    CELLS_BUILD=/var/cache/irc-build/handoff/cells/f12 \
+    CELLS_BUILD=build/handoff/cells/f12 \
     CELLS_TILE_VIEWS=build/pnr/irc_tile_t6/views
   make cell-classes-fails CELLS_TOP_DIR=build/pnr/irc_top_f12 \
-    CELLS_BUILD=/var/cache/irc-build/handoff/cells/f12
+    CELLS_BUILD=build/handoff/cells/f12
 
 Each stage is one layout-tool session (under a second; the final database
 with fill, 2 seconds); the hold paths take 8 seconds with 4 threads.  Every

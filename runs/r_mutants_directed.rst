@@ -1,7 +1,7 @@
 Directed top bench runs for the mutant survivors and resets
 ===========================================================
 
-Sign-off 1.6d (run F12, ``/var/cache/irc-build/signoff/irc_top/mutants``)
+Sign-off 1.6d (run F12, ``build/signoff/irc_top/mutants``)
 catches 21 of the 30 mutants of its 'all' draw, against 26 needed, and 14 of
 the 20 of its 'control' draw.  The nine survivors of the 'all' draw are 4, 5,
 6, 12, 15, 21, 22, 24 and 26 (``tests/mutants/README.rst``,
@@ -40,7 +40,7 @@ in ``model/gen_cases.py``): twelve resets, each of exactly ``RESET_CYCLES``
 a packet whose first beat is presented as the reset ends.  The waits in the
 generator place them as below; the positions were measured with a copy of
 the bench that prints the sequencer's state (scratch, not committed,
-``/var/cache/irc-build/bench/directed/probe_rp.log``).  "Edge 4" is the edge
+``build/bench/directed/probe_rp.log``).  "Edge 4" is the edge
 at which the strip units take the reset.
 
 .. list-table::
@@ -113,7 +113,7 @@ every sweep of the ten earlier runs (41 energy requests) the four tile-row
 sums reached the sequencer in the same cycle, 21 cycles after
 ``ctl_energy``, with ``got_energy`` clear and the sequencer in its energy
 state, and tile r0c0 always had its own sum valid when the sum from the
-east arrived (scratch probe, ``/var/cache/irc-build/bench/directed/probe_test-*.log``).
+east arrived (scratch probe, ``build/bench/directed/probe_test-*.log``).
 The tile bench holds ``en_e_i`` valid.  So ``sweeps`` makes each row's sum
 decide a stop instead of varying the order.
 
@@ -121,7 +121,7 @@ Bench
 -----
 
 ``signoff run signoff/irc_top.toml --only design,bench -j 4 --out
-/var/cache/irc-build/bench/b1``: design and bench pass, all twelve runs end
+build/bench/b1``: design and bench pass, all twelve runs end
 with ``BENCH PASS``.  ``reset_phases`` takes 2.8 s (18 us simulated) and
 ``sweeps`` 2.4 s (13 us); the twelve runs took 37.2 s in all.  In the
 mutants run below, on a busier machine, they took 42.6 s, and the check
@@ -129,7 +129,7 @@ notes that runs over 40 s in all make gatesim and mutants slow.  The ten
 earlier runs took 40.2 s in F12's sign-off, so on that machine the twelve
 would take about 47 s.
 
-``make reset-random TESTS_BUILD=/var/cache/irc-build/bench/verif`` passes
+``make reset-random TESTS_BUILD=build/bench/verif`` passes
 from each of the five starts with the changed bench, and ``make xprop``
 gives ``XPROP PASS``.
 
@@ -137,7 +137,7 @@ The new tests on bad inputs
 ---------------------------
 
 Each new check and run fails once on a bad input.  The bad inputs are
-scratch copies under ``/var/cache/irc-build/bench/directed``, not
+scratch copies under ``build/bench/directed``, not
 committed: copies of ``rtl/irc_seq.sv``, ``rtl/irc_tx.sv`` and
 ``rtl/irc_rst.sv`` with faults chosen by plusargs (``bad_rtl/``), and a copy
 of the bench whose two reset edges are set by plusargs (``edge_tb.sv``).
@@ -168,16 +168,16 @@ All twelve runs pass with no fault chosen.
 For example ``sweeps`` with row 2 left out: ``output beat 0: expected
 15eaedc216ed12c4 last 0, got 16eaedc216ed12c4 last 0``, ``BENCH FAIL 7
 mismatches in sweeps``.  The summary is
-``/var/cache/irc-build/bench/directed/bad_summary.txt``.
+``build/bench/directed/bad_summary.txt``.
 
 Mutants
 -------
 
-Before: sign-off of F12, ``/var/cache/irc-build/signoff/irc_top/mutants/mutants.csv``,
+Before: sign-off of F12, ``build/signoff/irc_top/mutants/mutants.csv``,
 ten runs: 'all' 21 of 30, 'control' 14 of 20.
 
 After: ``signoff run signoff/irc_top.toml --only design,bench,mutants -j 4
---out /var/cache/irc-build/bench/m1`` (16 min 28 s), twelve runs:
+--out build/bench/m1`` (16 min 28 s), twelve runs:
 
 * 'all' 21 of 30 (70%, at least 85% needed).  The survivors are the same
   nine: 4, 5, 6, 12, 15, 21, 22, 24 and 26.
@@ -212,7 +212,7 @@ From the patch descriptions and the measurements above:
   sixth edge instead of the fourth.  The tiles' registers then see it for
   four edges (7 to 10) instead of six, more than the two that
   ``RESET_CLEAR`` needs (scratch probe,
-  ``/var/cache/irc-build/bench/directed/rst+bad_rst.log``).  When the array
+  ``build/bench/directed/rst+bad_rst.log``).  When the array
   is busy, the sequencer or loader keeps the gate open and nothing changes.
   A reset of ``RESET_CYCLES`` cannot show it.
 * 21, Dt flag of block row 1 toggling while no Dt word comes: the word of
@@ -243,17 +243,17 @@ each of the 50 mutants signoff writes ``mutants/proofs/proofN.blif`` (about
 then a sequential one (``dprove``) for the 14 survivors of both draws
 (``proofN.log.cmd``).  Every ``proofN.log`` is empty, and each of these
 processes that was sampled (every 2 s with ``ps``: 48 of the 64 in m1,
-from mutant 12 on, in ``/var/cache/irc-build/bench/abc_watch.txt``) ran
+from mutant 12 on, in ``build/bench/abc_watch.txt``) ran
 until 18 to 20 s of CPU time and ended there.  The note
 "survivors were not tried for differences that no output uses: the design
 is too large" is about the other analysis, which sets aside changes to idle
 RAM pins and reads that no output uses; that one is not tried.
 
 A larger patience does not change this.  A copy of ``signoff/irc_top.toml``
-with ``patience = 16`` (``/var/cache/irc-build/bench/patience16/irc_top.toml``,
+with ``patience = 16`` (``build/bench/patience16/irc_top.toml``,
 run from the repository root so that its paths hold):
-``signoff run /var/cache/irc-build/bench/patience16/irc_top.toml --only
-design,bench,mutants -j 4 --out /var/cache/irc-build/bench/p16`` (16 min
+``signoff run build/bench/patience16/irc_top.toml --only
+design,bench,mutants -j 4 --out build/bench/p16`` (16 min
 57 s).  Every proof command again has ``--cpu=20``, all 64 proof processes
 ran to 18 to 20 s of CPU (``abc_watch_p16.txt``), and the verdicts equal those
 of m1 mutant by mutant: 'all' 21 of 30, 'control' 15 of 20, and the same

@@ -4,9 +4,9 @@
 #
 # Every folder is a variable, so that a hand-off can be built from layouts kept
 # in folders of their own (a run such as F12), e.g.
-#   make handoff HANDOFF=/var/cache/irc-build/handoff/f12 HANDOFF_DEPS= \
+#   make handoff HANDOFF=build/handoff/f12 HANDOFF_DEPS= \
 #     HANDOFF_TILE_DIR=build/pnr/irc_tile_t6 HANDOFF_TOP_DIR=build/pnr/irc_top_f12 \
-#     HANDOFF_TOP_VIEWS=/var/cache/irc-build/handoff/f12_views/views \
+#     HANDOFF_TOP_VIEWS=build/handoff/f12_views/views \
 #     HANDOFF_POWER=build/measure/power_irc_top_final
 
 # Hand-off views of both levels
