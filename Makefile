@@ -217,8 +217,21 @@ scan-proof-fails: $(TILE_PNR)/$(CI_FLOW_STAGE).odb
 		echo "scan-proof-fails: the proof passed a broken tile"; exit 1; \
 	else echo "scan-proof-fails: the proof refused the broken tile, as it must"; fi
 
+# Paths in committed text: no tracked file names a cache, scratch or home folder of
+# the build machine (scripts/paths_check.py says what it matches and why tool
+# installations are not matched); paths-check-fails shows it refusing a scratch file.
+.PHONY: paths-check paths-check-fails
+paths-check:
+	$(PYTHON) scripts/paths_check.py
+paths-check-fails:
+	$(PYTHON) scripts/paths_check.py --fails $(BUILD)/paths_check
+	@if $(PYTHON) scripts/paths_check.py $(BUILD)/paths_check/bad.txt > /dev/null; then \
+		echo "paths-check-fails: the check passed $(BUILD)/paths_check/bad.txt"; exit 1; \
+	else echo "paths-check-fails: the check refused $(BUILD)/paths_check/bad.txt, as it must"; fi
+
 ci: ci-signoff-tile ci-signoff-top synth slvt slvt-fails place placed-check slvt-placed equiv early floorplan-check \
-	scan-proof scan-proof-fails xprop xprop-fails reset-random mutants mutants-fails mutants-proof mutants-proof-fails
+	scan-proof scan-proof-fails xprop xprop-fails reset-random mutants mutants-fails mutants-proof mutants-proof-fails \
+	paths-check paths-check-fails
 
 # Sign-off of the layouts, tile first, since the top reads its views; the SLVT share
 # is measured again on the final netlists that sign-off writes

@@ -13,7 +13,8 @@ four SRAMs along the west edge.
 ![Routed top, run R1](runs/irc_top_routed.png)
 
 The release layouts are **R1**: the top built by a clean `make signoff`
-at commit 875dda6, on the tile **T8** built in the same run.  `irc_tile`
+in a clean clone of commit 875dda6, with `build/` a link to a fresh empty
+folder, on the tile **T8** built in the same run.  `irc_tile`
 gives **SIGNOFF PASS**; the top passes every check of its whole sign-off
 but `mutants`, which stays **open** on a `tool:` row (the tool's proof of
 the nine surviving mutants gives no answer; the project's own comparison
@@ -93,12 +94,13 @@ OpenROAD, KLayout, Python 3 with NumPy, and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, synthesis, the tile through placement with its checks, equivalence, early sign-off, the scan input proof, four-state and random-start runs, the top's mutant comparison and proofs |
+| `make ci` | The test command, run by `.ci/run`: benches, coverage and mutants at both levels, synthesis, the tile through placement with its checks, equivalence, early sign-off, the scan input proof, four-state and random-start runs, the top's mutant comparison and proofs, the path check |
 | `make model` | Model unit tests and the convergence check against double precision |
 | `make signoff` | Every level from a clean checkout to GDS, whole sign-off of the tile and the top, then the project's own checks (`own-checks`); `SIGNOFF_RUN_ARGS=--record` writes the run's figures to `runs/signoff.csv`, as the release run did |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the idle, quarter and full power reports into `build/handoff`, with `SOURCES` and `SHA256SUMS`; fails if any is missing |
 | `make handoff-check` | Read-back of the hand-off in the layout tool and KLayout (`handoff-check-fails` shows it refusing broken copies) |
 | `make cell-classes` | Cell classes of the top per stage database (`runs/r_cell_classes.rst`) |
+| `make paths-check` | Fails on any line of a tracked text file that names a cache, scratch or home folder of the build machine (paths are given relative to the checkout or `build/`); `paths-check-fails` shows it refusing a scratch file |
 | `make -f flow/flow.mk tile-markers-check` | The tile's V0.M1.AUX.3 rule over the whole tile; `tile-markers` keeps the ECO's list |
 
 Make `build/` a link to a folder outside the checkout before the first
