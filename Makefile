@@ -123,6 +123,9 @@ include tests/tests.mk
 include scripts/measure/measure.mk
 include tests/mutants/mutants.mk
 
+# Late metal-only fixes (ECO): the patched copy of the frozen tree, the spare search, the ECO's sign-off
+include eco/eco.mk
+
 CI_FLOW_STAGE ?= scan_stitch
 TILE_PNR := $(BUILD)/pnr/irc_tile
 TOP_PNR := $(BUILD)/pnr/irc_top

@@ -1156,3 +1156,161 @@ Areas of the last layouts:
 The die is larger than the plan's 385 x 330 um because the tile holds
 32,882 cells rather than 26,000, so its side at the starting utilization is
 93.69 um and the array is 400.1 um square.
+
+Late fixes (ECO)
+----------------
+
+A change that is asked for as an ECO (a late fix on a frozen release) is
+made in the metal layers alone, on the routed layout of the frozen release,
+with the spare cells that both levels carry.  The method below holds for
+either level.  No fix is made in this release: ``eco/`` holds no patch, no
+ECO script has been written, and there is no ECO layout.  The two ECO
+sign-off configurations are validated only.
+
+Frozen tree.  The frozen release's RTL, benches, constraints, design
+descriptions, flow and sign-off scripts stay as they are, so that make
+rebuilds the frozen database from them (``build/pnr/irc_tile/final.odb``
+and ``final.def``, and the same in ``build/pnr/irc_top``).  The copied
+paths are ``ECO_SRC_PATHS`` in ``eco/eco.mk`` (``Makefile``, ``designs``,
+``rtl``, ``tb``, ``constraints``, ``flow``, ``scripts``, ``tools``,
+``tests``, ``model``, ``signoff``), and the frozen revision is
+``ECO_FROZEN_REV`` (default ``HEAD``; in an ECO checkout that is the
+release commit with only files in ``eco/`` added).  ``make
+eco-frozen-check`` fails if the checkout's files under those paths differ
+from that revision or include an untracked file.  The flow's own ``eco``
+stages (``flow/tile/eco.tcl``, repairs at DRC markers, and
+``flow/top/eco.tcl``, clock balance and last repairs) are stages of that
+build, not late fixes.
+
+The change.  The change is a patch in ``eco/``, ``NNN_name.patch``, to the
+RTL and, where the change needs them, to benches, constraints or scripts:
+a unified diff for ``patch -p1`` from the tree's root (``eco/README.rst``
+gives the format).  ``make eco-copy`` extracts the frozen revision's files
+under the copied paths with ``git archive`` to ``build/eco/src``, applies
+every ``eco/*.patch`` in name order with ``patch -p1 --forward --fuzz=0``,
+and stops if a patch does not apply, with the previous copy left in place.
+With no patch it says so (``eco-copy: no patch in eco/ (*.patch): the copy
+is the frozen tree, unchanged``), and the copy is identical to the frozen
+revision.  Its last step, the check of ``make eco-copy-check``
+(``scripts/eco_copy.py``), compares every file of the copy with the
+revision in content and mode and allows only the files that the patches
+change, add or remove.  ``make eco-copy ECO_FROZEN_REV=875dda6`` (release
+1.0, no patch) printed ``eco_copy: PASS: build/eco/src is identical to
+875dda6: 232 files, none changed, added or deleted``, and ``diff -r`` of
+that copy against a checkout of 875dda6 found no difference.  ``make
+eco-copy-fails`` shows a patch whose context is not in the file stopping
+the target with the old copy unchanged, and a copied file changed outside
+any patch failing the check.  ``make eco-copy`` also writes
+``build/eco/designs/irc_tile.json`` and ``irc_top.json``, the design
+descriptions with their RTL, bench sources and constraints in the copy, so
+that the ECO's sign-off judges the patched RTL.
+
+The new logic.  No tool computes a functional patch (``signoff help
+closing``, ECOs).  The copy is synthesized as the frozen tree is, into
+``build/eco/synth/irc_tile/irc_tile.v`` (``irc_top`` the same), which is
+the ECO sign-off's ``files.synth``.  The fan-in cones of the registers and
+outputs whose logic changes are taken from that netlist, where register
+names match those of the frozen layout and gate and net names do not.
+
+The ECO script.  The ECO is a script, ``eco/NNN_name.tcl`` beside its
+patch, run by ``laypnr`` on the routed frozen database
+(``build/pnr/LEVEL/final.odb``), that writes the ECO layout to
+``build/eco/pnr/LEVEL``.  It maps each gate of the changed logic onto the
+nearest free spare of its function, found by the spares' names:
+
+* Every spare instance is named ``spare_<GGG>_<kind><K>``: ``GGG`` is the
+  group's number (three digits, per level; in the top the spares stand in
+  the strip, outside the tiles), ``kind`` one of ``inv``, ``nand2``,
+  ``nor2``, ``ao21``, ``oa21``, ``xor2``, ``buf``, ``bufh`` (higher drive)
+  and ``dff``, and ``K`` an index.  Each group's tie cell
+  ``spare_<GGG>_tielo`` (``TIELOx1``) drives every spare input of the
+  group, and the outputs are open.  The spare gates are ``dont_touch`` and
+  placed ``FIXED``; a spare flip-flop has D tied low and its clock pin on
+  the nearest clock leaf net.
+* A spare is free while each of its signal inputs is on a net driven by a
+  tie cell and no output has a load.  ``flow/eco/spares.tcl`` lists the
+  free spares of a kind nearest to a point (Manhattan distance between cell
+  centres); an ECO script sources it and calls ``eco_spares::nearest`` with
+  the spares it has taken already excluded.  ``make eco-spares
+  ECO_LEVEL=LEVEL ECO_KIND=KIND ECO_AT="X Y"`` (or ``ECO_NEAR=INSTANCE``)
+  runs it alone, and it exits 1 with ``eco_spares: FAIL`` when no free spare
+  of that kind is found.  ``make eco-spares-test`` runs its cases on a group
+  that ``flow/eco/spares_test.tcl`` makes in memory (nearest first, a
+  claimed spare left out, ``buf`` apart from ``bufh``, a loaded output, an
+  input off the tie, a name that does not match its cell, a lost tie cell)
+  and its refusal of a database without spares.  The release 1.0 layouts
+  have no spare cell: on the tile's floorplan database it printed
+  ``eco_spares: FAIL: the database has no spare cell``.
+* A function outside the nine kinds is built from them (an AND2 as a NAND2
+  and an inverter).  A new register takes a ``dff``, whose clock pin is
+  already on a leaf of the tree; a new long or heavily loaded net takes a
+  ``bufh``.
+* The spare's inputs leave the group's tie net for the logic nets and its
+  output takes the loads.  The script clears ``dont_touch`` on the spares
+  it takes and sets it again once they are wired.  Cells that the change
+  leaves without a load stay where they are, their outputs cut: removing
+  one would change the base layers.
+* No cell is added, moved, resized or removed: no ``detailed_placement``,
+  no ``remove_fillers`` (the filler cells are base layers too) and no
+  antenna diodes.  A rerouted net that breaks an antenna rule is routed
+  again, not given a diode.
+
+Only what changed is routed: ``global_route -start_incremental``, the
+edits, ``odb::dbWire_destroy`` on each net whose pins changed,
+``global_route -end_incremental``, then ``detailed_route``, as ``signoff
+help closing`` (ECOs) describes.  Where ``detailed_route`` stops with
+DRT-1231 on nets that were not touched, their wires are destroyed too and
+it runs again (the same help, ASAP7).  The script then writes
+``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` to
+``build/eco/pnr/LEVEL``, and for the tile its abstract and timing views,
+one session per corner, as ``flow/tile/views.tcl`` does.  The top's GDS
+takes the tile's ECO GDS, or the frozen one where the tile is unchanged.
+
+Sign-off.  Each level has its own ECO configuration,
+``signoff/irc_tile_eco.toml`` and ``signoff/irc_top_eco.toml``.  Each
+includes the same limits file as ``signoff/irc_tile.toml`` and
+``signoff/irc_top.toml``, has the same modes, port budgets, inserted ports,
+allowed latches, macros and power window, and reads the ECO's build
+folders: the design descriptions in ``build/eco/designs``, the copy's
+constraints and SRAM models in ``build/eco/src``, the netlist in
+``build/eco/synth/LEVEL``, and the layout, and at the top the tile's
+views, in ``build/eco/pnr/LEVEL``.  Its ``[frozen]`` table compares the
+ECO layout with the frozen release layout, ``start =
+"build/pnr/LEVEL/final.def"`` (the base configuration's own ``files.def``,
+through the variable ``frozen``), with ``keep = ["base_layers", "pins",
+"outline"]``: the same cells in the same places, filler cells and, at the
+top, the tiles included; the same pin shapes; the same die and core.  The
+check ``frozen`` then shows the change to be metal-only, and gives
+``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` and
+``nets_rerouted``.  The table names no ``layers`` and no ``except``, so
+wires and vias may change on every layer and no cell change is excused.
+``equiv`` compares the ECO layout's netlist with the synthesis of the
+patched copy, ``rtl`` with the patched RTL, and the bench runs on the
+patched RTL.
+
+The ECO's targets are ``make eco-signoff-tile`` and ``make
+eco-signoff-top`` (``make eco-signoff`` runs both, tile first).  For an ECO
+of the top alone, ``SIGNOFF_RUN_ARGS="-D tile=build/pnr/irc_tile"`` gives
+the top the frozen tile's views.  The run's outputs go to
+``build/signoff/irc_tile_eco`` and ``irc_top_eco``.  Two items of such a
+run differ from the release runs by name: ``record`` compares with rows of
+``runs/signoff.csv`` named ``irc_tile_eco`` and ``irc_top_eco``, which a
+first run with ``--record`` writes; and the open row of the top's mutants
+in ``signoff/pending`` is keyed ``irc_top``, so a top ECO run needs its own
+row under ``irc_top_eco``, or the mutants caught.
+
+Validation.  ``make eco-config-check`` runs ``signoff validate`` on both
+files, which printed for each ``The keys, types and limits are valid. No
+check was run.``, and ``scripts/eco_config_check.py``, which passed both:
+the same include and tables as the base configuration once the paths are
+mapped, every input under ``build/eco/``, ``frozen.start`` on the base
+configuration's layout and ``keep`` holding ``base_layers``, ``pins`` and
+``outline``.  ``signoff validate`` reads keys and types only: it also
+accepted ``keep = ["base-layers"]``, which the tool does not define, and
+the project's check refused it (``make eco-config-fails``, with a
+misspelt key, a missing ``base_layers``, another limits file, a changed
+port load and a start on the ECO layout).  ``signoff run FILE --only
+design`` passed on each configuration (14 of 14 items, on the generated
+design descriptions of ``make eco-copy``), and ``--only lock`` passed on
+each.  No whole sign-off was run with these configurations: there is no
+ECO layout in this release.
