@@ -309,3 +309,74 @@ measure-fails: measure-nets
 		because $(MEASURE_FAILS)/merge.txt "is traced in 4 groups" "trace groups that each trace every tile"; \
 	else echo "measure-fails: power checks not tried, since measure-power has not run"; status=1; fi; \
 	exit $$status
+
+# Crosstalk: each level's final layout timed by the layout tool without and
+# with its crosstalk terms (set_signoff_parts -crosstalk_terms 0 and 1 under
+# set_signoff_aim), one corner a session, setup judged at SS and hold at FF
+# (scripts/measure/xtalk.tcl; runs/r_xtalk.rst).  The layouts are folders
+# with final.odb; the top's tiles are timed by the tile's views.  Parasitics
+# are the layout tool's extraction, or, where a SPEF folder is given,
+# CORNER.spef of that folder (sign-off's parasitics/).  Each session writes
+# its figures, worst paths and nets into XTALK_OUT/LEVEL_CORNER; the target
+# fails when a session does not finish or its check misses with crosstalk.
+XTALK_TILE_DIR ?= $(MEASURE_BUILD)/pnr/irc_tile
+XTALK_TOP_DIR ?= $(MEASURE_BUILD)/pnr/irc_top
+XTALK_TILE_VIEWS ?= $(XTALK_TILE_DIR)/views
+XTALK_TILE_SPEF_DIR ?=
+XTALK_TOP_SPEF_DIR ?=
+XTALK_LEVELS ?= irc_tile irc_top
+XTALK_CORNERS ?= SS FF
+XTALK_OUT ?= $(MEASURE_DIR)/xtalk
+XTALK_SHOWN := setup_wns_(plain|aim|xtalk)|setup_tns_xtalk|hold_wns_(plain|aim|xtalk)|hold_tns_xtalk|(setup|hold)_wns_loss_xtalk|net_(late|early)_delta_max
+
+.PHONY: measure-xtalk measure-xtalk-fails
+measure-xtalk:
+	@rm -rf $(XTALK_OUT)
+	@mkdir -p $(XTALK_OUT)
+	@status=0; for level in $(XTALK_LEVELS); do for corner in $(XTALK_CORNERS); do \
+		if [ $$level = irc_tile ]; then dir=$(XTALK_TILE_DIR); spef_dir=$(XTALK_TILE_SPEF_DIR); \
+		else dir=$(XTALK_TOP_DIR); spef_dir=$(XTALK_TOP_SPEF_DIR); fi; \
+		spef=; if [ -n "$$spef_dir" ]; then spef=$$spef_dir/$$corner.spef; fi; \
+		log=$(XTALK_OUT)/$${level}_$$corner.log; \
+		XT_LEVEL=$$level XT_CORNER=$$corner XT_DB=$$dir/final.odb XT_TILE_VIEWS=$(XTALK_TILE_VIEWS) XT_SPEF=$$spef \
+			XT_THREADS=$(MEASURE_THREADS) XT_OUT=$(XTALK_OUT)/$${level}_$$corner \
+			$(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $$log 2>&1; \
+		result=$$?; \
+		grep -E "^FIGURE ($(XTALK_SHOWN)) " $$log; \
+		grep -E "^xtalk: .*(FAIL|misses)" $$log; \
+		if ! grep -q "^xtalk: done" $$log; then echo "measure-xtalk: $$level $$corner did not finish ($$log)"; status=1; \
+		elif [ $$result -ne 0 ]; then status=1; fi; \
+	done; done; exit $$status
+
+# The crosstalk sessions refuse a faulty input: a tile layout with the
+# routed wires of one loaded net taken out (a wiring fault), a tile SPEF
+# without one net that joins a driver to a load, a SPEF that does not exist
+# and a top without its tile views.  Each must end without "xtalk: done" and
+# name its fault.
+XTALK_FAILS := $(XTALK_OUT)_fails
+XTALK_FAILS_SPEF ?= $(MEASURE_BUILD)/signoff/irc_tile/parasitics/SS.spef
+measure-xtalk-fails:
+	@rm -rf $(XTALK_FAILS)
+	@mkdir -p $(XTALK_FAILS)
+	@status=0; \
+	refused() { if [ $$1 -ne 0 ] && ! grep -q "^xtalk: done" $$2 && grep -qE "$$3" $$2; then \
+		echo "measure-xtalk-fails: $$4: refused, as it must ($$(grep -m1 -E "$$3" $$2 | cut -c1-160))"; \
+		else echo "measure-xtalk-fails: $$4: not refused for its fault ($$3 not in $$2)"; status=1; fi; }; \
+	XT_DB=$(XTALK_TILE_DIR)/final.odb XT_BAD=$(XTALK_FAILS)/tile_unwired.odb \
+		$(MEASURE_PNR) -exit scripts/measure/xtalk_bad_db.tcl > $(XTALK_FAILS)/bad_db.log 2>&1 \
+		|| { echo "measure-xtalk-fails: the faulty database was not written ($(XTALK_FAILS)/bad_db.log)"; status=1; }; \
+	grep "^xtalk_bad_db:" $(XTALK_FAILS)/bad_db.log; \
+	XT_LEVEL=irc_tile XT_CORNER=SS XT_DB=$(XTALK_FAILS)/tile_unwired.odb XT_THREADS=$(MEASURE_THREADS) \
+		XT_OUT=$(XTALK_FAILS)/unwired $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/unwired.log 2>&1; \
+	refused $$? $(XTALK_FAILS)/unwired.log "FAIL: check_wiring finds [1-9]" "a tile with a loaded net left unwired"; \
+	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py spef $(XTALK_FAILS_SPEF) $(XTALK_FAILS)/SS.spef || status=1; \
+	XT_LEVEL=irc_tile XT_CORNER=SS XT_DB=$(XTALK_TILE_DIR)/final.odb XT_SPEF=$(XTALK_FAILS)/SS.spef XT_THREADS=$(MEASURE_THREADS) \
+		XT_OUT=$(XTALK_FAILS)/short_spef $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/short_spef.log 2>&1; \
+	refused $$? $(XTALK_FAILS)/short_spef.log "FAIL: [0-9]+ drivers without parasitics on nets with loads" "a SPEF without one loaded net"; \
+	XT_LEVEL=irc_tile XT_CORNER=SS XT_DB=$(XTALK_TILE_DIR)/final.odb XT_SPEF=$(XTALK_FAILS)/none/SS.spef XT_THREADS=$(MEASURE_THREADS) \
+		XT_OUT=$(XTALK_FAILS)/spef $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/spef.log 2>&1; \
+	refused $$? $(XTALK_FAILS)/spef.log "FAIL: missing or unreadable: .*SS.spef" "a SPEF that does not exist"; \
+	XT_LEVEL=irc_top XT_CORNER=SS XT_DB=$(XTALK_TOP_DIR)/final.odb XT_TILE_VIEWS=$(XTALK_FAILS)/no_views XT_THREADS=$(MEASURE_THREADS) \
+		XT_OUT=$(XTALK_FAILS)/views $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/views.log 2>&1; \
+	refused $$? $(XTALK_FAILS)/views.log "FAIL: missing or unreadable: .*irc_tile.lef" "a top without its tile views"; \
+	exit $$status
