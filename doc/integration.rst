@@ -442,6 +442,56 @@ log ``signoff2.log`` beside the release clone).  The hand-off itself has these g
 The M9 obstruction no longer covers the M9 supply pins in abstracts
 written from commit 01256b5 on (`Routing layers and keep-outs`_).
 
+Crosstalk
+---------
+
+Every slack in this document, sign-off's included, counts couplings as
+capacitance to ground: no crosstalk delay and no noise enters it, and the
+top's layout flow runs with the layout tool's noise cures off
+(``top_repair_parts`` in ``flow/top_setup.tcl``, from run F14 on).  The
+layout tool's crosstalk model was run on the release layouts by ``make
+measure-xtalk`` (``scripts/measure/xtalk.tcl``; record, commands and
+tables in ``runs/r_xtalk.rst``): the tile T8 alone and the top R1 with the
+tiles by their views, functional mode, setup at SS and hold at FF, on the
+tool's own extraction and on sign-off's SPEF files, each timed without and
+with the crosstalk terms (``set_signoff_parts -crosstalk_terms 0`` and 1
+under ``set_signoff_aim``).
+
+Analysed, with the tool's extraction (``runs/r_xtalk.rst``; on sign-off's
+SPEF files the four figures with crosstalk are -233.8, -10.1, -684.6 and
+-93.4 ps):
+
+* tile T8: setup at SS goes from +12.7 ps (plain tables) and -17.0 ps (the
+  aim without crosstalk) to -256.6 ps with crosstalk, on 2,084 of 10,491
+  endpoints; hold at FF from +10.8 ps to -10.3 ps (``runs/r_xtalk.rst``);
+* top R1: setup at SS from 0.0 and -19.9 ps to -565.7 ps, on 1,896 of
+  31,464 endpoints; hold at FF from +12.4 ps to -85.9 ps
+  (``runs/r_xtalk.rst``).
+
+Where (``runs/r_xtalk.rst``): in the tile, registers whose output also
+carries the scan input of the next register of the chain 70 to 80 um away,
+largely on M2, on the paths to the shadow-chain and exchange ports; in the
+top, the nets from the strip's tile-control registers to the tiles of rows
+2 and 3 on M6 and M7, beside each other, for setup, and the inputs of the
+record SRAMs for hold.
+
+Not analysed: glitch and functional noise (the layout tool has no such
+report), the delta of each aggressor, the tiles' own nets under the top
+(the top sees each tile through its Liberty view; no flat crosstalk timing
+was run), scan shift mode and TT.  The model's term on the one stage
+checked by hand exceeds what the cell's table gives with every coupling
+counted twice, and even at the pin's capacitance limit
+(``runs/r_xtalk.rst``), so the figures are the layout tool's estimate, not
+a measured loss.
+
+What to expect: the macro meets timing only as sign-off reads it, without
+crosstalk, and carries no margin for it beyond the SDC's 27 ps of setup and
+8 ps of hold uncertainty; the port budgets leave the crosstalk outside the
+ports to the chip.  A chip-level timing analysis with crosstalk should be
+expected to report setup and hold violations inside the macro on the paths
+named above unless its model finds far less than the layout tool's.  The
+layouts were not changed for crosstalk.
+
 Hand-off files
 --------------
 
