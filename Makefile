@@ -254,6 +254,7 @@ signoff-top: signoff-tile
 # The project's own checks on the final layouts
 .PHONY: own-checks
 own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random mutants mutants-fails \
-	mutants-proof mutants-proof-fails measure measure-fails
+	mutants-proof mutants-proof-fails measure measure-fails spare-cells spare-cells-fails
 
 include scripts/handoff.mk
+include scripts/spares.mk

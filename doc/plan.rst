@@ -1001,7 +1001,11 @@ west and east edges and on M5 on the north and south edges, each output
 facing its partner input on the neighbour at the same offset.  ``clk``,
 the controls, ``rst_n``, the ties and the scan pins sit in the middle of
 the north edge, with ``clk`` in the middle of them.  The tile routes on M1
-to M6.
+to M6.  The core stands 0.135 um (half a row) inside the die at the south
+and north edges, so the tile has 346 rows: on the die's edge, the edge
+rows' rails and their via stacks reached 23 nm past the outline, which the
+hand-off check of release 1.0 refused.  Its first M6 strap stays 0.513 um
+above the die's origin.
 
 Array.  The tile pitch is the side plus a channel of about 8 um, made a
 whole number of tile M6 strap pitches and a multiple of the M4, M5 and M6
@@ -1056,6 +1060,93 @@ M7 stays open to signals over the tiles.  M9 straps (1.6
 um, pitch 21.6 um) carry the supply pins.  The SRAMs get M5 straps over
 their M4 supply pins.  Of the 3% static IR drop allowed per rail, the tile
 takes 1% and the top 2%.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional fix can be made
+in the metal layers alone (see "Late fixes (ECO)").  ``flow/spares.tcl``
+puts them in, in a stage of each level's flow (``spares``) between the
+scan stitch and the detailed placement: they take whitespace after global
+placement, so the floorplan and the tile's starting utilization of 58% of
+its synthesized logic stay as they were.
+
+Mix.  A group holds, all LVT (the level's own flavour; no group sits on a
+path that needs SLVT speed, and a fix that does can swap the flavour in
+the metal-compatible footprint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - 2 ``INVx2``
+     - a polarity fix, or an inverted enable; x2 drives a few loads
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``
+     - any missing term of two inputs, and with the inverters any small
+       function; two of each allow a term and its complement
+   * - ``AO21x1``, ``OA21x2``
+     - an AND-OR or OR-AND in one cell: a forced value, a bypass or a
+       select added to a control bit (``OA21`` has no x1 in the library)
+   * - ``XOR2x1``
+     - a parity, a compare bit, or an inversion under control
+   * - ``BUFx2``, ``BUFx4f``
+     - two drives for a new or rerouted net: a short one, and a long or
+       loaded one, as the port buffers use
+   * - ``DFFHQNx1``
+     - a state bit: a new flag, or a pipeline stage for a fixed path
+   * - ``TIELOx1``, ``TIEHIx1``
+     - the ``TIELO`` holds every input of the group low; the ``TIEHI`` is a
+       constant one for a fix
+
+A group of 14 cells takes 1.40 um2, one without the flip-flop 1.11 um2.
+
+Amount and spread.
+
+* Tile: 49 groups on a 7 x 7 grid over the whole core, one in each square of
+  13.4 um, 686 cells.
+* Top: 42 groups on a 3 x 14 grid over the strip (about 18 by 29 um apart);
+  6 more (2 x 3) over the middle of the back end's cells and 6 over the
+  sequencer's, from the 10th to the 90th percentile of their places after
+  global placement, so that the control logic where a fix is likeliest has
+  groups twice as dense; and 8 groups without a flip-flop along the clock
+  row, one every 52 um.  860 cells in 62 groups.  A centre that falls on an
+  SRAM moves to the nearer side of it.  The tie row and column hold no
+  group: their rows are closed to everything but the tie cells.
+
+``make spare-cells`` gives their area against the level's other standard
+cells (taps and fill apart) and the farthest logic cell from its nearest
+group.  On the layouts of run G2 (tile T9): tile 68.6 um2, 1.23%, 9.4 um;
+top 84.4 um2, 1.55%, 26.4 um.  The top's tie cells east of the array stand
+up to 411 um from a group.
+
+Connection.  Each group's ``TIELO`` drives every input of the group (net
+``spare_<GGG>_lo``); outputs are open.  A fix cuts a spare's input from the
+tie net and joins its pins to the new nets in metal.  The flip-flop's data
+input is tied low too; its clock pin goes on the clock port's net when the
+group is put in, so that the tree builder hangs it on the nearest leaf of
+the ungated tree (in the top, on the strip's free registers' branch; the
+clock row's groups have none, since the registers there hang on the array's
+tree, whose balance against the tiles a new sink would upset).  The spare
+flip-flops are not scan cells and are in no scan chain: the chains and the
+scan flush are those of the design.  They toggle their clock pin every
+cycle, which the power figures include.
+
+Kept.  After the legalization of the spares stage every spare is fixed
+(``FIRM``), and every spare gate, tie and tie net is ``dont_touch``; the
+flip-flops become ``dont_touch`` once the tree is built, since the tree
+builder stops on a ``dont_touch`` sink.  No later repair, resizing, ECO
+placement or fill moves, resizes or removes them.  Names are
+``spare_<GGG>_<kind><K>`` with ``kind`` one of ``inv``, ``nand2``, ``nor2``,
+``ao21``, ``oa21``, ``xor2``, ``buf``, ``bufh``, ``dff``, ``tielo`` and
+``tiehi``.  The stage writes ``spares.txt`` beside its database: every
+spare's master, place and orientation.  ``make spare-cells`` reads each
+level's final database against that list and the plan's count (686 and
+860), reports every spare by group, type and place for a fix to pick from
+(``build/spares/irc_tile.txt``, ``irc_top.txt``), and fails if a spare is
+missing, resized, moved, not fixed, not kept, not tied, or drives a net.
+``make spare-cells-fails`` shows it refusing a tile with one spare removed
+and one with a spare moved.
 
 Power measurement
 -----------------

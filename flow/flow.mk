@@ -15,7 +15,7 @@ TILE_OUT := $(PNR_DIR)/irc_tile
 TOP_OUT := $(PNR_DIR)/irc_top
 TILE_VIEWS := $(TILE_OUT)/views
 
-PNR_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+PNR_STAGES := floorplan pdn scan_swap place scan_stitch spares detail_place
 
 TILE_ENV = PNR_OUT=$(TILE_OUT) PNR_NETLIST=$(TILE_NETLIST) PNR_SDC=$(TILE_SDC) \
 	PNR_THREADS=$(PNR_THREADS) PNR_SEED=$(PNR_SEED)
@@ -76,10 +76,14 @@ $(TILE_OUT)/place.odb: $(call tile_stamp,place,flow/tile/place.tcl flow/common.t
 $(TILE_OUT)/scan_stitch.odb: $(call tile_stamp,scan_stitch,flow/tile/scan_stitch.tcl $(FLOW_COMMON) $(TILE_SDC)) $(TILE_OUT)/place.odb
 	$(TILE_ENV) $(PNR) -exit flow/tile/scan_stitch.tcl > $(TILE_OUT)/scan_stitch.log 2>&1
 
-$(TILE_OUT)/detail_place.odb: $(call tile_stamp,detail_place,flow/tile/detail_place.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/scan_stitch.odb
+# Spare cells for metal-only fixes, in whitespace after global placement
+$(TILE_OUT)/spares.odb: $(call tile_stamp,spares,flow/tile/spares.tcl flow/spares.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/scan_stitch.odb
+	$(TILE_ENV) $(PNR) -exit flow/tile/spares.tcl > $(TILE_OUT)/spares.log 2>&1
+
+$(TILE_OUT)/detail_place.odb: $(call tile_stamp,detail_place,flow/tile/detail_place.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/spares.odb
 	$(TILE_ENV) $(PNR) -exit flow/tile/detail_place.tcl > $(TILE_OUT)/detail_place.log 2>&1
 
-$(TILE_OUT)/cts.odb: $(call tile_stamp,cts,flow/tile/cts.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/detail_place.odb
+$(TILE_OUT)/cts.odb: $(call tile_stamp,cts,flow/tile/cts.tcl flow/spares.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/detail_place.odb
 	$(TILE_ENV) $(PNR) -exit flow/tile/cts.tcl > $(TILE_OUT)/cts.log 2>&1
 
 $(TILE_OUT)/route.odb: $(call tile_stamp,route,flow/tile/route.tcl flow/common.tcl $(TILE_SDC)) $(TILE_OUT)/cts.odb
@@ -135,11 +139,16 @@ $(TOP_OUT)/scan_stitch.odb: $(call top_stamp,scan_stitch,flow/top/scan_stitch.tc
 		$(TOP_OUT)/place.odb
 	$(TOP_ENV) $(PNR) -exit flow/top/scan_stitch.tcl > $(TOP_OUT)/scan_stitch.log 2>&1
 
-$(TOP_OUT)/detail_place.odb: $(call top_stamp,detail_place,flow/top/detail_place.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
+# Spare cells for metal-only fixes, in whitespace after global placement
+$(TOP_OUT)/spares.odb: $(call top_stamp,spares,flow/top/spares.tcl flow/spares.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
 		$(TOP_OUT)/scan_stitch.odb
+	$(TOP_ENV) $(PNR) -exit flow/top/spares.tcl > $(TOP_OUT)/spares.log 2>&1
+
+$(TOP_OUT)/detail_place.odb: $(call top_stamp,detail_place,flow/top/detail_place.tcl flow/top_setup.tcl flow/common.tcl $(TOP_SDC)) \
+		$(TOP_OUT)/spares.odb
 	$(TOP_ENV) $(PNR) -exit flow/top/detail_place.tcl > $(TOP_OUT)/detail_place.log 2>&1
 
-$(TOP_OUT)/cts.odb: $(call top_stamp,cts,flow/top/cts.tcl flow/top/clock.tcl flow/top/scan_chains.tcl flow/top_setup.tcl $(FLOW_COMMON) $(TOP_SDC)) \
+$(TOP_OUT)/cts.odb: $(call top_stamp,cts,flow/top/cts.tcl flow/top/clock.tcl flow/top/scan_chains.tcl flow/spares.tcl flow/top_setup.tcl $(FLOW_COMMON) $(TOP_SDC)) \
 		$(TOP_OUT)/detail_place.odb
 	$(TOP_ENV) $(PNR) -exit flow/top/cts.tcl > $(TOP_OUT)/cts.log 2>&1
 

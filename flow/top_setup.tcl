@@ -719,10 +719,11 @@ proc top_place_control_decisions {block} {
 # case analysis is taken off for the repair and set again after it.  The
 # margin of 15 % leaves room for routing: the row-3 tiles' long control and
 # tie drops came out at up to 0.35 ns against 0.32 ns from estimates that
-# met the limit.
+# met the limit.  With the spare cells in (run G2) the strip's scan-enable
+# nets came out at up to 0.340 ns from a margin of 15 %, so the margin is 25 %.
 proc top_repair_design {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin [flow_env PNR_SLEW_MARGIN 15] -cap_margin [flow_env PNR_CAP_MARGIN 10]
+  repair_design -slew_margin [flow_env PNR_SLEW_MARGIN 25] -cap_margin [flow_env PNR_CAP_MARGIN 10]
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -85,6 +85,7 @@ set cells_classes {
   scan_en       "scan_en buffers (scan_en_*)"
   scan_out      "scan_out buffers (scan_out_*)"
   scan_lockup   "scan lockup latches (scan_lockup_*)"
+  spare         "spare cells and their ties for metal-only fixes (spare_*, flow/spares.tcl)"
 }
 
 # Masters that a buffer-like class may use
@@ -93,6 +94,7 @@ set cells_buffer_masters {^(BUF|HB|INV|CKINV)}
 # Rules after the synthesized names: name pattern, master pattern, class.
 # A name that matches but whose master does not stays unclassified.
 set cells_rules {
+  {^spare_\d+_}              {.}                 spare
   {^TAP_TAPCELL_ROW_}        {^TAPCELL}          tap
   {^PHY_EDGE_ROW_}           {^TAPCELL}          tap_edge
   {^tie_fill_\d+$}           {^FILLER}           tie_fill

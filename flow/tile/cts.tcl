@@ -1,5 +1,6 @@
 # Tile clock tree and timing repair at the slow and fast corners
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 flow_load_corners detail_place
 
@@ -16,6 +17,8 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -max_skew [flow_env PNR_CTS_SKEW 20] \
   -sink_clustering_size [flow_env PNR_CTS_CLUSTER 32]
+# The spare flip-flops are on their leaves now: kept from repair from here on
+puts "spares: [spare_keep [ord::get_db_block] 1] cells kept from repair"
 flow_clock_tree_sdc
 estimate_parasitics -placement
 report_clock_latency

@@ -1,7 +1,7 @@
 # Tile repair and detailed placement
 source [file join [file dirname [info script]] .. common.tcl]
 
-flow_load scan_stitch
+flow_load spares
 flow_timing_setup
 estimate_parasitics -placement
 # Every switching port meets one buffer, as the electrical sign-off asks; the

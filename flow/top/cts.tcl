@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. top_setup.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 top_load_corners detail_place
 set block [ord::get_db_block]
@@ -171,6 +172,8 @@ clock_tree_synthesis \
   -max_skew [flow_env PNR_CTS_SKEW 20] \
   -sink_clustering_size [flow_env PNR_CTS_CLUSTER 24]
 clock_srams_reconnect $block $srams
+# The spare flip-flops are on the free registers' leaves now: kept from repair
+puts "spares: [spare_keep $block 1] cells kept from repair"
 top_scan_stitch $block $plan
 detailed_placement
 # The scan_en and scan_out drops take the clock drops' rule: 300 um of plain
@@ -194,6 +197,32 @@ foreach net [$block getNets] {
     set_net_routing -layers M7 -max_length $reach [get_nets [$net getName]]
   }
 }
+# The drops from the clock row to the tiles' control and reset pins take the
+# same rule and bound: in run G2 the plain M7 drop to r3c3's ctl_energy, 311
+# um long, had a neighbour along most of its length, 68 fF against 42 fF in
+# F17, and sign-off read 0.384 ns of slew at the pin (limit 0.320).
+set control_pins {ctl_step ctl_replay ctl_swap ctl_energy ctl_shift rst_n}
+set control_drops 0
+foreach tile [top_tiles $block] {
+  foreach pin $control_pins {
+    set net [[$tile findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    assign_ndr -ndr clock_drop -net [$net getName]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 + 10.0}]
+    set_net_routing -layers M7 -max_length $reach [get_nets [$net getName]]
+    incr control_drops
+  }
+}
+puts "clock: $control_drops control and reset drops on the drop rule"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. top_setup.tcl]
 
-top_load scan_stitch
+top_load spares
 flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
 top_route_tile_nets [ord::get_db_block]
