@@ -8,6 +8,17 @@
 #     HANDOFF_TILE_DIR=build/pnr/irc_tile_t6 HANDOFF_TOP_DIR=build/pnr/irc_top_f12 \
 #     HANDOFF_TOP_VIEWS=build/handoff/f12_views/views \
 #     HANDOFF_POWER=build/measure/power_irc_top_final
+#
+# The standalone SDCs (make handoff-sdc, part of make handoff) are written from
+# HANDOFF_TILE_SIGNOFF and HANDOFF_TOP_SIGNOFF (layout/final.v and
+# parasitics/CORNER.spef of each level's sign-off folder), HANDOFF_TILE_VIEWS
+# (the tile's LEF and Liberty, for the top) and constraints/, and name
+# HANDOFF_TILE_DIR and HANDOFF_TOP_DIR as the layout folders, e.g. for the
+# release layouts of a clone REL, from another checkout
+#   make handoff-sdc HANDOFF_SDC_OUT=build/h_sdc/release \
+#     HANDOFF_TILE_DIR=$REL/build/pnr/irc_tile HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
+#     HANDOFF_TILE_SIGNOFF=$REL/build/signoff/irc_tile HANDOFF_TOP_SIGNOFF=$REL/build/signoff/irc_top
+# In the release clone itself the defaults serve.
 
 # Hand-off views of both levels
 HANDOFF ?= $(BUILD)/handoff
@@ -44,7 +55,8 @@ windows() { if [ -s $(HANDOFF_POWER)/$$1/power.txt ]; then echo .; \
 	else for report in $(HANDOFF_POWER)/$$1/*/power.txt; do [ -s $$report ] && basename $$(dirname $$report); done; fi; }
 endef
 
-.PHONY: handoff handoff-top-views handoff-check handoff-check-fails handoff-pins cell-classes cell-classes-fails cell-hold-paths
+.PHONY: handoff handoff-top-views handoff-check handoff-check-fails handoff-pins cell-classes cell-classes-fails cell-hold-paths \
+	handoff-sdc handoff-sdc-check handoff-sdc-check-fails
 
 handoff: $(HANDOFF_DEPS)
 	@missing=0; for file in $(handoff_tile_files) $(handoff_top_files); do \
@@ -84,6 +96,8 @@ handoff: $(HANDOFF_DEPS)
 	done; \
 	cat $(HANDOFF_POWER)/nets/irc_top.source $(HANDOFF_POWER)/nets/irc_tile.source > $(HANDOFF)/irc_top/power_layouts.txt; \
 	echo "handoff: power reports of $(HANDOFF_POWER) copied"
+	@$(call handoff_sdc_write,$(HANDOFF)); \
+	if [ $$sdc_status -ne 0 ]; then echo "handoff: FAIL: the standalone SDCs were not all written"; exit 1; fi
 	@{ echo "# generated-by: scripts/handoff.mk (make handoff)"; \
 		echo "tile_layout $(abspath $(HANDOFF_TILE_DIR))"; echo "tile_views $(abspath $(HANDOFF_TILE_VIEWS))"; \
 		echo "tile_signoff $(abspath $(HANDOFF_TILE_SIGNOFF))"; \
@@ -142,6 +156,8 @@ handoff-check:
 			else echo "handoff_check: power $$(basename $$report): FAIL (Total row '$$total' in $$report, unannotated count '$$left' in $$annotation)"; status=1; fi; \
 		done; \
 	done; fi; \
+	$(call handoff_sdc_check_run,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_OUT)/sdc,$(HANDOFF_CHECK_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)); \
+	if [ $$sdc_status -ne 0 ]; then status=1; fi; \
 	if [ -f $(HANDOFF_CHECK_DIR)/SHA256SUMS ]; then \
 		(cd $(HANDOFF_CHECK_DIR) && sha256sum --quiet -c SHA256SUMS) > $(HANDOFF_CHECK_OUT)/sha256.log 2>&1 \
 			&& echo "handoff_check: SHA256SUMS: PASS" \
@@ -196,6 +212,160 @@ handoff-check-fails:
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_BROKEN)/gds/irc_tile > $(HANDOFF_BROKEN)/gds.log 2>&1; \
 	result=$$?; grep -E "^handoff_gds" $(HANDOFF_BROKEN)/gds.log | tail -3; \
 	refused $$result "tile GDS with its top cell renamed" $(HANDOFF_BROKEN)/gds.log "FAIL: irc_tile: top cells .'irc_tile_old'"; \
+	exit $$status
+
+# Standalone hand-off SDCs.  The sign-off SDCs source the sign-off tool's SDC
+# file and take the origin of the port budgets when they are read
+# (at_mean_arrival: the clock pin of the register nearest to the mean clock
+# arrival, which differs by corner).  scripts/handoff_sdc.tcl reads each
+# level's sign-off netlist and parasitics at each corner with the sign-off
+# SDC of each mode, and writes LEVEL/LEVEL_MODE_CORNER.sdc: that SDC with the
+# origin written as "-clock clk -reference_pin [get_pins {PIN}]", standard SDC
+# alone; and LEVEL/CONSTRAINTS.txt, which says which files a chip team reads.
+# HANDOFF_SDC_REFERENCE=signoff takes the pin of the sign-off run's own session
+# (SIGNOFF/timing/MODE/CORNER/effective.sdc) in place of the layout tool's.
+HANDOFF_SDC_OUT ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_LEVELS ?= irc_tile irc_top
+HANDOFF_SDC_REFERENCE ?= session
+HANDOFF_SDC_LIMIT_PS ?= 1
+# Shell case of a level's folders, and of a corner's Liberty name
+define handoff_sdc_folders
+case $$level in irc_tile) signoff=$(HANDOFF_TILE_SIGNOFF); layout=$(HANDOFF_TILE_DIR);; \
+	irc_top) signoff=$(HANDOFF_TOP_SIGNOFF); layout=$(HANDOFF_TOP_DIR);; \
+	*) echo "handoff_sdc: unknown level $$level"; sdc_status=1; continue;; esac
+endef
+define handoff_sdc_lib
+case $$corner in SS) lib=slow;; TT) lib=typical;; FF) lib=fast;; \
+	*) echo "handoff_sdc: unknown corner $$corner"; sdc_status=1; continue;; esac
+endef
+# $(call handoff_sdc_write,OUT): the SDCs of every level, mode and corner into
+# OUT/LEVEL; sets the shell variable sdc_status (0 when all are written)
+define handoff_sdc_write
+sdc_status=0; commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
+	for level in $(HANDOFF_SDC_LEVELS); do \
+		$(handoff_sdc_folders); \
+		mkdir -p $(1)/$$level $(1)/sdc_log; \
+		for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+			$(handoff_sdc_lib); \
+			log=$(1)/sdc_log/write_$${level}_$${mode}_$$corner.log; \
+			effective=$$signoff/timing/$$mode/$$corner/effective.sdc; [ -s $$effective ] || effective=; \
+			rm -f $(1)/$$level/$${level}_$${mode}_$$corner.sdc; \
+			HS_ACTION=write HS_LEVEL=$$level HS_MODE=$$mode HS_CORNER=$$corner \
+				HS_NETLIST=$$signoff/layout/final.v HS_SPEF=$$signoff/parasitics/$$corner.spef \
+				HS_TILE_LEF=$(HANDOFF_TILE_VIEWS)/irc_tile.lef HS_TILE_LIB=$(HANDOFF_TILE_VIEWS)/irc_tile_$$lib.lib \
+				HS_SDC=constraints/$${level}_$$mode.sdc HS_OUT=$(1)/$$level/$${level}_$${mode}_$$corner.sdc \
+				HS_LAYOUT=$$layout HS_SIGNOFF_EFFECTIVE=$$effective HS_REFERENCE=$(HANDOFF_SDC_REFERENCE) \
+				HS_COMMIT=$$commit HS_THREADS=$(HANDOFF_THREADS) \
+				timeout 1800 $(PNR) -exit scripts/handoff_sdc.tcl > $$log 2>&1 || sdc_status=1; \
+			grep "^handoff_sdc" $$log || { echo "handoff_sdc: write $$level $$mode $$corner: no result, see $$log"; sdc_status=1; }; \
+			[ -s $(1)/$$level/$${level}_$${mode}_$$corner.sdc ] || sdc_status=1; \
+		done; done; \
+		{ echo "# generated-by: scripts/handoff.mk (make handoff, make handoff-sdc)"; \
+		echo "Constraints of $$level for a timing analysis: $${level}_MODE_CORNER.sdc, one file for each"; \
+		echo "mode ($(HANDOFF_MODES)) and corner ($(HANDOFF_CORNERS)), written by scripts/handoff_sdc.tcl from the"; \
+		echo "sign-off SDC of the mode and the layout at the corner.  They hold standard SDC commands only;"; \
+		echo "read the file of the mode and corner being timed."; \
+		echo ""; \
+		echo "$${level}_func.sdc and $${level}_shift.sdc, where present, are the sign-off SDCs (constraints/ of"; \
+		echo "the hand-off's commit).  They source a file of the sign-off tool and take the origin of the"; \
+		echo "port budgets when they are read, so they read only where that tool is installed: they are"; \
+		echo "kept for the read-back of the hand-off (make handoff-check), not for a chip team's tool."; \
+		} > $(1)/$$level/CONSTRAINTS.txt; \
+	done
+endef
+# $(call handoff_sdc_check_run,DIR,OUT,LEVELS,MODES,CORNERS): per level, mode
+# and corner, the port slacks of the hand-off DIR read once with the sign-off
+# SDC (DIR/LEVEL/LEVEL_MODE.sdc) and once with the hand-off SDC
+# (DIR/LEVEL/LEVEL_MODE_CORNER.sdc), each in a session of its own on the
+# netlist and parasitics of DIR/LEVEL (for the top, the tile's LEF and
+# Liberty from DIR/irc_tile), and compared; sets sdc_status
+define handoff_sdc_check_run
+sdc_status=0; mkdir -p $(2); largest_all=0.000; \
+	for level in $(3); do for mode in $(4); do for corner in $(5); do \
+		$(handoff_sdc_lib); \
+		tag="$$level $$mode $$corner"; ok=1; \
+		for side in signoff handoff; do \
+			if [ $$side = signoff ]; then sdc=$(1)/$$level/$${level}_$$mode.sdc; standalone=0; \
+			else sdc=$(1)/$$level/$${level}_$${mode}_$$corner.sdc; standalone=1; fi; \
+			rm -f $(2)/$${level}_$${mode}_$${corner}_$$side.txt; \
+			HS_ACTION=slack HS_LEVEL=$$level HS_MODE=$$mode HS_CORNER=$$corner HS_STANDALONE=$$standalone \
+				HS_NETLIST=$(1)/$$level/final.v HS_SPEF=$(1)/$$level/$$corner.spef \
+				HS_TILE_LEF=$(1)/irc_tile/irc_tile.lef HS_TILE_LIB=$(1)/irc_tile/irc_tile_$$lib.lib \
+				HS_SDC=$$sdc HS_OUT=$(2)/$${level}_$${mode}_$${corner}_$$side.txt HS_THREADS=$(HANDOFF_THREADS) \
+				timeout 1800 $(PNR) -exit scripts/handoff_sdc.tcl > $(2)/$${level}_$${mode}_$${corner}_$$side.log 2>&1 \
+				|| { ok=0; grep -h "^handoff_sdc.*FAIL" $(2)/$${level}_$${mode}_$${corner}_$$side.log \
+					|| echo "handoff_sdc: slack $$tag: no result ($(2)/$${level}_$${mode}_$${corner}_$$side.log)"; }; \
+		done; \
+		if [ $$ok -eq 1 ]; then \
+			HS_ACTION=compare HS_LEVEL=$$level HS_MODE=$$mode HS_CORNER=$$corner HS_LIMIT_PS=$(HANDOFF_SDC_LIMIT_PS) \
+				HS_A=$(2)/$${level}_$${mode}_$${corner}_signoff.txt HS_B=$(2)/$${level}_$${mode}_$${corner}_handoff.txt \
+				$(PNR) -exit scripts/handoff_sdc.tcl > $(2)/$${level}_$${mode}_$${corner}_compare.log 2>&1 || ok=0; \
+			line=$$(grep -h "^handoff_sdc: compare" $(2)/$${level}_$${mode}_$${corner}_compare.log); \
+			[ -n "$$line" ] || { ok=0; line="no result ($(2)/$${level}_$${mode}_$${corner}_compare.log)"; }; \
+			largest=$$(echo "$$line" | sed -n 's/.*largest difference \([0-9.]*\|Inf\) ps.*/\1/p'); \
+			[ -n "$$largest" ] && largest_all=$$(echo "$$largest_all $$largest" \
+				| awk '{ print ($$1 == "Inf") ? $$1 : ($$2 == "Inf" || $$2 + 0 > $$1 + 0) ? $$2 : $$1 }'); \
+		else line="a session failed"; largest=; fi; \
+		if [ $$ok -eq 1 ]; then echo "handoff_sdc_check: $$tag: PASS, largest difference $$largest ps"; \
+		else echo "handoff_sdc_check: $$tag: FAIL, largest difference $${largest:-unknown} ps"; sdc_status=1; fi; \
+		echo "  $$line"; \
+	done; done; done; \
+	if [ $$sdc_status -eq 0 ]; then echo "handoff_sdc_check: PASS, largest difference $$largest_all ps (limit $(HANDOFF_SDC_LIMIT_PS) ps)"; \
+	else echo "handoff_sdc_check: FAIL, largest difference $$largest_all ps (limit $(HANDOFF_SDC_LIMIT_PS) ps)"; fi
+endef
+
+# The standalone SDCs alone, into HANDOFF_SDC_OUT
+handoff-sdc:
+	@$(call handoff_sdc_write,$(HANDOFF_SDC_OUT)); exit $$sdc_status
+
+# The read-back comparison alone, on the hand-off HANDOFF_CHECK_DIR; also a
+# part of handoff-check
+handoff-sdc-check:
+	@$(call handoff_sdc_check_run,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_OUT)/sdc,$(HANDOFF_CHECK_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)); \
+	exit $$sdc_status
+
+# The comparison must refuse a hand-off SDC whose origin lies 20 ps late (a
+# copy of each level's func SDC at TT, in HANDOFF_SDC_BROKEN, with links to
+# the good files for the rest) and a slack list that lacks a port; the SDC
+# check must refuse the sign-off SDC as a standalone SDC
+HANDOFF_SDC_BROKEN ?= $(HANDOFF)_sdc_broken
+HANDOFF_SDC_SHIFT_PS ?= 20
+handoff-sdc-check-fails:
+	@test -d $(HANDOFF)/irc_tile -a -d $(HANDOFF)/irc_top || { echo "handoff-sdc-check-fails: no hand-off in $(HANDOFF)"; exit 1; }
+	@status=0; rm -rf $(HANDOFF_SDC_BROKEN); mkdir -p $(HANDOFF_SDC_BROKEN)/check; \
+	for level in irc_tile irc_top; do \
+		mkdir -p $(HANDOFF_SDC_BROKEN)/$$level; \
+		for file in $(abspath $(HANDOFF))/$$level/*; do ln -s $$file $(HANDOFF_SDC_BROKEN)/$$level/; done; \
+		rm $(HANDOFF_SDC_BROKEN)/$$level/$${level}_func_TT.sdc; \
+		HS_ACTION=shift HS_SHIFT_PS=$(HANDOFF_SDC_SHIFT_PS) HS_IN=$(HANDOFF)/$$level/$${level}_func_TT.sdc \
+			HS_OUT=$(HANDOFF_SDC_BROKEN)/$$level/$${level}_func_TT.sdc \
+			$(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_BROKEN)/shift_$$level.log 2>&1 \
+			|| { cat $(HANDOFF_SDC_BROKEN)/shift_$$level.log; exit 1; }; \
+		grep -h "^handoff_sdc" $(HANDOFF_SDC_BROKEN)/shift_$$level.log; \
+	done; \
+	{ $(call handoff_sdc_check_run,$(HANDOFF_SDC_BROKEN),$(HANDOFF_SDC_BROKEN)/check,irc_tile irc_top,func,TT); } \
+		| tee $(HANDOFF_SDC_BROKEN)/check.log; \
+	for level in irc_tile irc_top; do \
+		line=$$(grep "^handoff_sdc_check: $$level func TT: " $(HANDOFF_SDC_BROKEN)/check.log); \
+		largest=$$(echo "$$line" | sed -n 's/.*largest difference \([0-9.]*\) ps.*/\1/p'); \
+		if echo "$$line" | grep -q ": PASS"; then echo "handoff-sdc-check-fails: $$level origin $(HANDOFF_SDC_SHIFT_PS) ps late: passed"; status=1; \
+		elif [ -z "$$largest" ] || ! awk -v d=$$largest -v s=$(HANDOFF_SDC_SHIFT_PS) 'BEGIN { exit !(d > s - 0.5 && d < s + 0.5) }'; then \
+			echo "handoff-sdc-check-fails: $$level origin $(HANDOFF_SDC_SHIFT_PS) ps late: refused, but the largest difference is '$$largest' ps"; status=1; \
+		else echo "handoff-sdc-check-fails: $$level origin $(HANDOFF_SDC_SHIFT_PS) ps late: refused, as it must (largest difference $$largest ps)"; fi; \
+	done; \
+	good=$(HANDOFF_SDC_BROKEN)/check/irc_tile_func_TT_signoff.txt; \
+	awk '$$1 != "port" || ++n != 10' $$good > $(HANDOFF_SDC_BROKEN)/check/port_missing.txt; \
+	HS_ACTION=compare HS_A=$$good HS_B=$(HANDOFF_SDC_BROKEN)/check/port_missing.txt \
+		$(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_BROKEN)/port_missing.log 2>&1; \
+	result=$$?; grep -h "^handoff_sdc" $(HANDOFF_SDC_BROKEN)/port_missing.log | cut -c1-240; \
+	if [ $$result -ne 0 ] && grep -q "1 ports missing" $(HANDOFF_SDC_BROKEN)/port_missing.log; then \
+		echo "handoff-sdc-check-fails: slack list without its 10th port: refused, as it must"; \
+	else echo "handoff-sdc-check-fails: slack list without its 10th port: not refused for it"; status=1; fi; \
+	HS_ACTION=validate HS_IN=constraints/irc_tile_func.sdc $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_BROKEN)/validate.log 2>&1; \
+	result=$$?; grep -h "^handoff_sdc" $(HANDOFF_SDC_BROKEN)/validate.log | cut -c1-240; \
+	if [ $$result -ne 0 ] && grep -q "an absolute path: source" $(HANDOFF_SDC_BROKEN)/validate.log; then \
+		echo "handoff-sdc-check-fails: the sign-off SDC as a standalone SDC: refused, as it must"; \
+	else echo "handoff-sdc-check-fails: the sign-off SDC as a standalone SDC: not refused for its source line"; status=1; fi; \
 	exit $$status
 
 # Cell classes of the top layout at each stage, from its stage databases
