@@ -269,11 +269,13 @@ neighbours that exchange data with the macro to that arrival.
 Port budgets
 ------------
 
-``constraints/irc_top_func.sdc`` and ``constraints/irc_top_shift.sdc``.
-Every budget is the delay outside the port, counted from the mean clock
-arrival at the macro's own registers: the SDC takes the clock edge as
-``-clock clk -reference_pin P``, P being the register clock pin nearest to
-that mean (``at_mean_arrival clk``).  An input budget is the time your
+The budgets are set in ``constraints/irc_top_func.sdc`` and
+``constraints/irc_top_shift.sdc``; the hand-off gives them to a chip team
+as standalone SDCs, one for each mode and corner (below).  Every budget is
+the delay outside the port, counted from the mean clock arrival at the
+macro's own registers: the SDC takes the clock edge as ``-clock clk
+-reference_pin P``, P being the register clock pin nearest to that mean
+at the corner being timed.  An input budget is the time your
 logic may take after the clock edge to deliver the input; an output budget
 the time you may take from the output to your capturing register, setup
 included.  The minimum (hold) delay is 0 ps on every port.
@@ -306,12 +308,49 @@ only), a ``BUFx4_ASAP7_75t_L`` driver on every input and a 10 fF load on
 every output.  ``func`` holds ``scan_en`` at 0 and cuts the paths to the
 tiles' ``scan_in`` pins; ``shift`` holds ``scan_en`` at 1.
 
-The SDC sources ``/opt/signoff/sdc.tcl``, a file of the sign-off tool that
-defines ``at_mean_arrival``, and counts from the mean arrival only when
-``clock_tree_built`` is set (else from the ideal edge).  A parent flow
-without that file needs the budgets restated against its own clock
-reference; the timing views ``irc_top_{slow,typical,fast}.lib`` already
-hold the ports' timing for the parent's analysis.
+**Which SDC to read.**  Read ``irc_top_MODE_CORNER.sdc`` of the hand-off,
+the file of the mode (``func``, ``shift``) and corner (``SS``, ``TT``,
+``FF``) that you time, such as ``irc_top_func_SS.sdc``; ``irc_tile/``
+holds ``irc_tile_MODE_CORNER.sdc`` alike, and ``CONSTRAINTS.txt`` beside
+them says the same.  These files hold standard SDC commands only: no
+``source``, no Tcl variable, no procedure of another tool, no path of the
+build machine.  Each names its origin as ``-clock clk -reference_pin
+[get_pins {P}]``, with P written out, and its header names the generating
+script, the commit, the sign-off SDC and the netlist and SPEF that were
+read, with their SHA-256.  ``irc_top_func.sdc`` and ``irc_top_shift.sdc``
+of the hand-off are the sign-off SDCs of ``constraints/``: they source a
+file of the sign-off tool and take P when they are read, and the hand-off
+keeps them for its read-back only.  A chip team's tool needs neither them
+nor that file; the timing views ``irc_top_{slow,typical,fast}.lib`` hold
+the ports' timing for the parent's analysis.
+
+``make handoff`` writes the standalone SDCs (``make handoff-sdc`` alone,
+both in ``scripts/handoff.mk``): ``scripts/handoff_sdc.tcl`` loads each
+level in the layout tool at each corner, on sign-off's netlist and that
+corner's SPEF, reads the sign-off SDC of each mode with the clock tree
+built, and writes the P that ``at_mean_arrival clk`` returns there: the
+clock pin of the rising-edge register (macros, clock gates and dividers
+left out) whose arrival, midway between early and late, lies nearest to
+the mean over those registers.  P differs from corner to corner, and a
+port path's slack depends on P itself, not only on its arrival: the timer
+credits the clock path that P shares with the register at the other end of
+the path as common (clock reconvergence pessimism removal), so each corner
+has its own file.  ``make handoff-check`` (``make handoff-sdc-check``
+alone) reads each level at SS, TT and FF, one corner a session, once with
+the sign-off SDC and once with the standalone SDC, and compares the worst
+setup and hold slack of every port; it fails on any difference over 1 ps
+or a port missing from either side.  On the release layouts every port of
+both levels agrees to 0.000 ps in both modes at all three corners, and a
+copy with the origin 20 ps late fails by 20.000 ps
+(``runs/r_handoff_sdc.rst``).
+
+P is the pin that the layout tool takes.  The sign-off run's own sessions
+took another pin at 10 of the 12 levels, modes and corners (the same only
+for the top at FF).  In the layout tool those pins arrive within 0.07 ps of
+its own, yet they move port slacks by up to 19.5 ps in the tile and 20.0 ps
+in the top (both at SS), through the clock path that each shares with the
+ports' registers.  ``make handoff-sdc HANDOFF_SDC_REFERENCE=signoff``
+writes the SDCs with the sign-off run's pins (``runs/r_handoff_sdc.rst``).
 
 A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
 flip-flop, the tiles' 76,736 included, and that mean lies later than the
@@ -321,7 +360,9 @@ on the stream ports' paths, ``m_axis_tready`` to ``u_back.u_tx``
 (``build/measure_f16/timing/flat/func/SS/setup.rpt``), while the sign-off
 of R1, which counts from the top's registers with the tiles by their
 views, meets them.  In a flat analysis, count the budgets from the top's
-own registers (the last row of the clock table).
+own registers (the last row of the clock table).  The standalone SDCs name
+a register of the top itself as P, so a flat analysis with them counts from
+that register.
 
 Reset
 -----

@@ -34,6 +34,10 @@
 #   shift     copies HS_IN to HS_OUT with the origin of every port budget
 #             moved HS_SHIFT_PS later (input delays raised, output delays
 #             lowered by that much): a broken copy for the failing case.
+#   paths     loads the layout at one corner, reads HS_SDC, and prints the
+#             worst setup and hold path of each port of HS_PORTS with its
+#             clock paths expanded (where the reference pin's arrival and
+#             the clock reconvergence pessimism show).
 #   validate  fails unless HS_IN holds standard SDC commands only: no
 #             `source`, no variable, no command of another tool, no absolute
 #             path.
@@ -101,12 +105,20 @@ proc hs_write_file {path text} {
   file rename -force $path.part $path
 }
 
-# A path as the header names it: relative to the checkout where it lies in
-# it, else from its last folder named build (the build folder of a clone),
-# else its file name alone
+# A path as the header names it: a relative path as given (from the
+# checkout); an absolute one relative to the checkout's build folder (as
+# build/...) or to the checkout where it lies in them, else from its last
+# folder named build (the build folder of another clone), else its file name
 set hs_root [file normalize [file join [file dirname [info script]] ..]]
 proc hs_name {path} {
+  if {[file pathtype $path] eq "relative"} {
+    return [regsub {^(\./)+} $path {}]
+  }
   set full [file normalize $path]
+  set build [file dirname [file normalize $::hs_root/build/x]]/
+  if {[string first $build $full] == 0} {
+    return build/[string range $full [string length $build] end]
+  }
   set root $::hs_root/
   if {[string first $root $full] == 0} {
     return [string range $full [string length $root] end]
@@ -491,6 +503,29 @@ switch -- $hs_action {
     hs_note "$count ports, slack of [hs_name $sdc] written to [file tail $out_path]: PASS"
     exit 0
   }
+  paths {
+    set sdc [hs_env HS_SDC]
+    set names [hs_env HS_PORTS]
+    if {[llength $names] == 0} {
+      hs_fail "HS_PORTS names no port"
+    }
+    hs_read_file $sdc
+    hs_load
+    hs_read_sdc $sdc
+    foreach name $names {
+      set port [get_ports -quiet $name]
+      if {[llength $port] != 1} {
+        hs_fail "no single port $name"
+      }
+      foreach side {max min} {
+        if {[catch {report_checks -through $port -path_delay $side -format full_clock_expanded -digits 2} message]} {
+          hs_fail "report_checks $name $side: $message"
+        }
+      }
+    }
+    hs_note "paths of [llength $names] ports with [hs_name $sdc]: PASS"
+    exit 0
+  }
   write {
     set sdc [hs_env HS_SDC]
     set out_path [hs_env HS_OUT]
@@ -635,6 +670,6 @@ switch -- $hs_action {
     exit 0
   }
   default {
-    hs_fail "HS_ACTION '$hs_action' is none of write, slack, compare, shift, validate"
+    hs_fail "HS_ACTION '$hs_action' is none of write, slack, compare, shift, paths, validate"
   }
 }
