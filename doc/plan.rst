@@ -1315,9 +1315,11 @@ nearest free spare of its function, found by the spares' names:
   ``nor2``, ``ao21``, ``oa21``, ``xor2``, ``buf``, ``bufh`` (higher drive)
   and ``dff``, and ``K`` an index.  Each group's tie cell
   ``spare_<GGG>_tielo`` (``TIELOx1``) drives every spare input of the
-  group, and the outputs are open.  The spare gates are ``dont_touch`` and
-  placed ``FIXED``; a spare flip-flop has D tied low and its clock pin on
-  the nearest clock leaf net.
+  group, and the outputs are open; ``spare_<GGG>_tiehi`` (``TIEHIx1``) is
+  a constant one for a fix.  Every spare is fixed (``FIRM``) and
+  ``dont_touch``, and so is each tie net ``spare_<GGG>_lo``; a spare
+  flip-flop has D tied low and its clock pin on the nearest clock leaf net
+  (see "Spare cells").
 * A spare is free while each of its signal inputs is on a net driven by a
   tie cell and no output has a load.  ``flow/eco/spares.tcl`` lists the
   free spares of a kind nearest to a point (Manhattan distance between cell
@@ -1338,7 +1340,9 @@ nearest free spare of its function, found by the spares' names:
   ``bufh``.
 * The spare's inputs leave the group's tie net for the logic nets and its
   output takes the loads.  The script clears ``dont_touch`` on the spares
-  it takes and sets it again once they are wired.  Cells that the change
+  it takes and on their group's tie net (the database refuses to
+  disconnect a pin from a ``dont_touch`` net, ODB-0372), and sets it again
+  once they are wired.  Cells that the change
   leaves without a load stay where they are, their outputs cut: removing
   one would change the base layers.
 * No cell is added, moved, resized or removed: no ``detailed_placement``,
