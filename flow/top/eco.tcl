@@ -29,7 +29,7 @@ top_report_timing eco_balance
 repair_routed_timing \
   -rounds [flow_env PNR_ECO_ROUNDS 4] \
   -all_gains \
-  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 10] \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args $route_args

@@ -40,12 +40,15 @@ if {[flow_env PNR_ROUTE_TIME ""] ne ""} {
 }
 detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 {*}$route_limit
 puts "route: [finish_route] markers left after finish_route"
-# Routed repair aims 10 ps past setup: sign-off times the tiles by their
+# Routed repair aims 20 ps past setup: sign-off times the tiles by their
 # views and met setup on F15 and F16 with the 3 ps of earlier runs, but the
 # flat measurement, whose port budgets count from the mean arrival over the
-# tiles' own registers too, read -6.9 and -7.2 ps on the stream ports' paths.
+# tiles' own registers too, read -6.9 and -7.2 ps on the stream ports' paths,
+# which 10 ps mended; with the spare cells in (run G3) sign-off read -4.4 ps
+# on s_axis_tvalid into the parser where the flow saw +11.6 ps, and 20 ps
+# met it (run G4).
 repair_routed_timing \
-  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 10] \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
