@@ -195,18 +195,25 @@ proc top_index {name} {
   return [lrange [regexp -all -inline {\d+} $name] 0 1]
 }
 
+# Scan flops, plain flops, and the spare flip-flops (spare_*_dff*, flow/spares.tcl),
+# which are plain flops on purpose and in no chain (doc/plan.rst, Spare cells)
 proc flop_count {block} {
   set count 0
   set plain 0
+  set spare 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match "SDF*" $name]} {
       incr count
     } elseif {[string match "DFF*" $name]} {
-      incr plain
+      if {[string match "spare_*_dff*" [$inst getName]]} {
+        incr spare
+      } else {
+        incr plain
+      }
     }
   }
-  return [list $count $plain]
+  return [list $count $plain $spare]
 }
 
 set die [$block getDieArea]
@@ -261,8 +268,8 @@ if {$level eq "irc_tile"} {
   check [expr {[pin_layers $block POWER] eq {M6} && [pin_layers $block GROUND] eq {M6}}] "supply pins on M6 ([pin_layers $block POWER], [pin_layers $block GROUND])"
 
   # scan: one chain through every flop
-  lassign [flop_count $block] scan_flops plain_flops
-  check [expr {$plain_flops == 0}] "every flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+  lassign [flop_count $block] scan_flops plain_flops spare_flops
+  check [expr {$plain_flops == 0}] "every flop but the spares is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare)"
   set in_net [[$block findBTerm scan_in] getNet]
   lassign [trace_chain $block $in_net] flops latches tiles end_port
   check [expr {$end_port eq "scan_out" && $flops == $scan_flops}] "one chain scan_in -> scan_out through $flops of $scan_flops flops"
@@ -386,8 +393,8 @@ if {$level eq "irc_tile"} {
   check [expr {[pin_layers $block POWER] eq {M9} && [pin_layers $block GROUND] eq {M9}}] "supply pins on M9 ([pin_layers $block POWER])"
 
   # scan: 16 chains, each through tile k, a lockup latch and a share of the top's flops
-  lassign [flop_count $block] scan_flops plain_flops
-  check [expr {$plain_flops == 0}] "every top flop is a scan flop ($scan_flops scan, $plain_flops plain)"
+  lassign [flop_count $block] scan_flops plain_flops spare_flops
+  check [expr {$plain_flops == 0}] "every top flop but the spares is a scan flop ($scan_flops scan, $plain_flops plain, $spare_flops spare)"
   set lengths {}
   set total 0
   set chain_ok 1
