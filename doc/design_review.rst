@@ -225,3 +225,69 @@ each with the test or run that now covers it.
      - The reset requirement's cases had no named tests.
      - ``reset_phases``, ``resets1``, ``resets2``, ``make reset-random``
      - ``doc/review.rst``, section Reset requirement
+
+Release 1.1 findings
+--------------------
+
+Findings on the hand-off of release 1.0 (R1, T8) and on what a late fix
+would need, each with the test or run that now covers it
+(``doc/release.rst``, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Test or run
+   * - D1
+     - The SDCs source a file of the sign-off tool and compute the origin
+       of the port budgets when read; a chip team's timing tool has
+       neither.
+     - standalone SDCs per level, mode and corner with the origin as
+       ``-reference_pin`` (``scripts/handoff_sdc.tcl``)
+     - ``make handoff-sdc-check`` (every port within 1 ps at SS, TT, FF),
+       ``make handoff-sdc-check-fails``; ``runs/r_handoff_sdc.rst``
+   * - D2
+     - The tile's GDS reached 23 nm past its LEF outline at the edge rows'
+       rails and via stacks.
+     - the tile's core half a row inside its die (346 rows)
+     - ``make handoff-check`` (``scripts/handoff_gds.py``), runs T9, R2
+       (``runs/r_h_spares.rst``)
+   * - D3
+     - Neither sign-off nor the integration notes spoke of crosstalk since
+       the noise cures were turned off (F14).
+     - the layout tool's timing with and without its crosstalk terms,
+       recorded with the nets that lose most; the control drops to the
+       tiles take the drop rule (twice the spacing)
+     - ``make measure-xtalk`` (``runs/r_xtalk.rst``),
+       ``measure-xtalk-fails``; ``doc/integration.rst``, Crosstalk
+   * - D4
+     - Run records named folders of the build machine.
+     - every path relative to the checkout or ``build/``
+     - ``make paths-check``, ``paths-check-fails`` (in ``make ci``)
+   * - D5
+     - Neither level had spare cells, so a late fix needed new base
+       layers.
+     - a spares stage in each level's flow (``flow/spares.tcl``), groups
+       fixed and kept from repair
+     - ``make spare-cells``, ``spare-cells-fails``; sign-off
+       ``structure`` refused the first build, whose spare flip-flops had
+       open clock pins (run T9)
+   * - D6
+     - With the spares in, a 311 um control drop to tile row 3 had a
+       neighbour along its length (68.1 fF against 42.1 fF) and 0.384 ns
+       of slew; the strip's scan enables reached 0.340 ns; a stream input
+       path missed setup by 4.4 ps where the flow read +11.6 ps.
+     - control and reset drops on the drop rule; repair slew margin 25%;
+       routed setup margin 20 ps
+     - quick sign-off of runs G2, G3 and G4 (``runs/r_h_spares.rst``);
+       whole sign-off of R2
+   * - D7
+     - No written method for a metal-only fix.
+     - ``doc/plan.rst``, Late fixes (ECO); ``eco/``; ECO sign-off
+       configurations with a ``[frozen]`` table
+     - ``make eco-copy-check``, ``eco-copy-fails``, ``eco-spares-test``,
+       ``eco-config-check``, ``eco-config-fails``
+
