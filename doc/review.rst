@@ -132,6 +132,52 @@ The results come from these runs:
        the 16 tiles take every setting of the two pins.
      - Pass.  Only the top bench runs a tile with either pin clear.
      - 8468384, 8d54633
+   * - D1
+     - ``make handoff-sdc-check``: every port's setup and hold slack with
+       the sign-off SDC and with the standalone SDC, both levels and modes,
+       at SS, TT and FF; ``make handoff-sdc-check-fails``.
+     - Pass on the release 1.0 layouts: largest difference 0.000 ps in all
+       12 sessions; an origin 20 ps late fails by 20.000 ps
+       (``runs/r_handoff_sdc.rst``).  Release 1.1: ``doc/release.rst``.
+     - 0a9c5d8, cc3ada9
+   * - D2
+     - ``scripts/handoff_gds.py`` on the tile's GDS and LEF (part of
+       ``make handoff-check``).
+     - Pass on T9: top cell box (0,0;93.69,93.69), where release 1.0
+       reached 23 nm past it (``runs/r_h_spares.rst``).
+     - 6f68d77
+   * - D3
+     - ``make measure-xtalk`` on both levels, SS setup and FF hold, with
+       and without the layout tool's crosstalk terms;
+       ``measure-xtalk-fails``.
+     - Runs; with crosstalk terms both levels miss (``runs/r_xtalk.rst``),
+       where sign-off's timing meets every check; listed as open in
+       ``doc/release.rst``.
+     - 2f3ea6b, 64b42c7
+   * - D4
+     - ``make paths-check``, ``paths-check-fails`` (both in ``make ci``).
+     - Pass: no tracked line names a folder of the build machine; the
+       scratch file's 13 bad lines are refused.
+     - 0cd2438, 93676ab
+   * - D5
+     - ``make spare-cells``, ``spare-cells-fails``; the ``structure`` and
+       ``equiv`` checks of sign-off with the spares in.
+     - Pass on T10 and G2: 686 and 860 cells, 1.23% and 1.55% of the
+       other cells, farthest logic cell 9.4 and 26.4 um from a group; a
+       removed and a moved spare are refused.  The first build's open
+       clock pins failed ``structure`` (T9).
+     - 6f68d77, 7311b5f
+   * - D6
+     - Quick sign-off of G2, G3 and G4; whole sign-off of R2.
+     - G2 failed on slew (0.384 ns), G3 on setup (-4.4 ps), G4 passes
+       slack, electrical, routing and clocks (``runs/r_h_spares.rst``).
+     - 6f68d77, 15ba6ba
+   * - D7
+     - ``make eco-copy-check``, ``eco-copy-fails``, ``eco-spares-test``,
+       ``eco-config-check``, ``eco-config-fails``; ``signoff validate`` of
+       both ECO configurations.
+     - Pass; the ECO configurations are validated only (no ECO layout).
+     - def3fec
 
 Reset requirement
 -----------------

@@ -268,6 +268,26 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
      - 41,449 top cells before fill, 40,320 per tile
      - ``signoff_irc_tile.txt``, ``signoff_irc_top.txt``, ``r_g_top_closure.rst``
+   * - T9, T10
+     - T8's netlist with spare cells (49 groups) and the core half a row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
+     - ECO, final, views; whole sign-off of T9
+     - +28.8 (T9, sign-off SS); +18.5 (T10, flow)
+     - 0
+     - +7.3 (T9, sign-off FF); +10.1 (T10, flow)
+     - 0.100
+     - T9: 26 checks pass, DRC one marker; T10: no V0.M1.AUX.3 marker in the whole tile; GDS within the LEF outline
+     - 686 spare cells, 5,683.2 um2 of cells (T10)
+     - ``r_h_spares.rst``
+   * - G1 to G4
+     - F17's flow with spare cells (62 groups); control drops on the drop rule and slew margin 25% (G3); routed setup margin 20 ps (G4)
+     - routed, ECO, GDS; quick sign-off (G2 to G4), DRC, LVS, IR (G4)
+     - G3 -4.4 (sign-off SS, a stream input); G4 0 on the borrowing lockup latch
+     - 0 (G4)
+     - +11.5 (G4, sign-off FF)
+     - 0.099
+     - G2: 14 slew pins in sign-off; G4: slack, electrical, routing and clocks pass
+     - 860 spare cells; 43,271 top cells before fill (G4)
+     - ``r_h_spares.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
