@@ -208,7 +208,8 @@ def trace(module, drivers, out_net, in_net, tile_chain=None):
             net = pins["SI"][0]
         elif re.match(r"(BUF|HB)", cell) and pin == "Y":
             net = pins["A"][0]
-        elif cell.startswith("INV") and pin == "Y":
+        elif cell.startswith(("INV", "CKINV")) and pin == "Y":
+            # repair uses the clock inverters (CKINVDC*) on long links too
             chain.inverters += 1
             chain.polarity ^= 1
             net = pins["A"][0]
