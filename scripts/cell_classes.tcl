@@ -105,12 +105,12 @@ set cells_rules {
   {^clock_}                  {^(BUF|HB|INV)}     clock_struct
   {^clkbuf_}                 {^(BUF|HB|INV)}     clock_tree
   {^hold\d+$}                {^(BUF|HB)}         hold
-  {^load_slew\d+$}           {^(BUF|HB|INV)}     load_slew
-  {^max_cap\d+$}             {^(BUF|HB|INV)}     max_cap
-  {^max_length\d+$}          {^(BUF|HB|INV)}     max_length
-  {^wire\d+$}                {^(BUF|HB|INV)}     wire
-  {^rebuffer\d+$}            {^(BUF|HB|INV)}     rebuffer
-  {^split\d+$}               {^(BUF|HB|INV)}     split
+  {^load_slew\d+$}           {^(BUF|HB|INV|CKINV)}     load_slew
+  {^max_cap\d+$}             {^(BUF|HB|INV|CKINV)}     max_cap
+  {^max_length\d+$}          {^(BUF|HB|INV|CKINV)}     max_length
+  {^wire\d+$}                {^(BUF|HB|INV|CKINV)}     wire
+  {^rebuffer\d+$}            {^(BUF|HB|INV|CKINV)}     rebuffer
+  {^split\d+$}               {^(BUF|HB|INV|CKINV)}     split
   {^clone\d+$}               {.}                 clone
   {^remap\d+$}               {.}                 remap
   {^input\d+$}               {^(BUF|HB)}         port_in
