@@ -268,6 +268,16 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
      - 41,449 top cells before fill, 40,320 per tile
      - ``signoff_irc_tile.txt``, ``signoff_irc_top.txt``, ``r_g_top_closure.rst``
+   * - R2
+     - release 1.1: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 7311b5f, with ``build/`` a link to a fresh empty folder (tile T10 and the top rebuilt from scratch; the top equals G4)
+     - every level to GDS; whole sign-off of both levels; own checks; hand-off and its read-back
+     - 0 on a borrowing lockup latch; met at every corner (sign-off)
+     - 0
+     - +11.5 (sign-off FF)
+     - 0.099
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels; ``make handoff-check`` passes
+     - 35,870 top cells in sign-off's netlist, 39,408 per tile, spares included
+     - ``signoff_irc_tile_1.1.txt``, ``signoff_irc_top_1.1.txt``, ``handoff_check_1.1.txt``, ``r_h_spares.rst``
    * - T9, T10
      - T8's netlist with spare cells (49 groups) and the core half a row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
      - ECO, final, views; whole sign-off of T9
@@ -291,6 +301,6 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (R1, drawn from F17's routed DEF, the same layout); of the routed tile: ``irc_tile_routed.png`` (T8, before the ECO mirrored two cells).
+``irc_top_routed.png`` (R2, drawn from G4's routed DEF, the same layout); of the routed tile: ``irc_tile_routed.png`` (T10, routed, before the ECO mirrored its marker cells).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
