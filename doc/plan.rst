@@ -1116,9 +1116,10 @@ Amount and spread.
 
 ``make spare-cells`` gives their area against the level's other standard
 cells (taps and fill apart) and the farthest logic cell from its nearest
-group.  On the layouts of run G2 (tile T9): tile 68.6 um2, 1.23%, 9.4 um;
-top 84.4 um2, 1.55%, 26.4 um.  The top's tie cells east of the array stand
-up to 411 um from a group.
+group.  On the release 1.1 layouts (tile T10, top R2, ``make spare-cells``
+in the release run): tile 68.6 um2, 1.23%, 9.4 um; top 84.4 um2, 1.54%,
+26.3 um.  The top's tie cells east of the array stand up to 411.1 um from a
+group.
 
 Connection.  Each group's ``TIELO`` drives every input of the group (net
 ``spare_<GGG>_lo``); outputs are open.  A fix cuts a spare's input from the
