@@ -252,7 +252,7 @@ would need, each with the test or run that now covers it
    * - D2
      - The tile's GDS reached 23 nm past its LEF outline at the edge rows'
        rails and via stacks.
-     - the tile's core half a row inside its die (346 rows)
+     - the tile's core one row inside its die (345 rows)
      - ``make handoff-check`` (``scripts/handoff_gds.py``), runs T9, R2
        (``runs/r_h_spares.rst``)
    * - D3

@@ -70,9 +70,10 @@ reads 473.04 x 418.23 um and 182 pins, and the map is that of release
 The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of T10's
 ``final.def``, ``SIZE`` of its ``irc_tile.lef``), with the pins of release
 1.0 (the ``PINS`` section of T10's ``final.def`` is T8's, the same
-SHA-256).  Its rows now stand inside the die: the flow asks for a core 0.135
-um (half a row) inside the die at the south and north edges, and the
-floorplan snaps it to the row grid, so the 345 rows run from y = 0.27 um
+SHA-256).  Its rows now stand inside the die: the release run's flow asked for
+a core 0.135 um inside the die at the south and north edges, and the
+floorplan snapped it to the row grid (the flow now asks for the 0.27 um
+that it gives), so the 345 rows run from y = 0.27 um
 to 93.42 um (``ROW`` records of T10's ``final.def``; IFP-0028 and IFP-0101
 in ``build/pnr/irc_tile/floorplan.log`` of the clone), where T8's 347 rows
 filled the die.  The tile's GDS now lies within its LEF outline:

@@ -1001,8 +1001,8 @@ west and east edges and on M5 on the north and south edges, each output
 facing its partner input on the neighbour at the same offset.  ``clk``,
 the controls, ``rst_n``, the ties and the scan pins sit in the middle of
 the north edge, with ``clk`` in the middle of them.  The tile routes on M1
-to M6.  The core stands 0.135 um (half a row) inside the die at the south
-and north edges, so the tile has 346 rows: on the die's edge, the edge
+to M6.  The core stands 0.27 um (one row) inside the die at the south
+and north edges, so the tile has 345 rows: on the die's edge, the edge
 rows' rails and their via stacks reached 23 nm past the outline, which the
 hand-off check of release 1.0 refused.  Its first M6 strap stays 0.513 um
 above the die's origin.

@@ -111,9 +111,9 @@ What changed, and why
   routed database that maps the change onto free spares and routes only
   what changed, and ECO sign-off configurations with a ``[frozen]`` table.
   No fix is made in this release.
-* The tile's core stands half a row inside its die, so that its GDS lies
+* The tile's core stands one row inside its die, so that its GDS lies
   within its LEF outline (release 1.0's reached 23 nm past it); the tile
-  has 346 rows against 347, and the outlines stay (tile 93.69 um square,
+  has 345 rows against 347, and the outlines stay (tile 93.69 um square,
   top 473.04 x 418.23 um).
 * Standalone hand-off SDCs (``scripts/handoff_sdc.tcl``), one per level,
   mode and corner, with the origin of the port budgets as
@@ -195,7 +195,8 @@ again with the same command on the same layouts, the tile first:
 
 * ``irc_tile``: SIGNOFF PASS, 26 checks, its figures equal to those
   recorded in ``runs/signoff.csv`` (``runs/signoff_irc_tile_release_1.1.txt``).
-* ``irc_top``: TOP_RELEASE (``runs/signoff_irc_top_release_1.1.txt``).
+* ``irc_top``: SIGNOFF FAIL with 28 checks passed and ``mutants`` failed, since
+  the release bars accept no open item (``runs/signoff_irc_top_release_1.1.txt``).
 
 What stays open
 ---------------
@@ -209,8 +210,10 @@ What stays open
   setup at SS and hold at FF by far (``runs/r_xtalk.rst``,
   ``doc/integration.rst``, Crosstalk), where sign-off's timing, which has no
   crosstalk term, meets every check.  The nets that lose most are listed;
-  their fix at the cause is not made in this release beyond the wide,
-  double-spaced control drops.  The tool's figures exceed what the cells'
+  their fix at the cause is not made in this release.  The wide,
+  double-spaced rule given to the control drops (M7) did not cut the
+  control paths' loss, which lies on their M6 runs and on the repair
+  buffers ahead of them (``runs/r_xtalk.rst``, release 1.1 section).  The tool's figures exceed what the cells'
   own tables give for the added load, so they are an estimate, not a
   measured loss; a chip team's analysis with crosstalk should expect
   violations inside the macro.
@@ -234,7 +237,10 @@ In a clean checkout, with ``build/`` a link to an empty folder outside it::
   make signoff SIGNOFF_RUN_ARGS=--record
   make handoff handoff-check
 
-The checks corrected after 7311b5f (the scan flush's tracer, commit
-122b6ad, and the cell classes, acd5c61) change no design, flow or
-sign-off file; from a later commit of ``main`` the same commands rebuild
-the same layouts.
+After 7311b5f, the scan flush's tracer (commit 122b6ad) and the cell
+classes (acd5c61) were corrected, and ``flow/tile/floorplan.tcl`` asks
+for the 0.27 um core inset that the floorplanner had given for the 0.135
+um asked at 7311b5f (IFP-0028); its floorplan DEF is the same as the
+release run's, header lines apart.  No design, constraint or sign-off
+file changed, so from a later commit of ``main`` the same commands
+rebuild the same layouts.

@@ -279,7 +279,7 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 35,870 top cells in sign-off's netlist, 39,408 per tile, spares included
      - ``signoff_irc_tile_1.1.txt``, ``signoff_irc_top_1.1.txt``, ``handoff_check_1.1.txt``, ``r_h_spares.rst``
    * - T9, T10
-     - T8's netlist with spare cells (49 groups) and the core half a row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
+     - T8's netlist with spare cells (49 groups) and the core one row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
      - ECO, final, views; whole sign-off of T9
      - +28.8 (T9, sign-off SS); +18.5 (T10, flow)
      - 0

@@ -2,7 +2,7 @@ Runs T9, T10 and G1 to G4: spare cells and the tile outline
 ===========================================================
 
 Release 1.1 adds spare cells to both levels (``doc/plan.rst``, "Spare
-cells") and moves the tile's core half a row inside its die, so that the
+cells") and moves the tile's core one row inside its die, so that the
 tile's GDS stays inside its LEF outline.  The RTL and the synthesized
 netlists are those of release 1.0.  Runs by hand, 8 threads, seed 1, into
 folders of their own under ``build/pnr``; quick sign-off is ``signoff run
@@ -14,7 +14,10 @@ T9: spares and the core inset
 
 ``make -f flow/flow.mk pnr-tile pnr-tile-views TILE_OUT=build/pnr/irc_tile_t9``.
 
-* The core is ``0 0.135 93.69 93.555`` um: 346 rows against 347.  The first
+* The flow asked for a core of ``0 0.135 93.69 93.555`` um; the floorplanner
+  snapped its edges to whole rows (IFP-0028), so the core is ``0 0.27 93.69
+  93.42`` um: 345 rows against 347 (the flow now asks for 0.27 um, which gives
+  the same floorplan DEF).  The first
   M6 strap stays 0.513 um above the die's origin (its offset is now counted
   from the core's edge).  The GDS read back against the LEF by
   ``scripts/handoff_gds.py``: top cell box ``(0,0;93.69,93.69)``, PASS, where

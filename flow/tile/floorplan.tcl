@@ -30,12 +30,14 @@ lassign [flow_tile_pitch $side] pitch straps
 puts [format "tile: cell area %.1f um2, %d flops, after scan %.1f um2, side %.2f um, array pitch %.2f um" \
   $cell_area $flops $scan_area $side $pitch]
 
-# Core half a row inside the die at the south and north edges
+# Core one row inside the die at the south and north edges
 # The rails on the core's edge rows and their via stacks reach up to 23 nm past
 # the rows (runs/handoff_check.txt, release 1.0), which put the GDS outside the
-# abstract's outline; 0.135 um inside, the outline holds every shape, and the
-# tile keeps 346 of its 347 rows.
-set core_inset [flow_env PNR_CORE_INSET 0.135]
+# abstract's outline; with the core inside, the outline holds every shape.  The
+# floorplanner puts the core's edges on whole rows (IFP-0028 snapped the 0.135
+# um asked for in release 1.1 to 0.27 um), so the inset is one row, and the
+# tile keeps 345 of its 347 rows.
+set core_inset [flow_env PNR_CORE_INSET 0.27]
 initialize_floorplan -die_area "0 0 $side $side" \
   -core_area "0 $core_inset $side [expr {$side - $core_inset}]" -site asap7sc7p5t
 source $flow_platform/openRoad/make_tracks.tcl

@@ -36,7 +36,7 @@ same clone on the same layouts; R2 equals the hand-made run G4
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +28.8 ps (SS), hold +7.3 ps (FF); top: setup met at every corner (worst 0 ps on a lockup latch that borrows), hold +11.5 ps (FF) | sign-off `slack`, T10 and R2 |
-| Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (25 checks); top: SIGNOFF OPEN, 27 checks pass, `mutants` open on its `tool:` row; `--release`: tile SIGNOFF PASS (26 checks); top RELEASE_TOP | T10, R2; `runs/signoff_*_release_1.1.txt` |
+| Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (25 checks); top: SIGNOFF OPEN, 27 checks pass, `mutants` open on its `tool:` row; `--release`: tile SIGNOFF PASS (26 checks); top SIGNOFF FAIL on the open mutants alone (28 checks pass) | T10, R2; `runs/signoff_*_release_1.1.txt` |
 | Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,250 | top bench `+test=evd` |
 | Vector block, back to back | at most 2,700 cycles | 2,598 | top bench `+test=blocks` |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`make measure-broadcast`) |
@@ -81,7 +81,8 @@ Open:
   setup at SS and hold at FF by far (`runs/r_xtalk.rst`); sign-off's timing,
   which has no crosstalk term, meets every check.  The nets that lose
   most are listed there; their fix at the cause (spacing, shielding or
-  layer) is not made, beyond the wide, double-spaced control drops.
+  layer) is not made: the wide, double-spaced M7 rule given to the control
+  drops did not cut the control paths' loss, which lies on their M6 runs.
 - Margins: the top's VDD drop is 1.95% against 2% (at a spare group
   beside an input-buffer SRAM, where rows reach the grid through long
   rails); the flat skew at FF is 94.2 ps against 100; the flat hold at FF
