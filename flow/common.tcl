@@ -64,11 +64,73 @@ proc flow_start {} {
   flow_read_libs SS
 }
 
+# Timing under the layout tool's aim at sign-off (set_signoff_aim with the
+# tool's own factors), crosstalk terms on: placement, the repairs and the
+# reports then see what switching neighbours do to late and early edges
+# (runs/r_xtalk.rst).  PNR_AIM=0 times by the tables alone, as releases 1.0
+# and 1.1 did.  The aim is kept in the database; it is set again behind
+# each read of the SDC.
+proc flow_aim {} {
+  if {[flow_env PNR_AIM 1]} {
+    set_signoff_aim
+    puts "flow: set_signoff_aim [get_signoff_aim]; parts '[get_signoff_parts]'"
+  } else {
+    set_signoff_aim -off
+  }
+}
+
+# Crosstalk terms of the aim on (1) or off (0), where the aim is on.  The
+# tile's hold repair behind the tree runs with them off: on estimated wires
+# the early terms cost the tile 4,700 hold buffers at the tree (run X1) where
+# the routed layout of release 1.1 missed hold with crosstalk at 448
+# endpoints, and 70.8% of the tile's core filled up before detailed routing,
+# which then did not converge.  Hold with crosstalk is repaired on the global
+# routes and the routed wires.  The top keeps them on at the tree: there the
+# buffers only moved to the repair on global routes (5,559 and 6,021 in runs
+# X5 and X6).
+proc flow_crosstalk_terms {on} {
+  if {[flow_env PNR_AIM 1]} {
+    set_signoff_parts -crosstalk_terms $on
+  }
+}
+
+# Repair accounting
+# Each repair call runs through flow_repair, which prints the cells and the
+# buffers (every master whose name begins with BUF or HB) that it added, and
+# stops the stage when the buffers added exceed PNR_REPAIR_BUDGET (8,000 by
+# default; 0 sets no budget): in run F12 one repair with the noise cures on
+# put 6,084 buffers into the top, and under the aim with crosstalk terms the
+# top's repairs add about 5,000 to 6,000 each (runs X1 and X5).
+proc flow_buffer_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc flow_repair {name args} {
+  set block [ord::get_db_block]
+  set cells [llength [$block getInsts]]
+  set buffers [flow_buffer_count $block]
+  uplevel 1 $args
+  set cells [expr {[llength [$block getInsts]] - $cells}]
+  set buffers [expr {[flow_buffer_count $block] - $buffers}]
+  set budget [flow_env PNR_REPAIR_BUDGET 8000]
+  puts [format "repair: %s added %d cells, %d buffers (budget %s)" $name $cells $buffers $budget]
+  if {$budget > 0 && $buffers > $budget} {
+    error "repair: $name added $buffers buffers, over the budget of $budget"
+  }
+}
+
 # Load the previous stage's database
 proc flow_load {stage} {
   flow_start
   read_db [flow_out $stage.odb]
   read_sdc [flow_env PNR_SDC ""]
+  flow_aim
   flow_rc
   flow_dont_use
 }
@@ -87,6 +149,7 @@ proc flow_load_corners {stage} {
   }
   read_db [flow_out $stage.odb]
   read_sdc [flow_env PNR_SDC ""]
+  flow_aim
   flow_rc
   flow_dont_use
 }
@@ -97,6 +160,7 @@ proc flow_clock_tree_sdc {} {
   set ::clock_tree_built 1
   read_sdc [flow_env PNR_SDC ""]
   set_propagated_clock [all_clocks]
+  flow_aim
 }
 
 proc flow_rc {} {

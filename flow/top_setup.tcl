@@ -13,6 +13,7 @@ proc top_load {stage} {
   top_start
   read_db [flow_out $stage.odb]
   read_sdc [flow_env PNR_SDC ""]
+  flow_aim
   flow_rc
   flow_dont_use
   top_repair_parts
@@ -484,6 +485,7 @@ proc top_load_corners {stage} {
   }
   read_db [flow_out $stage.odb]
   read_sdc [flow_env PNR_SDC ""]
+  flow_aim
   flow_rc
   flow_dont_use
   top_hold_cells
@@ -506,6 +508,8 @@ proc top_clock_tree_sdc {} {
   set ::clock_tree_built 1
   read_sdc [flow_env PNR_SDC ""]
   set_propagated_clock [all_clocks]
+  flow_aim
+  top_repair_parts
 }
 
 # Timing summary and reports of a stage, on the parasitics in hand

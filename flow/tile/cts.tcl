@@ -25,14 +25,16 @@ report_clock_latency
 report_clock_skew
 
 # Repair
-repair_design
+flow_repair cts/design repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
+flow_repair cts/setup repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
 # Hold margin over the SDC's 8 ps of uncertainty: 6 ps left 4.2 ps at
 # sign-off's FF corner, and flat timing of the top reads hold inside a tile
 # 4 to 6 ps worse than the tile alone.
-repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 10]
+flow_crosstalk_terms 0
+flow_repair cts/hold repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 10]
+flow_crosstalk_terms 1
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ flow_start
 read_verilog [flow_env PNR_NETLIST ""]
 link_design irc_tile
 read_sdc [flow_env PNR_SDC ""]
+flow_aim
 
 # Side from the synthesized area
 # The scan swap turns each flop into an SDFH cell of the same drive, 0.073 um2

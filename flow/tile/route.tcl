@@ -17,9 +17,9 @@ set_global_routing_layer_adjustment M2-M6 [flow_env PNR_LAYER_ADJUST 0]
 # Global route
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 5]
-repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 10]
+flow_repair global_route/design repair_design
+flow_repair global_route/setup repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 5]
+flow_repair global_route/hold repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 10]
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -30,7 +30,7 @@ check_antennas -report_file [flow_out reports/antenna_global.rpt]
 
 # Detailed route
 detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M6
-repair_routed_timing \
+flow_repair route/routed repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
   -hold_margin [flow_env PNR_HOLD_MARGIN 10] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \

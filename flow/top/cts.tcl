@@ -402,11 +402,11 @@ estimate_parasitics -placement
 report_clock_latency
 top_keep_tile_nets $block
 top_route_tile_nets $block
-top_repair_design
+flow_repair cts/design top_repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
-repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
+flow_repair cts/setup repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 10]
+flow_repair cts/hold repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -7,10 +7,10 @@ flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
 top_route_tile_nets [ord::get_db_block]
 estimate_parasitics -placement
-top_repair_design
+flow_repair detail_place/design top_repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 0]
+flow_repair detail_place/setup repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 0]
 detailed_placement
 check_placement
 flow_save detail_place

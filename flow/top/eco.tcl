@@ -26,7 +26,7 @@ clock_balance_routed [ord::get_db_block] [top_plan] $tile_latency $route_args \
 top_report_timing eco_balance
 
 # Rounds of repair on extracted wires, each routed again and kept only if it gains
-repair_routed_timing \
+flow_repair eco/routed repair_routed_timing \
   -rounds [flow_env PNR_ECO_ROUNDS 4] \
   -all_gains \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \

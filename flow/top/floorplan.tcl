@@ -6,6 +6,7 @@ top_start
 read_verilog [flow_env PNR_NETLIST ""]
 link_design irc_top
 read_sdc [flow_env PNR_SDC ""]
+flow_aim
 top_repair_parts
 
 set db [ord::get_db]

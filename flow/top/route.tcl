@@ -19,9 +19,9 @@ set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 # Global route
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
-top_repair_design
-repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 15]
-repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
+flow_repair global_route/design top_repair_design
+flow_repair global_route/setup repair_timing -setup -setup_margin [flow_env PNR_SETUP_MARGIN 15]
+flow_repair global_route/hold repair_timing -hold -hold_margin [flow_env PNR_HOLD_MARGIN 6]
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -47,7 +47,7 @@ puts "route: [finish_route] markers left after finish_route"
 # which 10 ps mended; with the spare cells in (run G3) sign-off read -4.4 ps
 # on s_axis_tvalid into the parser where the flow saw +11.6 ps, and 20 ps
 # met it (run G4).
-repair_routed_timing \
+flow_repair route/routed repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \

@@ -111,6 +111,11 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
+# The database keeps the flow's aim (flow_aim); the timing model is written
+# by the tables alone, as sign-off reads the level, so that a reader's own
+# aim or derates do not count twice.
+set_signoff_aim -off
+set_signoff_parts -reset
 flow_rc
 extract_parasitics -for_timing -ext_model_file $flow_platform/rcx_patterns.rules
 report_clock_latency
