@@ -73,6 +73,10 @@ proc flow_start {} {
 proc flow_aim {} {
   if {[flow_env PNR_AIM 1]} {
     set_signoff_aim
+    # Every port keeps its buffer, as sign-off's electrical check asks: under
+    # the aim, ports whose outside the constraints give get none (run X4:
+    # 819 tile ports met logic directly)
+    set_signoff_parts -bare_ports 0
     puts "flow: set_signoff_aim [get_signoff_aim]; parts '[get_signoff_parts]'"
   } else {
     set_signoff_aim -off

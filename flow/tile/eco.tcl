@@ -72,6 +72,52 @@ if {[llength $nets] > 0} {
   detailed_route -output_drc [flow_out reports/eco_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M6 \
     -or_seed [flow_env PNR_ECO_SEED 7]
 }
+
+# Wiring faults
+# A net whose wires close a loop or leave a dead end (check_wiring) loses its
+# wires and is routed again on its guides: in run X5 the routed repair left
+# one loop on M1 in the net _01427_, which the project's crosstalk sessions
+# refuse as a wiring fault.  Up to PNR_ECO_WIRING_ROUNDS rounds (3), each
+# with another seed.
+proc eco_wiring_nets {} {
+  with_output_to_variable report { check_wiring -verbose }
+  set names {}
+  foreach line [split $report \n] {
+    if {[regexp {^(Loop|Open|Dead end|Ring|Joint)\S*\s+(\S+)\s} $line -> kind name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+for {set round 0} {$round < [flow_env PNR_ECO_WIRING_ROUNDS 3]} {incr round} {
+  set faults [check_wiring]
+  if {$faults == 0} {
+    break
+  }
+  set nets {}
+  foreach name [eco_wiring_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  puts "eco: wiring round $round, $faults faults on [llength $nets] signal nets ([lmap net $nets {$net getName}])"
+  if {[llength $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [flow_out reports/eco_wiring_drc_$round.rpt] -bottom_routing_layer M1 -top_routing_layer M6 \
+    -or_seed [expr {[flow_env PNR_ECO_SEED 7] + $round + 1}]
+}
+puts "eco: [check_wiring] wiring faults left"
+
 flow_save eco
 extract_parasitics -for_timing
 flow_report_timing eco extracted

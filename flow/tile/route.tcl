@@ -30,8 +30,11 @@ check_antennas -report_file [flow_out reports/antenna_global.rpt]
 
 # Detailed route
 detailed_route -output_drc [flow_out reports/route_drc.rpt] -bottom_routing_layer M1 -top_routing_layer M6
+# Routed repair aims 10 ps past setup under the aim: with 3 ps, run X5 came
+# out at +1.8 ps with crosstalk terms on the flow's extraction, and sign-off's
+# SPEF read the release 1.1 tile 9 ps worse with them.
 flow_repair route/routed repair_routed_timing \
-  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 3] \
+  -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 10] \
   -hold_margin [flow_env PNR_HOLD_MARGIN 10] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer M1 -top_routing_layer M6]

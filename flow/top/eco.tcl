@@ -60,6 +60,52 @@ proc eco_marker_nets {report} {
   close $in
   return [lsort -unique $nets]
 }
+# Signal nets whose pins' box, widened by REACH um, holds the middle of a
+# marker of the report
+proc eco_nets_near {report reach} {
+  set block [ord::get_db_block]
+  set points {}
+  set in [open $report r]
+  foreach line [split [read $in] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend points [expr {round(($x0 + $x1) / 2 * 1000)}] [expr {round(($y0 + $y1) / 2 * 1000)}]
+    }
+  }
+  close $in
+  set margin [expr {round($reach * 1000)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4} {
+      continue
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    foreach {x y} $points {
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
 for {set round 0} {$round < [flow_env PNR_ECO_DRC_ROUNDS 3]} {incr round} {
   set report [flow_out reports/eco_drc_$round.rpt]
   drt::check_drc -output_file $report
@@ -67,6 +113,14 @@ for {set round 0} {$round < [flow_env PNR_ECO_DRC_ROUNDS 3]} {incr round} {
   puts "eco: round $round, [llength $nets] nets at router markers"
   if {[llength $nets] == 0} {
     break
+  }
+  # From the second round on, the nets around each marker go too: in run
+  # X10 the scan-out drop of r3c0 stepped across one M7 track at the same
+  # place in every round (two wide M7 ends 0.192 um apart), blocked by the
+  # wires beside it.
+  if {$round > 0} {
+    set nets [lsort -unique [concat $nets [eco_nets_near $report [flow_env PNR_ECO_NEAR_UM 2.0]]]]
+    puts "eco: round $round, [llength $nets] nets at and around the markers routed again"
   }
   foreach net $nets {
     set wire [$net getWire]
