@@ -254,7 +254,19 @@ signoff-top: signoff-tile
 # The project's own checks on the final layouts
 .PHONY: own-checks
 own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random mutants mutants-fails \
-	mutants-proof mutants-proof-fails measure measure-fails spare-cells spare-cells-fails
+	mutants-proof mutants-proof-fails measure measure-fails spare-cells spare-cells-fails measure-xtalk-release
+
+# Timing with the layout tool's crosstalk terms (runs/r_xtalk.rst) on both
+# parasitic sources: the layout tool's extraction and sign-off's SPEF files.
+# Fails on any miss at either level, and on a session that does not finish.
+.PHONY: measure-xtalk-release
+measure-xtalk-release:
+	@status=0; \
+	$(MAKE) measure-xtalk XTALK_OUT=$(BUILD)/measure/xtalk_extract || status=1; \
+	$(MAKE) measure-xtalk XTALK_OUT=$(BUILD)/measure/xtalk_spef \
+		XTALK_TILE_SPEF_DIR=$(BUILD)/signoff/irc_tile/parasitics \
+		XTALK_TOP_SPEF_DIR=$(BUILD)/signoff/irc_top/parasitics || status=1; \
+	exit $$status
 
 include scripts/handoff.mk
 include scripts/spares.mk

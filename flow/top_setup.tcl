@@ -201,6 +201,63 @@ proc top_keep_tile_nets {block} {
   puts "top: $kept nets between tiles kept without buffers"
 }
 
+# Repeaters on long SRAM inputs
+# Under the aim the inputs of the record SRAM of context 0, 130 um and more
+# from the sequencer's registers that drive them, miss setup at SS and hold
+# at FF together: in runs X1, X9 and X11 the last stage into addr_in, ce_in,
+# we_in and wd_in is one net of up to 182 um, mostly on M7, whose neighbours
+# put its late edge off by up to 80 ps and hasten its early edge by as much,
+# and the repairs, which must keep both checks, end 40 to 74 ps short.  An
+# SRAM input whose driver stands more than PNR_SRAM_REPEATER_UM (100 um,
+# Manhattan) from its pin gets a repeater halfway, so that each stage carries
+# half the wire.  Returns the count of repeaters.
+proc top_sram_repeaters {block} {
+  set limit [flow_env PNR_SRAM_REPEATER_UM 100]
+  if {$limit <= 0} {
+    return 0
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set from [[$driver getInst] getBBox]
+      set to [$iterm getBBox]
+      set fx [expr {([$from xMin] + [$from xMax]) / 2}]
+      set fy [expr {([$from yMin] + [$from yMax]) / 2}]
+      set tx [expr {([$to xMin] + [$to xMax]) / 2}]
+      set ty [expr {([$to yMin] + [$to yMax]) / 2}]
+      if {(abs($fx - $tx) + abs($fy - $ty)) / 1000.0 > $limit} {
+        lappend pins [list $iterm [expr {($fx + $tx) / 2000.0}] [expr {($fy + $ty) / 2000.0}]]
+      }
+    }
+  }
+  set count 0
+  foreach item $pins {
+    lassign $item iterm x y
+    set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+      -buffer_name sram_repeater -net_name sram_repeater
+    incr count
+  }
+  puts "top: $count SRAM inputs over $limit um from their drivers take a repeater halfway"
+  return $count
+}
+
 # Array clock gate in the clock row, above the middle of the array; placed
 # after the grid, whose channel repair it would stand in
 proc top_place_array_gate {block plan} {

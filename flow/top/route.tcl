@@ -16,6 +16,10 @@ top_keep_tile_nets [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 
+# Repeaters on long SRAM inputs, placed legally before the global route
+top_sram_repeaters [ord::get_db_block]
+detailed_placement
+
 # Global route
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
