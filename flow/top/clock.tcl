@@ -94,6 +94,7 @@ proc clock_srams_reconnect {block taken} {
     set sx [$box xMax]
     set sy [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
+    set best_driver ""
     set best_distance 1e30
     foreach net [clock_subtree_nets $root] {
       set driver ""
@@ -115,22 +116,31 @@ proc clock_srams_reconnect {block taken} {
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $net
+        set best_driver $driver
       }
     }
     if {$best eq ""} {
       set best $root
     }
-    # A far driver gets a buffer beside the pin
+    # A far driver gets a buffer halfway to the pin.  With a BUFx8 beside
+    # the pin, the record SRAM of context 0, 150 um from its gate's tree,
+    # was clocked 135 ps after the sequencer's registers that write it at SS
+    # (117.7 ps on that buffer's stage; context 1: 39 ps), and hold at its
+    # inputs took delay cells that setup then lacked (run X12).
     if {$best_distance > 25000} {
       set name "clock_sram_$index"
       incr index
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
       set out [odb::dbNet_create $block ${name}_out]
       $out setSigType CLOCK
       [$buffer findITerm A] connect $best
       [$buffer findITerm Y] connect $out
       set pin_box [$pin getBBox]
-      $buffer setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+      lassign [list [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]] dx dy
+      if {$best_driver ne ""} {
+        lassign [$best_driver getLocation] dx dy
+      }
+      $buffer setLocation [expr {([$pin_box xMax] + 1000 + $dx) / 2}] [expr {([$pin_box yMin] + $dy) / 2}]
       $buffer setPlacementStatus PLACED
       set best $out
     }
