@@ -268,5 +268,23 @@ measure-xtalk-release:
 		XTALK_TOP_SPEF_DIR=$(BUILD)/signoff/irc_top/parasitics || status=1; \
 	exit $$status
 
+# Routed length per layer of the top's control, reset and scan drops to the
+# tiles, with each net's rule; refuses a layout without such nets or with
+# one of them unrouted
+DROP_FAILS := $(BUILD)/measure/drop_layers_fails
+.PHONY: drop-layers drop-layers-fails
+drop-layers:
+	@mkdir -p $(BUILD)/measure
+	$(PYTHON) scripts/measure/drop_layers.py $(BUILD)/pnr/irc_top/final.def --tsv $(BUILD)/measure/drop_layers.tsv
+drop-layers-fails:
+	@mkdir -p $(DROP_FAILS)
+	@printf 'VERSION 5.8 ;\nDESIGN irc_top ;\nUNITS DISTANCE MICRONS 1000 ;\nNETS 0 ;\nEND NETS\nEND DESIGN\n' > $(DROP_FAILS)/no_drops.def
+	@printf 'VERSION 5.8 ;\nDESIGN irc_top ;\nUNITS DISTANCE MICRONS 1000 ;\nNETS 1 ;\n    - d ( u_tile_r3c0 ctl_step ) ( r A ) + USE SIGNAL ;\nEND NETS\nEND DESIGN\n' > $(DROP_FAILS)/unrouted.def
+	@status=0; for case in no_drops unrouted; do \
+		if $(PYTHON) scripts/measure/drop_layers.py $(DROP_FAILS)/$$case.def > $(DROP_FAILS)/$$case.log 2>&1; then \
+			echo "drop-layers-fails: $$case: not refused"; status=1; \
+		else echo "drop-layers-fails: $$case: refused, as it must ($$(head -1 $(DROP_FAILS)/$$case.log))"; fi; \
+	done; exit $$status
+
 include scripts/handoff.mk
 include scripts/spares.mk

@@ -977,8 +977,11 @@ views.  The top's clock stages (``flow/top/clock.tcl``,
   gate when the strip is the later; the routed ECO balances once more on
   extracted wires.
 * SRAM clock pins are taken off before the trees and hung on the nearest
-  leaf of the strip's trees after, with a buffer beside a pin more than 25
-  um from it.
+  leaf of the strip's trees after.  A pin more than 25 um from that leaf's
+  driver gets a BUFx16f halfway between them: with a BUFx8 beside the pin,
+  the record SRAM of context 0, 149 um from its gate's tree, was clocked
+  135 ps after the registers that write it, and its inputs missed hold
+  with crosstalk (run X12, ``runs/r_x_aim.rst``).
 
 Run F16 measured 465.3 ps of insertion and 84.6 ps of skew at SS flat
 (``runs/r_g_top_closure.rst``); the final figures are in the README.
@@ -1203,6 +1206,49 @@ Top.  The input stream, ``s_axis_tready``, ``rst_n`` and the scan ports
 have 355 ps outside (west edge), and the LLR stream, ``m_axis_tready`` and
 the status outputs 480 ps (north edge).  In shift mode every port of either
 level has 5,000 ps, half the shift period.
+
+Timing with crosstalk
+---------------------
+
+From release 1.2 the layout flow times every step under the layout tool's
+aim at sign-off with its crosstalk terms on (``flow_aim`` in
+``flow/common.tcl``: ``set_signoff_aim`` with the tool's own factors after
+every read of the SDC, ``-share 0.94`` at the tile and ``1.04`` at the top,
+``-coupling 2``), so that timed placement and every repair see what
+switching neighbours do to late and early edges; the same model is the
+project's crosstalk measure (``make measure-xtalk``, ``runs/r_xtalk.rst``).
+Sign-off itself times by tables and has no crosstalk term; it must pass as
+before.  What the flow adds for it (``runs/r_x_aim.rst``):
+
+* Every port keeps its buffer (``set_signoff_parts -bare_ports 0``), as
+  sign-off's electrical check asks; under the aim alone the tool leaves
+  ports whose outside the constraints give without one.
+* The top keeps the noise cures off (run F12); the timing views are
+  written by the tables alone, so that the top's aim does not count the
+  tile's twice.
+* Tile registers sized for their nets: after global placement a scan
+  register of drive 1 whose QN net spans more than 25 um takes the drive-2
+  cell of its flavour (2,563 of 4,556 in the release tile).  Its
+  clock-to-QN arc on such a net took the tile's largest crosstalk terms
+  (133 ps on a 39 um net in run X3), and the repairs size no register.
+* The tile's hold repair behind the tree runs with the crosstalk terms
+  off: on estimated wires they cost 4,700 hold buffers there (run X1) and
+  the tile then did not route; hold with crosstalk is repaired on global
+  routes and routed wires.  The top keeps them on at the tree.
+* Routed repair aims 10 ps past setup at the tile and 20 ps at the top.
+* Repeaters on long SRAM inputs: an SRAM input whose driver stands more
+  than 100 um from its pin gets a BUFx4f halfway, before the global route
+  (51 in run X12).  The record SRAM of context 0 stands 130 um and more
+  from the sequencer's registers that write it; as one stage, its inputs
+  lost up to 80 ps to crosstalk at SS and as much of their early edge at
+  FF, and the repairs ended 40 to 74 ps short.
+* Every repair call is counted (``repair:`` lines of the stage logs) and
+  stops its stage above a budget of 8,000 buffers (``PNR_REPAIR_BUDGET``).
+
+Net spacing rules on the top's long nets were tried and are not in the
+flow: twice the spacing on every net over 100 um (M3 to M7 or M5 to M7)
+and on the SRAM input nets alone (M6 and M7) left the detailed router with
+44,000 to 97,000 markers, or stuck at 563 (runs X3, X4, X7).
 
 Sign-off partitions
 -------------------

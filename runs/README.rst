@@ -298,6 +298,26 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - G2: 14 slew pins in sign-off; G4: slack, electrical, routing and clocks pass
      - 860 spare cells; 43,271 top cells before fill (G4)
      - ``r_h_spares.rst``
+   * - X1 to X6 (tile)
+     - the flow under the layout tool's aim with crosstalk terms (``flow_aim``); hold repair at the tree without crosstalk terms (X3); registers of drive 1 on QN nets over 25 um sized up (X4); every port buffered (X5); routed setup margin 10 ps and the ECO's wiring repair (X6)
+     - routed, ECO, GDS, views; crosstalk sessions at SS and FF; quick sign-off (X4 to X6)
+     - X1 did not converge in detailed routing; X3 -3.9 (flow, with crosstalk); X6 +8.2 with crosstalk, +58.1 (sign-off SS)
+     - 0 (X4 to X6)
+     - X6 +10.1 with crosstalk (FF), +10.9 (sign-off FF)
+     - 0.100
+     - X4 fails sign-off's port_buffers; X5 and X6: slack, electrical, routing, IR pass (clocks too on X6); X6 no V0.M1.AUX.3 marker in the whole tile
+     - 44,518 cells, 69.6% of the core (X6)
+     - ``r_x_aim.rst``
+   * - X1 to X13 (top)
+     - the flow under the aim (X1); trials of a long-net and an SRAM-net spacing rule (X3 to X7, not kept); every port buffered (X10); the ECO routes the nets around a marker (X10b); repeaters halfway on long SRAM inputs (X12); the far SRAM's clock buffer halfway (X13)
+     - routed, ECO, GDS; crosstalk sessions; quick sign-off (X10, X12)
+     - X1 -62.7, X11 -73.8, X12 -6.4, X13 -4.4 (with crosstalk, SS); 0 plain
+     - -4.4 (X13, with crosstalk)
+     - X1 -29.1, X12 -37.0, X13 +3.8 (with crosstalk, FF); X12 +4.8 (sign-off FF)
+     - 0.099
+     - X3, X4, X7: the detailed router did not converge; X10: one M7 marker on a scan-out drop, cleared by X10b's ECO; X12: slack, electrical, clocks, routing, IR pass
+     - 51,160 top cells before fill (X13)
+     - ``r_x_aim.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:

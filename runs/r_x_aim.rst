@@ -1,0 +1,227 @@
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X10)
+=============================================================================
+
+Release 1.1 timed its layouts by the tables alone in every step of the
+flow, and the layout tool's crosstalk model (``make measure-xtalk``,
+``runs/r_xtalk.rst``) then found the tile T10 missing setup at SS by
+225.5 ps and hold at FF by 11.7 ps, the top R2 by 570.7 and 99.9 ps.  The
+runs below move the flow itself under that model: ``flow_aim`` in
+``flow/common.tcl`` gives ``set_signoff_aim`` (the tool's own factors:
+``-share 0.94`` at the tile, ``1.04`` at the top, ``-coupling 2``) after
+every read of the SDC, so that timed placement, every repair and every
+stage report see what switching neighbours do to late and early edges.
+Each run is judged where its fix can show (placement fixes at placement and
+global route, rule and layer fixes only on the routed layout), and each
+routed run is timed by ``scripts/measure/xtalk.tcl`` on the layout tool's
+extraction, one corner a session, as ``make measure-xtalk`` times the
+release layouts.  8 threads a run unless said otherwise; the top runs on
+the tile views named in their row.
+
+Figures: WNS and hold in ps; "flow" is the stage report of the flow under
+the aim with crosstalk terms (``reports/STAGE.summary``); "measure" is the
+session's ``FIGURE`` lines (plain = tables alone, aim = fitted terms
+without crosstalk, xtalk = with crosstalk terms).  Repairs are counted by
+``flow_repair`` (cells and buffers that each call added, lines
+``repair:`` of the stage logs).
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - X1
+     - ``set_signoff_aim`` in every stage (``flow_aim``); folder
+       ``build/pnr/irc_tile_x1``
+     - Global route: setup -0.4, hold +8.7, 46,400 cells (T10: 40,614),
+       70.8% of the core (T10: 65.1%); the repairs behind the tree added
+       4,755 hold buffers (T10: 575) and the timing repair buffers doubled
+       (8,468 against 3,969).  The detailed route with routed repair had
+       not converged after 660 s (24 to 55 markers from pass to pass) and
+       was stopped.
+   * - X2
+     - X1 with ``PNR_HOLD_MARGIN=3`` (10)
+     - 3,190 hold buffers in the tree stage's last hold call (X1: 3,449),
+       70.5% at global route: the margin is not the cause.  Stopped in the
+       detailed route.
+   * - X3
+     - hold repair behind the tree with the crosstalk terms off
+       (``flow_crosstalk_terms 0``)
+     - Tree: setup +15.4; global route -14.9 / +9.6 at 45,588 cells, 70.2%;
+       routed clean (0 markers), flow -3.9 / +10.1.  Measure, SS: plain
+       +30.4, aim +18.4, xtalk -5.0 (2 endpoints); FF hold xtalk +10.1.
+       Both misses start at ``SDFHx1`` registers of ``u_bp.part`` and end
+       at the exchange outputs ``xe_o``: 133 ps of the 149 ps loss is the
+       register's clock-to-QN arc on a 39.4 um net (28.6 um on M6, 8.5 fF
+       coupled).  The repairs size no register.
+   * - X4
+     - registers sized for their nets (``tile_size_registers`` in
+       ``flow/tile/detail_place.tcl``): a scan register of drive 1 whose QN
+       net spans over 25 um after global placement takes the drive-2 cell
+       of its flavour, 2,563 of 4,556
+     - Repairs: tree 1,187 setup and 228 hold buffers; global route 279
+       design, 201 setup, 1,179 hold; routed 197.  Global route +10.2 /
+       +10.0 at 42,737 cells, 67.7%; routed clean, flow +15.6 / +10.1,
+       42,934 cells, 67.9%.  Measure, SS: plain +34.1, aim +34.1, xtalk
+       +15.6, no failing endpoint; FF: hold plain +11.6, xtalk +8.8.
+       Sign-off ``--only slack,electrical,routing,ir``
+       (``build/signoff/tile_quick_x4``): setup +46.1 ps at SS, hold +10.4
+       ps at FF, routing and IR pass; ``electrical`` fails
+       ``port_buffers``: 819 ports meet logic with no buffer, since under the
+       aim ``buffer_ports`` leaves ports whose outside the constraints give
+       without one (RSZ-9991).
+   * - X5
+     - X4 with ``set_signoff_parts -bare_ports 0`` in ``flow_aim``: every
+       port keeps its buffer
+     - Repairs on global routes: 323 design, 72 setup, 2,466 hold buffers
+       (the input buffers shift the ports' hold paths); global route +7.1 /
+       +9.5 at 44,365 cells, 69.5%; routed +6.4 / +10.0, final +1.8 /
+       +10.0 at 69.6%.  Sign-off ``--only slack,electrical,routing,ir``
+       (``build/signoff/tile_quick_x5``) passes: setup +56.8 ps at SS, hold
+       +11.0 ps at FF.  The crosstalk session at FF refused the database:
+       ``check_wiring`` finds one loop on M1 in the net ``_01427_``, left by
+       the routed repair.  The tile ECO now routes such nets again
+       (``eco_wiring_nets`` in ``flow/tile/eco.tcl``): one round, no fault
+       left.  Measure after it, SS: plain +45.2, aim +42.7, xtalk +1.8; FF
+       hold xtalk +10.0.
+   * - X6
+     - X5 with the routed repair aiming 10 ps past setup (3 ps); the
+       whole-tile marker deck (``flow/tile/markers.drc``) found two
+       V0.M1.AUX.3 markers, merged into ``flow/tile/eco_markers.txt``, and
+       the ECO and final stages ran again, after which the deck finds none
+     - Repairs: tree 120 setup, 603 hold buffers; global route 323 design,
+       72 setup, 2,466 hold; routed 153.  Routed +12.3 / +10.1; final
+       +8.2 / +10.1 at 44,518 cells, 69.6% of the core (T10: 65.1%).
+       Measure, SS: plain +46.8, aim +44.5, xtalk +8.2; FF: hold plain
+       +11.2, xtalk +10.1, setup with crosstalk +164.9.  Sign-off ``--only
+       slack,electrical,clocks,routing,ir`` (``build/signoff/tile_quick_x6``)
+       passes: setup +58.1 ps at SS, hold +10.9 ps at FF, IR 0.47% on both
+       rails.  This is the tile of the release flow.
+
+Top
+---
+
+Runs X1 to X7 time the tiles by T10's views (``build/pnr/irc_tile_t9/views``),
+X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - X1
+     - ``set_signoff_aim`` in every stage; folder ``build/pnr/irc_top_x1``
+     - Tree -52.8 / -125.8 at 43,375 cells; global route -83.1 / +1.5 at
+       49,142; routed -62.2 / -29.1; final -62.7 / -29.1 at 49,860 cells
+       (G4: 43,271).  Measure, SS: plain 0.0 (the borrowing latch), aim
+       0.0, xtalk -62.7 on 134 endpoints (TNS -2,059.5); FF: hold plain
+       +13.9, aim +13.9, xtalk -29.1 on one endpoint; setup at FF with
+       crosstalk +29.1.  The control drops, which lost 520 to 623 ps in
+       R2, miss by 3.1 ps at most (``u_tile_r3c1/ctl_replay``).  What is
+       left: the inputs of the record SRAM of context 0 (``addr_in``,
+       ``ce_in``, ``wd_in``; worst -62.7, a path of 15 stages whose last net
+       runs 182.4 um, 154.6 um of it on M7, from a ``load_slew`` buffer
+       near ``u_seq`` at y = 141.8 um to the SRAM at y = 259.2 um, and
+       gains 79.6 ps), the input-buffer SRAM's address from
+       ``u_loader.gen_k`` (-53.7, 17 stages of logic), and the paths from
+       ``s_axis_tvalid`` into the parser (-45.4), which met with the aim
+       without crosstalk (+13.5) and lose what the missed clock adds to
+       the port delays under ``-ports 1`` (RSZ-9966).  Hold misses only at
+       the same SRAM's ``addr_in[5]`` (-29.1; 78.7 ps of early delta on the
+       long net).
+   * - X2
+     - X1 from the route stage with ``set_opt_config -wide_late_nets 1``
+     - The same figures as X1 to 0.1 ps and the same cell count: no net
+       took the rule.  Not kept.
+   * - X3
+     - hold repair behind the tree without crosstalk terms, as the tile's;
+       from the route stage every signal net over 100 um (510) on twice
+       the spacing on M3 to M7 (rule ``long_space``)
+     - Global route -92.8 / +1.6; the detailed router's first four passes
+       left 106,177, 77,221, 58,414 and 44,524 markers (X1: 23,706 to 0 in
+       five).  Stopped.
+   * - X4
+     - X3 with the rule on M5 to M7 only
+     - 96,937 markers after the first pass.  Stopped.
+   * - X5
+     - X3's tree; the rule only on the 88 nets over 100 um that drive an
+       SRAM input, on M6 and M7 (``sram_space``)
+     - The hold repair on global routes added 5,559 buffers and the stage
+       stopped at the budget of that run (4,000).
+   * - X6
+     - X3's tree, no rule (4 threads)
+     - 6,021 hold buffers on global routes, stopped at the same budget:
+       with the crosstalk terms off at the tree, the top's hold buffers
+       only move to the next repair.  The top keeps them on at the tree.
+   * - X7
+     - X1's tree; ``sram_space`` on the 112 SRAM input nets over 100 um
+     - Global route -70.3 / -39.5 at 45,117 cells (repairs: 26 design, 831
+       setup, 921 hold buffers, where X1's global route added about
+       5,800 cells).  The detailed router stayed at 563 markers after 16
+       passes, 556 of them M7 shorts among the tie nets of tile r2c0
+       (``tie_r2c0_diag_en_net``, ``tie_r2c0_edge_w_net``) at x = 111.7 um.
+       Stopped; the rule is not in the flow.
+   * - X9
+     - the committed flow (X1's, with repair accounting) on X4's tile views
+     - Repairs: tree 70 design, 549 setup, 1,135 hold buffers; global
+       route 10, 194, 2,630; routed 579; ECO 573.  Global route -62.6 /
+       +1.2 at 44,085 cells; routed -42.8 / -40.9 at 44,664; the ECO's
+       rounds left -59.1 / -40.9 at 45,237 (its first round was undone,
+       RCX-0912).  12 failing endpoints: record SRAM inputs (ctx[0]
+       ``addr_in[5]`` -59.1, ctx[1] ``wd_in[23]`` -29.1, ctx[0] ``wd_in[24]``
+       -13.9, ``ce_in`` -11.8), ``m_axis_tready`` into ``u_tx`` (-23.7),
+       the MMSE products (-10.3, -8.7), the input-buffer address (-5.4),
+       ``u_tile_r3c2/ctl_shift`` (-3.0).  Two router markers are left, on
+       the scan-out drops ``scan_out_drop_r3c0`` and ``scan_out_drop_r2c3``
+       (M7 spacing of the drop rule, one net each).
+   * - X10
+     - the flow of X9 with every port buffered, on X5's tile views
+     - Routed -0.0 / +4.1, ECO -0.0 / +6.9 at 49,073 cells.  Measure, SS:
+       setup plain, aim and with crosstalk -0.0 (the borrowing latch), hold
+       at SS with crosstalk +23.3; FF: hold with crosstalk +6.4, setup with
+       crosstalk +27.6.  Sign-off ``--only slack,electrical,clocks,routing``
+       (``build/signoff/top_quick_x10``): slack, electrical and clocks pass
+       (setup 0.0 ps, hold +9.3 ps at FF); ``routing`` fails one M7
+       spacing marker on the scan-out drop of r3c0 at (120.112, 304.144)
+       um, where the drop steps across one track between two wide M7 ends
+       0.192 um apart; the ECO's three rounds of routing that net again
+       left it in place.  X10b: the same route.odb through the new ECO,
+       which from its second round routes again the nets around each
+       marker too (23 and 36 nets): the final check finds no marker.
+   * - X11
+     - the flow on X6's tile views, from the floorplan
+     - Routed -88.8 / -11.2, ECO -73.8 / -15.2 at 50,547 cells: X10's
+       closure did not carry to the next tile.  34 failing endpoints,
+       the worst the inputs of the record SRAM of context 0 (``addr_in[4]``
+       -73.8, ``ce_in`` -59.3, ``we_in`` -39.4, ``wd_in[242]`` -35.2), then
+       ``u_tile_r3c1/ctl_step`` (-24.2) and paths of the MMSE and the
+       demapper (-10 to -17).
+   * - X12
+     - X11's tree; a repeater halfway on each SRAM input whose driver
+       stands over 100 um from its pin (``top_sram_repeaters``, 51 in this
+       run)
+     - Repairs on global routes: 79 design, 595 setup, 5,176 hold buffers;
+       routed 1,243.  Routed -5.6 / -37.0; ECO -6.4 / -37.0 at 51,101
+       cells.  Measure, SS: xtalk -6.4 on 6 endpoints (the MMSE); FF: hold
+       xtalk -37.0 on 4 endpoints, all at the inputs of the record SRAM of
+       context 0, whose clock arrives 135 ps after its launching
+       registers at SS: the SRAM's clock pin hangs on a BUFx8 beside it,
+       fed over 148.6 um from its gate's tree (117.7 ps on that stage;
+       context 1, 9 um from the tree: 39 ps), so hold took delay cells
+       that setup then lacked.  Sign-off ``--only
+       slack,electrical,clocks,routing,ir`` (``build/signoff/top_quick_x12``)
+       passes: setup 0.0 ps, hold +4.8 ps at FF (R2: +11.5 ps).
+   * - X13
+     - X11's placement; the far SRAM's clock buffer a BUFx16f halfway to
+       its pin (``clock_srams_reconnect`` in ``flow/top/clock.tcl``)
+     - Repairs: tree 208 setup, 3,863 hold buffers; global route 60
+       design, 714 setup, 4,890 hold; routed 1,898; ECO 95.  Routed -3.7 /
+       +3.9, ECO -4.4 / +3.8 at 51,160 cells (R2: 43,271).  Measure, SS:
+       plain and aim -0.0, xtalk -4.4 on one endpoint
+       (``u_seq.off[48]`` from ``u_seq.energy[1]``, inside the sequencer);
+       FF: hold plain +14.4, xtalk +3.8, setup with crosstalk +37.9.  This
+       is the top of the release flow (commit 895b8b5).
