@@ -291,3 +291,95 @@ would need, each with the test or run that now covers it
      - ``make eco-copy-check``, ``eco-copy-fails``, ``eco-spares-test``,
        ``eco-config-check``, ``eco-config-fails``
 
+
+Release 1.2 findings
+--------------------
+
+Findings on the crosstalk record of release 1.1 (``runs/r_xtalk.rst``) and
+on the runs that followed (``runs/r_x_aim.rst``), each with the test or run
+that covers it (``doc/release.rst``, Release 1.2).  X1 to X5 are the notes
+of the release 1.2 plan; X6 to X12 came up in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Test or run
+   * - X1
+     - A control drop to tile row 3 runs about 310 um through channels
+       under a hard blockage, so nothing can stand along it; a register
+       added to the far rows alone would break the tiles' lockstep.
+     - No stage and no RTL change: under the aim the repairs size the
+       clock row's drivers and buffers of each drop as one stage; the
+       drops keep the drop rule.  No drop misses with crosstalk in run
+       X13.
+     - ``make measure-xtalk`` on the routed top; ``make drop-layers``
+       (lengths per layer and rule of each drop from ``final.def``;
+       ``drop-layers-fails``)
+   * - X2
+     - A figure read by hand would replace the tool's.
+     - None is: ``measure-xtalk`` fails on any miss and is part of
+       ``make own-checks`` (``measure-xtalk-release``, both parasitic
+       sources).
+     - the release run
+   * - X3
+     - The aim without crosstalk already missed setup at SS (tile -19.3
+       ps, top -36.1 ps).
+     - the flow times every step under the aim (``flow_aim``)
+     - ``measure-xtalk`` tables, column "aim": tile +44.5 ps, top 0.0 ps on
+       the borrowing latch (runs X6, X13)
+   * - X4
+     - Repairs under the aim could buffer without bound (F12: 6,084).
+     - every repair call counted and bounded by a budget
+       (``flow_repair``, 8,000 buffers); the noise cures stay off at the
+       top
+     - ``repair:`` lines of every run in ``runs/r_x_aim.rst``; runs X5 and
+       X6 stopped at an earlier budget of 4,000; IR in the quick sign-off
+       of X12 and in the release run
+   * - X5
+     - A rule or shield fix can look like one and change nothing.
+     - spacing rules judged only on routed layouts: three variants (X3, X4,
+       X7) did not route and are not in the flow
+     - runs X3, X4, X7; ``make drop-layers``
+   * - X6
+     - The tile's registers of drive 1 took the largest crosstalk terms on
+       their QN nets, and the repairs size no register.
+     - registers on QN nets over 25 um take the drive-2 cell
+       (``tile_size_registers``)
+     - run X4 (from -5.0 to +15.6 ps with crosstalk at SS)
+   * - X7
+     - With the crosstalk terms on at the tree, the tile's hold repair put
+       4,700 buffers in and the tile did not route.
+     - the tile's hold repair at the tree runs without them
+     - runs X1 to X3
+   * - X8
+     - Under the aim, buffer_ports left 819 tile ports without a buffer,
+       which sign-off's ``port_buffers`` refuses.
+     - ``set_signoff_parts -bare_ports 0``
+     - sign-off ``electrical`` of runs X4 (fails) and X5 (passes)
+   * - X9
+     - The tile's routed repair left a wiring loop, which the crosstalk
+       sessions refuse.
+     - the tile ECO routes nets with wiring faults again
+     - run X5; ``check_wiring`` in every crosstalk session
+   * - X10
+     - A scan-out drop kept one M7 spacing marker through three rounds of
+       routing that net again, and sign-off's ``routing`` failed on it.
+     - from its second round the top ECO routes the nets around each
+       marker too
+     - runs X10 and X10b
+   * - X11
+     - The inputs of the far record SRAM were one stage of up to 182 um
+       and missed setup and hold with crosstalk together.
+     - a repeater halfway on each SRAM input whose driver stands over 100
+       um from its pin (``top_sram_repeaters``)
+     - run X12 (from -73.8 to -6.4 ps with crosstalk at SS)
+   * - X12
+     - That SRAM was clocked 135 ps after its writing registers, through a
+       BUFx8 at the end of a 149 um clock wire, so its hold took delay
+       cells that setup then lacked.
+     - the far SRAM's clock buffer a BUFx16f halfway to its pin
+     - run X13 (hold with crosstalk at FF from -37.0 to +3.8 ps)

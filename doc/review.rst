@@ -178,6 +178,65 @@ The results come from these runs:
        both ECO configurations.
      - Pass; the ECO configurations are validated only (no ECO layout).
      - def3fec
+   * - X1
+     - ``make measure-xtalk`` on the routed top; ``make drop-layers`` and
+       ``drop-layers-fails``.
+     - No control or reset drop misses with crosstalk in run X13; the 96
+       drops carry 4,892 um on M6 and 7,144 um on M7 (G4: 5,037 and
+       7,063), every one on the drop rule; a layout without drops and an
+       unrouted drop are refused.
+     - de9710e, 6d54e6b
+   * - X2
+     - ``make own-checks`` runs ``measure-xtalk-release`` (both parasitic
+       sources); no figure is read by hand.
+     - See the release run (``doc/release.rst``, Release 1.2).
+     - de9710e
+   * - X3
+     - ``measure-xtalk`` tables, column "aim".
+     - Tile +44.5 ps (X6), top 0.0 ps on the borrowing latch (X13); R2 and
+       T10 read -36.1 and -19.3 ps.
+     - 998892e
+   * - X4
+     - ``repair:`` lines of the stage logs; IR in sign-off.
+     - Every run of ``runs/r_x_aim.rst`` lists its repairs; X13's largest
+       is 4,890 hold buffers on global routes; X5 and X6 stopped at a
+       budget of 4,000; IR of X12 and X13 passes.
+     - 998892e, 895b8b5
+   * - X5
+     - Runs X3, X4 and X7 on routed layouts.
+     - The spacing rules did not route (44,000 to 97,000 markers, or 563
+       after 16 passes); not kept.
+     - ``runs/r_x_aim.rst``
+   * - X6
+     - Crosstalk sessions of runs X3 and X4.
+     - Setup with crosstalk at SS from -5.0 to +15.6 ps.
+     - 998892e
+   * - X7
+     - Runs X1 to X3.
+     - Hold buffers at the tree from 4,755 to 1,534; the tile routes.
+     - 998892e
+   * - X8
+     - Sign-off ``electrical`` of runs X4 and X5.
+     - X4 fails ``port_buffers`` (819 ports), X5 and X6 pass.
+     - aba9a1c
+   * - X9
+     - ``check_wiring`` in the crosstalk sessions; run X5.
+     - The loop is routed again in one round; no fault left.
+     - aba9a1c
+   * - X10
+     - Sign-off ``routing`` of X10; the ECO of X10b.
+     - X10 fails one M7 marker; X10b's final check finds none; X12 and X13
+       pass ``routing``.
+     - aba9a1c
+   * - X11
+     - Crosstalk sessions of X11 and X12.
+     - Setup with crosstalk at SS from -73.8 to -6.4 ps.
+     - de9710e
+   * - X12
+     - Crosstalk sessions of X12 and X13; quick sign-off of X13.
+     - Hold with crosstalk at FF from -37.0 to +3.8 ps; sign-off hold +5.9
+       ps at FF.
+     - 895b8b5
 
 Reset requirement
 -----------------
