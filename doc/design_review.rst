@@ -337,7 +337,7 @@ of the release 1.2 plan; X6 to X12 came up in the runs.
        (``flow_repair``, 8,000 buffers); the noise cures stay off at the
        top
      - ``repair:`` lines of every run in ``runs/r_x_aim.rst``; runs X5 and
-       X6 stopped at an earlier budget of 4,000; IR in the quick sign-off
+       X6 of the top stopped at an earlier budget of 4,000; IR in the quick sign-off
        of X12 and in the release run
    * - X5
      - A rule or shield fix can look like one and change nothing.

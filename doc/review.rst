@@ -199,7 +199,7 @@ The results come from these runs:
    * - X4
      - ``repair:`` lines of the stage logs; IR in sign-off.
      - Every run of ``runs/r_x_aim.rst`` lists its repairs; X13's largest
-       is 4,890 hold buffers on global routes; X5 and X6 stopped at a
+       is 4,890 hold buffers on global routes; the top runs X5 and X6 stopped at a
        budget of 4,000; IR of X12 and X13 passes.
      - 998892e, 895b8b5
    * - X5
@@ -213,7 +213,8 @@ The results come from these runs:
      - 998892e
    * - X7
      - Runs X1 to X3.
-     - Hold buffers at the tree from 4,755 to 1,534; the tile routes.
+     - Hold buffers at the tree from 4,755 (X1) to 2,575 (X3); X3 routes
+       with no marker, X1 did not converge.
      - 998892e
    * - X8
      - Sign-off ``electrical`` of runs X4 and X5.
