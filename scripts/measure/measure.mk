@@ -312,47 +312,100 @@ measure-fails: measure-nets
 
 # Crosstalk: each level's final layout timed by the layout tool without and
 # with its crosstalk terms (set_signoff_parts -crosstalk_terms 0 and 1 under
-# set_signoff_aim), one corner a session, setup judged at SS and hold at FF
-# (scripts/measure/xtalk.tcl; runs/r_xtalk.rst).  The layouts are folders
-# with final.odb; the top's tiles are timed by the tile's views.  Parasitics
-# are the layout tool's extraction, or, where a SPEF folder is given,
-# CORNER.spef of that folder (sign-off's parasitics/).  Each session writes
-# its figures, worst paths and nets into XTALK_OUT/LEVEL_CORNER; the target
-# fails when a session does not finish or its check misses with crosstalk.
+# set_signoff_aim), one corner a session, setup judged at SS and hold at FF,
+# in each mode of XTALK_MODES (functional: constraints/LEVEL_func.sdc, scan
+# shift: constraints/LEVEL_shift.sdc) (scripts/measure/xtalk.tcl;
+# runs/r_xtalk.rst, runs/r_xtalk_flat_shift.rst).  The layouts are folders
+# with final.odb; the top's tiles are timed by the tile's views.  The level
+# "flat" is the top with the sixteen tiles' netlists and parasitics, exported
+# from the two final.odb files into XTALK_NETS by make measure-nets
+# (export.sh) and loaded by flat_load.tcl; it has no port budgets.
+# Parasitics are the layout tool's extraction, or, where a SPEF folder is
+# given, CORNER.spef of that folder (sign-off's parasitics/); the flat
+# sessions take both levels' folders or neither.  Each session writes its
+# figures, worst paths, nets and tile ports into XTALK_OUT/LEVEL_CORNER
+# (functional) or XTALK_OUT/LEVEL_CORNER_MODE, and XTALK_OUT/sessions.txt
+# lists the sessions (scripts/measure/xtalk_tables.py reads it).  The levels
+# run side by side (XTALK_SIDE_BY_SIDE=0: one after the other), the sessions
+# of one level one after the other, each with MEASURE_THREADS threads.  The
+# target fails when a session does not run, does not finish or its check
+# misses with crosstalk terms.
 XTALK_TILE_DIR ?= $(MEASURE_BUILD)/pnr/irc_tile
 XTALK_TOP_DIR ?= $(MEASURE_BUILD)/pnr/irc_top
 XTALK_TILE_VIEWS ?= $(XTALK_TILE_DIR)/views
 XTALK_TILE_SPEF_DIR ?=
 XTALK_TOP_SPEF_DIR ?=
-XTALK_LEVELS ?= irc_tile irc_top
+XTALK_LEVELS ?= irc_tile irc_top flat
+XTALK_MODES ?= func shift
 XTALK_CORNERS ?= SS FF
 XTALK_OUT ?= $(MEASURE_DIR)/xtalk
+XTALK_NETS ?= $(MEASURE_DIR)/xtalk_nets
+XTALK_SIDE_BY_SIDE ?= 1
 XTALK_SHOWN := setup_wns_(plain|aim|xtalk)|setup_tns_xtalk|hold_wns_(plain|aim|xtalk)|hold_tns_xtalk|(setup|hold)_wns_loss_xtalk|net_(late|early)_delta_max
+# Netlists and parasitics of the flat sessions: make measure-nets on the
+# layouts of XTALK_TILE_DIR and XTALK_TOP_DIR, into XTALK_NETS
+XTALK_EXPORT = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-nets MEASURE_NETS=$(XTALK_NETS) \
+	MEASURE_TILE_DB=$(XTALK_TILE_DIR)/final.odb MEASURE_TOP_DB=$(XTALK_TOP_DIR)/final.odb MEASURE_TILE_VIEWS=$(XTALK_TILE_VIEWS)
 
 .PHONY: measure-xtalk measure-xtalk-fails
 measure-xtalk:
 	@rm -rf $(XTALK_OUT)
 	@mkdir -p $(XTALK_OUT)
-	@status=0; for level in $(XTALK_LEVELS); do for corner in $(XTALK_CORNERS); do \
-		if [ $$level = irc_tile ]; then dir=$(XTALK_TILE_DIR); spef_dir=$(XTALK_TILE_SPEF_DIR); \
-		else dir=$(XTALK_TOP_DIR); spef_dir=$(XTALK_TOP_SPEF_DIR); fi; \
-		spef=; if [ -n "$$spef_dir" ]; then spef=$$spef_dir/$$corner.spef; fi; \
-		log=$(XTALK_OUT)/$${level}_$$corner.log; \
-		XT_LEVEL=$$level XT_CORNER=$$corner XT_DB=$$dir/final.odb XT_TILE_VIEWS=$(XTALK_TILE_VIEWS) XT_SPEF=$$spef \
-			XT_THREADS=$(MEASURE_THREADS) XT_OUT=$(XTALK_OUT)/$${level}_$$corner \
-			$(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $$log 2>&1; \
-		result=$$?; \
-		grep -E "^FIGURE ($(XTALK_SHOWN)) " $$log; \
-		grep -E "^xtalk: .*(FAIL|misses)" $$log; \
-		if ! grep -q "^xtalk: done" $$log; then echo "measure-xtalk: $$level $$corner did not finish ($$log)"; status=1; \
-		elif [ $$result -ne 0 ]; then status=1; fi; \
-	done; done; exit $$status
+	@start=$$(date +%s); status=0; \
+	name() { if [ $$2 = func ]; then echo $${1}_$$3; else echo $${1}_$${3}_$$2; fi; }; \
+	for level in $(XTALK_LEVELS); do for mode in $(XTALK_MODES); do for corner in $(XTALK_CORNERS); do \
+		echo "$$level $$mode $$corner $$(name $$level $$mode $$corner)" >> $(XTALK_OUT)/sessions.txt; \
+	done; done; done; \
+	case " $(XTALK_LEVELS) " in *" flat "*) \
+		$(XTALK_EXPORT) > $(XTALK_OUT)/nets.log 2>&1 \
+			|| echo "measure-xtalk: the flat sessions' netlists were not exported ($(XTALK_OUT)/nets.log)"; \
+		grep "^export:" $(XTALK_OUT)/nets.log;; \
+	esac; \
+	session() { \
+		level=$$1; mode=$$2; corner=$$3; session=$$(name $$level $$mode $$corner); \
+		tile_spef=; if [ -n "$(XTALK_TILE_SPEF_DIR)" ]; then tile_spef=$(XTALK_TILE_SPEF_DIR)/$$corner.spef; fi; \
+		top_spef=; if [ -n "$(XTALK_TOP_SPEF_DIR)" ]; then top_spef=$(XTALK_TOP_SPEF_DIR)/$$corner.spef; fi; \
+		case $$level in \
+			irc_tile) db=$(XTALK_TILE_DIR)/final.odb; spef=$$tile_spef; tile_spef=;; \
+			*) db=$(XTALK_TOP_DIR)/final.odb; spef=$$top_spef; [ $$level = flat ] || tile_spef=;; \
+		esac; \
+		XT_LEVEL=$$level XT_MODE=$$mode XT_CORNER=$$corner XT_DB=$$db XT_TILE_DB=$(XTALK_TILE_DIR)/final.odb \
+			XT_TILE_VIEWS=$(XTALK_TILE_VIEWS) XT_NETS_DIR=$(XTALK_NETS) XT_SPEF=$$spef XT_TILE_SPEF=$$tile_spef \
+			XT_THREADS=$(MEASURE_THREADS) XT_OUT=$(XTALK_OUT)/$$session \
+			$(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_OUT)/$$session.log 2>&1; \
+		echo $$? > $(XTALK_OUT)/$$session.rc; \
+		grep -E "^FIGURE ($(XTALK_SHOWN)) " $(XTALK_OUT)/$$session.log; \
+		grep -E "^xtalk: .*(FAIL|misses)" $(XTALK_OUT)/$$session.log; \
+	}; \
+	for level in $(XTALK_LEVELS); do \
+		( for mode in $(XTALK_MODES); do for corner in $(XTALK_CORNERS); do session $$level $$mode $$corner; done; done ) \
+			> $(XTALK_OUT)/$$level.out 2>&1 & \
+		if [ "$(XTALK_SIDE_BY_SIDE)" != 1 ]; then wait; fi; \
+	done; wait; \
+	for level in $(XTALK_LEVELS); do cat $(XTALK_OUT)/$$level.out; done; \
+	count=0; while read level mode corner session; do \
+		count=$$((count + 1)); log=$(XTALK_OUT)/$$session.log; \
+		if [ ! -f $$log ] || [ ! -f $(XTALK_OUT)/$$session.rc ]; then \
+			echo "measure-xtalk: $$level $$mode $$corner did not run ($$log)"; status=1; \
+		elif ! grep -q "^xtalk: done" $$log; then \
+			echo "measure-xtalk: $$level $$mode $$corner did not finish ($$log)"; status=1; \
+		elif [ "$$(cat $(XTALK_OUT)/$$session.rc)" != 0 ]; then status=1; fi; \
+	done < $(XTALK_OUT)/sessions.txt; \
+	if [ $$count -eq 0 ]; then echo "measure-xtalk: no session listed ($(XTALK_OUT)/sessions.txt)"; status=1; fi; \
+	echo "measure-xtalk: $$count sessions, wall time $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # The crosstalk sessions refuse a faulty input: a tile layout with the
 # routed wires of one loaded net taken out (a wiring fault), a tile SPEF
 # without one net that joins a driver to a load, a SPEF that does not exist
-# and a top without its tile views.  Each must end without "xtalk: done" and
-# name its fault.
+# and a top without its tile views; flat sessions whose netlist folder has
+# no tile SPEF, whose tile SPEF file does not exist, that get a top SPEF
+# file without a tile SPEF file, whose tile netlist was exported from
+# another layout, and whose tile SPEF lacks one net that joins a driver to
+# a load.  Each must end without "xtalk: done" and name its fault.  Then
+# make measure-xtalk must fail on a session that cannot run (a tile folder
+# without final.odb), and xtalk_tables.py on the output that lacks its
+# figures.
 XTALK_FAILS := $(XTALK_OUT)_fails
 XTALK_FAILS_SPEF ?= $(MEASURE_BUILD)/signoff/irc_tile/parasitics/SS.spef
 measure-xtalk-fails:
@@ -379,4 +432,40 @@ measure-xtalk-fails:
 	XT_LEVEL=irc_top XT_CORNER=SS XT_DB=$(XTALK_TOP_DIR)/final.odb XT_TILE_VIEWS=$(XTALK_FAILS)/no_views XT_THREADS=$(MEASURE_THREADS) \
 		XT_OUT=$(XTALK_FAILS)/views $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/views.log 2>&1; \
 	refused $$? $(XTALK_FAILS)/views.log "FAIL: missing or unreadable: .*irc_tile.lef" "a top without its tile views"; \
+	$(XTALK_EXPORT) > $(XTALK_FAILS)/nets.log 2>&1 \
+		|| { echo "measure-xtalk-fails: the flat netlists were not exported ($(XTALK_FAILS)/nets.log)"; status=1; }; \
+	for folder in no_tile_spef short_tile_spef; do \
+		mkdir -p $(XTALK_FAILS)/$$folder; \
+		for file in $(XTALK_NETS)/irc_top.* $(XTALK_NETS)/irc_tile.v $(XTALK_NETS)/irc_tile.source; do \
+			ln -s $$(readlink -f $$file) $(XTALK_FAILS)/$$folder/; \
+		done; \
+	done; \
+	flat() { XT_LEVEL=flat XT_MODE=func XT_CORNER=SS XT_DB=$(XTALK_TOP_DIR)/final.odb XT_THREADS=$(MEASURE_THREADS) \
+		XT_OUT=$(XTALK_FAILS)/$$1 $(MEASURE_PNR) -exit scripts/measure/xtalk.tcl > $(XTALK_FAILS)/$$1.log 2>&1; }; \
+	XT_TILE_DB=$(XTALK_TILE_DIR)/final.odb XT_NETS_DIR=$(XTALK_FAILS)/no_tile_spef flat flat_no_tile_spef; \
+	refused $$? $(XTALK_FAILS)/flat_no_tile_spef.log "FAIL: missing or unreadable: .*irc_tile.spef" \
+		"a flat session whose netlist folder has no tile SPEF"; \
+	XT_TILE_DB=$(XTALK_TILE_DIR)/final.odb XT_NETS_DIR=$(XTALK_NETS) XT_SPEF=$(XTALK_NETS)/irc_top.spef \
+		XT_TILE_SPEF=$(XTALK_FAILS)/none/SS.spef flat flat_tile_spef; \
+	refused $$? $(XTALK_FAILS)/flat_tile_spef.log "FAIL: missing or unreadable: .*none/SS.spef" \
+		"a flat session whose tile SPEF does not exist"; \
+	XT_TILE_DB=$(XTALK_TILE_DIR)/final.odb XT_NETS_DIR=$(XTALK_NETS) XT_SPEF=$(XTALK_NETS)/irc_top.spef flat flat_top_spef; \
+	refused $$? $(XTALK_FAILS)/flat_top_spef.log "FAIL: a flat session takes SPEF files of both levels or of neither" \
+		"a flat session with a top SPEF and no tile SPEF"; \
+	XT_TILE_DB=$(XTALK_FAILS)/tile_unwired.odb XT_NETS_DIR=$(XTALK_NETS) flat flat_other_tile; \
+	refused $$? $(XTALK_FAILS)/flat_other_tile.log "FAIL: .*irc_tile.v was exported from .*, not from .*tile_unwired.odb" \
+		"a flat session whose tile netlist comes from another layout"; \
+	$(MEASURE_PYTHON) scripts/measure/bad_inputs.py spef $(XTALK_NETS)/irc_tile.spef $(XTALK_FAILS)/short_tile_spef/irc_tile.spef \
+		|| status=1; \
+	XT_TILE_DB=$(XTALK_TILE_DIR)/final.odb XT_NETS_DIR=$(XTALK_FAILS)/short_tile_spef flat flat_short_tile_spef; \
+	refused $$? $(XTALK_FAILS)/flat_short_tile_spef.log "FAIL: [0-9]+ drivers without parasitics on nets with loads" \
+		"a flat session whose tile SPEF lacks one loaded net"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) measure-xtalk XTALK_LEVELS=irc_tile XTALK_MODES=func \
+		XTALK_CORNERS=SS XTALK_TILE_DIR=$(XTALK_FAILS)/no_layout XTALK_OUT=$(XTALK_FAILS)/no_layout_out \
+		> $(XTALK_FAILS)/no_layout.txt 2>&1; \
+	refused $$? $(XTALK_FAILS)/no_layout.txt "measure-xtalk: irc_tile func SS did not finish" \
+		"make measure-xtalk with a session that cannot run"; \
+	$(MEASURE_PYTHON) scripts/measure/xtalk_tables.py $(XTALK_FAILS)/no_layout_out > $(XTALK_FAILS)/no_layout_tables.txt 2>&1; \
+	refused $$? $(XTALK_FAILS)/no_layout_tables.txt "xtalk_tables: .*irc_tile_SS/summary.txt is missing" \
+		"the tables of an output without a session's figures"; \
 	exit $$status

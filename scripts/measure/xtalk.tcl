@@ -1,11 +1,18 @@
-# Crosstalk terms in the timing of one level's layout, at one corner
+# Crosstalk terms in the timing of one level's layout, at one corner, in one
+# mode
 #
 # One session loads a level's final database with the Liberty of one corner
 # (for the top also the SRAMs' Liberty and the tile's LEF and Liberty view of
-# that corner), the functional SDC behind the clock tree, and parasitics:
-# the layout tool's own extraction with the coupling pairs kept (as the flow
-# extracts, extract_parasitics -for_timing, plus -pairs), or a SPEF file
-# read with its couplings kept.  It then times the layout five ways:
+# that corner), the SDC of one mode (functional or scan shift) behind the
+# clock tree, and parasitics: the layout tool's own extraction with the
+# coupling pairs kept (as the flow extracts, extract_parasitics -for_timing,
+# plus -pairs), or a SPEF file read with its couplings kept.  The level
+# "flat" is the top with the sixteen tiles' netlists and parasitics instead
+# of their views: the netlists and SPEF files that scripts/measure/export.sh
+# exported from the two databases (make measure-nets), loaded by
+# scripts/measure/flat_load.tcl with the couplings kept, or the same
+# netlists with a top and a tile SPEF file given (read_spef -path for each
+# tile copy).  It then times the layout five ways:
 #
 #   plain    the timer's tables alone, as the flow and sign-off time it
 #   aim      set_signoff_aim with the tool's defaults and
@@ -19,7 +26,10 @@
 #
 # and writes, into XT_OUT:
 #   summary.txt      FIGURE lines: worst slack and total negative slack of
-#                    setup and hold for each way, the crosstalk loss
+#                    setup and hold for each way, the crosstalk loss, and
+#                    the failing endpoints of the corner's check (plain, aim,
+#                    xtalk) by where their worst path starts and ends:
+#                    inside one tile, across the tile's ports, in the top
 #   paths.rpt        the worst XT_PATHS paths with crosstalk terms (setup at
 #                    a slow corner, hold at a fast one), one per endpoint
 #   paths.tsv        the same paths: slack with and without crosstalk terms
@@ -29,8 +39,14 @@
 #                    lists
 #   nets_late.tsv    the XT_NETS nets whose late delay grows most
 #   nets_early.tsv   the XT_NETS nets whose early delay shrinks most
+#   ports.tsv        for each port of the tile (by name, all bits and, at
+#                    the top and flat, all sixteen copies), the worst slack
+#                    of the corner's check through it, plain, under the aim
+#                    and with crosstalk terms: at the tile its port budgets,
+#                    at the top the tile's Liberty view, flat the paths on
+#                    both sides of the port
 # What the session read and did goes to its output (make measure-xtalk
-# keeps it as XTALK_OUT/LEVEL_CORNER.log).
+# keeps it as XTALK_OUT/SESSION.log).
 #
 # A net's delay is the stage from its driver's input to its loads: the
 # driver's cell arc and the wire arc to a load.  Its crosstalk delta is the
@@ -41,14 +57,25 @@
 # stay, so a delta does not carry over into the next stage.  For each listed
 # net the layers and lengths come from its routed wires, and the neighbours
 # are the nets it couples to, by coupling capacitance (report_net_couplings).
+# A flat session has no routed wires: it lists no layers or lengths and says
+# so in their fields.
 #
 # Environment:
-#   XT_LEVEL        irc_tile or irc_top
-#   XT_DB           the level's final database (final.odb)
+#   XT_LEVEL        irc_tile, irc_top or flat
+#   XT_MODE         func or shift (default func)
+#   XT_DB           the level's final database (final.odb); flat: the top's,
+#                   from which XT_NETS_DIR/irc_top.v must have been exported
+#   XT_TILE_DB      flat: the tile's final database, from which
+#                   XT_NETS_DIR/irc_tile.v must have been exported
 #   XT_TILE_VIEWS   for irc_top: folder of irc_tile.lef and irc_tile_*.lib
+#   XT_NETS_DIR     flat: folder of irc_top.v, irc_tile.v, their .source
+#                   files and SPEF files (export.sh)
 #   XT_CORNER       SS or FF (TT also runs)
-#   XT_SDC          constraints (default constraints/LEVEL_func.sdc)
+#   XT_SDC          constraints (default constraints/LEVEL_MODE.sdc; flat:
+#                   constraints/irc_top_MODE.sdc)
 #   XT_SPEF         SPEF file to read; empty takes the tool's extraction
+#                   (flat: the SPEF files of XT_NETS_DIR); flat: the top's
+#   XT_TILE_SPEF    flat: the tile's SPEF file, given with XT_SPEF
 #   XT_OUT          output folder
 #   XT_THREADS      threads (default 4)
 #   XT_PATHS        paths to list (default 10)
@@ -59,8 +86,10 @@
 # also exits 1 on a missing or unreadable input, a read error, a wiring
 # fault of the layout (check_wiring), a driver without parasitics whose net
 # has loads, a variant of the aim that does not take effect, or a report
-# that gives nothing to list.  It prints "xtalk: done" once every report is
-# written, and then the verdict.
+# that gives nothing to list; a flat session also on netlists exported from
+# other databases than XT_DB and XT_TILE_DB, on a top SPEF without a tile
+# SPEF (or the reverse) and on a missing tile copy.  It prints "xtalk: done"
+# once every report is written, and then the verdict.
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -73,13 +102,16 @@ proc xt_env {name {default ""}} {
 
 set xt_level [xt_env XT_LEVEL]
 set xt_corner [xt_env XT_CORNER SS]
+set xt_mode [xt_env XT_MODE func]
 set xt_db [xt_env XT_DB]
 set xt_spef [xt_env XT_SPEF]
-set xt_out [xt_env XT_OUT build/measure/xtalk/${xt_level}_$xt_corner]
-set xt_sdc [xt_env XT_SDC constraints/${xt_level}_func.sdc]
+set xt_design [expr {$xt_level eq "flat" ? "irc_top" : $xt_level}]
+set xt_session ${xt_level}_$xt_corner[expr {$xt_mode eq "func" ? "" : "_$xt_mode"}]
+set xt_out [xt_env XT_OUT build/measure/xtalk/$xt_session]
+set xt_sdc [xt_env XT_SDC constraints/${xt_design}_$xt_mode.sdc]
 set xt_paths [xt_env XT_PATHS 10]
 set xt_nets [xt_env XT_NETS 20]
-set xt_tag "$xt_level $xt_corner"
+set xt_tag "$xt_level $xt_corner $xt_mode"
 
 proc xt_fail {message} {
   puts "xtalk: $::xt_tag: FAIL: $message"
@@ -103,11 +135,14 @@ proc xt_run {what script} {
   }
 }
 
-if {$xt_level ni {irc_tile irc_top}} {
-  xt_fail "XT_LEVEL '$xt_level' is neither irc_tile nor irc_top"
+if {$xt_level ni {irc_tile irc_top flat}} {
+  xt_fail "XT_LEVEL '$xt_level' is none of irc_tile, irc_top, flat"
 }
 if {$xt_corner ni {SS TT FF}} {
   xt_fail "XT_CORNER '$xt_corner' is none of SS, TT, FF"
+}
+if {$xt_mode ni {func shift}} {
+  xt_fail "XT_MODE '$xt_mode' is neither func nor shift"
 }
 foreach {name value} [list XT_DB $xt_db] {
   if {$value eq ""} {
@@ -119,64 +154,170 @@ set xt_side [expr {$xt_check eq "hold" ? "min" : "max"}]
 file delete -force $xt_out
 file mkdir $xt_out
 set summary_file [file join $xt_out summary.txt]
+xt_file $xt_sdc
 
 # Design
 set_thread_count [xt_env XT_THREADS 4]
 set names {SS slow TT typical FF fast}
-if {$xt_level eq "irc_top"} {
-  set views [xt_env XT_TILE_VIEWS]
-  if {$views eq ""} {
-    xt_fail "XT_TILE_VIEWS is not given"
+set xt_tiles {}
+for {set r 0} {$r < 4} {incr r} {
+  for {set c 0} {$c < 4} {incr c} {
+    lappend xt_tiles u_tile_r${r}c${c}
   }
-  set tile_lef [xt_file $views/irc_tile.lef]
-  set tile_lib [xt_file $views/irc_tile_[dict get $names $xt_corner].lib]
-  set ::env(PNR_EXTRA_LEFS) [list [xt_file $flow_platform/lef/fakeram7_256x32.lef] \
-    [xt_file $flow_platform/lef/fakeram7_64x256.lef] $tile_lef]
-  set ::env(PNR_EXTRA_LIBS_$xt_corner) [list [xt_file $flow_platform/lib/NLDM/fakeram7_256x32.lib] \
-    [xt_file $flow_platform/lib/NLDM/fakeram7_64x256.lib] $tile_lib]
-  xt_note "tiles by $tile_lef and $tile_lib"
+}
+if {$xt_level eq "flat"} {
+  # The top's netlist with the sixteen tiles' netlists and parasitics, as
+  # the flat timing of make measure-timing loads them (flat_load.tcl), from
+  # netlists exported from the two databases given
+  source [file join [file dirname [info script]] common.tcl]
+  set nets_dir [xt_env XT_NETS_DIR]
+  set tile_db [xt_env XT_TILE_DB]
+  set tile_spef [xt_env XT_TILE_SPEF]
+  foreach {name value} [list XT_NETS_DIR $nets_dir XT_TILE_DB $tile_db] {
+    if {$value eq ""} {
+      xt_fail "$name is not given"
+    }
+  }
+  foreach {design database} [list irc_top $xt_db irc_tile $tile_db] {
+    xt_file $nets_dir/$design.v
+    set in [open [xt_file $nets_dir/$design.source]]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^database (\S+)} $text -> exported]} {
+      xt_fail "$nets_dir/$design.source names no database"
+    }
+    set wanted [exec readlink -f [xt_file $database]]
+    if {$exported ne $wanted} {
+      xt_fail "$nets_dir/$design.v was exported from $exported, not from $wanted"
+    }
+    if {![regexp -line {^database_mtime (.+)$} $text -> stamp] ||
+        $stamp ne "[clock format [file mtime $wanted] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"} {
+      xt_fail "$nets_dir/$design.v is older than $wanted (export again: make measure-nets)"
+    }
+    set exported_parasitics($design) unknown
+    regexp -line {^parasitics (.*)$} $text -> exported_parasitics($design)
+    xt_note "$design netlist $nets_dir/$design.v, exported from $exported"
+  }
+  if {($xt_spef eq "") != ($tile_spef eq "")} {
+    xt_fail "a flat session takes SPEF files of both levels or of neither: XT_SPEF '$xt_spef', XT_TILE_SPEF '$tile_spef'"
+  }
+  if {$xt_spef eq ""} {
+    set load_dir $nets_dir
+    set top_file [xt_file [measure_spef $nets_dir irc_top $xt_corner]]
+    set tile_file [xt_file [measure_spef $nets_dir irc_tile $xt_corner]]
+    set parasitics "the layout tool's extraction exported with the netlists ([file tail $top_file] $exported_parasitics(irc_top), [file tail $tile_file] $exported_parasitics(irc_tile))"
+    set xt_source extraction
+  } else {
+    # The given SPEF files beside the exported netlists, under the names
+    # that flat_load.tcl reads
+    set load_dir [file join $xt_out nets]
+    file mkdir $load_dir
+    set top_file [xt_file $xt_spef]
+    set tile_file [xt_file $tile_spef]
+    foreach {link target} [list irc_top.v $nets_dir/irc_top.v irc_tile.v $nets_dir/irc_tile.v \
+        irc_top_$xt_corner.spef $top_file irc_tile_$xt_corner.spef $tile_file] {
+      file link -symbolic [file join $load_dir $link] [file normalize $target]
+    }
+    set parasitics "SPEF [file tail [file dirname [file dirname $top_file]]]/[file tail [file dirname $top_file]]/[file tail $top_file] (top) and [file tail [file dirname [file dirname $tile_file]]]/[file tail [file dirname $tile_file]]/[file tail $tile_file] (each tile)"
+    set xt_source spef
+  }
+  set ::env(MEASURE_NETS) $load_dir
+  set ::env(MEASURE_CORNER) $xt_corner
+  set ::env(MEASURE_SDC) $xt_sdc
+  set ::env(MEASURE_THREADS) [xt_env XT_THREADS 4]
+  # flat_load.tcl reads each SPEF file with its couplings kept, for
+  # report_net_couplings (timing counts them as ground either way: help
+  # read_spef)
+  rename read_spef xt_read_spef
+  proc read_spef {args} {
+    xt_read_spef -keep_capacitive_coupling {*}$args
+  }
+  xt_run "flat design (flat_load.tcl)" {
+    source [file join [file dirname [info script]] flat_load.tcl]
+  }
+  rename read_spef ""
+  rename xt_read_spef read_spef
+  foreach tile $xt_tiles {
+    if {[get_cells -quiet $tile] eq ""} {
+      xt_fail "no tile copy $tile in $nets_dir/irc_top.v"
+    }
+  }
+  set copies [llength [get_cells -quiet u_tile_*]]
+  if {$copies != 16} {
+    xt_fail "$copies tile copies in $nets_dir/irc_top.v, not 16"
+  }
+  # The functional SDC cuts the paths to each tile's scan_in pin; flat, that
+  # pin is a module's, which the SDC's exception cannot name, so the same
+  # cut is made through it (as flat_timing.tcl does)
+  if {$xt_mode eq "func"} {
+    set_false_path -through [get_pins u_tile_r*c*/scan_in]
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [$block getName] ne "irc_top"} {
+    xt_fail "the flat design holds no block named irc_top"
+  }
+  xt_note "flat design: irc_top.v with 16 copies of irc_tile.v, [llength [get_cells -hierarchical -quiet *]] cells and modules"
+  xt_note "SDC $xt_sdc, read behind the clock tree by flat_load.tcl"
+  xt_note "check_wiring: not run, since a flat session reads netlists and SPEF files without routed wires; the irc_tile and irc_top sessions check the same databases"
+  set_signoff_aim -off
+  set_signoff_parts -reset
 } else {
-  set ::env(PNR_EXTRA_LEFS) ""
-  set ::env(PNR_EXTRA_LIBS_$xt_corner) ""
-}
-xt_run "LEF" { flow_read_lefs }
-xt_run "Liberty of $xt_corner" {
-  foreach lib [flow_lib_files $xt_corner] {
-    read_liberty [xt_file $lib]
+  if {$xt_level eq "irc_top"} {
+    set views [xt_env XT_TILE_VIEWS]
+    if {$views eq ""} {
+      xt_fail "XT_TILE_VIEWS is not given"
+    }
+    set tile_lef [xt_file $views/irc_tile.lef]
+    set tile_lib [xt_file $views/irc_tile_[dict get $names $xt_corner].lib]
+    set ::env(PNR_EXTRA_LEFS) [list [xt_file $flow_platform/lef/fakeram7_256x32.lef] \
+      [xt_file $flow_platform/lef/fakeram7_64x256.lef] $tile_lef]
+    set ::env(PNR_EXTRA_LIBS_$xt_corner) [list [xt_file $flow_platform/lib/NLDM/fakeram7_256x32.lib] \
+      [xt_file $flow_platform/lib/NLDM/fakeram7_64x256.lib] $tile_lib]
+    xt_note "tiles by $tile_lef and $tile_lib"
+  } else {
+    set ::env(PNR_EXTRA_LEFS) ""
+    set ::env(PNR_EXTRA_LIBS_$xt_corner) ""
   }
-}
-xt_run "database $xt_db" { read_db [xt_file $xt_db] }
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne $xt_level} {
-  xt_fail "$xt_db holds no block named $xt_level"
-}
-xt_note "database $xt_db, block [$block getName], [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
-# The routed wires must join every pin: an open net would be timed with
-# parasitics of part of its wires
-set faults [check_wiring]
-if {![string is integer -strict $faults] || $faults != 0} {
-  xt_fail "check_wiring finds $faults wiring faults in $xt_db"
-}
-xt_note "check_wiring: no wiring fault"
-xt_note "kept in the database: set_signoff_aim '[get_signoff_aim]', set_signoff_parts '[get_signoff_parts]'"
-set_signoff_aim -off
-set_signoff_parts -reset
-set ::clock_tree_built 1
-xt_run "SDC $xt_sdc" { read_sdc [xt_file $xt_sdc] }
-set_propagated_clock [all_clocks]
-flow_rc
+  xt_run "LEF" { flow_read_lefs }
+  xt_run "Liberty of $xt_corner" {
+    foreach lib [flow_lib_files $xt_corner] {
+      read_liberty [xt_file $lib]
+    }
+  }
+  xt_run "database $xt_db" { read_db [xt_file $xt_db] }
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [$block getName] ne $xt_level} {
+    xt_fail "$xt_db holds no block named $xt_level"
+  }
+  xt_note "database $xt_db, block [$block getName], [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+  # The routed wires must join every pin: an open net would be timed with
+  # parasitics of part of its wires
+  set faults [check_wiring]
+  if {![string is integer -strict $faults] || $faults != 0} {
+    xt_fail "check_wiring finds $faults wiring faults in $xt_db"
+  }
+  xt_note "check_wiring: no wiring fault"
+  xt_note "kept in the database: set_signoff_aim '[get_signoff_aim]', set_signoff_parts '[get_signoff_parts]'"
+  set_signoff_aim -off
+  set_signoff_parts -reset
+  set ::clock_tree_built 1
+  xt_run "SDC $xt_sdc" { read_sdc [xt_file $xt_sdc] }
+  xt_note "SDC $xt_sdc, read behind the clock tree"
+  set_propagated_clock [all_clocks]
+  flow_rc
 
-# Parasitics
-if {$xt_spef eq ""} {
-  xt_run "extraction" {
-    extract_parasitics -for_timing -pairs -ext_model_file [xt_file $flow_platform/rcx_patterns.rules]
+  # Parasitics
+  if {$xt_spef eq ""} {
+    xt_run "extraction" {
+      extract_parasitics -for_timing -pairs -ext_model_file [xt_file $flow_platform/rcx_patterns.rules]
+    }
+    set parasitics "the layout tool's extraction (extract_parasitics -for_timing -pairs, rcx_patterns.rules)"
+    set xt_source extraction
+  } else {
+    xt_run "SPEF $xt_spef" { read_spef -keep_capacitive_coupling [xt_file $xt_spef] }
+    set parasitics "SPEF [file tail [file dirname [file dirname $xt_spef]]]/[file tail [file dirname $xt_spef]]/[file tail $xt_spef]"
+    set xt_source spef
   }
-  set parasitics "the layout tool's extraction (extract_parasitics -for_timing -pairs, rcx_patterns.rules)"
-  set xt_source extraction
-} else {
-  xt_run "SPEF $xt_spef" { read_spef -keep_capacitive_coupling [xt_file $xt_spef] }
-  set parasitics "SPEF [file tail [file dirname [file dirname $xt_spef]]]/[file tail [file dirname $xt_spef]]/[file tail $xt_spef]"
-  set xt_source spef
 }
 xt_note "parasitics: $parasitics"
 
@@ -235,8 +376,8 @@ xt_note "[llength $unannotated] drivers without parasitics, every one on a net w
 # Figures of one way of timing
 set summary {}
 proc xt_figure {name value unit limit verdict} {
-  set line [format "FIGURE %s %s %s limit %s %s (%s %s, %s)" $name $value $unit $limit $verdict \
-    $::xt_level $::xt_corner $::xt_source]
+  set line [format "FIGURE %s %s %s limit %s %s (%s %s %s, %s)" $name $value $unit $limit $verdict \
+    $::xt_level $::xt_corner $::xt_mode $::xt_source]
   puts $line
   lappend ::summary $line
 }
@@ -271,8 +412,9 @@ proc xt_slacks {way} {
 
 # Delays of every timing arc from a driver's input to its loads, by driver
 # pin: {cell {rise {min max} fall {min max}} wire {rise {min max} fall {min max}}}
-# with the largest delay of each kind and transition at the driver
-set drivers [concat [get_pins -quiet -hierarchical -filter "direction==output"] \
+# with the largest delay of each kind and transition at the driver; the
+# pins of a flat session's tile copies (modules) have no arcs of their own
+set drivers [concat [get_pins -quiet -hierarchical -filter "direction==output&&is_hierarchical==0"] \
   [lmap port [all_inputs] {sta::get_port_pin $port}]]
 proc xt_arcs {} {
   set result [dict create]
@@ -303,8 +445,133 @@ proc xt_arcs {} {
   return $result
 }
 
+# The tile's ports by name (all bits; at the top and flat all sixteen
+# copies): at the tile its own ports, with the SDC's budgets outside; at the
+# top the pins of the tile's Liberty view; flat the copies' module pins, with
+# the paths on both sides
+set port_names [dict create]
+if {$xt_level eq "irc_tile"} {
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set port_names [regsub {\[\d+\]$} [get_full_name $port] ""] [get_property $port direction]
+  }
+} else {
+  foreach pin [get_pins -quiet u_tile_r0c0/*] {
+    dict set port_names [regsub {\[\d+\]$} [file tail [get_full_name $pin]] ""] [get_property $pin direction]
+  }
+}
+dict unset port_names clk
+if {[dict size $port_names] == 0} {
+  xt_fail "no tile port found"
+}
+set port_pins [dict create]
+foreach {name direction} $port_names {
+  if {$xt_level eq "irc_tile"} {
+    set pins [lsort -unique [get_ports -quiet [list $name "$name\[*\]"]]]
+    set how [expr {$direction eq "input" ? "-from" : "-to"}]
+  } else {
+    set pins [lsort -unique [get_pins -quiet [list u_tile_r*c*/$name "u_tile_r*c*/$name\[*\]"]]]
+    set how [expr {$xt_level eq "irc_top" && $direction eq "input" ? "-to" : "-through"}]
+  }
+  if {[llength $pins] == 0} {
+    xt_fail "no pin of tile port $name"
+  }
+  dict set port_pins $name [list $how $pins]
+}
+
+# Worst slack of the corner's check through each tile port, with the
+# startpoint and endpoint of its path
+proc xt_ports {way} {
+  set result [dict create]
+  foreach {name entry} $::port_pins {
+    lassign $entry how pins
+    set paths [find_timing_paths -path_delay $::xt_side $how $pins -group_path_count 1 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack]} {
+        xt_fail "$way: slack '$slack' through tile port $name is not a number"
+      }
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    dict set result $name $worst
+  }
+  return $result
+}
+
+# Failing endpoints of the corner's check by where their worst path starts
+# and ends: inside one tile, across the tile's ports (from an input port or
+# to an output port of the tile; at the top from or to a pin of a tile; flat
+# between two tiles, between a tile and the top, or out of a tile and back
+# into it), or in the top alone.  A flat path that starts and ends in one
+# tile is out and back when the worst path to its endpoint through one of
+# the tile's outputs and then one of its inputs has the endpoint's worst
+# slack.
+proc xt_place {name} {
+  if {[regexp {^(u_tile_r\d+c\d+)/} $name -> tile]} {
+    return $tile
+  }
+  return top
+}
+proc xt_slack_of {path way} {
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack]} {
+    xt_fail "$way: path slack '$slack' is not a number"
+  }
+  return $slack
+}
+proc xt_classes {way} {
+  set counts [dict create inside_tile 0 across_ports 0 top 0]
+  set back [dict create]
+  if {$::xt_level eq "flat"} {
+    foreach tile $::xt_tiles {
+      set outs [get_pins -quiet $tile/* -filter "direction==output"]
+      set ins [get_pins -quiet $tile/* -filter "direction==input"]
+      foreach path [find_timing_paths -path_delay $::xt_side -through $outs -through $ins \
+          -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
+        dict set back [get_full_name [get_property $path endpoint]] [xt_slack_of $path $way]
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay $::xt_side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
+    set slack [xt_slack_of $path $way]
+    if {$slack >= 0} {
+      continue
+    }
+    set start_pin [get_property $path startpoint]
+    set end_pin [get_property $path endpoint]
+    if {$::xt_level eq "irc_tile"} {
+      set class [expr {[sta::Pin_is_top_level_port $start_pin] || [sta::Pin_is_top_level_port $end_pin] ? "across_ports" : "inside_tile"}]
+    } else {
+      set end_name [get_full_name $end_pin]
+      set start [xt_place [get_full_name $start_pin]]
+      set end [xt_place $end_name]
+      if {$start eq "top" && $end eq "top"} {
+        set class top
+      } elseif {$start ne $end || $::xt_level eq "irc_top"} {
+        set class across_ports
+      } elseif {[dict exists $back $end_name] && abs([dict get $back $end_name] - $slack) < 1e-3} {
+        set class across_ports
+      } else {
+        set class inside_tile
+      }
+    }
+    dict incr counts $class
+  }
+  foreach class {inside_tile across_ports top} {
+    if {($::xt_level eq "irc_tile" && $class eq "top") || ($::xt_level eq "irc_top" && $class eq "inside_tile")} {
+      continue
+    }
+    xt_figure ${::xt_check}_failing_endpoints_${class}_$way [dict get $counts $class] endpoints none info
+  }
+}
+
 # Plain timing
 set plain [xt_slacks plain]
+set ports_plain [xt_ports plain]
+xt_classes plain
 xt_figure endpoints [sta::endpoint_count] endpoints none info
 
 # The aim without and with crosstalk terms
@@ -319,9 +586,11 @@ if {[string first "-crosstalk_terms 0" [get_signoff_parts]] < 0} {
 }
 xt_note "aim: set_signoff_aim $aim_options; parts without crosstalk: [get_signoff_parts]"
 set aim [xt_slacks aim]
+set ports_aim [xt_ports aim]
+xt_classes aim
 set arcs_off [xt_arcs]
 set end_slack_off [dict create]
-foreach pin [concat [get_pins -quiet -hierarchical -filter "direction==input"] \
+foreach pin [concat [get_pins -quiet -hierarchical -filter "direction==input&&is_hierarchical==0"] \
     [lmap port [all_outputs] {sta::get_port_pin $port}]] {
   dict set end_slack_off $pin [list [get_property $pin slack_min] [get_property $pin slack_max]]
 }
@@ -331,6 +600,33 @@ if {[string first "-crosstalk_terms 1" [get_signoff_parts]] < 0 && [get_signoff_
   xt_fail "set_signoff_parts -crosstalk_terms 1 did not take effect: '[get_signoff_parts]'"
 }
 set xtalk [xt_slacks xtalk]
+set ports_xtalk [xt_ports xtalk]
+xt_classes xtalk
+set out [open [file join $xt_out ports.tsv] w]
+puts $out "# generated by scripts/measure/xtalk.tcl: $xt_level $xt_corner $xt_mode, $parasitics"
+puts $out "# worst $xt_check slack through each port of the tile (all bits[expr {$xt_level eq "irc_tile" ? ", paths from an input or to an output" : " of the sixteen copies"}]): plain, under set_signoff_aim $aim_options with -crosstalk_terms 0 (aim) and 1 (xtalk); the path of the worst slack with crosstalk terms; slacks in ps, none where no path is timed"
+puts $out [join {port direction pins slack_plain_ps slack_aim_ps slack_xtalk_ps loss_ps startpoint endpoint} \t]
+set ports_timed 0
+foreach {name entry} $port_pins {
+  set row [list $name [dict get $port_names $name] [llength [lindex $entry 1]]]
+  foreach way {plain aim xtalk} {
+    set worst [dict get [set ports_$way] $name]
+    lappend row [expr {$worst eq "" ? "none" : [format %.1f [lindex $worst 0]]}]
+  }
+  set worst [dict get $ports_xtalk $name]
+  if {$worst ne "" && [lindex $row 4] ne "none"} {
+    incr ports_timed
+    lappend row [format %.1f [expr {[lindex $row 4] - [lindex $row 5]}]] [lindex $worst 1] [lindex $worst 2]
+  } else {
+    lappend row none none none
+  }
+  puts $out [join $row \t]
+}
+close $out
+if {$ports_timed == 0} {
+  xt_fail "no $xt_check path through a tile port"
+}
+xt_note "ports.tsv: $xt_check paths through $ports_timed of [dict size $port_pins] tile ports"
 set arcs_on [xt_arcs]
 
 # Loss from the crosstalk terms
@@ -399,6 +695,9 @@ xt_figure nets_early_delay_shrunk $hastened nets none info
 # Net details: layers and lengths of its routed wires, its couplings
 set dbu [$block getDbUnitsPerMicron]
 proc xt_layers {net} {
+  if {$::xt_level eq "flat"} {
+    return [list n/a "not available in a flat session (netlists and SPEF files, no routed wires)"]
+  }
   set dbnet [sta::sta_to_db_net $net]
   if {$dbnet eq "NULL" || $dbnet eq ""} {
     return [list 0.0 "no database net"]
@@ -476,11 +775,12 @@ proc xt_net_fields {pin data side} {
   set on_slack [get_property $pin $slack_key]
   return [list [get_full_name $net] [format %.1f $delta] [format %.1f $cell] [format %.1f $wire] $edge \
     [format %.1f $stage_off] [format %.1f $stage_on] [format %.1f $off_slack] [format %.1f $on_slack] $kind \
-    "$driver ($ref)" $fanout $wire_ff $coupled_ff $count [format %.1f $length] $layers $neighbours]
+    "$driver ($ref)" $fanout $wire_ff $coupled_ff $count \
+    [expr {[string is double -strict $length] ? [format %.1f $length] : $length}] $layers $neighbours]
 }
 
 proc xt_header {out what} {
-  puts $out "# generated by scripts/measure/xtalk.tcl: $::xt_level $::xt_corner, $::parasitics"
+  puts $out "# generated by scripts/measure/xtalk.tcl: $::xt_level $::xt_corner $::xt_mode, $::parasitics"
   puts $out "# $what; crosstalk terms: set_signoff_parts -crosstalk_terms 0 and 1 under set_signoff_aim $::aim_options; delays and slacks in ps, lengths in um, capacitance in fF"
 }
 
@@ -577,7 +877,7 @@ set_signoff_parts -reset
 set_signoff_aim -off
 
 set handle [open $summary_file w]
-puts $handle "# generated by scripts/measure/xtalk.tcl: $xt_level $xt_corner, database $xt_db, $parasitics"
+puts $handle "# generated by scripts/measure/xtalk.tcl: $xt_level $xt_corner $xt_mode, SDC $xt_sdc, [expr {$xt_level eq "flat" ? "netlists exported from $xt_db and $tile_db" : "database $xt_db"}], $parasitics"
 puts $handle "# aim: set_signoff_aim $aim_options; ways: plain (no aim), aim (-crosstalk_terms 0), xtalk (-crosstalk_terms 1), wire_off and wire_on (-fitted_terms 0 with -crosstalk_terms 0 and 1)"
 puts $handle [join $summary \n]
 close $handle
