@@ -254,7 +254,8 @@ signoff-top: signoff-tile
 # The project's own checks on the final layouts
 .PHONY: own-checks
 own-checks: scan-proof scan-flush scan-flush-fails xprop xprop-fails reset-random mutants mutants-fails \
-	mutants-proof mutants-proof-fails measure measure-fails spare-cells spare-cells-fails measure-xtalk-release
+	mutants-proof mutants-proof-fails measure measure-fails spare-cells spare-cells-fails measure-xtalk-release \
+	measure-xtalk-fails drop-layers drop-layers-fails
 
 # Timing with the layout tool's crosstalk terms (runs/r_xtalk.rst) on both
 # parasitic sources: the layout tool's extraction and sign-off's SPEF files.
