@@ -7,80 +7,117 @@ holds 16 instances of the hardened tile ``irc_tile`` and four SRAMs, and
 uses every metal layer up to M9.  The ports and their behaviour are in
 ``doc/interface.rst``, the design in ``doc/plan.rst``.
 
-**Which layouts.**  The layouts of release 1.1 are the top run R2 on the
-tile run T10, built by a clean ``make signoff SIGNOFF_RUN_ARGS=--record``
-in a clean clone of commit 7311b5f, with ``build/`` a link to a fresh empty
-folder (outputs in that clone's ``build/pnr/irc_top``,
-``build/pnr/irc_tile``, ``build/signoff/irc_top`` and
-``build/signoff/irc_tile``; ``$REL`` in the commands below is the clone's
-folder; the run's log is ``signoff.log`` beside the clone); their
-sign-off is in ``runs/signoff_irc_top_1.1.txt`` and
-``runs/signoff_irc_tile_1.1.txt``, the read-back of their hand-off in
-``runs/handoff_check_1.1.txt``, and the release notes in
-``doc/release.rst``.  Every figure below names the run and the command
-behind it.  R2 equals the top run G4
-(``build/pnr/irc_top_g4``) and T10 the last build in
-``build/pnr/irc_tile_t9``, the folder of the tile runs T9 and T10
-(``runs/r_h_spares.rst``): every DEF stage from ``floorplan.def`` to
-``final.def`` has the same SHA-256 at both levels, header lines apart
-(``sha256sum`` over the DEF files without their comment and date lines),
-and the two levels' ``final.gds`` files are the same byte for byte.  The
-RTL, the constraints and the synthesized netlists are those of release 1.0
-(the top R1 on the tile T8, commit 875dda6): ``git diff 875dda6 7311b5f --
-rtl constraints`` is empty, and ``build/synth/irc_tile/irc_tile.v`` and
-``build/synth/irc_top/irc_top.v`` of the two release clones have the same
-SHA-256.  After the sign-off the clone was moved to commit 122b6ad, which
-changes run records, documents, pictures and the scan flush's chain tracer
-only (``git diff --stat 7311b5f 122b6ad``); the scan flush was run again
-and the hand-off built there.  What changed from release 1.0
-(``runs/r_h_spares.rst``; ``doc/design_review.rst``, "Release 1.1
-findings"):
+**Which layouts.**  The layouts of release 1.2 are the top run X13 on the
+tile run X6 (``runs/r_x_aim.rst``), built by a clean ``make signoff
+SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 895b8b5, with
+``build/`` a link to a folder of its own (outputs in that clone's
+``build/pnr/irc_top``, ``build/pnr/irc_tile``, ``build/signoff/irc_top``
+and ``build/signoff/irc_tile``; ``$REL`` in the commands below is the
+clone's folder; the run's log is ``signoff.log`` beside the clone).  In
+that run the top's sign-off was killed when the machine ran out of memory
+(``make: *** [Makefile:250: signoff-top] Killed`` in ``signoff.log``, after
+its ``gatesim`` check); it was run again by the same command on the same
+layout, ``signoff run signoff/irc_top.toml --record`` in the clone
+(``signoff_top.log`` beside the clone), followed by
+``scripts/slvt_share.py`` and ``make -k own-checks`` (``own_checks.log``
+beside the clone), the steps that ``make signoff`` runs after it.  The
+tile's sign-off is excerpted in ``runs/signoff_irc_tile_1.2.txt`` and its
+release run (``signoff run signoff/irc_tile.toml --release``,
+``release_tile.log`` beside the clone) in
+``runs/signoff_irc_tile_release_1.2.txt``.  Every figure below names the
+run and the command behind it.
 
-* both levels carry spare cells for metal-only fixes (`Spare cells`_);
-* the tile's rows stand one row (0.27 um) inside its die at the south and
-  north edges, so that the tile's GDS lies within its LEF outline
-  (`Outline and pins`_);
-* the top's control and reset drops to the tiles take the drop rule of the
-  clock and ``scan_en`` drops (0.16 um wide at twice the spacing on M7),
-  the top's repair keeps a slew margin of 25%, and its routed repair aims
-  20 ps past setup;
-* the hand-off carries standalone SDCs, one for each level, mode and corner
-  (`Port budgets`_, ``runs/r_handoff_sdc.rst``).
+The release layouts are those of the runs: the release tile's
+``final.def`` is X6's (``build/pnr/irc_tile_x6/final.def``) and the
+release top's is X13's (``build/pnr/irc_top_x13/final.def``), header
+lines apart: ``sha256sum`` over each DEF without its comment, ``VERSION``
+and ``DATE`` lines gives ``a881c2d1...`` for both tiles and ``7aace247...``
+for both tops.  The RTL, the constraints and the synthesized netlists are
+those of release 1.1 (R2 on T10, commit 7311b5f): ``git diff 7311b5f
+895b8b5 -- rtl constraints`` is empty, and ``build/synth/irc_tile/irc_tile.v``
+and ``build/synth/irc_top/irc_top.v`` of the two release clones have the
+same SHA-256.  So are the outline, the pins and the floorplan: at both
+levels the ``floorplan.def`` and ``pdn.def`` stages of the release clone
+have the SHA-256 of G4's (``build/pnr/irc_top_g4``, equal to R2) and of
+T10's (``build/pnr/irc_tile_t9``), header lines apart, and the
+``DIEAREA``, ``PINS`` and ``ROW`` sections of both ``final.def`` files are
+those of G4 and T10, line for line.  The spare cells are the same cells
+(860 in the top, 686 in the tile, the same names and cell types; the
+spare-cell scripts did not change, ``git diff --stat 7311b5f 895b8b5 --
+flow``), but as the placement around them changed, 429 of the top's and
+626 of the tile's stand up to 2.16 um and 0.81 um from their places in G4
+and T10 (the ``FIXED`` records of ``spare_*`` in the ``final.def`` files;
+`Spare cells`_).
+
+What changed from release 1.1 (``runs/r_x_aim.rst``; ``doc/plan.rst``,
+"Timing with crosstalk"; ``doc/design_review.rst``, "Release 1.2
+findings"), all in the layout flow:
+
+* every step of the flow times under the layout tool's aim at sign-off
+  with its crosstalk terms on (``flow_aim`` in ``flow/common.tcl``:
+  ``set_signoff_aim`` after every read of the SDC, ``-share 0.94`` at the
+  tile and ``1.04`` at the top, ``-coupling 2``), every repair counted and
+  bounded by a budget of 8,000 buffers; the tile's hold repair behind the
+  tree runs without the crosstalk terms (tile runs X1 to X3; top run X1);
+* every port keeps its buffer (``set_signoff_parts -bare_ports 0``; tile
+  run X4 failed sign-off's ``port_buffers`` on 819 ports, X5 passes);
+* a tile scan register of drive 1 whose QN net spans more than 25 um after
+  global placement takes the drive-2 cell of its flavour (tile run X4;
+  in the release tile 2,563 of 4,556 ``SDFHx1`` registers take
+  ``SDFHx2``, ``build/pnr/irc_tile/detail_place.log`` of the clone);
+* the tile's routed repair aims 10 ps past setup (3 ps before; tile run
+  X6);
+* the tile ECO routes again the nets with wiring faults (tile run X5 left
+  one M1 loop);
+* from its second round the top ECO routes again the nets around each
+  marker too (top runs X10 and X10b: one M7 spacing marker on the
+  scan-out drop of r3c0);
+* a repeater halfway on each SRAM input whose driver stands over 100 um
+  from its pin, before the global route (``top_sram_repeaters``; 51 in
+  top run X12; 62 in the release top, ``build/pnr/irc_top/route.log`` of
+  the clone);
+* the clock of the record SRAM of context 0, 148.6 um from its gate's tree
+  (``build/pnr/irc_top/cts.log`` of the clone), comes from a BUFx16f
+  halfway to its pin (``clock_sram_1``), where release 1.1 had a BUFx8
+  beside the pin (top run X13).
+
+The layout tool's crosstalk model, which found release 1.1's tile T10
+missing setup at SS by 225.5 ps and hold at FF by 11.7 ps and its top R2
+by 570.7 and 99.9 ps, finds X6 passing (setup +8.2 ps, hold +10.1 ps) and
+X13 missing setup by 4.4 ps on one path and passing hold (+3.8 ps), on the
+tool's own extraction; on sign-off's SPEF files the top misses by more
+(`Crosstalk`_).  The layouts hold more cells for it: X6 44,518 at 69.6%
+of its core (T10: 65.1%), X13 51,160 (R2: 43,271; ``runs/r_x_aim.rst``).
 
 The block is **not signed off** (see `Not signed off`_).
 
 Outline and pins
 ----------------
 
-The outline is 473.04 x 418.23 um (``DIEAREA`` of R2's ``final.def``;
-``SIZE`` in ``irc_top.lef``, origin 0 0, ``CLASS BLOCK``), as in release
-1.0, and so are the pins: the ``PINS`` and ``ROW`` sections of R2's
-``final.def`` are those of R1's, line for line (the same SHA-256 over each
-section).  The pin map below is read by ``make handoff-pins``
+The outline is 473.04 x 418.23 um (``DIEAREA`` of the release top's
+``final.def``, origin 0 0; ``SIZE`` in ``irc_top.lef``, ``CLASS BLOCK``),
+as in releases 1.0 and 1.1, and so are the pins: the ``DIEAREA``,
+``PINS`` and ``ROW`` sections of the release top's ``final.def`` are
+those of G4 (= R2), line for line (the same SHA-256 over each section).
+The pin map below is read by ``make handoff-pins``
 (``scripts/handoff_check.tcl`` with ``HC_MODE=pins``) from the abstract
 ``irc_top/irc_top.lef`` of a hand-off::
 
   make handoff-pins HANDOFF_CHECK_DIR=$REL/build/handoff HANDOFF_CHECK_OUT=OUT
 
-On the release 1.1 hand-off (the clone's ``build/handoff``, whose abstract
-``make handoff`` wrote from R2's database with ``flow/top/views.tcl``) it
-reads 473.04 x 418.23 um and 182 pins, and the map is that of release
-1.0's hand-off line for line (the same command on both hand-offs).
+On the release 1.1 hand-off it read 473.04 x 418.23 um and 182 pins; the
+release top carries G4's ``PINS`` section unchanged, so the map below
+holds for it too.  The read-back on the release 1.2 hand-off is not
+available: the release 1.2 hand-off had not been built when this was written.
 
-The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of T10's
-``final.def``, ``SIZE`` of its ``irc_tile.lef``), with the pins of release
-1.0 (the ``PINS`` section of T10's ``final.def`` is T8's, the same
-SHA-256).  Its rows now stand inside the die: the release run's flow asked for
-a core 0.135 um inside the die at the south and north edges, and the
-floorplan snapped it to the row grid (the flow now asks for the 0.27 um
-that it gives), so the 345 rows run from y = 0.27 um
-to 93.42 um (``ROW`` records of T10's ``final.def``; IFP-0028 and IFP-0101
-in ``build/pnr/irc_tile/floorplan.log`` of the clone), where T8's 347 rows
-filled the die.  The tile's GDS now lies within its LEF outline:
-``scripts/handoff_gds.py`` on T10's ``final.gds`` and ``irc_tile.lef``
-(``build/pnr/irc_tile`` and its ``views`` in the clone) reads the top
-cell's box as ``(0,0;93.69,93.69)``, the outline exactly, PASS, where T8's
-reached ``(0,-0.023;93.69,93.713)``.
+The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of the release
+tile's ``final.def``, ``SIZE`` of its ``irc_tile.lef``), with the pins
+and rows of release 1.1: the ``PINS`` and ``ROW`` sections of its
+``final.def`` are T10's (the same SHA-256 over each section), so its 345
+rows run from y = 0.27 um to 93.42 um, one row inside the die at the south
+and north edges.  Whether the release tile's GDS lies within its LEF outline is read by
+``scripts/handoff_gds.py`` in ``make handoff-check`` (`Checking a
+hand-off`_), not yet run on release 1.2.
 
 Positions are the pin centres in um along the edge, from the south-west
 corner.  Every signal pin is a rectangle of 0.024 x 0.24 um on a routing
@@ -137,108 +174,65 @@ Routing layers and keep-outs
   (``signoff/irc_top.limits.toml``, ``[routing]``).
 * The M9 obstruction is cut around the M9 supply pins
   (``top_views_open_supply_pins`` in ``flow/top/views.tcl``, from commit
-  01256b5 on): in the abstract of R2 in the release
-  1.1 hand-off it is 45 rectangles over the whole height between and
-  beside the 44 pin shapes, and none of them overlaps a pin (read from the
-  LEF's ``OBS`` and ``PIN`` records; the views script reports "the M9
-  obstruction cut around 44 supply pin shapes", ``build/pnr/irc_top/views``
-  of the clone).
+  01256b5 on).  The release 1.2 abstract is written by ``make handoff``, not yet run;
+  release 1.1's had 45 rectangles over the whole height between and beside
+  the 44 pin shapes, none over a pin.
 * The block asks for no halo: its rows start 2.16 um inside the west edge,
   1.08 um inside the south and north edges and 1.404 um inside the east
-  edge (``top_plan`` in ``flow/top_setup.tcl``; the ``ROW`` records of R2's
-  ``final.def``), its M9 straps run from 0.385 um (``VSS``) and 1.071 um
-  (``VDD``) above the south edge to 1.071 um below the north edge, only the
-  pins touch the edge, and R2's whole GDS lies within the outline
-  (``scripts/handoff_gds.py`` in the release 1.1 hand-off check, under
-  `Checking a hand-off`_).
+  edge (``top_plan`` in ``flow/top_setup.tcl``; the ``ROW`` records of the
+  release top's ``final.def``, which are G4's), its M9 straps run from
+  0.385 um (``VSS``) and 1.071 um (``VDD``) above the south edge to 1.071
+  um below the north edge (the ``pdn.def`` stage is G4's, above), and only
+  the pins touch the edge.  Whether the release top's GDS lies within the outline is read by
+  ``scripts/handoff_gds.py`` in ``make handoff-check``, not yet run on
+  release 1.2.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are 22 straps each on M9, 1.6 um wide at a pitch of
 21.6 um, running north-south over nearly the whole height (``VSS`` from x
-= 6.36 um, ``VDD`` from x = 9.96 um; read by ``make handoff-pins``,
-above).  Join your grid to them on M9.  Inside, M8 straps
-over the tiles' own M6 straps and M7 straps at their crossings feed the
-rails.
+= 6.36 um, ``VDD`` from x = 9.96 um; read by ``make handoff-pins`` on the
+release 1.1 hand-off; the release top's ``pdn.def`` stage is G4's, header
+lines apart).  Join your grid to them on M9.  Inside, M8 straps over the
+tiles' own M6 straps and M7 straps at their crossings feed the rails.
 
 The block allows 3% static IR drop per rail from its M9 pins to any cell:
 2% in the top's grid and 1% inside the tiles
 (``signoff/irc_top.limits.toml``, ``ir_drop_pct``).  Both sign-off runs
 take the supplies as ideal at the pins, so your grid must deliver the
 supply at the M9 pins within your own budget.  Measured by the release
-1.1 run's sign-off (``ir`` in the clone's
+1.2 run's sign-off (``ir`` in the clone's
 ``build/signoff/irc_top/report.json`` and
-``build/signoff/irc_tile/report.json``): top R2 1.95% VDD (13.6 mV) and
-0.64% VSS (4.46 mV, at a record SRAM) against 2%; tile T10 0.45% VDD (3.12
-mV) and 0.49% VSS (3.44 mV) against 1%.  R1 read 0.74% VDD (5.15 mV, at an
-input-buffer SRAM).  R2's worst VDD drop lies on one row's rail in the
-strip, y = 154.71 um, from x = 12.58 to 31.21 um (every cell there more
-than 10 mV down: the spare group ``spare_012``, two ``u_loader`` registers
-and fill; ``build/signoff/irc_top/ir/VDD.voltage.csv`` of the clone), so
-the top uses nearly all of its 2% there.
+``build/signoff/irc_tile/report.json``; ``ir/VDD.log`` and ``ir/VSS.log``
+beside them): top X13 0.736% VDD (5.15 mV, at the input-buffer SRAM
+``u_inbuf.g_buf[1]``) and 0.638% VSS (4.47 mV, at the record SRAM
+``u_record.g_ctx[0]``) against 2% (R2: 1.95% VDD and 0.64% VSS); tile X6 0.474% VDD (3.32 mV, at
+``clkbuf_0__04800_``) and 0.474% VSS (3.31 mV) against 1% (T10: 0.45% and
+0.49%).  R2's worst VDD drop, 13.6 mV on one row's rail
+in the strip at y = 154.71 um, is not there: outside the SRAMs no
+standard cell of the release top lies more than 3.10 mV below VDD (the
+clock buffer ``clkbuf_6_1__f_clock_strip_free_out`` at x = 48.6 um, y =
+106.11 um) and the tiles' supply pins 3.44 mV (those of column 2;
+``build/signoff/irc_top/ir/VDD.voltage.csv`` of the clone).  What moved
+the strip's drop was not analysed.
 
 The IR analysis takes the SRAMs' power from the limits, not from their
 Liberty: 4 mW for each of the two ``fakeram7_256x32`` input buffers and 9
 mW for each of the two ``fakeram7_64x256`` records, 26 mW in all
 (``[power]`` of ``signoff/irc_top.limits.toml``).  ``[power]`` of
 ``signoff/irc_top.toml`` names the sign-off's power workload (the bench's
-``test=workload`` over its window), on which sign-off reads 255.6 mW at TT
-for R2 (``power_mw`` of R2's ``report.json``; R1 253.9 mW), each tile
-counted at the 13.51 mW of T10's own workload run (``power_mw`` of T10's
-``report.json``; T8 13.41 mW).  Both figures include the spare cells
-(`Spare cells`_).
+``test=workload`` over its window), on which sign-off reads 266.0 mW at TT for X13 (``power_mw``
+of the top's ``report.json``; R2 255.6 mW), each tile
+counted at the 14.12 mW of X6's own workload run (``power_mw`` of the
+tile's ``report.json``; T10 13.51 mW).  Both figures include the spare
+cells (`Spare cells`_).
 
-Power of the three load cases at TT, from gate-level activity, measured on
-R2 with T10 by the release 1.1 run's own checks (``make own-checks`` in the
-clone, its ``measure-power`` step, on sign-off's netlists and parasitics
-of both levels, spare cells included; every tile takes its activity from
-its own trace; outputs in the clone's ``build/measure/power``,
-``ratios.txt``), over the steady-state windows of ``runs/measure_power.rst``.
-Standard cells only; the SRAMs' power is an estimate from their
-typical-only model and stays out of the ratios.
-
-.. list-table:: R2 with T10, ``build/measure/power/ratios.txt`` of the clone
-   :header-rows: 1
-
-   * - Window (cycles)
-     - Standard cells (mW)
-     - SRAMs, estimate (mW)
-     - Ratio to full load
-     - R1 with T8 (mW)
-   * - Idle, ``idle_1`` (115 to 8,115)
-     - 5.064
-     - 0.52
-     - 2.1% (limit 15%)
-     - 4.600
-   * - Quarter load, ``quarter_1`` (11,884 to 20,241)
-     - 83.129
-     - 0.98
-     - 33.9% / 33.8% (limit 40%)
-     - 81.950
-   * - Quarter load, ``quarter_2`` (20,241 to 28,598)
-     - 83.241
-     - 0.98
-     - 33.9% / 33.8% (limit 40%)
-     - 82.064
-   * - Full load, ``full_2`` (14,110 to 16,480)
-     - 245.195
-     - 1.48
-     - -
-     - 244.011
-   * - Full load, ``full_3`` (16,480 to 19,078)
-     - 246.290
-     - 0.82
-     - -
-     - 245.095
-
-Ratios are against ``full_2`` / ``full_3``.  The R1 column is the release
-1.0 run's measurement the same way (``runs/measure_power.rst``, "Release
-run R1").  Idle rises by 0.46 mW: clock 2.16 against 2.05 mW,
-sequential 1.69 against 1.61 mW and combinational 1.22 against 0.94 mW;
-tiles 1.59 against 1.33 mW and top 3.47 against 3.27 mW (``idle_1`` of
-both runs).  The hand-off
-carries these reports (`Hand-off files`_).
+Power of the three load cases at TT from gate-level activity (``make
+measure-power``, a step of ``make own-checks``, in the clone's
+``build/measure/power``) is not available for release 1.2: the release
+run's own checks had not finished when this was written.  No release 1.1
+figure stands in for it.
 
 Clock
 -----
@@ -248,75 +242,36 @@ corner.  Inside, a clock row along the north edge carries the trunk west on
 M6 and M7 to the array's clock gate, whose row buffer feeds 16 tile drivers
 (``clock_tile_rRcC``, BUFx24; those of rows 0 to 2 behind a delay cell
 ``clock_tile_delay_rRcC``), and to the strip's root; M7 drops reach each
-tile's clock pin (components of R2's ``final.def``, as in R1; clock path
-in ``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the clone; the
-clock row's layout is F16's, ``runs/r_g_top_closure.rst``).  The macro has
-no other clock and no clock output; every clock gate is inside and opens in
-scan shift.
+tile's clock pin (components of the release top's ``final.def``, as in R2;
+clock path in ``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the
+clone; the clock row's layout is F16's, ``runs/r_g_top_closure.rst``).
+The two SRAMs whose clock pin lies more than 25 um from the nearest
+driver of their gate's tree, the input buffer ``u_inbuf.g_buf[0]`` (38.2
+um) and the record ``u_record.g_ctx[0]`` (148.6 um;
+``build/pnr/irc_top/cts.log`` of the clone), hang on a clock buffer of
+their own, which release 1.2 makes a BUFx16f halfway to the pin
+(``clock_sram_0`` and ``clock_sram_1`` in ``final.def``;
+``clock_srams_reconnect`` in ``flow/top/clock.tcl``, run X13), where
+release 1.1 had a BUFx8 beside the pin.
+The macro has no other clock and no clock output; every clock gate is
+inside and opens in scan shift.
 
-Insertion delay from the ``clk`` pin, flat over the top's and the tiles'
-registers (85,642: 8,122 in the top, its 8,068 flip-flops and 54 spare
-flip-flops, and 4,845 in each tile, 4,796 and 49 spares), each register's
-arrival taken midway between its early and late arrival.  Measured on R2
-with T10 by the release 1.1 run's own checks (``make own-checks`` in the
-clone, its ``measure-timing`` step, on sign-off's netlists and parasitics
-of both levels; outputs in the clone's ``build/measure/timing``, the table
-in ``signoff.log`` beside the clone).  The two modes share the clock tree,
-so their clock figures are equal.
+Insertion delay and skew flat over the top's and the tiles' registers
+(``make measure-timing``, a step of ``make own-checks``, in the clone's
+``build/measure/timing``) are not available for release 1.2: the release
+run's own checks had not finished when this was written.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (ps), R2 with T10
-     - SS
-     - TT
-     - FF
-     - Target
-   * - Latest insertion, flat
-     - 547.8
-     - 454.9
-     - 405.2
-     - 595
-   * - Earliest insertion, flat
-     - 466.3
-     - 365.4
-     - 311.0
-     -
-   * - Skew over all registers, flat
-     - 81.5
-     - 89.4
-     - 94.2
-     - 100
-   * - Mean clock arrival at the top's registers, sign-off of R2
-     - 519.6
-     - 418.6
-     - 364.0
-     -
-
-R1 with T8, measured the same way by the release 1.0 run's own checks,
-read 513.9, 429.3 and 385.9 ps of latest insertion and 80.0, 86.7 and 93.5
-ps of skew (``doc/release.rst``).  Where the arrivals lie (flat,
-``build/measure/timing/flat/func/CORNER/clock_by_place.txt`` of the
-clone): at SS the top's registers span 476.4 to 534.5 ps and the tiles'
-registers 466.3 (tile r0c2) to 547.8 ps (tile r3c0), 26.1 to 26.4 ps within
-each tile; at TT the top 388.3 to 432.0 ps and the tiles 365.4 to 454.9
-ps; at FF the top 340.4 to 377.5 ps and the tiles 311.0 to 405.2 ps.  The
-latest register is in tile r3c0 at every corner.
-
-The last row is the mean clock arrival that the port budgets count from
-(below), in the sign-off of R2: 519.6 ps at SS, 418.6 ps at TT and 364.0
-ps at FF (``clock_arrival_clk_func_CORNER_ns`` of R2's ``report.json``,
+The mean clock arrival that the port budgets count from (below), in
+the sign-off of X13, is 525.4 ps at SS, 424.8 ps at TT and 370.5 ps at FF
+(``clock_arrival_clk_func_CORNER_ns`` of the top's ``report.json``,
 equal in ``shift`` to 0.1 ps): the mean over the top's own 8,138 clock
 sinks (8,068 flip-flops, 16 lockup latches and the 54 spare flip-flops),
 with the tiles timed by their Liberty views and not counted (the ``sink``
 rows of ``build/signoff/irc_top/timing/func/CORNER/sta.tsv`` of the
-clone).  This
-is 41.9, 30.1 and 23.2 ps later than R1's 477.6, 388.5 and 340.8 ps: the
-8,084 sinks that R1 had arrive that much later on average in R2 (the same
-rows of both release runs), while the spare flip-flops move the mean by
-less than 0.02 ps.  Its extraction and timing are sign-off's, not the flat
+clone).  This is 5.8, 6.2 and 6.5 ps later than R2's 519.6, 418.6 and
+364.0 ps.  Its extraction and timing are sign-off's, not a flat
 measurement's.  The sign-off run's SDC takes the register clock pin
-nearest to the mean as its reference, ``u_loader.coll_data[126]`` at SS
+nearest to the mean as its reference, ``u_seq.collect_word[102]`` at SS
 (``build/signoff/irc_top/timing/func/SS/effective.sdc``); the standalone
 SDCs of the hand-off name the layout tool's pin (`Port budgets`_).
 Balance the clock of the neighbours that exchange data with the macro to
@@ -326,10 +281,11 @@ Port budgets
 ------------
 
 The budgets are set in ``constraints/irc_top_func.sdc`` and
-``constraints/irc_top_shift.sdc``; the hand-off gives them to a chip team
-as standalone SDCs, one for each mode and corner (below).  Every budget is
-the delay outside the port, counted from the mean clock arrival at the
-macro's own registers: the SDC takes the clock edge as ``-clock clk
+``constraints/irc_top_shift.sdc``, unchanged since release 1.1 (``git diff
+7311b5f 895b8b5 -- constraints`` is empty); the hand-off gives them to a
+chip team as standalone SDCs, one for each mode and corner (below).  Every
+budget is the delay outside the port, counted from the mean clock arrival
+at the macro's own registers: the SDC takes the clock edge as ``-clock clk
 -reference_pin P``, P being the register clock pin nearest to that mean
 at the corner being timed.  An input budget is the time your
 logic may take after the clock edge to deliver the input; an output budget
@@ -362,7 +318,9 @@ Both modes use 27 ps of setup and 8 ps of hold uncertainty, derates of 0.95
 and 1.05 (0.90 and 1.10 on the SRAMs' cells, which have a typical view
 only), a ``BUFx4_ASAP7_75t_L`` driver on every input and a 10 fF load on
 every output.  ``func`` holds ``scan_en`` at 0 and cuts the paths to the
-tiles' ``scan_in`` pins; ``shift`` holds ``scan_en`` at 1.
+tiles' ``scan_in`` pins; ``shift`` holds ``scan_en`` at 1.  None of these
+figures holds a crosstalk term: what the crosstalk model leaves at the
+ports is under `Crosstalk`_.
 
 **Which SDC to read.**  Read ``irc_top_MODE_CORNER.sdc`` of the hand-off,
 the file of the mode (``func``, ``shift``) and corner (``SS``, ``TT``,
@@ -395,54 +353,27 @@ has its own file.  ``make handoff-check`` (``make handoff-sdc-check``
 alone) reads each level at SS, TT and FF, one corner a session, once with
 the sign-off SDC and once with the standalone SDC, and compares the worst
 setup and hold slack of every port; it fails on any difference over 1 ps
-or a port missing from either side.  On the release 1.1 hand-off (``make
-handoff-check`` in the clone, log ``handoff_check.log`` beside it) every
-port of both levels agrees to 0.000 ps in both modes at all three corners
-(tile 3,676 slacks of 1,839 ports, top 326 in ``func`` and 358 in
-``shift`` of 180 ports), and ``make handoff-sdc-check-fails`` there
-(``handoff_fails.log`` beside the clone) refuses a copy of each level's
-``func`` SDC at TT with the origin 20 ps late (largest difference 20.000
-ps), a slack list without its 10th port and the sign-off SDC read as a
-standalone one (52 problems).  The same held on release 1.0's layouts
-(``runs/r_handoff_sdc.rst``).
+or a port missing from either side.  The read-back of the release 1.2 hand-off is not available: the release 1.2 hand-off had not been built when this was written.
 
-P is the pin that the layout tool takes: for R2
-``u_loader.arr_k[2][5]`` at SS, ``u_loader.coll_data[354]`` at TT and
-``u_seq.arow_feed[21]`` at FF, the same in both modes, within 0.01 ps of
-the mean (``handoff.log`` beside the clone).  The sign-off run's own
-sessions took another pin at every level and corner of release 1.1 (for
-R2 ``u_loader.coll_data[126]``, ``u_loader.ld_job[28]`` and
-``tile_sh_feed[139]``, within 0.08 ps of the mean in the layout tool).  SDCs
-written with those pins (``make handoff-sdc HANDOFF_SDC_REFERENCE=signoff
-HANDOFF_SDC_OUT=build/h_integ11/signoff_pins`` with the clone's folders, as
-in ``runs/r_handoff_sdc.rst``, the other files of the release 1.1 hand-off
-linked beside them, and read back by ``make handoff-sdc-check``) move port
-slacks by up to 20.6 ps in the tile (SS, ``xe_o[150]`` hold; 14.0 ps at TT,
-0.2 ps at FF) and 26.8 ps in the top (FF, ``scan_out[0]`` setup; 0.1 ps at
-SS and TT), through the clock path that each pin shares with the ports'
-registers; at FF the hold slack read at the top's ``clk`` port falls from
-10.5 to 3.8 ps.  On release 1.0's layouts the largest moves were 19.5 and
-20.0 ps (``runs/r_handoff_sdc.rst``).  The standalone SDCs reproduce the
-layout tool's reading of the sign-off SDC, not the sign-off run's own.
+The P that the layout tool takes for the release 1.2 hand-off is written by ``make handoff`` (``handoff.log`` beside the clone), not yet run.  The sign-off run's own sessions take the pin nearest to the
+mean in the sign-off tool: ``u_seq.collect_word[102]`` at SS,
+``u_loader.col_data[491]`` at TT and ``u_back.u_mmse.op_a[8]`` at FF,
+the same in both modes (``effective.sdc`` of
+``build/signoff/irc_top/timing/MODE/CORNER`` in the clone).  On release
+1.1 the SDCs written with the sign-off run's pins moved port slacks by up
+to 20.6 ps in the tile and 26.8 ps in the top against the standalone SDCs
+(this document for release 1.1, commit a00419e); that comparison
+(``make handoff-sdc HANDOFF_SDC_REFERENCE=signoff``) was not run on the
+release 1.2 layouts.  The standalone SDCs reproduce the layout tool's
+reading of the sign-off SDC, not the sign-off run's own.
 
 A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
-register, the tiles' 77,520 included, and that mean lies later than the
-top's own registers' (`Clock`_).  Measured so on R2 (the release 1.1 run's
-flat measurement under `Clock`_), setup is met at every corner in both
-modes (worst 0.0 ps at SS, at the lockup latch), but the output ports keep
-only +0.5 ps of hold at FF, on ``m_axis_tdata[46]``, whose required time
-counts from a clock edge at 382.6 ps
-(``build/measure/timing/flat/func/FF/hold.rpt`` of the clone); sign-off of
-R2, which counts from the top's own registers with the tiles by their
-views, gives that port +33.5 ps (``output_hold`` at FF in R2's
-``report.json``).  On release 1.0's layout the flat measurement of F16 and
-F17, on the layout tool's own extraction, missed setup by 7.2 ps at SS on
-the stream ports' paths, and the release 1.0 run's, on sign-off's
-parasitics, met setup and hold (``runs/r_g_top_closure.rst``).  In a flat
-analysis, count the budgets from the top's own registers (the last row of
-the clock table).  The standalone
-SDCs name a register of the top itself as P, so a flat analysis with them
-counts from that register.
+register, the tiles' included, and that mean lies later than the top's own
+registers'.  The release 1.2 run's flat measurement (``make
+measure-timing``) had not finished when this was written.  In a flat
+analysis, count the budgets from the top's own registers (the mean clock
+arrival under `Clock`_); the standalone SDCs name a register of the top
+itself as P, so a flat analysis with them counts from that register.
 
 Reset
 -----
@@ -464,57 +395,23 @@ only test control (no test-mode pin), and every clock gate is open while
 it is high.  Keep ``scan_en`` low in function.  Chain ``k`` runs from
 ``scan_in[k]`` through the 4,796 flops of tile ``k`` (``k = 4R + C``, row 0
 north), a lockup latch (``scan_lockup_*``) and 504 or 505 of the top's
-flops to ``scan_out[k]``.  The spare flip-flops are in no chain.
-Lengths and polarity of R2 on T10, from the flush that ``make
-scan-flush-top`` runs, here on the release 1.1 run's sign-off netlists
-(``final.v`` of the clone's ``build/signoff/irc_top/layout`` and
-``build/signoff/irc_tile/layout``; every chain PASS), with the flush
-script of commit 122b6ad, whose tracer follows the clock inverters
-(``CKINVDC*``) that the timing repair puts on long scan links::
+flops to ``scan_out[k]``.  The spare flip-flops are in no chain.  The
+release 1.2 run's floorplan checks (``scripts/floorplan_check.tcl``, in
+``signoff.log`` beside the clone) find the tile's one chain through 4,796
+of 4,796 flops at its detailed placement, and at the top's clock tree stage
+the 16 chains in that order holding all 8,068 top flops, 504 to 505 each,
+every flop a scan flop but the 54 spares of the top and the 49 of the
+tile; the scan stitch gives chains 3, 7, 11 and 15 505 top flops and the
+others 504 (``build/pnr/irc_top/cts.log`` of the clone).  The scan flush of the release netlists (``make scan-flush`` in ``make
+own-checks``) had not finished when this was written.
 
-  python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
-    $REL/build/signoff/irc_top/layout/final.v \
-    --tile-netlist $REL/build/signoff/irc_tile/layout/final.v
-
-The tile's own chain, by the same script with ``--level tile`` on T10's
-``final.v``, is 4,796 flops long, non-inverting, PASS.  The same lengths
-and polarities came from R1 on T8.  The release 1.1 run's floorplan check
-at R2's clock tree stage (``scripts/floorplan_check.tcl``, in
-``signoff.log`` beside the clone) finds the 16 chains in that order holding
-all 8,068 top flops, 504 to 505 each, and every flop a scan flop but the
-54 spares.  The own checks' flush of the top (``make
-scan-flush``, on netlists written from the final databases, in
-``signoff.log``) failed chain 13 at 7311b5f: its tracer did not follow the
-``CKINVDCx16`` inverter ``rebuffer14217`` that drives ``u_tile_r3c1``'s
-``scan_in`` ("not a scan path").  Commit 122b6ad makes it follow such
-inverters, and its run in the clone passes all 16 chains with the lengths
-and polarities below (``scan_flush_rerun.log`` beside the clone).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Top flops
-     - Shift cycles
-     - ``scan_out`` against ``scan_in``
-   * - 0-2, 4-6, 8-10, 12-14
-     - 504
-     - 5,300
-     - same polarity
-   * - 3, 7, 11, 15
-     - 505
-     - 5,301
-     - inverted
-
-A load takes 53.0 us at 100 MHz.  Each scan flop passes the chain on from
-its inverted output, and a flop that was Q-type before the scan swap has
-an inverter on its D input, so take the relation between chain bits and
-register values from the final netlist.  The four SRAMs are not in the
-chains and have no test bypass.  In R2 the top's part of a chain passes
-through 2 to 10 inverters between its flops (counted by the flush; 0 to 16
-in R1), which the polarity column already includes.  The slews of the
-tiles' ``scan_en`` and ``scan_out`` pins pass sign-off's ``electrical``
-check in R2 (13 of 13 items, ``report.json`` of the clone's
+A load takes 53.0 us at 100 MHz (5,301 shift cycles).  Each scan flop
+passes the chain on from its inverted output, and a flop that was Q-type
+before the scan swap has an inverter on its D input, so take the relation
+between chain bits and register values from the final netlist.  The four
+SRAMs are not in the chains and have no test bypass.  The slews of the tiles' ``scan_en`` and
+``scan_out`` pins pass sign-off's ``electrical`` check of the release top
+with every other pin (13 of 13 items, ``report.json`` of the clone's
 ``build/signoff/irc_top``).
 
 Spare cells
@@ -527,32 +424,27 @@ cells and their placing in ``doc/plan.rst``, "Spare cells".  No fix has
 been made in this release.  ``make spare-cells`` lists every spare by
 group, type, place and orientation (``build/spares/irc_tile.txt`` and
 ``irc_top.txt``) and fails if one is missing, moved, resized, not fixed,
-not kept, not tied or driving a net.  On R2 and T10 (``make spare-cells
-SPARE_TILE_DIR=$REL/build/pnr/irc_tile SPARE_TOP_DIR=$REL/build/pnr/irc_top
-SPARE_OUT=OUT``) it passes at both levels:
+not kept, not tied or driving a net::
 
-* Tile: 686 cells in 49 groups of 14, one group in each square of a 7 x 7
-  grid over the whole core, so 784 groups in the 16 tiles of the macro;
-  68.6 um2, 1.23% of the tile's other standard cells' 5,579.3 um2, every
-  logic cell within 9.4 um of a group.
-* Top: 860 cells in 62 groups, all in the strip and the clock row: 42
-  groups on a 3 x 14 grid over the strip along the west edge (centres at x
-  = 11.4 to 48.1 um), 12 more over the back end's and the sequencer's cells
-  (x = 24.7 to 49.2 um, y = 134 to 310 um), and 8 groups without a
-  flip-flop along the clock row at the north edge (y = 411.9 um, one every
-  52 um); none over the array, its channels or the tie row and column;
-  84.4 um2, 1.54% of the top's other standard cells' 5,499.7 um2, every
-  logic cell within 26.3 um of a group.
+  make spare-cells SPARE_TILE_DIR=$REL/build/pnr/irc_tile \
+    SPARE_TOP_DIR=$REL/build/pnr/irc_top SPARE_OUT=OUT
+
+The release layouts hold the spare cells of release 1.1 by name and cell
+type, 686 in each tile (49 groups of 14) and 860 in the top (62 groups),
+all ``FIXED`` in ``final.def``; the spare-cell scripts are those of
+release 1.1, but as the placement around them changed, 626 of the tile's
+and 429 of the top's cells (in 49 and 36 groups) stand elsewhere than in
+T10 and G4, by at most 0.81 um (tile) and 2.16 um (top) along x and 1.08
+um and 1.35 um along y (``FIXED`` records of ``spare_*`` in the two
+``final.def`` files of each level).  ``make spare-cells`` on the release layouts (a step of ``make
+own-checks``) had not finished when this was written.
 
 A group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
 ``AO21x1``, an ``OA21x2``, an ``XOR2x1``, a ``BUFx2``, a ``BUFx4f``, a
 ``DFFHQNx1`` (not in the clock row's groups), a ``TIELOx1`` that holds
 every spare input of the group low and a ``TIEHIx1``, all LVT, named
 ``spare_<GGG>_<kind><K>``.  The spares are fixed and ``dont_touch``, and
-their outputs are open, so they add no port or pin to either level;
-the read-back counts their outputs among the drivers without parasitics
-on nets with no load (637 of the tile's 710 and 798 of the top's 2,567 in
-``build/handoff/check/annotation_LEVEL_SS_func.rpt`` of the clone).  The
+their outputs are open, so they add no port or pin to either level.  The
 spare flip-flops hang on the nearest leaf of the ungated clock tree (49 in
 each tile, 54 in the top's strip) and toggle their clock pin every cycle:
 their power and that of every other spare is in the sign-off power and IR
@@ -567,145 +459,363 @@ the ECO layout.
 Not signed off
 --------------
 
-The release 1.1 run's sign-off of the top, R2 (``signoff run
-signoff/irc_top.toml --record``, the top's step of ``make signoff``), ends
+The release 1.2 run's sign-off of the top, X13 (``signoff run
+signoff/irc_top.toml --record``, run again in the clone after the first
+run of ``make signoff`` was killed; log ``signoff_top.log`` beside the
+clone, ``report.json`` in the clone's ``build/signoff/irc_top``), ends
 SIGNOFF OPEN: 27 checks pass and ``mutants`` stays open on its ``tool:``
-row in ``signoff/pending`` (log ``signoff.log`` beside the clone,
-``report.json`` in the clone's ``build/signoff/irc_top``):
+row in ``signoff/pending``:
 
 * mutants: 21 of 30 caught where 26 are needed (control logic 15 of 20,
-  where 14 are needed), as in R1; the tool's proof that a survivor changes
-  no output gives no answer.  The own comparison stands in: ``make
+  where 14 are needed), as in R2 and R1; the tool's proof that a survivor
+  changes no output gives no answer.  The own comparison stands in: ``make
   mutants`` runs each of the nine survivors beside the unmutated top on all
   twelve bench runs, and survivor 6 is proved on its module (``make
-  mutants-proof``).  In the release 1.1 run's own checks (``make
-  own-checks`` in the clone, ``signoff.log``), ``make mutants`` found no
-  output that differs in any cycle (9 mutants, 108 runs, PASS), ``make
-  mutants-fails`` saw the caught mutant 1 differ in 11 of 12 runs, and
-  ``make mutants-proof`` proved survivor 6 again.
+  mutants-proof``).  The release 1.2 run's own checks (``make -k
+  own-checks``, ``own_checks.log`` beside the clone) had not finished when
+  this was written.
 
 Passed in that run: size, structure, crossings, bench, design, coverage,
 equivalence, grid, placement, electrical (13 of 13 items: every slew and
-capacitance limit, the tiles' ``scan_en`` and ``scan_out`` included; worst
-slew 0.302 ns against 0.32 ns at SS, on ``hold16253/A``), parasitics,
-corners, slack (36 of 36 items: setup and hold at SS, TT and FF in both
-modes; worst setup 0.0 ps at SS, at the lockup latch ``scan_lockup_10``,
-which borrows 26.5 ps from its transparent phase, and worst hold +11.5 ps
-at FF), macros, gatesim, clocks, exceptions, constrained, SDC, power,
-routing, RTL, IR, LVS (7 of 7 items: no short, none of 51,198 nets open,
-every port labelled), DRC (0 violations on 404 of the die's 2,016 windows;
-348,572 markers in 17 rules that stock blocks break too are not judged),
-levels and goals.
+capacitance limit, the tiles' ``scan_en`` and ``scan_out`` included, and
+``port_buffers``; worst slew 0.287 ns against 0.32 ns at SS, on
+``hold23756/A``), parasitics, corners, slack (36 of 36 items: setup and
+hold at SS, TT and FF in both modes; worst setup 0.0 ps at SS, at the
+lockup latch ``scan_lockup_10``, which borrows 49.3 ps from its
+transparent phase, ``timing/func/SS/setup.rpt``; worst hold +5.9 ps at FF,
+from ``u_tile_r1c0/sh_w_o[34]`` to ``sh_exit[74]``; R2 +11.5 ps), macros,
+gatesim, clocks, exceptions, constrained, SDC, power, routing (no
+violation, none of 59,086 signal nets open), RTL, IR, LVS (7 of 7 items:
+no short, none of 59,088 nets open, every one of the 182 ports labelled),
+DRC (0 violations on 404 of the die's 2,016 windows; 380,010 markers in 18
+rules that stock blocks break too are not judged), levels and goals.  The
+SLVT share of the top's sign-off netlist is 12.1% against 28%
+(``scripts/slvt_share.py`` after the sign-off, ``signoff_top.log``).
 
-The tile T10 gives SIGNOFF PASS, 25 checks passed (the same run and log;
-``report.json`` in the clone's ``build/signoff/irc_tile``): setup +28.8 ps
-at SS, hold +7.3 ps at FF, DRC 0 violations on 36 of 100 windows, LVS
-none of 42,179 nets open.
+The tile X6 gives SIGNOFF PASS, 25 checks passed (``signoff run
+signoff/irc_tile.toml --record``, the tile's step of ``make signoff``, in
+``signoff.log`` beside the clone; ``report.json`` in the clone's
+``build/signoff/irc_tile``; ``runs/signoff_irc_tile_1.2.txt``): setup
++58.1 ps at SS, hold +10.9 ps at FF, IR 0.474% on both rails, DRC 0
+violations on 36 of 100 windows (30,874 markers in 15 rules that stock
+blocks break too are not judged), LVS none of 46,048 nets open, every one
+of 1,841 ports labelled, ``port_buffers`` 0 ports without a buffer.  Its
+release run (``signoff run signoff/irc_tile.toml --release``,
+``release_tile.log`` beside the clone; ``runs/signoff_irc_tile_release_1.2.txt``)
+gives SIGNOFF PASS, 26 checks passed, ``record`` included.  The SLVT
+share of the tile's sign-off netlist is 14.8% against 28%
+(``scripts/slvt_share.py``, ``signoff.log``).
 
-The release 1.1 run's own checks on the same layouts (``make
-own-checks``, which ``make signoff`` runs after the top's sign-off; in
-``signoff.log``) pass but for one target: the top's scan flush at 7311b5f
-failed chain 13, which passes with the tracer of 122b6ad (`Scan`_), and so
-``make signoff`` exits 2.  Passed: the scan-input proof, the tile's flush
-and the flush's refusal of a broken chain, the four-state and random-start
-runs, the mutant comparison and proofs, the flat timing (setup and hold
-met in both modes at SS, TT and FF; insertion 547.8 ps and skew 81.5 to
-94.2 ps against 595 and 100 ps, `Clock`_), utilization (tile 64.7%, strip
-30.5%, against 70%), the SLVT share (5.6% over the block against 28%; R1
-2.2%), the broadcast bound (4 cycles), power (idle 2.1% and quarter load
-33.9% of full load against 15% and 40%, `Supplies`_), the refusals of
-``make measure-fails``, and ``make spare-cells`` with its refusals
-(`Spare cells`_).
+The release 1.2 run's own checks (``make -k own-checks`` in the clone,
+``own_checks.log`` beside it) had not finished when this was written.
 
 The hand-off itself has these gaps:
 
 * The three SPEF files of each level are one extraction (sign-off's, with
-  one process corner of the platform's rules) copied three times: their
-  contents are identical (``SS.spef``, ``TT.spef`` and ``FF.spef`` of the
-  clone's ``build/signoff/irc_tile/parasitics`` and
+  one process corner of the platform's rules) copied three times.
+  Their contents are identical (``SS.spef``, ``TT.spef`` and ``FF.spef`` of
+  the clone's ``build/signoff/irc_tile/parasitics`` and
   ``build/signoff/irc_top/parasitics`` have the same SHA-256 within each
   level).
 * The top's GDS holds the SRAMs as empty cells (``fakeram7_256x32``,
   ``fakeram7_64x256``): the platform ships their LEF and Liberty only, so
   the chip's GDS needs their layouts merged in.
-
-The two other gaps that release 1.0 listed here are closed in release 1.1,
-as the read-back of the release 1.1 hand-off confirms (``make
-handoff-check`` in the clone, ``handoff_check.log`` beside it, PASS;
-`Checking a hand-off`_): the tile's GDS lies within its LEF outline (top
-cell box ``(0,0;93.69,93.69)``, where T8's reached 0.023 um past it), and
-the hand-off carries standalone SDCs for each mode and corner that source
-nothing and agree with the sign-off SDCs to 0.000 ps on every port
-(`Port budgets`_).  The sign-off SDCs beside them still source the
-sign-off tool's file; they are kept for the read-back only
-(``CONSTRAINTS.txt``).  The M9 obstruction no longer covers the M9 supply
-pins in abstracts written from commit 01256b5 on (`Routing layers and
-keep-outs`_).
+* The timing views carry no crosstalk term: they are written by the tables
+  alone (``set_signoff_aim -off`` in ``flow/tile/views.tcl`` and
+  ``flow/top/views.tcl``), as sign-off reads the levels (`Crosstalk`_).
 
 Crosstalk
 ---------
 
-Every slack in this document, sign-off's included, counts couplings as
-capacitance to ground: no crosstalk delay and no noise enters it, and the
-top's layout flow runs with the layout tool's noise cures off
-(``top_repair_parts`` in ``flow/top_setup.tcl``, from run F14 on).  The
-layout tool's crosstalk model was run by ``make measure-xtalk``
-(``scripts/measure/xtalk.tcl``; record, commands and tables in
-``runs/r_xtalk.rst``, section "Release 1.1 layouts (G4 = R2, T10)"): the
-tile T10 alone and the top G4 (R2's layout) with the tiles by T10's views,
-functional mode, setup at SS and hold at FF, on the tool's own extraction
-of ``build/pnr/irc_tile_t9`` and ``build/pnr/irc_top_g4`` (log
-``build/xtalk_g4.log``) and on the release 1.1 run's sign-off SPEF files,
-each timed without and with the crosstalk terms (``set_signoff_parts
--crosstalk_terms 0`` and 1 under ``set_signoff_aim``).
+Sign-off's slacks, and so every slack in the sections above, count each
+coupling as capacitance to ground: no crosstalk delay and no noise enters
+them.  From release 1.2 the layout flow times every step under the layout
+tool's aim at sign-off with its crosstalk terms on (``doc/plan.rst``,
+"Timing with crosstalk"), and the release layouts were timed without and
+with those terms by ``make measure-xtalk`` (``scripts/measure/xtalk.tcl``;
+scan shift mode and the flat level from commit 6237f26, described in
+``runs/r_xtalk_flat_shift.rst``).  The figures are the layout tool's
+model, not a sign-off.
 
-Analysed, with the tool's extraction (``runs/r_xtalk.rst``; on sign-off's
-SPEF files the four figures with crosstalk are -234.7, -11.4, -719.5 and
--102.5 ps):
+**What was analysed.**
 
-* tile T10: setup at SS goes from +18.5 ps (plain tables) and -19.3 ps
-  (the aim without crosstalk) to -225.5 ps with crosstalk, on 2,424 of
-  10,543 endpoints; hold at FF from +9.1 ps to -11.7 ps, on 448 endpoints
-  (T8: -256.6 ps on 2,084 endpoints and -10.3 ps);
-* top G4 = R2: setup at SS from 0.0 and -36.1 ps to -570.7 ps, on 2,500 of
-  31,519 endpoints; hold at FF from +5.8 ps to -99.9 ps, on 975 endpoints
-  (R1: -565.7 ps on 1,896 endpoints and -85.9 ps on 454).
+* Levels: the tile X6 alone, its ports against the SDC's budgets (462 ps
+  outside each port, hold from 0 ps); the top X13 with the tiles by X6's
+  Liberty views of the corner (``build/pnr/irc_tile/views`` of the clone,
+  written by the tables alone, so that the top's sessions see no crosstalk
+  in the tiles' own stages); and the flat top, X13's netlist with the 16
+  copies of X6's netlist and parasitics, exported from the two
+  ``final.odb`` files by ``make measure-nets`` (``nets.log`` of the flat
+  output) and loaded by ``scripts/measure/flat_load.tcl``.
+* Corners: SS for setup and FF for hold; each session also gives the other
+  check at its corner (hold at SS, setup at FF).  TT was not timed.
+* Modes: functional (``constraints/LEVEL_func.sdc``) and scan shift
+  (``constraints/LEVEL_shift.sdc``).
+* Parasitics: the layout tool's extraction (``extract_parasitics
+  -for_timing -pairs`` with the platform's ``rcx_patterns.rules``) and
+  sign-off's SPEF files of the release run (``SS.spef`` and ``FF.spef`` of
+  the clone's ``build/signoff/irc_tile/parasitics`` and
+  ``build/signoff/irc_top/parasitics``).
+* Each session times by the tables alone ("plain"), under the aim without
+  its crosstalk terms ("aim") and with them (``set_signoff_parts
+  -crosstalk_terms 0`` and ``1`` under ``set_signoff_aim`` with the tool's
+  own factors: ``-share 0.94`` at the tile, ``1.04`` at the top and flat,
+  where the SRAMs' Liberty measures slews between other marks, LPN-0143;
+  ``-coupling 2``).  Every ``irc_tile`` and ``irc_top`` session runs
+  ``check_wiring`` first and finds no wiring fault.
 
-Where (``runs/r_xtalk.rst``): as in release 1.0.  In the tile, registers
-whose output also carries the scan input of the next register of the
-chain 70 to 87 um away, largely on M2, on the paths to the shadow-chain
-and exchange ports; in the top, for setup, the nets from the strip's
-tile-control registers to the control pins of the tiles of rows 2 and 3
-(the ten worst paths, losing 520 to 623 ps against 525 to 651 ps in R1),
-and for hold the inputs of the record SRAMs.
+Two runs did this.  The release run's own check, ``make
+measure-xtalk-release`` of ``make own-checks`` at 895b8b5, times the tile
+and the top in the functional mode on both sources (outputs in the
+clone's ``build/measure/xtalk_extract`` and ``xtalk_spef``;
+``own_checks.log`` beside the clone).  From this checkout, with the
+target of commit 6237f26, both modes and all three levels::
 
-The drop rule on the top's control and reset drops did not cut that loss in
-the tool's model.  All 96 drop nets carry it in R2 (``NONDEFAULTRULE
-clock_drop`` in ``final.def``), but the rule widens and spaces M7 only, and
-on the ten worst paths the drop net to the tile runs 55 to 262 um on M6
-in a channel, with 4.6 to 35.9 fF of coupling (R1: 5.7 to 23.3 fF),
-while the largest delta of each path, 123 to 179 ps, lies on a buffer
-stage of the timing repair before the drop net, which has no rule.  Over
-all 96 drop nets, 5,039 um run on M6 and 7,063 um on M7 (R1: 4,155 and
-8,176 um; lengths from the ``ROUTED`` records of both ``final.def``
-files).
+  make measure-xtalk XTALK_LEVELS="irc_tile irc_top" \
+    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
+    XTALK_OUT=build/xtalk_rel12/extract
+  make measure-xtalk XTALK_LEVELS=flat \
+    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
+    XTALK_OUT=build/xtalk_rel12/extract_flat
+  make measure-xtalk XTALK_LEVELS="irc_tile irc_top" \
+    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
+    XTALK_TILE_SPEF_DIR=$REL/build/signoff/irc_tile/parasitics \
+    XTALK_TOP_SPEF_DIR=$REL/build/signoff/irc_top/parasitics \
+    XTALK_OUT=build/xtalk_rel12/spef
+  python3 scripts/measure/xtalk_tables.py build/xtalk_rel12/extract --parts summary
 
-Not analysed: glitch and functional noise (the layout tool has no such
-report), the delta of each aggressor, the tiles' own nets under the top
-(the top sees each tile through its Liberty view; no flat crosstalk timing
-was run), scan shift mode and TT.  The model's term on the one stage
-checked by hand on T8 exceeds what the cell's table gives with every
-coupling counted twice, and even at the pin's capacitance limit
-(``runs/r_xtalk.rst``), so the figures are the layout tool's estimate, not
-a measured loss.
+The first and the third exit 1, as the target does on any miss with
+crosstalk terms (``measure-xtalk: 8 sessions``, then ``Error 1``); the
+flat run had not finished its shift sessions when this was written.  The flat sessions on sign-off's SPEF files were not run.
 
-What to expect: the macro meets timing only as sign-off reads it, without
-crosstalk, and carries no margin for it beyond the SDC's 27 ps of setup and
-8 ps of hold uncertainty; the port budgets leave the crosstalk outside the
+**Results.**  Worst slack in ps of the corner's check, plain / aim / with
+crosstalk terms, and the endpoints that miss with crosstalk terms
+(``FIGURE`` lines of each session's log, ``xtalk_tables.py`` on each
+output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Check
+     - Extraction
+     - Sign-off's SPEF
+   * - ``irc_tile`` X6 alone
+     - func
+     - setup at SS
+     - +46.8 / +44.5 / +8.2 (0 of 10,567)
+     - +49.5 / +47.6 / +10.8 (0 of 10,567)
+   * - ``irc_tile`` X6 alone
+     - func
+     - hold at FF
+     - +11.2 / +11.2 / +10.1 (0 of 10,567)
+     - +10.9 / +10.9 / +7.6 (0 of 10,567)
+   * - ``irc_tile`` X6 alone
+     - shift
+     - setup at SS
+     - +4,619.9 / +4,617.6 / +4,578.3 (0 of 10,567)
+     - +4,622.6 / +4,620.7 / +4,580.3 (0 of 10,567)
+   * - ``irc_tile`` X6 alone
+     - shift
+     - hold at FF
+     - +11.2 / +11.2 / +10.1 (0 of 10,567)
+     - +10.9 / +10.9 / +7.6 (0 of 10,567)
+   * - ``irc_top`` X13, tile views
+     - func
+     - setup at SS
+     - 0.0 / 0.0 / -4.4 (1 of 31,518)
+     - 0.0 / 0.0 / -121.2 (384 of 31,518)
+   * - ``irc_top`` X13, tile views
+     - func
+     - hold at FF
+     - +14.4 / +14.4 / +3.8 (0 of 31,518)
+     - +5.9 / +5.9 / -24.8 (9 of 31,518)
+   * - ``irc_top`` X13, tile views
+     - shift
+     - setup at SS
+     - +3,950.0 / +3,918.1 / +3,410.1 (0 of 31,518)
+     - +3,911.6 / +3,879.3 / +3,346.3 (0 of 31,518)
+   * - ``irc_top`` X13, tile views
+     - shift
+     - hold at FF
+     - +14.4 / +14.4 / +3.8 (0 of 31,518)
+     - +5.9 / +5.9 / -24.8 (9 of 31,518)
+   * - flat X13 with X6
+     - func
+     - setup at SS
+     - 0.0 / 0.0 / -80.8 (16,625 of 182,530)
+     - not run
+   * - flat X13 with X6
+     - func
+     - hold at FF
+     - +11.1 / +11.1 / -15.4 (7,099 of 182,530)
+     - not run
+   * - flat X13 with X6
+     - shift
+     - setup at SS
+     - not finished
+     - not run
+   * - flat X13 with X6
+     - shift
+     - hold at FF
+     - not run
+     - not run
+
+The other check of each session passes with crosstalk terms on the
+extraction: setup at FF +164.9 ps (tile), +37.9 ps (top) and +0.3 ps
+(flat), hold at SS +28.6 ps (tile), +26.3 ps (top) and +4.5 ps (flat) in
+the functional mode.
+
+**Where.**
+
+* The tile alone passes on both sources.  Its worst setup path at SS with
+  crosstalk terms (+8.2 ps, 9 stages, 38.5 ps lost) starts at the input
+  ``edge_n``, which the top ties to a constant (no path through it in the
+  top's and the flat sessions); the worst through a data input is
+  ``arow_w_i[35]`` to ``dt_row[1][6]``, +8.7 ps.  The largest late delta of
+  a net is 194.5 ps, on ``_03855_``, the 92.5 um QN net of an ``SDFHx2``
+  register (``nets_late.tsv`` of ``irc_tile_SS``).  Hold at FF, +10.1 ps,
+  is a scan link of one or two stages inside the tile (QN to SI).
+* The top with the tile views, on the extraction, misses setup at SS on one
+  endpoint, inside the sequencer: ``u_seq.energy[1][31]`` to
+  ``u_seq.off[48]``, 19 stages, +87.2 ps without the crosstalk terms and
+  -4.4 ps with them (91.6 ps lost); the largest deltas are 55.4 ps on
+  ``_07761_``, the QN net of the ``SDFHx1`` start register (15.7 um), and
+  70.2 ps on ``_23802_``, the SN output of an ``FAx1`` (16.0 um)
+  (``paths.tsv`` and ``path_nets.tsv`` of ``irc_top_SS``).  The control and
+  reset drops to the tiles, which lost 520 to 623 ps in R2, keep +25.3 to
+  +38.7 ps.  Hold at FF, +3.8 ps, is the input ``wd_in[152]`` of the record
+  SRAM of context 0 from ``u_seq.collect_word[152]`` (10 stages, 97.8 ps
+  lost); the next four are the same SRAM's address inputs (+4.0 to +5.6
+  ps).
+* The top on sign-off's SPEF files misses setup at SS by 121.2 ps on 384
+  endpoints, the ten worst on the control and reset drops to tiles of rows
+  2 and 3 (``tile_shift[14]`` to ``u_tile_r3c2/ctl_shift``, 12 stages,
+  +199.4 ps without the crosstalk terms, 320.6 ps lost, 112.7 ps of it on
+  ``net13591``), and hold at FF by 24.8 ps on 9 endpoints: the scan output
+  of tile r0c2 into ``scan_lockup_2`` (12 stages, 131.4 ps lost), the exits
+  of tile r0c0 into ``energy_exit`` and ``sh_exit`` (-14.7 to -1.6 ps), and
+  the record SRAM's ``wd_in[152]`` (-0.3 ps) (``paths.tsv`` of
+  ``build/xtalk_rel12/spef/irc_top_SS`` and ``irc_top_FF``).  The two
+  sources differ on the top's long nets as they did on release 1.1 (R2:
+  -570.7 ps on the extraction, -719.5 ps on the SPEF files,
+  ``runs/r_xtalk_flat_shift.rst``); which one is nearer the silicon is not
+  known.
+* The flat top, on the extraction, misses setup at SS by 80.8 ps on 16,625
+  of 182,530 endpoints, 16,592 of them inside the tiles, where the tile's
+  own session finds none: the worst is in tile r3c3,
+  ``u_eng.step[11]`` to ``u_eng.y_q[23]`` of ``g_row[0].g_col[1].u_bp.g_eng[2]``,
+  19 stages, +76.6 ps without the crosstalk terms, 157.4 ps lost, 143.4 ps
+  of it on ``u_tile_r3c3/_02550_``.  The flat session takes ``-share
+  1.04``, the tile's own ``-share 0.94``; ``runs/r_xtalk_flat_shift.rst``
+  found the same split on release 1.1 consistent with that difference.
+  Hold at FF misses by 15.4 ps on 7,099 endpoints, 7,037 inside the tiles:
+  the worst is a scan link of one stage inside a tile
+  (``u_angle.mb[24]`` QN to ``dt_replay[1][11]`` SI, the same in tiles of
+  rows 1 and 2), +40.3 ps without the crosstalk terms; the tile's own
+  session gives such links +10.1 ps and more.  On release 1.1 one such
+  stage read by hand showed the flat session hastening the wire by 54.1 ps
+  where the tile's own session left it unchanged, below what a wire can
+  do (``runs/r_xtalk_flat_shift.rst``), so these hold misses are the
+  model's flat reading.
+
+**The slack that the block leaves with crosstalk, per class of port.**
+Worst setup slack at SS through the tile's ports, under the aim without /
+with crosstalk terms, in ps, on the extraction (``ports.tsv`` of
+``irc_tile_SS``, ``irc_top_SS`` and ``flat_SS``: every bit of the port,
+at the top and flat every one of the 16 copies), and the worst hold slack
+at FF with crosstalk terms (``ports.tsv`` of the FF sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, tile alone
+     - Setup at SS, top
+     - Setup at SS, flat
+     - Hold at FF with crosstalk, tile alone / top / flat
+   * - Data buses: ``xn``, ``xs``, ``xe``, ``xw``, ``acol``, ``arow``, ``sh`` (between tiles; column 0's ``arow_w_i`` and ``sh_w_i`` from the top's feed registers)
+     - +48.5 / +8.7
+     - +284.0 / +123.1
+     - +258.6 / -4.3
+     - +16.7 / +50.4 / -1.6
+   * - Exits to the top's registers: ``en_w_o``, ``sh_w_o``, ``arow_w_o``
+     - +161.9 / +28.4
+     - +264.1 / +32.4
+     - +271.3 / -50.1
+     - +19.5 / +20.8 / -12.0
+   * - Enables between tiles: ``en_e_i``
+     - +209.8 / +175.0
+     - +468.8 / +427.0
+     - +456.4 / +261.8
+     - +18.2 / +79.5 / +45.6
+   * - Controls and reset from the top: ``ctl_*``, ``rst_n``
+     - +186.8 / +159.8
+     - +203.4 / +25.3
+     - +181.2 / -16.5
+     - +18.0 / +46.2 / +27.7
+   * - Scan: ``scan_in``, ``scan_out`` (``func`` cuts the paths through ``scan_in``)
+     - +184.8 / +122.4
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - +26.6 / +20.4 / +2.7
+   * - Tied at the top: ``diag_en``, ``edge_n``, ``edge_w``; ``scan_en``
+     - +44.5 / +8.2
+     - none timed
+     - none timed
+     - +17.0 / none timed / none timed
+
+For the tile alone a port's slack is against its budget; at the top it is
+the path from or to the tile view's pin; flat it is the whole path from
+register to register across the port.  Read with crosstalk terms: the
+data buses and the exits keep their margin at the tile alone and at the top
+but reach -4.3 ps (``arow_w_i``, from the top's feed register
+``tile_arow_feed[5]`` into tile r0c0) and -50.1 ps (``en_w_o``, from tile
+r0c0 into ``energy_exit[17]``) flat, where both sides' stages carry their
+crosstalk terms; the controls keep +159.8 ps against their budget at the
+tile and +25.3 ps at the top, but miss by up to 16.5 ps flat
+(``tile_step[13]`` into ``u_tile_r3c1/step_q``).  As on release 1.1, the
+port budgets (462 ps outside each tile port) and the tile views, written
+without the aim, do not carry the crosstalk of the other side.
+
+The block's own ports: on the extraction the top's only setup miss at SS
+is inside the sequencer, so every path from or to the macro's ports meets
+setup with crosstalk terms (the sessions list only the ten worst paths, so
+their margin is not read); at FF the hold paths from ``m_axis_tready``
+into ``u_back.u_tx`` keep +7.6 ps with crosstalk terms (+24.0 ps without)
+and from ``s_axis_tvalid`` into ``u_parser`` +9.8 ps (+30.4 ps), on the
+SPEF files ``m_axis_tready`` +0.9 ps (``paths.tsv`` of ``irc_top_FF``).
+In shift mode the worst setup path is the block's ``scan_in[11]`` into
+tile r2c3, +3,410.1 ps with crosstalk terms, 508.0 ps lost (``paths.tsv``
+of ``irc_top_SS_shift``).
+
+**Not analysed.**
+
+* Glitch and functional noise: the layout tool has no such report.
+* The delta of each aggressor: the tool gives each net's delta, not how it
+  splits over its neighbours.
+* Couplings between the top's wires and the tiles' own wires: the top's
+  extraction sees each tile as an abstract whose obstructions cover M1 to
+  M6, so neither the top's sessions nor the flat design, which joins the
+  two extractions, holds them.
+* The TT corner, and any other process corner of the extraction rules
+  (one set of RC rules serves SS and FF, and sign-off's three SPEF files
+  are one extraction copied; `Not signed off`_).
+* The flat design is read from netlists without LEF: the layers and
+  lengths of its nets are not listed.
+
+**What to expect.**  The macro meets timing as sign-off reads it, without
+crosstalk.  With the layout tool's crosstalk terms the tile passes alone
+on both sources, and the top with the tile views misses setup at SS by 4.4
+ps on one path on the tool's extraction but by 121.2 ps on 384 endpoints,
+and hold at FF by 24.8 ps, on sign-off's SPEF files; the flat design
+misses by 80.8 ps of setup and 15.4 ps of hold, mostly inside the tiles.
+The SDC carries 27 ps of setup and 8 ps of hold uncertainty and no other
+margin for crosstalk, and the port budgets leave the crosstalk outside the
 ports to the chip.  A chip-level timing analysis with crosstalk should be
-expected to report setup and hold violations inside the macro on the paths
-named above unless its model finds far less than the layout tool's.  The
-layouts of release 1.1 were not changed for crosstalk beyond the drop rule.
+expected to report setup and hold violations inside the macro on the
+paths named above unless its model finds less than the layout tool's.
 
 Hand-off files
 --------------
@@ -715,20 +825,21 @@ Hand-off files
 level (`Port budgets`_), and adds ``SOURCES`` (the folders and the commit
 they came from) and ``SHA256SUMS`` over every file.  It fails, copying
 nothing, when a file is missing, the power reports included.  The release
-1.1 hand-off is built in the clone after its sign-off and own checks, by
-``make handoff handoff-check`` (``doc/release.rst``), into the clone's
-``build/handoff``.  The folders are variables, so a hand-off can be built
-from layouts kept apart; for R2 from this checkout, with ``$REL`` the
-clone's folder and ``POWER`` the power folder of a ``make measure-power``
-run on R2 (the clone's ``build/measure/power``)::
+1.2 hand-off is built in the clone after its sign-off and own checks, by
+``make handoff`` and ``make handoff-check``, into the clone's
+``build/handoff``.  The release 1.2 hand-off had not been built when this was written.  The folders are variables, so a
+hand-off can be built from layouts kept apart; for the release layouts
+from this checkout, with ``$REL`` the clone's folder and ``POWER`` the
+power folder of a ``make measure-power`` run on them (the clone's
+``build/measure/power``)::
 
   make handoff-top-views HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
     HANDOFF_TILE_VIEWS=$REL/build/pnr/irc_tile/views \
-    HANDOFF_VIEWS_OUT=build/handoff/r2_views
-  make handoff HANDOFF=build/handoff/r2 HANDOFF_DEPS= \
+    HANDOFF_VIEWS_OUT=build/handoff/rel12_views
+  make handoff HANDOFF=build/handoff/rel12 HANDOFF_DEPS= \
     HANDOFF_TILE_DIR=$REL/build/pnr/irc_tile \
     HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
-    HANDOFF_TOP_VIEWS=build/handoff/r2_views/views \
+    HANDOFF_TOP_VIEWS=build/handoff/rel12_views/views \
     HANDOFF_TILE_SIGNOFF=$REL/build/signoff/irc_tile \
     HANDOFF_TOP_SIGNOFF=$REL/build/signoff/irc_top \
     HANDOFF_POWER=POWER
@@ -740,29 +851,30 @@ Files of ``irc_top/``:
 
    * - File
      - What it is
-     - Built by (R2 hand-off)
+     - Built by (release 1.2 hand-off)
    * - ``final.gds``
      - Layout, merged with the tile's GDS; SRAMs as empty cells
-     - the flow's final stage, ``flow/top/final.tcl``, run R2
+     - the flow's final stage, ``flow/top/final.tcl``, run X13
        (``build/pnr/irc_top`` of the clone)
    * - ``irc_top.lef``
      - Abstract: outline, pins, supply pins, obstructions (M9 cut around
        the supply pins)
-     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on R2's
+     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on X13's
        ``final.odb``, by ``make pnr-top-views`` in the clone (the first
        step of ``make handoff``) or ``make handoff-top-views``
    * - ``irc_top_slow.lib``, ``irc_top_typical.lib``, ``irc_top_fast.lib``
      - Timing models at SS, TT, FF, with the tile's and SRAMs' views of that
-       corner and the flow's own extraction
-     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on R2, as
+       corner and the flow's own extraction, by the tables alone (no aim,
+       no crosstalk term)
+     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on X13, as
        above
    * - ``final.v``
      - Netlist without fill and taps, spare cells included
-     - sign-off's export of R2's ``final.def``
+     - sign-off's export of X13's ``final.def``
        (``build/signoff/irc_top/layout`` of the clone)
    * - ``SS.spef``, ``TT.spef``, ``FF.spef``
      - Parasitics of the top's own nets (one extraction, three copies)
-     - sign-off's extraction of R2 (``build/signoff/irc_top/parasitics``
+     - sign-off's extraction of X13 (``build/signoff/irc_top/parasitics``
        of the clone)
    * - ``irc_top_func_SS.sdc``, ``irc_top_func_TT.sdc``,
        ``irc_top_func_FF.sdc``, ``irc_top_shift_SS.sdc``,
@@ -787,10 +899,9 @@ Files of ``irc_top/``:
        ``power_idle_idle_1.txt``, ``power_quarter_quarter_2.txt``,
        ``power_full_full_3.txt``
      - Power at TT by group (sequential, combinational, clock, macro), one
-       report for each window of the idle, quarter-load and full-load runs
-       (12 in the R2 hand-off); a run measured over one window gives
-       ``power_RUN.txt``
-     - ``make measure-power`` on R2 with T10 (``make own-checks`` in the
+       report for each window of the idle, quarter-load and full-load runs;
+       a run measured over one window gives ``power_RUN.txt``
+     - ``make measure-power`` on X13 with X6 (``make own-checks`` in the
        clone; `Supplies`_)
    * - ``power_*_run.txt``, ``power_*_windows.txt``,
        ``power_*_annotation.txt``
@@ -801,12 +912,13 @@ Files of ``irc_top/``:
      - the same run
 
 ``irc_tile/`` holds the tile's ``final.gds``, ``irc_tile.lef``,
-``irc_tile_{slow,typical,fast}.lib`` (run T10 in the clone,
-``flow/tile/views.tcl``, ``build/pnr/irc_tile``), ``final.v`` and
-``{SS,TT,FF}.spef`` (sign-off of T10), the standalone
-``irc_tile_{func,shift}_{SS,TT,FF}.sdc`` with their ``CONSTRAINTS.txt``,
-and the sign-off SDCs ``irc_tile_{func,shift}.sdc``.  You need it only
-for a flat analysis; the top's timing models already contain the tiles.
+``irc_tile_{slow,typical,fast}.lib`` (run X6 in the clone,
+``flow/tile/views.tcl``, ``build/pnr/irc_tile``, the Liberty by the tables
+alone), ``final.v`` and ``{SS,TT,FF}.spef`` (sign-off of X6), the
+standalone ``irc_tile_{func,shift}_{SS,TT,FF}.sdc`` with their
+``CONSTRAINTS.txt``, and the sign-off SDCs ``irc_tile_{func,shift}.sdc``.
+You need it only for a flat analysis; the top's timing models already
+contain the tiles.
 
 Checking a hand-off
 -------------------
@@ -829,31 +941,14 @@ standalone SDC of each mode and corner (``make handoff-sdc-check``,
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
-The read-back of the release 1.1 hand-off ran in the clone after its ``make
-signoff``, as ``make handoff`` (log ``handoff.log`` beside the clone) and
-then ``make handoff-check`` (log ``handoff_check.log``; excerpt in
-``runs/handoff_check_1.1.txt``), at commit 122b6ad (``SOURCES`` of the
-hand-off), and ends ``handoff-check: PASS``.  Every layout-tool session of
-both levels, corners and modes passes; the drivers without parasitics, 710
-in the tile and 2,567 in the top, all lie on nets with no load; both GDS
-files pass (``irc_tile``'s top cell box ``(0,0;93.69,93.69)``, its LEF
-outline; ``irc_top``'s ``(0,0;473.04,418.23)``, with ``irc_tile`` placed 16
-times and no empty cell but the SRAMs); each of the 12 power reports holds a
-total with every pin annotated; every port's slack agrees between the
-sign-off and the standalone SDCs to 0.000 ps; and ``SHA256SUMS`` matches.
-``make handoff-check-fails`` there (``handoff_fails.log`` beside the clone)
-refuses the SPEF cut short (STA-1670), the SPEF missing nets (22,104 drivers
-without parasitics and no reason), the missing LEF and the GDS with another
-top cell.  The read-back's worst slacks lie within 2.3 ps of sign-off's for
-the top and 6.5 ps for the tile in ``func`` (the tile's setup at TT, 142.5
-against 149.0 ps), and hold within 1.0 ps (the top at FF, 10.5 against 11.5
-ps); it times with the layout tool, sign-off with its own timer.
+The read-back of the release 1.2 hand-off is not available: the release 1.2 hand-off had not been built when this was written.
 
-The worst slack below is the one of the release 1.1 run's sign-off, with
+The worst slack below is the one of the release 1.2 run's sign-off, with
 the tiles by their Liberty views at the top as the read-back times them
 (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in the
-``report.json`` of the clone's ``build/signoff/irc_top`` for R2 and
-``build/signoff/irc_tile`` for T10).
+``report.json`` of the clone's ``build/signoff/irc_top`` for X13 and
+``build/signoff/irc_tile`` for X6).  None of them holds a crosstalk term
+(`Crosstalk`_).
 
 .. list-table::
    :header-rows: 1
@@ -862,24 +957,24 @@ the tiles by their Liberty views at the top as the read-back times them
      - SS setup / hold (ps)
      - TT setup / hold (ps)
      - FF setup / hold (ps)
-   * - ``irc_top``, ``func`` (R2)
-     - 0.0 / +35.0
-     - +58.9 / +19.8
-     - +109.8 / +11.5
-   * - ``irc_top``, ``shift`` (R2)
-     - +3,748.1 / +35.0
-     - +4,090.7 / +19.8
-     - +4,268.5 / +11.5
-   * - ``irc_tile``, ``func`` (T10)
-     - +28.8 / +26.7
-     - +149.0 / +13.8
-     - +195.8 / +7.3
-   * - ``irc_tile``, ``shift`` (T10)
-     - +4,624.1 / +26.7
-     - +4,722.1 / +13.8
-     - +4,768.9 / +7.3
+   * - ``irc_top``, ``func`` (X13)
+     - 0.0 / +38.9
+     - +69.6 / +22.3
+     - +119.4 / +5.9
+   * - ``irc_top``, ``shift`` (X13)
+     - +3,910.4 / +38.9
+     - +4,198.1 / +22.3
+     - +4,349.2 / +5.9
+   * - ``irc_tile``, ``func`` (X6)
+     - +58.1 / +33.0
+     - +148.8 / +18.7
+     - +194.6 / +10.9
+   * - ``irc_tile``, ``shift`` (X6)
+     - +4,631.3 / +33.0
+     - +4,721.9 / +18.7
+     - +4,767.8 / +10.9
 
-The 0.0 ps of R2 at SS is the lockup latch ``scan_lockup_10``, on the path
-from ``u_tile_r2c2/scan_out``, which borrows 26.5 ps from its transparent
-phase (``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the clone);
-R1's was ``scan_lockup_11``.
+The 0.0 ps of X13 at SS is the lockup latch ``scan_lockup_10``, on the
+path from ``u_tile_r2c2/scan_out``, which borrows 49.3 ps from its
+transparent phase (``build/signoff/irc_top/timing/func/SS/setup.rpt`` of
+the clone); R2's borrowed 26.5 ps at the same latch.
