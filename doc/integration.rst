@@ -44,7 +44,8 @@ T10's (``build/pnr/irc_tile_t9``), header lines apart, and the
 those of G4 and T10, line for line.  The spare cells are the same cells
 (860 in the top, 686 in the tile, the same names and cell types; the
 spare-cell scripts did not change, ``git diff --stat 7311b5f 895b8b5 --
-flow``), but as the placement around them changed, 429 of the top's and
+flow``), but they are placed after the global placement, which changed,
+so 429 of the top's and
 626 of the tile's stand up to 2.16 um and 0.81 um from their places in G4
 and T10 (the ``FIXED`` records of ``spare_*`` in the ``final.def`` files;
 `Spare cells`_).
@@ -57,8 +58,9 @@ findings"), all in the layout flow:
   with its crosstalk terms on (``flow_aim`` in ``flow/common.tcl``:
   ``set_signoff_aim`` after every read of the SDC, ``-share 0.94`` at the
   tile and ``1.04`` at the top, ``-coupling 2``), every repair counted and
-  bounded by a budget of 8,000 buffers; the tile's hold repair behind the
-  tree runs without the crosstalk terms (tile runs X1 to X3; top run X1);
+  bounded by a budget of 8,000 buffers, and the tile's hold repair behind
+  the tree without the crosstalk terms (tile runs X1 to X6 and top runs X1
+  to X13; the hold repair so from tile run X3);
 * every port keeps its buffer (``set_signoff_parts -bare_ports 0``; tile
   run X4 failed sign-off's ``port_buffers`` on 819 ports, X5 passes);
 * a tile scan register of drive 1 whose QN net spans more than 25 um after
@@ -402,8 +404,38 @@ of 4,796 flops at its detailed placement, and at the top's clock tree stage
 the 16 chains in that order holding all 8,068 top flops, 504 to 505 each,
 every flop a scan flop but the 54 spares of the top and the 49 of the
 tile; the scan stitch gives chains 3, 7, 11 and 15 505 top flops and the
-others 504 (``build/pnr/irc_top/cts.log`` of the clone).  The scan flush of the release netlists (``make scan-flush`` in ``make
-own-checks``) had not finished when this was written.
+others 504 (``build/pnr/irc_top/cts.log`` of the clone).  The scan flush of the release run's own checks (``make scan-flush``
+in ``make own-checks``, ``own_checks.log`` beside the clone; netlists
+written from the two ``final.odb`` files by ``tools/db_netlist.tcl``)
+passes the tile's chain (4,796 flops, non-inverting) and all 16 chains of
+the top with the lengths and polarities below; ``make scan-flush-fails``
+there refuses a tile with the scan enable of one register tied low (shifted length
+72).  The same lengths and polarities came from R2 on T10.  The command
+on other netlists, such as sign-off's::
+
+  python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
+    $REL/build/signoff/irc_top/layout/final.v \
+    --tile-netlist $REL/build/signoff/irc_tile/layout/final.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Top flops
+     - Shift cycles
+     - ``scan_out`` against ``scan_in``
+   * - 0-2, 4-6, 8-10, 12-14
+     - 504
+     - 5,300
+     - same polarity
+   * - 3, 7, 11, 15
+     - 505
+     - 5,301
+     - inverted
+
+In the release top the top's part of a chain passes through 0 to 20
+inverters between its flops (counted by the flush; 2 to 10 in R2), which
+the polarity column already includes.
 
 A load takes 53.0 us at 100 MHz (5,301 shift cycles).  Each scan flop
 passes the chain on from its inverted output, and a flop that was Q-type
@@ -431,8 +463,11 @@ not kept, not tied or driving a net::
 
 The release layouts hold the spare cells of release 1.1 by name and cell
 type, 686 in each tile (49 groups of 14) and 860 in the top (62 groups),
-all ``FIXED`` in ``final.def``; the spare-cell scripts are those of
-release 1.1, but as the placement around them changed, 626 of the tile's
+all ``FIXED`` in ``final.def``.  The spare-cell scripts are those of
+release 1.1, but they place the groups after the global placement, which
+now runs under the aim and differs from release 1.1's from the ``place``
+stage on (the ``scan_swap`` stage is still G4's and T10's, header lines
+apart); so 626 of the tile's
 and 429 of the top's cells (in 49 and 36 groups) stand elsewhere than in
 T10 and G4, by at most 0.81 um (tile) and 2.16 um (top) along x and 1.08
 um and 1.35 um along y (``FIXED`` records of ``spare_*`` in the two
@@ -471,9 +506,12 @@ row in ``signoff/pending``:
   changes no output gives no answer.  The own comparison stands in: ``make
   mutants`` runs each of the nine survivors beside the unmutated top on all
   twelve bench runs, and survivor 6 is proved on its module (``make
-  mutants-proof``).  The release 1.2 run's own checks (``make -k
-  own-checks``, ``own_checks.log`` beside the clone) had not finished when
-  this was written.
+  mutants-proof``).  In the release 1.2 run's own checks (``make -k
+  own-checks``, ``own_checks.log`` beside the clone), ``make mutants``
+  found no output that differs in any cycle (9 mutants, 108 runs, PASS),
+  ``make mutants-fails`` saw the caught mutant 1 differ in 11 of 12 runs,
+  as it must, and ``make mutants-proof`` proved survivor 6 again (and
+  ``mutants-proof-fails`` refuted mutant 98, as it must).
 
 Passed in that run: size, structure, crossings, bench, design, coverage,
 equivalence, grid, placement, electrical (13 of 13 items: every slew and
@@ -584,9 +622,10 @@ target of commit 6237f26, both modes and all three levels::
     XTALK_OUT=build/xtalk_rel12/spef
   python3 scripts/measure/xtalk_tables.py build/xtalk_rel12/extract --parts summary
 
-The first and the third exit 1, as the target does on any miss with
-crosstalk terms (``measure-xtalk: 8 sessions``, then ``Error 1``); the
-flat run had not finished its shift sessions when this was written.  The flat sessions on sign-off's SPEF files were not run.
+Each of the three exits non-zero, as the target does on any miss with
+crosstalk terms (``measure-xtalk: 8 sessions, wall time 83 s``, ``8
+sessions, wall time 63 s`` and ``4 sessions, wall time 2160 s``, each
+followed by ``Error 1``); every session printed "xtalk: done".  The flat sessions on sign-off's SPEF files were not run.
 
 **Results.**  Worst slack in ps of the corner's check, plain / aim / with
 crosstalk terms, and the endpoints that miss with crosstalk terms
@@ -654,12 +693,12 @@ output folder):
    * - flat X13 with X6
      - shift
      - setup at SS
-     - not finished
+     - +3,910.6 / +3,871.6 / +3,239.3 (0 of 182,530)
      - not run
    * - flat X13 with X6
      - shift
      - hold at FF
-     - not run
+     - +11.1 / +11.1 / -15.4 (7,099 of 182,530)
      - not run
 
 The other check of each session passes with crosstalk terms on the
@@ -685,7 +724,11 @@ the functional mode.
   70.2 ps on ``_23802_``, the SN output of an ``FAx1`` (16.0 um)
   (``paths.tsv`` and ``path_nets.tsv`` of ``irc_top_SS``).  The control and
   reset drops to the tiles, which lost 520 to 623 ps in R2, keep +25.3 to
-  +38.7 ps.  Hold at FF, +3.8 ps, is the input ``wd_in[152]`` of the record
+  +38.7 ps (``ports.tsv``); all 96 carry the drop rule ``clock_drop``,
+  with 4,892 um on M6 and 7,144 um on M7 (``python3
+  scripts/measure/drop_layers.py $REL/build/pnr/irc_top/final.def --tsv
+  build/xtalk_rel12/drop_layers.tsv``, the command of ``make
+  drop-layers``).  Hold at FF, +3.8 ps, is the input ``wd_in[152]`` of the record
   SRAM of context 0 from ``u_seq.collect_word[152]`` (10 stages, 97.8 ps
   lost); the next four are the same SRAM's address inputs (+4.0 to +5.6
   ps).
@@ -698,7 +741,7 @@ the functional mode.
   of tile r0c0 into ``energy_exit`` and ``sh_exit`` (-14.7 to -1.6 ps), and
   the record SRAM's ``wd_in[152]`` (-0.3 ps) (``paths.tsv`` of
   ``build/xtalk_rel12/spef/irc_top_SS`` and ``irc_top_FF``).  The two
-  sources differ on the top's long nets as they did on release 1.1 (R2:
+  sources differ at the top as they did on release 1.1 (R2:
   -570.7 ps on the extraction, -719.5 ps on the SPEF files,
   ``runs/r_xtalk_flat_shift.rst``); which one is nearer the silicon is not
   known.
@@ -712,13 +755,26 @@ the functional mode.
   found the same split on release 1.1 consistent with that difference.
   Hold at FF misses by 15.4 ps on 7,099 endpoints, 7,037 inside the tiles:
   the worst is a scan link of one stage inside a tile
-  (``u_angle.mb[24]`` QN to ``dt_replay[1][11]`` SI, the same in tiles of
-  rows 1 and 2), +40.3 ps without the crosstalk terms; the tile's own
-  session gives such links +10.1 ps and more.  On release 1.1 one such
-  stage read by hand showed the flat session hastening the wire by 54.1 ps
-  where the tile's own session left it unchanged, below what a wire can
-  do (``runs/r_xtalk_flat_shift.rst``), so these hold misses are the
-  model's flat reading.
+  (``u_angle.mb[24]`` QN to ``dt_replay[1][11]`` SI in tile r2c2, and
+  with the same slack in r2c0, r2c1, r2c3 and r1c2), +40.3 ps without the
+  crosstalk terms; the tile's own session gives every path +10.1 ps and
+  more.  On release 1.1 one such stage read by hand showed the flat
+  session hastening the wire by 54.1 ps where the tile's own session left
+  it unchanged, below what a wire can do, and ``runs/r_xtalk_flat_shift.rst``
+  reads such misses as the model's; no stage of release 1.2 was read by
+  hand.
+
+* Scan shift mode (10 ns period, 5,000 ps outside each port) passes setup
+  at SS at every level with crosstalk terms, the worst flat being the
+  block's ``scan_in[11]`` to the first scan register of tile r2c3
+  (+3,239.3 ps, 14 stages, 632.3 ps lost; ``paths.tsv`` of
+  ``flat_SS_shift``).  Hold at FF reads in shift as in the functional mode
+  at every level, on the same worst paths (tile +10.1 ps, top +3.8 ps,
+  flat -15.4 ps on 7,099 endpoints).  The chain's entry into the tiles now
+  holds with crosstalk terms: the block's ``scan_in[12]`` into tile r3c0
+  keeps +25.9 ps flat and +56.5 ps at the top, and the tile alone +26.6 ps
+  through its ``scan_in`` (``ports.tsv`` of the FF shift sessions), where
+  release 1.1 missed by 46.0 ps flat (``runs/r_xtalk_flat_shift.rst``).
 
 **The slack that the block leaves with crosstalk, per class of port.**
 Worst setup slack at SS through the tile's ports, under the aim without /
@@ -755,7 +811,7 @@ at FF with crosstalk terms (``ports.tsv`` of the FF sessions):
      - +203.4 / +25.3
      - +181.2 / -16.5
      - +18.0 / +46.2 / +27.7
-   * - Scan: ``scan_in``, ``scan_out`` (``func`` cuts the paths through ``scan_in``)
+   * - Scan: ``scan_in``, ``scan_out`` (the top's ``func`` cuts the paths through the tiles' ``scan_in``; at the top and flat, ``scan_out`` into the borrowing lockup latch)
      - +184.8 / +122.4
      - 0.0 / 0.0
      - 0.0 / 0.0
