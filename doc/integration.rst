@@ -258,10 +258,70 @@ release 1.1 had a BUFx8 beside the pin.
 The macro has no other clock and no clock output; every clock gate is
 inside and opens in scan shift.
 
-Insertion delay and skew flat over the top's and the tiles' registers
-(``make measure-timing``, a step of ``make own-checks``, in the clone's
-``build/measure/timing``) are not available for release 1.2: the release
-run's own checks had not finished when this was written.
+Insertion delay from the ``clk`` pin, flat over the top's and the tiles'
+registers (85,642: 8,122 in the top, its 8,068 flip-flops and 54 spare
+flip-flops, and 4,845 in each tile, 4,796 and 49 spares), each register's
+arrival taken midway between its early and late arrival.  Measured on X13
+with X6 by the release 1.2 run's own checks (``make own-checks`` in the
+clone, its ``measure-timing`` step, on sign-off's netlists and parasitics
+of both levels; outputs in the clone's ``build/measure/timing``, the table
+in ``own_checks.log`` beside the clone).  The two modes share the clock
+tree, so their clock figures are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps), X13 with X6
+     - SS
+     - TT
+     - FF
+     - Target
+   * - Latest insertion, flat
+     - 540.7
+     - 444.2
+     - 394.7
+     - 595
+   * - Earliest insertion, flat
+     - 472.4
+     - 368.7
+     - 312.6
+     -
+   * - Skew over all registers, flat
+     - 68.3
+     - 75.5
+     - 82.1
+     - 100
+   * - Mean clock arrival at the top's registers, sign-off of X13
+     - 525.4
+     - 424.8
+     - 370.5
+     -
+
+R2 with T10, measured the same way by the release 1.1 run's own checks,
+read 547.8, 454.9 and 405.2 ps of latest insertion and 81.5, 89.4 and
+94.2 ps of skew (this document at commit a00419e).  Where the arrivals lie
+(flat, ``build/measure/timing/flat/func/CORNER/clock_by_place.txt`` of
+the clone): at SS the top's registers span 474.5 to 540.7 ps and the
+tiles' registers 472.4 (tile r0c2) to 540.1 ps (tile r2c0), 17.7 to 18.1
+ps within each tile; at TT the top 385.5 to 438.2 ps and the tiles 368.7
+to 444.2 ps (tile r3c3); at FF the top 337.1 to 384.8 ps and the tiles
+312.6 to 394.7 ps (tile r3c3).  The latest register is the top's
+``u_back.u_mmse.op_a[6]`` at SS and in tile r3c3 at TT and FF
+(``summary.txt`` beside those files).
+
+The same measurement judges the slew at every register clock pin at TT
+against 60 ps, the sign-off's typical limit, and fails there in both
+modes: the clock pin of the record SRAM ``u_record.g_ctx[0]`` has 94.6
+ps, every other register clock pin 46.2 ps or less
+(``build/measure/timing/flat/func/TT/clock_slews.tsv`` of the clone;
+``timing: 2 failures: func TT clock_pin_slew_max 94.6; shift TT
+clock_pin_slew_max 94.6`` in ``own_checks.log``).  In R2 that pin had
+27.4 ps (the same file of the release 1.1 clone): its clock buffer now
+stands halfway from the tree instead of beside the pin (run X13, above).
+Sign-off's own clock slew check counts the top's 8,138 clock sinks (its
+flip-flops, lockup latches and spare flip-flops, not the SRAMs) and
+passes (worst 28.8 ps at TT against 60 ps, ``clocks`` in the top's
+``report.json``).
 
 The mean clock arrival that the port budgets count from (below), in
 the sign-off of X13, is 525.4 ps at SS, 424.8 ps at TT and 370.5 ps at FF
@@ -370,12 +430,22 @@ release 1.2 layouts.  The standalone SDCs reproduce the layout tool's
 reading of the sign-off SDC, not the sign-off run's own.
 
 A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
-register, the tiles' included, and that mean lies later than the top's own
-registers'.  The release 1.2 run's flat measurement (``make
-measure-timing``) had not finished when this was written.  In a flat
-analysis, count the budgets from the top's own registers (the mean clock
-arrival under `Clock`_); the standalone SDCs name a register of the top
-itself as P, so a flat analysis with them counts from that register.
+register, the tiles' 77,520 included, and that mean lies later than the
+top's own registers' (`Clock`_).  Measured so on X13 with X6 (the release
+1.2 run's flat measurement under `Clock`_, ``summary.txt`` and
+``hold.rpt`` of ``build/measure/timing/flat/func/CORNER`` in the clone),
+setup is met at every corner in both modes (worst 0.0 ps at SS, at the
+borrowing lockup latches) and hold at FF by +4.6 ps, from the register
+behind tile r1c0's ``sh_w_o[34]`` (``shadow[0][34]``) to the top's
+``sh_exit[74]``; no output port is
+among the 20 worst hold paths at FF, which reach +10.9 ps, where release
+1.1's flat measurement left ``m_axis_tdata[46]`` +0.5 ps.  Sign-off of
+X13, which counts from the top's own registers with the tiles by their
+views, gives the output ports +42.0 ps of hold at FF (``output_hold`` at
+FF in the top's ``report.json``, ``m_axis_tdata[50]``).  In a flat
+analysis, count the budgets from the top's own registers (the last row of
+the clock table).  The standalone SDCs name a register of the top itself
+as P, so a flat analysis with them counts from that register.
 
 Reset
 -----
