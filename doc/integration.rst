@@ -14,9 +14,9 @@ SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 895b8b5, with
 ``build/pnr/irc_top``, ``build/pnr/irc_tile``, ``build/signoff/irc_top``
 and ``build/signoff/irc_tile``; ``$REL`` in the commands below is the
 clone's folder; the run's log is ``signoff.log`` beside the clone).  In
-that run the top's sign-off was killed when the machine ran out of memory
-(``make: *** [Makefile:250: signoff-top] Killed`` in ``signoff.log``, after
-its ``gatesim`` check); it was run again by the same command on the same
+that run the top's sign-off was killed (``make: ***
+[Makefile:250: signoff-top] Killed`` in ``signoff.log``, after its
+``gatesim`` check had passed); it was run again by the same command on the same
 layout, ``signoff run signoff/irc_top.toml --record`` in the clone
 (``signoff_top.log`` beside the clone), followed by
 ``scripts/slvt_share.py`` and ``make -k own-checks`` (``own_checks.log``
@@ -599,6 +599,14 @@ DRC (0 violations on 404 of the die's 2,016 windows; 380,010 markers in 18
 rules that stock blocks break too are not judged), levels and goals.  The
 SLVT share of the top's sign-off netlist is 12.1% against 28%
 (``scripts/slvt_share.py`` after the sign-off, ``signoff_top.log``).
+
+The top's release run in the clone (``signoff run signoff/irc_top.toml
+--release``, ``release_top.log`` beside the clone, outputs in
+``build/signoff/irc_top_release``) ends SIGNOFF FAIL: 28 checks pass,
+``record`` among them, and ``mutants``, open in the run above with the
+same ``tool:`` row, fails; its ``report.json`` has the figures of the run
+above, all but the RTL simulation's time.  Release 1.1's top release run
+ended so too, on the open mutants alone (commit a00419e).
 
 The tile X6 gives SIGNOFF PASS, 25 checks passed (``signoff run
 signoff/irc_tile.toml --record``, the tile's step of ``make signoff``, in
