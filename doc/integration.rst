@@ -109,17 +109,17 @@ The pin map below is read by ``make handoff-pins``
 
 On the release 1.1 hand-off it read 473.04 x 418.23 um and 182 pins; the
 release top carries G4's ``PINS`` section unchanged, so the map below
-holds for it too.  The read-back on the release 1.2 hand-off is not
-available: the release 1.2 hand-off had not been built when this was written.
+holds for it too.  The same read-back on the release 1.2 hand-off is not
+available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
 
 The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of the release
 tile's ``final.def``, ``SIZE`` of its ``irc_tile.lef``), with the pins
 and rows of release 1.1: the ``PINS`` and ``ROW`` sections of its
 ``final.def`` are T10's (the same SHA-256 over each section), so its 345
 rows run from y = 0.27 um to 93.42 um, one row inside the die at the south
-and north edges.  Whether the release tile's GDS lies within its LEF outline is read by
-``scripts/handoff_gds.py`` in ``make handoff-check`` (`Checking a
-hand-off`_), not yet run on release 1.2.
+and north edges.  Whether the release tile's GDS lies within its LEF outline
+(``scripts/handoff_gds.py`` in ``make handoff-check``, `Checking a
+hand-off`_) was not read on release 1.2: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
 
 Positions are the pin centres in um along the edge, from the south-west
 corner.  Every signal pin is a rectangle of 0.024 x 0.24 um on a routing
@@ -176,17 +176,17 @@ Routing layers and keep-outs
   (``signoff/irc_top.limits.toml``, ``[routing]``).
 * The M9 obstruction is cut around the M9 supply pins
   (``top_views_open_supply_pins`` in ``flow/top/views.tcl``, from commit
-  01256b5 on).  The release 1.2 abstract is written by ``make handoff``, not yet run;
-  release 1.1's had 45 rectangles over the whole height between and beside
-  the 44 pin shapes, none over a pin.
+  01256b5 on).  The release 1.2 abstract, which ``make handoff`` writes, was not read:
+  the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.  Release 1.1's had 45 rectangles over the whole
+  height between and beside the 44 pin shapes, none over a pin.
 * The block asks for no halo: its rows start 2.16 um inside the west edge,
   1.08 um inside the south and north edges and 1.404 um inside the east
   edge (``top_plan`` in ``flow/top_setup.tcl``; the ``ROW`` records of the
   release top's ``final.def``, which are G4's), its M9 straps run from
   0.385 um (``VSS``) and 1.071 um (``VDD``) above the south edge to 1.071
   um below the north edge (the ``pdn.def`` stage is G4's, above), and only
-  the pins touch the edge.  Whether the release top's GDS lies within the outline is read by
-  ``scripts/handoff_gds.py`` in ``make handoff-check``, not yet run on
+  the pins touch the edge.  Whether the release top's GDS lies within the outline
+  (``scripts/handoff_gds.py`` in ``make handoff-check``) was not read on
   release 1.2.
 
 Supplies
@@ -231,10 +231,12 @@ tile's ``report.json``; T10 13.51 mW).  Both figures include the spare
 cells (`Spare cells`_).
 
 Power of the three load cases at TT from gate-level activity (``make
-measure-power``, a step of ``make own-checks``, in the clone's
-``build/measure/power``) is not available for release 1.2: the release
-run's own checks had not finished when this was written.  No release 1.1
-figure stands in for it.
+measure-power``, a step of ``make own-checks``, outputs in the clone's
+``build/measure/power``) is not available for release 1.2: the step had
+not finished when this document was committed (``own_checks.log`` ends in
+its gate-level builds).  No release 1.1 figure stands in for it (R2 with
+T10: this document at commit a00419e; the method and windows:
+``runs/measure_power.rst``).
 
 Clock
 -----
@@ -415,9 +417,10 @@ has its own file.  ``make handoff-check`` (``make handoff-sdc-check``
 alone) reads each level at SS, TT and FF, one corner a session, once with
 the sign-off SDC and once with the standalone SDC, and compares the worst
 setup and hold slack of every port; it fails on any difference over 1 ps
-or a port missing from either side.  The read-back of the release 1.2 hand-off is not available: the release 1.2 hand-off had not been built when this was written.
+or a port missing from either side.  That read-back on release 1.2 is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
 
-The P that the layout tool takes for the release 1.2 hand-off is written by ``make handoff`` (``handoff.log`` beside the clone), not yet run.  The sign-off run's own sessions take the pin nearest to the
+The P that the layout tool takes for release 1.2 is written by ``make
+handoff`` and is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.  The sign-off run's own sessions take the pin nearest to the
 mean in the sign-off tool: ``u_seq.collect_word[102]`` at SS,
 ``u_loader.col_data[491]`` at TT and ``u_back.u_mmse.op_a[8]`` at FF,
 the same in both modes (``effective.sdc`` of
@@ -541,8 +544,9 @@ apart); so 626 of the tile's
 and 429 of the top's cells (in 49 and 36 groups) stand elsewhere than in
 T10 and G4, by at most 0.81 um (tile) and 2.16 um (top) along x and 1.08
 um and 1.35 um along y (``FIXED`` records of ``spare_*`` in the two
-``final.def`` files of each level).  ``make spare-cells`` on the release layouts (a step of ``make
-own-checks``) had not finished when this was written.
+``final.def`` files of each level).  ``make spare-cells`` and ``make spare-cells-fails`` on the release
+layouts (steps of ``make own-checks``) had not run when this document was
+committed.
 
 A group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
 ``AO21x1``, an ``OA21x2``, an ``XOR2x1``, a ``BUFx2``, a ``BUFx4f``, a
@@ -622,8 +626,25 @@ gives SIGNOFF PASS, 26 checks passed, ``record`` included.  The SLVT
 share of the tile's sign-off netlist is 14.8% against 28%
 (``scripts/slvt_share.py``, ``signoff.log``).
 
-The release 1.2 run's own checks (``make -k own-checks`` in the clone,
-``own_checks.log`` beside it) had not finished when this was written.
+The release 1.2 run's own checks on the same layouts (``make -k
+own-checks``, which ``make signoff`` runs after the top's sign-off; run in
+the clone after the top's sign-off was run again, ``own_checks.log``
+beside it) had not finished when this document was committed; of the
+steps that had run, these passed: the scan-input proof, the flush of the
+tile and of the top (`Scan`_) and the flush's refusal of a broken chain,
+the four-state run and its refusal of the block without reset, the
+random-start runs, the mutant comparison, its refusal of mutant 1 and the
+mutant proofs (above), utilization (tile 69.2% against 70%, R2's tile
+64.7%; strip 33.6%), the SLVT share (14.6% over the block against 28%,
+R2 5.6%) and the broadcast bound (4 cycles).  ``measure-timing`` failed
+on the slew at the record SRAM's clock pin at TT (94.6 ps against 60 ps,
+`Clock`_); its timing, insertion and skew figures pass.  Not yet run or
+not finished: ``measure-power`` (`Supplies`_), ``measure-fails``,
+``spare-cells`` and ``spare-cells-fails`` (`Spare cells`_) and
+``measure-xtalk-release``, whose sessions on the extraction and on the
+SPEF files miss with crosstalk terms at the top when run from this
+checkout (`Crosstalk`_), so it is expected to fail.  So ``make -k
+own-checks`` fails at least on ``measure-timing``.
 
 The hand-off itself has these gaps:
 
@@ -961,7 +982,7 @@ they came from) and ``SHA256SUMS`` over every file.  It fails, copying
 nothing, when a file is missing, the power reports included.  The release
 1.2 hand-off is built in the clone after its sign-off and own checks, by
 ``make handoff`` and ``make handoff-check``, into the clone's
-``build/handoff``.  The release 1.2 hand-off had not been built when this was written.  The folders are variables, so a
+``build/handoff``.  For release 1.2 the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed, so no file below was read from it.  The folders are variables, so a
 hand-off can be built from layouts kept apart; for the release layouts
 from this checkout, with ``$REL`` the clone's folder and ``POWER`` the
 power folder of a ``make measure-power`` run on them (the clone's
@@ -1075,7 +1096,7 @@ standalone SDC of each mode and corner (``make handoff-sdc-check``,
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
-The read-back of the release 1.2 hand-off is not available: the release 1.2 hand-off had not been built when this was written.
+The read-back of release 1.2 is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
 
 The worst slack below is the one of the release 1.2 run's sign-off, with
 the tiles by their Liberty views at the top as the read-back times them
