@@ -417,10 +417,10 @@ has its own file.  ``make handoff-check`` (``make handoff-sdc-check``
 alone) reads each level at SS, TT and FF, one corner a session, once with
 the sign-off SDC and once with the standalone SDC, and compares the worst
 setup and hold slack of every port; it fails on any difference over 1 ps
-or a port missing from either side.  That read-back on release 1.2 is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
+or a port missing from either side.  That read-back on release 1.2 is not available (`Hand-off files`_).
 
-The P that the layout tool takes for release 1.2 is written by ``make
-handoff`` and is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.  The sign-off run's own sessions take the pin nearest to the
+The P that the layout tool takes for release 1.2, which ``make handoff``
+writes, is not available (`Hand-off files`_).  The sign-off run's own sessions take the pin nearest to the
 mean in the sign-off tool: ``u_seq.collect_word[102]`` at SS,
 ``u_loader.col_data[491]`` at TT and ``u_back.u_mmse.op_a[8]`` at FF,
 the same in both modes (``effective.sdc`` of
@@ -433,8 +433,14 @@ release 1.2 layouts.  The standalone SDCs reproduce the layout tool's
 reading of the sign-off SDC, not the sign-off run's own.
 
 A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
-register, the tiles' 77,520 included, and that mean lies later than the
-top's own registers' (`Clock`_).  Measured so on X13 with X6 (the release
+register, the tiles' 77,520 included.  On X13 with X6 that mean lies
+earlier than the top's own registers': 512.9, 411.5 and 356.9 ps at SS,
+TT and FF over all 85,642 registers against 525.4, 424.8 and 370.4 ps
+over the top's 8,122, 12.5 to 13.5 ps apart (the mean of the ``mid_ps``
+column of ``build/measure/timing/flat/func/CORNER/clock_arrivals.tsv``
+of the clone over all rows and over the rows outside the tiles; in R2
+the mean over every register lay later, this document at commit
+a00419e).  Measured so on X13 with X6 (the release
 1.2 run's flat measurement under `Clock`_, ``summary.txt`` and
 ``hold.rpt`` of ``build/measure/timing/flat/func/CORNER`` in the clone),
 setup is met at every corner in both modes (worst 0.0 ps at SS, at the
@@ -483,12 +489,7 @@ written from the two ``final.odb`` files by ``tools/db_netlist.tcl``)
 passes the tile's chain (4,796 flops, non-inverting) and all 16 chains of
 the top with the lengths and polarities below; ``make scan-flush-fails``
 there refuses a tile with the scan enable of one register tied low (shifted length
-72).  The same lengths and polarities came from R2 on T10.  The command
-on other netlists, such as sign-off's::
-
-  python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
-    $REL/build/signoff/irc_top/layout/final.v \
-    --tile-netlist $REL/build/signoff/irc_tile/layout/final.v
+72).  The same lengths and polarities came from R2 on T10.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +509,12 @@ on other netlists, such as sign-off's::
 
 In the release top the top's part of a chain passes through 0 to 20
 inverters between its flops (counted by the flush; 2 to 10 in R2), which
-the polarity column already includes.
+the polarity column already includes.  The same flush on other netlists,
+such as sign-off's::
+
+  python3 tests/scan_flush/scan_flush.py --out OUT -j 3 --level top \
+    $REL/build/signoff/irc_top/layout/final.v \
+    --tile-netlist $REL/build/signoff/irc_tile/layout/final.v
 
 A load takes 53.0 us at 100 MHz (5,301 shift cycles).  Each scan flop
 passes the chain on from its inverted output, and a flop that was Q-type
@@ -1096,7 +1102,7 @@ standalone SDC of each mode and corner (``make handoff-sdc-check``,
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
-The read-back of release 1.2 is not available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
+The read-back of release 1.2 is not available (`Hand-off files`_).
 
 The worst slack below is the one of the release 1.2 run's sign-off, with
 the tiles by their Liberty views at the top as the read-back times them
