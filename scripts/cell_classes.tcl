@@ -86,6 +86,7 @@ set cells_classes {
   scan_out      "scan_out buffers (scan_out_*)"
   scan_lockup   "scan lockup latches (scan_lockup_*)"
   spare         "spare cells and their ties for metal-only fixes (spare_*, flow/spares.tcl)"
+  sram_repeater "repeaters halfway on long SRAM inputs (sram_repeater*, top_sram_repeaters)"
 }
 
 # Masters that a buffer-like class may use
@@ -118,6 +119,7 @@ set cells_rules {
   {^scan_en_}                {^(BUF|HB|INV)}     scan_en
   {^scan_out_}               {^(BUF|HB|INV)}     scan_out
   {^scan_lockup_\d+$}        {^(DLL|DHL)}        scan_lockup
+  {^sram_repeater\d+$}       {^(BUF|HB|INV|CKINV)}     sram_repeater
 }
 
 # Instance names of a synthesized netlist, one module, read line by line;
