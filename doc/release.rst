@@ -244,3 +244,183 @@ um asked at 7311b5f (IFP-0028); its floorplan DEF is the same as the
 release run's, header lines apart.  No design, constraint or sign-off
 file changed, so from a later commit of ``main`` the same commands
 rebuild the same layouts.
+
+Mossback-IRC release 1.2
+========================
+
+Release 1.2 takes the block through the layout tool's crosstalk model:
+the layout flow times every step under the tool's aim at sign-off with its
+crosstalk terms on, and fixes the classes of loss that release 1.1's
+record (``runs/r_xtalk.rst``) named, at their cause.  The RTL, the
+constraints, the synthesized netlists, the outlines, pins, floorplan and
+spare cells are those of release 1.1.  Its clean run is ``make signoff
+SIGNOFF_RUN_ARGS=--record`` at commit 895b8b5, in a fresh clone with
+``build/`` a link to an empty folder.  The layouts of that run are the tile
+X6 and the top X13 of ``runs/r_x_aim.rst``: their ``final.def`` files equal
+those of the hand-made runs, header lines apart.  The run's top sign-off
+was cut when the machine ran out of memory (a tile release run had been
+started beside it) and was run again by the same command on the same
+layout (``signoff run signoff/irc_top.toml --record``, then the SLVT share
+and ``make -k own-checks``, as ``make signoff``'s recipe runs them).
+
+What changed, and why
+---------------------
+
+Each item names its finding in ``doc/design_review.rst`` (Release 1.2
+findings) and its runs in ``runs/r_x_aim.rst``.
+
+* The flow times placement, every repair and every report under
+  ``set_signoff_aim`` with the tool's own factors (``flow_aim``), the
+  model that ``make measure-xtalk`` times the layouts by (X3).  The timing
+  views are written by the tables alone.
+* Every port keeps its buffer (``set_signoff_parts -bare_ports 0``), as
+  sign-off's electrical check asks (X8).
+* Tile registers of drive 1 on QN nets over 25 um take the drive-2 cell
+  (2,563 of 4,556); the tile's hold repair behind the tree runs without the
+  crosstalk terms; its routed repair aims 10 ps past setup; its ECO routes
+  again the nets with wiring faults (X6, X7, X9).
+* The top puts a repeater halfway on each SRAM input whose driver stands
+  over 100 um from its pin (51), and gives the far record SRAM's clock a
+  BUFx16f halfway to its pin (X11, X12); its ECO routes again the nets
+  around a router marker (X10).
+* Every repair is counted and bounded by a budget of 8,000 buffers (X4);
+  the top's noise cures stay off.
+* ``make measure-xtalk`` times the scan shift mode too and adds a flat
+  session of the top with the sixteen tiles' netlists and parasitics
+  (commit 6237f26, ``runs/r_xtalk_flat_shift.rst``); ``make own-checks``
+  runs it on both parasitic sources (``measure-xtalk-release``) and fails
+  on any miss.  ``make drop-layers`` gives the drops' lengths by layer.
+* Tried and not kept: spacing rules on the top's long nets and SRAM nets
+  (X3, X4, X7: the detailed router did not converge), ``-wide_late_nets``
+  (X2: no net took it).
+
+What is signed off
+------------------
+
+* ``irc_tile``: SIGNOFF PASS, 25 checks (``runs/signoff_irc_tile_1.2.txt``):
+  setup +58.1 ps at SS, hold +10.9 ps at FF (T10: +28.8 and +7.3 ps), IR
+  drop 0.47 % on both rails, DRC and LVS clean, coverage 100 % of lines
+  and 98.0 % of branches, mutants 30 of 30.
+* ``irc_top``: every check of the whole run passes but ``mutants``
+  (``runs/signoff_irc_top_1.2.txt``): setup and hold at SS, TT and FF in
+  both modes (worst setup 0 ps at SS on the lockup latch that borrows,
+  worst hold +5.9 ps at FF), every slew, capacitance and fanout limit, DRC,
+  LVS, IR (0.74 % VDD, 0.64 % VSS; R2: 1.95 % and 0.64 %), the clocks,
+  equivalence, the gate-level runs, the bench and coverage (99.7 % of
+  lines, 99.1 % of branches).  The verdict is SIGNOFF OPEN, 27 checks
+  passed, on the ``tool:`` row of the mutants, tried again for this
+  release: 21 of 30, no survivor proved.  The top's hold margin is
+  thinner than in 1.1 (+5.9 against +11.5 ps): the flow's hold repair ran
+  under the aim, whose hold reads what switching neighbours take, and its
+  margins were left as set for the tables.
+* The project's own checks on the same layouts (``make -k own-checks`` in
+  the clone, exit 2): flat clock insertion 540.7, 444.2 and 394.7 ps and
+  skew 68.3, 75.5 and 82.1 ps at SS, TT and FF in both modes (limits 595
+  and 100 ps); flat setup and hold met (worst hold +4.6 ps at FF; R2: +0.5
+  ps); power with the spares in, every tile from its own trace: idle
+  2.5 % and quarter load 34.0 to 34.2 % of full load (limits 15 and 40 %);
+  the SLVT share (tile 14.8 %, top 12.1 %, block 14.6 %, limit 28 %);
+  utilization (tile 69.2 % against 70 %, strip 33.6 %); the broadcast bound
+  (4 cycles); the spare cells (tile 686 in 49 groups, 1.15 % of the other
+  cells, farthest logic cell 9.4 um; top 860 in 62 groups, 1.39 %, 26.3
+  um); the scan flush of the tile's chain and the top's 16 chains; the
+  four-state and random-start runs; the mutant comparison and proofs; and
+  each check's refusals of its faulty inputs.  Two fail:
+  ``measure-timing`` on the clock pin slew of one SRAM at TT (below) and
+  ``measure-xtalk-release`` (`Crosstalk`_).  ``measure-xtalk-fails`` and
+  ``drop-layers``, added to the own checks after 895b8b5, were run from the
+  working checkout on the release layouts.
+
+Release runs
+------------
+
+``signoff run --release`` ran at each level on the same layouts, in the
+same clone, after the sign-off:
+
+* ``irc_tile``: SIGNOFF PASS, 26 checks
+  (``runs/signoff_irc_tile_release_1.2.txt``).
+* ``irc_top``: SIGNOFF FAIL with 28 checks passed (``levels`` among them)
+  and ``mutants`` failed, since the release bars accept no open item
+  (``runs/signoff_irc_top_release_1.2.txt``).
+
+Crosstalk
+---------
+
+``make measure-xtalk`` (``runs/r_xtalk.rst``, Release 1.2 layouts), the
+layout tool's aim with its own factors and ``-coupling 2``, on the tool's
+extraction and on sign-off's SPEF, SS setup and FF hold, functional and
+scan shift:
+
+* tile X6: met everywhere (setup +8.2 and +10.8 ps, hold +10.1 and +7.6
+  ps; T10: -225.5 and -11.7 ps on the extraction);
+* top X13 with the tiles by X6's views: on the extraction setup -4.4 ps at
+  one sequencer path and hold +3.8 ps (R2: -570.7 and -99.9 ps); on
+  sign-off's SPEF setup -121.2 ps on 384 endpoints, the control and reset
+  drops to tiles r3c2, r3c1 and r2c1, and hold -24.8 ps at tile outputs
+  into the top (R2: -719.5 and -102.5 ps);
+* the flat top (extraction): setup -80.8 ps on 16,625 endpoints, 16,592 of
+  them inside the tiles, and hold -15.4 ps on 7,099 (7,037 inside the
+  tiles), where the tile alone meets both: the flat design takes the top's
+  share of 1.04 and the model's terms in the top's context on the tiles'
+  own nets.
+
+The release's own check ``measure-xtalk-release`` therefore fails, and the
+own checks are open on it (the classes above).  Each class's attempts are
+in ``runs/r_x_aim.rst``: the aim in every step (X1), spacing rules (X3,
+X4, X7, not routable), repeaters on the SRAM inputs (X12) and the SRAM's
+clock (X13) for the top's record-SRAM class, which closed on the flow's
+extraction; the drops meet on the flow's extraction and miss on
+sign-off's, whose coupling the flow does not see.
+
+What stays open
+---------------
+
+* The top's mutants: 21 of 30 caught, 26 needed; control logic 15 of 20.
+  The tool's proof of the nine survivors gives no answer (``tool:`` row in
+  ``signoff/pending``); the own comparison ``make mutants`` stands in.
+* Crosstalk at the top and in the flat top (above, `Crosstalk`_): on
+  sign-off's SPEF the control and reset drops to the far tiles miss setup
+  by up to 121.2 ps and tile outputs into the top miss hold by up to 24.8
+  ps; on the flow's extraction one sequencer path misses setup by 4.4 ps;
+  the flat session misses inside the tiles.  Next causes to fix: the flow
+  repairs against its own extraction, which gives the long drops less
+  coupling than sign-off's; the drops still carry about 4,900 um on M6,
+  where the drop rule sets nothing; weak cells (``SDFHx1``, ``FAx1``) on
+  the top's sequencer path; the tiles' timing in the top's context (share
+  1.04 and the flat model's terms).
+* The project's flat timing check fails on one figure: the clock pin slew
+  of the record SRAM of context 0 at TT is 94.6 ps against 60 ps (both
+  modes; sign-off's ``clocks`` check passes).  The clock buffer that X13
+  put halfway to that pin (finding X12) drives the pin's last 75 um of
+  wire alone, where release 1.1 had a BUFx8 beside the pin.  The fix is a
+  buffer beside the pin behind the halfway one; it is not made in this
+  release.
+* 11,082 hold buffers in the top (R2: 4,388; ``runs/cell_classes_1.2.txt``):
+  4,094 ahead of scan flop D pins, 3,651 at logic inputs, 1,903 at scan
+  inputs and 1,240 at SRAM inputs, from the hold repairs under the aim.
+* The top's hold margin at sign-off is +5.9 ps (R2: +11.5 ps), and the
+  tile's utilization grew from 64.7 % to 69.2 % (limit 70 %) with the repairs under
+  the aim.
+* The cell counts are over the plan's estimate (tile 32,882 against
+  26,000, top 25,582 against 16,000); the outline is 473.04 x 418.23 um,
+  under the locked goal of 199,000 um2.
+* ``make handoff handoff-check`` was not run on the release 1.2 layouts in
+  this session; the hand-off of release 1.1 was built and read back in
+  full (``runs/handoff_check_1.1.txt``).  The gaps of the hand-off listed
+  in ``doc/integration.rst`` stay: one extraction serves the three SPEF
+  corners; the SRAMs have no layout.
+
+How to rebuild it
+-----------------
+
+In a clean checkout, with ``build/`` a link to an empty folder outside it::
+
+  git checkout 895b8b5
+  make signoff SIGNOFF_RUN_ARGS=--record
+  make handoff handoff-check
+
+Later commits on ``main`` change documents, run records, pictures, the
+crosstalk measure (6237f26: shift mode and the flat session) and the own
+checks' list (``measure-xtalk-fails``, ``drop-layers``), not the flow, the
+design or the constraints, so from the head of ``main`` the same commands
+rebuild the same layouts.
