@@ -230,13 +230,58 @@ counted at the 14.12 mW of X6's own workload run (``power_mw`` of the
 tile's ``report.json``; T10 13.51 mW).  Both figures include the spare
 cells (`Spare cells`_).
 
-Power of the three load cases at TT from gate-level activity (``make
-measure-power``, a step of ``make own-checks``, outputs in the clone's
-``build/measure/power``) is not available for release 1.2: the step had
-not finished when this document was committed (``own_checks.log`` ends in
-its gate-level builds).  No release 1.1 figure stands in for it (R2 with
-T10: this document at commit a00419e; the method and windows:
-``runs/measure_power.rst``).
+Power of the three load cases at TT, from gate-level activity, measured on
+X13 with X6 by the release 1.2 run's own checks (``make own-checks`` in
+the clone, its ``measure-power`` step, on sign-off's netlists and
+parasitics of both levels, spare cells included; every tile takes its
+activity from its own trace; outputs in the clone's
+``build/measure/power``, ``ratios.txt``), over the steady-state windows of
+``runs/measure_power.rst``.  Standard cells only; the SRAMs' power is an
+estimate from their typical-only model and stays out of the ratios.
+
+.. list-table:: X13 with X6, ``build/measure/power/ratios.txt`` of the clone
+   :header-rows: 1
+
+   * - Window (cycles)
+     - Standard cells (mW)
+     - SRAMs, estimate (mW)
+     - Ratio to full load
+     - R2 with T10 (mW)
+   * - Idle, ``idle_1`` (115 to 8,115)
+     - 6.368
+     - 0.52
+     - 2.5% (limit 15%)
+     - 5.064
+   * - Quarter load, ``quarter_1`` (11,884 to 20,241)
+     - 86.991
+     - 0.98
+     - 34.1% / 34.0% (limit 40%)
+     - 83.129
+   * - Quarter load, ``quarter_2`` (20,241 to 28,598)
+     - 87.108
+     - 0.98
+     - 34.2% / 34.0% (limit 40%)
+     - 83.241
+   * - Full load, ``full_2`` (14,110 to 16,480)
+     - 254.788
+     - 1.48
+     - -
+     - 245.195
+   * - Full load, ``full_3`` (16,480 to 19,078)
+     - 255.923
+     - 0.82
+     - -
+     - 246.290
+
+Ratios are against ``full_2`` / ``full_3``.  The R2 column is the release
+1.1 run's measurement the same way (this document at commit a00419e).
+Idle rises by 1.30 mW: combinational 2.44 against 1.22 mW, clock 2.22
+against 2.16 mW and sequential 1.71 against 1.69 mW; tiles 2.78 against
+1.59 mW and top 3.58 against 3.47 mW (``idle_1`` of both runs; R2's
+from this document at commit a00419e).  Full load rises by 9.6 mW
+(``full_2``; 243.98 mW of it in the tiles, 10.80 mW in the top).  Why the
+power rises, beyond the layouts' larger cell counts (above), was not
+analysed.  The hand-off carries these reports (`Hand-off files`_).
 
 Clock
 -----
@@ -550,9 +595,21 @@ apart); so 626 of the tile's
 and 429 of the top's cells (in 49 and 36 groups) stand elsewhere than in
 T10 and G4, by at most 0.81 um (tile) and 2.16 um (top) along x and 1.08
 um and 1.35 um along y (``FIXED`` records of ``spare_*`` in the two
-``final.def`` files of each level).  ``make spare-cells`` and ``make spare-cells-fails`` on the release
-layouts (steps of ``make own-checks``) had not run when this document was
-committed.
+``final.def`` files of each level).  ``make spare-cells`` on the release layouts (the release run's own
+checks, ``own_checks.log`` beside the clone) passes at both levels:
+
+* Tile: 686 cells in 49 groups of 14, so 784 groups in the 16 tiles of
+  the macro; 68.6 um2, 1.15% of the tile's other standard cells' 5,972.9
+  um2 (T10: 1.23% of 5,579.3 um2), every logic cell within 9.4 um of a
+  group.
+* Top: 860 cells in 62 groups, all in the strip and the clock row; 84.4
+  um2, 1.39% of the top's other standard cells' 6,069.0 um2 (R2: 1.54% of
+  5,499.7 um2), every logic cell within 26.3 um of a group.
+
+``make spare-cells-fails`` there refuses a tile with one spare removed
+and one with a spare moved.  The groups' placing is that of
+``doc/plan.rst``, "Spare cells" (the spare-cell scripts did not change
+since release 1.1).
 
 A group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
 ``AO21x1``, an ``OA21x2``, an ``XOR2x1``, a ``BUFx2``, a ``BUFx4f``, a
@@ -635,22 +692,39 @@ share of the tile's sign-off netlist is 14.8% against 28%
 The release 1.2 run's own checks on the same layouts (``make -k
 own-checks``, which ``make signoff`` runs after the top's sign-off; run in
 the clone after the top's sign-off was run again, ``own_checks.log``
-beside it) had not finished when this document was committed; of the
-steps that had run, these passed: the scan-input proof, the flush of the
-tile and of the top (`Scan`_) and the flush's refusal of a broken chain,
-the four-state run and its refusal of the block without reset, the
-random-start runs, the mutant comparison, its refusal of mutant 1 and the
-mutant proofs (above), utilization (tile 69.2% against 70%, R2's tile
-64.7%; strip 33.6%), the SLVT share (14.6% over the block against 28%,
-R2 5.6%) and the broadcast bound (4 cycles).  ``measure-timing`` failed
-on the slew at the record SRAM's clock pin at TT (94.6 ps against 60 ps,
-`Clock`_); its timing, insertion and skew figures pass.  Not yet run or
-not finished: ``measure-power`` (`Supplies`_), ``measure-fails``,
-``spare-cells`` and ``spare-cells-fails`` (`Spare cells`_) and
-``measure-xtalk-release``, whose sessions on the extraction and on the
-SPEF files miss with crosstalk terms at the top when run from this
-checkout (`Crosstalk`_), so it is expected to fail.  So ``make -k
-own-checks`` fails at least on ``measure-timing``.
+beside it) end with exit 2, on two targets:
+
+* ``measure`` fails in its ``measure-timing`` step on the slew at the
+  record SRAM's clock pin at TT (94.6 ps against 60 ps, `Clock`_); its
+  timing, insertion and skew figures pass, and so do its other steps.
+* ``measure-xtalk-release`` fails, as expected: the top misses setup at SS
+  with crosstalk terms by 4.4 ps on the layout tool's extraction
+  (``build/measure/xtalk_extract`` of the clone), and by 121.2 ps at SS
+  and 24.8 ps of hold at FF on sign-off's SPEF files
+  (``build/measure/xtalk_spef``); the tile passes on both (+8.2 and +10.8
+  ps of setup, +10.1 and +7.6 ps of hold), the same figures as the
+  sessions from this checkout (`Crosstalk`_).
+
+Passed: the scan-input proof, the flush of the tile and of the top
+(`Scan`_) and the flush's refusal of a broken chain, the four-state run
+and its refusal of the block without reset, the random-start runs, the
+mutant comparison, its refusal of mutant 1 and the mutant proofs (above),
+the flat timing (setup and hold met in both modes at SS, TT and FF;
+insertion 540.7 ps and skew 68.3 to 82.1 ps against 595 and 100 ps),
+utilization (tile 69.2% against 70%, R2's tile 64.7%; strip 33.6%), the
+SLVT share (14.6% over the block against 28%, R2 5.6%), the broadcast
+bound (4 cycles), power (idle 2.5% and quarter load 34.2% of full load
+against 15% and 40%, `Supplies`_), the refusals of ``make
+measure-fails``, and ``make spare-cells`` with its refusals (`Spare
+cells`_).
+
+Beside them, ``make cell-classes`` (``scripts/handoff.mk``) in the clone
+(``cell_classes.log`` beside it) fails at the top's ``route``, ``eco``
+and ``final`` stages: 62 cells are in no class, the repeaters
+``sram_repeater*`` that ``top_sram_repeaters`` adds before the global
+route (``build/cells/irc_top/route.log`` of the clone); the stages from
+``place`` to ``cts`` pass.  ``scripts/cell_classes.tcl`` has no class for
+them at 895b8b5.
 
 The hand-off itself has these gaps:
 
