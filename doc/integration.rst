@@ -91,7 +91,10 @@ tool's own extraction; on sign-off's SPEF files the top misses by more
 (`Crosstalk`_).  The layouts hold more cells for it: X6 44,518 at 69.6%
 of its core (T10: 65.1%), X13 51,160 (R2: 43,271; ``runs/r_x_aim.rst``).
 
-The block is **not signed off** (see `Not signed off`_).
+The block is **not signed off** (see `Not signed off`_): the top's
+``mutants`` check stays open, and the release run's own checks fail on the
+slew at one SRAM's clock pin at TT and on the top's timing with crosstalk
+terms.
 
 Outline and pins
 ----------------
@@ -785,7 +788,9 @@ Two runs did this.  The release run's own check, ``make
 measure-xtalk-release`` of ``make own-checks`` at 895b8b5, times the tile
 and the top in the functional mode on both sources (outputs in the
 clone's ``build/measure/xtalk_extract`` and ``xtalk_spef``;
-``own_checks.log`` beside the clone).  From this checkout, with the
+``own_checks.log`` beside the clone); its figures are those of the
+functional sessions below, and it fails on the top (`Not signed off`_).
+From this checkout, with the
 target of commit 6237f26, both modes and all three levels::
 
   make measure-xtalk XTALK_LEVELS="irc_tile irc_top" \
