@@ -278,6 +278,16 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels; ``make handoff-check`` passes
      - 35,870 top cells in sign-off's netlist, 39,408 per tile, spares included
      - ``signoff_irc_tile_1.1.txt``, ``signoff_irc_top_1.1.txt``, ``handoff_check_1.1.txt``, ``r_h_spares.rst``
+   * - R3
+     - release 1.2: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 895b8b5, with ``build/`` a link to a fresh empty folder (tile X6 and top X13 rebuilt from scratch, equal to the hand-made runs); the top's sign-off run again by the same command after the machine's memory cut it
+     - every level to GDS; whole sign-off of both levels; release runs; own checks; crosstalk sessions of both sources and the flat top
+     - 0 on a borrowing lockup latch (sign-off); with crosstalk: tile +8.2 / +10.8, top -4.4 / -121.2 (extraction / SPEF)
+     - 0
+     - +5.9 (sign-off FF); with crosstalk: tile +10.1 / +7.6, top +3.8 / -24.8
+     - 0.100
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
+     - 43,759 top cells and 43,308 per tile in sign-off's netlists
+     - ``signoff_irc_tile_1.2.txt``, ``signoff_irc_top_1.2.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
    * - T9, T10
      - T8's netlist with spare cells (49 groups) and the core one row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
      - ECO, final, views; whole sign-off of T9
@@ -321,6 +331,6 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (R2, drawn from G4's routed DEF, the same layout); of the routed tile: ``irc_tile_routed.png`` (T10, routed, before the ECO mirrored its marker cells).
+``irc_top_routed.png`` (R3, drawn from the release 1.2 clone's final DEF, the same layout as X13); of the routed tile: ``irc_tile_routed.png`` (R3's tile, X6, final DEF).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
