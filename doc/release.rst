@@ -420,7 +420,8 @@ In a clean checkout, with ``build/`` a link to an empty folder outside it::
   make handoff handoff-check
 
 Later commits on ``main`` change documents, run records, pictures, the
-crosstalk measure (6237f26: shift mode and the flat session) and the own
-checks' list (``measure-xtalk-fails``, ``drop-layers``), not the flow, the
+crosstalk measure (6237f26: shift mode and the flat session), the own
+checks' list (``measure-xtalk-fails``, ``drop-layers``) and the cell
+classes (93f2e47: the SRAM repeaters named), not the flow, the
 design or the constraints, so from the head of ``main`` the same commands
 rebuild the same layouts.
