@@ -57,10 +57,10 @@ findings"), all in the layout flow:
 * every step of the flow times under the layout tool's aim at sign-off
   with its crosstalk terms on (``flow_aim`` in ``flow/common.tcl``:
   ``set_signoff_aim`` after every read of the SDC, ``-share 0.94`` at the
-  tile and ``1.04`` at the top, ``-coupling 2``), every repair counted and
-  bounded by a budget of 8,000 buffers, and the tile's hold repair behind
-  the tree without the crosstalk terms (tile runs X1 to X6 and top runs X1
-  to X13; the hold repair so from tile run X3);
+  tile and ``1.04`` at the top, ``-coupling 2``; tile runs X1 to X6, top
+  runs X1 to X13); every repair is counted and bounded by a budget of
+  8,000 buffers, and the tile's hold repair behind the tree runs without
+  the crosstalk terms (from tile run X3);
 * every port keeps its buffer (``set_signoff_parts -bare_ports 0``; tile
   run X4 failed sign-off's ``port_buffers`` on 819 ports, X5 passes);
 * a tile scan register of drive 1 whose QN net spans more than 25 um after
@@ -100,7 +100,8 @@ Outline and pins
 ----------------
 
 The outline is 473.04 x 418.23 um (``DIEAREA`` of the release top's
-``final.def``, origin 0 0; ``SIZE`` in ``irc_top.lef``, ``CLASS BLOCK``),
+``final.def``, origin 0 0; ``SIZE`` in the abstract ``irc_top.lef``,
+``CLASS BLOCK``, in release 1.1),
 as in releases 1.0 and 1.1, and so are the pins: the ``DIEAREA``,
 ``PINS`` and ``ROW`` sections of the release top's ``final.def`` are
 those of G4 (= R2), line for line (the same SHA-256 over each section).
@@ -116,7 +117,8 @@ holds for it too.  The same read-back on the release 1.2 hand-off is not
 available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
 
 The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of the release
-tile's ``final.def``, ``SIZE`` of its ``irc_tile.lef``), with the pins
+tile's ``final.def``; ``SIZE`` of its abstract
+``build/pnr/irc_tile/views/irc_tile.lef`` in the clone), with the pins
 and rows of release 1.1: the ``PINS`` and ``ROW`` sections of its
 ``final.def`` are T10's (the same SHA-256 over each section), so its 345
 rows run from y = 0.27 um to 93.42 um, one row inside the die at the south
@@ -1064,10 +1066,12 @@ Hand-off files
 (``HANDOFF``), writes the standalone SDCs and ``CONSTRAINTS.txt`` of each
 level (`Port budgets`_), and adds ``SOURCES`` (the folders and the commit
 they came from) and ``SHA256SUMS`` over every file.  It fails, copying
-nothing, when a file is missing, the power reports included.  The release
-1.2 hand-off is built in the clone after its sign-off and own checks, by
-``make handoff`` and ``make handoff-check``, into the clone's
-``build/handoff``.  For release 1.2 the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed, so no file below was read from it.  The folders are variables, so a
+nothing, when a file is missing, the power reports included.  A release
+hand-off is built in the release clone after its sign-off and own checks,
+by ``make handoff`` and ``make handoff-check``, into the clone's
+``build/handoff``.  For release 1.2 this was not done before this document was committed
+(no ``handoff.log`` or ``handoff_check.log`` beside the clone), so no file
+below was read from a release 1.2 hand-off.  The folders are variables, so a
 hand-off can be built from layouts kept apart; for the release layouts
 from this checkout, with ``$REL`` the clone's folder and ``POWER`` the
 power folder of a ``make measure-power`` run on them (the clone's
