@@ -113,8 +113,9 @@ The pin map below is read by ``make handoff-pins``
 
 On the release 1.1 hand-off it read 473.04 x 418.23 um and 182 pins; the
 release top carries G4's ``PINS`` section unchanged, so the map below
-holds for it too.  The same read-back on the release 1.2 hand-off is not
-available: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
+holds for it too.  The same read-back on a release 1.2 hand-off is not
+available: none was built before this document was committed (`Hand-off
+files`_).
 
 The tile ``irc_tile`` is 93.69 um square (``DIEAREA`` of the release
 tile's ``final.def``; ``SIZE`` of its abstract
@@ -124,7 +125,7 @@ and rows of release 1.1: the ``PINS`` and ``ROW`` sections of its
 rows run from y = 0.27 um to 93.42 um, one row inside the die at the south
 and north edges.  Whether the release tile's GDS lies within its LEF outline
 (``scripts/handoff_gds.py`` in ``make handoff-check``, `Checking a
-hand-off`_) was not read on release 1.2: the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.
+hand-off`_) was not read on release 1.2 (`Hand-off files`_).
 
 Positions are the pin centres in um along the edge, from the south-west
 corner.  Every signal pin is a rectangle of 0.024 x 0.24 um on a routing
@@ -181,9 +182,9 @@ Routing layers and keep-outs
   (``signoff/irc_top.limits.toml``, ``[routing]``).
 * The M9 obstruction is cut around the M9 supply pins
   (``top_views_open_supply_pins`` in ``flow/top/views.tcl``, from commit
-  01256b5 on).  The release 1.2 abstract, which ``make handoff`` writes, was not read:
-  the release 1.2 hand-off (``make handoff`` and ``make handoff-check`` in the clone, logs ``handoff.log`` and ``handoff_check.log`` beside it) was not built before this document was committed.  Release 1.1's had 45 rectangles over the whole
-  height between and beside the 44 pin shapes, none over a pin.
+  01256b5 on).  The release 1.2 abstract, which ``make handoff`` writes, was not read
+  (`Hand-off files`_); release 1.1's had 45 rectangles over the whole height
+  between and beside the 44 pin shapes, none over a pin.
 * The block asks for no halo: its rows start 2.16 um inside the west edge,
   1.08 um inside the south and north edges and 1.404 um inside the east
   edge (``top_plan`` in ``flow/top_setup.tcl``; the ``ROW`` records of the
@@ -811,7 +812,9 @@ target of commit 6237f26, both modes and all three levels::
 Each of the three exits non-zero, as the target does on any miss with
 crosstalk terms (``measure-xtalk: 8 sessions, wall time 83 s``, ``8
 sessions, wall time 63 s`` and ``4 sessions, wall time 2160 s``, each
-followed by ``Error 1``); every session printed "xtalk: done".  The flat sessions on sign-off's SPEF files were not run.
+followed by ``Error 1``); every session printed "xtalk: done".  The flat sessions on sign-off's SPEF files (``XTALK_LEVELS=flat``
+with ``XTALK_TILE_SPEF_DIR`` and ``XTALK_TOP_SPEF_DIR``) were not run on
+the release layouts.
 
 **Results.**  Worst slack in ps of the corner's check, plain / aim / with
 crosstalk terms, and the endpoints that miss with crosstalk terms
