@@ -730,7 +730,8 @@ and ``final`` stages: 62 cells are in no class, the repeaters
 ``sram_repeater*`` that ``top_sram_repeaters`` adds before the global
 route (``build/cells/irc_top/route.log`` of the clone); the stages from
 ``place`` to ``cts`` pass.  ``scripts/cell_classes.tcl`` has no class for
-them at 895b8b5.
+them at 895b8b5; commit 93f2e47 adds one (``sram_repeater``), and its
+classes of the release top are in ``runs/cell_classes_1.2.txt``.
 
 The hand-off itself has these gaps:
 
