@@ -520,6 +520,27 @@ proc top_route_tile_nets {block} {
     set_net_routing -layers M6-M7 [get_nets $names]
   }
   puts "top: [llength $names] nets between the strip and the tiles on M6 and M7"
+  # The fixed drops from the clock row (flow/top/scan_stitch.tcl) run on M7
+  # down their tile's column (the control drops step across on M6 in the last
+  # channel), which their estimates take before the tree too:
+  # on the default layers the placer's repair read r3c2's ctl_shift drop
+  # 399 ps short (run X14, first try)
+  set drops {}
+  set scan_drops {}
+  foreach net [$block getNets] {
+    if {[string match "drop_r*c*_out" [$net getName]]} {
+      lappend drops [$net getName]
+    } elseif {[string match "scan_en_r*c*_out" [$net getName]]} {
+      lappend scan_drops [$net getName]
+    }
+  }
+  if {[llength $drops] > 0} {
+    set_net_routing -layers M6-M7 [get_nets $drops]
+  }
+  if {[llength $scan_drops] > 0} {
+    set_net_routing -layers M7 [get_nets $scan_drops]
+  }
+  puts "top: [llength $drops] control and [llength $scan_drops] scan_en drops from the clock row on M7"
 }
 
 # Load a stage with the slow and fast corners, the SRAMs' and the tile's views in both

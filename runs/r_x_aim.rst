@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X10)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X20)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -225,3 +225,70 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        (``u_seq.off[48]`` from ``u_seq.energy[1]``, inside the sequencer);
        FF: hold plain +14.4, xtalk +3.8, setup with crosstalk +37.9.  This
        is the top of the release flow (commit 895b8b5).
+   * - X14
+     - X11's placement from the scan stage; each tile's six control and
+       reset pins from a fixed BUFx24 of their own in the clock row straight
+       above the pin, their drops fixed (``flow/top/scan_stitch.tcl``); the
+       far SRAM's clock wire beyond X13's halfway buffer on the drops' wide
+       M7 rule
+     - First try, the six drivers of every tile row beside the pins: the
+       placer's repair, which estimated the new fixed drops on the default
+       layers, read r3c2's ``ctl_shift`` 399 ps short (detail placement
+       -164.2 ps; X11: -71.1); with the drops' M7 given to the estimates
+       too (``top_route_tile_nets``), the tree stage was -123.3 ps, but all
+       36 wide drops of a column aimed at the same pins jogged on M7 and
+       left 32 "Rect Only" markers.  Second try, one band of drivers for
+       each tile row (-5.2, -17.0, +12.5 and -28.8 um from the pins; the
+       drops step across on M6 in the last channel) and the drivers kept
+       off the tap cells: 1 marker; routed -53.0 / -15.1, ECO -52.7 / +0.6
+       at 49,820 cells; the repair on routed wires undid all three rounds.
+       The drops now run straight: per pin class 223 to 255 um on M6 and
+       2,590 to 2,600 um on M7 (X13: 786 to 838 um on M6, 1,161 to 1,207
+       um on M7; ``make drop-layers``).  Sign-off ``--only slack,electrical``
+       passes.  Measure, extraction: SS setup with crosstalk -52.7 (the
+       reset fan-out into ``tile_arow_feed[5]`` through four hold cells,
+       and the record SRAM's inputs), FF hold -10.2 (``m_axis_*``); on
+       sign-off's SPEF: setup -98.8 (record SRAM inputs, the same reset
+       path; no drop among the ten worst; R3: -121.2 on the drops), hold
+       -18.2.  The far SRAM's pin slew fell to 54.6 ps at SS, but the SRAM
+       was clocked 62 ps after its writing registers at SS and 86 ps at FF,
+       and hold gave each input four delay cells that cost setup 176 ps at
+       SS.
+   * - X15
+     - X14's placement; the far SRAM's clock from a BUFx16f beside its
+       leaf's driver, on the leaf's parent net, over the whole 170 um on the
+       wide rule
+     - Global route -18.3 / +6.4; the repair on routed wires added 9,505
+       buffers, over the budget of 8,000, and stopped the stage; run again
+       with a budget of 12,000: routed -34.2 / -3.5 at 58,471 cells.  Not
+       kept.
+   * - X17
+     - X14's placement with X13's SRAM clocking (halfway, plain M7)
+     - Repairs on routed wires 5,928 buffers (X13: 1,898); routed -30.8 /
+       +2.5, ECO -2.3 / +2.7 at 55,336 cells.  Sign-off ``--only
+       slack,electrical,clocks,routing,ir`` (``build/signoff/top_quick_x17``):
+       slack, electrical and routing pass.  Measure on sign-off's SPEF: SS
+       setup with crosstalk -55.3 (R3: -121.2), FF hold -10.5 (R3: -24.8);
+       the worst classes are now the reset fan-out into ``u_seq.u_cg``
+       (-55.3), tile r0c0's west outputs into ``energy_exit`` (-54.5), the
+       record SRAM's inputs (-50.0) and the MMSE's accumulators (-46.2); at
+       FF the west outputs of r0c0 into ``sh_exit`` (-10.5).
+   * - X18
+     - X14's placement; X13's halfway buffer put at three quarters of the
+       way instead
+     - Routed -35.1 / -2.3, ECO -35.0 / +0.9: the record SRAMs' inputs
+       again (-35.0 to -14.7).  As in X15, a change of the tree's
+       placement moved the routed result by some 30 ps.  Not kept.
+   * - X19
+     - X17's routed database; in the ECO, before the clock balance, the far
+       SRAM's buffer moved to three quarters of the way
+       (``clock_sram_slew_fix``, ``PNR_SRAM_CLOCK_FIX=move``)
+     - The pin's slew fell from 86.4 to 56.1 ps at SS, but hold fell to
+       -55.4 ps and the ECO ended at -69.8 / -49.4.  Not kept.
+   * - X20
+     - X17's routed database; in the ECO a BUFx8 beside the far SRAM's
+       clock pin, behind the halfway buffer (``clock_sram_slew_fix``)
+     - The pin's slew fell from 86.4 to 32.9 ps at SS; ECO -4.6 / +2.9 at
+       55,471 cells.  Measure, extraction: SS setup with crosstalk -4.6
+       (the record SRAM's ``wd_in[254]``), FF hold +2.9; shift mode passes.
+       This is the top of the release flow (X20_RELEASE).

@@ -83,6 +83,7 @@ set cells_classes {
   port_in       "input port buffers (input*)"
   port_out      "output port buffers (output*)"
   scan_en       "scan_en buffers (scan_en_*)"
+  control_drop  "control and reset drop drivers in the clock row (drop_r*c*_*, flow/top/scan_stitch.tcl)"
   scan_out      "scan_out buffers (scan_out_*)"
   scan_lockup   "scan lockup latches (scan_lockup_*)"
   spare         "spare cells and their ties for metal-only fixes (spare_*, flow/spares.tcl)"
@@ -117,6 +118,7 @@ set cells_rules {
   {^input\d+$}               {^(BUF|HB)}         port_in
   {^output\d+$}              {^(BUF|HB)}         port_out
   {^scan_en_}                {^(BUF|HB|INV)}     scan_en
+  {^drop_r\d+c\d+_}          {^(BUF|HB|INV)}     control_drop
   {^scan_out_}               {^(BUF|HB|INV)}     scan_out
   {^scan_lockup_\d+$}        {^(DLL|DHL)}        scan_lockup
   {^sram_repeater\d+$}       {^(BUF|HB|INV|CKINV)}     sram_repeater

@@ -149,6 +149,86 @@ proc clock_srams_reconnect {block taken} {
   }
 }
 
+# SRAM clock pins' slew on routed wires
+# A far SRAM's clock buffer stands halfway to its pin (clock_srams_reconnect).
+# On release 1.2's layout the 85 um of plain M7 beyond it gave the record
+# SRAM of context 0 a clock pin slew of 94.6 ps at TT (limit 60 ps, make
+# measure-timing), 99.3 ps at SS: the wire's own resistance sets it, at
+# every corner alike.  On the routed layout, each such buffer whose pin reads
+# more than PNR_SRAM_CLOCK_SLEW (50 ps) at SS gets a BUFx8 beside the pin,
+# and the changed nets are routed again.  PNR_SRAM_CLOCK_FIX=move moves the
+# buffer to PNR_SRAM_CLOCK_SHARE (0.75) of the way from its input's driver
+# instead; on X17's routed layout that left 56.1 ps at the pin but hold at
+# -55.4 ps (run X19).  Changed at the tree instead (runs X15 and X18), the
+# tree's new placement alone took the routed setup from -2.3 ps (X17) to -34
+# and -35 ps.
+proc clock_sram_slew_fix {block route_args extract_args} {
+  set limit [flow_env PNR_SRAM_CLOCK_SLEW 50.0]
+  set share [flow_env PNR_SRAM_CLOCK_SHARE 0.75]
+  set moved 0
+  follow_edits
+  foreach inst [$block getInsts] {
+    if {![string match "clock_sram_*" [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    set in [[$inst findITerm A] getNet]
+    set pin ""
+    foreach iterm [$out getITerms] {
+      if {[string match "fakeram7_*" [[[$iterm getInst] getMaster] getName]]} {
+        set pin $iterm
+      }
+    }
+    set driver ""
+    foreach iterm [$in getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$pin eq "" || $driver eq ""} {
+      continue
+    }
+    set name "[[$pin getInst] getName]/clk"
+    set slew [get_property [get_pins $name] slew_max_rise]
+    if {$slew <= $limit} {
+      puts [format "clock: %s, slew %.1f ps at SS, stays" $name $slew]
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set box [$pin getBBox]
+    set px [expr {[$box xMax] + 1000}]
+    set py [$box yMin]
+    if {[flow_env PNR_SRAM_CLOCK_FIX pin] eq "move"} {
+      $inst setLocation [expr {round($dx + $share * ($px - $dx))}] [expr {round($dy + $share * ($py - $dy))}]
+      $inst setPlacementStatus PLACED
+      puts [format "clock: %s, slew %.1f ps at SS: %s moves to %.2f of the way from %s" $name $slew [$inst getName] $share [$driver getName]]
+    } else {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] "[$inst getName]_pin"]
+      set net [odb::dbNet_create $block "[$inst getName]_pin_out"]
+      $net setSigType CLOCK
+      $pin disconnect
+      [$buffer findITerm A] connect $out
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      puts [format "clock: %s, slew %.1f ps at SS: a BUFx8 beside the pin behind %s" $name $slew [$inst getName]]
+    }
+    incr moved
+  }
+  if {$moved > 0} {
+    puts "clock: [follow_edits -detailed -route_args $route_args -extract_args $extract_args]"
+  }
+  global_route -end_incremental
+  foreach inst [$block getInsts] {
+    if {[string match "fakeram7_*" [[$inst getMaster] getName]]} {
+      set pin_name "[$inst getName]/clk"
+      puts [format "clock: %s, slew %.1f ps at SS" $pin_name [get_property [get_pins $pin_name] slew_max_rise]]
+    }
+  }
+  return $moved
+}
+
 # Mean late rise arrival, in ps, at the given pins
 proc clock_mean_arrival {pins} {
   set sum 0.0

@@ -197,10 +197,13 @@ foreach net [$block getNets] {
     set_net_routing -layers M7 -max_length $reach [get_nets [$net getName]]
   }
 }
-# The drops from the clock row to the tiles' control and reset pins take the
-# same rule and bound: in run G2 the plain M7 drop to r3c3's ctl_energy, 311
-# um long, had a neighbour along most of its length, 68 fF against 42 fF in
-# F17, and sign-off read 0.384 ns of slew at the pin (limit 0.320).
+# The drops from the clock row to the tiles' control and reset pins, each
+# from its fixed driver straight above the pin (flow/top/scan_stitch.tcl),
+# take the same rule and bound, with M6 for the step in the last channel
+# from the driver's band to the pin: in run G2 the plain M7 drop to r3c3's
+# ctl_energy, 311 um long, had a neighbour along most of its length, 68 fF
+# against 42 fF in F17, and sign-off read 0.384 ns of slew at the pin (limit
+# 0.320).
 set control_pins {ctl_step ctl_replay ctl_swap ctl_energy ctl_shift rst_n}
 set control_drops 0
 foreach tile [top_tiles $block] {
@@ -218,7 +221,7 @@ foreach tile [top_tiles $block] {
       lappend ys [$box yMin]
     }
     set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 + 10.0}]
-    set_net_routing -layers M7 -max_length $reach [get_nets [$net getName]]
+    set_net_routing -layers M6-M7 -max_length $reach [get_nets [$net getName]]
     incr control_drops
   }
 }

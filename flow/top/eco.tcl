@@ -21,6 +21,8 @@ set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 if {[flow_env PNR_ECO_ROUTE_TIME ""] ne ""} {
   lappend route_args -droute_time_limit [flow_env PNR_ECO_ROUTE_TIME ""]
 }
+clock_sram_slew_fix [ord::get_db_block] $route_args [list -ext_model_file $flow_platform/rcx_patterns.rules]
+top_report_timing eco_sram_clock
 clock_balance_routed [ord::get_db_block] [top_plan] $tile_latency $route_args \
   [list -ext_model_file $flow_platform/rcx_patterns.rules]
 top_report_timing eco_balance
