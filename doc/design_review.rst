@@ -298,7 +298,7 @@ Release 1.2 findings
 Findings on the crosstalk record of release 1.1 (``runs/r_xtalk.rst``) and
 on the runs that followed (``runs/r_x_aim.rst``), each with the test or run
 that covers it (``doc/release.rst``, Release 1.2).  X1 to X5 are the notes
-of the release 1.2 plan; X6 to X12 came up in the runs.
+of the release 1.2 plan; X6 to X17 came up in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +312,12 @@ of the release 1.2 plan; X6 to X12 came up in the runs.
      - A control drop to tile row 3 runs about 310 um through channels
        under a hard blockage, so nothing can stand along it; a register
        added to the far rows alone would break the tiles' lockstep.
-     - No stage and no RTL change: under the aim the repairs size the
-       clock row's drivers and buffers of each drop as one stage; the
-       drops keep the drop rule.  No drop misses with crosstalk in run
-       X13.
+     - No stage and no RTL change.  First (run X13, release run R3): the
+       repairs under the aim built each drop, and no drop missed with
+       crosstalk on the flow's extraction; on sign-off's SPEF they missed
+       by up to 121.2 ps (finding X13).  Then (run X14 on): each drop one
+       designed stage, a fixed BUFx24 above the pin and a fixed wide drop
+       (``flow/top/scan_stitch.tcl``).
      - ``make measure-xtalk`` on the routed top; ``make drop-layers``
        (lengths per layer and rule of each drop from ``final.def``;
        ``drop-layers-fails``)
@@ -383,3 +385,52 @@ of the release 1.2 plan; X6 to X12 came up in the runs.
        cells that setup then lacked.
      - the far SRAM's clock buffer a BUFx16f halfway to its pin
      - run X13 (hold with crosstalk at FF from -37.0 to +3.8 ps)
+   * - X13
+     - On sign-off's SPEF the control and reset drops to r3c2, r3c1 and
+       r2c1 missed setup with crosstalk by up to 121.2 ps (R3): the
+       repairs had made them chains of up to eleven buffers west along
+       the clock row, down the strip and east along a channel on M6,
+       about 850 um for r3c2's ``ctl_shift`` where the straight drop is
+       316 um.
+     - each control and reset pin from a fixed BUFx24 in the clock row
+       above it, in one band of drivers per tile row, with a fixed wide M7
+       drop that steps across on M6 in the last channel; the drops'
+       estimates take those layers from placement on
+     - runs X14 and X17 to X20; ``make drop-layers`` (M6 per pin class
+       from 786 to 838 um down to 223 to 255 um); ``make measure-xtalk``
+       on sign-off's SPEF (setup -121.2 to -54.6 ps; no drop among the
+       worst paths)
+   * - X14
+     - The far record SRAM's clock pin had 94.6 ps of slew at TT (limit 60
+       ps) in the flat timing of R3: the halfway buffer drives 85 um of
+       plain M7, whose resistance sets the slew at every corner.
+     - a BUFx8 beside the pin behind the halfway buffer, put in by the ECO
+       on the routed database (``clock_sram_slew_fix``); moved at the tree
+       or moved along its wire, it cost the routed timing 30 to 50 ps
+     - runs X15, X18, X19 and X20 (86.4 to 32.9 ps at SS);
+       ``make measure-timing`` (52.0 ps at TT on X20)
+   * - X15
+     - A change at the tree or before it moves the routed top's setup by
+       some 30 ps either way (X17: -2.3 ps; X18, the same but for one
+       clock buffer's place: -35.0 ps), so a fix is judged against its
+       own database.
+     - fixes of single nets or cells go into the ECO on the routed
+       database (finding X14)
+     - runs X15 and X17 to X20
+   * - X16
+     - With several corners loaded, a partition's fast timing view takes
+       the slow delays and hides hold misses at the top; the driving
+       cell of the SDC counts into every arc.
+     - the tile's views are written one corner a session, from a copy of
+       the SDC without ``set_driving_cell`` and derates
+       (``flow/tile/views.tcl``, ``flow/flow.mk``)
+     - the release run's view logs (``timing_SS.log``, ``timing_TT.log``,
+       ``timing_FF.log``), one session each
+   * - X17
+     - The flat session times the tiles' cells with the top's share of
+       1.04 (the SRAM Liberty's slew marks), where the tile alone takes
+       0.94; paths inside the tiles then miss setup and hold with
+       crosstalk where the tile alone meets them.
+     - none in this release: the tile would need some 80 ps more at SS
+       under the top's share, and its utilization stands at 69.2% of 70%
+     - ``make measure-xtalk``, flat sessions

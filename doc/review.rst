@@ -181,10 +181,11 @@ The results come from these runs:
    * - X1
      - ``make measure-xtalk`` on the routed top; ``make drop-layers`` and
        ``drop-layers-fails``.
-     - No control or reset drop misses with crosstalk in run X13; the 96
-       drops carry 4,892 um on M6 and 7,144 um on M7 (G4: 5,037 and
-       7,063), every one on the drop rule; a layout without drops and an
-       unrouted drop are refused.
+     - No control or reset drop misses with crosstalk in run X13 on the
+       flow's extraction, but on sign-off's SPEF they miss by up to 121.2
+       ps (see X13); the 96 drops carry 4,892 um on M6 and 7,144 um on M7
+       (G4: 5,037 and 7,063), every one on the drop rule; a layout without
+       drops and an unrouted drop are refused.
      - de9710e, 6d54e6b
    * - X2
      - ``make own-checks`` runs ``measure-xtalk-release`` (both parasitic
@@ -238,6 +239,30 @@ The results come from these runs:
      - Hold with crosstalk at FF from -37.0 to +3.8 ps; sign-off hold +5.9
        ps at FF.
      - 895b8b5
+   * - X13
+     - Runs X14 and X17 to X20; ``make drop-layers``; ``make
+       measure-xtalk`` on sign-off's SPEF.
+     - Setup with crosstalk at SS on sign-off's SPEF from -121.2 ps (R3)
+       to -54.6 ps (X20); no drop among the worst paths; M6 per pin class
+       223 to 255 um (X13: 786 to 838 um).
+     - 5442932
+   * - X14
+     - Runs X19 and X20; ``make measure-timing`` on X20.
+     - Pin slew 86.4 to 32.9 ps at SS; 52.0 ps at TT in the flat timing
+       (limit 60 ps).
+     - 5442932
+   * - X15
+     - Runs X15 and X17 to X20.
+     - X17 -2.3 ps, X18 -35.0 ps, X20 -4.6 ps routed setup with crosstalk.
+     - 5442932
+   * - X16
+     - The release run's tile view logs.
+     - See the release run (``doc/release.rst``, Release 1.2).
+     - 5442932
+   * - X17
+     - ``make measure-xtalk``, flat sessions.
+     - Open: see the release run.
+     - 5442932
 
 Reset requirement
 -----------------
