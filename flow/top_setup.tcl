@@ -693,6 +693,114 @@ proc top_place_tile_controls {block plan {status FIRM}} {
   puts "top: $placed control registers and buffers in the clock row above their tiles"
 }
 
+# Exit registers beside the west column's outputs
+# energy_exit and sh_exit take the west outputs of the column-0 tiles
+# (en_w_o, sh_w_o, on the top 16 um of each tile's west edge) a cycle
+# before the strip's logic reads them.  Left to the placer, they stood by
+# their readers, up to 280 um from the pins, so that the tiles' own output
+# buffers drove the whole way: with crosstalk on sign-off's SPEF the path
+# from r0c0's en_w_o[7] lost 352 ps, 151.7 ps of it on the first net (run
+# X20).  Each is put at the strip's east edge in its pin's row, with the
+# gate between pin and register beside it, fixed through global placement
+# and released for legalization (run X21).
+proc top_exit_cells {block} {
+  set found {}
+  foreach tile [top_tiles $block] {
+    lassign [top_tile_index [$tile getName]] r c
+    if {$c != 0} {
+      continue
+    }
+    foreach iterm [$tile getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isOutputSignal] || !([string match "en_w_o*" $name] || [string match "sh_w_o*" $name])} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+          lappend found [list $iterm $inst {}]
+          continue
+        }
+        if {$master eq "irc_tile"} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+            continue
+          }
+          foreach next [[$out getNet] getITerms] {
+            set reg [$next getInst]
+            set reg_master [[$reg getMaster] getName]
+            if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D" \
+                && ([string match "SDF*" $reg_master] || [string match "DFF*" $reg_master])} {
+              lappend found [list $iterm $reg $inst]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc top_place_exit_registers {block plan} {
+  dict with plan {}
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [list [[$row getBBox] yMin] [$row getOrient]]
+  }
+  set y0 [expr {round($core_y0 * 1000)}]
+  set edge [expr {round($strip_x1 * 1000)}]
+  set site0 [expr {round($core_x0 * 1000)}]
+  set taken [dict create]
+  set placed 0
+  foreach item [top_exit_cells $block] {
+    lassign $item iterm reg gate
+    set box [$iterm getBBox]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {$y0 + int(($py - $y0) / 270) * 270}]
+    set cells [list $reg]
+    if {$gate ne ""} {
+      lappend cells $gate
+    }
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      set slot [expr {[dict exists $taken $y] ? [dict get $taken $y] : 0}]
+      set x [expr {$site0 + (($edge - 300 - $slot - $width - $site0) / 54) * 54}]
+      dict set taken $y [expr {$slot + $width + 54}]
+      foreach row $rows {
+        if {[lindex $row 0] == $y} {
+          $inst setOrient [lindex $row 1]
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "top: $placed exit registers and gates at the strip's east edge beside the west column's outputs"
+}
+
+proc top_release_exit_registers {block} {
+  set released 0
+  foreach item [top_exit_cells $block] {
+    lassign $item iterm reg gate
+    foreach inst [concat [list $reg] [expr {$gate eq "" ? {} : [list $gate]}]] {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  puts "top: $released exit cells released for legalization"
+}
+
 # Release the control cells for legalization
 proc top_release_tile_controls {block} {
   set released 0

@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X20)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X21)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -291,4 +291,17 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
      - The pin's slew fell from 86.4 to 32.9 ps at SS; ECO -4.6 / +2.9 at
        55,471 cells.  Measure, extraction: SS setup with crosstalk -4.6
        (the record SRAM's ``wd_in[254]``), FF hold +2.9; shift mode passes.
-       This is the top of the release flow (X20_RELEASE).
+       The flow of commit 5442932.
+   * - X21
+     - X20's flow from the placement (on X11's scan-swapped database): the
+       exit registers ``energy_exit`` and ``sh_exit`` and the gate before
+       each, 552 cells, fixed at the strip's east edge in their pin's row
+       through global placement and then released
+       (``top_place_exit_registers``)
+     - The tree's hold repair 643 buffers (X14: 3,928); repairs on global
+       routes 6,654 hold buffers, routed 5,746, ECO 3,773.  Routed -0.0 /
+       +2.8, ECO -0.0 / +5.6 at 56,439 cells.  ``energy_exit[7]`` stands
+       at (55.2, 397.4) um beside r0c0's pins (X20: (54.5, 124.5)).
+       Measure, extraction: setup with crosstalk at SS -0.0 (the borrowing
+       latch), hold at FF +3.8, both modes: the top meets with crosstalk on
+       the flow's extraction.

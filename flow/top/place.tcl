@@ -7,6 +7,7 @@ flow_timing_setup
 top_keep_tile_nets [ord::get_db_block]
 top_route_tile_nets [ord::get_db_block]
 top_place_tile_controls [ord::get_db_block] [top_plan]
+top_place_exit_registers [ord::get_db_block] [top_plan]
 # Port buffers
 # Every data port meets one buffer, placed with the logic; the clock and
 # scan_en, held by case analysis, are left as they are, and the scan outputs
@@ -23,6 +24,7 @@ set density [flow_env PNR_DENSITY 0.60]
 # legalization moved them up to 500 um into the strip (run F1).
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -random_seed [flow_env PNR_SEED 1]
 top_release_tile_controls [ord::get_db_block]
+top_release_exit_registers [ord::get_db_block]
 top_place_control_decisions [ord::get_db_block]
 flow_save place
 flow_report_timing place
