@@ -298,7 +298,7 @@ Release 1.2 findings
 Findings on the crosstalk record of release 1.1 (``runs/r_xtalk.rst``) and
 on the runs that followed (``runs/r_x_aim.rst``), each with the test or run
 that covers it (``doc/release.rst``, Release 1.2).  X1 to X5 are the notes
-of the release 1.2 plan; X6 to X17 came up in the runs.
+of the release 1.2 plan; X6 to X18 came up in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +434,14 @@ of the release 1.2 plan; X6 to X17 came up in the runs.
      - none in this release: the tile would need some 80 ps more at SS
        under the top's share, and its utilization stands at 69.2% of 70%
      - ``make measure-xtalk``, flat sessions
+   * - X18
+     - The exit registers that take the west column's outputs stood by
+       their readers, up to 280 um from the pins, so that the tiles' own
+       output buffers drove the whole way; with crosstalk on sign-off's
+       SPEF, r0c0's ``en_w_o[7]`` into ``energy_exit[7]`` lost 352 ps (run
+       X20), and the same outputs missed hold at FF by up to 10.5 ps.
+     - ``energy_exit`` and ``sh_exit`` with their gates fixed at the
+       strip's east edge in their pin's row through global placement
+       (``top_place_exit_registers``)
+     - run X21 (setup with crosstalk on sign-off's SPEF -54.6 to -31.0 ps,
+       hold -10.0 to +2.5 ps; on the flow's extraction the top meets)

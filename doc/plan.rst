@@ -1032,7 +1032,27 @@ stand in the clock row straight above the tile's pins (rows 26 to 33, two a
 tile row), and each tile's ``scan_en`` has a driver of its own beside them.  Their nets to the tile are then one drop on M7, and the long run
 along the clock row is on the register's input.  In run E2, with the
 registers in the strip, these nets ran 2 to 2.7 times the straight distance
-and missed setup by up to 172 ps at sign-off.
+and missed setup by up to 172 ps at sign-off.  Each control and reset pin
+also has a fixed BUFx24 of its own in the clock row (rows 27, 29, 31 and 33
+for tile rows 0 to 3), in one band of six drivers per tile row, 5.2, 17.0
+and 28.8 um west and 12.5 um east of the pins for rows 0, 1, 3 and 2, so
+that the drops to the lower rows pass over the tiles above them clear of
+their pins.  The drop is fixed too: one wide M7 wire down the tile's
+column, which steps across to its pin on M6 in the channel above its own
+tile (``flow/top/scan_stitch.tcl``).  Left to the repairs, these drops
+became chains of up to eleven buffers through the strip and the channels
+(about 850 um for r3c2's ``ctl_shift``), which met on the layout tool's
+extraction but lost up to 320 ps with crosstalk on sign-off's SPEF (runs
+X13 and X14).
+
+Exit registers.  ``energy_exit`` and ``sh_exit`` take the west outputs of
+the column-0 tiles, which lie on the top 16 um of each tile's west edge.
+They stand at the strip's east edge in their pin's row, with the gate
+before each beside them, so that a tile's output buffer drives a few um
+and the long run to the sequencer and the loader follows the register
+(``top_place_exit_registers``, fixed through global placement and then
+released).  By their readers, up to 280 um away, the path from r0c0's
+``en_w_o[7]`` lost 352 ps with crosstalk on sign-off's SPEF (run X20).
 
 SRAMs.  All four stand flush with the west core edge, mirrored so their
 pins face east.  The input-buffer SRAMs (8.36 x 42.0 um) sit on either side
@@ -1244,6 +1264,16 @@ before.  What the flow adds for it (``runs/r_x_aim.rst``):
   FF, and the repairs ended 40 to 74 ps short.
 * Every repair call is counted (``repair:`` lines of the stage logs) and
   stops its stage above a budget of 8,000 buffers (``PNR_REPAIR_BUDGET``).
+* The top's control and reset drops are designed stages, and the exit
+  registers of the west column stand beside the outputs they take (see
+  Strip and clock row, and Exit registers, under Floorplan).
+* The far record SRAM's clock pin gets a BUFx8 beside it, behind the
+  halfway buffer, in the ECO on the routed database
+  (``clock_sram_slew_fix``): the 85 um of plain M7 beyond the halfway
+  buffer gave the pin 94.6 ps of slew at TT (limit 60 ps); the buffer
+  brought it to 32.9 ps at SS (run X20).  Put in at the tree, or the
+  halfway buffer moved along its wire, the change of the tree alone moved
+  the routed result by 30 to 50 ps (runs X15, X18, X19).
 
 Net spacing rules on the top's long nets were tried and are not in the
 flow: twice the spacing on every net over 100 um (M3 to M7 or M5 to M7)

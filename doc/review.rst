@@ -263,6 +263,12 @@ The results come from these runs:
      - ``make measure-xtalk``, flat sessions.
      - Open: see the release run.
      - 5442932
+   * - X18
+     - Run X21; ``make measure-xtalk`` on both sources.
+     - On sign-off's SPEF setup with crosstalk at SS -54.6 to -31.0 ps and
+       hold at FF -10.0 to +2.5 ps; on the flow's extraction -0.0 (the
+       borrowing latch) and +3.8 ps.
+     - cf5c03c
 
 Reset requirement
 -----------------
