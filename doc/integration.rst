@@ -7,94 +7,81 @@ holds 16 instances of the hardened tile ``irc_tile`` and four SRAMs, and
 uses every metal layer up to M9.  The ports and their behaviour are in
 ``doc/interface.rst``, the design in ``doc/plan.rst``.
 
-**Which layouts.**  The layouts of release 1.2 are the top run X13 on the
+**Which layouts.**  The layouts of release 1.2 are the top run X21 on the
 tile run X6 (``runs/r_x_aim.rst``), built by a clean ``make signoff
-SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit 895b8b5, with
-``build/`` a link to a folder of its own (outputs in that clone's
+SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit cf5c03c (run R5),
+with ``build/`` a link to a folder of its own (outputs in that clone's
 ``build/pnr/irc_top``, ``build/pnr/irc_tile``, ``build/signoff/irc_top``
 and ``build/signoff/irc_tile``; ``$REL`` in the commands below is the
 clone's folder; the run's log is ``signoff.log`` beside the clone).  In
-that run the top's sign-off was killed (``make: ***
-[Makefile:250: signoff-top] Killed`` in ``signoff.log``, after its
-``gatesim`` check had passed); it was run again by the same command on the same
-layout, ``signoff run signoff/irc_top.toml --record`` in the clone
-(``signoff_top.log`` beside the clone), followed by
-``scripts/slvt_share.py`` and ``make -k own-checks`` (``own_checks.log``
-beside the clone), the steps that ``make signoff`` runs after it.  The
-tile's sign-off is excerpted in ``runs/signoff_irc_tile_1.2.txt`` and its
-release run (``signoff run signoff/irc_tile.toml --release``,
-``release_tile.log`` beside the clone) in
-``runs/signoff_irc_tile_release_1.2.txt``.  Every figure below names the
-run and the command behind it.
+the same clone ``signoff run --release`` ran at each level
+(``release_tile.log``, ``release_top.log``), the tile's and then the top's
+beside the own checks once the top's sign-off had ended, and then ``make
+handoff handoff-check`` (``handoff.log``, ``handoff_check.log``).  The
+sign-offs are excerpted in ``runs/signoff_irc_tile_1.2.txt``,
+``runs/signoff_irc_top_1.2.txt`` and ``runs/signoff_*_release_1.2.txt``.
+Every figure below names the run and the command behind it.  Where a
+section gives figures of release 1.2's first run R3 (commit 895b8b5, top
+X13 on the same tile), it says so; those were not measured again on X21.
 
 The release layouts are those of the runs: the release tile's
 ``final.def`` is X6's (``build/pnr/irc_tile_x6/final.def``) and the
-release top's is X13's (``build/pnr/irc_top_x13/final.def``), header
+release top's is X21's (``build/pnr/irc_top_x21/final.def``), header
 lines apart: ``sha256sum`` over each DEF without its comment, ``VERSION``
-and ``DATE`` lines gives ``a881c2d1...`` for both tiles and ``7aace247...``
-for both tops.  The RTL, the constraints and the synthesized netlists are
-those of release 1.1 (R2 on T10, commit 7311b5f): ``git diff 7311b5f
-895b8b5 -- rtl constraints`` is empty, and ``build/synth/irc_tile/irc_tile.v``
-and ``build/synth/irc_top/irc_top.v`` of the two release clones have the
-same SHA-256.  So are the outline, the pins and the floorplan: at both
-levels the ``floorplan.def`` and ``pdn.def`` stages of the release clone
-have the SHA-256 of G4's (``build/pnr/irc_top_g4``, equal to R2) and of
-T10's (``build/pnr/irc_tile_t9``), header lines apart, and the
-``DIEAREA``, ``PINS`` and ``ROW`` sections of both ``final.def`` files are
-those of G4 and T10, line for line.  The spare cells are the same cells
-(860 in the top, 686 in the tile, the same names and cell types; the
-spare-cell scripts did not change, ``git diff --stat 7311b5f 895b8b5 --
-flow``), but they are placed after the global placement, which changed,
-so 429 of the top's and
-626 of the tile's stand up to 2.16 um and 0.81 um from their places in G4
-and T10 (the ``FIXED`` records of ``spare_*`` in the ``final.def`` files;
-`Spare cells`_).
+and ``DESIGN`` lines gives ``e366526d...`` for both tiles and
+``74995393...`` for both tops.  The RTL, the constraints and the
+synthesized netlists are those of release 1.1 (R2 on T10, commit
+7311b5f): ``git diff 7311b5f cf5c03c -- rtl constraints`` is empty.  The
+outline, the pins, the floorplan and the spare cells (860 in the top, 686
+in the tile) are those of release 1.1; the spares are placed after the
+global placement, which changed, so they stand up to a few um from their
+release 1.1 places (`Spare cells`_).
 
 What changed from release 1.1 (``runs/r_x_aim.rst``; ``doc/plan.rst``,
-"Timing with crosstalk"; ``doc/design_review.rst``, "Release 1.2
-findings"), all in the layout flow:
+"Timing with crosstalk" and "Floorplan"; ``doc/design_review.rst``,
+"Release 1.2 findings"), all in the layout flow:
 
 * every step of the flow times under the layout tool's aim at sign-off
   with its crosstalk terms on (``flow_aim`` in ``flow/common.tcl``:
   ``set_signoff_aim`` after every read of the SDC, ``-share 0.94`` at the
   tile and ``1.04`` at the top, ``-coupling 2``; tile runs X1 to X6, top
-  runs X1 to X13); every repair is counted and bounded by a budget of
+  runs X1 to X21); every repair is counted and bounded by a budget of
   8,000 buffers, and the tile's hold repair behind the tree runs without
   the crosstalk terms (from tile run X3);
 * every port keeps its buffer (``set_signoff_parts -bare_ports 0``; tile
   run X4 failed sign-off's ``port_buffers`` on 819 ports, X5 passes);
 * a tile scan register of drive 1 whose QN net spans more than 25 um after
   global placement takes the drive-2 cell of its flavour (tile run X4;
-  in the release tile 2,563 of 4,556 ``SDFHx1`` registers take
-  ``SDFHx2``, ``build/pnr/irc_tile/detail_place.log`` of the clone);
+  2,563 of 4,556 ``SDFHx1`` registers take ``SDFHx2``);
 * the tile's routed repair aims 10 ps past setup (3 ps before; tile run
-  X6);
-* the tile ECO routes again the nets with wiring faults (tile run X5 left
-  one M1 loop);
+  X6), and the tile ECO routes again the nets with wiring faults (X5);
 * from its second round the top ECO routes again the nets around each
-  marker too (top runs X10 and X10b: one M7 spacing marker on the
-  scan-out drop of r3c0);
+  marker too (top runs X10 and X10b);
+* each tile's control and reset pins are driven by fixed BUFx24 cells in
+  the clock row above the pins, over fixed wide M7 drops (``drop_r*c*_*``,
+  ``flow/top/scan_stitch.tcl``; top run X14);
+* the exit registers ``energy_exit`` and ``sh_exit`` stand at the strip's
+  east edge beside the west column's outputs (top run X21);
 * a repeater halfway on each SRAM input whose driver stands over 100 um
-  from its pin, before the global route (``top_sram_repeaters``; 51 in
-  top run X12; 62 in the release top, ``build/pnr/irc_top/route.log`` of
-  the clone);
-* the clock of the record SRAM of context 0, 148.6 um from its gate's tree
-  (``build/pnr/irc_top/cts.log`` of the clone), comes from a BUFx16f
-  halfway to its pin (``clock_sram_1``), where release 1.1 had a BUFx8
-  beside the pin (top run X13).
+  from its pin, before the global route (``top_sram_repeaters``; top run
+  X12);
+* the clock of the record SRAM of context 0, about 150 um from its gate's
+  tree, comes from a BUFx16f halfway to its pin (``clock_sram_1``, run
+  X13) and a BUFx8 beside the pin (``clock_sram_1_pin``, put in by the
+  ECO, run X20), where release 1.1 had a BUFx8 beside the pin alone.
 
 The layout tool's crosstalk model, which found release 1.1's tile T10
 missing setup at SS by 225.5 ps and hold at FF by 11.7 ps and its top R2
-by 570.7 and 99.9 ps, finds X6 passing (setup +8.2 ps, hold +10.1 ps) and
-X13 missing setup by 4.4 ps on one path and passing hold (+3.8 ps), on the
-tool's own extraction; on sign-off's SPEF files the top misses by more
+by 570.7 and 99.9 ps, finds X6 passing on both parasitic sources and X21
+passing on the tool's own extraction; on sign-off's SPEF files the top
+still misses setup, and the flat top misses inside the tiles
 (`Crosstalk`_).  The layouts hold more cells for it: X6 44,518 at 69.6%
-of its core (T10: 65.1%), X13 51,160 (R2: 43,271; ``runs/r_x_aim.rst``).
+of its core (T10: 65.1%), X21 56,439 before fill (R2: 43,271;
+``runs/r_x_aim.rst``).
 
 The block is **not signed off** (see `Not signed off`_): the top's
 ``mutants`` check stays open, and the release run's own checks fail on the
-slew at one SRAM's clock pin at TT and on the top's timing with crosstalk
-terms.
+top's timing with crosstalk terms (``measure-xtalk-release``).
 
 Outline and pins
 ----------------
@@ -210,84 +197,82 @@ The block allows 3% static IR drop per rail from its M9 pins to any cell:
 (``signoff/irc_top.limits.toml``, ``ir_drop_pct``).  Both sign-off runs
 take the supplies as ideal at the pins, so your grid must deliver the
 supply at the M9 pins within your own budget.  Measured by the release
-1.2 run's sign-off (``ir`` in the clone's
+1.2 run's sign-off (run R5; ``ir`` in the clone's
 ``build/signoff/irc_top/report.json`` and
 ``build/signoff/irc_tile/report.json``; ``ir/VDD.log`` and ``ir/VSS.log``
-beside them): top X13 0.736% VDD (5.15 mV, at the input-buffer SRAM
-``u_inbuf.g_buf[1]``) and 0.638% VSS (4.47 mV, at the record SRAM
-``u_record.g_ctx[0]``) against 2% (R2: 1.95% VDD and 0.64% VSS); tile X6 0.474% VDD (3.32 mV, at
-``clkbuf_0__04800_``) and 0.474% VSS (3.31 mV) against 1% (T10: 0.45% and
-0.49%).  R2's worst VDD drop, 13.6 mV on one row's rail
-in the strip at y = 154.71 um, is not there: outside the SRAMs no
-standard cell of the release top lies more than 3.10 mV below VDD (the
-clock buffer ``clkbuf_6_1__f_clock_strip_free_out`` at x = 48.6 um, y =
-106.11 um) and the tiles' supply pins 3.44 mV (those of column 2;
-``build/signoff/irc_top/ir/VDD.voltage.csv`` of the clone).  What moved
-the strip's drop was not analysed.
+beside them): top X21 0.734% VDD (5.14 mV, at the input-buffer SRAM
+``u_inbuf.g_buf[1]``) and 0.638% VSS (4.46 mV, at the record SRAM
+``u_record.g_ctx[0]``) against 2% (R3: 0.736% and 0.638%; R2: 1.95% VDD
+and 0.64% VSS); tile X6 0.474% VDD (3.32 mV) and 0.474% VSS (3.31 mV)
+against 1% (T10: 0.45% and 0.49%).  R2's worst VDD drop, 13.6 mV on one
+row's rail in the strip at y = 154.71 um, was gone in R3: outside the
+SRAMs no standard cell of R3's top lay more than 3.10 mV below VDD and the
+tiles' supply pins 3.44 mV (``build/signoff/irc_top/ir/VDD.voltage.csv``
+of R3's clone); that file was not read again for X21.  What moved the
+strip's drop was not analysed.
 
 The IR analysis takes the SRAMs' power from the limits, not from their
 Liberty: 4 mW for each of the two ``fakeram7_256x32`` input buffers and 9
 mW for each of the two ``fakeram7_64x256`` records, 26 mW in all
 (``[power]`` of ``signoff/irc_top.limits.toml``).  ``[power]`` of
 ``signoff/irc_top.toml`` names the sign-off's power workload (the bench's
-``test=workload`` over its window), on which sign-off reads 266.0 mW at TT for X13 (``power_mw``
-of the top's ``report.json``; R2 255.6 mW), each tile
+``test=workload`` over its window), on which sign-off reads 265.4 mW at TT for X21 (``power_mw``
+of the top's ``report.json``; R3 266.0 mW, R2 255.6 mW), each tile
 counted at the 14.12 mW of X6's own workload run (``power_mw`` of the
 tile's ``report.json``; T10 13.51 mW).  Both figures include the spare
 cells (`Spare cells`_).
 
 Power of the three load cases at TT, from gate-level activity, measured on
-X13 with X6 by the release 1.2 run's own checks (``make own-checks`` in
-the clone, its ``measure-power`` step, on sign-off's netlists and
-parasitics of both levels, spare cells included; every tile takes its
-activity from its own trace; outputs in the clone's
-``build/measure/power``, ``ratios.txt``), over the steady-state windows of
-``runs/measure_power.rst``.  Standard cells only; the SRAMs' power is an
-estimate from their typical-only model and stays out of the ratios.
+X21 with X6 by run R5's own checks (``make own-checks`` in the clone, its
+``measure-power`` step, on sign-off's netlists and parasitics of both
+levels, spare cells included; every tile takes its activity from its own
+trace; outputs in the clone's ``build/measure/power``, ``ratios.txt``),
+over the steady-state windows of ``runs/measure_power.rst``.  Standard
+cells only; the SRAMs' power is an estimate from their typical-only model
+and stays out of the ratios.
 
-.. list-table:: X13 with X6, ``build/measure/power/ratios.txt`` of the clone
+.. list-table:: X21 with X6, ``build/measure/power/ratios.txt`` of the clone
    :header-rows: 1
 
    * - Window (cycles)
      - Standard cells (mW)
      - SRAMs, estimate (mW)
      - Ratio to full load
-     - R2 with T10 (mW)
+     - R3, X13 with X6 (mW)
    * - Idle, ``idle_1`` (115 to 8,115)
-     - 6.368
+     - 6.181
      - 0.52
-     - 2.5% (limit 15%)
-     - 5.064
+     - 2.4% (limit 15%)
+     - 6.368
    * - Quarter load, ``quarter_1`` (11,884 to 20,241)
+     - 86.690
+     - 0.98
+     - 34.1% / 33.9% (limit 40%)
      - 86.991
+   * - Quarter load, ``quarter_2`` (20,241 to 28,598)
+     - 86.807
      - 0.98
      - 34.1% / 34.0% (limit 40%)
-     - 83.129
-   * - Quarter load, ``quarter_2`` (20,241 to 28,598)
      - 87.108
-     - 0.98
-     - 34.2% / 34.0% (limit 40%)
-     - 83.241
    * - Full load, ``full_2`` (14,110 to 16,480)
-     - 254.788
+     - 254.218
      - 1.48
      - -
-     - 245.195
+     - 254.788
    * - Full load, ``full_3`` (16,480 to 19,078)
-     - 255.923
+     - 255.357
      - 0.82
      - -
-     - 246.290
+     - 255.923
 
-Ratios are against ``full_2`` / ``full_3``.  The R2 column is the release
-1.1 run's measurement the same way (this document at commit a00419e).
-Idle rises by 1.30 mW: combinational 2.44 against 1.22 mW, clock 2.22
-against 2.16 mW and sequential 1.71 against 1.69 mW; tiles 2.78 against
-1.59 mW and top 3.58 against 3.47 mW (``idle_1`` of both runs; R2's
-from this document at commit a00419e).  Full load rises by 9.6 mW
-(``full_2``; 243.98 mW of it in the tiles, 10.80 mW in the top).  Why the
-power rises, beyond the layouts' larger cell counts (above), was not
-analysed.  The hand-off carries these reports (`Hand-off files`_).
+Ratios are against ``full_2`` / ``full_3``.  The R3 column is release
+1.2's first run, measured the same way; release 1.1's R2 read 5.064,
+83.129, 83.241, 245.195 and 246.290 mW (this document at commit a00419e).
+Idle (``idle_1``): sequential 1.71, combinational 2.44 and clock 2.04 mW;
+tiles 2.78 and top 3.40 mW.  Full load (``full_2``): 244.00 mW in the
+tiles, 10.22 mW in the top.  Why the power rose from R2, beyond the
+layouts' larger cell counts, was not analysed.  The hand-off carries these
+reports (`Hand-off files`_).
 
 Clock
 -----
@@ -301,94 +286,87 @@ tile's clock pin (components of the release top's ``final.def``, as in R2;
 clock path in ``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the
 clone; the clock row's layout is F16's, ``runs/r_g_top_closure.rst``).
 The two SRAMs whose clock pin lies more than 25 um from the nearest
-driver of their gate's tree, the input buffer ``u_inbuf.g_buf[0]`` (38.2
-um) and the record ``u_record.g_ctx[0]`` (148.6 um;
-``build/pnr/irc_top/cts.log`` of the clone), hang on a clock buffer of
-their own, which release 1.2 makes a BUFx16f halfway to the pin
-(``clock_sram_0`` and ``clock_sram_1`` in ``final.def``;
-``clock_srams_reconnect`` in ``flow/top/clock.tcl``, run X13), where
-release 1.1 had a BUFx8 beside the pin.
+driver of their gate's tree, the input buffer ``u_inbuf.g_buf[0]`` (about
+38 um) and the record ``u_record.g_ctx[0]`` (about 150 um), hang on a
+clock buffer of their own, a BUFx16f halfway to the pin (``clock_sram_0``
+and ``clock_sram_1`` in ``final.def``; ``clock_srams_reconnect`` in
+``flow/top/clock.tcl``, run X13); the record's pin has a BUFx8 beside it
+too (``clock_sram_1_pin``, put in by the ECO, ``clock_sram_slew_fix``,
+run X20).  Release 1.1 had a BUFx8 beside the pin alone.
 The macro has no other clock and no clock output; every clock gate is
 inside and opens in scan shift.
 
 Insertion delay from the ``clk`` pin, flat over the top's and the tiles'
 registers (85,642: 8,122 in the top, its 8,068 flip-flops and 54 spare
 flip-flops, and 4,845 in each tile, 4,796 and 49 spares), each register's
-arrival taken midway between its early and late arrival.  Measured on X13
-with X6 by the release 1.2 run's own checks (``make own-checks`` in the
-clone, its ``measure-timing`` step, on sign-off's netlists and parasitics
-of both levels; outputs in the clone's ``build/measure/timing``, the table
-in ``own_checks.log`` beside the clone).  The two modes share the clock
-tree, so their clock figures are equal.
+arrival taken midway between its early and late arrival.  Measured on X21
+with X6 by run R5's own checks (``make own-checks`` in the clone, its
+``measure-timing`` step, on sign-off's netlists and parasitics of both
+levels; outputs in the clone's ``build/measure/timing``, the table in
+``signoff.log`` beside the clone).  The two modes share the clock tree,
+so their clock figures are equal.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ps), X13 with X6
+   * - Figure (ps), X21 with X6
      - SS
      - TT
      - FF
      - Target
    * - Latest insertion, flat
-     - 540.7
-     - 444.2
-     - 394.7
+     - 528.0
+     - 441.4
+     - 395.3
      - 595
    * - Earliest insertion, flat
-     - 472.4
-     - 368.7
-     - 312.6
+     - 433.6
+     - 349.2
+     - 297.1
      -
    * - Skew over all registers, flat
-     - 68.3
-     - 75.5
-     - 82.1
+     - 94.3
+     - 92.2
+     - 98.2
      - 100
-   * - Mean clock arrival at the top's registers, sign-off of X13
-     - 525.4
-     - 424.8
-     - 370.5
+   * - Mean clock arrival at the top's registers, sign-off of X21
+     - 485.3
+     - 388.2
+     - 335.7
      -
 
-R2 with T10, measured the same way by the release 1.1 run's own checks,
-read 547.8, 454.9 and 405.2 ps of latest insertion and 81.5, 89.4 and
-94.2 ps of skew (this document at commit a00419e).  Where the arrivals lie
-(flat, ``build/measure/timing/flat/func/CORNER/clock_by_place.txt`` of
-the clone): at SS the top's registers span 474.5 to 540.7 ps and the
-tiles' registers 472.4 (tile r0c2) to 540.1 ps (tile r2c0), 17.7 to 18.1
-ps within each tile; at TT the top 385.5 to 438.2 ps and the tiles 368.7
-to 444.2 ps (tile r3c3); at FF the top 337.1 to 384.8 ps and the tiles
-312.6 to 394.7 ps (tile r3c3).  The latest register is the top's
-``u_back.u_mmse.op_a[6]`` at SS and in tile r3c3 at TT and FF
-(``summary.txt`` beside those files).
+R3 (X13 with X6) read 540.7, 444.2 and 394.7 ps of latest insertion and
+68.3, 75.5 and 82.1 ps of skew; R2 with T10 547.8, 454.9 and 405.2 ps and
+81.5, 89.4 and 94.2 ps.  The skew at FF is within 1.8 ps of its limit.
+Where the arrivals lie at SS (flat,
+``build/measure/timing/flat/func/SS/clock_by_place.txt`` of the clone):
+the top's registers span 433.6 to 502.0 ps, the earliest
+``u_record.rd_sel``, which hangs on the root buffer of its gate's tree;
+the tiles' registers 445.5 (tile r0c2) to 528.0 ps (tile r3c3), 17.6 to
+18.1 ps within each tile, row 3 the latest and row 0 the earliest.  The
+latest register is in tile r3c3 at every corner.  What moved the rows'
+arrivals apart from R3 (where the tiles spanned 472.4 to 540.1 ps) was
+not analysed; the tile clock drops now run beside the fixed control
+drops over each column.
 
 The same measurement judges the slew at every register clock pin at TT
-against 60 ps, the sign-off's typical limit, and fails there in both
-modes: the clock pin of the record SRAM ``u_record.g_ctx[0]`` has 94.6
-ps, every other register clock pin 46.2 ps or less
-(``build/measure/timing/flat/func/TT/clock_slews.tsv`` of the clone;
-``timing: 2 failures: func TT clock_pin_slew_max 94.6; shift TT
-clock_pin_slew_max 94.6`` in ``own_checks.log``).  In R2 that pin had
-27.4 ps (the same file of the release 1.1 clone): its clock buffer now
-stands halfway from the tree instead of beside the pin (run X13, above).
-Sign-off's own clock slew check counts the top's 8,138 clock sinks (its
-flip-flops, lockup latches and spare flip-flops, not the SRAMs) and
-passes (worst 28.8 ps at TT against 60 ps, ``clocks`` in the top's
-``report.json``).
+against 60 ps, the sign-off's typical limit, and passes in both modes:
+41.3 ps at worst (``build/measure/timing/flat/func/TT/clock_slews.tsv``
+of the clone).  In R3 the clock pin of the record SRAM ``u_record.g_ctx[0]``
+had 94.6 ps there, which the BUFx8 beside it mends (finding X14).
 
-The mean clock arrival that the port budgets count from (below), in
-the sign-off of X13, is 525.4 ps at SS, 424.8 ps at TT and 370.5 ps at FF
+The mean clock arrival that the port budgets count from (below), in the
+sign-off of X21, is 485.3 ps at SS, 388.2 ps at TT and 335.7 ps at FF
 (``clock_arrival_clk_func_CORNER_ns`` of the top's ``report.json``,
-equal in ``shift`` to 0.1 ps): the mean over the top's own 8,138 clock
-sinks (8,068 flip-flops, 16 lockup latches and the 54 spare flip-flops),
-with the tiles timed by their Liberty views and not counted (the ``sink``
-rows of ``build/signoff/irc_top/timing/func/CORNER/sta.tsv`` of the
-clone).  This is 5.8, 6.2 and 6.5 ps later than R2's 519.6, 418.6 and
-364.0 ps.  Its extraction and timing are sign-off's, not a flat
-measurement's.  The sign-off run's SDC takes the register clock pin
-nearest to the mean as its reference, ``u_seq.collect_word[102]`` at SS
-(``build/signoff/irc_top/timing/func/SS/effective.sdc``); the standalone
-SDCs of the hand-off name the layout tool's pin (`Port budgets`_).
+equal in ``shift`` to 0.1 ps): the mean over the top's own clock sinks
+(flip-flops, lockup latches and spare flip-flops), with the tiles timed by
+their Liberty views and not counted.  This is 40.1, 36.6 and 34.8 ps
+earlier than R3's 525.4, 424.8 and 370.5 ps.  Its extraction and timing
+are sign-off's, not a flat measurement's.  The sign-off run's SDC takes
+the register clock pin nearest to the mean as its reference
+(``build/signoff/irc_top/timing/func/SS/effective.sdc`` of the clone); the
+standalone SDCs of the hand-off name the layout tool's pin (`Port
+budgets`_).
 Balance the clock of the neighbours that exchange data with the macro to
 that arrival.
 
@@ -468,12 +446,15 @@ has its own file.  ``make handoff-check`` (``make handoff-sdc-check``
 alone) reads each level at SS, TT and FF, one corner a session, once with
 the sign-off SDC and once with the standalone SDC, and compares the worst
 setup and hold slack of every port; it fails on any difference over 1 ps
-or a port missing from either side.  That read-back on release 1.2 is not available (`Hand-off files`_).
+or a port missing from either side.  On release 1.2 it passes at both
+levels (largest difference 0.000 ps; ``runs/handoff_check_1.2.txt``).
 
 The P that the layout tool takes for release 1.2, which ``make handoff``
-writes, is not available (`Hand-off files`_).  The sign-off run's own sessions take the pin nearest to the
-mean in the sign-off tool: ``u_seq.collect_word[102]`` at SS,
-``u_loader.col_data[491]`` at TT and ``u_back.u_mmse.op_a[8]`` at FF,
+writes (``handoff.log`` beside the clone): for the top
+``u_seq.arow_feed[87]`` at SS, ``u_seq.energy[0][34]`` at TT and
+``u_loader.coll_data[297]`` at FF, at 485.2, 388.2 and 335.7 ps.  The sign-off run's own sessions take the pin nearest to the
+mean in the sign-off tool: ``u_seq.collect_word[8]`` at SS,
+``u_seq.work_job[32]`` at TT and ``u_seq.energy[2][3]`` at FF (run R5),
 the same in both modes (``effective.sdc`` of
 ``build/signoff/irc_top/timing/MODE/CORNER`` in the clone).  On release
 1.1 the SDCs written with the sign-off run's pins moved port slacks by up
@@ -484,28 +465,25 @@ release 1.2 layouts.  The standalone SDCs reproduce the layout tool's
 reading of the sign-off SDC, not the sign-off run's own.
 
 A flat analysis that keeps ``at_mean_arrival`` counts the mean over every
-register, the tiles' 77,520 included.  On X13 with X6 that mean lies
-earlier than the top's own registers': 512.9, 411.5 and 356.9 ps at SS,
-TT and FF over all 85,642 registers against 525.4, 424.8 and 370.4 ps
-over the top's 8,122, 12.5 to 13.5 ps apart (the mean of the ``mid_ps``
-column of ``build/measure/timing/flat/func/CORNER/clock_arrivals.tsv``
-of the clone over all rows and over the rows outside the tiles; in R2
-the mean over every register lay later, this document at commit
-a00419e).  Measured so on X13 with X6 (the release
-1.2 run's flat measurement under `Clock`_, ``summary.txt`` and
-``hold.rpt`` of ``build/measure/timing/flat/func/CORNER`` in the clone),
-setup is met at every corner in both modes (worst 0.0 ps at SS, at the
-borrowing lockup latches) and hold at FF by +4.6 ps, from the register
-behind tile r1c0's ``sh_w_o[34]`` (``shadow[0][34]``) to the top's
-``sh_exit[74]``; no output port is
-among the 20 worst hold paths at FF, which reach +10.9 ps, where release
-1.1's flat measurement left ``m_axis_tdata[46]`` +0.5 ps.  Sign-off of
-X13, which counts from the top's own registers with the tiles by their
-views, gives the output ports +42.0 ps of hold at FF (``output_hold`` at
-FF in the top's ``report.json``, ``m_axis_tdata[50]``).  In a flat
-analysis, count the budgets from the top's own registers (the last row of
-the clock table).  The standalone SDCs name a register of the top itself
-as P, so a flat analysis with them counts from that register.
+register, the tiles' 77,520 included.  On X21 with X6 that mean lies at
+486.4, 391.9 and 341.1 ps at SS, TT and FF over all 85,642 registers
+against 485.2, 388.2 and 335.7 ps over the top's 8,122, 1.2 to 5.4 ps
+later (the mean of the ``mid_ps`` column of
+``build/measure/timing/flat/func/CORNER/clock_arrivals.tsv`` of the clone
+over all rows and over the rows outside the tiles; on R3's X13 the mean
+over every register lay 12.5 to 13.5 ps earlier than the top's).
+Measured so on X21 with X6 (run R5's flat measurement under `Clock`_,
+``summary.txt`` and ``hold.rpt`` of ``build/measure/timing/flat/func/CORNER``
+in the clone), setup is met at every corner in both modes (worst 0.0 ps at
+SS, at the borrowing lockup latches) and hold at FF by +10.6 ps, from the
+register behind tile r0c0's ``en_w_o[41]`` (``en_out[41]``) to the top's
+``energy_exit[41]`` (R3: +4.6 ps).  Sign-off of X21, which counts from the
+top's own registers with the tiles by their views, gives the output ports
++71.3 ps of hold at FF (``output_hold`` at FF in the top's
+``report.json``, ``m_axis_tdata[51]``).  In a flat analysis, count the
+budgets from the top's own registers (the last row of the clock table).
+The standalone SDCs name a register of the top itself as P, so a flat
+analysis with them counts from that register.
 
 Reset
 -----
@@ -597,20 +575,20 @@ all ``FIXED`` in ``final.def``.  The spare-cell scripts are those of
 release 1.1, but they place the groups after the global placement, which
 now runs under the aim and differs from release 1.1's from the ``place``
 stage on (the ``scan_swap`` stage is still G4's and T10's, header lines
-apart); so 626 of the tile's
-and 429 of the top's cells (in 49 and 36 groups) stand elsewhere than in
-T10 and G4, by at most 0.81 um (tile) and 2.16 um (top) along x and 1.08
-um and 1.35 um along y (``FIXED`` records of ``spare_*`` in the two
-``final.def`` files of each level).  ``make spare-cells`` on the release layouts (the release run's own
-checks, ``own_checks.log`` beside the clone) passes at both levels:
+apart); so the spares stand a few um from their T10 and G4 places (in R3,
+626 of the tile's and 429 of the top's cells, by at most 0.81 um and 2.16
+um along x; the top's places were not compared again for X21).  ``make
+spare-cells`` on the release layouts (run R5's own checks, ``signoff.log``
+beside the clone) passes at both levels:
 
 * Tile: 686 cells in 49 groups of 14, so 784 groups in the 16 tiles of
   the macro; 68.6 um2, 1.15% of the tile's other standard cells' 5,972.9
   um2 (T10: 1.23% of 5,579.3 um2), every logic cell within 9.4 um of a
   group.
 * Top: 860 cells in 62 groups, all in the strip and the clock row; 84.4
-  um2, 1.39% of the top's other standard cells' 6,069.0 um2 (R2: 1.54% of
-  5,499.7 um2), every logic cell within 26.3 um of a group.
+  um2, 1.33% of the top's other standard cells' 6,359.5 um2 (R3: 1.39% of
+  6,069.0 um2; R2: 1.54% of 5,499.7 um2), every logic cell within 26.2 um
+  of a group.
 
 ``make spare-cells-fails`` there refuses a tile with one spare removed
 and one with a spare moved.  The groups' placing is that of
@@ -637,101 +615,74 @@ the ECO layout.
 Not signed off
 --------------
 
-The release 1.2 run's sign-off of the top, X13 (``signoff run
-signoff/irc_top.toml --record``, run again in the clone after the first
-run of ``make signoff`` was killed; log ``signoff_top.log`` beside the
-clone, ``report.json`` in the clone's ``build/signoff/irc_top``), ends
-SIGNOFF OPEN: 27 checks pass and ``mutants`` stays open on its ``tool:``
-row in ``signoff/pending``:
+The release 1.2 run's sign-off of the top, X21 (``signoff run
+signoff/irc_top.toml --record``, the top's step of ``make signoff`` in
+run R5; log ``signoff.log`` beside the clone, ``report.json`` in the
+clone's ``build/signoff/irc_top``), ends SIGNOFF OPEN: 27 checks pass and
+``mutants`` stays open on its ``tool:`` row in ``signoff/pending``:
 
 * mutants: 21 of 30 caught where 26 are needed (control logic 15 of 20,
-  where 14 are needed), as in R2 and R1; the tool's proof that a survivor
-  changes no output gives no answer.  The own comparison stands in: ``make
-  mutants`` runs each of the nine survivors beside the unmutated top on all
-  twelve bench runs, and survivor 6 is proved on its module (``make
-  mutants-proof``).  In the release 1.2 run's own checks (``make -k
-  own-checks``, ``own_checks.log`` beside the clone), ``make mutants``
-  found no output that differs in any cycle (9 mutants, 108 runs, PASS),
-  ``make mutants-fails`` saw the caught mutant 1 differ in 11 of 12 runs,
-  as it must, and ``make mutants-proof`` proved survivor 6 again (and
-  ``mutants-proof-fails`` refuted mutant 98, as it must).
+  where 14 are needed), as in R3, R2 and R1; the tool's proof that a
+  survivor changes no output gives no answer (tried again in this
+  session with signoff 1.6d, ``--only mutants``: the same).  The own
+  comparison stands in: ``make mutants`` runs each of the nine survivors
+  beside the unmutated top on all twelve bench runs, and survivor 6 is
+  proved on its module (``make mutants-proof``).  In R5's own checks
+  ``make mutants`` found no output that differs in any cycle.
 
 Passed in that run: size, structure, crossings, bench, design, coverage,
 equivalence, grid, placement, electrical (13 of 13 items: every slew and
-capacitance limit, the tiles' ``scan_en`` and ``scan_out`` included, and
-``port_buffers``; worst slew 0.287 ns against 0.32 ns at SS, on
-``hold23756/A``), parasitics, corners, slack (36 of 36 items: setup and
-hold at SS, TT and FF in both modes; worst setup 0.0 ps at SS, at the
-lockup latch ``scan_lockup_10``, which borrows 49.3 ps from its
-transparent phase, ``timing/func/SS/setup.rpt``; worst hold +5.9 ps at FF,
-from ``u_tile_r1c0/sh_w_o[34]`` to ``sh_exit[74]``; R2 +11.5 ps), macros,
-gatesim, clocks, exceptions, constrained, SDC, power, routing (no
-violation, none of 59,086 signal nets open), RTL, IR, LVS (7 of 7 items:
-no short, none of 59,088 nets open, every one of the 182 ports labelled),
-DRC (0 violations on 404 of the die's 2,016 windows; 380,010 markers in 18
-rules that stock blocks break too are not judged), levels and goals.  The
-SLVT share of the top's sign-off netlist is 12.1% against 28%
-(``scripts/slvt_share.py`` after the sign-off, ``signoff_top.log``).
+capacitance limit and ``port_buffers``; worst slew 0.3094 ns at SS on
+``u_tile_r3c3/clk``, whose limit there is 0.3107 ns), parasitics,
+corners, slack (36 of 36 items: setup and hold at SS, TT and FF in both
+modes; worst setup 0.0 ps at SS, from ``u_tile_r2c3/scan_out`` to the
+lockup latch ``scan_lockup_11``, which borrows from its transparent
+phase; worst hold +13.2 ps at FF, from ``u_tile_r1c0/sh_w_o[17]`` to
+``sh_exit[57]``; R3 +5.9 ps, R2 +11.5 ps), macros, gatesim, clocks,
+exceptions, constrained, SDC, power, routing (no violation, none of
+64,366 signal nets open), RTL, IR (0.73% VDD, 0.64% VSS), LVS (7 of 7
+items: no short, none of 64,368 nets open, every one of the 182 ports
+labelled), DRC, levels and goals.  The SLVT share of the top's sign-off
+netlist is 9.2% against 28% (``scripts/slvt_share.py``, ``signoff.log``).
 
 The top's release run in the clone (``signoff run signoff/irc_top.toml
 --release``, ``release_top.log`` beside the clone, outputs in
 ``build/signoff/irc_top_release``) ends SIGNOFF FAIL: 28 checks pass,
 ``record`` among them, and ``mutants``, open in the run above with the
-same ``tool:`` row, fails; its ``report.json`` has the figures of the run
-above, all but the RTL simulation's time.  Release 1.1's top release run
-ended so too, on the open mutants alone (commit a00419e).
+same ``tool:`` row, fails.  Releases 1.1 and R3 ended so too, on the open
+mutants alone.
 
 The tile X6 gives SIGNOFF PASS, 25 checks passed (``signoff run
 signoff/irc_tile.toml --record``, the tile's step of ``make signoff``, in
-``signoff.log`` beside the clone; ``report.json`` in the clone's
-``build/signoff/irc_tile``; ``runs/signoff_irc_tile_1.2.txt``): setup
-+58.1 ps at SS, hold +10.9 ps at FF, IR 0.474% on both rails, DRC 0
-violations on 36 of 100 windows (30,874 markers in 15 rules that stock
-blocks break too are not judged), LVS none of 46,048 nets open, every one
-of 1,841 ports labelled, ``port_buffers`` 0 ports without a buffer.  Its
-release run (``signoff run signoff/irc_tile.toml --release``,
-``release_tile.log`` beside the clone; ``runs/signoff_irc_tile_release_1.2.txt``)
-gives SIGNOFF PASS, 26 checks passed, ``record`` included.  The SLVT
-share of the tile's sign-off netlist is 14.8% against 28%
-(``scripts/slvt_share.py``, ``signoff.log``).
+``signoff.log`` beside the clone; ``runs/signoff_irc_tile_1.2.txt``):
+setup +58.1 ps at SS, hold +10.9 ps at FF, IR 0.474% on both rails, DRC
+and LVS clean, ``port_buffers`` 0 ports without a buffer.  Its release
+run (``signoff run signoff/irc_tile.toml --release``, ``release_tile.log``
+beside the clone; ``runs/signoff_irc_tile_release_1.2.txt``) gives
+SIGNOFF PASS, 26 checks passed, ``record`` included.  The SLVT share of
+the tile's sign-off netlist is 14.8% against 28%.
 
-The release 1.2 run's own checks on the same layouts (``make -k
-own-checks``, which ``make signoff`` runs after the top's sign-off; run in
-the clone after the top's sign-off was run again, ``own_checks.log``
-beside it) end with exit 2, on two targets:
-
-* ``measure`` fails in its ``measure-timing`` step on the slew at the
-  record SRAM's clock pin at TT (94.6 ps against 60 ps, `Clock`_); its
-  timing, insertion and skew figures pass, and so do its other steps.
-* ``measure-xtalk-release`` fails, as expected: the top misses setup at SS
-  with crosstalk terms by 4.4 ps on the layout tool's extraction
-  (``build/measure/xtalk_extract`` of the clone), and by 121.2 ps at SS
-  and 24.8 ps of hold at FF on sign-off's SPEF files
-  (``build/measure/xtalk_spef``); the tile passes on both (+8.2 and +10.8
-  ps of setup, +10.1 and +7.6 ps of hold), the same figures as the
-  sessions from this checkout (`Crosstalk`_).
-
-Passed: the scan-input proof, the flush of the tile and of the top
-(`Scan`_) and the flush's refusal of a broken chain, the four-state run
-and its refusal of the block without reset, the random-start runs, the
-mutant comparison, its refusal of mutant 1 and the mutant proofs (above),
-the flat timing (setup and hold met in both modes at SS, TT and FF;
-insertion 540.7 ps and skew 68.3 to 82.1 ps against 595 and 100 ps),
-utilization (tile 69.2% against 70%, R2's tile 64.7%; strip 33.6%), the
-SLVT share (14.6% over the block against 28%, R2 5.6%), the broadcast
-bound (4 cycles), power (idle 2.5% and quarter load 34.2% of full load
-against 15% and 40%, `Supplies`_), the refusals of ``make
-measure-fails``, and ``make spare-cells`` with its refusals (`Spare
-cells`_).
-
-Beside them, ``make cell-classes`` (``scripts/handoff.mk``) in the clone
-(``cell_classes.log`` beside it) fails at the top's ``route``, ``eco``
-and ``final`` stages: 62 cells are in no class, the repeaters
-``sram_repeater*`` that ``top_sram_repeaters`` adds before the global
-route (``build/cells/irc_top/route.log`` of the clone); the stages from
-``place`` to ``cts`` pass.  ``scripts/cell_classes.tcl`` has no class for
-them at 895b8b5; commit 93f2e47 adds one (``sram_repeater``), and its
-classes of the release top are in ``runs/cell_classes_1.2.txt``.
+Run R5's own checks on the same layouts (``make -k own-checks``, the
+last step of ``make signoff`` in the clone; ``signoff.log`` beside it)
+fail on one target: ``measure-xtalk-release``, as expected, on the top's
+setup at SS with crosstalk terms on sign-off's SPEF files (-31.0 ps;
+``build/measure/xtalk_spef`` of the clone) and on the flat sessions of
+both sources (`Crosstalk`_); the tile passes on both.  Passed: the
+scan-input proof, the flush of the tile and of the top (`Scan`_) and the
+flush's refusal of a broken chain, the four-state run and its refusal of
+the block without reset, the random-start runs, the mutant comparison,
+its refusal of mutant 1 and the mutant proofs (above), the flat timing
+(setup and hold met in both modes at SS, TT and FF; insertion 528.0 ps
+and skew 92.2 to 98.2 ps against 595 and 100 ps; clock pin slew 41.3 ps
+at TT against 60 ps), utilization (tile 69.2% against 70%; strip 35.0%),
+the SLVT share (14.4% over the block against 28%), the broadcast bound (4
+cycles), power (idle 2.4% and quarter load 34.1% of full load against
+15% and 40%, `Supplies`_), the refusals of ``make measure-fails``,
+``make spare-cells`` with its refusals (`Spare cells`_), the crosstalk
+sessions' refusals (``measure-xtalk-fails``) and ``make drop-layers``
+with its refusals.  ``make cell-classes`` in the clone
+(``cell_classes.log`` beside it) passes at every stage, with the drop
+drivers in a class of their own (``runs/cell_classes_1.2.txt``).
 
 The hand-off itself has these gaps:
 
@@ -757,28 +708,27 @@ them.  From release 1.2 the layout flow times every step under the layout
 tool's aim at sign-off with its crosstalk terms on (``doc/plan.rst``,
 "Timing with crosstalk"), and the release layouts were timed without and
 with those terms by ``make measure-xtalk`` (``scripts/measure/xtalk.tcl``;
-scan shift mode and the flat level from commit 6237f26, described in
+scan shift mode and the flat level described in
 ``runs/r_xtalk_flat_shift.rst``).  The figures are the layout tool's
 model, not a sign-off.
 
 **What was analysed.**
 
 * Levels: the tile X6 alone, its ports against the SDC's budgets (462 ps
-  outside each port, hold from 0 ps); the top X13 with the tiles by X6's
-  Liberty views of the corner (``build/pnr/irc_tile/views`` of the clone,
-  written by the tables alone, so that the top's sessions see no crosstalk
-  in the tiles' own stages); and the flat top, X13's netlist with the 16
-  copies of X6's netlist and parasitics, exported from the two
-  ``final.odb`` files by ``make measure-nets`` (``nets.log`` of the flat
-  output) and loaded by ``scripts/measure/flat_load.tcl``.
+  outside each port, hold from 0 ps); the top X21 with the tiles by X6's
+  Liberty views of the corner (written by the tables alone, so that the
+  top's sessions see no crosstalk in the tiles' own stages); and the flat
+  top, X21's netlist with the 16 copies of X6's netlist and parasitics,
+  exported from the two ``final.odb`` files by ``make measure-nets`` and
+  loaded by ``scripts/measure/flat_load.tcl``.
 * Corners: SS for setup and FF for hold; each session also gives the other
-  check at its corner (hold at SS, setup at FF).  TT was not timed.
+  check at its corner.  TT was not timed.
 * Modes: functional (``constraints/LEVEL_func.sdc``) and scan shift
   (``constraints/LEVEL_shift.sdc``).
 * Parasitics: the layout tool's extraction (``extract_parasitics
   -for_timing -pairs`` with the platform's ``rcx_patterns.rules``) and
-  sign-off's SPEF files of the release run (``SS.spef`` and ``FF.spef`` of
-  the clone's ``build/signoff/irc_tile/parasitics`` and
+  sign-off's SPEF files of run R5 (``SS.spef`` and ``FF.spef`` of the
+  clone's ``build/signoff/irc_tile/parasitics`` and
   ``build/signoff/irc_top/parasitics``).
 * Each session times by the tables alone ("plain"), under the aim without
   its crosstalk terms ("aim") and with them (``set_signoff_parts
@@ -788,39 +738,16 @@ model, not a sign-off.
   ``-coupling 2``).  Every ``irc_tile`` and ``irc_top`` session runs
   ``check_wiring`` first and finds no wiring fault.
 
-Two runs did this.  The release run's own check, ``make
-measure-xtalk-release`` of ``make own-checks`` at 895b8b5, times the tile
-and the top in the functional mode on both sources (outputs in the
-clone's ``build/measure/xtalk_extract`` and ``xtalk_spef``;
-``own_checks.log`` beside the clone); its figures are those of the
-functional sessions below, and it fails on the top (`Not signed off`_).
-From this checkout, with the
-target of commit 6237f26, both modes and all three levels::
-
-  make measure-xtalk XTALK_LEVELS="irc_tile irc_top" \
-    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
-    XTALK_OUT=build/xtalk_rel12/extract
-  make measure-xtalk XTALK_LEVELS=flat \
-    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
-    XTALK_OUT=build/xtalk_rel12/extract_flat
-  make measure-xtalk XTALK_LEVELS="irc_tile irc_top" \
-    XTALK_TILE_DIR=$REL/build/pnr/irc_tile XTALK_TOP_DIR=$REL/build/pnr/irc_top \
-    XTALK_TILE_SPEF_DIR=$REL/build/signoff/irc_tile/parasitics \
-    XTALK_TOP_SPEF_DIR=$REL/build/signoff/irc_top/parasitics \
-    XTALK_OUT=build/xtalk_rel12/spef
-  python3 scripts/measure/xtalk_tables.py build/xtalk_rel12/extract --parts summary
-
-Each of the three exits non-zero, as the target does on any miss with
-crosstalk terms (``measure-xtalk: 8 sessions, wall time 83 s``, ``8
-sessions, wall time 63 s`` and ``4 sessions, wall time 2160 s``, each
-followed by ``Error 1``); every session printed "xtalk: done".  The flat sessions on sign-off's SPEF files (``XTALK_LEVELS=flat``
-with ``XTALK_TILE_SPEF_DIR`` and ``XTALK_TOP_SPEF_DIR``) were not run on
-the release layouts.
+The release run's own check, ``make measure-xtalk-release`` of ``make
+own-checks`` at cf5c03c, timed all three levels in both modes on both
+sources in the clone (``build/measure/xtalk_extract`` and
+``xtalk_spef``, ``signoff.log`` beside the clone).  The tile's and the
+top's sessions were also run from this checkout on the clone's layouts
+(``build/xtalk_r5/extract`` and ``spef``; ``runs/r_xtalk.rst``, Release
+1.2 layouts, run R5), with the same figures.
 
 **Results.**  Worst slack in ps of the corner's check, plain / aim / with
-crosstalk terms, and the endpoints that miss with crosstalk terms
-(``FIGURE`` lines of each session's log, ``xtalk_tables.py`` on each
-output folder):
+crosstalk terms, and the endpoints that miss with crosstalk terms:
 
 .. list-table::
    :header-rows: 1
@@ -850,191 +777,133 @@ output folder):
      - hold at FF
      - +11.2 / +11.2 / +10.1 (0 of 10,567)
      - +10.9 / +10.9 / +7.6 (0 of 10,567)
-   * - ``irc_top`` X13, tile views
+   * - ``irc_top`` X21, tile views
      - func
      - setup at SS
-     - 0.0 / 0.0 / -4.4 (1 of 31,518)
-     - 0.0 / 0.0 / -121.2 (384 of 31,518)
-   * - ``irc_top`` X13, tile views
+     - 0.0 / 0.0 / 0.0 (0 of 31,515)
+     - 0.0 / 0.0 / -31.0 (93 of 31,515)
+   * - ``irc_top`` X21, tile views
      - func
      - hold at FF
-     - +14.4 / +14.4 / +3.8 (0 of 31,518)
-     - +5.9 / +5.9 / -24.8 (9 of 31,518)
-   * - ``irc_top`` X13, tile views
+     - +15.5 / +15.5 / +3.8 (0 of 31,515)
+     - +13.1 / +13.1 / +2.5 (0 of 31,515)
+   * - ``irc_top`` X21, tile views
      - shift
      - setup at SS
-     - +3,950.0 / +3,918.1 / +3,410.1 (0 of 31,518)
-     - +3,911.6 / +3,879.3 / +3,346.3 (0 of 31,518)
-   * - ``irc_top`` X13, tile views
+     - +3,953.5 / +3,923.7 / +3,454.3 (0 of 31,515)
+     - +3,968.8 / +3,938.0 / +3,423.4 (0 of 31,515)
+   * - ``irc_top`` X21, tile views
      - shift
      - hold at FF
-     - +14.4 / +14.4 / +3.8 (0 of 31,518)
-     - +5.9 / +5.9 / -24.8 (9 of 31,518)
-   * - flat X13 with X6
+     - +15.5 / +15.5 / +3.8 (0 of 31,515)
+     - +13.1 / +13.1 / +2.5 (0 of 31,515)
+   * - flat X21 with X6
      - func
      - setup at SS
-     - 0.0 / 0.0 / -80.8 (16,625 of 182,530)
-     - not run
-   * - flat X13 with X6
+     - 0.0 / 0.0 / -78.3 (16,038 of 182,527)
+     - 0.0 / 0.0 / -207.1 (24,961 of 182,527)
+   * - flat X21 with X6
      - func
      - hold at FF
-     - +11.1 / +11.1 / -15.4 (7,099 of 182,530)
-     - not run
-   * - flat X13 with X6
+     - +11.2 / +11.2 / -15.4 (7,217 of 182,527)
+     - +10.6 / +10.6 / -34.4 (7,593 of 182,527)
+   * - flat X21 with X6
      - shift
      - setup at SS
-     - +3,910.6 / +3,871.6 / +3,239.3 (0 of 182,530)
-     - not run
-   * - flat X13 with X6
+     - +3,934.9 / +3,897.6 / +3,221.3 (0 of 182,527)
+     - +3,954.5 / +3,916.3 / +3,310.4 (0 of 182,527)
+   * - flat X21 with X6
      - shift
      - hold at FF
-     - +11.1 / +11.1 / -15.4 (7,099 of 182,530)
-     - not run
+     - +11.2 / +11.2 / -15.4 (7,217 of 182,527)
+     - +10.6 / +10.6 / -34.4 (7,594 of 182,527)
 
-The other check of each session passes with crosstalk terms on the
-extraction: setup at FF +164.9 ps (tile), +37.9 ps (top) and +0.3 ps
-(flat), hold at SS +28.6 ps (tile), +26.3 ps (top) and +4.5 ps (flat) in
-the functional mode.
+The 0.0 ps at the top at SS is the lockup latch that borrows.
 
 **Where.**
 
-* The tile alone passes on both sources.  Its worst setup path at SS with
-  crosstalk terms (+8.2 ps, 9 stages, 38.5 ps lost) starts at the input
-  ``edge_n``, which the top ties to a constant (no path through it in the
-  top's and the flat sessions); the worst through a data input is
-  ``arow_w_i[35]`` to ``dt_row[1][6]``, +8.7 ps.  The largest late delta of
-  a net is 194.5 ps, on ``_03855_``, the 92.5 um QN net of an ``SDFHx2``
-  register (``nets_late.tsv`` of ``irc_tile_SS``).  Hold at FF, +10.1 ps,
-  is a scan link of one or two stages inside the tile (QN to SI).
-* The top with the tile views, on the extraction, misses setup at SS on one
-  endpoint, inside the sequencer: ``u_seq.energy[1][31]`` to
-  ``u_seq.off[48]``, 19 stages, +87.2 ps without the crosstalk terms and
-  -4.4 ps with them (91.6 ps lost); the largest deltas are 55.4 ps on
-  ``_07761_``, the QN net of the ``SDFHx1`` start register (15.7 um), and
-  70.2 ps on ``_23802_``, the SN output of an ``FAx1`` (16.0 um)
-  (``paths.tsv`` and ``path_nets.tsv`` of ``irc_top_SS``).  The control and
-  reset drops to the tiles, which lost 520 to 623 ps in R2, keep +25.3 to
-  +38.7 ps (``ports.tsv``); all 96 carry the drop rule ``clock_drop``,
-  with 4,892 um on M6 and 7,144 um on M7 (``python3
-  scripts/measure/drop_layers.py $REL/build/pnr/irc_top/final.def --tsv
-  build/xtalk_rel12/drop_layers.tsv``, the command of ``make
-  drop-layers``).  Hold at FF, +3.8 ps, is the input ``wd_in[152]`` of the record
-  SRAM of context 0 from ``u_seq.collect_word[152]`` (10 stages, 97.8 ps
-  lost); the next four are the same SRAM's address inputs (+4.0 to +5.6
-  ps).
-* The top on sign-off's SPEF files misses setup at SS by 121.2 ps on 384
-  endpoints, the ten worst on the control and reset drops to tiles of rows
-  2 and 3 (``tile_shift[14]`` to ``u_tile_r3c2/ctl_shift``, 12 stages,
-  +199.4 ps without the crosstalk terms, 320.6 ps lost, 112.7 ps of it on
-  ``net13591``), and hold at FF by 24.8 ps on 9 endpoints: the scan output
-  of tile r0c2 into ``scan_lockup_2`` (12 stages, 131.4 ps lost), the exits
-  of tile r0c0 into ``energy_exit`` and ``sh_exit`` (-14.7 to -1.6 ps), and
-  the record SRAM's ``wd_in[152]`` (-0.3 ps) (``paths.tsv`` of
-  ``build/xtalk_rel12/spef/irc_top_SS`` and ``irc_top_FF``).  The two
-  sources differ at the top as they did on release 1.1 (R2:
-  -570.7 ps on the extraction, -719.5 ps on the SPEF files,
-  ``runs/r_xtalk_flat_shift.rst``); which one is nearer the silicon is not
-  known.
-* The flat top, on the extraction, misses setup at SS by 80.8 ps on 16,625
-  of 182,530 endpoints, 16,592 of them inside the tiles, where the tile's
-  own session finds none: the worst is in tile r3c3,
-  ``u_eng.step[11]`` to ``u_eng.y_q[23]`` of ``g_row[0].g_col[1].u_bp.g_eng[2]``,
-  19 stages, +76.6 ps without the crosstalk terms, 157.4 ps lost, 143.4 ps
-  of it on ``u_tile_r3c3/_02550_``.  The flat session takes ``-share
-  1.04``, the tile's own ``-share 0.94``; ``runs/r_xtalk_flat_shift.rst``
-  found the same split on release 1.1 consistent with that difference.
-  Hold at FF misses by 15.4 ps on 7,099 endpoints, 7,037 inside the tiles:
-  the worst is a scan link of one stage inside a tile
-  (``u_angle.mb[24]`` QN to ``dt_replay[1][11]`` SI in tile r2c2, and
-  with the same slack in r2c0, r2c1, r2c3 and r1c2), +40.3 ps without the
-  crosstalk terms; the tile's own session gives every path +10.1 ps and
-  more.  On release 1.1 one such stage read by hand showed the flat
-  session hastening the wire by 54.1 ps where the tile's own session left
-  it unchanged, below what a wire can do, and ``runs/r_xtalk_flat_shift.rst``
-  reads such misses as the model's; no stage of release 1.2 was read by
-  hand.
-
-* Scan shift mode (10 ns period, 5,000 ps outside each port) passes setup
-  at SS at every level with crosstalk terms, the worst flat being the
-  block's ``scan_in[11]`` to the first scan register of tile r2c3
-  (+3,239.3 ps, 14 stages, 632.3 ps lost; ``paths.tsv`` of
-  ``flat_SS_shift``).  Hold at FF reads in shift as in the functional mode
-  at every level, on the same worst paths (tile +10.1 ps, top +3.8 ps,
-  flat -15.4 ps on 7,099 endpoints).  The chain's entry into the tiles now
-  holds with crosstalk terms: the block's ``scan_in[12]`` into tile r3c0
-  keeps +25.9 ps flat and +56.5 ps at the top, and the tile alone +26.6 ps
-  through its ``scan_in`` (``ports.tsv`` of the FF shift sessions), where
-  release 1.1 missed by 46.0 ps flat (``runs/r_xtalk_flat_shift.rst``).
+* The tile alone passes on both sources, as in R3 (the same layout).
+* The top with the tile views passes on the extraction in both modes
+  (R3: -4.4 ps of setup at one sequencer path).  On sign-off's SPEF it
+  passes hold (+2.5 ps, the stream input ``s_axis_tdata[33]`` into
+  ``u_parser``; R3: -24.8 ps at tile outputs into the top) and misses
+  setup at SS by 31.0 ps on 93 endpoints, all in the top alone: the
+  record SRAM of context 0's ``wd_in`` inputs from ``u_seq.collect_word``
+  (-31.0 to -17.4 ps; two stages of about 88 um beside the other bits of
+  the bus, up to 126.1 ps on the net of a halfway repeater that the
+  repairs shrank to BUFx2), ``energy_exit[97]`` into ``u_seq.energy[1]``
+  (-22.1 ps, 11 stages) and ``m_axis_tready`` into ``u_back.u_tx`` (-17.5
+  ps) (``paths.tsv`` of ``build/xtalk_r5/spef/irc_top_SS``).  No control
+  or reset drop is among them; in R3 they missed by up to 121.2 ps there.
+* The flat top misses inside the tiles, where the tile alone meets on both
+  sources.  On the extraction setup at SS misses by 78.3 ps on 16,038
+  endpoints, 15,974 inside the tiles (the worst in tile r3c2,
+  ``u_eng.step[11]`` to ``u_eng.y_q[23]`` of
+  ``g_row[0].g_col[1].u_bp.g_eng[2]``, 19 stages, +76.6 ps without the
+  crosstalk terms, 155.0 ps lost), and hold at FF by 15.4 ps on 7,217,
+  7,038 inside (a scan link of one stage, ``u_angle.mb[24]`` QN to
+  ``dt_replay[1][11]`` SI, in tiles r2c0 and r2c1 alike).  On sign-off's
+  SPEF files setup misses by 207.1 ps on 24,961 endpoints, 24,781 inside
+  the tiles (the worst in tile r3c3, 19 stages, 279.6 ps lost, 261.1 ps of
+  it on ``u_tile_r3c3/_02677_``, the QN net of an ``SDFHx2`` register, of
+  which 178.6 ps in the register's arc), and hold by 34.4 ps on 7,593,
+  7,285 inside (the worst from the top's feed register
+  ``tile_sh_feed[124]`` into tile r3c0's ``shadow[3][4]``, 5 stages)
+  (``paths.tsv`` of ``flat_SS`` and ``flat_FF`` in the clone's
+  ``build/measure/xtalk_extract`` and in ``build/xtalk_r5/flat_spef``).
+  The flat session takes ``-share 1.04``, the tile's own ``-share 0.94``;
+  the tile would need some 80 ps more at SS under the top's share.  Scan
+  shift passes setup flat on both sources.
 
 **The slack that the block leaves with crosstalk, per class of port.**
-Worst setup slack at SS through the tile's ports, under the aim without /
-with crosstalk terms, in ps, on the extraction (``ports.tsv`` of
-``irc_tile_SS``, ``irc_top_SS`` and ``flat_SS``: every bit of the port,
-at the top and flat every one of the 16 copies), and the worst hold slack
-at FF with crosstalk terms (``ports.tsv`` of the FF sessions):
+Worst slack with crosstalk terms through the tiles' ports at the top with
+the tile views, in ps, on the extraction and on sign-off's SPEF
+(``ports.tsv`` of the ``irc_top`` sessions, every bit of every one of the
+16 copies; the tile alone against its budgets, and the slacks under the
+aim without crosstalk terms, are in the tables of ``runs/r_xtalk.rst``,
+generated by ``scripts/measure/xtalk_tables.py --parts ports``):
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Setup at SS, tile alone
-     - Setup at SS, top
-     - Setup at SS, flat
-     - Hold at FF with crosstalk, tile alone / top / flat
-   * - Data buses: ``xn``, ``xs``, ``xe``, ``xw``, ``acol``, ``arow``, ``sh`` (between tiles; column 0's ``arow_w_i`` and ``sh_w_i`` from the top's feed registers)
-     - +48.5 / +8.7
-     - +284.0 / +123.1
-     - +258.6 / -4.3
-     - +16.7 / +50.4 / -1.6
+     - Setup at SS, extraction
+     - Setup at SS, SPEF
+     - Hold at FF, extraction
+     - Hold at FF, SPEF
+   * - Data buses between tiles: ``xn``, ``xs``, ``xe``, ``xw``, ``acol``, ``arow_e``
+     - +208.2 to +359.0
+     - +83.6 to +244.1
+     - +79.6 to +109.2
+     - +45.7 to +119.4
+   * - Column 0's inputs from the top's feed registers: ``arow_w_i``, ``sh_w_i``
+     - +74.2, +265.5
+     - +23.1, +205.8
+     - +62.9, +71.9
+     - +21.2, +29.2
    * - Exits to the top's registers: ``en_w_o``, ``sh_w_o``, ``arow_w_o``
-     - +161.9 / +28.4
-     - +264.1 / +32.4
-     - +271.3 / -50.1
-     - +19.5 / +20.8 / -12.0
-   * - Enables between tiles: ``en_e_i``
-     - +209.8 / +175.0
-     - +468.8 / +427.0
-     - +456.4 / +261.8
-     - +18.2 / +79.5 / +45.6
+     - +306.1 to +414.3
+     - +163.8 to +290.3
+     - +10.3 to +21.8
+     - +8.7 to +17.8
    * - Controls and reset from the top: ``ctl_*``, ``rst_n``
-     - +186.8 / +159.8
-     - +203.4 / +25.3
-     - +181.2 / -16.5
-     - +18.0 / +46.2 / +27.7
-   * - Scan: ``scan_in``, ``scan_out`` (the top's ``func`` cuts the paths through the tiles' ``scan_in``; at the top and flat, ``scan_out`` into the borrowing lockup latch)
-     - +184.8 / +122.4
-     - 0.0 / 0.0
-     - 0.0 / 0.0
-     - +26.6 / +20.4 / +2.7
-   * - Tied at the top: ``diag_en``, ``edge_n``, ``edge_w``; ``scan_en``
-     - +44.5 / +8.2
-     - none timed
-     - none timed
-     - +17.0 / none timed / none timed
+     - +271.7 to +306.1
+     - +168.4 to +204.3
+     - +60.7 to +84.4
+     - +28.8 to +47.0
+   * - Scan: ``scan_out``, into the borrowing lockup latch
+     - 0.0
+     - 0.0
+     - +33.9
+     - +15.8
 
-For the tile alone a port's slack is against its budget; at the top it is
-the path from or to the tile view's pin; flat it is the whole path from
-register to register across the port.  Read with crosstalk terms: the
-data buses and the exits keep their margin at the tile alone and at the top
-but reach -4.3 ps (``arow_w_i``, from the top's feed register
-``tile_arow_feed[5]`` into tile r0c0) and -50.1 ps (``en_w_o``, from tile
-r0c0 into ``energy_exit[17]``) flat, where both sides' stages carry their
-crosstalk terms; the controls keep +159.8 ps against their budget at the
-tile and +25.3 ps at the top, but miss by up to 16.5 ps flat
-(``tile_step[13]`` into ``u_tile_r3c1/step_q``).  As on release 1.1, the
-port budgets (462 ps outside each tile port) and the tile views, written
-without the aim, do not carry the crosstalk of the other side.
-
-The block's own ports: on the extraction the top's only setup miss at SS
-is inside the sequencer, so every path from or to the macro's ports meets
-setup with crosstalk terms (the sessions list only the ten worst paths, so
-their margin is not read); at FF the hold paths from ``m_axis_tready``
-into ``u_back.u_tx`` keep +7.6 ps with crosstalk terms (+24.0 ps without)
-and from ``s_axis_tvalid`` into ``u_parser`` +9.8 ps (+30.4 ps), on the
-SPEF files ``m_axis_tready`` +0.9 ps (``paths.tsv`` of ``irc_top_FF``).
-In shift mode the worst setup path is the block's ``scan_in[11]`` into
-tile r2c3, +3,410.1 ps with crosstalk terms, 508.0 ps lost (``paths.tsv``
-of ``irc_top_SS_shift``).
+At the top a port's slack is the path from or to the tile view's pin.
+The controls, which kept +25.3 ps of setup at the top on the extraction in
+R3, now keep +168.4 ps and more on both sources; the
+exits keep +8.7 ps of hold and more at the top on sign-off's SPEF, where
+R3 missed by up to 14.7 ps.  As before, the port budgets (462 ps outside
+each tile port) and the tile views, written without the aim, do not carry
+the crosstalk of the other side.
 
 **Not analysed.**
 
@@ -1053,15 +922,16 @@ of ``irc_top_SS_shift``).
 
 **What to expect.**  The macro meets timing as sign-off reads it, without
 crosstalk.  With the layout tool's crosstalk terms the tile passes alone
-on both sources, and the top with the tile views misses setup at SS by 4.4
-ps on one path on the tool's extraction but by 121.2 ps on 384 endpoints,
-and hold at FF by 24.8 ps, on sign-off's SPEF files; the flat design
-misses by 80.8 ps of setup and 15.4 ps of hold, mostly inside the tiles.
-The SDC carries 27 ps of setup and 8 ps of hold uncertainty and no other
-margin for crosstalk, and the port budgets leave the crosstalk outside the
-ports to the chip.  A chip-level timing analysis with crosstalk should be
-expected to report setup and hold violations inside the macro on the
-paths named above unless its model finds less than the layout tool's.
+on both sources, and the top with the tile views passes on the tool's
+extraction and misses setup at SS by 31.0 ps on 93 endpoints inside the
+top on sign-off's SPEF files; the flat design misses by 78.3
+and 207.1 ps of setup and 15.4 and 34.4 ps of hold, almost all inside the
+tiles.  The SDC carries 27 ps of
+setup and 8 ps of hold uncertainty and no other margin for crosstalk, and
+the port budgets leave the crosstalk outside the ports to the chip.  A
+chip-level timing analysis with crosstalk should be expected to report
+setup violations inside the macro on the paths named above unless its
+model finds less than the layout tool's.
 
 Hand-off files
 --------------
@@ -1073,13 +943,16 @@ they came from) and ``SHA256SUMS`` over every file.  It fails, copying
 nothing, when a file is missing, the power reports included.  A release
 hand-off is built in the release clone after its sign-off and own checks,
 by ``make handoff`` and ``make handoff-check``, into the clone's
-``build/handoff``.  For release 1.2 this was not done before this document was committed
-(no ``handoff.log`` or ``handoff_check.log`` beside the clone), so no file
-below was read from a release 1.2 hand-off.  The folders are variables, so a
-hand-off can be built from layouts kept apart; for the release layouts
-from this checkout, with ``$REL`` the clone's folder and ``POWER`` the
-power folder of a ``make measure-power`` run on them (the clone's
-``build/measure/power``)::
+``build/handoff``.  For release 1.2 (run R5) both ran in the clone once
+the own checks' power step had written its reports, while the own checks
+went on (``handoff.log`` and ``handoff_check.log`` beside the clone;
+``runs/handoff_check_1.2.txt``); a first ``make handoff``, started before
+that step, stopped on the missing power reports, copying nothing
+(``handoff_early.log``), and was run again.  The folders are variables,
+so a hand-off can be built from layouts kept apart; for the release
+layouts from this checkout, with ``$REL`` the clone's folder and
+``POWER`` the power folder of a ``make measure-power`` run on them (the
+clone's ``build/measure/power``)::
 
   make handoff-top-views HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
     HANDOFF_TILE_VIEWS=$REL/build/pnr/irc_tile/views \
@@ -1099,30 +972,30 @@ Files of ``irc_top/``:
 
    * - File
      - What it is
-     - Built by (release 1.2 hand-off)
+     - Built by (release 1.2 hand-off, run R5)
    * - ``final.gds``
      - Layout, merged with the tile's GDS; SRAMs as empty cells
-     - the flow's final stage, ``flow/top/final.tcl``, run X13
+     - the flow's final stage, ``flow/top/final.tcl``, run X21
        (``build/pnr/irc_top`` of the clone)
    * - ``irc_top.lef``
      - Abstract: outline, pins, supply pins, obstructions (M9 cut around
        the supply pins)
-     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on X13's
+     - ``flow/top/views.tcl`` (``PNR_VIEW=abstract``) on X21's
        ``final.odb``, by ``make pnr-top-views`` in the clone (the first
        step of ``make handoff``) or ``make handoff-top-views``
    * - ``irc_top_slow.lib``, ``irc_top_typical.lib``, ``irc_top_fast.lib``
      - Timing models at SS, TT, FF, with the tile's and SRAMs' views of that
        corner and the flow's own extraction, by the tables alone (no aim,
        no crosstalk term)
-     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on X13, as
+     - ``flow/top/views.tcl`` (``PNR_VIEW=SS``, ``TT``, ``FF``) on X21, as
        above
    * - ``final.v``
      - Netlist without fill and taps, spare cells included
-     - sign-off's export of X13's ``final.def``
+     - sign-off's export of X21's ``final.def``
        (``build/signoff/irc_top/layout`` of the clone)
    * - ``SS.spef``, ``TT.spef``, ``FF.spef``
      - Parasitics of the top's own nets (one extraction, three copies)
-     - sign-off's extraction of X13 (``build/signoff/irc_top/parasitics``
+     - sign-off's extraction of X21 (``build/signoff/irc_top/parasitics``
        of the clone)
    * - ``irc_top_func_SS.sdc``, ``irc_top_func_TT.sdc``,
        ``irc_top_func_FF.sdc``, ``irc_top_shift_SS.sdc``,
@@ -1149,7 +1022,7 @@ Files of ``irc_top/``:
      - Power at TT by group (sequential, combinational, clock, macro), one
        report for each window of the idle, quarter-load and full-load runs;
        a run measured over one window gives ``power_RUN.txt``
-     - ``make measure-power`` on X13 with X6 (``make own-checks`` in the
+     - ``make measure-power`` on X21 with X6 (``make own-checks`` in the
        clone; `Supplies`_)
    * - ``power_*_run.txt``, ``power_*_windows.txt``,
        ``power_*_annotation.txt``
@@ -1189,14 +1062,22 @@ standalone SDC of each mode and corner (``make handoff-sdc-check``,
 shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
-The read-back of release 1.2 is not available (`Hand-off files`_).
+The read-back of release 1.2 (run R5, ``make handoff-check`` in the clone,
+``runs/handoff_check_1.2.txt``) passes: every level, corner and mode
+(worst setup and hold at the top 0.0 / +44.5 ps at SS, +54.8 / +27.1 ps at
+TT and +106.4 / +13.1 ps at FF in ``func``; the tile +53.1 / +33.0,
++145.9 / +18.7 and +192.0 / +10.9 ps), both GDS files, the twelve power
+reports (every pin annotated), the standalone SDCs against the sign-off
+SDC (largest difference 0.000 ps) and ``SHA256SUMS``; ``make
+handoff-check-fails handoff-sdc-check-fails`` refused each of its faulty
+copies.
 
-The worst slack below is the one of the release 1.2 run's sign-off, with
-the tiles by their Liberty views at the top as the read-back times them
-(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in the
-``report.json`` of the clone's ``build/signoff/irc_top`` for X13 and
-``build/signoff/irc_tile`` for X6).  None of them holds a crosstalk term
-(`Crosstalk`_).
+The worst slack below is the one of the release 1.2 run's sign-off (run
+R5), with the tiles by their Liberty views at the top as the read-back
+times them (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``
+in the ``report.json`` of the clone's ``build/signoff/irc_top`` for X21
+and ``build/signoff/irc_tile`` for X6).  None of them holds a crosstalk
+term (`Crosstalk`_).
 
 .. list-table::
    :header-rows: 1
@@ -1205,14 +1086,14 @@ the tiles by their Liberty views at the top as the read-back times them
      - SS setup / hold (ps)
      - TT setup / hold (ps)
      - FF setup / hold (ps)
-   * - ``irc_top``, ``func`` (X13)
-     - 0.0 / +38.9
-     - +69.6 / +22.3
-     - +119.4 / +5.9
-   * - ``irc_top``, ``shift`` (X13)
-     - +3,910.4 / +38.9
-     - +4,198.1 / +22.3
-     - +4,349.2 / +5.9
+   * - ``irc_top``, ``func`` (X21)
+     - 0.0 / +44.5
+     - +57.2 / +27.1
+     - +108.4 / +13.2
+   * - ``irc_top``, ``shift`` (X21)
+     - +3,976.7 / +44.5
+     - +4,244.3 / +27.1
+     - +4,394.9 / +13.2
    * - ``irc_tile``, ``func`` (X6)
      - +58.1 / +33.0
      - +148.8 / +18.7
@@ -1222,7 +1103,6 @@ the tiles by their Liberty views at the top as the read-back times them
      - +4,721.9 / +18.7
      - +4,767.8 / +10.9
 
-The 0.0 ps of X13 at SS is the lockup latch ``scan_lockup_10``, on the
-path from ``u_tile_r2c2/scan_out``, which borrows 49.3 ps from its
-transparent phase (``build/signoff/irc_top/timing/func/SS/setup.rpt`` of
-the clone); R2's borrowed 26.5 ps at the same latch.
+The 0.0 ps of X21 at SS is the lockup latch ``scan_lockup_11``, on the
+path from ``u_tile_r2c3/scan_out``, which borrows from its transparent
+phase (``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the clone).

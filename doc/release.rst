@@ -253,15 +253,19 @@ the layout flow times every step under the tool's aim at sign-off with its
 crosstalk terms on, and fixes the classes of loss that release 1.1's
 record (``runs/r_xtalk.rst``) named, at their cause.  The RTL, the
 constraints, the synthesized netlists, the outlines, pins, floorplan and
-spare cells are those of release 1.1.  Its clean run is ``make signoff
-SIGNOFF_RUN_ARGS=--record`` at commit 895b8b5, in a fresh clone with
-``build/`` a link to an empty folder.  The layouts of that run are the tile
-X6 and the top X13 of ``runs/r_x_aim.rst``: their ``final.def`` files equal
-those of the hand-made runs, header lines apart.  The run's top sign-off
-was cut when the machine ran out of memory (a tile release run had been
-started beside it) and was run again by the same command on the same
-layout (``signoff run signoff/irc_top.toml --record``, then the SLVT share
-and ``make -k own-checks``, as ``make signoff``'s recipe runs them).
+spare cells are those of release 1.1.  Its clean run is run R5: ``make
+signoff SIGNOFF_RUN_ARGS=--record`` at commit cf5c03c, in a fresh clone
+with ``build/`` a link to an empty folder, then ``signoff run --release``
+at each level and the hand-off with its read-back, in the same clone.  The
+layouts of that run are the tile X6 and the top X21 of
+``runs/r_x_aim.rst``: their ``final.def`` files equal those of the
+hand-made runs, header lines apart.  A first clean run, R3 at commit
+895b8b5 (top X13), is described at the end of this section (`First run
+(R3)`_); its top missed with crosstalk on sign-off's SPEF at the control
+drops, and the flow was changed.  A run R4 at commit 5442932 was stopped
+in its tile stages when run X21 met on the flow's extraction.  In R5 the
+tile's and then the top's release runs ran beside the own checks, once
+the top's sign-off had ended.
 
 What changed, and why
 ---------------------
@@ -272,27 +276,33 @@ findings) and its runs in ``runs/r_x_aim.rst``.
 * The flow times placement, every repair and every report under
   ``set_signoff_aim`` with the tool's own factors (``flow_aim``), the
   model that ``make measure-xtalk`` times the layouts by (X3).  The timing
-  views are written by the tables alone.
+  views are written by the tables alone, one corner a session, from an SDC
+  without the driving cells (X16).
 * Every port keeps its buffer (``set_signoff_parts -bare_ports 0``), as
   sign-off's electrical check asks (X8).
 * Tile registers of drive 1 on QN nets over 25 um take the drive-2 cell
   (2,563 of 4,556); the tile's hold repair behind the tree runs without the
   crosstalk terms; its routed repair aims 10 ps past setup; its ECO routes
   again the nets with wiring faults (X6, X7, X9).
+* The top's control and reset drops are designed stages: a fixed BUFx24
+  in the clock row above each pin, one band of drivers per tile row, and a
+  fixed wide M7 drop (X1, X13).  The exit registers ``energy_exit`` and
+  ``sh_exit`` stand beside the west column's outputs that they take (X18).
 * The top puts a repeater halfway on each SRAM input whose driver stands
-  over 100 um from its pin (51), and gives the far record SRAM's clock a
-  BUFx16f halfway to its pin (X11, X12); its ECO routes again the nets
-  around a router marker (X10).
+  over 100 um from its pin, gives the far record SRAM's clock a BUFx16f
+  halfway to its pin and, in the ECO, a BUFx8 beside the pin (X11, X12,
+  X14); its ECO routes again the nets around a router marker (X10).
 * Every repair is counted and bounded by a budget of 8,000 buffers (X4);
   the top's noise cures stay off.
 * ``make measure-xtalk`` times the scan shift mode too and adds a flat
   session of the top with the sixteen tiles' netlists and parasitics
-  (commit 6237f26, ``runs/r_xtalk_flat_shift.rst``); ``make own-checks``
-  runs it on both parasitic sources (``measure-xtalk-release``) and fails
-  on any miss.  ``make drop-layers`` gives the drops' lengths by layer.
+  (``runs/r_xtalk_flat_shift.rst``); ``make own-checks`` runs it on both
+  parasitic sources (``measure-xtalk-release``) and fails on any miss.
+  ``make drop-layers`` gives the drops' lengths by layer.
 * Tried and not kept: spacing rules on the top's long nets and SRAM nets
   (X3, X4, X7: the detailed router did not converge), ``-wide_late_nets``
-  (X2: no net took it).
+  (X2: no net took it), the far SRAM's clock fed beside its leaf's driver
+  (X15) or its halfway buffer moved (X18, X19).
 
 What is signed off
 ------------------
@@ -304,32 +314,28 @@ What is signed off
 * ``irc_top``: every check of the whole run passes but ``mutants``
   (``runs/signoff_irc_top_1.2.txt``): setup and hold at SS, TT and FF in
   both modes (worst setup 0 ps at SS on the lockup latch that borrows,
-  worst hold +5.9 ps at FF), every slew, capacitance and fanout limit, DRC,
-  LVS, IR (0.74 % VDD, 0.64 % VSS; R2: 1.95 % and 0.64 %), the clocks,
-  equivalence, the gate-level runs, the bench and coverage (99.7 % of
-  lines, 99.1 % of branches).  The verdict is SIGNOFF OPEN, 27 checks
-  passed, on the ``tool:`` row of the mutants, tried again for this
-  release: 21 of 30, no survivor proved.  The top's hold margin is
-  thinner than in 1.1 (+5.9 against +11.5 ps): the flow's hold repair ran
-  under the aim, whose hold reads what switching neighbours take, and its
-  margins were left as set for the tables.
-* The project's own checks on the same layouts (``make -k own-checks`` in
-  the clone, exit 2): flat clock insertion 540.7, 444.2 and 394.7 ps and
-  skew 68.3, 75.5 and 82.1 ps at SS, TT and FF in both modes (limits 595
-  and 100 ps); flat setup and hold met (worst hold +4.6 ps at FF; R2: +0.5
-  ps); power with the spares in, every tile from its own trace: idle
-  2.5 % and quarter load 34.0 to 34.2 % of full load (limits 15 and 40 %);
-  the SLVT share (tile 14.8 %, top 12.1 %, block 14.6 %, limit 28 %);
-  utilization (tile 69.2 % against 70 %, strip 33.6 %); the broadcast bound
-  (4 cycles); the spare cells (tile 686 in 49 groups, 1.15 % of the other
-  cells, farthest logic cell 9.4 um; top 860 in 62 groups, 1.39 %, 26.3
-  um); the scan flush of the tile's chain and the top's 16 chains; the
-  four-state and random-start runs; the mutant comparison and proofs; and
-  each check's refusals of its faulty inputs.  Two fail:
-  ``measure-timing`` on the clock pin slew of one SRAM at TT (below) and
-  ``measure-xtalk-release`` (`Crosstalk`_).  ``measure-xtalk-fails`` and
-  ``drop-layers``, added to the own checks after 895b8b5, were run from the
-  working checkout on the release layouts.
+  worst hold +13.2 ps at FF; R2: +11.5 ps), every slew, capacitance and
+  fanout limit, DRC, LVS, IR (0.73 % VDD, 0.64 % VSS; R2: 1.95 % and
+  0.64 %), the clocks, equivalence, the gate-level runs, the bench and
+  coverage (99.7 % of lines, 99.1 % of branches).  The verdict is SIGNOFF
+  OPEN, 27 checks passed, on the ``tool:`` row of the mutants, tried again
+  for this run: 21 of 30, no survivor proved.
+* The project's own checks on the same layouts (``make -k own-checks``,
+  the last step of ``make signoff`` in the clone): flat clock insertion
+  528.0, 441.4 and 395.3 ps and skew 94.3, 92.2 and 98.2 ps at SS, TT and
+  FF in both modes (limits 595 and 100 ps), and the clock pin slew 41.3 ps
+  at TT (limit 60 ps; R3 failed here with 94.6 ps); flat setup and hold
+  met (worst hold +10.6 ps at FF; R3: +4.6 ps); power with the spares in,
+  every tile from its own trace: idle 2.4 % and quarter load 33.9 to 34.1 %
+  of full load (limits 15 and 40 %); the SLVT share (tile 14.8 %, top
+  9.2 %, block 14.4 %, limit 28 %); utilization (tile 69.2 % against 70 %,
+  strip 35.0 %); the broadcast bound (4 cycles); the spare cells (tile 686
+  in 49 groups, 1.15 % of the other cells, farthest logic cell 9.4 um; top
+  860 in 62 groups, 1.33 %, 26.2 um); the scan flush of the tile's chain
+  and the top's 16 chains; the four-state and random-start runs; the
+  mutant comparison and proofs; the drops' layers; and each check's
+  refusals of its faulty inputs.  One fails: ``measure-xtalk-release``
+  (`Crosstalk`_).
 
 Release runs
 ------------
@@ -339,89 +345,124 @@ same clone, after the sign-off:
 
 * ``irc_tile``: SIGNOFF PASS, 26 checks
   (``runs/signoff_irc_tile_release_1.2.txt``).
-* ``irc_top``: SIGNOFF FAIL with 28 checks passed (``levels`` among them)
-  and ``mutants`` failed, since the release bars accept no open item
-  (``runs/signoff_irc_top_release_1.2.txt``).
+* ``irc_top``: SIGNOFF FAIL with 28 checks passed (``levels`` and ``record``
+  among them) and ``mutants`` failed, since the release bars accept no
+  open item (``runs/signoff_irc_top_release_1.2.txt``).
 
 Crosstalk
 ---------
 
-``make measure-xtalk`` (``runs/r_xtalk.rst``, Release 1.2 layouts), the
-layout tool's aim with its own factors and ``-coupling 2``, on the tool's
-extraction and on sign-off's SPEF, SS setup and FF hold, functional and
-scan shift:
+``make measure-xtalk`` (``runs/r_xtalk.rst``, Release 1.2 layouts, run
+R5), the layout tool's aim with its own factors and ``-coupling 2``, on
+the tool's extraction and on sign-off's SPEF, SS setup and FF hold,
+functional and scan shift:
 
 * tile X6: met everywhere (setup +8.2 and +10.8 ps, hold +10.1 and +7.6
   ps; T10: -225.5 and -11.7 ps on the extraction);
-* top X13 with the tiles by X6's views: on the extraction setup -4.4 ps at
-  one sequencer path and hold +3.8 ps (R2: -570.7 and -99.9 ps); on
-  sign-off's SPEF setup -121.2 ps on 384 endpoints, the control and reset
-  drops to tiles r3c2, r3c1 and r2c1, and hold -24.8 ps at tile outputs
-  into the top (R2: -719.5 and -102.5 ps);
-* the flat top (extraction): setup -80.8 ps on 16,625 endpoints, 16,592 of
-  them inside the tiles, and hold -15.4 ps on 7,099 (7,037 inside the
-  tiles), where the tile alone meets both: the flat design takes the top's
-  share of 1.04 and the model's terms in the top's context on the tiles'
-  own nets.
+* top X21 with the tiles by X6's views: on the extraction met in both
+  modes (setup 0.0 ps on the borrowing latch, hold +3.8 ps; R3: -4.4 and
+  +3.8 ps; R2: -570.7 and -99.9 ps); on sign-off's SPEF hold met (+2.5 ps;
+  R3: -24.8 ps) and setup missed by 31.0 ps on 93 endpoints (R3: -121.2
+  ps on 384): the record SRAM's data inputs, one exit register into the
+  sequencer and ``m_axis_tready`` into the output stage;
+* the flat top: on the extraction setup -78.3 ps on 16,038 endpoints (15,974
+  inside the tiles) and hold -15.4 ps on 7,217 (7,038 inside); on
+  sign-off's SPEF setup -207.1 ps on 24,961 (24,781 inside) and hold -34.4
+  ps on 7,593 (7,285 inside); the tile alone meets both on both sources.
+  The flat design takes the top's share of 1.04 and the model's terms in
+  the top's context on the tiles' own nets (R3, extraction only: -80.8 and
+  -15.4 ps).
 
 The release's own check ``measure-xtalk-release`` therefore fails, and the
-own checks are open on it (the classes above).  Each class's attempts are
-in ``runs/r_x_aim.rst``: the aim in every step (X1), spacing rules (X3,
-X4, X7, not routable), repeaters on the SRAM inputs (X12) and the SRAM's
-clock (X13) for the top's record-SRAM class, which closed on the flow's
-extraction; the drops meet on the flow's extraction and miss on
-sign-off's, whose coupling the flow does not see.
+own checks are open on it.  Each class's attempts are in
+``runs/r_x_aim.rst``: for the top, the aim in every step (X1), spacing
+rules (X3, X4, X7, not routable), repeaters on the SRAM inputs (X12), the
+SRAM's clock (X13, X20), the designed drops (X14) and the exit registers
+(X21); the drops and the exits now meet on both sources.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` ran in the same clone on the
+release layouts, once the own checks' power step had written its reports
+(a first ``make handoff`` before that stopped on the missing reports and
+copied nothing): the hand-off holds both levels' GDS, LEF, Liberty at SS,
+TT and FF, netlists, SPEF files, the standalone SDCs of each mode and
+corner and the twelve power reports, and its read-back passes at every
+level, corner and mode, with the standalone SDCs within 0.000 ps of the
+sign-off SDC's port slacks (``runs/handoff_check_1.2.txt``);
+``make handoff-check-fails handoff-sdc-check-fails`` refused each faulty
+copy.  ``make cell-classes`` passes at every stage
+(``runs/cell_classes_1.2.txt``).
 
 What stays open
 ---------------
 
 * The top's mutants: 21 of 30 caught, 26 needed; control logic 15 of 20.
   The tool's proof of the nine survivors gives no answer (``tool:`` row in
-  ``signoff/pending``); the own comparison ``make mutants`` stands in.
-* Crosstalk at the top and in the flat top (above, `Crosstalk`_): on
-  sign-off's SPEF the control and reset drops to the far tiles miss setup
-  by up to 121.2 ps and tile outputs into the top miss hold by up to 24.8
-  ps; on the flow's extraction one sequencer path misses setup by 4.4 ps;
-  the flat session misses inside the tiles.  Next causes to fix: the flow
-  repairs against its own extraction, which gives the long drops less
-  coupling than sign-off's; the drops still carry about 4,900 um on M6,
-  where the drop rule sets nothing; weak cells (``SDFHx1``, ``FAx1``) on
-  the top's sequencer path; the tiles' timing in the top's context (share
-  1.04 and the flat model's terms).
-* The project's flat timing check fails on one figure: the clock pin slew
-  of the record SRAM of context 0 at TT is 94.6 ps against 60 ps (both
-  modes; sign-off's ``clocks`` check passes).  The clock buffer that X13
-  put halfway to that pin (finding X12) drives the pin's last 75 um of
-  wire alone, where release 1.1 had a BUFx8 beside the pin.  The fix is a
-  buffer beside the pin behind the halfway one; it is not made in this
-  release.
-* 11,082 hold buffers in the top (R2: 4,388; ``runs/cell_classes_1.2.txt``):
-  4,094 ahead of scan flop D pins, 3,651 at logic inputs, 1,903 at scan
-  inputs and 1,240 at SRAM inputs, from the hold repairs under the aim.
-* The top's hold margin at sign-off is +5.9 ps (R2: +11.5 ps), and the
-  tile's utilization grew from 64.7 % to 69.2 % (limit 70 %) with the repairs under
-  the aim.
+  ``signoff/pending``, tried again with signoff 1.6d in this session: the
+  same); the own comparison ``make mutants`` stands in.
+* Crosstalk (above, `Crosstalk`_): at the top on sign-off's SPEF, setup at
+  SS misses by 31.0 ps: the record SRAM's 256-bit data bus runs two stages
+  of about 88 um beside itself, driven by a BUFx3 and by halfway repeaters
+  that the repairs shrank to BUFx2 (82 of 201), and the exit register
+  ``energy_exit[97]`` feeds the sequencer over a long run; the flat
+  session misses inside the tiles, which it times with the top's share of
+  1.04 where the tile alone takes 0.94 (finding X17): the tile would need
+  some 80 ps more at SS, and its utilization stands at 69.2 % of 70 %.
+  Next causes to fix: the SRAM repeaters' drive kept from the repairs, the
+  sequencer's reading of the exit registers, and the tiles' timing in the
+  top's context.
+* 16,947 hold buffers in the top (R3: 11,082; R2: 4,388;
+  ``runs/cell_classes_1.2.txt``): 7,340 on scan shift paths between
+  registers a median 1.5 um apart on the same clock leaf, 5,952 ahead of
+  scan flop D pins, 1,944 at logic inputs and 1,518 at SRAM inputs, from
+  the hold repairs under the aim with a 12 ps margin, which the aim's own
+  hold slacks already cover in part (the layout tool's note RSZ-9967).
+* Thin margins: the flat clock skew at FF is 98.2 ps against 100 ps (R3:
+  82.1 ps); the worst slew at sign-off, 0.3094 ns on ``u_tile_r3c3/clk``
+  at SS, is 1.3 ps under its limit.
+* The tile's utilization is 69.2 % of its core against 70 % (T10: 64.7 %),
+  from the repairs under the aim.
 * The cell counts are over the plan's estimate (tile 32,882 against
   26,000, top 25,582 against 16,000); the outline is 473.04 x 418.23 um,
   under the locked goal of 199,000 um2.
-* ``make handoff handoff-check`` was not run on the release 1.2 layouts in
-  this session; the hand-off of release 1.1 was built and read back in
-  full (``runs/handoff_check_1.1.txt``).  The gaps of the hand-off listed
-  in ``doc/integration.rst`` stay: one extraction serves the three SPEF
-  corners; the SRAMs have no layout.
+* The gaps of the hand-off listed in ``doc/integration.rst`` stay: one
+  extraction serves the three SPEF corners; the SRAMs have no layout.
 
 How to rebuild it
 -----------------
 
 In a clean checkout, with ``build/`` a link to an empty folder outside it::
 
-  git checkout 895b8b5
+  git checkout cf5c03c
   make signoff SIGNOFF_RUN_ARGS=--record
   make handoff handoff-check
 
-Later commits on ``main`` change documents, run records, pictures, the
-crosstalk measure (6237f26: shift mode and the flat session), the own
-checks' list (``measure-xtalk-fails``, ``drop-layers``) and the cell
-classes (93f2e47: the SRAM repeaters named), not the flow, the
-design or the constraints, so from the head of ``main`` the same commands
-rebuild the same layouts.
+Later commits on ``main`` change documents, run records and pictures, not
+the flow, the design or the constraints, so from the head of ``main`` the
+same commands rebuild the same layouts.
+
+First run (R3)
+--------------
+
+The first clean run of release 1.2 was ``make signoff
+SIGNOFF_RUN_ARGS=--record`` at commit 895b8b5, with the tile X6 and the
+top X13 (``runs/signoff_irc_tile_1.2_r3.txt``,
+``runs/signoff_irc_top_1.2_r3.txt``, ``runs/signoff_*_release_1.2_r3.txt``).
+Its top sign-off was cut when the machine ran out of memory (a tile
+release run had been started beside it) and was run again by the same
+command on the same layout.  The tile signed off as in R5; the top gave
+SIGNOFF OPEN on the mutants alone, with setup 0 ps on the borrowing latch
+and hold +5.9 ps at FF, IR 0.74 % and 0.64 %.  Its own checks failed on
+two items: the flat clock pin slew of the record SRAM of context 0 at TT,
+94.6 ps against 60 ps (finding X14), and ``measure-xtalk-release``.  With
+crosstalk, the tile met on both sources; the top met hold but missed setup
+by 4.4 ps on the flow's extraction, and on sign-off's SPEF missed setup by
+121.2 ps on 384 endpoints (the control and reset drops to r3c2, r3c1 and
+r2c1, chains of repair buffers of up to 850 um; finding X13) and hold by
+24.8 ps at tile outputs into the top; the flat top (extraction) missed
+setup by 80.8 ps and hold by 15.4 ps inside the tiles.  Flat insertion was
+540.7, 444.2 and 394.7 ps and skew 68.3, 75.5 and 82.1 ps at SS, TT and
+FF; the top had 11,082 hold buffers (``runs/cell_classes_1.2_r3.txt``).
+The hand-off was not built from it.

@@ -256,13 +256,18 @@ The results come from these runs:
      - X17 -2.3 ps, X18 -35.0 ps, X20 -4.6 ps routed setup with crosstalk.
      - 5442932
    * - X16
-     - The release run's tile view logs.
-     - See the release run (``doc/release.rst``, Release 1.2).
-     - 5442932
+     - The release run's tile view logs (``build/pnr/irc_tile/views`` of
+       run R5's clone).
+     - ``timing_SS.log``, ``timing_TT.log`` and ``timing_FF.log`` each read
+       the ten cell libraries of their own corner alone, and the SDC copies
+       ``irc_tile_model_CORNER.sdc`` hold no ``set_driving_cell``.
+     - cf5c03c
    * - X17
-     - ``make measure-xtalk``, flat sessions.
-     - Open: see the release run.
-     - 5442932
+     - ``make measure-xtalk``, flat sessions of run R5 on both sources.
+     - Open: setup at SS -78.3 ps (extraction) and -207.1 ps (sign-off's
+       SPEF), hold at FF -15.4 and -34.4 ps, almost all inside the tiles,
+       where the tile alone meets; no fix in this release.
+     - cf5c03c
    * - X18
      - Run X21; ``make measure-xtalk`` on both sources.
      - On sign-off's SPEF setup with crosstalk at SS -54.6 to -31.0 ps and

@@ -287,7 +287,27 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - 0.100
      - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
      - 43,759 top cells and 43,308 per tile in sign-off's netlists
-     - ``signoff_irc_tile_1.2.txt``, ``signoff_irc_top_1.2.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
+     - ``signoff_irc_tile_1.2_r3.txt``, ``signoff_irc_top_1.2_r3.txt``, ``cell_classes_1.2_r3.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
+   * - R4
+     - release 1.2, second run: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 5442932, stopped in its tile stages when run X21 met on the flow's extraction
+     - synthesis and the tile's first stages
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - none
+   * - R5
+     - release 1.2, third run: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit cf5c03c, with ``build/`` a link to a fresh empty folder (tile X6 and top X21 rebuilt from scratch, equal to the hand-made runs); then ``signoff run --release`` at each level, beside the own checks, and the hand-off with its read-back
+     - every level to GDS; whole sign-off of both levels; release runs; own checks with crosstalk sessions of both sources and the flat top; hand-off
+     - 0 on a borrowing lockup latch (sign-off); with crosstalk: see ``r_xtalk.rst`` (Release 1.2 layouts, run R5)
+     - 0
+     - +13.2 (sign-off FF)
+     - 0.098
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
+     - 49,038 top cells and 43,308 per tile in sign-off's netlists
+     - ``signoff_irc_tile_1.2.txt``, ``signoff_irc_top_1.2.txt``, ``signoff_*_release_1.2.txt``, ``cell_classes_1.2.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
    * - T9, T10
      - T8's netlist with spare cells (49 groups) and the core one row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
      - ECO, final, views; whole sign-off of T9
@@ -328,9 +348,19 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - X3, X4, X7: the detailed router did not converge; X10: one M7 marker on a scan-out drop, cleared by X10b's ECO; X12: slack, electrical, clocks, routing, IR pass
      - 51,160 top cells before fill (X13)
      - ``r_x_aim.rst``
+   * - X14 to X21 (top)
+     - control and reset drops as designed stages from fixed drivers in the clock row (X14); the far SRAM's clock wire on the wide rule (X14) or fed beside its leaf's driver (X15, not kept); X13's SRAM clocking on X14's placement (X17); the halfway buffer at three quarters of the way (X18, X19, not kept); a BUFx8 beside the far SRAM's clock pin in the ECO (X20); the exit registers beside the west column's outputs (X21); no run X16
+     - routed, ECO, GDS; crosstalk sessions on both sources; quick sign-off (X14, X17, X20, X21); flat timing (X20)
+     - with crosstalk, extraction / SPEF: X14 -52.7 / -98.8, X17 -2.3 (flow) / -55.3, X20 -4.6 / -54.6, X21 0.0 (the borrowing latch) / -31.0
+     - X21 0 (extraction, with crosstalk)
+     - with crosstalk, extraction / SPEF: X14 -10.2 / -18.2, X17 +2.7 (flow) / -10.5, X20 +2.9 / -10.0, X21 +3.8 / +2.5; X21 +13.2 (sign-off FF)
+     - 0.098 (X21)
+     - X14, X17, X20, X21: slack and electrical pass; X17, X20, X21: routing and clocks pass; X21: IR passes; X20: flat clock pin slew 52.0 ps at TT
+     - 56,439 top cells before fill (X21)
+     - ``r_x_aim.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (R3, drawn from the release 1.2 clone's final DEF, the same layout as X13); of the routed tile: ``irc_tile_routed.png`` (R3's tile, X6, final DEF).
+``irc_top_routed.png`` (R5: drawn from X21's final DEF, which equals that of the release 1.2 clone); of the routed tile: ``irc_tile_routed.png`` (the release tile, X6, final DEF).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
