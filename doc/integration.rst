@@ -375,7 +375,7 @@ Port budgets
 
 The budgets are set in ``constraints/irc_top_func.sdc`` and
 ``constraints/irc_top_shift.sdc``, unchanged since release 1.1 (``git diff
-7311b5f 895b8b5 -- constraints`` is empty); the hand-off gives them to a
+7311b5f cf5c03c -- constraints`` is empty); the hand-off gives them to a
 chip team as standalone SDCs, one for each mode and corner (below).  Every
 budget is the delay outside the port, counted from the mean clock arrival
 at the macro's own registers: the SDC takes the clock edge as ``-clock clk
@@ -512,13 +512,13 @@ of 4,796 flops at its detailed placement, and at the top's clock tree stage
 the 16 chains in that order holding all 8,068 top flops, 504 to 505 each,
 every flop a scan flop but the 54 spares of the top and the 49 of the
 tile; the scan stitch gives chains 3, 7, 11 and 15 505 top flops and the
-others 504 (``build/pnr/irc_top/cts.log`` of the clone).  The scan flush of the release run's own checks (``make scan-flush``
-in ``make own-checks``, ``own_checks.log`` beside the clone; netlists
+others 504 (``build/pnr/irc_top/cts.log`` of the clone).  The scan flush of run R5's own checks (``make scan-flush``
+in ``make own-checks``, ``signoff.log`` beside the clone; netlists
 written from the two ``final.odb`` files by ``tools/db_netlist.tcl``)
 passes the tile's chain (4,796 flops, non-inverting) and all 16 chains of
 the top with the lengths and polarities below; ``make scan-flush-fails``
 there refuses a tile with the scan enable of one register tied low (shifted length
-72).  The same lengths and polarities came from R2 on T10.
+72).  The same lengths and polarities came from R3 and from R2 on T10.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +536,9 @@ there refuses a tile with the scan enable of one register tied low (shifted leng
      - 5,301
      - inverted
 
-In the release top the top's part of a chain passes through 0 to 20
-inverters between its flops (counted by the flush; 2 to 10 in R2), which
+In the release top the top's part of a chain passes through 2 to 38
+inverters between its flops, as the flush counts them (``signoff.log``
+beside the clone; R3: 0 to 20, R2: 2 to 10), which
 the polarity column already includes.  The same flush on other netlists,
 such as sign-off's::
 
