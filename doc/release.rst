@@ -335,7 +335,9 @@ What is signed off
   and the top's 16 chains; the four-state and random-start runs; the
   mutant comparison and proofs; the drops' layers; and each check's
   refusals of its faulty inputs.  One fails: ``measure-xtalk-release``
-  (`Crosstalk`_).
+  (`Crosstalk`_), so ``make signoff`` ends with exit 2 there (``make: ***
+  [Makefile:252: signoff-top] Error 2`` in ``signoff.log`` beside the
+  clone), after every other own check had passed.
 
 Release runs
 ------------
