@@ -72,7 +72,17 @@ proc flow_start {} {
 # each read of the SDC.
 proc flow_aim {} {
   if {[flow_env PNR_AIM 1]} {
-    set_signoff_aim
+    # PNR_AIM_SHARE (empty, the default: the tool's own choice) aims the
+    # level's timing and repairs at a larger share on late data, as a
+    # margin: the flat top times the tiles' cells with the top's share
+    # (1.04), where the tile alone takes 0.94.  The tile under 1.04 (run
+    # X23) missed setup by 41.2 ps on global routes at 70.7% utilization,
+    # over the 70% limit, and was stopped there.
+    if {[flow_env PNR_AIM_SHARE ""] ne ""} {
+      set_signoff_aim -share [flow_env PNR_AIM_SHARE ""]
+    } else {
+      set_signoff_aim
+    }
     # Every port keeps its buffer, as sign-off's electrical check asks: under
     # the aim, ports whose outside the constraints give get none (run X4:
     # 819 tile ports met logic directly)
@@ -247,4 +257,57 @@ proc flow_lcm {a b} {
 # Snap a length in microns down to a grid in microns
 proc flow_snap {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Registers sized for their nets
+# Under the aim, the clock-to-QN arc of the weakest scan register takes the
+# tile's largest crosstalk terms: in run X3 an SDFHx1 on a net of 39 um
+# (28.6 um of it on M6, 8.5 fF coupled) gained 133 ps there, and the
+# registers behind the tile's exchange outputs missed setup at SS by up to
+# 5 ps after every repair, which sizes no register.  A scan register of
+# drive 1 whose QN net spans more than PNR_FLOP_NET_UM (half perimeter of its
+# pins' box after global placement, 25 um) takes the cell of drive 2 of the
+# same flavour, before the repairs and the tree.  The top can do the same
+# (PNR_TOP_FLOP_NET_UM, run X25).
+proc flow_size_registers {block limit {from 1} {to 2}} {
+  set count 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp "^SDFHx${from}_(ASAP7_75t_\[A-Z\]+)\$" [$master getName] -> flavour] || [$inst isDoNotTouch]} {
+      continue
+    }
+    # Registers placed by design (FIRM) keep their cell and their place
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    incr checked
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $limit} {
+      set stronger [[ord::get_db] findMaster SDFHx${to}_$flavour]
+      if {$stronger eq "NULL"} {
+        error "flow: no SDFHx${to}_$flavour for [$inst getName]"
+      }
+      $inst swapMaster $stronger
+      incr count
+    }
+  }
+  puts "flow: $count of $checked SDFHx$from registers on QN nets over $limit um take SDFHx$to"
+  return $count
 }

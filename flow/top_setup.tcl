@@ -911,9 +911,20 @@ proc top_place_control_decisions {block} {
 # tie drops came out at up to 0.35 ns against 0.32 ns from estimates that
 # met the limit.  With the spare cells in (run G2) the strip's scan-enable
 # nets came out at up to 0.340 ns from a margin of 15 %, so the margin is 25 %.
+# PNR_MAX_WIRE_UM (um; 0, the default, sets no limit) cuts long nets into
+# stages before routing.  On R5's layout and on X22 the top's setup misses
+# on sign-off's SPEF lay on nets of 40 to 136 um, 70 to 80% of their load
+# coupling, from drivers of drive 1 or 2, whose crosstalk terms reached 170
+# to 220 ps.  With 60 um (run X24) the top took 1,041 more buffers at
+# placement, its setup under the aim at placement went from -78.7 to +26.3
+# ps and its routed hold buffers fell, but on sign-off's SPEF its setup with
+# crosstalk terms went from -31.0 to -63.7 ps (weak registers' outputs into
+# the tiles and the MMSE), so the default sets no limit.  The drops and the
+# nets between tiles are dont_touch and keep their designed stages.
 proc top_repair_design {} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin [flow_env PNR_SLEW_MARGIN 25] -cap_margin [flow_env PNR_CAP_MARGIN 10]
+  repair_design -slew_margin [flow_env PNR_SLEW_MARGIN 25] -cap_margin [flow_env PNR_CAP_MARGIN 10] \
+    -max_wire_length [flow_env PNR_MAX_WIRE_UM 0]
   set_case_analysis 0 [get_ports scan_en]
 }
 

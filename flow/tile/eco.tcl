@@ -78,7 +78,20 @@ if {[llength $nets] > 0} {
 # wires and is routed again on its guides: in run X5 the routed repair left
 # one loop on M1 in the net _01427_, which the project's crosstalk sessions
 # refuse as a wiring fault.  Up to PNR_ECO_WIRING_ROUNDS rounds (3), each
-# with another seed.
+# with another seed.  From the second round on, the cell under a fault that
+# stayed is mirrored as at a marker: in run X28 a loop on M1 through a
+# cell's pin in net _14366_ came back after six rounds on the guides alone,
+# and went with the cell there mirrored.
+proc eco_wiring_places {} {
+  with_output_to_variable report { check_wiring -verbose }
+  set places {}
+  foreach line [split $report \n] {
+    if {[regexp {^(Loop|Open|Dead end|Ring|Joint)\S*\s+\S+\s+\S+\s+\(([-0-9.]+),\s*([-0-9.]+)\)} $line -> kind x y]} {
+      lappend places [list $x $y]
+    }
+  }
+  return $places
+}
 proc eco_wiring_nets {} {
   with_output_to_variable report { check_wiring -verbose }
   set names {}
@@ -104,6 +117,29 @@ for {set round 0} {$round < [flow_env PNR_ECO_WIRING_ROUNDS 3]} {incr round} {
   puts "eco: wiring round $round, $faults faults on [llength $nets] signal nets ([lmap net $nets {$net getName}])"
   if {[llength $nets] == 0} {
     break
+  }
+  if {$round > 0} {
+    foreach place [eco_wiring_places] {
+      lassign $place px py
+      set x [expr {round($px * 1000)}]
+      set y [expr {round($py * 1000)}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          lassign [$inst getLocation] ix iy
+          $inst setOrient [dict get $mirror [$inst getOrient]]
+          $inst setLocation $ix $iy
+          puts "eco: wiring round $round, [$inst getName] mirrored at ($px, $py)"
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              lappend nets $net
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
   }
   global_route -start_incremental
   foreach net $nets {

@@ -323,9 +323,26 @@ set register_pins [concat $free_pins $gated_pins]
 # Groups: the free registers and each gate's registers, each raised to the
 # latest group's mean by delay cells ahead of its root pin (the gate's clock
 # pin, placed beside the gate, or the free branch's buffer)
+# The gates named in PNR_EARLY_SRAM_GATES (none by default) are not raised,
+# so that their SRAMs stay ahead of the registers that write them.  The
+# record's gate (u_record.u_cg.u_icg) clocks one register and the two record
+# SRAMs, which the sequencer writes and whose reads have a cycle to spare;
+# raised to the sequencer's mean with three delay cells, the far SRAM of
+# context 0 saw the clock 67 ps after its writers at FF on R5's layout, and
+# its 50 ps of hold took delay cells on every wd_in net that cost 250 to
+# 290 ps at SS.  Left unraised (run X22) the SRAM still saw the clock 34 ps
+# after its writers at FF, the hold cells stayed, and the top's setup with
+# crosstalk terms on sign-off's SPEF went from -31.0 to -39.5 ps, so the
+# default keeps R5's balance.
+set early_sram_gates [flow_env PNR_EARLY_SRAM_GATES ""]
 set groups [list [list [[$block findInst clock_strip_free] findITerm A] $free_pins]]
 foreach gate $strip_gates {
   set pins [clock_subtree_register_pins [[$gate findITerm GCLK] getNet]]
+  if {[lsearch -exact $early_sram_gates [string map {\\ {}} [$gate getName]]] >= 0} {
+    puts [format "clock: group of %s, %d registers and SRAMs, %.1f ps, not raised (PNR_EARLY_SRAM_GATES)" \
+      [$gate getName] [llength $pins] [clock_mean_arrival $pins]]
+    continue
+  }
   if {[llength $pins] > 0} {
     lappend groups [list [$gate findITerm CLK] $pins]
   }
