@@ -298,7 +298,7 @@ Release 1.2 findings
 Findings on the crosstalk record of release 1.1 (``runs/r_xtalk.rst``) and
 on the runs that followed (``runs/r_x_aim.rst``), each with the test or run
 that covers it (``doc/release.rst``, Release 1.2).  X1 to X5 are the notes
-of the release 1.2 plan; X6 to X18 came up in the runs.
+of the release 1.2 plan; X6 to X20 came up in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +432,12 @@ of the release 1.2 plan; X6 to X18 came up in the runs.
        0.94; paths inside the tiles then miss setup and hold with
        crosstalk where the tile alone meets them.
      - none in this release: the tile would need some 80 ps more at SS
-       under the top's share, and its utilization stands at 69.2% of 70%
-     - ``make measure-xtalk``, flat sessions
+       under the top's share, and its utilization stands at 69.2% of 70%.
+       Trials after it: the tile under the top's share (run X23, over the
+       utilization limit at global route) and its SDFHx2 registers on long
+       QN nets sized up (run X28, flat -73.7 ps against R5's -78.3 ps on
+       the extraction); see finding X20
+     - ``make measure-xtalk``, flat sessions; runs X23 and X28
    * - X18
      - The exit registers that take the west column's outputs stood by
        their readers, up to 280 um from the pins, so that the tiles' own
@@ -445,3 +449,29 @@ of the release 1.2 plan; X6 to X18 came up in the runs.
        (``top_place_exit_registers``)
      - run X21 (setup with crosstalk on sign-off's SPEF -54.6 to -31.0 ps,
        hold -10.0 to +2.5 ps; on the flow's extraction the top meets)
+   * - X19
+     - On the top's long nets of the strip (40 to 136 um, 70 to 80% of
+       their load coupling), the layout tool's extraction and sign-off's
+       SPEF differ by up to 80 ps on one path with crosstalk terms, and the
+       flow repairs on its own extraction: R5's top meets there and misses
+       by 31.0 ps on the SPEF files.  A fix of one group of nets moves the
+       rest, so that other nets fall into the gap.
+     - none kept.  Tried, one cause each (runs X22 to X27): the far record
+       SRAM's clock ahead of its writers; long nets cut at 60 um; the
+       strip's registers sized for their nets; exact extraction in the
+       routed repairs; repairs and sizing on sign-off's own SPEF files
+       (``flow/top/eco_spef.tcl``), which the layout tool's repair takes
+       back; each is an option of the flow, off by default
+     - runs X22 to X27 and X29; ``make measure-xtalk`` on both sources
+       (``runs/r_xtalk.rst``, After run R5)
+   * - X20
+     - In the flat top the tiles' paths lose more than the share explains:
+       with only the crosstalk terms on, the tile alone reads -5.6 ps and
+       the flat top -139.4 ps at SS on the SPEF files; on the worst path
+       the register's clock-to-QN arc (242.9 to 317.6 ps) and the last
+       wire into a register's input (8.1 to 88.2 ps) grow in the top's
+       context, with the same clock arrivals and credit.
+     - none yet: the mechanism in the model was not found; the tile's
+       stronger registers (run X28) gain under 5 ps flat
+     - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
+       ``make measure-xtalk``, flat sessions of R5 and X28

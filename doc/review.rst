@@ -266,14 +266,30 @@ The results come from these runs:
      - ``make measure-xtalk``, flat sessions of run R5 on both sources.
      - Open: setup at SS -78.3 ps (extraction) and -207.1 ps (sign-off's
        SPEF), hold at FF -15.4 and -34.4 ps, almost all inside the tiles,
-       where the tile alone meets; no fix in this release.
-     - cf5c03c
+       where the tile alone meets; no fix in this release.  Trials: X23
+       stopped at global route (setup -41.2 ps, 70.7% of the core); X28
+       flat -73.7 ps setup and -12.9 ps hold on the extraction.
+     - cf5c03c, 1fd286c
    * - X18
      - Run X21; ``make measure-xtalk`` on both sources.
      - On sign-off's SPEF setup with crosstalk at SS -54.6 to -31.0 ps and
        hold at FF -10.0 to +2.5 ps; on the flow's extraction -0.0 (the
        borrowing latch) and +3.8 ps.
      - cf5c03c
+   * - X19
+     - Runs X22 to X27 and X29; ``make measure-xtalk`` on the layout tool's
+       extraction and on each layout's quick sign-off SPEF.
+     - Open: setup with crosstalk at SS on sign-off's SPEF X22 -39.5, X24
+       -63.7, X25 -46.4, X26 -41.2 ps (R5: -31.0); X27's repairs were
+       taken back and its sizing did not converge (-26.1 to -62.4 ps);
+       X29 -17.1 ps, not signed off (one pin's slew).
+     - 1fd286c
+   * - X20
+     - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF; flat
+       sessions of R5 and X28.
+     - Open: the tile alone at the top's share -66.1 ps (+10.8 at its
+       own); crosstalk terms alone -5.6 ps (tile) and -139.4 ps (flat).
+     - 1fd286c, 5f68f1f
 
 Reset requirement
 -----------------

@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X21)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X28)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -100,6 +100,48 @@ Tile
        slack,electrical,clocks,routing,ir`` (``build/signoff/tile_quick_x6``)
        passes: setup +58.1 ps at SS, hold +10.9 ps at FF, IR 0.47% on both
        rails.  This is the tile of the release flow.
+   * - X23
+     - X6's flow from the floorplan with ``PNR_AIM_SHARE=1.04``: the tile's
+       timing and repairs under the share that the flat top takes for the
+       tiles' cells (the tile alone takes 0.94); folder
+       ``build/pnr/irc_tile_x23``
+     - Detailed placement +36.5 at 66.4% (X6: +48.1, 64.8%); tree +20.8
+       at 68.2% (X6: +26.4, 66.4%); global route -41.2 / +2.1 at 70.7% of
+       the core, over the 70% limit (X6: +7.1 / +9.5 at 69.5%), with an
+       overflow of 625 before the router's own reroute.  Stopped before
+       the detailed route: the tile does not reach the top's share within
+       its utilization limit.  Not kept (``PNR_AIM_SHARE`` is empty by
+       default).
+   * - X28
+     - X6's flow from the detailed placement with
+       ``PNR_FLOP_NET_UM_X3=40``: after X6's sizing (2,563 SDFHx1 to
+       SDFHx2), every SDFHx2 whose QN net spans over 40 um after global
+       placement takes SDFHx3 (0.054 um wider): 1,594 of 2,761.  The ECO's
+       wiring rounds left one loop on M1 at (22.509, 32.859) um in net
+       ``_14366_`` after three and after six rounds on the guides alone; a
+       marker at that place (the ECO mirrors the cell there, ``_44044_``)
+       cleared it.  The ECO now mirrors the cell under a fault that stays
+       after its first round (``flow/tile/eco.tcl``); from the same routed
+       database (``build/pnr/irc_tile_x28b``, routed again with the same
+       figures) the loop went in the second round, with the same figures.
+     - Repairs: global route 184 design, 4 setup, 2,261 hold buffers;
+       routed 166.  Detailed placement +55.9 at 65.3%; global route +6.3 /
+       +9.5 at 68.9%; routed and final +21.6 / +10.2 at 43,676 cells,
+       69.1% of the core (X6: +8.2 / +10.1 at 44,518 cells, 69.6%).
+       Measure, extraction: SS setup plain +53.5, aim +27.5, with
+       crosstalk +21.6 (X6: +46.8, +44.5, +8.2); FF hold with crosstalk
+       +9.5 (X6: +10.1); on sign-off's SPEF (quick sign-off
+       ``build/signoff/tile_x28``) +26.2 and +8.3 (X6: +10.8, +7.6).
+       Sign-off ``--only slack,electrical,clocks,routing,ir`` passes: setup
+       +61.1 ps at SS, hold +11.2 ps at FF (X6: +58.1, +10.9).  Flat
+       session on the layout tool's extraction with R5's top X21 (built on
+       X6's views; X28's abstract is the same file), functional mode
+       (``build/xtalk_x28/flat_extract``): setup with crosstalk at SS
+       -73.7 ps on 13,201 endpoints (R5: -78.3 on 16,038), the aim without
+       crosstalk -4.7 (R5: 0.0); hold at FF -12.9 on 2,382 endpoints (R5:
+       -15.4 on 7,217).  The tile gains on its own; the flat class stays
+       within 5 ps of R5.  Not the default (``PNR_FLOP_NET_UM_X3`` is 0):
+       the top on X28's views is run X29.
 
 Top
 ---
@@ -305,3 +347,95 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        Measure, extraction: setup with crosstalk at SS -0.0 (the borrowing
        latch), hold at FF +3.8, both modes: the top meets with crosstalk on
        the flow's extraction.
+   * - X22
+     - X21's flow from the tree with the record's gate left unraised in the
+       strip's balance (``PNR_EARLY_SRAM_GATES=u_record.u_cg.u_icg``; R5
+       raised it by three delay cells to the sequencer's mean, so that the
+       far record SRAM saw the clock 67 ps after the registers that write
+       it at FF and its 50 ps of hold took four delay cells on each
+       ``wd_in`` net, 250 to 290 ps at SS)
+     - The routed repair added 8,256 hold buffers, over the budget of
+       8,000, and stopped the stage; run again with a budget of 10,000:
+       routed -0.0 / +5.9, ECO -0.0 / +7.3 at 54,003 cells.  The far SRAM
+       still sees the clock 34 ps after its writers at FF (373.2 against
+       314.0 ps, 25.0 of them credited), and its inputs keep their delay
+       cells.  Sign-off ``--only slack,electrical,clocks,routing,ir``
+       (``build/signoff/X22``): slack, electrical, routing and clocks
+       pass.  Measure, extraction: setup with crosstalk at SS 0.0 (the
+       latch), hold at FF +7.3; on sign-off's SPEF: setup -39.5 on 92
+       endpoints (a ``load_slew`` BUFx2 over 136 um of M7 into the far
+       SRAM's ``wd_in[135]``, 223.3 ps on that net; ``tile_arow_feed[21]``
+       into tile r0c0, -33.9), hold +3.7.  Not kept.
+   * - X24
+     - X22's flow from the detailed placement with ``PNR_MAX_WIRE_UM=60``:
+       the top's ``repair_design`` calls cut every net whose wire is over
+       60 um (1,525 nets of X22 had a load over 60 um from their driver)
+     - Detailed placement +26.3 (X21: -78.7), 1,041 more buffers; tree
+       -13.1 / -104.4; routed -0.0 / +11.9, ECO -0.0 / +9.6 at 51,038
+       cells.  Sign-off quick run (``build/signoff/X24``): slack,
+       electrical, routing, clocks and IR pass.  Measure, extraction:
+       setup 0.0, hold +3.5; on sign-off's SPEF: setup -63.7 on 200
+       endpoints (SDFHx1 outputs: ``tile_arow_feed[15]`` into tile r0c0,
+       147.7 ps on its QN net; the MMSE's ``op_a[1]``, 139.5 ps;
+       ``m_axis_tready`` into ``u_back.u_tx``, -38.3), hold -2.1.  Not
+       kept.
+   * - X25
+     - X24 with the strip's registers sized for their nets as in the tile
+       (``PNR_TOP_FLOP_NET_UM=25``: 494 of 8,031 SDFHx1 take SDFHx2)
+     - Repairs: tree 3,067 hold buffers; global route 605 design, 225
+       setup, 2,955 hold; routed 914 (X21: 5,746).  Routed -0.0 / +6.3,
+       ECO -0.0 / +4.6 at 48,107 cells (X21: 56,439).  Sign-off quick run
+       (``build/signoff/X25``): slack and electrical pass.  Measure,
+       extraction: setup -7.7 (``m_axis_tready`` into
+       ``u_back.u_tx.m_axis_tdata[37]``: the port's path takes five delay
+       cells for its hold), hold +3.1; on sign-off's
+       SPEF: setup -46.4 on 438 endpoints (``u_rst.run`` into
+       ``u_parser.s_axis_tready``, 158.2 ps on the reset register's QN
+       net; ``m_axis_tready``, -40.2), hold -4.8.  Not kept.
+   * - X26
+     - X25 with ``-exact`` in the routed repairs' extraction (the repair
+       adds ``-selective`` otherwise, which prices exactly only the nets
+       near the worst slack, here the latch's 0.0)
+     - Routed -0.0 / +5.2, ECO -0.0 / +3.6 at 49,499 cells.  Measure,
+       extraction: setup -8.6 (``m_axis_tready``), hold +3.1; sign-off
+       quick run (``build/signoff/X26``): slack, electrical, routing and
+       clocks pass; on its SPEF: setup -41.2 on 406 endpoints, hold -4.7.
+       The flow's ECO report read the same path at +15.3 ps: its virtual
+       clock for the port follows the tree at 469.2 ps where the crosstalk
+       session, one corner loaded, puts it at 492.9 ps, so the difference
+       is the port's clock, not the extraction.  Not kept.
+   * - X27
+     - R5's routed top (X21's ``eco.odb``) repaired on sign-off's own SPEF
+       files of R5 (``flow/top/eco_spef.tcl``, a stage of its own, not in
+       ``make pnr``): the top under the aim with crosstalk terms, SS and FF
+       from ``parasitics/SS.spef`` and ``FF.spef``, then the changed
+       nets routed again
+     - On the SPEF files the session read -31.0 ps, as the crosstalk
+       session does.  First try, ``repair_timing -setup`` with a 20 ps
+       margin and ``-hold`` with 12 ps: the setup repair was taken back
+       (RSZ-9930: timed in full, -111.7 ps, since the nets that it touches
+       go back to the layout tool's estimates), and the hold repair added
+       1,465 buffers for its margin alone (RSZ-9967).  Second try, sizes
+       and thresholds only (``-sequence {size vt_swap} -skip_cell_moves``)
+       and no hold margin: taken back the same way.  Third try, the
+       stage's own sizing: in each missing path the driver of the longest
+       stage takes a cell of twice its drive, six rounds: -31.0, -26.1,
+       -32.0, -29.1, -28.0, -37.1, -62.4 ps on the SPEF files (205 cells
+       sized; a stronger driver throws its neighbours further), then on
+       the layout tool's extraction -34.2 after routing (R5: 0.0).  The
+       sizing does not converge.  Not kept.
+   * - X29
+     - R5's top flow from the floorplan on X28's tile views
+       (``PNR_TILE_VIEWS=build/pnr/irc_tile_x28/views``)
+     - The routed repair added 9,122 buffers, over the budget of 8,000,
+       and stopped the stage (X21: 5,746); run again with a budget of
+       12,000: routed -0.0 / +1.7, ECO -0.0 / +10.5 at 59,278 cells.
+       Measure, extraction: setup with crosstalk at SS 0.0 (the latch),
+       hold at FF +6.9, both modes.  Sign-off quick run
+       (``build/signoff/X29``): slack passes; electrical fails on one pin's
+       slew, ``_58361_/A2`` 0.3203 ns at SS against 0.32.  On its SPEF:
+       setup with crosstalk -17.1 ps on 74 endpoints (``s_axis_tdata`` into
+       the parser, ``m_axis_tready`` into ``u_back.u_tx``; R5: -31.0 on 93),
+       hold -2.4 (the scan outputs of tiles r0c1 and r0c3 into their lockup
+       latches; R5: +2.5).  Not a release layout: it fails sign-off's slew
+       limit and needs a larger repair budget.

@@ -25,7 +25,9 @@ top passes every check of its whole sign-off but `mutants`, which stays
 **open** on a `tool:` row, and meets with crosstalk terms on the layout
 tool's extraction, but still misses setup with them on sign-off's
 parasitics, and the flat top misses inside the tiles (below).  What is
-open is listed below and in `signoff/pending`.  Releases 1.0 (875dda6) and
+open is listed below and in `signoff/pending`.  The flow options tried
+after R5 (runs X22 to X29) are off by default, and the flow rebuilds R5's
+layouts.  Releases 1.0 (875dda6) and
 1.1 (7311b5f), and release 1.2's first run R3 (895b8b5), are described in
 `doc/release.rst` too.
 
@@ -98,13 +100,29 @@ Open:
     and by a halfway repeater that the repairs shrank to BUFx2; up to 126.1
     ps on one net), the exit register `energy_exit[97]` into the
     sequencer (-22.1 ps) and `m_axis_tready` into `u_back.u_tx` (-17.5
-    ps).  On the layout tool's extraction the top meets;
+    ps).  On the layout tool's extraction the top meets.  Five trials after
+    R5, one cause each (runs X22 to X27: the SRAM's clock, long nets,
+    weak registers, the repairs' extraction, sizing on sign-off's own
+    SPEF), read -39.5 to -63.7 ps there or did not converge: on these long,
+    coupled nets the two parasitic sources differ by up to 80 ps on one
+    path, the flow repairs on its own, and the layout tool's repair takes
+    its work back when run on sign-off's SPEF (X27).  The class stays a
+    listed miss with R5's -31.0 ps (`runs/r_xtalk.rst`, After run R5); a
+    top on the trial tile X28 (run X29) reads -17.1 ps but fails one pin's
+    slew in sign-off and hold with crosstalk by 2.4 ps;
   - the flat session, with the tiles' own nets and the top's share of 1.04
     on them (the tile alone takes 0.94), misses setup at SS by 78.3 ps on the extraction
     and 207.1 ps on sign-off's SPEF, and hold at FF by 15.4 and 34.4 ps,
     almost all on paths inside the tiles, where the tile alone meets both;
     the tile would need some 80 ps more at SS under the top's share, and
     its utilization stands at 69.2% of 70%.  Scan shift passes setup flat.
+    Two trials after R5: the tile under the top's share went over its
+    utilization limit at global route (run X23); stronger registers on
+    long nets (run X28) gain the tile 13 to 15 ps alone but under 5 ps
+    flat (-73.7 ps).  With the crosstalk terms alone the tile reads -5.6
+    ps and the flat top -139.4 ps on the SPEF files: the top's context
+    adds terms to the tiles' register arcs and input wires whose mechanism
+    was not found, and no fix is aimed at it yet.
   The model's figures are the layout tool's estimate; glitch noise and
   deltas per aggressor are not analysed (`doc/integration.rst`, Crosstalk).
 - Margins: the flat clock skew is 98.2 ps at FF against 100 ps (R3: 82.1
