@@ -474,4 +474,7 @@ of the release 1.2 plan; X6 to X20 came up in the runs.
      - none yet: the mechanism in the model was not found; the tile's
        stronger registers (run X28) gain under 5 ps flat
      - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
-       ``make measure-xtalk``, flat sessions of R5 and X28
+       ``scripts/measure/flat_probe.tcl`` on R5's flat design (the last
+       arc's 88.2 ps stays with every part of the aim set apart and with
+       the two largest neighbours held still); ``make measure-xtalk``,
+       flat sessions of R5 and X28

@@ -285,11 +285,14 @@ The results come from these runs:
        X29 -17.1 ps, not signed off (one pin's slew).
      - 1fd286c
    * - X20
-     - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF; flat
+     - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
+       ``scripts/measure/flat_probe.tcl`` on R5's flat design; flat
        sessions of R5 and X28.
      - Open: the tile alone at the top's share -66.1 ps (+10.8 at its
-       own); crosstalk terms alone -5.6 ps (tile) and -139.4 ps (flat).
-     - 1fd286c, 5f68f1f
+       own); crosstalk terms alone -5.6 ps (tile) and -139.4 ps (flat);
+       the worst path's last arc stays at 88.2 ps with every part of the
+       aim set apart and with its two largest neighbours held still.
+     - 1fd286c, 5f68f1f, 41f0fa8
 
 Reset requirement
 -----------------
