@@ -12,12 +12,15 @@
 #   fitted_terms 0            the crosstalk terms alone
 #   held NET                  each given net's driver inputs held at 0 by
 #                             case analysis, so that the net cannot switch
+#   period P                  the clock created again with each period given
+#                             (ps), propagated, at the end of the session
 #
 #   FP_NETS    folder of irc_top.v, irc_tile.v, irc_top_SS.spef and
 #              irc_tile_SS.spef (or irc_top.spef and irc_tile.spef)
 #   FP_TO      the endpoint pin (flat name)
 #   FP_HOLD    nets (flat names) to hold still, one at a time
 #   FP_SDC     constraints (default constraints/irc_top_func.sdc)
+#   FP_PERIODS clock periods in ps to time the endpoint at, last of all
 # Run from the repository's root: laypnr -exit scripts/measure/flat_probe.tcl
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -95,6 +98,11 @@ foreach name [fp_env FP_HOLD ""] {
   foreach pin $inputs {
     unset_case_analysis $pin
   }
+}
+foreach period [fp_env FP_PERIODS ""] {
+  create_clock -name clk -period $period [get_ports clk]
+  set_propagated_clock [all_clocks]
+  fp_show "period $period"
 }
 set_signoff_aim -off
 exit 0
