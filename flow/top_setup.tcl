@@ -928,6 +928,20 @@ proc top_repair_design {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Slew margin of the repairs on routed wires
+# PNR_ROUTED_SLEW_MARGIN (percent; 0, the default, passes nothing, as in R5)
+# gives the routed repairs' repair_design a slew margin: sign-off's SPEF
+# reads the strip's long nets slower than the layout tool's extraction, and
+# on run X29 one pin came out at 0.3203 ns against 0.32 ns at SS (R5's
+# worst, 0.3094 ns on a tile's clock pin, was 1.3 ps under it).
+proc top_routed_design_args {} {
+  set margin [flow_env PNR_ROUTED_SLEW_MARGIN 0]
+  if {$margin > 0} {
+    return [list -design_args [list -slew_margin $margin]]
+  }
+  return {}
+}
+
 # Repairs for crosstalk
 # The layout tool's repairs buffer nets into or over hardened blocks against
 # the noise of switching neighbours, which no limit here asks for: in run

@@ -34,6 +34,7 @@ flow_repair eco/routed repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
+  {*}[top_routed_design_args] \
   -route_args $route_args
 
 # Router markers

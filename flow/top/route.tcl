@@ -20,6 +20,15 @@ set_global_routing_layer_adjustment M2-M7 [flow_env PNR_LAYER_ADJUST 0]
 top_sram_repeaters [ord::get_db_block]
 detailed_placement
 
+# Spacing for long late nets
+# PNR_WIDE_LATE_NETS (0, the default, leaves it off) has the setup repair on
+# global routes give long late nets a rule that keeps the next tracks free
+# (set_opt_config -wide_late_nets): the top's misses on sign-off's SPEF lie
+# on long nets of the strip that are 70 to 80% coupling (run X31).
+if {[flow_env PNR_WIDE_LATE_NETS 0] > 0} {
+  set_opt_config -wide_late_nets [flow_env PNR_WIDE_LATE_NETS 0]
+}
+
 # Global route
 global_route -congestion_report_file [flow_out reports/congestion.rpt] -verbose
 estimate_parasitics -global_routing
@@ -55,6 +64,7 @@ flow_repair route/routed repair_routed_timing \
   -setup_margin [flow_env PNR_ROUTED_SETUP_MARGIN 20] \
   -hold_margin [flow_env PNR_ROUTED_HOLD_MARGIN 12] \
   -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules] \
+  {*}[top_routed_design_args] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 flow_save route
 extract_parasitics -for_timing
