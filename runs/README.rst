@@ -368,14 +368,14 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - X23 70.7% of the core at global route, over the limit; X28: slack, electrical, clocks, routing, IR pass
      - 43,676 cells, 69.1% of the core (X28)
      - ``r_x_aim.rst``
-   * - X22 to X27, X29 (top)
-     - trials after R5 for the top's setup with crosstalk on sign-off's SPEF: the record's gate left unraised (X22); long nets cut at 60 um (X24); the strip's registers sized for their nets (X25); exact extraction in the routed repairs (X26); repairs and sizing on sign-off's SPEF files (X27, ``flow/top/eco_spef.tcl``); R5's top flow on X28's tile (X29); none kept
-     - routed, ECO, GDS; crosstalk sessions on both sources; quick sign-off (X22, X24 to X26, X29)
-     - with crosstalk, extraction / SPEF: X22 0.0 / -39.5, X24 0.0 / -63.7, X25 -7.7 / -46.4, X26 -8.6 / -41.2, X27 -34.2 (flow, after routing), X29 0.0 / -17.1
+   * - X22 to X27, X29 to X32 (top)
+     - trials after R5 for the top's setup with crosstalk on sign-off's SPEF: the record's gate left unraised (X22); long nets cut at 60 um (X24); the strip's registers sized for their nets (X25); exact extraction in the routed repairs (X26); repairs and sizing on sign-off's SPEF files (X27, ``flow/top/eco_spef.tcl``); R5's top flow on X28's tile (X29) with a routed slew margin (X30); a spacing rule for long late nets (X31, X32); none kept
+     - routed, ECO, GDS; crosstalk sessions on both sources; quick sign-off (X22, X24 to X26, X29, X30, X32)
+     - with crosstalk, extraction / SPEF: X22 0.0 / -39.5, X24 0.0 / -63.7, X25 -7.7 / -46.4, X26 -8.6 / -41.2, X27 -34.2 (flow, after routing), X29 0.0 / -17.1, X30 0.0 / -19.8, X31 as X21, X32 0.0 / -27.9
      - with crosstalk, extraction / SPEF: X22 0.0 / -643.4, X24 0.0 / -4,307.5, X25 -25.4 / -5,835.8, X26 -29.7 / -5,642.0, X29 0.0 / -407.0
-     - with crosstalk, extraction / SPEF: X22 +7.3 / +3.7, X24 +3.5 / -2.1, X25 +3.1 / -4.8, X26 +3.1 / -4.7, X29 +6.9 / -2.4
+     - with crosstalk, extraction / SPEF: X22 +7.3 / +3.7, X24 +3.5 / -2.1, X25 +3.1 / -4.8, X26 +3.1 / -4.7, X29 +6.9 / -2.4, X30 +4.5 / -2.6, X32 -3.0 / -7.6
      - 0.098
-     - X22, X24, X26: slack, electrical, routing, clocks pass (X24 IR too); X25: slack, electrical pass; X29 fails one pin's slew (0.3203 ns against 0.32)
+     - X22, X24, X26, X30: slack, electrical, routing, clocks pass (X24 and X30 IR too); X25, X32: slack, electrical pass; X29 fails one pin's slew (0.3203 ns against 0.32)
      - 48,107 (X25) to 59,278 (X29) top cells before fill
      - ``r_x_aim.rst``
 

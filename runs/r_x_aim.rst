@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X28)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X32)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -439,3 +439,35 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        hold -2.4 (the scan outputs of tiles r0c1 and r0c3 into their lockup
        latches; R5: +2.5).  Not a release layout: it fails sign-off's slew
        limit and needs a larger repair budget.
+   * - X30
+     - X29 from the routed stage with a slew margin of 10% in the routed
+       repairs' ``repair_design`` (``PNR_ROUTED_SLEW_MARGIN=10``), budget
+       12,000
+     - Routed -2.9 / +4.7, ECO -0.0 / +4.5 at 58,667 cells.  Sign-off quick
+       run (``build/signoff/X30``): slack, electrical, routing, clocks and
+       IR pass (the slew miss of X29 is gone).  Measure, extraction: setup
+       with crosstalk at SS 0.0, hold at FF +4.5; on sign-off's SPEF: setup
+       -19.8 ps on 82 endpoints (the record SRAMs' ``wd_in``, 193.8 ps on
+       one net; ``s_axis_tdata[43]`` into the parser), hold -2.6 ps (the
+       scan outputs of tiles r0c1 and r0c3 into their lockup latches; R5:
+       +2.5).  Better than R5 on setup with crosstalk, worse on hold; not
+       a release layout.
+   * - X31
+     - R5's top flow from the routed stage with
+       ``set_opt_config -wide_late_nets 1`` before the global route
+       (``PNR_WIDE_LATE_NETS=1``): the setup repair on global routes may
+       give long late nets a rule that keeps the next tracks free
+     - No effect: the final DEF equals X21's.  On the global routes the
+       repair found no late net to widen, since on its estimates these
+       nets meet.
+   * - X32
+     - X31 with the setup repair on global routes aiming 60 ps past setup
+       (``PNR_SETUP_MARGIN=60``; 15 by default there), so that the long
+       nets that sign-off's SPEF reads up to 80 ps slower count as late;
+       budget 12,000
+     - Still no net took the rule (no ``LATE_NDR`` in the routed DEF).
+       Global route -35.0 / +6.2 (X21: -25.6 / +6.4); routed -45.6 / +2.8,
+       ECO -0.0 / +2.1 at 52,259 cells.  Sign-off quick run
+       (``build/signoff/X32``): slack and electrical pass.  Measure,
+       extraction: setup with crosstalk 0.0, hold -3.0; on sign-off's SPEF:
+       setup -27.9 ps on 57 endpoints, hold -7.6 ps.  Not kept.

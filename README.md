@@ -26,7 +26,7 @@ top passes every check of its whole sign-off but `mutants`, which stays
 tool's extraction, but still misses setup with them on sign-off's
 parasitics, and the flat top misses inside the tiles (below).  What is
 open is listed below and in `signoff/pending`.  The flow options tried
-after R5 (runs X22 to X29) are off by default, and the flow rebuilds R5's
+after R5 (runs X22 to X32) are off by default, and the flow rebuilds R5's
 layouts.  Releases 1.0 (875dda6) and
 1.1 (7311b5f), and release 1.2's first run R3 (895b8b5), are described in
 `doc/release.rst` too.
@@ -100,16 +100,17 @@ Open:
     and by a halfway repeater that the repairs shrank to BUFx2; up to 126.1
     ps on one net), the exit register `energy_exit[97]` into the
     sequencer (-22.1 ps) and `m_axis_tready` into `u_back.u_tx` (-17.5
-    ps).  On the layout tool's extraction the top meets.  Five trials after
-    R5, one cause each (runs X22 to X27: the SRAM's clock, long nets,
-    weak registers, the repairs' extraction, sizing on sign-off's own
-    SPEF), read -39.5 to -63.7 ps there or did not converge: on these long,
+    ps).  On the layout tool's extraction the top meets.  Six trials after
+    R5, one cause each (runs X22 to X27, X31 and X32: the SRAM's clock,
+    long nets, weak registers, the repairs' extraction, sizing on
+    sign-off's own SPEF, a spacing rule for long late nets), read -27.9 to
+    -63.7 ps there with hold worse than R5's, or did not converge: on these long,
     coupled nets the two parasitic sources differ by up to 80 ps on one
     path, the flow repairs on its own, and the layout tool's repair takes
     its work back when run on sign-off's SPEF (X27).  The class stays a
     listed miss with R5's -31.0 ps (`runs/r_xtalk.rst`, After run R5); a
-    top on the trial tile X28 (run X29) reads -17.1 ps but fails one pin's
-    slew in sign-off and hold with crosstalk by 2.4 ps;
+    top on the trial tile X28 (runs X29 and X30) reads -17.1 to -19.8 ps
+    but misses hold with crosstalk there by 2.4 to 2.6 ps;
   - the flat session, with the tiles' own nets and the top's share of 1.04
     on them (the tile alone takes 0.94), misses setup at SS by 78.3 ps on the extraction
     and 207.1 ps on sign-off's SPEF, and hold at FF by 15.4 and 34.4 ps,
