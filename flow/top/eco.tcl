@@ -37,6 +37,40 @@ flow_repair eco/routed repair_routed_timing \
   {*}[top_routed_design_args] \
   -route_args $route_args
 
+# Hold at the lockup latches
+# PNR_LOCKUP_HOLD_PS (0, the default, leaves it out): each scan lockup latch
+# whose D pin's hold slack with crosstalk terms at FF is under that many ps
+# on the layout tool's extraction takes a delay cell (HB1xp67) before D,
+# beside the latch, and the change is routed.  On run X30 the scan outputs
+# of tiles r0c1 and r0c3 met hold at their lockup latches by 4.5 ps on the
+# extraction and missed by 2.6 ps on sign-off's SPEF (run X33).
+if {[flow_env PNR_LOCKUP_HOLD_PS 0] > 0} {
+  set limit [flow_env PNR_LOCKUP_HOLD_PS 0]
+  follow_edits
+  set count 0
+  foreach inst [get_cells scan_lockup_*] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/D]
+    set slack [get_property $pin slack_min]
+    puts [format "eco: %s/D hold %.1f ps with crosstalk terms" $name $slack]
+    if {$slack < $limit} {
+      lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name lockup_hold -net_name lockup_hold
+      puts [format "eco: %s/D hold %.1f ps, a delay cell before it" $name $slack]
+      incr count
+    }
+  }
+  puts "eco: $count lockup latches take a delay cell before D (hold under $limit ps)"
+  if {$count > 0} {
+    puts "eco: [follow_edits -detailed -route_args $route_args \
+      -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules]]"
+  }
+  global_route -end_incremental
+  top_report_timing eco_lockup_hold
+}
+
 # Router markers
 # The nets named at the router's markers lose their wires and are routed
 # again on their guides, with another seed each round, up to
