@@ -463,7 +463,7 @@ of the release 1.2 plan; X6 to X20 came up in the runs.
        (``flow/top/eco_spef.tcl``), which the layout tool's repair takes
        back; a spacing rule for long late nets (X31, X32), which no net
        took; each is an option of the flow, off by default
-     - runs X22 to X27 and X29 to X32; ``make measure-xtalk`` on both sources
+     - runs X22 to X27 and X29 to X33; ``make measure-xtalk`` on both sources
        (``runs/r_xtalk.rst``, After run R5)
    * - X20
      - In the flat top the tiles' paths lose more than the share explains:

@@ -412,14 +412,15 @@ What stays open
   session misses inside the tiles, which it times with the top's share of
   1.04 where the tile alone takes 0.94 (finding X17): the tile would need
   some 80 ps more at SS, and its utilization stands at 69.2 % of 70 %.
-  Trials after the release run (runs X22 to X32, ``runs/r_xtalk.rst``,
+  Trials after the release run (runs X22 to X33, ``runs/r_xtalk.rst``,
   After run R5; none kept, each an option of the flow that is off by
   default): at the top the SRAM's clock ahead of its writers, long nets
   cut at 60 um, the strip's registers sized for their nets, exact
   extraction in the routed repairs, sizing on sign-off's own SPEF files
   and a spacing rule for long late nets read -27.9 to -63.7 ps with hold
   worse than R5's, or did not converge, so the top's class stays a listed
-  miss at 31.0 ps; for the flat session the tile under the top's
+  miss at 31.0 ps (a top on the trial tile X28, run X33, reads -19.9 ps
+  with hold -0.6 ps there and is the candidate for a next release run); for the flat session the tile under the top's
   share overran its utilization limit and stronger tile registers gained
   under 5 ps (-73.7 ps on the extraction).
 * 16,947 hold buffers in the top (R3: 11,082; R2: 4,388;

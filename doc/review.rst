@@ -277,14 +277,15 @@ The results come from these runs:
        borrowing latch) and +3.8 ps.
      - cf5c03c
    * - X19
-     - Runs X22 to X27 and X29 to X32; ``make measure-xtalk`` on the layout tool's
+     - Runs X22 to X27 and X29 to X33; ``make measure-xtalk`` on the layout tool's
        extraction and on each layout's quick sign-off SPEF.
      - Open: setup with crosstalk at SS on sign-off's SPEF X22 -39.5, X24
        -63.7, X25 -46.4, X26 -41.2 ps (R5: -31.0); X27's repairs were
        taken back and its sizing did not converge (-26.1 to -62.4 ps);
        X29 -17.1 ps, not signed off (one pin's slew); X30 -19.8 ps with
-       hold -2.6 ps; X32 -27.9 ps with hold -7.6 ps.
-     - 1fd286c
+       hold -2.6 ps; X32 -27.9 ps with hold -7.6 ps; X33 -19.9 ps with
+       hold -0.6 ps.
+     - 1fd286c, 48fd3c9, b9332a5
    * - X20
      - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
        ``scripts/measure/flat_probe.tcl`` on R5's flat design; flat

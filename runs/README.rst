@@ -360,7 +360,7 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - ``r_x_aim.rst``
    * - X23, X28 (tile)
      - the tile under the top's share of 1.04 (X23, stopped at global route); SDFHx2 registers on QN nets over 40 um sized to SDFHx3 (X28), trials after R5 for the flat class
-     - X23 to global route; X28 routed, ECO, GDS, views; crosstalk sessions of the tile on both sources; flat sessions on the extraction with R5's top; quick sign-off (X28)
+     - X23 to global route; X28 routed, ECO, GDS, views; crosstalk sessions of the tile on both sources; flat sessions on the extraction with R5's top; quick and whole sign-off (X28: SIGNOFF PASS)
      - X23 -41.2 (flow, global route); X28 +21.6 / +26.2 with crosstalk (extraction / SPEF), +61.1 (sign-off SS); flat with crosstalk -73.7 (X28 with X21, extraction)
      - 0 (X28, with crosstalk); flat -355,742.4 (X28 with X21, extraction)
      - X28 +9.5 / +8.3 with crosstalk, +11.2 (sign-off FF); flat -12.9 (extraction)
@@ -368,14 +368,14 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - X23 70.7% of the core at global route, over the limit; X28: slack, electrical, clocks, routing, IR pass
      - 43,676 cells, 69.1% of the core (X28)
      - ``r_x_aim.rst``
-   * - X22 to X27, X29 to X32 (top)
-     - trials after R5 for the top's setup with crosstalk on sign-off's SPEF: the record's gate left unraised (X22); long nets cut at 60 um (X24); the strip's registers sized for their nets (X25); exact extraction in the routed repairs (X26); repairs and sizing on sign-off's SPEF files (X27, ``flow/top/eco_spef.tcl``); R5's top flow on X28's tile (X29) with a routed slew margin (X30); a spacing rule for long late nets (X31, X32); none kept
-     - routed, ECO, GDS; crosstalk sessions on both sources; quick sign-off (X22, X24 to X26, X29, X30, X32)
-     - with crosstalk, extraction / SPEF: X22 0.0 / -39.5, X24 0.0 / -63.7, X25 -7.7 / -46.4, X26 -8.6 / -41.2, X27 -34.2 (flow, after routing), X29 0.0 / -17.1, X30 0.0 / -19.8, X31 as X21, X32 0.0 / -27.9
+   * - X22 to X27, X29 to X33 (top)
+     - trials after R5 for the top's setup with crosstalk on sign-off's SPEF: the record's gate left unraised (X22); long nets cut at 60 um (X24); the strip's registers sized for their nets (X25); exact extraction in the routed repairs (X26); repairs and sizing on sign-off's SPEF files (X27, ``flow/top/eco_spef.tcl``); R5's top flow on X28's tile (X29) with a routed slew margin (X30) and delay cells before two lockup latches (X33); a spacing rule for long late nets (X31, X32); none kept
+     - routed, ECO, GDS; crosstalk sessions on both sources; quick sign-off (X22, X24 to X26, X29, X30, X32, X33); whole sign-off of X30 (stopped in DRC)
+     - with crosstalk, extraction / SPEF: X22 0.0 / -39.5, X24 0.0 / -63.7, X25 -7.7 / -46.4, X26 -8.6 / -41.2, X27 -34.2 (flow, after routing), X29 0.0 / -17.1, X30 0.0 / -19.8, X31 as X21, X32 0.0 / -27.9, X33 0.0 / -19.9
      - with crosstalk, extraction / SPEF: X22 0.0 / -643.4, X24 0.0 / -4,307.5, X25 -25.4 / -5,835.8, X26 -29.7 / -5,642.0, X29 0.0 / -407.0
-     - with crosstalk, extraction / SPEF: X22 +7.3 / +3.7, X24 +3.5 / -2.1, X25 +3.1 / -4.8, X26 +3.1 / -4.7, X29 +6.9 / -2.4, X30 +4.5 / -2.6, X32 -3.0 / -7.6
+     - with crosstalk, extraction / SPEF: X22 +7.3 / +3.7, X24 +3.5 / -2.1, X25 +3.1 / -4.8, X26 +3.1 / -4.7, X29 +6.9 / -2.4, X30 +4.5 / -2.6, X32 -3.0 / -7.6, X33 +4.5 / -0.6
      - 0.098
-     - X22, X24, X26, X30: slack, electrical, routing, clocks pass (X24 and X30 IR too); X25, X32: slack, electrical pass; X29 fails one pin's slew (0.3203 ns against 0.32)
+     - X22, X24, X26, X30, X33: slack, electrical, routing, clocks pass (X24 and X30 IR too, X33 LVS too); X25, X32: slack, electrical pass; X29 fails one pin's slew (0.3203 ns against 0.32)
      - 48,107 (X25) to 59,278 (X29) top cells before fill
      - ``r_x_aim.rst``
 

@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X32)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X33)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -140,8 +140,11 @@ Tile
        -73.7 ps on 13,201 endpoints (R5: -78.3 on 16,038), the aim without
        crosstalk -4.7 (R5: 0.0); hold at FF -12.9 on 2,382 endpoints (R5:
        -15.4 on 7,217).  The tile gains on its own; the flat class stays
-       within 5 ps of R5.  Not the default (``PNR_FLOP_NET_UM_X3`` is 0):
-       the top on X28's views is run X29.
+       within 5 ps of R5.  Whole sign-off (``signoff run
+       signoff/irc_tile.toml -D layout=build/pnr/irc_tile_x28``, folder
+       ``build/signoff/full_tile_x28``): SIGNOFF PASS, 27 checks.  Not the
+       default (``PNR_FLOP_NET_UM_X3`` is 0): the top on X28's views is run
+       X29.
 
 Top
 ---
@@ -451,7 +454,11 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        one net; ``s_axis_tdata[43]`` into the parser), hold -2.6 ps (the
        scan outputs of tiles r0c1 and r0c3 into their lockup latches; R5:
        +2.5).  Better than R5 on setup with crosstalk, worse on hold; not
-       a release layout.
+       a release layout.  A whole sign-off (``build/signoff/full_top_x30``,
+       stopped in its DRC step to free the machine) passed 24 checks and
+       failed ``lvs`` on ``gds/cells``: the top's GDS had merged the tile
+       GDS of ``build/pnr/irc_tile`` (``PNR_TILE_GDS``'s default), not
+       X28's, a setting of the trial and not of the layout.
    * - X31
      - R5's top flow from the routed stage with
        ``set_opt_config -wide_late_nets 1`` before the global route
@@ -471,3 +478,20 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        (``build/signoff/X32``): slack and electrical pass.  Measure,
        extraction: setup with crosstalk 0.0, hold -3.0; on sign-off's SPEF:
        setup -27.9 ps on 57 endpoints, hold -7.6 ps.  Not kept.
+   * - X33
+     - X30's routed database, the ECO again with a delay cell before each
+       lockup latch whose hold the flow reads under 35 ps
+       (``PNR_LOCKUP_HOLD_PS=35``: the flow reads lockups 1 and 3 at +29.4
+       and +24.7 ps where sign-off's SPEF of X30 misses by 2.6 and 1.6 ps),
+       and the final stage with X28's tile GDS
+       (``PNR_TILE_GDS=build/pnr/irc_tile_x28/final.gds``)
+     - Two delay cells; ECO -0.0 / +4.5 at 58,669 cells.  Measure,
+       extraction: setup with crosstalk 0.0, hold +4.5.  Sign-off quick run
+       with ``lvs`` (``build/signoff/X33``): slack, electrical, routing,
+       clocks, LVS and IR pass.  On its SPEF: setup with crosstalk -19.9 ps on
+       81 endpoints, hold -0.6 ps on 2 (the far record SRAM's ``addr_in[1]``
+       and ``ce_in`` through their halfway repeaters; the lockups now
+       meet).  The nearest to a release layout of these trials: better than
+       R5 on setup with crosstalk on sign-off's SPEF (-31.0), 3.1 ps worse
+       on hold there (+2.5), on a tile that signs off; not signed off as a
+       whole, so R5 stands.

@@ -26,7 +26,7 @@ top passes every check of its whole sign-off but `mutants`, which stays
 tool's extraction, but still misses setup with them on sign-off's
 parasitics, and the flat top misses inside the tiles (below).  What is
 open is listed below and in `signoff/pending`.  The flow options tried
-after R5 (runs X22 to X32) are off by default, and the flow rebuilds R5's
+after R5 (runs X22 to X33) are off by default, and the flow rebuilds R5's
 layouts.  Releases 1.0 (875dda6) and
 1.1 (7311b5f), and release 1.2's first run R3 (895b8b5), are described in
 `doc/release.rst` too.
@@ -109,8 +109,10 @@ Open:
     path, the flow repairs on its own, and the layout tool's repair takes
     its work back when run on sign-off's SPEF (X27).  The class stays a
     listed miss with R5's -31.0 ps (`runs/r_xtalk.rst`, After run R5); a
-    top on the trial tile X28 (runs X29 and X30) reads -17.1 to -19.8 ps
-    but misses hold with crosstalk there by 2.4 to 2.6 ps;
+    top on the trial tile X28 (runs X29, X30 and X33) reads -17.1 to
+    -19.9 ps but misses hold with crosstalk there by 0.6 to 2.6 ps; X33
+    on X28, whose tile gives SIGNOFF PASS, is the candidate for a next
+    release run;
   - the flat session, with the tiles' own nets and the top's share of 1.04
     on them (the tile alone takes 0.94), misses setup at SS by 78.3 ps on the extraction
     and 207.1 ps on sign-off's SPEF, and hold at FF by 15.4 and 34.4 ps,
