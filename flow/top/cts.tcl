@@ -141,6 +141,35 @@ create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.064}
 # The drops run on M7 alone: wide M6 where a drop steps down to its tile's
 # pin broke the M6 width and grid rules at three drops of run F6.
 create_ndr -name clock_drop -width {M7 0.16} -spacing {M7 0.064}
+# PNR_CLOCK_DROP_WIDTH (um, one of M7's widths 0.16, 0.288, 0.416 or 0.544;
+# default 0.16) and PNR_CLOCK_DROP_SPACING (um, default 0.064) give the
+# clock drops alone a rule of their own.  One stage of 0.16 um M7 is about
+# 12 ohm/um in sign-off's extraction: on R5's layout the 313 um drop to r3c3
+# had 3.8 kohm and 35 fF, 14 fF of it coupled (9.5 fF to a tie net beside
+# it), and the tiles' clock roots saw edges of 23 ps (row 0), 64 to 70 (row
+# 1), 139 to 153 (row 2) and 252 to 318 ps (row 3) at SS on sign-off's SPEF,
+# near the 320 ps limit.  Timed flat under the aim with crosstalk terms,
+# those slow edges put up to 80 ps onto register arcs and wires throughout
+# the far tiles (finding X21; runs/r_xtalk.rst, After run R5).  Wider M7
+# (run X34) took a detour through the east band and gained no resistance in
+# sign-off's extraction, which reads M7 at the same ohms per um at any
+# width.
+set drop_width [flow_env PNR_CLOCK_DROP_WIDTH 0.16]
+set drop_spacing [flow_env PNR_CLOCK_DROP_SPACING 0.064]
+if {[lsearch -exact {0.16 0.288 0.416 0.544} $drop_width] < 0} {
+  puts "clock: FAIL: PNR_CLOCK_DROP_WIDTH $drop_width is not one of M7's widths 0.16 0.288 0.416 0.544"
+  exit 1
+}
+if {$drop_spacing < 0.064 || ($drop_width > 0.16 && $drop_spacing < 0.072)} {
+  puts "clock: FAIL: PNR_CLOCK_DROP_SPACING $drop_spacing is under the M7 spacing of the drop's width"
+  exit 1
+}
+set drop_rule clock_drop
+if {$drop_width != 0.16 || $drop_spacing != 0.064} {
+  set drop_rule clock_tile_drop
+  create_ndr -name clock_tile_drop -width [list M7 $drop_width] -spacing [list M7 $drop_spacing]
+  puts "clock: tile clock drops on $drop_width um of M7 at $drop_spacing um spacing"
+}
 set trunk_nets [list $trunk_root $trunk_array $strip_root $array_row]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_wide -net [$net getName]
@@ -149,7 +178,7 @@ foreach net $trunk_nets {
 set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
 foreach item $drivers {
   set drop [lindex $item 3]
-  assign_ndr -ndr clock_drop -net [$drop getName]
+  assign_ndr -ndr $drop_rule -net [$drop getName]
   $drop setDoNotTouch 1
   set_net_routing -layers M7 [get_nets [$drop getName]]
 }

@@ -2,8 +2,8 @@
 """Routed length per layer of the top's drops to the tiles.
 
 Reads a top's final.def and sums, for every net that reaches a tile's
-control, reset or scan pin (ctl_step, ctl_replay, ctl_swap, ctl_energy,
-ctl_shift, rst_n, scan_en, scan_out), the centre-line length of its ROUTED
+clock, control, reset or scan pin (clk, ctl_step, ctl_replay, ctl_swap,
+ctl_energy, ctl_shift, rst_n, scan_en, scan_out), the centre-line length of its ROUTED
 wires by layer (vias left out), and the net's non-default rule.  Prints a
 line per net and the totals per pin kind.
 
@@ -19,7 +19,7 @@ import collections
 import re
 import sys
 
-PINS = ("ctl_step", "ctl_replay", "ctl_swap", "ctl_energy", "ctl_shift", "rst_n", "scan_en", "scan_out")
+PINS = ("clk", "ctl_step", "ctl_replay", "ctl_swap", "ctl_energy", "ctl_shift", "rst_n", "scan_en", "scan_out")
 TILE = re.compile(r"\(\s*(u_tile_r\d+c\d+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)")
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:\d+\s+)?(?:TAPER\s+|TAPERRULE\s+\S+\s+|STYLE\s+\d+\s+)?(.*)")
@@ -86,7 +86,7 @@ def main():
         print(f"drop-layers: {args.def_file}: {error}")
         return 1
     if not nets:
-        print(f"drop-layers: {args.def_file}: no net reaches a tile's control, reset or scan pin")
+        print(f"drop-layers: {args.def_file}: no net reaches a tile's clock, control, reset or scan pin")
         return 1
     status = 0
     totals = collections.defaultdict(collections.Counter)

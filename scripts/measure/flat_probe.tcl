@@ -7,7 +7,8 @@
 # sessions do (scripts/measure/flat_load.tcl, couplings kept), sets the
 # aim with the tool's own factors and prints, for the endpoint's worst path,
 # its slack and the delay of its last arc (the wire into the endpoint):
-#   base                      the aim with crosstalk terms, as measured
+#   base                      the aim with crosstalk terms, as measured,
+#                             and the design's worst setup slack
 #   PART VALUE                each set_signoff_parts part set apart
 #   fitted_terms 0            the crosstalk terms alone
 #   held NET                  each given net's driver inputs held at 0 by
@@ -21,6 +22,10 @@
 #   FP_HOLD    nets (flat names) to hold still, one at a time
 #   FP_SDC     constraints (default constraints/irc_top_func.sdc)
 #   FP_PERIODS clock periods in ps to time the endpoint at, last of all
+#   FP_TILES   1: time the endpoint's copy in each of the 16 tiles, with the
+#              late rise slew at the tile's clock root (the loads of the net
+#              on its clk pin), at the end of the session; the endpoint's
+#              name must begin with its tile, u_tile_rRcC/
 # Run from the repository's root: laypnr -exit scripts/measure/flat_probe.tcl
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -76,6 +81,7 @@ proc fp_show {tag} {
 }
 
 fp_show base
+puts [format "flat_probe: design's worst setup slack %8.1f ps" [sta::worst_slack -max]]
 foreach {part value} {follow_tree 0 port_growth 0 even_trees 0 narrow_misses 0 block_copies 0
     clock_power 0 tight_blocks 0 solid_blocks 1 timecheck_fences 0 noise_cures 0 bare_ports 0
     layout 0 fitted_terms 0} {
@@ -103,6 +109,37 @@ foreach period [fp_env FP_PERIODS ""] {
   create_clock -name clk -period $period [get_ports clk]
   set_propagated_clock [all_clocks]
   fp_show "period $period"
+}
+if {[fp_env FP_TILES 0] == 1} {
+  if {![regexp {^u_tile_r[0-3]c[0-3]/(.*)$} $to -> inside]} {
+    puts "flat_probe: FAIL: FP_TILES needs an endpoint inside a tile, not $to"
+    exit 1
+  }
+  set base_to $to
+  for {set r 0} {$r < 4} {incr r} {
+    for {set c 0} {$c < 4} {incr c} {
+      set tile u_tile_r${r}c${c}
+      set roots [get_pins -quiet -of_objects [get_nets -quiet $tile/clk] -filter "direction==input"]
+      set slews {}
+      foreach pin $roots {
+        if {![string match "$tile/*" [get_full_name $pin]]} {
+          continue
+        }
+        lappend slews [format %.1f [get_property $pin slew_max_rise]]
+      }
+      if {[llength $slews] == 0} {
+        puts "flat_probe: FAIL: no clock root found on $tile/clk"
+        exit 1
+      }
+      set ::to $tile/$inside
+      if {[get_pins -quiet $::to] eq ""} {
+        puts "flat_probe: FAIL: no pin $::to"
+        exit 1
+      }
+      fp_show "$tile (clock root slew $slews ps)"
+    }
+  }
+  set ::to $base_to
 }
 set_signoff_aim -off
 exit 0
