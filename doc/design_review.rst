@@ -24,7 +24,7 @@ First review
        lies beyond the 99.9 degrees that 16 micro-rotations reach, so the
        sweeps never converge.
      - serious
-     - r from (|d - a|, 2|b|); phi from (r + |d - a|, 2|b|), 0 to 45
+     - r from ``(|d - a|, 2|b|)``; phi from ``(r + |d - a|, 2|b|)``, 0 to 45
        degrees; sign rule on the phi word
      - model convergence check; tile bench and top workload cases with
        a > d, b = 0, a = d
@@ -298,7 +298,7 @@ Release 1.2 findings
 Findings on the crosstalk record of release 1.1 (``runs/r_xtalk.rst``) and
 on the runs that followed (``runs/r_x_aim.rst``), each with the test or run
 that covers it (``doc/release.rst``, Release 1.2).  X1 to X5 are the notes
-of the release 1.2 plan; X6 to X20 came up in the runs.
+of the release 1.2 plan; X6 to X21 came up in the runs.
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +471,43 @@ of the release 1.2 plan; X6 to X20 came up in the runs.
        the flat top -139.4 ps at SS on the SPEF files; on the worst path
        the register's clock-to-QN arc (242.9 to 317.6 ps) and the last
        wire into a register's input (8.1 to 88.2 ps) grow in the top's
-       context, with the same clock arrivals and credit.
-     - none yet: the mechanism in the model was not found; the tile's
-       stronger registers (run X28) gain under 5 ps flat
+       context, with the same clock arrivals and credit.  The same endpoint
+       timed in each of the 16 tiles reads -84 to -95 ps in tile rows 0 and
+       1, -110 to -118 ps in row 2 and -170 to -207 ps in row 3, with the
+       same netlist and parasitics in every tile: the growth follows the
+       slew of the clock at the tile's clock root (finding X21).
+     - see finding X21
      - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
        ``scripts/measure/flat_probe.tcl`` on R5's flat design (the last
        arc's 88.2 ps stays with every part of the aim set apart and with
-       the two largest neighbours held still); ``make measure-xtalk``,
-       flat sessions of R5 and X28
+       the two largest neighbours held still; ``FP_TILES=1`` gives the
+       endpoint's copy in every tile with its clock root's slew);
+       ``make measure-xtalk``, flat sessions of R5 and X28
+   * - X21
+     - Each tile's clock comes down one stage of 0.16 um M7 from its BUFx24
+       in the clock row: on R5, 4 um for row 0, 108 to 111 um for row 1, 212 to 216
+       for row 2 and 314 to 322 um for row 3.  Sign-off's extraction reads
+       M7 at about 12 ohm/um at any width, so r3c3's drop has 4.1 to
+       4.2 kohm and 33 to 35 fF, and the tiles' clock roots see edges of 23
+       ps (row 0), 64 to 70 (row 1), 139 to 153 (row 2) and 252 to 318 ps
+       (row 3) at SS on R5's SPEF; sign-off's worst slew at the top is
+       ``u_tile_r3c3/clk``, 309.4 ps against 310.7 ps.
+       Under the aim with crosstalk terms these slow edges add up to 80 ps
+       to register arcs and wires throughout the far tiles; with the drops'
+       resistance cut to a third in a copy of R5's SPEF the flat figure
+       goes from -207.1 to -104.7 ps, and with no drop resistance the
+       worst endpoint reads -74.8 ps, with every tile near row 0's figure
+       (the share).
+     - none in this release.  A wider drop (run X34, 0.544 um) and a drop
+       with three times the spacing (run X35) were routed through the
+       channels between tile columns with some 94 um more of narrow M6,
+       and sign-off's extraction reads the wide M7 at the same ohms per um:
+       r3c3's drop went from 4.2 to 5.4 and 5.2 kohm, the flat figure on
+       the SPEF files from -178.0 ps (X33) to -267.1 and -207.8 ps.  Drops
+       of two stages need a clock buffer in the channels or over the array,
+       where the floorplan's hard blockage admits no cell, so this waits
+       for a change of the floorplan.
+     - ``flow/top/cts.tcl`` (``PNR_CLOCK_DROP_WIDTH``,
+       ``PNR_CLOCK_DROP_SPACING``, off by default); runs X34 and X35;
+       ``make drop-layers`` (the clock drops' lengths per layer);
+       ``make measure-xtalk``, flat sessions on both sources

@@ -853,8 +853,16 @@ The 0.0 ps at the top at SS is the lockup latch that borrows.
   (``paths.tsv`` of ``flat_SS`` and ``flat_FF`` in the clone's
   ``build/measure/xtalk_extract`` and in ``build/xtalk_r5/flat_spef``).
   The flat session takes ``-share 1.04``, the tile's own ``-share 0.94``;
-  the tile would need some 80 ps more at SS under the top's share.  Scan
-  shift passes setup flat on both sources.
+  the tile would need some 80 ps more at SS under the top's share.  The
+  rest grows with the tile's row: each tile's clock comes down one stage
+  of M7 from the clock row (4 um to row 0, up to 322 um to row 3), which
+  sign-off's extraction reads at about 4.1 kohm for row 3, and the tiles'
+  clock roots then see 23 ps of slew in row 0 and up to 318 ps in row 3;
+  the worst flat path's copy reads -84 to -90 ps in row 0 and -170 to -207
+  ps in row 3 on the SPEF files (``doc/design_review.rst``, finding X21;
+  ``runs/r_xtalk.rst``, After run R5).  A chip team that times the block
+  flat with crosstalk should expect the far rows' tiles to be the worst.
+  Scan shift passes setup flat on both sources.
 
 **The slack that the block leaves with crosstalk, per class of port.**
 Worst slack with crosstalk terms through the tiles' ports at the top with

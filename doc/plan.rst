@@ -965,7 +965,15 @@ views.  The top's clock stages (``flow/top/clock.tcl``,
   drops on M7 alone to its tile's ``clk`` pin in the middle of the north
   edge.  Row 3's drop is the longest; rows 0 to 2 take a delay cell ahead
   of their drivers, chosen so that their tiles' registers (pin arrival plus
-  the tile's insertion at the pin's slew) come nearest to row 3's.
+  the tile's insertion at the pin's slew) come nearest to row 3's.  Each
+  drop is one stage, since no cell stands over the array or in its
+  channels: up to 322 um for row 3, which sign-off's extraction reads at
+  about 4.1 kohm, so that row 3's clock pins see some 310 ps of slew at SS
+  against the tile view's limit of 310.7 ps, and the flat timing with
+  crosstalk terms loses most in those tiles (``doc/design_review.rst``,
+  finding X21).  ``PNR_CLOCK_DROP_WIDTH`` and ``PNR_CLOCK_DROP_SPACING``
+  give the drops a wider or wider-spaced M7 rule; both are off, since the
+  router took such drops round through the channels (runs X34 and X35).
 * Strip.  Two branches from the strip's root: one for the 27 strip gates,
   one for the free registers.  Each strip gate is moved to the middle of
   its registers' span before the trees are built, and every gate's group

@@ -402,8 +402,8 @@ What stays open
 
 * The top's mutants: 21 of 30 caught, 26 needed; control logic 15 of 20.
   The tool's proof of the nine survivors gives no answer (``tool:`` row in
-  ``signoff/pending``, tried again with signoff 1.6d in this session: the
-  same); the own comparison ``make mutants`` stands in.
+  ``signoff/pending``, tried again with signoff 1.6d in a run of its own
+  after the release: the same 21 of 30); the own comparison ``make mutants`` stands in.
 * Crosstalk (above, `Crosstalk`_): at the top on sign-off's SPEF, setup at
   SS misses by 31.0 ps: the record SRAM's 256-bit data bus runs two stages
   of about 88 um beside itself, driven by a BUFx3 and by halfway repeaters
@@ -412,7 +412,7 @@ What stays open
   session misses inside the tiles, which it times with the top's share of
   1.04 where the tile alone takes 0.94 (finding X17): the tile would need
   some 80 ps more at SS, and its utilization stands at 69.2 % of 70 %.
-  Trials after the release run (runs X22 to X33, ``runs/r_xtalk.rst``,
+  Trials after the release run (runs X22 to X35, ``runs/r_xtalk.rst``,
   After run R5; none kept, each an option of the flow that is off by
   default): at the top the SRAM's clock ahead of its writers, long nets
   cut at 60 um, the strip's registers sized for their nets, exact
@@ -420,9 +420,22 @@ What stays open
   and a spacing rule for long late nets read -27.9 to -63.7 ps with hold
   worse than R5's, or did not converge, so the top's class stays a listed
   miss at 31.0 ps (a top on the trial tile X28, run X33, reads -19.9 ps
-  with hold -0.6 ps there and is the candidate for a next release run); for the flat session the tile under the top's
-  share overran its utilization limit and stronger tile registers gained
-  under 5 ps (-73.7 ps on the extraction).
+  with hold -0.6 ps there and is the candidate for a next release run).
+  The flat session's loss beyond the share follows the far tile rows'
+  clock edges: each tile's clock comes down one stage of M7 from the clock
+  row, up to 322 um for row 3, which sign-off's extraction reads at about
+  4.1 kohm, so the tiles' clock roots see 23 ps of slew in row 0 and up to
+  318 ps in row 3, and the same path reads -84 to -90 ps in row 0 and -170
+  to -207 ps in row 3 (finding X21).  Three trials for the flat session,
+  one cause each: the tile under the top's share overran its utilization
+  limit (X23); stronger tile registers gained little flat (X28; with the
+  top X33 -67.8 ps on the extraction and -178.0 ps on the SPEF files, the
+  best figures); wider or wider-spaced clock drops (X34, X35) were routed
+  round through the channels and read worse (-267.1 and -207.8 ps), since
+  sign-off's extraction gives wide M7 the same ohms per um.  The flat
+  class stays a listed miss: it needs the tile's paths recut or a clock
+  buffer along the far drops, which the floorplan's hard blockage over the
+  array does not admit.
 * 16,947 hold buffers in the top (R3: 11,082; R2: 4,388;
   ``runs/cell_classes_1.2.txt``): 7,340 on scan shift paths between
   registers a median 1.5 um apart on the same clock leaf, 5,952 ahead of

@@ -288,13 +288,27 @@ The results come from these runs:
      - 1fd286c, 48fd3c9, b9332a5
    * - X20
      - ``scripts/measure/share_probe.tcl`` on R5's tile and SPEF;
-       ``scripts/measure/flat_probe.tcl`` on R5's flat design; flat
-       sessions of R5 and X28.
-     - Open: the tile alone at the top's share -66.1 ps (+10.8 at its
-       own); crosstalk terms alone -5.6 ps (tile) and -139.4 ps (flat);
-       the worst path's last arc stays at 88.2 ps with every part of the
-       aim set apart and with its two largest neighbours held still.
-     - 1fd286c, 5f68f1f, 41f0fa8
+       ``scripts/measure/flat_probe.tcl`` on R5's flat design, also with
+       ``FP_TILES=1``; flat sessions of R5, X28 and X33.
+     - The tile alone at the top's share -66.1 ps (+10.8 at its own);
+       crosstalk terms alone -5.6 ps (tile) and -139.4 ps (flat).  The
+       worst endpoint's copy in each tile reads -84.4 to -94.9 ps in rows 0
+       and 1, -110.9 to -117.7 in row 2 and -169.9 to -207.1 ps in row 3,
+       with its clock root at 22.7 to 317.6 ps of slew; the cause is
+       finding X21.
+     - 1fd286c, 5f68f1f, 41f0fa8, cca89fb
+   * - X21
+     - ``scripts/measure/drop_whatif.py`` and ``flat_probe.tcl`` on R5's
+       SPEF; runs X34 and X35 (``make drop-layers`` on their
+       ``final.def``, sign-off's extraction alone, flat sessions on its
+       SPEF files).
+     - Open, a listed miss: the drops' resistance cut to a third in a copy
+       of R5's SPEF takes the flat figure from -207.1 to -104.7 ps, but on
+       layouts the wide drop (X34) and the spaced drop (X35) left their
+       columns for the channels with some 94 um of narrow M6, and sign-off's
+       extraction reads wide M7 at the same ohms per um: flat -267.1 and
+       -207.8 ps against X33's -178.0 ps on the SPEF files.
+     - cca89fb
 
 Reset requirement
 -----------------

@@ -378,6 +378,16 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - X22, X24, X26, X30, X33: slack, electrical, routing, clocks pass (X24 and X30 IR too, X33 LVS too); X25, X32: slack, electrical pass; X29 fails one pin's slew (0.3203 ns against 0.32)
      - 48,107 (X25) to 59,278 (X29) top cells before fill
      - ``r_x_aim.rst``
+   * - X34, X35 (top)
+     - trials after R5 for the flat class, on X33 from the clock tree: the tiles' clock drops on 0.544 um of M7 (X34) or at 0.192 um spacing (X35); neither kept
+     - routed, ECO, GDS; sign-off's extraction alone (``--only parasitics``); flat crosstalk sessions on its SPEF files
+     - flow: X34 -22.8, X35 -0.0 (ECO); flat with crosstalk on the SPEF files: X33 -178.0, X34 -267.1, X35 -207.8
+     - flat on the SPEF files: X33 -1,221,542.2, X34 -2,670,175.4, X35 -2,110,909.5
+     - flow: X34 +1.3, X35 +4.3; flat on the SPEF files: X33 -30.3, X34 -36.9, X35 -65.0
+     - 0
+     - router: 0 violations after the ECO; sign-off's layout checks not run (trials judged on extraction and flat timing)
+     - 59,662 (X34), 57,124 (X35) top cells before fill
+     - ``r_x_aim.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:

@@ -258,3 +258,14 @@ design,bench,mutants -j 4 --out build/bench/p16`` (16 min
 ran to 18 to 20 s of CPU (``abc_watch_p16.txt``), and the verdicts equal those
 of m1 mutant by mutant: 'all' 21 of 30, 'control' 15 of 20, and the same
 note.
+
+Tried again after release 1.2
+-----------------------------
+
+The check was run once more on its own, to see whether the ``tool:`` row
+still holds: ``signoff run signoff/irc_top.toml --only mutants --out
+build/signoff/mut_s19`` (signoff 1.6d, the RTL and benches of release 1.2,
+510 s) gives the same verdict as before: 'all' 21 of 30 caught (26 needed),
+'control' 15 of 20, no mutant proved equivalent, and the survivors of the
+'all' draw are again 4, 5, 6, 12, 15, 21, 22, 24 and 26.  The pending row
+stays as it was, with this run named in it.

@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X33)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X36)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -494,4 +494,42 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        meet).  The nearest to a release layout of these trials: better than
        R5 on setup with crosstalk on sign-off's SPEF (-31.0), 3.1 ps worse
        on hold there (+2.5), on a tile that signs off; not signed off as a
-       whole, so R5 stands.
+       whole, so R5 stands.  Flat, with X28's tile (``make measure-xtalk
+       XTALK_LEVELS=flat XTALK_MODES=func``, ``build/h_xtalk/x33_flat``
+       and, on the SPEF files of X28's whole tile sign-off and of this
+       quick run, ``build/h_xtalk/x33_flat_spef``): setup with crosstalk at
+       SS -67.8 ps on 12,938 endpoints on the extraction and -178.0 ps on
+       21,755 on the SPEF files (R5: -78.3 and -207.1); hold at FF -11.3
+       ps on 2,165 and -30.3 ps on 2,812 (R5: -15.4 and -34.4).
+   * - X34
+     - X33 from the clock tree with the tiles' clock drops on 0.544 um of
+       M7 at 0.072 um spacing (``PNR_CLOCK_DROP_WIDTH=0.544``), so that the
+       far tiles' clock roots see sharper edges (finding X21)
+     - Every drop of rows 1 to 3 left its tile column for the channel
+       beside it, with some 94 um more of narrow M6 (``make drop-layers``
+       on ``final.def``: r3c3 410.9 um, 97.2 of it M6, against 316.4 and
+       2.5 in X33), and the router's own slew check read r3c3's clock pin
+       at 321.0 ps against its 308.5 (CTS-0989).  Routed -37.5 / +0.9,
+       ECO -22.8 / +1.3 at 59,662 cells.  Sign-off's extraction
+       (``signoff run ... --only parasitics``, ``build/signoff/X34p``)
+       reads r3c3's drop at 5.37 kohm and 50.9 fF (X33: 4.15 kohm, 33.3
+       fF): it counts M7 at the same ohms per um at any width.  Flat on
+       those SPEF files (``build/h_xtalk/x34_flat_spef``): setup with
+       crosstalk -267.1 ps on 30,515 endpoints, hold -36.9 ps.  Not kept.
+   * - X35
+     - X33 from the clock tree with the drops at 0.16 um and three times
+       the spacing, 0.192 um (``PNR_CLOCK_DROP_SPACING=0.192``), to cut
+       their coupled load
+     - The same detour as X34 (r3c3 407.5 um, 94.2 of it M6).  Routed
+       -7.5 / +0.9, ECO -0.0 / +4.3 at 57,124 cells.  Sign-off's
+       extraction (``build/signoff/X35p``): r3c3's drop 5.17 kohm and 42.6
+       fF, of which 0.19 fF coupled (X33: 0.14 fF; in R5 14.0 of 35.4 fF,
+       9.5 of it to a tie net).  Flat on those files
+       (``build/h_xtalk/x35_flat_spef``): setup -207.8 ps on 27,987
+       endpoints, hold -65.0 ps.  Not kept.
+   * - X36
+     - R5's top flow with the flow's defaults from the clock tree on X21's
+       placement (X6's views), after the clock drop options
+     - Final DEF from its ``DESIGN`` line on equal to X21's (SHA-256
+       ``9073b28f...``): with the options unset the flow still builds
+       R5's top.

@@ -26,7 +26,7 @@ top passes every check of its whole sign-off but `mutants`, which stays
 tool's extraction, but still misses setup with them on sign-off's
 parasitics, and the flat top misses inside the tiles (below).  What is
 open is listed below and in `signoff/pending`.  The flow options tried
-after R5 (runs X22 to X33) are off by default, and the flow rebuilds R5's
+after R5 (runs X22 to X35) are off by default, and the flow rebuilds R5's
 layouts.  Releases 1.0 (875dda6) and
 1.1 (7311b5f), and release 1.2's first run R3 (895b8b5), are described in
 `doc/release.rst` too.
@@ -86,8 +86,8 @@ back in full (`make handoff handoff-check` in the clone,
 Open:
 
 - The top's mutants: 21 of 30 caught (26 needed).  The tool's proof of
-  the survivors gives no answer (tried again with signoff 1.6d in this
-  session: the same); the directed runs `reset_phases` and `sweeps` kill
+  the survivors gives no answer (tried again with signoff 1.6d in a run of
+  its own after the release: the same 21 of 30); the directed runs `reset_phases` and `sweeps` kill
   none, and `runs/r_mutants_directed.rst` says why the ports cannot reach
   these differences.  The own comparison (`make mutants`) stands in; it is
   a comparison over the bench, not a proof.
@@ -116,20 +116,30 @@ Open:
   - the flat session, with the tiles' own nets and the top's share of 1.04
     on them (the tile alone takes 0.94), misses setup at SS by 78.3 ps on the extraction
     and 207.1 ps on sign-off's SPEF, and hold at FF by 15.4 and 34.4 ps,
-    almost all on paths inside the tiles, where the tile alone meets both;
-    the tile would need some 80 ps more at SS under the top's share, and
-    its utilization stands at 69.2% of 70%.  Scan shift passes setup flat.
-    Two trials after R5: the tile under the top's share went over its
-    utilization limit at global route (run X23); stronger registers on
-    long nets (run X28) gain the tile 13 to 15 ps alone but under 5 ps
-    flat (-73.7 ps).  With the crosstalk terms alone the tile reads -5.6
-    ps and the flat top -139.4 ps on the SPEF files: the top's context
-    adds terms to the tiles' register arcs and input wires whose mechanism
-    was not found, and no fix is aimed at it yet.
+    almost all on paths inside the tiles, where the tile alone meets both.
+    Scan shift passes setup flat.  Two causes: the share asks the tile for
+    some 77 ps at SS, and the far tile rows' clock edges add the rest.
+    Each tile's clock comes down one stage of M7 from the clock row (up to
+    322 um for row 3, no cell can stand along it), which sign-off's
+    extraction reads at about 4.1 kohm; the tiles' clock roots see 23 ps
+    of slew in row 0 and up to 318 ps in row 3, and the same path reads
+    -84 to -90 ps in row 0 and -170 to -207 ps in row 3 (finding X21).
+    Three trials after R5, one cause each: the tile under the top's share
+    went over its utilization limit at global route (run X23); stronger
+    registers on long nets (run X28, with the top X33: -67.8 and -178.0 ps,
+    the best figures) gain the tile 13 to 15 ps alone but little flat;
+    wider or wider-spaced clock drops (runs X34 and X35) were routed
+    round through the channels with some 94 um of narrow M6, and sign-off's
+    extraction reads wide M7 at the same ohms per um, so they read worse
+    (-267.1 and -207.8 ps).  The class stays a listed miss: it needs the
+    tile's paths recut or a clock buffer along the far drops, which the
+    floorplan's hard blockage over the array does not admit.
   The model's figures are the layout tool's estimate; glitch noise and
   deltas per aggressor are not analysed (`doc/integration.rst`, Crosstalk).
 - Margins: the flat clock skew is 98.2 ps at FF against 100 ps (R3: 82.1
-  ps); the tile's utilization is 69.2% against 70%.
+  ps); the tile's utilization is 69.2% against 70%; the top's worst slew
+  is r3c3's clock pin at the end of its drop, 309.4 ps at SS against the
+  tile view's 310.7 ps.
 - 16,947 hold buffers in the top (R3: 11,082; R2: 4,388;
   `runs/cell_classes_1.2.txt`), 7,340 of them on scan shift paths between
   registers a median 1.5 um apart on the same clock leaf: the flow's hold
