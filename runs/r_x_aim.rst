@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X36)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X37)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -533,3 +533,13 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
      - Final DEF from its ``DESIGN`` line on equal to X21's (SHA-256
        ``9073b28f...``): with the options unset the flow still builds
        R5's top.
+   * - X37
+     - X33's routed database, the ECO again with a delay cell before each
+       SRAM input whose hold with crosstalk at FF the flow reads under 8 ps,
+       where its setup at SS is over 40 ps (``PNR_SRAM_HOLD_PS=8``)
+     - No change: the far record SRAM's ``addr_in[1]`` and ``ce_in`` read
+       hold +5.0 and +4.5 ps but setup only +11.2 and +12.4 ps with
+       crosstalk on the extraction, under the floor, so no cell went in
+       and the ECO ended as X33's (-0.0 / +4.5 at 58,669 cells).  The two
+       inputs are held on both sides: the long nets' early and late deltas
+       (some 100 ps at FF) leave under 20 ps between hold and setup.

@@ -71,6 +71,59 @@ if {[flow_env PNR_LOCKUP_HOLD_PS 0] > 0} {
   top_report_timing eco_lockup_hold
 }
 
+# Hold at the SRAMs' inputs
+# PNR_SRAM_HOLD_PS (0, the default, leaves it out): each SRAM input pin
+# (clk aside) whose hold slack with crosstalk terms at FF is under that
+# many ps on the layout tool's extraction, and whose setup slack at SS is
+# over PNR_SRAM_HOLD_SETUP_PS (40 ps), takes a delay cell (HB1xp67) before
+# it, beside the SRAM's pin, and the change is routed.  On run X33 the far
+# record SRAM's ce_in and addr_in[1] met hold by 4.5 and 5.1 ps on the
+# extraction and missed by 0.4 and 0.6 ps on sign-off's SPEF.
+if {[flow_env PNR_SRAM_HOLD_PS 0] > 0} {
+  set limit [flow_env PNR_SRAM_HOLD_PS 0]
+  set setup_floor [flow_env PNR_SRAM_HOLD_SETUP_PS 40]
+  follow_edits
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "fakeram7_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name "[$inst getName]/[$mterm getName]"
+      set pin [get_pins $name]
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || abs($hold) > 1e6 || $hold >= $limit} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || abs($setup) > 1e6 || $setup <= $setup_floor} {
+        puts [format "eco: %s hold %.1f ps with crosstalk terms, setup %s ps: left as it is" $name $hold $setup]
+        continue
+      }
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {[$box xMax] / 1000.0 + 1.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name sram_hold -net_name sram_hold
+      puts [format "eco: %s hold %.1f ps, setup %.1f ps with crosstalk terms: a delay cell before it" $name $hold $setup]
+      incr count
+    }
+  }
+  puts "eco: $count SRAM input pins take a delay cell (hold under $limit ps)"
+  if {$count > 0} {
+    puts "eco: [follow_edits -detailed -route_args $route_args \
+      -extract_args [list -ext_model_file $flow_platform/rcx_patterns.rules]]"
+  }
+  global_route -end_incremental
+  top_report_timing eco_sram_hold
+}
+
 # Router markers
 # The nets named at the router's markers lose their wires and are routed
 # again on their guides, with another seed each round, up to
