@@ -151,9 +151,10 @@ create_ndr -name clock_drop -width {M7 0.16} -spacing {M7 0.064}
 # near the 320 ps limit.  Timed flat under the aim with crosstalk terms,
 # those slow edges put up to 80 ps onto register arcs and wires throughout
 # the far tiles (finding X21; runs/r_xtalk.rst, After run R5).  Wider M7
-# (run X34) took a detour through the east band and gained no resistance in
-# sign-off's extraction, which reads M7 at the same ohms per um at any
-# width.
+# (run X34) and wider spacing (run X35) sent the drops of rows 1 to 3 through
+# the channels beside their tile columns, with some 94 um of narrow M6 each,
+# and sign-off's extraction reads M7 at the same ohms per um at any width,
+# so both read worse than the default.
 set drop_width [flow_env PNR_CLOCK_DROP_WIDTH 0.16]
 set drop_spacing [flow_env PNR_CLOCK_DROP_SPACING 0.064]
 if {[lsearch -exact {0.16 0.288 0.416 0.544} $drop_width] < 0} {
