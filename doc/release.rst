@@ -420,7 +420,11 @@ What stays open
   and a spacing rule for long late nets read -27.9 to -63.7 ps with hold
   worse than R5's, or did not converge, so the top's class stays a listed
   miss at 31.0 ps (a top on the trial tile X28, run X33, reads -19.9 ps
-  with hold -0.6 ps there and is the candidate for a next release run).
+  with hold -0.6 ps there; its whole sign-off failed DRC on two
+  V0.M1.AUX.3 markers of the trial tile X28 that the tile's own sign-off
+  had not sampled, which run X38 mends, and the same top on X38, run X39,
+  passes every layout and timing check that was run on it in parts: the
+  candidate for a next release run).
   The flat session's loss beyond the share follows the far tile rows'
   clock edges: each tile's clock comes down one stage of M7 from the clock
   row, up to 322 um for row 3, which sign-off's extraction reads at about

@@ -388,6 +388,16 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - router: 0 violations after the ECO; sign-off's layout checks not run (trials judged on extraction and flat timing)
      - 59,662 (X34), 57,124 (X35) top cells before fill
      - ``r_x_aim.rst``
+   * - X38 (tile), X39 (top)
+     - the candidate for a next release: X28's tile ECO again with its two V0.M1.AUX.3 markers in the list (``flow/tile/eco_markers_x3.txt``), and X33's top with X38's views and GDS
+     - ECO, GDS, views (X38); final stage (X39); sign-off in parts at both levels
+     - X38 +21.6 (flow), +61.1 (sign-off SS); X39 -0.0 (flow, the borrowing latch), sign-off slack passes
+     - 0 (flow)
+     - X38 +10.2 (flow), +11.2 (sign-off FF); X39 +4.5 (flow)
+     - 0
+     - X38: no V0.M1.AUX.3 marker in the whole tile; placement, grid, LVS, equiv, parasitics, electrical, slack, routing, IR, clocks, DRC pass; X39: every check run passes, DRC and LVS among them; ``levels`` fails (no whole tile run judged X38's GDS)
+     - 43,676 tile cells, 69.1% of the core; 58,669 top cells before fill
+     - ``r_x_aim.rst``
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:

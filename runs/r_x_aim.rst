@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X37)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X39)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -142,9 +142,28 @@ Tile
        -15.4 on 7,217).  The tile gains on its own; the flat class stays
        within 5 ps of R5.  Whole sign-off (``signoff run
        signoff/irc_tile.toml -D layout=build/pnr/irc_tile_x28``, folder
-       ``build/signoff/full_tile_x28``): SIGNOFF PASS, 27 checks.  Not the
-       default (``PNR_FLOP_NET_UM_X3`` is 0): the top on X28's views is run
-       X29.
+       ``build/signoff/full_tile_x28``): SIGNOFF PASS, 27 checks; its DRC
+       read 36 of the tile's 100 windows.  The whole-tile check of the one
+       rule that the tile's routes break (``flow/tile/markers.drc``, every
+       window) finds two V0.M1.AUX.3 markers in X28, at (2.880, 38.466) and
+       (11.232, 80.586) um, which the ECO's list, X6's, did not name; the
+       top's whole sign-off of X33 found them in four tiles (run X38
+       mends them).  Not the default (``PNR_FLOP_NET_UM_X3`` is 0): the top
+       on X28's views is run X29.
+   * - X38
+     - X28's routed database, the ECO again with the marker list
+       ``flow/tile/eco_markers_x3.txt``: the committed list with X28's two
+       markers merged (``scripts/tile_markers.py --update``), for
+       ``PNR_FLOP_NET_UM_X3=40``
+     - Four cells mirrored, 18 nets routed again; routed and final +21.6 /
+       +10.2 at 43,676 cells, 69.1% of the core.  ``flow/tile/markers.drc``
+       on its GDS: no V0.M1.AUX.3 marker in the whole tile.  Sign-off in
+       parts (``build/signoff/X38``, ``X38b``, ``X38c``; the first part
+       stopped on a full disk in ``clocks``, ``ir``, ``routing`` and
+       ``drc`` and those were run again): placement, grid, LVS, equiv,
+       parasitics, electrical, slack (setup +61.1 ps at SS, hold +11.2 ps
+       at FF), routing, IR, clocks and DRC pass.  Not a whole run, so not a
+       SIGNOFF PASS.
 
 Top
 ---
@@ -493,8 +512,15 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        and ``ce_in`` through their halfway repeaters; the lockups now
        meet).  The nearest to a release layout of these trials: better than
        R5 on setup with crosstalk on sign-off's SPEF (-31.0), 3.1 ps worse
-       on hold there (+2.5), on a tile that signs off; not signed off as a
-       whole, so R5 stands.  Flat, with X28's tile (``make measure-xtalk
+       on hold there (+2.5).  Whole sign-off (``signoff run
+       signoff/irc_top.toml -D layout=build/pnr/irc_top_x33 -D
+       tile=build/pnr/irc_tile_x28``, ``build/signoff/full_top_x33``):
+       SIGNOFF FAIL on ``drc`` (four V0.M1.AUX.3 markers, X28's two in
+       tiles r0c2, r1c1, r1c2 and r2c3, in the 404 of 2,016 windows that
+       the deck read) and ``record`` (cell area 6,593.2 um2 against R5's
+       recorded 6,443.9, a figure of this trial, not a fault), with
+       ``mutants`` open on its row and 27 checks passed, LVS, slack,
+       electrical, clocks and IR among them; so R5 stands.  Flat, with X28's tile (``make measure-xtalk
        XTALK_LEVELS=flat XTALK_MODES=func``, ``build/h_xtalk/x33_flat``
        and, on the SPEF files of X28's whole tile sign-off and of this
        quick run, ``build/h_xtalk/x33_flat_spef``): setup with crosstalk at
@@ -543,3 +569,20 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        and the ECO ended as X33's (-0.0 / +4.5 at 58,669 cells).  The two
        inputs are held on both sides: the long nets' early and late deltas
        (some 100 ps at FF) leave under 20 ps between hold and setup.
+   * - X39
+     - X33's ECO database with X38's tile: the final stage again with
+       X38's views and GDS (``PNR_TILE_VIEWS``, ``PNR_TILE_GDS`` of
+       ``build/pnr/irc_tile_x38``)
+     - Final -0.0 / +4.5 ps (the flow's figures, as X33).  Sign-off in
+       parts (``build/signoff/X39``, then ``X39b`` for ``ir``, ``lvs``,
+       ``drc``, ``levels`` and ``goals`` after the full disk): size,
+       structure, crossings, design, equiv, placement, grid, macros,
+       parasitics, electrical, slack, corners, power, rtl, exceptions,
+       clocks, sdc, constrained, routing, IR, LVS and DRC pass, DRC on the
+       same 404 of 2,016 windows in which X33's run found the four markers;
+       ``levels`` fails since no whole run of the tile has judged X38's
+       GDS, and ``goals`` has no bench figures in a run of parts.  The
+       candidate for a next release run: tile X38 (``PNR_FLOP_NET_UM_X3=40``
+       with ``TILE_ECO_MARKERS=flow/tile/eco_markers_x3.txt``) and the top
+       of X33 on it (``PNR_ROUTED_SLEW_MARGIN=10``,
+       ``PNR_LOCKUP_HOLD_PS=35``, a repair budget of 12,000).

@@ -110,8 +110,12 @@ Open:
     its work back when run on sign-off's SPEF (X27).  The class stays a
     listed miss with R5's -31.0 ps (`runs/r_xtalk.rst`, After run R5); a
     top on the trial tile X28 (runs X29, X30 and X33) reads -17.1 to
-    -19.9 ps but misses hold with crosstalk there by 0.6 to 2.6 ps; X33
-    on X28, whose tile gives SIGNOFF PASS, is the candidate for a next
+    -19.9 ps but misses hold with crosstalk there by 0.6 to 2.6 ps.  X28's
+    tile gave SIGNOFF PASS, yet the top's whole sign-off of X33 found two
+    V0.M1.AUX.3 markers of it in four tiles, in windows that the tile's
+    own sign-off had not sampled; with them in the tile ECO's list (run
+    X38) the tile and the top on it (run X39) pass every layout and timing
+    check that was run, in parts.  X39 on X38 is the candidate for a next
     release run;
   - the flat session, with the tiles' own nets and the top's share of 1.04
     on them (the tile alone takes 0.94), misses setup at SS by 78.3 ps on the extraction
