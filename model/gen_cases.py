@@ -41,6 +41,10 @@ MARK_WINDOW_END = 4
 MARK_LATENCY_EVD = 5
 MARK_LATENCY_BLOCK = 6
 
+# reset argument: the bench presents the next beat in the cycle that ends with the reset's
+# fourth edge, where s_axis_tready must already be low
+RESET_PROBE = 1
+
 # cycle estimates for the watchdog, generous on purpose
 CYCLES_PER_SWEEP = 2200
 CYCLES_PER_REPLAY_STEP = 60
@@ -94,9 +98,10 @@ class Case:
     def op(self, op, arg=0, data=0):
         self.ops.append(entry(op, arg, data))
 
-    def reset(self, extra=0):
-        """Reset for RESET_CYCLES plus ``extra`` cycles."""
-        self.op(OP_RESET, 0, extra)
+    def reset(self, extra=0, probe=False):
+        """Reset for RESET_CYCLES plus ``extra`` cycles; with ``probe`` the next beat is also
+        presented at the reset's fourth edge, where it must not be taken."""
+        self.op(OP_RESET, RESET_PROBE if probe else 0, extra)
         self.det.reset()
         self.segment += 1
         self.cycles += 100 + extra
@@ -712,7 +717,7 @@ def gen_reset_phases():
     end, an output beat held by a stall, and the first cycle after a block's last output beat,
     then a reset with no traffic on either side.  The first packet after each reset is
     presented from the cycle the reset ends, so the bench checks that s_axis_tready rises at the
-    sixth edge and takes it at the seventh.
+    sixth edge and takes it at the seventh.  Last come the resets of reset_ready_traffic.
     """
     c = Case("reset_phases", 303)
     c.reset()
@@ -753,8 +758,50 @@ def gen_reset_phases():
     c.est(g, 0)
     c.config(limit=5)
     c.block(c.random_block(g, 0), 0, 1)
+    c.drain()
+    reset_ready_traffic(c)
     c.end()
     return c
+
+
+# idle cycles before a reset, with no beat presented and nothing queued
+RESET_READY_IDLE = 20
+# waits between a release and the next reset: with a wait of w, rst_n is high for w + 2
+# edges, so the next reset begins two to six edges after the release
+RESET_READY_WAITS = (0, 1, 2, 3, 4)
+
+
+def reset_ready_traffic(c):
+    """s_axis_tready at the fourth edge of a reset that finds the input idle.
+
+    Each probed reset presents a configuration header only in the cycle that ends with the
+    reset's fourth edge; the bench checks that s_axis_tready is low when sampled there, and
+    the whole packet then goes in after the release.  First a reset after 20 idle cycles, then
+    resets that begin two to six edges after the release of the reset before, each followed
+    by a configuration whose rank rule the decomposition's rank and the next block's LLRs
+    show.
+    """
+    g = setup_context(c, 0, limit=1, exp=1, amplitude=700)
+    c.block(c.random_block(g, 2), 2, 0)
+    c.drain()
+    c.wait(RESET_READY_IDLE)
+    c.reset(probe=True)
+    c.config(limit=1, rank_mode=0, rank_value=3, scale=20)
+    c.cov(c.covariance(3), 1, 1)
+    g = c.complex_vector(700)
+    c.est(g, 1)
+    c.block(c.random_block(g, 1), 1, 1)
+    c.drain()
+    for n, wait in enumerate(RESET_READY_WAITS):
+        c.reset()
+        c.wait(wait)
+        c.reset(probe=True)
+        c.config(limit=1, rank_mode=0, rank_value=1 + n % 3, scale=18 + n)
+        c.cov(c.covariance(2), 1, 0)
+        g = c.complex_vector(700)
+        c.est(g, 0)
+        c.block(c.random_block(g, 2), 2, 0)
+        c.drain()
 
 
 def loaded_covariance(words, exp=0):

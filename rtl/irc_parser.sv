@@ -95,8 +95,9 @@ module irc_parser
     .gclk(gclk)
   );
 
-  // the clock runs for a beat, a pending write or decision, and while ready is low
-  assign gate_en = !rst_n | s_axis_tvalid | !s_axis_tready | hi_pending | wr_en | end_q
+  // the clock runs for a beat, a pending write or decision, while ready is low, and while
+  // run is low, so that ready falls at the third edge of a reset
+  assign gate_en = !rst_n | !run | s_axis_tvalid | !s_axis_tready | hi_pending | wr_en | end_q
     | commit_q | err_valid | job_take | buf_release;
 
   assign take = s_axis_tvalid & s_axis_tready;

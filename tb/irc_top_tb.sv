@@ -11,8 +11,9 @@ module irc_top_tb;
   localparam int ERR_DEPTH = 2048;
   localparam int MAX_REPORTS = 20;
   localparam int SETTLE_CYCLES = 200;
-  // doc/interface.rst, Reset: the outputs are low from the fourth edge with rst_n low, and
-  // s_axis_tready rises at the sixth edge with rst_n high
+  // doc/interface.rst, Reset: s_axis_tready is already low when sampled at the fourth edge with
+  // rst_n low, the other outputs are low from the fifth, and s_axis_tready rises at the sixth
+  // edge with rst_n high
   localparam int RESET_QUIET_EDGE = 4;
   localparam int RESET_READY_EDGE = 6;
 
@@ -44,6 +45,10 @@ module irc_top_tb;
   localparam logic [11:0] MARK_WINDOW_END = 12'd4;
   localparam logic [11:0] MARK_LATENCY_EVD = 12'd5;
   localparam logic [11:0] MARK_LATENCY_BLOCK = 12'd6;
+
+  // reset arguments: present the next entry's beat in the cycle that ends with the reset's
+  // fourth edge, the first at which s_axis_tready must be low
+  localparam logic [11:0] RESET_PROBE = 12'd1;
 
   // ports
   logic clk = 1'b0;
@@ -107,6 +112,9 @@ module irc_top_tb;
   int reset_edges = 0;
   // edges with rst_n high since the last reset ended, while s_axis_tready is checked; -1 after
   int release_edges = -1;
+  // a beat presented at the reset's fourth edge (RESET_PROBE), and whether it was taken there
+  bit probe_reset = 1'b0;
+  bit probe_taken = 1'b0;
 
   // stimulus state
   int in_ptr = 0;
@@ -359,11 +367,15 @@ module irc_top_tb;
     end
   endtask
 
-  // outputs held in reset, from the fourth edge with rst_n low (m_axis_tdata is not reset)
-  task automatic check_reset_outputs();
+  // s_axis_tready low when sampled at the fourth edge with rst_n low and after it
+  task automatic check_reset_ready();
     if (s_axis_tready !== 1'b0) begin
-      fail($sformatf("s_axis_tready not low at reset edge %0d", reset_edges));
+      fail($sformatf("s_axis_tready %b when sampled at reset edge %0d", s_axis_tready, reset_edges + 1));
     end
+  endtask
+
+  // outputs held in reset, from the fifth edge with rst_n low (m_axis_tdata is not reset)
+  task automatic check_reset_outputs();
     if (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0) begin
       fail($sformatf("m_axis_tvalid %b m_axis_tlast %b not low at reset edge %0d", m_axis_tvalid, m_axis_tlast,
         reset_edges));
@@ -534,6 +546,9 @@ module irc_top_tb;
 
     // observed outputs
     if (in_reset) begin
+      if (reset_edges >= RESET_QUIET_EDGE - 1) begin
+        check_reset_ready();
+      end
       if (reset_edges >= RESET_QUIET_EDGE) begin
         check_reset_outputs();
       end
@@ -570,6 +585,12 @@ module irc_top_tb;
         if (!op_started) begin
           op_started = 1'b1;
           op_count = longint'(RESET_CYCLES) + longint'(entry_data(e));
+          probe_reset = entry_arg(e) == RESET_PROBE;
+          probe_taken = 1'b0;
+          if (probe_reset && entry_op(in_mem[in_ptr + 1]) != OP_BEAT) begin
+            fail($sformatf("reset probe at case entry %0d is not followed by a beat", in_ptr));
+            finish_run();
+          end
           in_reset = 1'b1;
           reset_edges = 0;
           rst_n = 1'b0;
@@ -584,6 +605,11 @@ module irc_top_tb;
             skip_to_segment();
             m_hold = 1'b0;
             next_op();
+            // a probe beat taken in reset was delivered as far as the source can see
+            if (probe_taken) begin
+              next_op();
+            end
+            probe_reset = 1'b0;
             run_instant_ops();
             e = in_mem[in_ptr];
             if (entry_op(e) == OP_BEAT && entry_arg(e)[10:0] == 11'd0) begin
@@ -633,6 +659,16 @@ module irc_top_tb;
     if (in_reset) begin
       m_axis_tready = 1'b0;
       s_axis_tvalid = 1'b0;
+      if (probe_reset && reset_edges == RESET_QUIET_EDGE - 1) begin
+        e = in_mem[in_ptr + 1];
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = entry_data(e);
+        s_axis_tlast = entry_arg(e)[11];
+        if (s_axis_tready === 1'b1) begin
+          fail($sformatf("probe beat %h taken at reset edge %0d", entry_data(e), RESET_QUIET_EDGE));
+          probe_taken = 1'b1;
+        end
+      end
     end else begin
       drive_output_ready();
     end
