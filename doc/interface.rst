@@ -279,10 +279,12 @@ Error codes
 Codes 1 to 6 are reported in stream order.  ``sts_err`` is high in the
 third cycle after the cycle that takes the packet's last beat.  Code 7 is
 raised only for a block whose context has both bits and whose nulled
-estimate has ``E = 0``.  It is raised when the block's first column reaches
-the combiner, in block order, and the block gives zero LLRs.  Code 7 of a
-block follows the codes 1 to 6 of every packet up to that block.  The order
-between a code 7 and the codes 1 to 6 of later packets is free.
+estimate has ``E = 0``, in block order, and the block gives zero LLRs.
+Code 7 goes out before the block's first output beat, or, when parser
+errors take every cycle up to then, in the first later cycle without one.
+Code 7 of a block follows the codes 1 to 6 of every packet up to that
+block.  The order between a code 7 and the codes 1 to 6 of later packets is
+free.
 
 No error is lost.  A parser error goes out at once.  A code 7 waits in an
 8-entry queue while a parser error goes out in the same cycle.  Only a run
@@ -324,21 +326,30 @@ Hold ``rst_n`` low for at least ``RESET_CYCLES`` = 6 rising edges.
 * During the first three edges with ``rst_n`` low the block still works
   as before.  A beat taken on either stream in these cycles belongs to
   the state that the reset clears.
-* From the fourth edge with ``rst_n`` low, ``s_axis_tready``,
+* ``s_axis_tready`` is already low when sampled at the fourth edge with
+  ``rst_n`` low, so the last beat that can be taken is at the third.  The
+  other outputs change at the fourth edge: sampled there they still show
+  their earlier values (an output beat can be taken, and a parser error
+  due at that edge is still reported), and from the fifth edge
   ``m_axis_tvalid``, ``m_axis_tlast``, ``sts_evd_done``, ``sts_err`` and
-  the other status outputs are low.  ``m_axis_tdata`` is not reset.
+  the other status outputs are low.  ``m_axis_tdata`` is not reset.  In
+  AXI4-Stream terms both streams enter reset at the fourth edge with
+  ``rst_n`` low.
 * Reset returns the configuration to its reset values and clears the
   decomposition and estimate bits of both contexts.  Every packet, job
   and output beat inside the block is lost without an error.
 * ``s_axis_tready`` rises at the sixth edge with ``rst_n`` high, so the
   first beat can be taken at the seventh.  The block takes that beat as a
   header.
+* A reset may begin at any edge.  Its first three edges work as before
+  even inside the release of the reset before, so ``s_axis_tready`` can
+  rise in them.
 
 A reset in the middle of a packet loses that packet.  If you send the rest
 of it after the reset, its first beat is taken as a header and the rest is
 dropped to its last beat with one error, normally ``MARKER``.  A payload
 beat that happens to carry the marker in bits 63:48 starts a packet that
-ends with a ``KIND`` or ``LENGTH`` error instead.
+is decided like any other.
 
 Latency
 -------
@@ -346,7 +357,11 @@ Latency
 Latency is counted in cycles from the cycle that takes a packet's last beat
 to the cycle of ``sts_evd_done`` for a covariance, or to the cycle that
 transfers a block's last output beat.  The bounds hold for a packet that
-finds the block idle, with ``m_axis_tready`` high.
+finds the block idle, with ``m_axis_tready`` high.  For a covariance the
+bound assumes that at most one job follows it before its
+``sts_evd_done``.  A second job behind it shares the pass that unloads the
+diagonal, which then runs at the load pace and adds up to
+``LATENCY_LOAD`` = 350 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -374,12 +389,17 @@ waits for them.
 Throughput
 ----------
 
-The array runs one job at a time.  Back to back, a four-sweep
-decomposition takes 7,250 cycles (6.4 us, ``+test=evd``) and a 16-vector
-block 2,598 cycles (2.3 us, ``+test=blocks``).  A channel estimate takes
-the array as long as a block.  The input stream needs at least 137 cycles
-for a covariance and 257 for a block, and the output at most 16 beats per
-block, so neither limits the throughput while the other side keeps up.
+The array runs one job at a time.  Back to back, four-sweep
+decompositions complete every 7,232 cycles (6.4 us) and 16-vector blocks
+with all four modulations mixed every 2,492 cycles (2.2 us).  These are
+means over a run.  A single interval between completions moves with the
+data, up to 7,275 cycles for decompositions and 2,675 for blocks (a
+256-QAM block after a QPSK block).
+``python3 scripts/measure/throughput.py OUT`` measures them over 16
+decompositions and 33 blocks.  A channel estimate takes the array as long
+as a block.  The input stream needs at least 137 cycles for a covariance
+and 257 for a block, and the output at most 16 beats per block, so neither
+limits the throughput while the other side keeps up.
 
 Requests that meet
 ------------------

@@ -86,16 +86,16 @@ the tile timing contract and the top bench's measurements.
      - ``TILE_STEP_CYCLES``
    * - Four-sweep decomposition, back to back
      - 7,500
-     - 7,250
-     - top bench ``+test=evd``, figure ``evd_cycles``
+     - 7,232 mean, single intervals up to 7,275
+     - ``python3 scripts/measure/throughput.py OUT``, case ``evd_long``
    * - Replay step
      - 42
      - 41
      - ``TILE_REPLAY_CYCLES``
    * - 16-vector block, back to back
      - 2,700
-     - 2,598
-     - top bench ``+test=blocks``, figure ``block_cycles``
+     - 2,492 mean, single intervals up to 2,675
+     - ``python3 scripts/measure/throughput.py OUT``, case ``blocks_long``
    * - Angle broadcast to the farthest tile
      - 4
      - 4

@@ -44,8 +44,8 @@ same clone on the same layouts.
 | Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +58.1 ps (SS), hold +10.9 ps (FF); top: setup met at every corner (worst 0 ps on a lockup latch that borrows), hold +13.2 ps (FF) | sign-off `slack`, X6 and X21 |
 | Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (25 checks); top: SIGNOFF OPEN, 27 checks pass, `mutants` open on its `tool:` row; `--release`: tile SIGNOFF PASS (26 checks); top SIGNOFF FAIL on the open mutants alone (28 checks pass) | X6, X21; `runs/signoff_*_release_1.2.txt` |
 | Timing with the layout tool's crosstalk terms (its aim, `-coupling 2`), SS setup and FF hold, functional and scan shift | met | tile: setup +8.2 / +10.8 ps, hold +10.1 / +7.6 ps (extraction / sign-off's SPEF), both modes; top: setup 0.0 ps (the borrowing latch) / -31.0 ps, hold +3.8 / +2.5 ps, both modes (R3: -4.4 / -121.2 and +3.8 / -24.8 ps); flat top: setup -78.3 / -207.1 ps and hold -15.4 / -34.4 ps (extraction / SPEF), almost all inside the tiles; the top's setup on the SPEF and the flat top are listed misses after three attempts each (best trials: top -19.9 ps, X33; flat -67.8 / -178.0 ps, X33 on X28) | `make measure-xtalk` in the own checks, `runs/r_xtalk.rst` (Release 1.2 layouts, run R5) |
-| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,250 | top bench `+test=evd` |
-| Vector block, back to back | at most 2,700 cycles | 2,598 | top bench `+test=blocks` |
+| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,232 mean, single intervals up to 7,275 | `python3 scripts/measure/throughput.py OUT`, case `evd_long` |
+| Vector block, back to back | at most 2,700 cycles | 2,492 mean, single intervals up to 2,675 | `python3 scripts/measure/throughput.py OUT`, case `blocks_long` |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`make measure-broadcast`) |
 | Lone block / covariance latency | 4,529 / 7,914 cycles (`doc/interface.rst`) | 4,202 / 7,715 | top bench `+test=quarter` |
 | Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,582 top, 551,694 in all (synthesis, N_ENG = 3); after layout 43,308 per tile and 49,038 top in sign-off's netlists, taps in and fill out, spares included (R3: 43,308 and 43,759) | synthesis; X6, X21 |
