@@ -70,6 +70,25 @@ proc scan_port_distance {block port inst} {
 # straight above its pin (beside the tile's scan_en driver), which drives the
 # net to the lockup latch.  Left to repair, the far tiles' scan_out pins drove
 # 300 um of wire and reached 0.37 ns of slew against 0.32 ns (run F6).
+# The buffers of a tile column stand 0.864 um apart, row 0's westmost, so
+# that each drop has an M7 line of its own and the drops of the rows below
+# pass east of each tile's pin without crossing its drop: with the four
+# buffers at one x, the drops of rows 2 and 3 stepped across each other at
+# row 1's pin and the wide M7 step of r3c3's drop kept a spacing marker
+# through every ECO round (run X40).
+proc scan_fixed_overlap {block x y width height} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+      return [$box xMax]
+    }
+  }
+  return ""
+}
+
 proc scan_tile_output {block plan tile k} {
   dict with plan {}
   lassign [top_tile_index [$tile getName]] r c
@@ -89,7 +108,12 @@ proc scan_tile_output {block plan tile k} {
       $driver setOrient [$row getOrient]
     }
   }
-  $driver setLocation [expr {$site0 + round(($px + 7000 - $site0) / 54.0) * 54}] $y
+  set master [$driver getMaster]
+  set x [expr {$site0 + round(($px + 7000 + 864 * $r - $site0) / 54.0) * 54}]
+  while {[set x1 [scan_fixed_overlap $block $x $y [$master getWidth] [$master getHeight]]] ne ""} {
+    set x [expr {$site0 + 54 * int(ceil(($x1 - $site0) / 54.0))}]
+  }
+  $driver setLocation $x $y
   $driver setPlacementStatus FIRM
   $driver setDoNotTouch 1
   $drop setDoNotTouch 1
