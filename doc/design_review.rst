@@ -511,3 +511,47 @@ of the release 1.2 plan; X6 to X21 came up in the runs.
        ``PNR_CLOCK_DROP_SPACING``, off by default); runs X34 and X35;
        ``make drop-layers`` (the clock drops' lengths per layer);
        ``make measure-xtalk``, flat sessions on both sources
+
+
+Release 1.3 findings
+--------------------
+
+Findings of release 1.3 (``doc/release.rst``, Release 1.3), each with the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 28 26
+
+   * - Id
+     - Finding
+     - Fix
+     - Test or run
+   * - Y1
+     - ``s_axis_tready`` is a register on the parser's gated clock and
+       loads ``run & !take_store & !full_next[fill_next]``.  ``run`` falls
+       after the second edge with ``rst_n`` low, but the gate's enable had
+       no term for it: with the input idle the gate was closed at the third
+       edge, the register kept its 1 until the parser's reset copy cleared
+       it at the fourth, and a beat presented at that edge was taken and
+       lost with its packet.  The same held in a reset that began a few
+       edges into the release of the one before.  No other register on a
+       gated clock follows a signal other than its own reset copy at reset
+       entry.
+     - ``!run`` in the parser's gate enable (``rtl/irc_parser.sv``), so
+       the register loads 0 at the third edge
+     - top bench, every run: ``s_axis_tready`` low when sampled at the
+       fourth edge of every reset; ``+test=reset_phases`` ends with probed
+       resets (a header presented only at the fourth edge) after 20 idle
+       cycles and two to six edges after a release; it fails with 20
+       mismatches on the RTL before the fix
+   * - Y2
+     - The four ``scan_out`` drop buffers of a tile column stood at one x
+       in the clock row, so their wide M7 drops stepped across each other;
+       on the mended netlist (run X40) r3c3's one-track step left a
+       same-net M7 spacing marker that three ECO rounds did not clear, and
+       sign-off's ``routing`` check failed on it.
+     - each row's buffer 0.864 um east of the row above's
+       (``flow/top/scan_chains.tcl``)
+     - run X41: one router marker left by the route, cleared by the first
+       ECO round; sign-off ``routing`` passes (6 of 6); release run R6

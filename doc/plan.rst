@@ -1051,7 +1051,13 @@ tile (``flow/top/scan_stitch.tcl``).  Left to the repairs, these drops
 became chains of up to eleven buffers through the strip and the channels
 (about 850 um for r3c2's ``ctl_shift``), which met on the layout tool's
 extraction but lost up to 320 ps with crosstalk on sign-off's SPEF (runs
-X13 and X14).
+X13 and X14).  Each tile's ``scan_out`` drives one drop on M7 to a fixed
+BUFx12f in the clock row (rows 27, 29, 31 and 33 for tile rows 0 to 3),
+7 um east of the pin for row 0 and 0.864 um further east for each row
+below, so that the drops of a column end on lines of their own and need
+not cross (``flow/top/scan_chains.tcl``); with the four buffers at one x,
+two drops stepped across each other and left a router marker that the ECO
+did not clear (run X40).
 
 Exit registers.  ``energy_exit`` and ``sh_exit`` take the west outputs of
 the column-0 tiles, which lie on the top 16 um of each tile's west edge.

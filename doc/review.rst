@@ -309,6 +309,20 @@ The results come from these runs:
        extraction reads wide M7 at the same ohms per um: flat -267.1 and
        -207.8 ps against X33's -178.0 ps on the SPEF files.
      - cca89fb
+   * - Y1
+     - Top bench, every run (``s_axis_tready`` at the fourth reset edge);
+       ``+test=reset_phases`` with its probed resets; the same run on the
+       parser before the fix.
+     - Pass on the mended RTL (sign-off bench check, 12 runs); before the
+       fix ``reset_phases`` fails with 20 mismatches (``s_axis_tready``
+       high at the fourth edge, the probed header taken, a ``MARKER``
+       error, a wrong rank).
+     - ac6817c
+   * - Y2
+     - Sign-off ``routing`` of X40, X41 and R6.
+     - X40 fails one M7 marker (``scan_out_drop_r3c3``); X41 passes (6 of
+       6), its one router marker cleared by the first ECO round.
+     - cebdbdc
 
 Reset requirement
 -----------------
@@ -317,11 +331,12 @@ The requirement on resets names four cases.  Each has a top bench run or an
 own check below; ``runs/r_mutants_directed.rst`` gives the commands and
 output folders of the results.  Every run resets with ``rst_n`` at its
 stated level and checks the outputs against the model.  In every run the
-bench also checks the ports of ``doc/interface.rst`` (Reset): from the
-fourth edge with ``rst_n`` low, ``s_axis_tready``, ``m_axis_tvalid``,
-``m_axis_tlast`` and every status output are low, and after each reset
-``s_axis_tready`` stays low for five edges with ``rst_n`` high and is high
-at the sixth, unless another reset starts first.
+bench also checks the ports of ``doc/interface.rst`` (Reset):
+``s_axis_tready`` is low when sampled at the fourth edge with ``rst_n`` low
+and after it; from the fifth, ``m_axis_tvalid``, ``m_axis_tlast`` and every
+status output are low; and after each reset ``s_axis_tready`` stays low for
+five edges with ``rst_n`` high and is high at the sixth, unless another
+reset starts first.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +352,10 @@ at the sixth, unless another reset starts first.
        after, the eigen unit, an estimate's replay, a block's unload to the
        back end, an output beat held by a stall, and the first cycle after a
        block's last output beat; then two resets one cycle apart with no
-       traffic.  ``+test=resets1`` and ``+test=resets2``: a reset after
+       traffic; then resets that find the input idle, after 20 idle cycles
+       and two to six edges after the release of the reset before, each
+       with a configuration header presented only at its fourth edge, which
+       must not be taken.  ``+test=resets1`` and ``+test=resets2``: a reset after
        every beat index of every packet kind, and one while the array
        decomposes.  ``+test=errors``: a reset before each order of
        covariance, estimate and block.

@@ -308,6 +308,26 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
      - tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass, mutants open); DRC and LVS pass at both levels
      - 49,038 top cells and 43,308 per tile in sign-off's netlists
      - ``signoff_irc_tile_1.2.txt``, ``signoff_irc_top_1.2.txt``, ``signoff_*_release_1.2.txt``, ``cell_classes_1.2.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
+   * - X40, X41 (top)
+     - release 1.3, first runs: the flow of commit 57e87ec on the mended parser's netlist (X40), then from the clock tree with the ``scan_out`` drop buffers 0.864 um apart per tile row (X41, commit cebdbdc); the tile rebuilt equal to X6
+     - every stage to GDS; whole sign-off up to ``lvs`` (``drc`` not reached in either)
+     - -0.0 (flow, the borrowing latch)
+     - 0
+     - X40 +4.2, X41 +3.2 (flow)
+     - 0.098
+     - X40: one M7 router marker left, sign-off ``routing`` fails; X41: ``routing`` passes
+     - X40 46,734, X41 49,486 top cells before fill
+     - ``r_x_aim.rst``
+   * - R6
+     - release 1.3: a clean ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone of commit cebdbdc, with ``build/`` a link to a fresh empty folder (tile equal to X6, top equal to X41); then ``signoff run --release`` at each level beside the own checks, the hand-off with its read-back and ``make cell-classes``
+     - every level to GDS; whole sign-off of both levels; release runs; own checks with crosstalk sessions of both sources and the flat top; hand-off
+     - 0 on a borrowing lockup latch (sign-off); with crosstalk: see ``r_xtalk.rst`` (Release 1.3 layouts, run R6)
+     - 0
+     - +3.3 (sign-off FF)
+     - 0.098
+     - tile SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass, mutants open); DRC and LVS pass at both levels
+     - 42,085 top cells and 43,308 per tile in sign-off's netlists
+     - ``signoff_irc_tile_1.3.txt``, ``signoff_irc_top_1.3.txt``, ``signoff_*_release_1.3.txt``, ``cell_classes_1.3.txt``, ``handoff_check_1.3.txt``, ``r_x_aim.rst``, ``r_xtalk.rst``
    * - T9, T10
      - T8's netlist with spare cells (49 groups) and the core one row inside the die; T10 with T9's one V0.M1.AUX.3 marker mirrored
      - ECO, final, views; whole sign-off of T9
@@ -401,6 +421,6 @@ the project's RTL of that moment, synthesized with ``tools/synth.tcl``.
 
 Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_placed.png`` (C2, 468.3 x 413.9 um); of the routed top:
-``irc_top_routed.png`` (R5: drawn from X21's final DEF, which equals that of the release 1.2 clone); of the routed tile: ``irc_tile_routed.png`` (the release tile, X6, final DEF).
+``irc_top_routed.png`` (R6: drawn from the release 1.3 clone's final DEF with ``flow/picture.tcl``, ``PNR_STAGE=final``); of the routed tile: ``irc_tile_routed.png`` (the release tile, X6, final DEF).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.

@@ -1,4 +1,4 @@
-Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X39)
+Layout flow under the layout tool's aim with crosstalk terms (runs X1 to X41)
 =============================================================================
 
 Release 1.1 timed its layouts by the tables alone in every step of the
@@ -586,3 +586,25 @@ X9 by X4's.  The top keeps ``set_signoff_parts -noise_cures 0`` (run F12).
        with ``TILE_ECO_MARKERS=flow/tile/eco_markers_x3.txt``) and the top
        of X33 on it (``PNR_ROUTED_SLEW_MARGIN=10``,
        ``PNR_LOCKUP_HOLD_PS=35``, a repair budget of 12,000).
+   * - X40
+     - The flow of commit 57e87ec (every option unset) on the netlist of
+       the mended parser (commit ac6817c: ``!run`` in the parser's gate
+       enable), the tile rebuilt from scratch (equal to X6: sign-off
+       figures and cell count the same); first run of release 1.3
+     - Routed -0.0 / +4.5, ECO -0.0 / +4.2 at 46,734 cells.  The route
+       left 6 markers on M7; three ECO rounds left one, a same-net spacing
+       at the one-track step of ``scan_out_drop_r3c3`` at (426.224,
+       304.144) um, where the drops of r2c3 and r3c3 stepped across each
+       other at r1c3's pin (the four ``scan_out`` buffers of a column stood
+       at one x).  Sign-off: ``routing`` fails on that marker; every other
+       check up to ``lvs`` passes, ``mutants`` open as before; stopped in
+       ``drc`` (finding Y2).
+   * - X41
+     - X40 from the clock tree with each row's ``scan_out`` buffer 0.864
+       um east of the row above's (commit cebdbdc,
+       ``flow/top/scan_chains.tcl``)
+     - Routed -0.0 / +3.3 at 49,485 cells, one M7 marker at r1c1's drop;
+       the first ECO round cleared it (``eco: round 1, 0 nets``); ECO
+       -0.0 / +3.2 at 49,486 cells.  Sign-off ``routing`` passes (6 of 6),
+       and every other check up to ``lvs`` (``drc`` not run: the release
+       run R6 at the same commit judged the same layout whole).

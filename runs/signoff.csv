@@ -20,15 +20,15 @@ irc_top,bench_latency_block_cycles,4202
 irc_top,bench_latency_evd_cycles,7715
 irc_top,bench_window_end_ns,21548
 irc_top,bench_window_start_ns,6
-irc_top,cell_area_um2,6443.91
+irc_top,cell_area_um2,6048.89
 irc_top,core_area_um2,195335
 irc_top,die_area_um2,197840
 irc_top,excepted_endpoints,16
 irc_top,exceptions,3
-irc_top,hold_slack_ns,0.013152
+irc_top,hold_slack_ns,0.003305
 irc_top,period_ns,0.888889
-irc_top,power_mw,265.398
+irc_top,power_mw,265.541
 irc_top,setup_slack_ns,0
-irc_top,synth_cells,25582
+irc_top,synth_cells,25571
 irc_top,timed_endpoints,59376
-irc_top,wire_length_um,570124
+irc_top,wire_length_um,560085
