@@ -466,9 +466,9 @@ In a clean checkout, with ``build/`` a link to an empty folder outside it::
   make signoff SIGNOFF_RUN_ARGS=--record
   make handoff handoff-check
 
-Later commits on ``main`` change documents, run records and pictures, not
-the flow, the design or the constraints, so from the head of ``main`` the
-same commands rebuild the same layouts.
+The commits up to 3f04651 change documents, run records, pictures and flow
+options that are off by default; from ac6817c on, ``main`` holds release
+1.3's RTL and flow (`Mossback-IRC release 1.3`_).
 
 First run (R3)
 --------------
@@ -493,3 +493,179 @@ setup by 80.8 ps and hold by 15.4 ps inside the tiles.  Flat insertion was
 540.7, 444.2 and 394.7 ps and skew 68.3, 75.5 and 82.1 ps at SS, TT and
 FF; the top had 11,082 hold buffers (``runs/cell_classes_1.2_r3.txt``).
 The hand-off was not built from it.
+
+
+Mossback-IRC release 1.3
+========================
+
+Release 1.3 mends the input port at reset entry: ``s_axis_tready`` is now
+low when sampled at the fourth edge with ``rst_n`` low, as
+``doc/interface.rst`` (Reset) states, also when the input was idle before
+the reset and when a reset begins a few edges into the release of the one
+before (finding Y1).  It is a new run of the whole flow, not a metal-only
+ECO: the parser's clock-gate enable gains one term, the top is
+synthesized and laid out again, and the tile, which the change does not
+reach, is rebuilt equal to release 1.2's.  Its clean run is run R6: ``make
+signoff SIGNOFF_RUN_ARGS=--record`` at commit cebdbdc, in a fresh clone
+with ``build/`` a link to an empty folder, then ``signoff run --release``
+at each level, the hand-off with its read-back and ``make cell-classes``,
+in the same clone.  The layouts of that run are the tile, whose
+``final.def`` equals X6's header lines apart, and the top X41 of
+``runs/r_x_aim.rst`` (``final.def`` equal, header lines apart).  The
+tile's and the top's release runs ran beside the own checks, once the
+top's sign-off had ended.
+
+What changed, and why
+---------------------
+
+* ``rtl/irc_parser.sv``: the gate enable of the parser's clock holds
+  ``!run``, so ``s_axis_tready`` loads 0 at the third edge of a reset
+  (commit ac6817c, finding Y1).  The top bench checks ``s_axis_tready`` at
+  the fourth edge of every reset, and ``+test=reset_phases`` ends with
+  resets that present a header only at that edge; the same run fails with
+  20 mismatches on the parser before the fix.
+* ``flow/top/scan_chains.tcl``: the four ``scan_out`` drop buffers of a
+  tile column stand 0.864 um apart, row 0's westmost (commit cebdbdc,
+  finding Y2).  With them at one x, the first top run on the new netlist
+  (run X40) kept one M7 marker where two drops stepped across each other,
+  and sign-off's ``routing`` check failed on it.
+* ``doc/interface.rst`` states the reset edges, code 7 and the covariance
+  latency's assumption at the ports, and gives the throughput as means over
+  a run with the largest single intervals
+  (``scripts/measure/throughput.py``).
+
+What is signed off
+------------------
+
+* ``irc_tile``: SIGNOFF PASS, 26 checks (``runs/signoff_irc_tile_1.3.txt``):
+  setup +58.1 ps at SS, hold +10.9 ps at FF, IR drop 0.47 % on both rails,
+  DRC and LVS clean, coverage 100 % of lines and 98.0 % of branches,
+  mutants 30 of 30; its figures equal release 1.2's.
+* ``irc_top``: every check of the whole run passes but ``mutants``
+  (``runs/signoff_irc_top_1.3.txt``): setup and hold at SS, TT and FF in
+  both modes (worst setup 0 ps at SS on the lockup latch that borrows,
+  worst hold +3.3 ps at FF; R5: +13.2 ps), every slew, capacitance and
+  fanout limit (worst slew 315.9 ps against 320 ps at a hold buffer's
+  output), DRC on the deck's 404 windows, LVS, IR (1.11 % VDD, 0.64 % VSS;
+  R5: 0.73 % and 0.64 %), the clocks, equivalence, the gate-level runs,
+  the bench and coverage (99.7 % of lines, 99.1 % of branches).  The
+  verdict is SIGNOFF OPEN, 28 checks passed, on the ``tool:`` row of the
+  mutants, tried again in this run: 21 of 30, the same nine survivors, no
+  survivor proved.
+* The project's own checks on the same layouts (``make -k own-checks``,
+  the last step of ``make signoff`` in the clone): flat clock insertion
+  512.9, 424.3 and 377.3 ps and skew 63.7, 71.9 and 78.5 ps at SS, TT and
+  FF in both modes (limits 595 and 100 ps; R5: skew up to 98.2 ps), the
+  clock pin slew 39.3 ps at TT (limit 60 ps); flat setup and hold met
+  (worst hold +2.8 ps at FF); power with the spares in, every tile from its
+  own trace: idle 2.5 % and quarter load 34.0 to 34.2 % of full load
+  (limits 15 and 40 %); the SLVT share (tile 14.8 %, top 12.4 %, block
+  14.6 %, limit 28 %); utilization (tile 69.2 % against 70 %, strip
+  32.9 %); the broadcast bound (4 cycles); the scan flush of the tile's
+  chain and the top's 16 chains; the four-state and random-start runs;
+  the mutant comparison and proofs; and each check's refusals of its
+  faulty inputs.  Two fail: ``spare-cells`` on the top, whose spare
+  flip-flop ``spare_036_dff0`` has a clock leaf of its own (below), and
+  ``measure-xtalk-release`` (`Crosstalk (R6)`_), so ``make signoff`` ends
+  with exit 2.
+
+Release runs (R6)
+-----------------
+
+``signoff run --release`` ran at each level on the same layouts, in the
+same clone, beside the own checks:
+
+* ``irc_tile``: SIGNOFF PASS, 27 checks
+  (``runs/signoff_irc_tile_release_1.3.txt``).
+* ``irc_top``: SIGNOFF FAIL with 29 checks passed (``levels`` and ``record``
+  among them) and ``mutants`` failed, since the release bars accept no
+  open item (``runs/signoff_irc_top_release_1.3.txt``).
+
+Crosstalk (R6)
+--------------
+
+``make measure-xtalk`` (``runs/r_xtalk.rst``, Release 1.3 layouts, run
+R6), the layout tool's aim with its own factors and ``-coupling 2``, on
+the tool's extraction and on sign-off's SPEF, SS setup and FF hold,
+functional and scan shift:
+
+* the tile: met everywhere, with the figures of release 1.2 (setup +8.2
+  and +10.8 ps, hold +10.1 and +7.6 ps on the extraction and the SPEF);
+* the top with the tiles by their views: on the extraction met in both
+  modes (setup 0.0 ps on the borrowing latch, hold +2.3 ps; R5: +3.8 ps);
+  on sign-off's SPEF setup missed by 19.7 ps on 13 endpoints, all from the
+  port ``m_axis_tready`` into the output stage's data registers, and hold
+  by 4.1 ps on 3 endpoints: ``rst_n`` into the reset pipeline's first
+  register, ``m_axis_tready`` into ``u_back.u_tx.m_axis_tvalid`` and one
+  west-column tile output into ``sh_exit[32]`` (R5: setup -31.0 ps at the
+  record SRAM's data bus, hold met at +2.5 ps);
+* the flat top: on the extraction setup -79.3 ps on 16,380 endpoints
+  (16,306 inside the tiles) and hold -15.4 ps on 7,097 (7,038 inside); on
+  sign-off's SPEF setup -186.8 ps on 24,752 (24,622 inside) and hold -35.0
+  ps on 7,583 (7,280 inside); the tile alone meets both on both sources
+  (R5: -78.3 / -207.1 and -15.4 / -34.4 ps).
+
+The release's own check ``measure-xtalk-release`` therefore fails, and the
+own checks are open on it.
+
+Hand-off (R6)
+-------------
+
+``make handoff`` and ``make handoff-check`` ran in the same clone on the
+release layouts beside the own checks' crosstalk sessions, after their
+power step had written its reports: the hand-off holds both levels' GDS,
+LEF, Liberty at SS, TT and FF, netlists, SPEF files, the standalone SDCs of
+each mode and corner and the power reports, and its read-back passes at
+every level, corner and mode, with the standalone SDCs within 0.000 ps of
+the sign-off SDC's port slacks (``runs/handoff_check_1.3.txt``); ``make
+handoff-check-fails handoff-sdc-check-fails`` refused each of its eight
+faulty copies.  ``make cell-classes`` passes at every stage
+(``runs/cell_classes_1.3.txt``).
+
+What stays open (R6)
+--------------------
+
+* The top's mutants: 21 of 30 caught, 26 needed; control logic 15 of 20;
+  the tool's proof of the nine survivors gives no answer (``tool:`` row in
+  ``signoff/pending``); the own comparison ``make mutants`` stands in.
+* ``make spare-cells`` fails on the top: in the clock tree stage the tree
+  builder gave the spare flip-flop ``spare_036_dff0``, at (11.6, 363.4) um
+  in the strip, a BUFx8 leaf (``clkbuf_leaf_46_clock_strip_free_out``)
+  with no other register on it; the check asks every spare flip-flop to
+  share its leaf with the registers around it.  The other 53 top and 49
+  tile spare flip-flops pass.  No flow change for it is in this release.
+* Crosstalk (`Crosstalk (R6)`_): the top on sign-off's SPEF misses setup
+  by 19.7 ps and hold by 4.1 ps at port paths (``m_axis_tready``,
+  ``rst_n``) and one exit register; release 1.3 makes no new attempt on
+  this class, which stayed a listed miss after R5's trials (runs X22 to
+  X27 and X29 to X33).  The flat session misses inside the tiles for the
+  cause of finding X21 (the far tile rows' clock edges at the end of
+  one-stage M7 drops) and the top's share; after three attempts (runs
+  X23, X28, X34, X35) it stays a listed miss.
+* 9,892 hold buffers in the top (R5: 16,947; ``runs/cell_classes_1.3.txt``):
+  5,782 on scan shift paths between registers a median 1.5 um apart
+  (5,381 of them on the same clock leaf), 1,420 ahead of scan flop D pins,
+  1,596 at logic inputs and 1,003 at SRAM inputs, from the hold repairs
+  under the aim with a 12 ps margin, which the aim's own hold slacks
+  already cover in part (the layout tool's note RSZ-9967).
+* Thin margins: the top's hold at FF is +3.3 ps in sign-off and +2.8 ps
+  flat; the top's worst slew at SS is 4.1 ps under its limit; the tile's
+  utilization is 69.2 % of its core against 70 %.
+* The cell counts are over the plan's estimate (tile 32,882 against
+  26,000, top 25,571 against 16,000); the outline is 473.04 x 418.23 um,
+  under the locked goal of 199,000 um2.
+* The gaps of the hand-off listed in ``doc/integration.rst`` stay: one
+  extraction serves the three SPEF corners; the SRAMs have no layout.
+
+How to rebuild it (R6)
+----------------------
+
+In a clean checkout, with ``build/`` a link to an empty folder outside it::
+
+  git checkout cebdbdc
+  make signoff SIGNOFF_RUN_ARGS=--record
+  make handoff handoff-check
+
+Later commits on ``main`` change documents, run records and pictures, not
+the flow, the design or the constraints, so from the head of ``main`` the
+same commands rebuild the same layouts.
