@@ -102,8 +102,9 @@ Outline and pins
 
 The outline is 473.04 x 418.23 um (``DIEAREA`` of the release top's
 ``final.def``, origin 0 0), as in releases 1.0 to 1.2, and so are the
-pins.  The pin map below is read by ``make handoff-pins`` (``scripts/handoff_check.tcl`` with ``HC_MODE=pins``) from
-the abstract ``irc_top/irc_top.lef`` of a hand-off::
+pins.  The pin map below is read by ``make handoff-pins``
+(``scripts/handoff_check.tcl`` with ``HC_MODE=pins``) from the abstract
+``irc_top/irc_top.lef`` of a hand-off::
 
   make handoff-pins HANDOFF_CHECK_DIR=$REL/build/handoff HANDOFF_CHECK_OUT=OUT
 
@@ -853,10 +854,10 @@ figures are R5's (the same layout); R5's top X21 read 0.0 ps of setup and
 * The top with the tile views passes on the extraction in both modes.  On
   sign-off's SPEF it misses setup at SS by 19.7 ps on 13 endpoints, all in
   the top alone; the ten worst are the input port ``m_axis_tready`` into
-  ``u_back.u_tx``
-  (``m_axis_tdata[11]`` -19.7 ps, 10 stages, 53.3 ps lost to crosstalk;
-  ``m_axis_tdata[10]``, ``[61]``, ``[50]``, ``[52]``, ``[57]``, ``[60]``
-  and ``pack_count[3]`` -19.6 to -3.3 ps) and ``u_back.u_demap.op_b[2]``
+  ``u_back.u_tx`` (``m_axis_tdata[11]`` -19.7 ps, 10 stages, 53.3 ps lost
+  to crosstalk; ``m_axis_tdata[10]``, ``[61]``, ``[50]``, ``[52]``,
+  ``[57]``, ``[60]`` and ``pack_count[3]`` -19.6 to -3.3 ps) and
+  ``u_back.u_demap.op_b[2]``
   into ``product_low[23]`` and ``[25]`` (-5.9 and -2.9 ps, 20 stages)
   (``paths.tsv`` of ``build/measure/xtalk_spef/irc_top_SS``).  It misses
   hold at FF by 4.1 ps on 3 endpoints: the input port ``rst_n`` into
@@ -875,8 +876,8 @@ figures are R5's (the same layout); R5's top X21 read 0.0 ps of setup and
   all in row 3), and hold at FF by 15.4 ps on 7,097, 7,038 inside (a scan
   link of one stage, ``u_angle.mb[24]`` QN to ``dt_replay[1][11]`` SI, in
   tiles r2c0 to r2c3 alike) (``paths.tsv`` of ``flat_SS`` and ``flat_FF``
-  in the clone's ``build/measure/xtalk_extract``).  On
-  sign-off's SPEF files setup misses by 186.8 ps on 24,752 endpoints,
+  in the clone's ``build/measure/xtalk_extract``).  On sign-off's SPEF
+  files setup misses by 186.8 ps on 24,752 endpoints,
   24,622 inside the tiles (the worst in tile r3c2, the same path, +86.0 ps
   without the crosstalk terms, 272.8 ps lost, 256.7 ps of it on
   ``u_tile_r3c2/_02550_``, the QN net of the ``SDFHx2`` register
@@ -962,12 +963,11 @@ crosstalk.  With the layout tool's crosstalk terms (run R6) the tile
 passes alone on both sources, and the top with the tile views passes on
 the tool's extraction and, on sign-off's SPEF files, misses setup at SS by
 19.7 ps on 13 endpoints and hold at FF by 4.1 ps on 3, in the top alone
-or at its exit registers; the flat design misses by 79.3 and
-186.8 ps of setup and 15.4 and 35.0 ps of hold, almost all inside the
-tiles.  The SDC carries
-27 ps of setup and 8 ps of hold uncertainty and no other margin for
-crosstalk, and the port budgets leave the crosstalk outside the ports to
-the chip.  A chip-level timing analysis with crosstalk should be expected
+or at its exit registers; the flat design misses by 79.3 and 186.8 ps of
+setup and 15.4 and 35.0 ps of hold, almost all inside the tiles.  The SDC
+carries 27 ps of setup and 8 ps of hold uncertainty and no other margin
+for crosstalk, and the port budgets leave the crosstalk outside the ports
+to the chip.  A chip-level timing analysis with crosstalk should be expected
 to report setup and hold violations inside the macro on the paths named
 above unless its model finds less than the layout tool's.
 
@@ -979,17 +979,16 @@ Hand-off files
 level (`Port budgets`_), and adds ``SOURCES`` (the folders and the commit
 they came from) and ``SHA256SUMS`` over every file.  It fails, copying
 nothing, when a file is missing, the power reports included.  A release
-hand-off is built in the release clone after its sign-off and own checks,
-by ``make handoff`` and ``make handoff-check``, into the clone's
-``build/handoff``.  For release 1.3 (run R6) ``make handoff
-handoff-check`` ran in the clone once the own checks' power step had
-written its reports, while their crosstalk step went on (``handoff.log``),
-and then ``make handoff-check-fails handoff-sdc-check-fails``
-(``handoff_fails.log``).  The folders are variables,
-so a hand-off can be built from layouts kept apart; for the release
-layouts from this checkout, with ``$REL`` the clone's folder and
-``POWER`` the power folder of a ``make measure-power`` run on them (the
-clone's ``build/measure/power``)::
+hand-off is built in the release clone after its sign-off, by ``make
+handoff`` and ``make handoff-check``, into the clone's ``build/handoff``.
+For release 1.3 (run R6) ``make handoff handoff-check`` ran in the clone
+once the own checks' power step had written its reports, while their
+crosstalk step went on (``handoff.log``), and then ``make
+handoff-check-fails handoff-sdc-check-fails`` (``handoff_fails.log``).
+The folders are variables, so a hand-off can be built from layouts kept
+apart; for the release layouts from this checkout, with ``$REL`` the
+clone's folder and ``POWER`` the power folder of a ``make measure-power``
+run on them (the clone's ``build/measure/power``)::
 
   make handoff-top-views HANDOFF_TOP_DIR=$REL/build/pnr/irc_top \
     HANDOFF_TILE_VIEWS=$REL/build/pnr/irc_tile/views \
@@ -1142,11 +1141,10 @@ term (`Crosstalk`_).
      - +4,767.8 / +10.9
 
 The 0.0 ps of X41 at SS is at the scan lockup latches, which borrow from
-their transparent phase: ``scan_lockup_10`` on the path from
-``u_tile_r2c2/scan_out`` as the top's ``report.json`` names it, and
-``scan_lockup_7``, ``11``, ``14``, ``3`` and ``2`` at 0.0 ps too in
-``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the clone (R5: 0.0
-ps at ``scan_lockup_11``).  At TT and FF the worst setup is the path from
+their transparent phase: ``scan_lockup_10``, on the path from
+``u_tile_r2c2/scan_out``, in the top's ``report.json``, and five others at
+0.0 ps in ``build/signoff/irc_top/timing/func/SS/setup.rpt`` of the clone
+(R5: ``scan_lockup_11``).  At TT and FF the worst setup is the path from
 ``u_tile_r3c2/scan_out`` to ``scan_lockup_14``; the worst hold at TT and
 FF is from ``u_tile_r0c0/sh_w_o[32]`` to ``sh_exit[32]`` (R5 +13.2 ps at
 FF).
