@@ -605,10 +605,8 @@ after R6's global placement; their places were not compared with R5's.
   where the check wants each spare flip-flop on a leaf that clocks others
   too (``scripts/spare_cells.tcl``).  Every other item passes: each spare
   is present, unmoved, fixed, kept from repair and tied, and none drives a
-  net.  The leaf buffer ``clkbuf_leaf_46_clock_strip_free_out`` and its
-  spare are in the sign-off's timing, power and IR figures like every
-  other cell; why the clock tree gave the spare a leaf of its own was not
-  analysed.
+  net.  Why the clock tree gave the spare a leaf of its own
+  (``clkbuf_leaf_46_clock_strip_free_out``) was not analysed.
 
 ``make spare-cells-fails`` there refuses a tile with one spare removed
 and one with a spare moved.  The groups' placing is that of
