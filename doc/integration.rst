@@ -17,8 +17,9 @@ commands below is the clone's folder; the run's log is ``signoff.log``).
 In the same clone ``signoff run --release`` ran at each level
 (``tile_release.log``, ``top_release.log``), beside the own checks once the
 top's sign-off had ended, and then ``make handoff handoff-check``
-(``handoff.log``), ``make handoff-check-fails handoff-sdc-check-fails``
-(``handoff_fails.log``) and ``make cell-classes`` (``cells.log``).  The
+(``runs/handoff_check_1.3.txt``), ``make handoff-check-fails
+handoff-sdc-check-fails`` (the same file's last lines) and ``make
+cell-classes`` (``runs/cell_classes_1.3.txt``).  The
 sign-offs are excerpted in ``runs/signoff_irc_tile_1.3.txt``,
 ``runs/signoff_irc_top_1.3.txt`` and ``runs/signoff_*_release_1.3.txt``.
 Every figure below names the run and the command behind it; a figure of
@@ -459,10 +460,10 @@ alone) reads each level at SS, TT and FF, one corner a session, once with
 the sign-off SDC and once with the standalone SDC, and compares the worst
 setup and hold slack of every port; it fails on any difference over 1 ps
 or a port missing from either side.  On release 1.3 (run R6) it passes at both
-levels (largest difference 0.000 ps; ``handoff.log``).
+levels (largest difference 0.000 ps; ``runs/handoff_check_1.3.txt``).
 
 The P that the layout tool takes for release 1.3, which ``make handoff``
-writes (``handoff.log``): for the top ``u_back.u_mmse.g_store0[329]`` at
+writes (``runs/handoff_check_1.3.txt``): for the top ``u_back.u_mmse.g_store0[329]`` at
 SS, ``u_eig.rest[20]`` at TT and ``u_seq.collect_word[175]`` at FF, at
 490.4, 395.7 and 344.7 ps.  The sign-off run's own sessions take the pin
 nearest to the mean in the sign-off tool:
@@ -707,7 +708,7 @@ broadcast bound (4 cycles), power (idle 2.5% and quarter load 34.2% of
 full load against 15% and 40%, `Supplies`_), the refusals of ``make
 measure-fails``, ``make spare-cells-fails``, the crosstalk sessions'
 refusals (``measure-xtalk-fails``) and ``make drop-layers`` with its
-refusals.  ``make cell-classes`` in the clone (``cells.log``) passes at
+refusals.  ``make cell-classes`` in the clone (``runs/cell_classes_1.3.txt``) passes at
 every stage, with the drop drivers in a class of their own.
 
 The hand-off itself has these gaps:
@@ -981,8 +982,8 @@ hand-off is built in the release clone after its sign-off, by ``make
 handoff`` and ``make handoff-check``, into the clone's ``build/handoff``.
 For release 1.3 (run R6) ``make handoff handoff-check`` ran in the clone
 once the own checks' power step had written its reports, while their
-crosstalk step went on (``handoff.log``), and then ``make
-handoff-check-fails handoff-sdc-check-fails`` (``handoff_fails.log``).
+crosstalk step went on, and then ``make handoff-check-fails
+handoff-sdc-check-fails`` (both in ``runs/handoff_check_1.3.txt``).
 The folders are variables, so a hand-off can be built from layouts kept
 apart; for the release layouts from this checkout, with ``$REL`` the
 clone's folder and ``POWER`` the power folder of a ``make measure-power``
@@ -1097,7 +1098,7 @@ shows it refusing a SPEF cut short, a SPEF missing nets, a missing LEF and
 a GDS with another top cell.
 
 The read-back of release 1.3 (run R6, ``make handoff-check`` in the
-clone, ``handoff.log``) passes: every level, corner and mode (worst setup
+clone, ``runs/handoff_check_1.3.txt``) passes: every level, corner and mode (worst setup
 and hold at the top 0.0 / +40.5 ps at SS, +45.1 / +22.8 ps at TT and +94.7
 / +3.3 ps at FF in ``func``; the tile +53.1 / +33.0, +145.9 / +18.7 and
 +192.0 / +10.9 ps), both GDS files (each top cell's box the LEF outline,
@@ -1105,7 +1106,7 @@ and hold at the top 0.0 / +40.5 ps at SS, +45.1 / +22.8 ps at TT and +94.7
 twelve power reports (every pin annotated), the standalone SDCs against
 the sign-off SDC (largest difference 0.000 ps) and ``SHA256SUMS``; ``make
 handoff-check-fails handoff-sdc-check-fails`` refused each of its faulty
-copies (``handoff_fails.log``).
+copies (the last lines of ``runs/handoff_check_1.3.txt``).
 
 The worst slack below is the one of the release 1.3 run's sign-off (run
 R6), with the tiles by their Liberty views at the top as the read-back
