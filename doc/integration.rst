@@ -509,9 +509,7 @@ edges (``rtl/irc_pkg.sv``: ``RESET_STAGES`` = 4 register stages from the
 west pin to the tiles' registers, plus ``RESET_CLEAR`` = 2 for gated
 registers behind a reset enable), also at power-up.  The block has no
 asynchronous reset and its registers hold unknown values until the first
-reset.  ``s_axis_tready`` is low when sampled at the fourth rising edge
-with ``rst_n`` low (from release 1.3, commit ac6817c).
-``doc/interface.rst`` gives the ports during and after reset.
+reset.  ``doc/interface.rst`` gives the ports during and after reset.
 
 
 Scan

@@ -389,17 +389,59 @@ waits for them.
 Throughput
 ----------
 
-The array runs one job at a time.  Back to back, four-sweep
-decompositions complete every 7,232 cycles (6.4 us) and 16-vector blocks
-with all four modulations mixed every 2,492 cycles (2.2 us).  These are
-means over a run.  A single interval between completions moves with the
-data, up to 7,275 cycles for decompositions and 2,675 for blocks (a
-256-QAM block after a QPSK block).
-``python3 scripts/measure/throughput.py OUT`` measures them over 16
-decompositions and 33 blocks.  A channel estimate takes the array as long
-as a block.  The input stream needs at least 137 cycles for a covariance
-and 257 for a block, and the output at most 16 beats per block, so neither
-limits the throughput while the other side keeps up.
+The array runs one job at a time.  A four-sweep decomposition holds it
+for 7,249 cycles, whatever the data.  Its ``sts_evd_done`` follows after
+two parts that are not fixed:
+
+* The unload of its diagonal.  The pass that unloads it starts when the
+  next job enters the array, and it also loads the covariance after that
+  job if that covariance's last beat has been taken by then.  The
+  diagonal then reaches the eigen unit 327 cycles after the decomposition
+  left the array, at the load pace.  A pass that loads nothing brings it
+  in 71 cycles, 256 fewer.
+* The eigen unit's time, which moves with the data by up to 65 cycles:
+  25 in rank mode 1 (its threshold and count), 25 for the noise division,
+  which is skipped when ``2 * s < n`` (``doc/plan.rst``, Eigen unit), and
+  up to 15 for the shift by the exponent.
+
+Every other part of a decomposition takes a fixed number of cycles.  So
+an interval between two ``sts_evd_done`` pulses is 7,249 cycles, plus the
+change in the unload from the first decomposition to the second, plus the
+change in the eigen unit's time.
+
+Back to back, each covariance's last beat is taken before the
+decomposition two ahead of it leaves the array.  Four-sweep decompositions
+then complete every 7,249 cycles (6.4 us) on average (7,247.5 over the 13
+intervals of case ``evd_long`` before its last two completions), and a
+single interval lies between 7,184 and 7,314 cycles.  The last two
+decompositions of a run complete 256 cycles earlier, because their
+diagonals are unloaded by passes that load nothing.  The interval before
+the second-to-last completion is therefore shorter, down to 6,928 cycles,
+and the mean over every interval of a run lies below 7,249 by about 256
+cycles divided by the number of intervals.
+
+A covariance whose last beat is taken after the decomposition two ahead
+of it has left the array, and at least ``LATENCY_LOAD`` = 350 cycles
+before the one ahead of it leaves, costs the array no time.  The
+decomposition two ahead of it is then unloaded by a pass that loads
+nothing and completes 256 cycles earlier, and the interval after that
+completion is up to 7,570 cycles.  The mean is unchanged.  A covariance
+that comes later still leaves the array idle until it is loaded.
+
+Back to back, 16-vector blocks with all four modulations mixed complete
+every 2,492 cycles (2.2 us) on average over a run.  A single interval
+moves with the data, up to 2,675 cycles (a 256-QAM block after a QPSK
+block).
+
+``python3 scripts/measure/throughput.py OUT`` prints each of these
+figures: the decompositions' with case ``evd_long`` (16 decompositions
+whose eigen unit times reach both ends of their range next to each
+other) and case ``evd_late`` (a late covariance), the blocks' with case
+``blocks_long`` (33 blocks).  ``runs/measure_throughput.rst`` records the
+run.  A channel estimate takes the array as long as a block.  The input
+stream needs at least 137 cycles for a covariance and 257 for a block,
+and the output at most 16 beats per block, so neither limits the
+throughput while the other side keeps up.
 
 Requests that meet
 ------------------

@@ -86,8 +86,9 @@ the tile timing contract and the top bench's measurements.
      - ``TILE_STEP_CYCLES``
    * - Four-sweep decomposition, back to back
      - 7,500
-     - 7,232 mean, single intervals up to 7,275
+     - 7,249 mean, single intervals 7,184 to 7,314
      - ``python3 scripts/measure/throughput.py OUT``, case ``evd_long``
+       (``doc/interface.rst``, Throughput)
    * - Replay step
      - 42
      - 41

@@ -424,3 +424,5 @@ Pictures of the last placed levels: ``irc_tile_placed.png`` (T2) and
 ``irc_top_routed.png`` (R6: drawn from the release 1.3 clone's final DEF with ``flow/picture.tcl``, ``PNR_STAGE=final``); of the routed tile: ``irc_tile_routed.png`` (the release tile, X6, final DEF).
 
 ``r_check_fails.rst`` shows the floorplan check refusing a bad layout.
+``measure_throughput.rst`` records the back-to-back throughput of the top
+bench at RTL (``scripts/measure/throughput.py``), which needs no layout.

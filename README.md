@@ -24,8 +24,8 @@ run X41), and the tile, which the change does not reach, was rebuilt equal
 to release 1.2's tile X6.  `irc_tile` gives **SIGNOFF PASS**; the top
 passes every check of its whole sign-off but `mutants`, which stays
 **open** on a `tool:` row.  What is open is listed below and in
-`signoff/pending`.  Commits after cebdbdc change documents and run records
-only.  The flow options of the trials after release 1.2 (runs X22 to X39:
+`signoff/pending`.  Commits after cebdbdc change documents, run records
+and the throughput measurement (`scripts/measure/throughput.py`) only.  The flow options of the trials after release 1.2 (runs X22 to X39:
 `PNR_FLOP_NET_UM_X3`, `TILE_ECO_MARKERS`, `PNR_CLOCK_DROP_*`,
 `PNR_SRAM_HOLD_*`, `PNR_LOCKUP_HOLD_PS`, `flow/top/eco_spef.tcl` and the
 rest named in `runs/r_x_aim.rst`) stay in the flow, off by default and
@@ -47,8 +47,8 @@ in the same clone on the same layouts.
 | Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +58.1 ps (SS), hold +10.9 ps (FF); top: setup met at every corner (worst 0 ps on a lockup latch that borrows), hold +3.3 ps (FF) | sign-off `slack`, R6 |
 | Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (26 checks); top: SIGNOFF OPEN, 28 checks pass, `mutants` open on its `tool:` row; `--release`: tile SIGNOFF PASS (27 checks), top SIGNOFF FAIL on the open mutants alone (29 checks pass) | R6; `runs/signoff_*_release_1.3.txt` |
 | Timing with the layout tool's crosstalk terms (its aim, `-coupling 2`), SS setup and FF hold, functional and scan shift | met | tile: setup +8.2 / +10.8 ps, hold +10.1 / +7.6 ps (extraction / sign-off's SPEF), both modes; top: setup 0.0 ps (the borrowing latch) / -19.7 ps, hold +2.3 / -4.1 ps, both modes (R5: 0.0 / -31.0 and +3.8 / +2.5 ps); flat top: setup -79.3 / -186.8 ps and hold -15.4 / -35.0 ps (extraction / SPEF), almost all inside the tiles; the top on the SPEF and the flat top are listed misses | `make measure-xtalk` in the own checks, `runs/r_xtalk.rst` (Release 1.3 layouts, run R6) |
-| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,232 mean, single intervals up to 7,275 | `python3 scripts/measure/throughput.py OUT`, case `evd_long` |
-| Vector block, back to back | at most 2,700 cycles | 2,492 mean, single intervals up to 2,675 | `python3 scripts/measure/throughput.py OUT`, case `blocks_long` |
+| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,249 mean, single intervals 7,184 to 7,314 | `python3 scripts/measure/throughput.py OUT`, case `evd_long` (`runs/measure_throughput.rst`) |
+| Vector block, back to back | at most 2,700 cycles | 2,492 mean, single intervals up to 2,675 | `python3 scripts/measure/throughput.py OUT`, case `blocks_long` (`runs/measure_throughput.rst`) |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`make measure-broadcast`), R6 |
 | Lone block / covariance latency | 4,529 / 7,914 cycles (`doc/interface.rst`) | 4,202 / 7,715 | top bench `+test=quarter`, R6 |
 | Cells (estimate) | 26,000 per tile, 16,000 top, 432,000 in all | 32,882 per tile, 25,571 top, 551,683 in all (synthesis, N_ENG = 3); after layout 43,308 per tile and 42,085 top in sign-off's netlists, taps in and fill out, spares included (R5: 43,308 and 49,038) | synthesis; R6 |
@@ -136,6 +136,16 @@ Open:
   apart, 5,381 on the same clock leaf: the flow's hold margin of 12 ps is
   kept under the aim, whose hold slacks already hold what switching
   neighbours take (the layout tool's note RSZ-9967).
+- A single interval between `sts_evd_done` pulses reaches 7,570 cycles,
+  above the 7,500 of the back-to-back limit, when a covariance's last
+  beat is taken after the decomposition two ahead of it has left the
+  array and in time to be loaded before the one ahead leaves
+  (`throughput.py` case `evd_late`, `runs/measure_throughput.rst`): the
+  pass that unloads the earlier diagonal loads nothing, so that
+  completion comes 256 cycles early.  The array spends 7,249 cycles on
+  every decomposition and the mean is unchanged; back to back, every
+  interval lies within 7,184 to 7,314 cycles (`doc/interface.rst`,
+  Throughput).
 - The hand-off's gaps listed in `doc/integration.rst` (one extraction
   serves the three SPEF corners; the SRAMs have no layout).
 - The tile is 27% and the top 60% over the planned cell counts; the
