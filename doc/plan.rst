@@ -86,7 +86,8 @@ the tile timing contract and the top bench's measurements.
      - ``TILE_STEP_CYCLES``
    * - Four-sweep decomposition, back to back
      - 7,500
-     - 7,249 mean, single intervals 7,184 to 7,314
+     - 7,249 of the array each, mean 7,247.5 without a run's last two
+       completions, single intervals 7,184 to 7,314
      - ``python3 scripts/measure/throughput.py OUT``, case ``evd_long``
        (``doc/interface.rst``, Throughput)
    * - Replay step

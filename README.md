@@ -47,7 +47,7 @@ in the same clone on the same layouts.
 | Clock, SS 0.63 V 100 C with 5% OCV | 888.9 ps, setup and hold met | tile: setup +58.1 ps (SS), hold +10.9 ps (FF); top: setup met at every corner (worst 0 ps on a lockup latch that borrows), hold +3.3 ps (FF) | sign-off `slack`, R6 |
 | Sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS (26 checks); top: SIGNOFF OPEN, 28 checks pass, `mutants` open on its `tool:` row; `--release`: tile SIGNOFF PASS (27 checks), top SIGNOFF FAIL on the open mutants alone (29 checks pass) | R6; `runs/signoff_*_release_1.3.txt` |
 | Timing with the layout tool's crosstalk terms (its aim, `-coupling 2`), SS setup and FF hold, functional and scan shift | met | tile: setup +8.2 / +10.8 ps, hold +10.1 / +7.6 ps (extraction / sign-off's SPEF), both modes; top: setup 0.0 ps (the borrowing latch) / -19.7 ps, hold +2.3 / -4.1 ps, both modes (R5: 0.0 / -31.0 and +3.8 / +2.5 ps); flat top: setup -79.3 / -186.8 ps and hold -15.4 / -35.0 ps (extraction / SPEF), almost all inside the tiles; the top on the SPEF and the flat top are listed misses | `make measure-xtalk` in the own checks, `runs/r_xtalk.rst` (Release 1.3 layouts, run R6) |
-| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,249 mean, single intervals 7,184 to 7,314 | `python3 scripts/measure/throughput.py OUT`, case `evd_long` (`runs/measure_throughput.rst`) |
+| Decomposition, 4 sweeps, back to back | at most 7,500 cycles | 7,249 cycles of the array each, mean 7,247.5 without a run's last two completions, single intervals 7,184 to 7,314 | `python3 scripts/measure/throughput.py OUT`, case `evd_long` (`runs/measure_throughput.rst`) |
 | Vector block, back to back | at most 2,700 cycles | 2,492 mean, single intervals up to 2,675 | `python3 scripts/measure/throughput.py OUT`, case `blocks_long` (`runs/measure_throughput.rst`) |
 | Angle broadcast | at most 4 cycles | 4 | tile bench `+test=chain`; netlist count (`make measure-broadcast`), R6 |
 | Lone block / covariance latency | 4,529 / 7,914 cycles (`doc/interface.rst`) | 4,202 / 7,715 | top bench `+test=quarter`, R6 |
