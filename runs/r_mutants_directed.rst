@@ -269,3 +269,14 @@ build/signoff/mut_s19`` (signoff 1.6d, the RTL and benches of release 1.2,
 'control' 15 of 20, no mutant proved equivalent, and the survivors of the
 'all' draw are again 4, 5, 6, 12, 15, 21, 22, 24 and 26.  The pending row
 stays as it was, with this run named in it.
+
+Tried again after release 1.3
+-----------------------------
+
+Run once more on its own at commit 11f5c06 (the RTL and benches of
+release 1.3): ``signoff run signoff/irc_top.toml --only mutants --out
+build/signoff/mutants_try`` (signoff 1.6d, 578 s for the check) gives the
+same verdict: 'all' 21 of 30 caught (26 needed), 'control' 15 of 20, no
+mutant proved equivalent, and the survivors of the 'all' draw are again 4,
+5, 6, 12, 15, 21, 22, 24 and 26.  The pending row stays, with this run
+named in it.

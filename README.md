@@ -89,7 +89,8 @@ Open:
 
 - The top's mutants: 21 of 30 caught (26 needed), the same nine survivors
   as in release 1.2.  The tool's proof of the survivors gives no answer
-  (tried again in R6); the directed runs `reset_phases` and `sweeps` kill
+  (tried again in R6, and on its own at commit 11f5c06:
+  `runs/r_mutants_directed.rst`); the directed runs `reset_phases` and `sweeps` kill
   none, and `runs/r_mutants_directed.rst` says why the ports cannot reach
   these differences.  The own comparison (`make mutants`) stands in; it is
   a comparison over the bench, not a proof.
